@@ -1,0 +1,40 @@
+{
+  "top": "masthead_enc",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_stage.sv",
+    "rtl/tile_buffer_ram.sv",
+    "rtl/state_ram.sv",
+    "rtl/mq_state_table.sv",
+    "rtl/tile_coder.sv",
+    "rtl/zero_run_scanner.sv",
+    "rtl/merge_buffer.sv",
+    "rtl/strip_bist.sv",
+    "rtl/strip.sv",
+    "rtl/merger.sv",
+    "rtl/distributor.sv",
+    "rtl/axil_regs.sv",
+    "rtl/mbist_control.sv",
+    "rtl/clock_reset.sv",
+    "rtl/masthead_enc.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "masthead_enc_tb",
+    "files": ["tb/masthead_enc_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=dense"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/masthead_enc.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_frame_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["ITU-T T.800 (JPEG 2000 image coding system: core coding system), Annex C", "Design of Entropy Encoder for JPEG using VHDL", "An efficient hardware implementation of parallel EBCOT algorithm for JPEG 2000"]}
+}

@@ -1,0 +1,293 @@
+Masthead-ENC interface
+======================
+
+Every port is registered next to its pin. All inputs but the resets are sampled on the
+rising edge of the clock in the table, and all outputs change just after it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - 140 MHz clock, the only clock input
+   * - ``rst_core_n``
+     - in
+     - 1
+     -
+     - core reset, asynchronous, active low
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     -
+     - register reset, asynchronous, active low
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk_core``
+     - sensor beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk_core``
+     - beat accepted when both are high
+   * - ``s_axis_tdata``
+     - in
+     - 32
+     - ``clk_core``
+     - eight 4-bit counts, count ``k`` in bits ``4k+3`` to ``4k``
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - ``clk_core``
+     - start of frame
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk_core``
+     - end of line
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk_core``
+     - coded word valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk_core``
+     - word taken when both are high
+   * - ``m_axis_tdata``
+     - out
+     - 32
+     - ``clk_core``
+     - four coded bytes, the first in bits 31 to 24
+   * - ``m_axis_tuser``
+     - out
+     - 3
+     - ``clk_core``
+     - strip of the word
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk_core``
+     - last word of the strip's tile
+   * - ``cfg_clk``
+     - out
+     - 1
+     -
+     - ``clk_cfg`` forwarded to the AXI4-Lite fabric
+   * - ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[11:0]``
+     - in, out, in
+     -
+     - ``clk_cfg``
+     - write address
+   * - ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``clk_cfg``
+     - write data
+   * - ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp[1:0]``
+     - out, in, out
+     -
+     - ``clk_cfg``
+     - write response
+   * - ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr[11:0]``
+     - in, out, in
+     -
+     - ``clk_cfg``
+     - read address
+   * - ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``clk_cfg``
+     - read data
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - reset bypass, ``clk_cfg`` gate open
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk_core``
+     - scan shift enable, test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk_core``
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk_core``
+     - chain outputs, 0 in the RTL
+
+In normal operation ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+
+Sensor stream
+-------------
+
+The stream follows AXI4-Stream. A frame is 512 lines of 64 beats, ``tuser`` on the first
+beat and ``tlast`` on the last beat of each line. ``s_axis_tready`` is high while the
+distributor can take a beat. It is low while the core is in reset, while a half is not yet
+free for the next band, while a short line is completed or a cut frame is closed, and from
+the end of a frame while a BIST start is pending or the BIST runs. The handling of
+malformed frames is given in the specification (``plan.rst``).
+
+Output stream
+-------------
+
+Each word carries four coded bytes of one strip's tile. Words of one strip are in order.
+The order between strips is free. ``m_axis_tlast`` marks the last word of a tile, whose
+unused bytes are 0xFF. ``m_axis_tvalid`` stays high until the word is taken. A core reset
+drops every word not yet taken, and the tiles in flight are lost.
+
+AXI4-Lite
+---------
+
+The slave runs on ``clk_cfg`` with 12-bit byte addresses. Only aligned 32-bit accesses are
+defined, and the two low address bits are ignored.
+
+- A write is accepted in the cycle in which ``awvalid`` and ``wvalid`` are both high and the
+  slave raises ``awready`` and ``wready`` together. ``bvalid`` follows in the next cycle and
+  is held until ``bready``. No new write is accepted while ``bvalid`` is high.
+- A read is accepted with ``arready``. ``rvalid`` follows in the next cycle with the data
+  and is held until ``rready``. No new read is accepted while ``rvalid`` is high.
+- ``bresp`` and ``rresp`` are always OKAY. Reads of unlisted addresses return 0, and writes
+  to them or to read-only registers have no effect.
+- A write takes effect only in the bytes that ``wstrb`` enables. The command bits of
+  ``CONTROL`` are in byte 0.
+- A read and a write accepted in the same cycle are both served. The read returns the value
+  from before the write.
+- A read returns the value of the register at the ``clk_cfg`` edge that accepts it, all 32
+  bits from that edge, even while a counter moves.
+- All ready and valid outputs are 0 while ``clk_cfg`` logic is in reset, and the first
+  access in the cycle after the release is served normally.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D454E43
+     - block identifier
+   * - 0x004
+     - ``CONTROL``
+     - W1, R
+     - 0
+     - bit 0 ``STATS_CLEAR``, bit 1 ``BIST_START``, bit 2 ``ERROR_CLEAR``. Writing 1 issues
+       the command. A read gives 1 for each command written and not yet taken by the core
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - see below
+     - core state
+   * - 0x00C
+     - ``BIST_RESULT``
+     - RO
+     - 0
+     - bit ``2s`` the tile buffer of strip ``s`` failed, bit ``2s+1`` its state memory
+       failed, valid while ``BIST_DONE`` is 1
+   * - 0x010
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - frames started since the core reset, wrapping
+   * - 0x014
+     - ``CLEAR_FRAME``
+     - RO
+     - 0
+     - number of the frame from which the statistics last restarted
+   * - 0x018
+     - ``ERROR_COUNT``
+     - RO
+     - 0
+     - bits 7:0 short lines, 15:8 long lines, 23:16 cut frames, 31:24 runs of beats
+       outside a frame, each saturating at 255
+   * - 0x01C
+     - ``STALL_COUNT``
+     - RO
+     - 0
+     - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, wrapping
+
+.. list-table:: ``STATUS`` bits
+   :header-rows: 1
+
+   * - bit
+     - name
+     - meaning
+   * - 0
+     - ``BUSY``
+     - a frame is open, a strip holds a tile, or a BIST is pending or running
+   * - 1
+     - ``CLEAR_PENDING``
+     - a statistics clear is written and has not yet taken effect at a start of frame
+   * - 2
+     - ``BIST_PENDING``
+     - a BIST start is written and the BIST has not started
+   * - 3
+     - ``BIST_BUSY``
+     - the BIST runs
+   * - 4
+     - ``BIST_DONE``
+     - the last BIST completed on all 16 macros; cleared by a BIST start and by a core reset
+   * - 5
+     - ``BIST_FAIL``
+     - some bit of ``BIST_RESULT`` is set
+   * - 6
+     - ``CORE_RESET``
+     - the core is in reset
+   * - 7
+     - ``FRAME_OPEN``
+     - the distributor is inside a frame
+
+Every core-domain register and bit reads as its reset value while the core is in reset.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - read and write of one address accepted in the same cycle
+     - both served; the read gives the old value
+   * - a command written while the same command is pending
+     - merged with it
+   * - ``STATS_CLEAR`` and ``BIST_START`` in one write
+     - both taken; the BIST runs after the current frame, and the clear and the BIST's own
+       restart take effect together at the next start of frame
+   * - ``BIST_START`` in mid-frame
+     - pending; the input stops at the end of the frame, the strips drain, the BIST runs,
+       and the input resumes with ``BIST_DONE`` set
+   * - ``STATS_CLEAR`` in mid-frame
+     - takes effect at the next start of frame; ``CLEAR_FRAME`` gets that frame's number
+   * - a command written while the core is in reset
+     - waits and is taken after the release
+   * - a core reset after a command was written
+     - the command is cancelled, a BIST pending or running included
+   * - a cfg reset after a command was written
+     - cancelled unless the core has taken it
+   * - ``ERROR_CLEAR`` while an error is counted
+     - the counters read 0 after the clear; an error in the same cycle as the clear is lost
+   * - a status read while a counter moves
+     - the value at the accepting ``clk_cfg`` edge, never a mix of two values

@@ -1,0 +1,334 @@
+Masthead-ENC specification
+==========================
+
+Masthead-ENC is the entropy encoder of one 512 x 512 segment of an electron-counting
+camera. It takes the segment's 4-bit counts as a 32-bit AXI4-Stream, codes each 64 x 16
+tile with a zero-run binarizer and the JPEG 2000 MQ arithmetic coder, and sends the coded
+words on a second 32-bit AXI4-Stream. Sixteen chips carry one block each. The block is flat
+(level and top ``masthead_enc``) in IHP SG13G2 and runs at 140 MHz.
+
+The ports and registers are specified in ``interface.rst``. The review of this plan is kept
+in ``design_review.rst``.
+
+Data flow
+---------
+
+A frame is 512 lines of 64 beats. Beat ``b`` (0 to 63) of a line carries columns ``8b`` to
+``8b+7``, count ``k`` of the beat in ``tdata[4k+3:4k]``, and belongs to strip ``b / 8``.
+Sixteen lines form a band. Band ``p`` (0 to 31) is one 64 x 16 tile in each of the eight
+strips, and ``p`` is the tile position used for statistics.
+
+.. code-block:: text
+
+   s_axis -> distributor -> 8 x strip -> merger -> m_axis
+                            |
+                            +-- tile buffer (2P 256x32), zero-run scanner,
+                                tile coder, state memory (1P 256x32),
+                                merge buffer, BIST engine
+
+- The distributor registers the stream at the pins, checks the frame geometry and writes
+  each beat as one word into its strip's tile buffer at
+  ``half * 128 + (line % 16) * 8 + (b % 8)``, where ``half = p % 2``. It records, for each
+  strip and band, the index of the last non-zero count in the tile (``line*64 +
+  (b%8)*8 + k``, 0 to 1023), or that the tile is empty.
+- At the end of a band the distributor commits the half in all eight strips, with the
+  tile metadata (position, last non-zero index, empty flag, clear flag). A strip releases
+  a half once the tile has been coded, flushed and its statistics saved.
+- The zero-run scanner reads the committed half in raster order, one word per cycle at
+  most, and turns it into (context, decision) pairs as given below. It stops reading after
+  the word that holds the last non-zero count.
+- The tile coder restores the tile position's 32 context states, codes one decision per
+  cycle, flushes after the end-of-tile symbol, packs the bytes into words for the merge
+  buffer and saves the states.
+- The merger takes complete words from the eight merge buffers round robin and sends them
+  with ``m_axis_tuser`` set to the strip and ``m_axis_tlast`` on the last word of a tile.
+
+The words of one strip keep their order on the output. How the strips interleave depends
+on the coders' timing and is not specified. A decoder separates the strips by
+``m_axis_tuser`` and counts tiles by ``m_axis_tlast``. Every started frame gives exactly
+32 tiles per strip, in position order.
+
+Binarization
+------------
+
+We use baseline JPEG's run/size coding of the zero runs (Design of Entropy Encoder for JPEG
+using VHDL, sections 2.3 to 2.5), with the counts taken as unsigned magnitudes, and a
+fixed binary tree in place of the Huffman table. A tile is scanned in raster order, line 0
+column 0 first, column order within a beat as in the data flow above.
+
+For each non-zero count ``v`` the run ``r`` is the number of zero counts since the last
+non-zero count (or since the start of the tile). While ``r >= 16`` a ZRL symbol is sent and
+16 is taken from ``r``. Then the symbol ``(r, s)`` is sent, where ``s`` is the size class
+of ``v``, followed by ``s - 1`` amplitude bits. After the last non-zero count of the tile an
+EOT symbol is sent, and the zeros after it are not coded. An empty tile is coded as EOT
+alone.
+
+.. list-table:: size classes
+   :header-rows: 1
+
+   * - ``v``
+     - ``s``
+     - amplitude bits, MSB first
+   * - 1
+     - 1
+     - none
+   * - 2 to 3
+     - 2
+     - ``v - 2``, 1 bit
+   * - 4 to 7
+     - 3
+     - ``v - 4``, 2 bits
+   * - 8 to 15
+     - 4
+     - ``v - 8``, 3 bits
+
+Each symbol is binarized into decisions, in this order:
+
+1. End flag, 1 for EOT. Context 0 for the first symbol of the tile, 1 otherwise. EOT ends
+   the symbol.
+2. ZRL flag, 1 for ZRL. Context 2 for the first symbol of the tile, 3 when the previous
+   symbol was a ZRL, 4 otherwise. ZRL ends the symbol.
+3. Run, four bits ``r[3]`` to ``r[0]``. A tree node ``n`` starts at 1, the bit is coded in
+   context ``4 + n``, then ``n = 2n + bit``. Contexts 5 to 19.
+4. Size, unary. For ``j = 1, 2, 3`` the decision ``s > j`` is coded in context
+   ``19 + j`` if ``r == 0``, else ``22 + j``, and the size ends at the first 0 or after
+   ``j = 3``. Contexts 20 to 25.
+5. Amplitude, ``s - 1`` bits MSB first. Bit ``i`` (0 for the MSB) uses context ``26 + i``
+   for ``s = 2``, ``27 + i`` for ``s = 3`` and ``29 + i`` for ``s = 4``. Contexts 26 to 31.
+
+A single count of 1 after a short run therefore costs 7 decisions, a ZRL 2 and EOT 1. A
+sparse tile with a fraction ``f`` of isolated ones needs about ``7f + 0.125`` decisions per
+count, so the 0.8 limit of the throughput target is reached near ``f = 0.096``. A tile of
+fifteens needs 12 decisions per count.
+
+MQ coder
+--------
+
+The tile coder is the MQ coder of ITU-T T.800 (JPEG 2000 image coding system: core coding
+system), Annex C, clause C.2: the 47-state probability table with its Qe, NMPS, NLPS and
+SWITCH columns, 16-bit A, 28-bit C, CT and B, CODEMPS, CODELPS, RENORME, BYTEOUT with bit
+stuffing after 0xFF, INITENC and FLUSH with SETBITS. We code the decisions exactly as
+described there. The table is typed into the RTL and the model from that clause.
+
+- Every tile starts with INITENC: A = 0x8000, C = 0, CT = 12, B = 0.
+- The byte B that INITENC holds is not sent. Every byte that BYTEOUT moves past is sent.
+  C cannot carry into that first byte, because C + A stays below 2^27 until the first
+  BYTEOUT.
+- After the EOT decision, FLUSH runs. Its final byte is sent unless it is 0xFF.
+- The kept bytes are packed four to a word, the first byte in bits 31 to 24. A partial last
+  word is padded with 0xFF. The word that holds the last kept byte has the end-of-tile
+  flag. Every tile has at least one kept byte, so at least one word.
+
+A context state is a 6-bit table index and the MPS bit. Every context starts from index 0
+and MPS 0.
+
+Statistics
+----------
+
+Each strip's state memory holds eight words for each of the 32 positions, at
+``p * 8 + w``. Word ``w`` holds contexts ``4w`` to ``4w+3``. Context ``4w+j`` sits at bits
+``8j+5`` to ``8j`` (index) and ``8j+6`` (MPS). Bit ``8j+7`` is written as 0 and ignored.
+
+Each strip keeps a 32-bit mask of positions whose next restore loads the initial states.
+
+- A restore of a position whose mask bit is set loads the initial states from constants,
+  reads no memory and clears the bit. Otherwise the eight words are read.
+- The core reset sets every mask bit. No memory is cleared and the input is not stalled.
+- A statistics clear takes effect at the next start of frame. The distributor sets the
+  clear flag in the metadata of band 0 of that frame, and each strip sets its whole mask
+  when it starts that tile, before the restore. A save of the previous frame's last tile
+  is therefore never restored.
+- The end of a memory BIST raises a clear in the same way, since the test patterns
+  overwrite the statistics. An index of 47 or more is never restored.
+- The frame number at which the last restart took effect is kept in ``CLEAR_FRAME``.
+  Frames are numbered from 0 after the core reset, in the order in which they start, and
+  the output stream gives them in the same order, 32 tiles per strip each. A decoder can
+  therefore tell from ``CLEAR_FRAME`` which frame starts from the initial states.
+
+Frame geometry and malformed input
+----------------------------------
+
+The distributor follows a frame by its line and beat counters.
+
+- A beat with ``tuser`` high always starts a frame and is line 0, beat 0. This holds while
+  beats are being dropped too.
+- A line ends with ``tlast``. A line that ends before beat 63 is completed with zero words
+  (the input is stalled for the missing beats) and counts a short-line error.
+- Beats after the 64th are dropped up to and including the ``tlast`` that ends the line,
+  and count one long-line error.
+- A frame ends after line 511. While no frame is open (after the core reset or after line
+  511), beats without ``tuser`` are accepted and dropped, and each run of them counts one
+  error.
+- A ``tuser`` while a frame is open, other than at line 0, beat 0, cuts the frame. The band
+  in progress is committed with what was written, and every later band is committed as an
+  empty tile, before the ``tuser`` beat is accepted as the new frame's first beat. This
+  counts a cut-frame error. Unwritten words of the band in progress lie after its last
+  non-zero count, so they are never read.
+
+A tile with no non-zero count is empty. It is coded as EOT alone, and the scanner reads no
+word of it. Malformed input therefore never stalls the input for good and never leaves a
+strip short of tiles.
+
+Throughput
+----------
+
+A band arrives every 1,024 cycles at one beat per cycle. A tile of at most 0.8 decisions per
+count needs at most 820 coding cycles, plus about 12 cycles of restore, 4 of flush and 8
+of save, so each coder finishes before the distributor needs its half again. The
+distributor adds no bubble between lines or bands. The merge buffer holds ``MERGE_DEPTH``
+words of 33 bits and a full buffer stalls its coder. A 512 x 512 frame then takes 32,768
+accepted beats, and the bench measures 32,800 cycles or fewer from the first to the last
+accepted beat of the second of two back-to-back frames.
+
+The merger sends one word per cycle. At 0.8 decisions per count a tile codes to about
+100 words at most, so the output link is far from full.
+
+Clocks and resets
+-----------------
+
+``clk_core`` (140 MHz, 7.142 ns) is the only clock input. ``clk_cfg`` (70 MHz) is the output
+of a clock gate whose enable flop toggles every ``clk_core`` cycle. It is declared as a
+generated clock with edges 1, 2 and 5 of ``clk_core``, so the two domains are synchronous and
+share one tree root, and signals between them need no synchronizer. In test mode the gate
+is held open and ``clk_cfg`` equals ``clk_core``. ``cfg_clk`` forwards ``clk_cfg`` to the west
+edge, so the AXI4-Lite fabric sees the port's clock and phase, and the AXI4-Lite budgets
+are set against it.
+
+Both reset pins are asynchronous and active low. Each goes through a two-stage synchronizer
+clocked by ``clk_core``, for assertion and release alike, whose output drives the
+asynchronous clears of its domain. A reset therefore reaches every flop of a domain just
+after one ``clk_core`` edge, and nothing that leaves the domain changes between edges. The
+``clk_cfg`` domain's synchronizer runs on ``clk_core`` so that it always has a clock. The
+release of ``rst_cfg_n`` is timed as a recovery check from ``clk_core`` to ``clk_cfg``.
+
+The enable flop of the ``clk_cfg`` gate is held at 0 only while both synchronized resets are
+asserted. A reset of one domain alone leaves ``clk_cfg`` and ``cfg_clk`` running at 70 MHz.
+
+- A core reset alone resets the stream path, the strips, the counters and the masks. It
+  abandons any tile in flight on the output stream, so the output link's receiver must
+  share ``rst_core_n``. The registers keep their values.
+- A cfg reset alone resets the registers and the commands that the core has not taken.
+  The stream keeps running.
+- No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready``,
+  ``m_axis_tvalid`` and the AXI4-Lite ready and valid outputs are 0 then.
+- In test mode each synchronized reset is replaced by its pin.
+
+Commands cross from ``clk_cfg`` to ``clk_core`` as a request level held in the registers
+until the core acknowledges it. A core reset cancels every command written before it. A
+command written while the core is in reset waits for its release.
+
+Memory BIST
+-----------
+
+A BIST start is taken by the core and held pending. From the end of the current frame (at
+once if no frame is open) ``s_axis_tready`` stays low. When every strip has saved its last
+tile and released both halves, ``mbist_control`` starts the BIST engines of all eight
+strips together. Each engine tests its two macros through their BIST ports with March C-
+(write 0 up; read 0, write 1 up; read 1, write 0 up; read 0, write 1 down; read 1, write 0
+down; read 0 down) over all 256 words, with the data backgrounds 0x00000000 and
+0x55555555 in turn. The tile buffer is written on port A and read on port B. No access is
+made in the two cycles before or after a BIST enable changes. At the end ``BIST_DONE`` is
+set with one fail bit per macro, a clear is raised for the next frame, and the input is
+released. ``BUSY`` stays set from the start until then. A core reset cancels a BIST that is
+pending or running, and ``BIST_DONE`` stays 0.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+   * - ``func``
+     - ``clk_core`` 7.142 ns, ``clk_cfg`` 14.284 ns
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``bist``
+     - as ``func``
+     - ``test_mode`` 0, ``scan_en`` 0, the macros' BIST enables 1
+   * - ``shift``
+     - ``clk_core`` 50 ns, ``clk_cfg`` equal to it
+     - ``test_mode`` 1, ``scan_en`` 1
+
+Every flop but the macros' is a scan flop, in 16 chains stitched by location after
+placement. A chain stays in one clock domain or has a lockup latch where it changes, and no
+chain ends on a synchronizer's first stage. Every clock gate takes ``scan_en`` on its test
+enable, and the ``clk_cfg`` gate takes ``test_mode``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - contents
+   * - ``masthead_enc``
+     - 1
+     - top, wiring only
+   * - ``clock_reset``
+     - 1
+     - ``clk_cfg`` gate and its enable, reset synchronizers, test bypasses
+   * - ``distributor``
+     - 1
+     - input skid buffer, frame checks, counters, registered write bus to the strips
+   * - ``strip``
+     - 8
+     - tile buffer, scanner, coder, state memory, merge buffer, BIST engine
+   * - ``zero_run_scanner``
+     - 8
+     - tile read, run/size symbols, binarization
+   * - ``tile_coder``
+     - 8
+     - context flops, Qe table, A, C, CT and B, flush, restore and save, word packer
+   * - ``merge_buffer``
+     - 8
+     - ``MERGE_DEPTH`` words, one clock gate per word
+   * - ``merger``
+     - 1
+     - two-level registered round-robin tree, output skid buffer
+   * - ``axil_regs``
+     - 1
+     - AXI4-Lite slave and register file on ``clk_cfg``
+   * - ``mbist_control``
+     - 1
+     - BIST sequencer on ``clk_core``
+
+SRAMs, clock gates and synchronizers sit behind wrappers (``tile_buffer_ram``,
+``state_ram``, ``clock_gate``, ``sync_stage``).
+
+Tile coder loop
+---------------
+
+The loop that closes in one cycle is the context state, Qe, ``A - Qe``, the conditional
+exchange, the leading-zero count of the new A, the shift and the state update written back
+to the context flops. The next decision's context state is read one stage early, and the
+table also returns ``Qe(NMPS)`` and ``Qe(NLPS)`` for it, so a state forwarded from the
+decision ahead needs no second lookup. C, CT and B form a second one-cycle loop behind the
+first, fed with the shift amount and the value to add to C. It emits at most two bytes per
+decision, with the carry into B and the 7-bit byte after 0xFF.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - copies
+     - role
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist`` (702.8 x 137.0 um)
+     - 8
+     - tile buffer, port A write, port B read
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist`` (416.6 x 118.8 um)
+     - 8
+     - state memory
+
+Every pin of these macros lies on one long edge, and clock to data out is 5.3 ns at the slow
+corner. Every read data bit is registered next to its pin, with no logic in front of the
+register, so read data reaches the logic two cycles after the address. ``A_DLY`` and
+``B_DLY`` are tied high. The input hold time of 0.9 to 1.0 ns at the slow corner is met by
+clocking the macros 0.5 to 0.7 ns ahead of their registers, which also widens the read
+path, and by delay cells for the rest.
