@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements before design work, by reviewers who
+had no part in it. Each finding below has a failing case that was worked through the plan.
+The plan was then fixed, and each fix has a test or run that covers it. The result column
+names the run and commit that last exercised it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``rst_cfg_n`` resets the flop that enables the ``clk_cfg`` gate. Held at 0, ``clk_cfg``
+       stops and the cfg reset synchronizer never releases. Held at 1, ``cfg_clk`` runs at
+       140 MHz.
+     - high
+     - The enable flop is held at 0 only while both synchronized resets are asserted, and
+       both synchronizers run on ``clk_core``.
+     - bench ``test=cfg_reset``, ``test=both_resets``; four-state reset simulation
+   * - R2
+     - A BIST started mid-frame accesses the macros next to a BIST enable change, overwrites
+       halves in use and drops beats. Afterwards all-ones state words restore index 63.
+     - high
+     - BIST waits for the end of the frame and for every strip to drain, the input is held
+       during it, and its end raises a statistics restart for the next frame.
+     - bench ``test=bist_midframe``
+   * - R3
+     - A clear written while frames run back to back is overwritten by the pending save of
+       tile 31, and a 256-cycle memory clear exceeds the frame's slack.
+     - high
+     - A per-strip position mask, set at band 0 of the next frame in tile order, makes the
+       next restore of each position load the initial states. No memory write, no stall.
+     - bench ``test=clear_midframe``; ``FIGURE frame_cycles`` of ``test=workload``
+   * - R4
+     - A frame that ends after line 40 leaves band 2 unfinished in half 0, so the input
+       stalls for good.
+     - high
+     - Short lines are completed with zeros, extra beats dropped, and a cut frame is
+       completed with empty tiles.
+     - bench ``test=malformed``, model case ``malformed``
+   * - R5
+     - A core reset while strip 2 is mid-tile joins two tiles at the receiver.
+     - medium
+     - A core reset abandons tiles in flight, and the receiver shares ``rst_core_n``
+       (integration notes).
+     - bench ``test=core_reset``
+   * - R6
+     - The flush drops a final 0xFF and leaves no word to carry the end-of-tile flag.
+     - medium
+     - The packer holds the last complete word until the flush decides, flags the word with
+       the last kept byte and pads with 0xFF.
+     - model case ``flush_ff`` in bench ``test=vectors``
+   * - R7
+     - Pair positions read as origins put the fourth tile buffer past the core.
+     - medium
+     - The floorplan gives lower-left origins and finds every macro by query.
+     - ``make check-floorplan``; sign-off ``macros``
+   * - R8
+     - The VSS trunk covers the south memories' ``VDDARRAY`` pins.
+     - medium
+     - The VSS trunk leaves room for a VDD Metal5 tie, and the grid script counts connected
+       macro supply pins.
+     - grid script count; sign-off ``macros`` and ``grid``
+   * - R9
+     - IR sign-off named the throughput run, whose power is below the dense run's.
+     - medium
+     - The dense run is the power workload, with the bar at 1.6% of it.
+     - sign-off ``ir`` with ``test=dense``
+   * - R10
+     - SRAM input hold of 0.9 to 1.0 ns was missing from the budgets.
+     - medium
+     - Macro clock pins are tapped early, and delay cells cover the rest.
+     - sign-off ``slack`` hold at both corners in every mode
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A reset of one domain alone clears its flops between clock edges, while the other
+       domain, which has no synchronizer, samples them. The same holds for
+       ``s_axis_tready`` seen by the link receiver.
+     - high
+     - Both reset synchronizers assert and release on a ``clk_core`` edge, so every flop
+       of a domain clears just after one edge.
+     - bench ``test=core_reset``, ``test=cfg_reset``; sign-off ``crossings``
+   * - S2
+     - Software cannot tell whether a clear written near a start of frame applied to that
+       frame or the next.
+     - medium
+     - ``CLEAR_FRAME`` gives the frame from which the statistics last restarted, and
+       ``STATUS.CLEAR_PENDING`` shows a clear not yet applied.
+     - bench ``test=clear_midframe``, ``test=registers``
+   * - S3
+     - A lost ``tlast`` on line 511 followed by ``tuser`` drops the new frame's first line,
+       and beats after a core reset without ``tuser`` can be coded as band 0.
+     - medium
+     - ``tuser`` always starts a frame, and beats outside a frame are dropped with one
+       error per run.
+     - bench ``test=malformed``, model case ``malformed``
+   * - S4
+     - A BIST start never finds a frame boundary with all halves free while frames run
+       back to back.
+     - high
+     - A pending BIST holds ``s_axis_tready`` low from the end of the current frame until
+       the BIST ends.
+     - bench ``test=bist_midframe``
+   * - S5
+     - A core reset during BIST leaves "not busy, no failures" for macros never tested.
+     - medium
+     - A core reset cancels any BIST, pending or running. ``BIST_DONE`` is cleared by a
+       start and by a core reset and set only when all 16 macros have completed.
+     - bench ``test=registers``, ``test=core_reset``
