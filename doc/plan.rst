@@ -92,7 +92,7 @@ Each symbol is binarized into decisions, in this order:
    context ``4 + n``, then ``n = 2n + bit``. Contexts 5 to 19.
 4. Size, unary. For ``j = 1, 2, 3`` the decision ``s > j`` is coded in context
    ``19 + j`` if ``r == 0``, else ``22 + j``, and the size ends at the first 0 or after
-   ``j = 3``. Contexts 20 to 25.
+   ``j = 3``. Here ``r`` is the run left after the ZRL symbols. Contexts 20 to 25.
 5. Amplitude, ``s - 1`` bits MSB first. Bit ``i`` (0 for the MSB) uses context ``26 + i``
    for ``s = 2``, ``27 + i`` for ``s = 3`` and ``29 + i`` for ``s = 4``. Contexts 26 to 31.
 
@@ -164,6 +164,14 @@ The distributor follows a frame by its line and beat counters.
   empty tile, before the ``tuser`` beat is accepted as the new frame's first beat. This
   counts a cut-frame error. Unwritten words of the band in progress lie after its last
   non-zero count, so they are never read.
+
+Some corners follow from these rules and are stated to avoid doubt:
+
+- A frame stays open until the ``tlast`` of line 511, so a ``tuser`` in a long line 511
+  cuts the frame.
+- The long-line error is counted on the first dropped beat. A missing ``tlast`` followed
+  at once by a ``tuser`` therefore counts no long-line error.
+- A ``tuser`` beat that also has ``tlast`` is a short line.
 
 A tile with no non-zero count is empty. It is coded as EOT alone, and the scanner reads no
 word of it. Malformed input therefore never stalls the input for good and never leaves a
