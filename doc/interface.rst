@@ -133,6 +133,10 @@ Ports
 
 In normal operation ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
 
+Each reset pin must be held low for at least three ``clk_core`` cycles, so that its
+synchronizer and the other domain both see it. At power-up both resets must be asserted
+together, since only then is the ``clk_cfg`` gate enable set to a known state.
+
 Sensor stream
 -------------
 
@@ -236,13 +240,15 @@ Registers
      - meaning
    * - 0
      - ``BUSY``
-     - a frame is open, a strip holds a tile, or a BIST is pending or running
+     - a frame is open, a strip holds a tile, a BIST is pending or running, or a command
+       is written and not yet taken by the core
    * - 1
      - ``CLEAR_PENDING``
-     - a statistics clear is written and has not yet taken effect at a start of frame
+     - a statistics clear is written (taken by the core or not) and has not yet taken
+       effect at a start of frame
    * - 2
      - ``BIST_PENDING``
-     - a BIST start is written and the BIST has not started
+     - a BIST start is written (taken by the core or not) and the BIST has not started
    * - 3
      - ``BIST_BUSY``
      - the BIST runs
