@@ -230,7 +230,8 @@ Registers
      - ``STALL_COUNT``
      - RO
      - 0
-     - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, wrapping
+     - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, wrapping; counted
+       from the pin registers, so a read lags the pins by one cycle
 
 .. list-table:: ``STATUS`` bits
    :header-rows: 1
@@ -244,7 +245,7 @@ Registers
        is written and not yet taken by the core
    * - 1
      - ``CLEAR_PENDING``
-     - a statistics clear is written (taken by the core or not) and has not yet taken
+     - a statistics clear, written or raised by the end of a BIST, has not yet taken
        effect at a start of frame
    * - 2
      - ``BIST_PENDING``

@@ -229,7 +229,9 @@ Memory BIST
 -----------
 
 A BIST start is taken by the core and held pending. From the end of the current frame (at
-once if no frame is open) ``s_axis_tready`` stays low. When every strip has saved its last
+once if no frame is open) ``s_axis_tready`` stays low. A frame whose first beat is accepted
+in the cycle in which the hold rises, or whose ``tuser`` cuts the current frame, is taken
+and completed first. When every strip has saved its last
 tile and released both halves, ``mbist_control`` starts the BIST engines of all eight
 strips together. Each engine tests its two macros through their BIST ports with March C-
 (write 0 up; read 0, write 1 up; read 1, write 0 up; read 0, write 1 down; read 1, write 0
@@ -337,6 +339,7 @@ Memories
 Every pin of these macros lies on one long edge, and clock to data out is 5.3 ns at the slow
 corner. Every read data bit is registered next to its pin, with no logic in front of the
 register, so read data reaches the logic two cycles after the address. ``A_DLY`` and
-``B_DLY`` are tied high. The input hold time of 0.9 to 1.0 ns at the slow corner is met by
+``B_DLY`` are tied high. The read data registers are the only flops without a reset, since
+they are loaded on every read. The input hold time of 0.9 to 1.0 ns at the slow corner is met by
 clocking the macros 0.5 to 0.7 ns ahead of their registers, which also widens the read
 path, and by delay cells for the rest.
