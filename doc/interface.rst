@@ -230,7 +230,7 @@ Registers
      - ``STALL_COUNT``
      - RO
      - 0
-     - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, wrapping; counted
+     - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, wrapping. It is counted
        from the pin registers, so a read lags the pins by one cycle
 
 .. list-table:: ``STATUS`` bits
