@@ -91,10 +91,15 @@ Each symbol is binarized into decisions, in this order:
 3. Run, four bits ``r[3]`` to ``r[0]``. A tree node ``n`` starts at 1, the bit is coded in
    context ``4 + n``, then ``n = 2n + bit``. Contexts 5 to 19.
 4. Size, unary. For ``j = 1, 2, 3`` the decision ``s > j`` is coded in context
-   ``19 + j`` if ``r == 0``, else ``22 + j``, and the size ends at the first 0 or after
-   ``j = 3``. Here ``r`` is the run left after the ZRL symbols. Contexts 20 to 25.
-5. Amplitude, ``s - 1`` bits MSB first. Bit ``i`` (0 for the MSB) uses context ``26 + i``
-   for ``s = 2``, ``27 + i`` for ``s = 3`` and ``29 + i`` for ``s = 4``. Contexts 26 to 31.
+   ``19 + j`` if ``r == 0``, ``22 + j`` if ``r`` is 1 to 3, and ``25 + j`` if ``r`` is 4
+   or more. The size ends at the first 0 or after ``j = 3``. Here ``r`` is the run left
+   after the ZRL symbols. Contexts 20 to 28.
+5. Amplitude, ``s - 1`` bits MSB first, all in one context per size: 29 for ``s = 2``,
+   30 for ``s = 3`` and 31 for ``s = 4``.
+
+The amplitude bits of a count of 4 or more follow each other in one context, so the coder
+must forward a context's new state to the next decision (see the tile coder loop). No other
+pair of consecutive decisions shares a context.
 
 A single count of 1 after a short run therefore costs 7 decisions, a ZRL 2 and EOT 1. A
 sparse tile with a fraction ``f`` of isolated ones needs about ``7f + 0.125`` decisions per

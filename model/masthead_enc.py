@@ -281,7 +281,16 @@ class MqDecoder:
 
 
 # BINARIZATION
-AMPLITUDE_CONTEXT = {2: 26, 3: 27, 4: 29}
+AMPLITUDE_CONTEXT = {2: 29, 3: 30, 4: 31}
+
+
+def size_context_base(run):
+    # runs of 0, 1 to 3 and 4 or more
+    if run == 0:
+        return 19
+    if run <= 3:
+        return 22
+    return 25
 
 
 def last_nonzero(counts):
@@ -329,16 +338,16 @@ def tile_decisions(counts):
 
         # size, unary
         size = value.bit_length()
-        size_base = 19 if run == 0 else 22
+        size_base = size_context_base(run)
         for step in (1, 2, 3):
             decisions.append((size_base + step, int(size > step)))
             if size <= step:
                 break
 
-        # amplitude, MSB first
+        # amplitude, MSB first, one context per size
         for bit_index in range(size - 1):
             bit = (value >> (size - 2 - bit_index)) & 1
-            decisions.append((AMPLITUDE_CONTEXT[size] + bit_index, bit))
+            decisions.append((AMPLITUDE_CONTEXT[size], bit))
 
         first = False
         previous_zrl = False
@@ -378,15 +387,15 @@ def decode_tile(data, states, table=QE_TABLE):
         run = node - 16
 
         size = 1
-        size_base = 19 if run == 0 else 22
+        size_base = size_context_base(run)
         for step in (1, 2, 3):
             if not decoder.decode(size_base + step):
                 break
             size = step + 1
 
         value = 1
-        for bit_index in range(size - 1):
-            value = 2 * value + decoder.decode(AMPLITUDE_CONTEXT[size] + bit_index)
+        for _ in range(size - 1):
+            value = 2 * value + decoder.decode(AMPLITUDE_CONTEXT[size])
 
         index += run
         if index >= TILE_COUNTS:
