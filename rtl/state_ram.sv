@@ -1,0 +1,57 @@
+// State memory of one strip, a single-port 256 x 32 macro with registered read data.
+module state_ram (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wr_data,
+  output logic [31:0] rd_data,
+  input  logic        bist_en,
+  input  logic        bist_en_access,    // BIST memory enable
+  input  logic        bist_we,
+  input  logic [7:0]  bist_addr,
+  input  logic [31:0] bist_wr_data,
+  output logic [31:0] bist_rd_data
+);
+
+  logic [31:0] read_word;
+  logic [31:0] read_word_q;
+
+  // Only the port group selected by the BIST enable may see an access.
+  logic access_enable;
+  logic bist_access_enable;
+
+  assign access_enable = en & ~bist_en;
+  assign bist_access_enable = bist_en_access & bist_en;
+
+  // MACRO
+  RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (access_enable),
+    .A_WEN       (we),
+    .A_REN       (~we),
+    .A_ADDR      (addr),
+    .A_DIN       (wr_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (read_word),
+    .A_BM        ({32{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_en),
+    .A_BIST_MEN  (bist_access_enable),
+    .A_BIST_WEN  (bist_we),
+    .A_BIST_REN  (~bist_we),
+    .A_BIST_ADDR (bist_addr),
+    .A_BIST_DIN  (bist_wr_data),
+    .A_BIST_BM   ({32{1'b1}})
+  );
+
+  // READ DATA REGISTER
+  // Loaded every cycle from the macro pins, without reset like the macro output.
+  always_ff @(posedge clk) begin
+    read_word_q <= read_word;
+  end
+
+  assign rd_data = read_word_q;
+  assign bist_rd_data = read_word_q;
+
+endmodule
