@@ -186,8 +186,10 @@ Throughput
 ----------
 
 A band arrives every 1,024 cycles at one beat per cycle. A tile of at most 0.8 decisions per
-count needs at most 820 coding cycles, plus about 12 cycles of restore, 4 of flush and 8
-of save, so each coder finishes before the distributor needs its half again. The
+count needs at most 820 coding cycles, plus 10 cycles of restore and 11 of flush and save.
+The coder can also wait for the scanner, at most one cycle for each word of zeros (128 in
+a tile), so a tile takes at most about 970 cycles and each coder finishes before the
+distributor needs its half again. The
 distributor adds no bubble between lines or bands. The merge buffer holds ``MERGE_DEPTH``
 words of 33 bits and a full buffer stalls its coder. A 512 x 512 frame then takes 32,768
 accepted beats, and the bench measures 32,800 cycles or fewer from the first to the last
