@@ -1,0 +1,444 @@
+source [file dirname [info script]]/setup.tcl
+
+# TARGETS
+# The floorplan is sized to 52.0% from the netlist after the scan swap. Placement adds the
+# repair buffers, the scan_en tree and the lockup latches, so the placed figure may sit up to
+# three points above it. Outside 51 to 55% the core no longer fits the netlist.
+set utilization_target 52.0
+set utilization_low 51.0
+set utilization_high 55.0
+set aspect_target 4.5
+set aspect_tolerance 0.05
+set top_signal_layer Metal5
+set supply_layer TopMetal1
+set chain_target 16
+set fanout_limit 8
+set centre_share 0.1
+set position_tolerance 1.0
+set signal_port_bits 218
+# First floorplan, drawn for a 4,200 um core. Its x positions scale with the core width.
+set plan_width 4200.0
+set plan_tile_buffer_x0 173.6
+set plan_state_memory_x0 316.7
+set plan_pair_step 1050.0
+
+set failures {}
+set checks 0
+proc check {condition message} {
+  incr ::checks
+  if {![uplevel 1 [list expr $condition]]} {
+    lappend ::failures $message
+    puts "FAIL $message"
+  }
+}
+
+# INPUTS
+if {![info exists ::env(CHECK_DEF)] || ![file readable $::env(CHECK_DEF)]} {
+  error "no readable DEF in CHECK_DEF"
+}
+read_libraries
+read_def $::env(CHECK_DEF)
+read_sdc $::env(FUNC_SDC)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+proc box_um {box} {
+  return [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
+lassign [box_um [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# FLOW SETTINGS
+check {abs($target_utilization * 100.0 - $utilization_target) < 0.01} \
+  "flow utilization target is $target_utilization, not [expr {$utilization_target / 100.0}]"
+check {abs($aspect_ratio - $aspect_target) < 0.001} "flow aspect ratio is $aspect_ratio, not $aspect_target"
+check {$signal_layer_max eq $top_signal_layer} "flow routes signals up to $signal_layer_max"
+set metal_order {Metal1 Metal2 Metal3 Metal4 Metal5}
+foreach layer [list $signal_layer_min $signal_layer_max $pin_layer_horizontal $pin_layer_vertical] {
+  check {$layer in $metal_order} "flow uses $layer for signals or pins"
+}
+check {$scan_chain_count == $chain_target} "flow stitches $scan_chain_count chains, not $chain_target"
+foreach {setting plan} [list plan_core_width $plan_width tile_buffer_x0 $plan_tile_buffer_x0 \
+                          state_memory_x0 $plan_state_memory_x0 strip_pair_step $plan_pair_step] {
+  check {abs([set $setting] - $plan) < 0.001} "flow setting $setting is [set $setting], not $plan"
+}
+
+# OUTLINE
+set aspect [expr {$core_width / $core_height}]
+check {abs($aspect - $aspect_target) <= $aspect_tolerance} [format "core aspect is %.3f" $aspect]
+check {$core_width > $core_height} "the long axis of the core is not east-west"
+
+# UTILIZATION
+set cell_area 0.0
+set macro_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+    set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+check {$utilization >= $utilization_low && $utilization <= $utilization_high} \
+  [format "utilization %.2f%% lies outside %.0f to %.0f%%" $utilization $utilization_low $utilization_high]
+
+# MACROS
+set macros [dict create]
+set macro_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  incr macro_count
+  if {![regexp {strip[^0-9]*([0-9]+)} [$inst getName] -> strip]} {
+    check 0 "macro [$inst getName] has no strip index"
+    continue
+  }
+  dict set macros $master $strip $inst
+}
+check {$macro_count == 16} "$macro_count macros, not 16"
+set x_scale [expr {$core_width / $plan_width}]
+set centre_y [expr {($core_y0 + $core_y1) / 2.0}]
+foreach master [list $tile_buffer_master $state_memory_master] {
+  for {set strip 0} {$strip < 8} {incr strip} {
+    if {![dict exists $macros $master $strip]} {
+      check 0 "strip $strip has no $master"
+      continue
+    }
+    set inst [dict get $macros $master $strip]
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [box_um $box] x0 y0 x1 y1
+    check {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} "$name is not fixed"
+    check {$x0 >= $core_x0 && $y0 >= $core_y0 && $x1 <= $core_x1 && $y1 <= $core_y1} "$name lies outside the core"
+    set pair [expr {$strip / 2}]
+    set even [expr {$strip % 2 == 0}]
+    if {$master eq $tile_buffer_master} {
+      set x_plan [expr {$core_x0 + ($plan_tile_buffer_x0 + $pair * $plan_pair_step) * $x_scale}]
+      set orient [expr {$even ? "R0" : "MX"}]
+      if {$even} {
+        check {$y1 <= $centre_y && $centre_y - $y1 <= $pair_gap} "$name is not just below the centre line"
+      } else {
+        check {$y0 >= $centre_y && $y0 - $centre_y <= $pair_gap} "$name is not just above the centre line"
+      }
+    } else {
+      set x_plan [expr {$core_x0 + ($plan_state_memory_x0 + $pair * $plan_pair_step) * $x_scale}]
+      set orient [expr {$even ? "MX" : "R0"}]
+      if {$even} {
+        check {$y0 - $core_y0 < $trunk_width_vss} "$name is not on the south edge"
+      } else {
+        check {$core_y1 - $y1 < $trunk_width_vdd} "$name is not on the north edge"
+      }
+    }
+    check {[$inst getOrient] eq $orient} "$name is [$inst getOrient], not $orient"
+    check {abs($x0 - $x_plan) <= $position_tolerance} [format "%s is at x %.2f, not %.2f" $name $x0 $x_plan]
+  }
+}
+
+# KEEP-OUTS
+# No cell may sit in a macro's halo, which is wider on the pin edge.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[to_um [$box xMin]] - $macro_halo}]
+  set x1 [expr {[to_um [$box xMax]] + $macro_halo}]
+  set y0 [expr {[to_um [$box yMin]] - ([$inst getOrient] eq "R0" ? $macro_pin_halo : $macro_halo)}]
+  set y1 [expr {[to_um [$box yMax]] + ([$inst getOrient] eq "MX" ? $macro_pin_halo : $macro_halo)}]
+  lappend keepouts [list [$inst getName] $x0 $y0 $x1 $y1]
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [box_um $box] x0 y0 x1 y1
+  foreach keepout $keepouts {
+    lassign $keepout macro kx0 ky0 kx1 ky1
+    if {$x0 < $kx1 - 0.001 && $x1 > $kx0 + 0.001 && $y0 < $ky1 - 0.001 && $y1 > $ky0 + 0.001} {
+      incr intruders
+      if {$intruders <= 10} {
+        puts "cell [$inst getName] lies in the keep-out of $macro"
+      }
+    }
+  }
+}
+check {$intruders == 0} "$intruders cells lie in macro keep-outs"
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+check {$unplaced == 0} "$unplaced instances are not placed"
+
+# PIN SIDES AND LAYERS
+set die_centre_x [expr {($die_x0 + $die_x1) / 2.0}]
+set centre_half [expr {$centre_share * ($die_x1 - $die_x0) / 2.0}]
+set signal_pins 0
+set supply_pins [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} {
+    check 0 "port $name has no pin"
+    continue
+  }
+  foreach bpin $bpins {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      lassign [box_um $box] x0 y0 x1 y1
+      set side ""
+      if {abs($x0 - $die_x0) < 0.01} {
+        set side west
+      } elseif {abs($x1 - $die_x1) < 0.01} {
+        set side east
+      } elseif {abs($y0 - $die_y0) < 0.01} {
+        set side south
+      } elseif {abs($y1 - $die_y1) < 0.01} {
+        set side north
+      }
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        check {$layer eq $supply_layer} "supply pin $name is on $layer"
+        check {$side in {west east}} "supply pin $name is not on a short end"
+        dict incr supply_pins "$name $side"
+        continue
+      }
+      incr signal_pins
+      check {$layer in $metal_order} "pin $name is on $layer"
+      set centre_x [expr {($x0 + $x1) / 2.0}]
+      set central [expr {abs($centre_x - $die_centre_x) <= $centre_half}]
+      if {[string match s_axis_* $name] || $name in {clk_core rst_core_n}} {
+        check {$side eq "south" && $central} "pin $name is not at the south edge centre"
+      } elseif {[string match m_axis_* $name]} {
+        check {$side eq "north" && $central} "pin $name is not at the north edge centre"
+      } else {
+        check {$side eq "west"} "pin $name is not on the west edge"
+      }
+    }
+  }
+}
+check {$signal_pins == $signal_port_bits} "$signal_pins signal pins, the interface has $signal_port_bits"
+foreach rail {VDD VSS} {
+  foreach side {west east} {
+    set count [expr {[dict exists $supply_pins "$rail $side"] ? [dict get $supply_pins "$rail $side"] : 0}]
+    check {$count == 3} "$rail has $count pins on the $side end, not 3"
+  }
+}
+
+# ROUTING LAYERS
+# No signal wire above Metal5, and nothing at all on TopMetal2.
+set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
+set high_wires 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+          incr high_wires
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if {[$shape isVia]} {
+      continue
+    }
+    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      incr high_wires
+    }
+  }
+}
+check {$high_wires == 0} "$high_wires wires lie above $top_signal_layer or on TopMetal2"
+
+# SCAN CHAINS
+set scan_masters [dict values $scan_twins]
+set domain_of [dict create]
+foreach clock {clk_core clk_cfg} {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set domain_of [[sta::sta_to_db_inst $cell] getId] $clock
+  }
+}
+set flop_count 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $scan_masters} {
+    incr flop_count
+  } elseif {[dict exists $scan_twins [$master getName]]} {
+    incr plain_flops
+  }
+}
+check {$plain_flops == 0} "$plain_flops flops are not scan flops"
+check {$flop_count > 0} "the design has no scan flops"
+
+# The sinks of a scan net, followed through buffers, delay cells and inverters. Each sink
+# carries the number of inversions on its way, which repair keeps even.
+proc follows {master} {
+  foreach pattern {sg13g2_buf_* sg13g2_dlygate* sg13g2_inv_*} {
+    if {[string match $pattern $master]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_sinks {net} {
+  set sinks {}
+  set nets [list [list $net 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net inversions
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out\[*\]} [$bterm getName]]} {
+        lappend sinks [list port [$bterm getName] $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$master in $::scan_masters && $pin eq "SCD"} {
+        lappend sinks [list flop $inst $inversions]
+      } elseif {$master eq $::lockup_master && $pin eq "D"} {
+        lappend sinks [list lockup $inst $inversions]
+      } elseif {[follows $master]} {
+        set next [expr {$inversions + [string match sg13g2_inv_* $master]}]
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [list [$output getNet] $next]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set chained 0
+set chain_lengths {}
+for {set chain 0} {$chain < $chain_target} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    check 0 "chain $chain has no scan_in port"
+    continue
+  }
+  set net [$scan_in getNet]
+  set length 0
+  set domain ""
+  set last ""
+  set latched 0
+  set ended 0
+  while {1} {
+    set sinks [scan_sinks $net]
+    if {[llength $sinks] != 1} {
+      check 0 "chain $chain breaks after [expr {$last eq {} ? {scan_in} : [$last getName]}] with [llength $sinks] scan loads"
+      break
+    }
+    lassign [lindex $sinks 0] kind item inversions
+    check {$inversions % 2 == 0} "chain $chain inverts on its way to [expr {$kind eq {port} ? $item : [$item getName]}]"
+    if {$kind eq "port"} {
+      check {$item eq "scan_out\[$chain\]"} "chain $chain ends on port $item"
+      set ended 1
+      break
+    }
+    if {$kind eq "lockup"} {
+      set latched 1
+      set net [[$item findITerm Q] getNet]
+      continue
+    }
+    set next_domain [expr {[dict exists $domain_of [$item getId]] ? [dict get $domain_of [$item getId]] : "none"}]
+    check {$next_domain ne "none"} "chain $chain passes [$item getName], which has no clock"
+    if {$domain ne "" && $next_domain ne $domain} {
+      check {$latched} "chain $chain changes from $domain to $next_domain without a lockup latch"
+    }
+    set domain $next_domain
+    set latched 0
+    set last $item
+    incr length
+    if {$length > $flop_count} {
+      check 0 "chain $chain loops"
+      break
+    }
+    set net [[$item findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      check 0 "chain $chain ends at [$item getName], whose Q is open"
+      break
+    }
+  }
+  if {$ended} {
+    check {$length > 0} "chain $chain holds no flop"
+    if {$last ne ""} {
+      check {![string match $synchronizer_pattern [$last getName]]} \
+        "chain $chain ends on synchronizer flop [$last getName]"
+    }
+  }
+  incr chained $length
+  lappend chain_lengths $length
+}
+check {$chained == $flop_count} "the chains hold $chained of $flop_count scan flops"
+
+# The scan enable must reach every scan flop through a buffer tree, in its own polarity.
+set enable_sinks 0
+set enable_inverted 0
+set enable_fanout 0
+set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
+while {[llength $nets]} {
+  lassign [lindex $nets 0] net inversions
+  set nets [lrange $nets 1 end]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[[$iterm getMTerm] getName] eq "SCE" && $master in $scan_masters} {
+      incr enable_sinks
+      if {$inversions % 2} {
+        incr enable_inverted
+      }
+    } elseif {[follows $master]} {
+      set next [expr {$inversions + [string match sg13g2_inv_* $master]}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [list [$output getNet] $next]
+        }
+      }
+    }
+  }
+  set enable_fanout [expr {max($enable_fanout, $loads)}]
+}
+check {$enable_inverted == 0} "$enable_inverted scan flops see scan_en inverted"
+check {$enable_sinks == $flop_count} "scan_en reaches $enable_sinks of $flop_count scan flops"
+check {$enable_fanout <= $fanout_limit} "a scan_en tree net has $enable_fanout loads, over $fanout_limit"
+
+# RESULT
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%, %d cells" \
+  $core_width $core_height [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $utilization $cell_count]
+if {[llength $chain_lengths]} {
+  puts "scan: $chained flops in [llength $chain_lengths] chains of [tcl::mathfunc::min {*}$chain_lengths]\
+    to [tcl::mathfunc::max {*}$chain_lengths], scan_en fanout at most $enable_fanout"
+}
+puts "[expr {$checks - [llength $failures]}] passed, [llength $failures] failed"
+if {[llength $failures]} {
+  error "floorplan check failed"
+}

@@ -1,0 +1,152 @@
+# LIBRARIES
+set design masthead_enc
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set build_dir $::env(FLOW_BUILD)
+set flow_dir [file dirname [file normalize [info script]]]
+
+# Sign-off reads the platform's technology LEF, whose via rules the grid's vias must name.
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set tile_buffer_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set state_memory_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_lefs [list \
+  $kit_dir/libs.ref/sg13g2_sram/lef/$tile_buffer_master.lef \
+  $kit_dir/libs.ref/sg13g2_sram/lef/$state_memory_master.lef]
+set slow_libs [list \
+  $kit_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_dir/libs.ref/sg13g2_sram/lib/${tile_buffer_master}_slow_1p08V_125C.lib \
+  $kit_dir/libs.ref/sg13g2_sram/lib/${state_memory_master}_slow_1p08V_125C.lib]
+
+# The repair must never pick the bus keeper or a clock gate.
+set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
+
+# FLOORPLAN
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set target_utilization 0.52
+set aspect_ratio 4.5
+# Die margin around the core, on the signal track grid of both directions.
+set core_margin_x 9.60
+set core_margin_y 11.34
+# First estimate of the core width, for which the macro x positions below were drawn.
+set plan_core_width 4200.0
+
+# TRACKS
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# MACROS
+set tile_buffer_x0 173.6
+set state_memory_x0 316.7
+set strip_pair_step 1050.0
+# Back-to-back pairs keep this gap, since NWell and Metal2 of both macros reach the shared edge.
+set pair_gap 2.0
+set macro_halo 6.0
+set macro_pin_halo 12.0
+# Partial blockage in front of every macro pin edge, so that its pin escapes stay routable.
+set pin_channel_depth 24.0
+set pin_channel_density 0.5
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal4
+set pin_window 240.0
+
+# POWER GRID
+set supply_voltage 1.2
+set grid_power_mw 150.0
+set grid_power_factor 1.25
+set ir_drop_limit_pct 2.0
+set trunk_width_vdd 120.0
+set trunk_width_vss 120.0
+set trunk_gap 5.0
+set strap_width 16.0
+set strap_pitch 150.0
+set strap_offset 30.0
+set rail_width 0.44
+set tie_width 6.0
+set tie_margin 2.0
+set supply_pin_height 20.0
+set supply_pin_depth 6.0
+set supply_pins_per_end 3
+set stack_max_columns 4
+
+# SCAN
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_chain_count 16
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+# Flops of the reset synchronizers, which no chain may end on.
+set synchronizer_pattern {*sync*}
+
+# PLACEMENT
+set place_density 0.62
+
+# ROUTING
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# COMMON STEPS
+proc read_libraries {} {
+  foreach lef [concat [list $::tech_lef $::cell_lef] $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+proc read_stage {stage} {
+  read_libraries
+  read_db $::build_dir/$stage.odb
+}
+
+proc save_stage {stage} {
+  write_db $::build_dir/$stage.odb
+  write_def $::build_dir/$stage.def
+}
+
+proc set_wire_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  set_routing_layers -signal $::signal_layer_min-$::signal_layer_max
+}
+
+# Span in y, in the master's own frame, that every Metal4 shape of a supply pin covers.
+proc pin_band {master_name pin_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set low -1e9
+  set high 1e9
+  foreach mpin [[$master findMTerm $pin_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set low [expr {max($low, [to_um [$box yMin]])}]
+      set high [expr {min($high, [to_um [$box yMax]])}]
+    }
+  }
+  if {$low >= $high} {
+    error "$master_name $pin_name has no common span"
+  }
+  return [list $low $high]
+}
+
+proc to_um {value} {
+  return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Rounded to the 5 nm manufacturing grid.
+proc to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron] / 5.0) * 5}]
+}
+
+proc core_box {} {
+  set box [[ord::get_db_block] getCoreArea]
+  return [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
