@@ -1,6 +1,6 @@
 // Top level of the sparse-frame entropy encoder.
 module masthead_enc #(
-  parameter int MERGE_DEPTH = 16
+  parameter int MERGE_DEPTH = 8
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
