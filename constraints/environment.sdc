@@ -1,0 +1,4 @@
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports -filter "direction == output" {s_axil_* scan_out*}]

@@ -1,0 +1,84 @@
+include = "signoff/masthead_enc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/masthead_enc.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The forwarded AXI4-Lite clock captures the register outputs at the fabric, so
+# it is held to the same period and uncertainty as clk_cfg, which it copies.
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func", "bist"]
+period_ns = 14.284
+uncertainty_ns = [0.05, 0.43]
+
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.43]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func", "bist"]
+reason = "asynchronous reset pins, each retimed by a two-flop synchronizer on clk_core before it drives the clears of its domain"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "the tester holds both resets released while the chains shift, and test_mode then routes the pins past the synchronizers"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "only aligned 32-bit accesses are defined, so the two low address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]",
+  "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]",
+  "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]",
+  "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]",
+  "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]",
+  "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+]
+reason = "the command bits 0 to 2 of CONTROL are the only writable bits, so the other write data bits and the strobes of bytes 1 to 3 are never read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between the clk_core and clk_cfg registers"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after placement, and scan_out is tied low in the RTL"
