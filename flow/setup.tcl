@@ -8,6 +8,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 # Sign-off reads the platform's technology LEF, whose via rules the grid's vias must name.
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set rc_rules $platform_dir/rcx_patterns.rules
 set tile_buffer_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set state_memory_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_lefs [list \
@@ -17,6 +18,10 @@ set slow_libs [list \
   $kit_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_dir/libs.ref/sg13g2_sram/lib/${tile_buffer_master}_slow_1p08V_125C.lib \
   $kit_dir/libs.ref/sg13g2_sram/lib/${state_memory_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+  $kit_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/libs.ref/sg13g2_sram/lib/${tile_buffer_master}_fast_1p32V_m55C.lib \
+  $kit_dir/libs.ref/sg13g2_sram/lib/${state_memory_master}_fast_1p32V_m55C.lib]
 
 # The repair must never pick the bus keeper or a clock gate.
 set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
@@ -90,10 +95,36 @@ set synchronizer_pattern {*sync*}
 # PLACEMENT
 set place_density 0.62
 
+# CLOCK TREE
+set trunk_cell sg13g2_buf_16
+set tap_cell sg13g2_buf_8
+set cluster_size 8
+set tree_max_skew 0.15
+# Taps sit this far south of the lower tile buffer of their pair, clear of its pin channel.
+set tap_clearance 20.0
+set macro_buffer_clearance 8.0
+# Hold into the SRAMs needs margin beyond the extracted figure.
+set hold_margin 0.1
+
 # ROUTING
 set signal_layer_min Metal2
 set signal_layer_max Metal5
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The trunk nets, which reach no register, keep to the two upper signal layers.
+set clock_layer_min Metal4
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+# Setup and hold at global route must lie within this share of the period.
+set routing_slack_budget 0.05
+set route_time_limit 4500
+
+# FINISH
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set stdcell_gds $kit_dir/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+set macro_gds [list \
+  $kit_dir/libs.ref/sg13g2_sram/gds/$tile_buffer_master.gds \
+  $kit_dir/libs.ref/sg13g2_sram/gds/$state_memory_master.gds]
+set layer_map $platform_dir/sg13g2.map
 
 # COMMON STEPS
 proc read_libraries {} {
@@ -107,6 +138,25 @@ proc read_libraries {} {
 
 proc read_stage {stage} {
   read_libraries
+  read_db $::build_dir/$stage.odb
+}
+
+# Both corners in one session, for the repairs after the tree.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lef [concat [list $::tech_lef $::cell_lef] $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc read_corner_stage {stage} {
+  read_corner_libraries
   read_db $::build_dir/$stage.odb
 }
 

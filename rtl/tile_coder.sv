@@ -661,10 +661,10 @@ module tile_coder (
   end
 
   // CHECKS
-  start_only_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !tile_start || coder_idle);
-  interval_stays_normal: assert property (@(posedge clk) disable iff (!rst_n) !update_valid || interval_next[15]);
-  idle_step_adds_nothing: assert property (@(posedge clk) disable iff (!rst_n) code_valid || (code_shift == 4'd0 && code_add == 16'd0));
-  last_word_waits: assert property (@(posedge clk) disable iff (!rst_n) !(run && pack_end && total == 3'd0) || hold_valid);
-  no_word_lost: assert property (@(posedge clk) disable iff (!rst_n) !(run && hold_load && hold_valid) || taken);
+  start_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !tile_start || coder_idle);
+  interval_stays_normal: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !update_valid || interval_next[15]);
+  idle_step_adds_nothing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) code_valid || (code_shift == 4'd0 && code_add == 16'd0));
+  last_word_waits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(run && pack_end && total == 3'd0) || hold_valid);
+  no_word_lost: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(run && hold_load && hold_valid) || taken);
 
 endmodule

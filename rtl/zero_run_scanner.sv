@@ -410,8 +410,8 @@ module zero_run_scanner (
   end
 
   // CHECKS
-  start_only_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !tile_start || scan_idle);
-  no_word_left_at_start: assert property (@(posedge clk) disable iff (!rst_n) !tile_start || (!head_valid && words_held == 3'd0));
-  queue_never_overflows: assert property (@(posedge clk) disable iff (!rst_n) !queue_push || symbol_room);
+  start_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !tile_start || scan_idle);
+  no_word_left_at_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !tile_start || (!head_valid && words_held == 3'd0));
+  queue_never_overflows: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !queue_push || symbol_room);
 
 endmodule
