@@ -267,6 +267,8 @@ Registers
      - the distributor is inside a frame
 
 Every core-domain register and bit reads as its reset value while the core is in reset.
+``BUSY``, ``CLEAR_PENDING`` and ``BIST_PENDING`` then read 0 too, and commands that wait
+for the release show only in ``CONTROL``.
 
 Requests that meet
 ------------------

@@ -163,11 +163,12 @@ The distributor follows a frame by its line and beat counters.
   and count one long-line error.
 - A frame ends after line 511. While no frame is open (after the core reset or after line
   511), beats without ``tuser`` are accepted and dropped, and each run of them counts one
-  error.
+  error. A run ends only at the next frame start, not at a gap in the stream.
 - A ``tuser`` while a frame is open, other than at line 0, beat 0, cuts the frame. The band
   in progress is committed with what was written, and every later band is committed as an
   empty tile, before the ``tuser`` beat is accepted as the new frame's first beat. This
-  counts a cut-frame error. Unwritten words of the band in progress lie after its last
+  counts a cut-frame error. The new frame starts, and ``FRAME_COUNT`` counts it, only once
+  the empty bands are committed, which can take some hundreds of cycles. Unwritten words of the band in progress lie after its last
   non-zero count, so they are never read.
 
 Some corners follow from these rules and are stated to avoid doubt:
