@@ -19,22 +19,74 @@
     "rtl/masthead_enc.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 7.142, "target_ns": 7.142}],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "masthead_enc_tb",
-    "files": ["tb/masthead_enc_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/masthead_enc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=dense"]
+    "plusargs": [
+      "+test=workload",
+      "+test=dense",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=registers",
+      "+test=bist_midframe",
+      "+test=clear_midframe",
+      "+test=malformed",
+      "+test=vectors",
+      "+test=both_resets"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/masthead_enc.py",
-  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_frame_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["ITU-T T.800 (JPEG 2000 image coding system: core coding system), Annex C", "Design of Entropy Encoder for JPEG using VHDL", "An efficient hardware implementation of parallel EBCOT algorithm for JPEG 2000"]}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ITU-T T.800 (JPEG 2000 image coding system: core coding system), Annex C",
+      "Design of Entropy Encoder for JPEG using VHDL",
+      "An efficient hardware implementation of parallel EBCOT algorithm for JPEG 2000"
+    ]
+  }
 }
