@@ -2,6 +2,7 @@ FLOW_BUILD := build/flow
 EQUIV_NETLIST := $(FLOW_BUILD)/place.v
 
 include tools/tools.mk
+include tools/checks.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -16,12 +17,21 @@ FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/macr
   flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
 PLACE_INPUTS := $(FLOW_BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/pins.tcl \
   flow/scan_stitch.tcl $(sort $(wildcard constraints/*.sdc))
+CLOCK_INPUTS := $(FLOW_BUILD)/place.def flow/setup.tcl flow/clock.tcl $(sort $(wildcard constraints/*.sdc))
+ROUTE_INPUTS := $(FLOW_BUILD)/clock.def flow/setup.tcl flow/route.tcl $(sort $(wildcard constraints/*.sdc))
+ECO_INPUTS := $(FLOW_BUILD)/route.def flow/setup.tcl flow/eco.tcl $(sort $(wildcard constraints/*.sdc))
+FINISH_INPUTS := $(FLOW_BUILD)/eco.def flow/setup.tcl flow/finish.tcl flow/gds_merge.py
 
-.PHONY: synth floorplan place cts route finish picture check-floorplan FORCE
+.PHONY: synth floorplan place cts clock-report route eco finish handoff picture check-floorplan FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/floorplan.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/clock.odb $(FLOW_BUILD)/clock_tree.rpt
+clock-report: $(FLOW_BUILD)/clock_tree.rpt
+route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
+finish: $(FLOW_BUILD)/final.gds
 
 # INPUT DIGESTS
 # A stage runs again when the content of an input changes, or the thread count, never for a
@@ -38,6 +48,18 @@ $(FLOW_BUILD)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 $(FLOW_BUILD)/place.sha256: $(PLACE_INPUTS) FORCE
 	$(digest)
 
+$(FLOW_BUILD)/clock.sha256: $(CLOCK_INPUTS) FORCE
+	$(digest)
+
+$(FLOW_BUILD)/route.sha256: $(ROUTE_INPUTS) FORCE
+	$(digest)
+
+$(FLOW_BUILD)/eco.sha256: $(ECO_INPUTS) FORCE
+	$(digest)
+
+$(FLOW_BUILD)/final.sha256: $(FINISH_INPUTS) FORCE
+	$(digest)
+
 # STAGES
 define stage
 	@start=$$(date +%s); \
@@ -51,12 +73,72 @@ $(FLOW_BUILD)/floorplan.odb $(FLOW_BUILD)/floorplan.def &: $(FLOW_BUILD)/floorpl
 $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v &: $(FLOW_BUILD)/place.sha256
 	$(call stage,place)
 
-cts route finish:
-	@echo "The $@ stage is not built yet: the flow ends after placement." >&2
-	@exit 1
+$(FLOW_BUILD)/clock.odb $(FLOW_BUILD)/clock.def &: $(FLOW_BUILD)/clock.sha256
+	$(call stage,clock)
+
+$(FLOW_BUILD)/clock_tree.rpt: $(FLOW_BUILD)/clock.def flow/clock_report.tcl
+	REPORT_STAGE=clock REPORT_FILE=$@.new $(PNR) flow/clock_report.tcl
+	mv $@.new $@
+
+# The route stage saves the global route as groute, and stops there unless timing is nearly
+# met.
+$(FLOW_BUILD)/route.odb $(FLOW_BUILD)/route.def &: $(FLOW_BUILD)/route.sha256
+	$(call stage,route)
+
+$(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco.def &: $(FLOW_BUILD)/eco.sha256
+	$(call stage,eco)
+
+$(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_BUILD)/final.sha256
+	$(call stage,finish)
+
+# GDS
+MERGE_ENV = MERGE_DEF=$(FLOW_BUILD)/final.def MERGE_GDS=$(FLOW_BUILD)/final.gds.new MERGE_TOP=$(TOP) \
+  MERGE_LEFS="$(PLATFORM_LEFS) $(MACRO_LEFS)" MERGE_CELL_GDS="$(CELL_GDS)" MERGE_LAYER_MAP=$(LAYER_MAP)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+PLATFORM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
+CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
+  $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
+LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds_merge.py
+	$(MERGE_ENV) $(PYTHON_EXE) flow/gds_merge.py
+	mv $@.new $@
+
+# HAND-OFF VIEWS
+HANDOFF := build/handoff
+MODES := func bist shift
+CORNERS := slow fast
+HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef \
+  $(foreach mode,$(MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
+
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF)/$(TOP).gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(FLOW_BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP)_%.sdc: $(FLOW_BUILD)/final.def flow/handoff.tcl $(sort $(wildcard constraints/*.sdc))
+	@mkdir -p $(@D)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* $(PNR) flow/handoff.tcl
+
+$(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_func.sdc
+
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(FLOW_BUILD)/final.def flow/handoff_corner.tcl \
+    $(HANDOFF)/$(TOP)_func.sdc
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* $(PNR) flow/handoff_corner.tcl
 
 # PICTURE
-picture: $(FLOW_BUILD)/place.def
+# The routed layout once it exists, else the placement.
+PICTURE_DEF := $(firstword $(wildcard $(FLOW_BUILD)/final.def) $(FLOW_BUILD)/place.def)
+picture: $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=960 \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl
 
