@@ -1,0 +1,60 @@
+# Uses the variables and design_field of tools/tools.mk.
+
+CHECK_BUILD := build/checks
+
+# The output of a step goes to its log and then to the terminal, and the step keeps its exit status.
+logged = status=0; $(2) > $(1) 2>&1 || status=$$?; cat $(1); exit $$status
+
+CHECK_SIM = poppy sim --threads $(THREADS) -nospecify -DFUNCTIONAL $(addprefix -v ,$(CELL_MODELS) $(MACRO_MODELS))
+
+.PHONY: check-reset-x check-scan check-current check-taps grid-currents
+
+# RESET
+RESET_X_RTL = $(RTL_FILES)
+
+check-reset-x:
+	@mkdir -p $(CHECK_BUILD)/reset_x
+	@$(call logged,$(CHECK_BUILD)/reset_x/sim.log,$(CHECK_SIM) --top reset_x_tb $(RESET_X_RTL) checks/reset_x_tb.sv +period_ns=$(CORE_PERIOD))
+	@grep -q '^RESET-X PASS' $(CHECK_BUILD)/reset_x/sim.log || { echo "FAIL no pass line in $(CHECK_BUILD)/reset_x/sim.log"; exit 1; }
+
+# SCAN SHIFT
+SCAN_NETLIST ?= build/flow/place.v
+SCAN_CHAINS := 16
+SCAN_PERIOD := 50.0
+
+check-scan:
+	@mkdir -p $(CHECK_BUILD)/scan
+	@$(call logged,$(CHECK_BUILD)/scan/trace.log,python3 checks/scan_chains.py $(SCAN_NETLIST) --top $(TOP) \
+	  --chains $(SCAN_CHAINS) --plusargs $(CHECK_BUILD)/scan/chains.f --report $(CHECK_BUILD)/scan/chains.txt)
+	@$(call logged,$(CHECK_BUILD)/scan/sim.log,$(CHECK_SIM) --top scan_shift_tb $(SCAN_NETLIST) checks/scan_shift_tb.sv \
+	  -f $(CHECK_BUILD)/scan/chains.f +period_ns=$(SCAN_PERIOD))
+	@grep -q '^SCAN PASS' $(CHECK_BUILD)/scan/sim.log || { echo "FAIL no pass line in $(CHECK_BUILD)/scan/sim.log"; exit 1; }
+
+# SUPPLY CURRENT
+# Sign-off writes one current file per supply net for the layout it judges. The development
+# files of grid-currents come from the placed database at the grid's planned power instead.
+GRID_DEF ?= build/flow/final.def
+GRID_CURRENTS ?= build/signoff/$(TOP)/ir
+GRID_DB ?= build/flow/place.odb
+GRID_POWER_MW ?=
+GRID_POWER_FACTOR := 1.25
+CURRENT_LIMIT_SHARE := 0.70
+CHECK_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHECK_MACRO_LEFS = $(foreach macro,$(call design_field,d["macros"]),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+HANDOFF_TAPS := build/handoff/tap_current.txt
+
+grid-currents:
+	@mkdir -p $(CHECK_BUILD)/grid
+	@$(call logged,$(CHECK_BUILD)/grid/solve.log,FLOW_BUILD=$(dir $(GRID_DB)) FUNC_SDC=constraints/func.sdc \
+	  GRID_DB=$(GRID_DB) GRID_CURRENTS=$(CHECK_BUILD)/grid GRID_POWER_MW=$(GRID_POWER_MW) $(PNR) checks/grid_currents.tcl)
+
+check-current:
+	@mkdir -p $(CHECK_BUILD)
+	@$(call logged,$(CHECK_BUILD)/current_density.log,python3 checks/current_density.py --def $(GRID_DEF) \
+	  --tech-lef $(CHECK_TECH_LEF) $(addprefix --macro-lef ,$(CHECK_MACRO_LEFS)) --currents $(GRID_CURRENTS) \
+	  --power-factor $(GRID_POWER_FACTOR) --limit-share $(CURRENT_LIMIT_SHARE))
+
+check-taps:
+	@mkdir -p $(CHECK_BUILD)
+	@$(call logged,$(CHECK_BUILD)/tap_current.log,python3 checks/tap_current.py --def $(GRID_DEF) \
+	  --tech-lef $(CHECK_TECH_LEF) --currents $(GRID_CURRENTS) --power-factor $(GRID_POWER_FACTOR) --output $(HANDOFF_TAPS))
