@@ -1242,9 +1242,9 @@ module masthead_enc_tb;
   endtask
 
   task automatic run_vectors();
-    string names [4];
-    watchdog_cycles = 200000;
-    names = '{"frames_small", "flush_ff", "malformed", "dense_band"};
+    string names [5];
+    watchdog_cycles = 260000;
+    names = '{"frames_small", "flush_ff", "malformed", "dense_band", "byte_edges"};
     foreach (names[n]) begin
       phase = {"vector ", names[n]};
       load_vectors(names[n]);

@@ -120,11 +120,73 @@ def case_dense_band():
     return model.frame_beats(tiles), [tiles], []
 
 
+# Tiles in which one decision emits two bytes and the first of them is 0xFF or differs
+# from it in one bit, so that the coder's test for 0xFF between the two bytes is seen
+# with every near value. Each is the tile drawn at (seed, index) by near_ff_search().
+NEAR_FF_TILES = (
+    (0xFF, 100, 75), (0xFE, 100, 2055), (0xFD, 100, 2059), (0xFB, 100, 2336),
+    (0xF7, 101, 406), (0xEF, 100, 3002), (0xDF, 100, 1357), (0xBF, 102, 3630),
+    (0x7F, 100, 2800),
+)
+
+
+def near_ff_tile(rng):
+    return model.random_tile(rng, rng.uniform(0.002, 0.3), large_fraction=rng.uniform(0, 1))
+
+
+def two_byte_first_values(counts):
+    """First bytes of the decisions that emit two bytes, coded from the initial states."""
+    encoder = model.MqEncoder(model.initial_states())
+    values = set()
+    emitted = []
+    byte_out = encoder._byte_out
+
+    def counted_byte_out():
+        byte_out()
+        emitted.append(encoder.b)
+
+    encoder._byte_out = counted_byte_out
+    for context, decision in model.tile_decisions(counts):
+        emitted.clear()
+        encoder.encode(context, decision)
+        if len(emitted) == 2:
+            values.add(emitted[0])
+    return values
+
+
+def near_ff_search(seeds=range(100, 112), tiles_per_seed=4000):
+    """Slow: finds (seed, index) for each near value; run by hand, not by the generator."""
+    wanted = {0xFF} | {0xFF ^ (1 << bit) for bit in range(8)}
+    found = {}
+    for seed in seeds:
+        rng = random.Random(seed)
+        for index in range(tiles_per_seed):
+            for value in two_byte_first_values(near_ff_tile(rng)) & wanted:
+                found.setdefault(value, (seed, index))
+    return found
+
+
+def case_byte_edges():
+    rng = random.Random(4004)
+    tiles = sparse_frame(rng, 0.01, 0.04)
+    for slot, (value, seed, index) in enumerate(NEAR_FF_TILES):
+        replay = random.Random(seed)
+        for _ in range(index):
+            near_ff_tile(replay)
+        counts = near_ff_tile(replay)
+        if value not in two_byte_first_values(counts):
+            raise model.ModelError("tile (%d, %d) lost its two-byte 0x%02X" % (seed, index, value))
+        for strip in range(model.STRIPS):
+            tiles[strip][3 * slot + 1] = list(counts)
+    return model.frame_beats(tiles), [tiles], []
+
+
 CASES = {
     "frames_small": (case_frames_small, (0, 0, 0, 0, 2, 0)),
     "flush_ff": (case_flush_ff, (0, 0, 0, 0, 1, 0)),
     "malformed": (case_malformed, (1, 1, 1, 1, 2, 0)),
     "dense_band": (case_dense_band, (0, 0, 0, 0, 1, 0)),
+    "byte_edges": (case_byte_edges, (0, 0, 0, 0, 1, 0)),
 }
 
 
