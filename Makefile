@@ -31,7 +31,7 @@ cts: $(FLOW_BUILD)/clock.odb $(FLOW_BUILD)/clock_tree.rpt
 clock-report: $(FLOW_BUILD)/clock_tree.rpt
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
-finish: $(FLOW_BUILD)/final.gds
+finish: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final_clock_tree.rpt
 
 # INPUT DIGESTS
 # A stage runs again when the content of an input changes, or the thread count, never for a
@@ -78,6 +78,10 @@ $(FLOW_BUILD)/clock.odb $(FLOW_BUILD)/clock.def &: $(FLOW_BUILD)/clock.sha256
 
 $(FLOW_BUILD)/clock_tree.rpt: $(FLOW_BUILD)/clock.def flow/clock_report.tcl
 	REPORT_STAGE=clock REPORT_FILE=$@.new $(PNR) flow/clock_report.tcl
+	mv $@.new $@
+
+$(FLOW_BUILD)/final_clock_tree.rpt: $(FLOW_BUILD)/final.def flow/clock_report.tcl
+	REPORT_STAGE=final REPORT_FILE=$@.new $(PNR) flow/clock_report.tcl
 	mv $@.new $@
 
 # The route stage saves the global route as groute, and stops there unless timing is nearly
@@ -145,3 +149,23 @@ picture: $(PICTURE_DEF)
 # CHECKS
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) $(PNR) flow/check_floorplan.tcl
+
+# CONTINUOUS INTEGRATION
+# The flow runs through placement; the equivalence checker then proves the placed netlist
+# equal to the RTL, and the early sign-off holds the placed DEF's constraints to the limits.
+.PHONY: ci ci-model ci-function ci-flow
+ci: ci-model ci-function ci-flow
+
+ci-model:
+	python3 model/masthead_enc.py --self-test
+	python3 tests/cases/generate.py --check
+
+ci-function:
+	signoff run signoff/masthead_enc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci-flow: place
+	$(MAKE) equiv
+	$(MAKE) check-floorplan
+	$(MAKE) check-scan
+	$(MAKE) check-reset-x
+	signoff run signoff/masthead_enc.toml --early $(FLOW_BUILD)/place.def
