@@ -328,6 +328,35 @@ decision ahead needs no second lookup. C, CT and B form a second one-cycle loop 
 first, fed with the shift amount and the value to add to C. It emits at most two bytes per
 decision, with the carry into B and the 7-bit byte after 0xFF.
 
+Floorplan and power grid
+------------------------
+
+The floorplan, pin plan, clock tree and grid are described in ``floorplan.rst``. The main
+sizes follow.
+
+- The core is sized from the synthesized cells, with their scan growth, and the macros:
+  core area = (standard cells + macros) / 0.52, at 4.5:1 with the long axis east-west. At
+  RTL freeze this gives a core of 4,515.36 x 1,005.48 um (4.54 mm2) and a die of
+  4,534.56 x 1,028.16 um (4.66 mm2).
+- Tile buffers form four back-to-back pairs on the centre line, and the state memories sit
+  on the south and north edges, all with their pins towards the strip logic.
+- The sensor stream and ``clk_core`` are on the south edge at the centre, the output
+  stream on the north edge at the centre, and AXI4-Lite, ``cfg_clk``, ``rst_cfg_n`` and
+  the test ports on the west edge.
+- The clock tree has one root at the ``clk_core`` pin and a trunk along the long axis with
+  a tap for each pair column and one for the west end. ``clk_cfg`` is a gated branch of
+  the west tap. The SRAM clock pins hang on the taps, ahead of the registers that drive
+  their inputs, so that their input hold of 0.9 to 1.0 ns is met with few delay cells.
+- The grid is a comb on TopMetal1 (a VSS trunk along the south edge, a VDD trunk along the
+  north edge, interleaved fingers) with Metal5 ties across the macros' supply pins. No
+  other layer carries a strap. The rows under the trunks can reach only one rail, so they
+  hold no cells.
+- The grid is sized for 100 mW, the dense run's estimate of 76 mW with 30% for routed
+  wire, the tree's repairs and hold buffers. Its static drop is to stay within 1.6% per
+  rail at the dense run's power (2% at 1.25 times), and its current density under 70% of
+  the technology LEF's DC limit at 1.25 times. The peak current of each supply pin is
+  handed to the chip owner.
+
 Memories
 --------
 
