@@ -96,8 +96,6 @@ $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v &: $(FLOW_
 	$(call stage,finish)
 
 # GDS
-MERGE_ENV = MERGE_DEF=$(FLOW_BUILD)/final.def MERGE_GDS=$(FLOW_BUILD)/final.gds.new MERGE_TOP=$(TOP) \
-  MERGE_LEFS="$(PLATFORM_LEFS) $(MACRO_LEFS)" MERGE_CELL_GDS="$(CELL_GDS)" MERGE_LAYER_MAP=$(LAYER_MAP)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PLATFORM_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
@@ -106,6 +104,8 @@ CELL_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds \
   $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x32_c2_bm_bist.gds
 LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+MERGE_ENV := MERGE_DEF=$(FLOW_BUILD)/final.def MERGE_GDS=$(FLOW_BUILD)/final.gds.new MERGE_TOP=$(TOP) \
+  MERGE_LEFS="$(PLATFORM_LEFS) $(MACRO_LEFS)" MERGE_CELL_GDS="$(CELL_GDS)" MERGE_LAYER_MAP=$(LAYER_MAP)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds_merge.py
 	$(MERGE_ENV) $(PYTHON_EXE) flow/gds_merge.py
@@ -129,11 +129,15 @@ $(HANDOFF)/$(TOP).v: $(FLOW_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The abstract is written in the session of the func mode.
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_func.sdc &: $(FLOW_BUILD)/final.def flow/handoff.tcl \
+    $(sort $(wildcard constraints/*.sdc))
+	@mkdir -p $(@D)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=func $(PNR) flow/handoff.tcl
+
 $(HANDOFF)/$(TOP)_%.sdc: $(FLOW_BUILD)/final.def flow/handoff.tcl $(sort $(wildcard constraints/*.sdc))
 	@mkdir -p $(@D)
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* $(PNR) flow/handoff.tcl
-
-$(HANDOFF)/$(TOP).lef: $(HANDOFF)/$(TOP)_func.sdc
 
 $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(FLOW_BUILD)/final.def flow/handoff_corner.tcl \
     $(HANDOFF)/$(TOP)_func.sdc

@@ -160,6 +160,9 @@ The grid is a comb on TopMetal1 with Metal5 ties. TopMetal2 is not used.
   VDDARRAY tie must lie above the VSS trunk and the gap, so the macro is raised until the
   tie fits. A north memory takes its VSS tie low, below the VDD trunk, and is lowered until
   that tie fits.
+- Where a tie runs under a strap beside its macro, the rail stacks of the rows there would
+  put their TopVia1 cuts into the tie's own via array. Those stack arrays are removed (four
+  in this run), since the tie joins the rails on Metal5.
 - The grid script counts the macro supply pins that a Metal5 via reaches (48 of 48) and the
   ties that reach a strap (48 of 48), and stops if one is missing.
 
@@ -204,6 +207,11 @@ TopMetal1 has 0.021 ohm per square.
 The estimate is to be replaced by the dense run's power once it is measured. The static
 drop is then judged by sign-off, with the pins at the ends as the only sources.
 
+The kit's extra DRC rules allow TopMetal1 30 um wide without a slit (Slt.c.TM1), and both
+trunks break that rule as they stand. Each trunk is still to be built from stripes under
+30 um with gaps between them, and the drop estimate made again for the narrower metal
+(``runs/route_final.rst``).
+
 Scan
 ----
 
@@ -224,10 +232,13 @@ grid (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` and the like). SCE is joined t
 Placement and checks
 --------------------
 
-After stitching, the design is placed again, timing and routability driven, at a target
-density of 0.62. Repair runs at the slow corner with the ``func`` constraints and ideal
-clocks, and is followed by detailed placement. A global route then gives the congestion
-estimate. ``make picture`` draws ``doc/layout.png`` from the placed DEF.
+After stitching, every signal port gets a buffer of its own (``buffer_ports``, and a
+``sg13g2_buf_4`` for each port that it leaves out, such as the inputs under case analysis).
+The design is then placed again, timing and routability driven, at a target density of
+0.62. Repair runs at the slow corner with the ``func`` constraints and ideal clocks, and is
+followed by detailed placement. A global route then gives the congestion estimate.
+``make picture`` draws ``doc/layout.png`` from the final DEF once the design is routed,
+and from the placed DEF before that.
 
 ``make check-floorplan`` holds the placed design and the flow's settings to these targets:
 
@@ -242,3 +253,153 @@ estimate. ``make picture`` draws ``doc/layout.png`` from the placed DEF.
 - 16 chains from ``scan_in[i]`` to ``scan_out[i]`` that hold every scan flop, keep their
   polarity, change domain only through a lockup latch and end on no synchronizer flop
 - ``scan_en`` reaching every scan flop through a tree of at most eight loads a net
+
+Clock tree
+----------
+
+The tree is built by ``flow/clock.tcl`` on the placed design. We draw the trunk ourselves,
+because the block is 4.5 times as wide as it is tall and has one clock pin at the south
+centre. The tree builder only fills in the register trees below the taps. All trunk cells
+are found or placed by query from the macro positions, and are dont_touch, so that the
+repairs keep the balance.
+
+- ``clk_root`` (``sg13g2_buf_16``) sits beside the ``clk_core`` pin and drives
+  ``clk_trunk_centre`` on the centre line, in the gap between pairs 1 and 2.
+- The centre buffer drives two branch buffers on the centre line, one in the gap between
+  pairs 0 and 1 and one between pairs 2 and 3, about 1,160 um to either side.
+- Each branch buffer drives the taps of its two columns (``sg13g2_buf_8``). A column tap
+  sits at the column centre, just south of the pin channel of the lower tile buffer. The
+  west branch also drives the west tap, in the gap west of pair 0.
+- A column tap drives the register tree of its column (``clk_regs_k``) and two macro
+  branches, one for each band. A macro branch is a delay cell (``sg13g2_dlygate4sd3_1``)
+  and a buffer, which drives the six clock pins of the band's tile buffer and state memory.
+- The west tap drives a delay cell and the register tree of the west end. The delay cell
+  makes up for the shallow tree of its 206 sinks.
+- Registers and clock gates join the tap of the column in which they are placed. The column
+  boundaries lie at the gaps between pairs, and everything west of pair 0, with the
+  ``clk_cfg`` gate wherever it is placed, joins the west tap.
+- ``cfg_clk`` leaves through a buffer of its own, which the ``clk_cfg`` tree clocks like a
+  register.
+- The trunk nets, from the root to the outputs of the taps, are routed at double width and
+  spacing on Metal4 and Metal5.
+
+The tree builder runs twice. The first call builds the trees of the 337 gated nets, and the
+second those of the five tap register nets, so that it counts the latency behind each gate
+and clocks the gates that much earlier (``runs/cts_single_pass.rst``). Leaf clusters have at
+most eight loads, the fanout limit of the kit's Liberty, and the skew bound is 0.15 ns. A tap
+register net left with more than eight loads gets one more level of buffers, evenly for all
+its loads.
+
+The SRAM lead comes from the depth of the register trees against the macro branch. The
+registers of a column sit about 1.4 ns (slow corner) below their tap, and the macro branch
+takes about 0.8 ns, delay cell and buffer together, which leaves the 0.5 to 0.7 ns that the
+plan asks for. The delay cell was added after a run without it clocked the SRAMs 1.3 to
+1.5 ns early (``runs/cts_two_pass.rst``).
+
+After the tree, the flow sets ``clock_tree_built``, reads the constraints again so that the
+port budgets count from the mean register arrival, and repairs at both corners: slew and
+load, then setup, then hold with a margin of 0.1 ns. Both corners are loaded in one session,
+with the slow and fast Liberty of the cells and of both SRAMs.
+
+``make cts`` writes ``clock_tree.rpt`` from placement estimates, and ``make finish`` writes
+``final_clock_tree.rpt`` from the routed wires. ``flow/clock_report.tcl`` lists, for each
+clock, corner and tap, the register clock pins and their latency, and for every SRAM
+clock pin the lead on the registers that launch into it. It stops when it cannot read its
+database or finds no register or macro. From the routed design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow corner
+     - fast corner
+   * - trunk, pin to tap output
+     - 0.77 to 0.84 ns
+     - 0.34 to 0.37 ns
+   * - ``clk_core`` register latency
+     - 1.92 to 2.52 ns, mean 2.19 ns
+     - 0.85 to 1.11 ns, mean 0.96 ns
+   * - ``clk_core`` skew inside a column
+     - 0.15 to 0.20 ns
+     - 0.06 to 0.07 ns
+   * - ``clk_core`` skew over the block
+     - 0.60 ns
+     - 0.26 ns
+   * - ``clk_cfg`` register latency
+     - 2.49 to 2.52 ns
+     - 1.09 to 1.11 ns
+   * - SRAM lead on the launching registers
+     - 0.46 to 0.67 ns, mean 0.57 ns
+     - 0.20 to 0.31 ns
+
+The skew over the block is set by the west end, whose free-running registers come 0.6 ns
+before the ``clk_cfg`` registers behind the gate. Paths between the two groups are timed like
+any other, and the hold repair covers them. The SRAM hold of 0.9 to 1.0 ns at the slow corner is
+met by the lead and by hold buffers on the SRAM inputs, as the plan expects. These are most
+of the hold buffers below.
+
+Routing and finish
+------------------
+
+``flow/route.tcl`` routes the clock stage's database in one session, and saves the global
+route as ``groute`` before the detailed route.
+
+- Signals use Metal2 to Metal5 and nothing above. Global routing reduces the capacity of
+  Metal2 by 65%, Metal3 by 50% and Metal4 and Metal5 by 15%, which keeps the crowded lower
+  layers open for the detailed route.
+- ``repair_antennas`` with ``sg13g2_antennanp`` and a 30% margin runs on the global routes,
+  and ``check_antennas`` follows.
+- The stage stops after the global route if any gcell ends over its capacity, or if setup
+  or hold on the global routes misses by more than 5% of the period (0.357 ns), the budget
+  the plan sets before routing.
+- Hold is repaired again on the global routes with the 0.1 ns margin, and the detailed route
+  follows, on Metal2 to Metal5.
+
+``flow/eco.tcl`` reads the routed database and times it on extracted wires. Where setup,
+hold (under 0.05 ns), slew, load or fanout is missed, it repairs in an incremental global
+route session, places the new cells, routes the touched nets again and repeats the antenna
+repair if the new wires need it. ``flow/finish.tcl`` then adds the fill cells
+(``sg13g2_fill_1`` to ``sg13g2_fill_8``, no decap cells), and writes ``final.odb``,
+``final.def`` and ``final.v`` before any extraction. ``flow/gds_merge.py`` merges the DEF
+with the kit's layouts of the cells and both SRAMs in KLayout into ``final.gds``, with
+``masthead_enc`` as its only top cell, and stops if a master has no layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - global route overflow
+     - 0
+   * - setup WNS and hold at global route, after the hold repair
+     - +0.670 ns, +0.100 ns
+   * - router markers
+     - 0
+   * - setup WNS and hold on extracted wires, before the ECO
+     - +0.597 ns, +0.017 ns
+   * - setup WNS and hold after the ECO (704 hold buffers)
+     - +0.598 ns, +0.061 ns
+   * - hold buffers, clock stage, global route and ECO
+     - 2,452, 392 and 704
+   * - instances, macros included, fill cells not
+     - 70,841
+   * - fill cells
+     - 141,906
+   * - utilization, cells and macros over the core
+     - 56%
+   * - signal wire length
+     - 4.09 m, of which Metal2 0.90 m, Metal3 1.45 m, Metal4 0.69 m, Metal5 1.06 m
+
+The figures come from the extraction with the platform's rules, at both corners. Every stage
+hands an extraction to the timer through a SPEF, written and read back, because the
+extraction alone showed 0.5 ns of false hold misses (``runs/eco_first.rst``).
+
+Hand-off views
+--------------
+
+``make handoff`` writes ``build/handoff/``: the GDS, the routed netlist, a LEF abstract,
+the SDC of each mode as read on the routed design (with its port budgets against the
+routed tree), and for each corner a SPEF and a Liberty timing model. Each corner's model is
+written in a session with that corner's libraries alone, from the ``func`` SDC without its
+``set_driving_cell`` lines, since the driving cell would be counted into every arc. The
+platform's extraction rules hold a single model, so both SPEF files carry the same wires.

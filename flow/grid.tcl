@@ -199,6 +199,52 @@ proc extend_to_rails {net strap cut_low cut_high} {
   return $extensions
 }
 
+# OVERLAPPING TOP VIAS
+# Where a Metal5 tie runs under a strap beside its macro, the rail stacks of the rows there
+# put their TopVia1 cuts into the tie's own via array and break the cut spacing. The tie
+# joins those rails on Metal5 already, so the smaller array of each such pair is removed.
+proc via_rect {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set via_spacing [to_dbu 1.0]
+set removed_vias 0
+foreach net_name {VDD VSS} {
+  set by_strap [dict create]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] && [via_layers $box] eq "Metal5-TopMetal1"} {
+        dict lappend by_strap [$box xMin] $box
+      }
+    }
+  }
+  dict for {strap_x boxes} $by_strap {
+    set doomed [dict create]
+    set sorted [lsort -integer -index 1 [lmap box $boxes {list $box [$box yMin]}]]
+    for {set i 0} {$i < [llength $sorted]} {incr i} {
+      set first [lindex $sorted $i 0]
+      lassign [via_rect $first] ax0 ay0 ax1 ay1
+      for {set j [expr {$i + 1}]} {$j < [llength $sorted]} {incr j} {
+        set second [lindex $sorted $j 0]
+        lassign [via_rect $second] bx0 by0 bx1 by1
+        if {$by0 > $ay1 + $via_spacing} {
+          break
+        }
+        if {$bx0 > $ax1 + $via_spacing || $bx1 < $ax0 - $via_spacing} {
+          continue
+        }
+        set area_a [expr {($ax1 - $ax0) * ($ay1 - $ay0)}]
+        set area_b [expr {($bx1 - $bx0) * ($by1 - $by0)}]
+        dict set doomed [expr {$area_a < $area_b ? $first : $second}] 1
+      }
+    }
+    foreach box [dict keys $doomed] {
+      odb::dbSBox_destroy $box
+      incr removed_vias
+    }
+  }
+}
+puts "grid: $removed_vias rail stack TopVia1 arrays removed under Metal5 ties"
+
 set trimmed 0
 set extensions 0
 foreach {net_name keep_low keep_high cut_low cut_high} [list \

@@ -12,6 +12,50 @@ source $flow_dir/pins.tcl
 source $flow_dir/scan_stitch.tcl
 global_connect
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own between the pin and its register.
+# buffer_ports leaves out the inputs under case analysis, which get theirs here. The clock
+# ports get theirs with the tree.
+buffer_ports
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+}
+set added_port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match sg13g2_buf_* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+  set name "port_buffer_[$bterm getName]"
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer_cell] [string map {[ _ ] _} $name]]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block "[$buffer getName]_net"]
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  incr added_port_buffers
+}
+puts "place: $added_port_buffers port buffers beside those of buffer_ports"
+global_connect
+
 # PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 

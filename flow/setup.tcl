@@ -94,10 +94,12 @@ set synchronizer_pattern {*sync*}
 
 # PLACEMENT
 set place_density 0.62
+set port_buffer_cell sg13g2_buf_4
 
 # CLOCK TREE
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_8
+set clock_delay_cell sg13g2_dlygate4sd3_1
 set cluster_size 8
 set tree_max_skew 0.15
 # Taps sit this far south of the lower tile buffer of their pair, clear of its pin channel.
@@ -116,15 +118,12 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 # Setup and hold at global route must lie within this share of the period.
 set routing_slack_budget 0.05
-set route_time_limit 4500
+# The routed ECO repairs hold to a smaller margin than the earlier stages, since it works on
+# extracted wires. A margin of 0.1 ns there cost six hold buffers for each endpoint.
+set eco_hold_margin 0.05
 
 # FINISH
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-set stdcell_gds $kit_dir/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
-set macro_gds [list \
-  $kit_dir/libs.ref/sg13g2_sram/gds/$tile_buffer_master.gds \
-  $kit_dir/libs.ref/sg13g2_sram/gds/$state_memory_master.gds]
-set layer_map $platform_dir/sg13g2.map
 
 # COMMON STEPS
 proc read_libraries {} {
@@ -163,6 +162,13 @@ proc read_corner_stage {stage} {
 proc save_stage {stage} {
   write_db $::build_dir/$stage.odb
   write_def $::build_dir/$stage.def
+}
+
+# The extraction reaches the timer through a SPEF, written and read back.
+proc extract_for_timing {name} {
+  extract_parasitics -ext_model_file $::rc_rules
+  write_spef $::build_dir/$name.spef
+  read_spef $::build_dir/$name.spef
 }
 
 proc set_wire_parasitics {} {

@@ -2,3 +2,14 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
 synth_first,008719c,synthesis,0.20,0.00,,,,2298998,59097,"MERGE_DEPTH 16, slack estimated by synthesis (raw -0.90 ns), macros counted in area and cells"
 synth_depth8,6fcc5d7,synthesis,0.25,0.00,,,,2172950,55081,"MERGE_DEPTH 8, slack estimated by synthesis (raw -0.97 ns), macros counted in area and cells"
 place_first,008719c,placement,0.816,0.000,,0,,,69216,"MERGE_DEPTH 16, ideal clocks, 53.3% utilization"
+cts_single_pass,6fcc5d7,clock,0.185,0.000,0.100,,,2674089,73875,"MERGE_DEPTH 16 placement, placement estimates, one tree-builder call, skew inside a column 0.74 to 0.83 ns, 1,472 hold buffers"
+cts_two_pass,6fcc5d7,clock,0.143,0.000,0.100,,,2740126,76206,"gated trees first, skew inside a column 0.12 to 0.17 ns, SRAM lead 1.26 to 1.51 ns, 2,280 hold buffers"
+cts_delay_cells,831e0ba,clock,0.615,0.000,0.100,,,2762731,,"delay cells on the macro branches and the west tap, SRAM lead 0.54 to 0.93 ns estimated, 2,743 hold buffers, cells not counted"
+route_first,831e0ba,global route,0.737,0.000,-0.033,3,48,2527342,,"MERGE_DEPTH 8, overflow is over the adjusted capacity with free tracks, 48 TopVia1 markers in the grid, cells not counted"
+route_grid,831e0ba,global route,0.737,0.000,-0.033,3,0,2527342,,"rail stack arrays under the Metal5 ties removed, routed clean, cells not counted"
+eco_first,831e0ba,final,1.118,0.000,-0.528,,0,2528430,,"extraction not handed to the timer, so these figures are wrong, cells not counted"
+eco_timer,f63c57b,final,0.743,0.000,0.116,,0,2545914,,"timed on extraction for the timer, ECO added 2,236 hold buffers; sign-off slack 57/57 and routing 6/6 passed, electrical failed on port buffers"
+port_buffers,f63c57b,final,0.548,0.000,0.110,,0,2543390,,"a buffer on every port, cfg_clk through its own buffer; fanout 9 on clk_regs_west, cells not counted"
+tap_fanout,1ba01bd,final,0.602,0.000,0.110,,0,2542955,72089,"tap nets over eight loads are split; ECO added 2,344 hold buffers; sign-off placement, grid, macros, antenna, electrical, slack, clocks and routing passed"
+groute_hold,3c537eb,final,0.598,0.000,0.110,0,0,2543880,72351,"hold repaired at global route (392 buffers), routed hold +0.017 ns before the ECO, ECO added 2,214 hold buffers at a 0.1 ns margin"
+route_final,3c537eb,final,0.598,0.000,0.061,0,0,2532076,70841,"ECO hold margin 0.05 ns (704 buffers); macros counted in area and cells, 141,906 fill cells not; wns and hold from the extraction read back as SPEF, worst of both corners; drc counts router markers, the kit deck found Slt.c.TM1 on both TopMetal1 trunks and did not finish"

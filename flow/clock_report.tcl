@@ -1,0 +1,163 @@
+source [file dirname [info script]]/setup.tcl
+
+# INPUTS
+set stage $::env(REPORT_STAGE)
+set report_file $::env(REPORT_FILE)
+if {![file readable $build_dir/$stage.odb]} {
+  error "no readable database $build_dir/$stage.odb"
+}
+read_corner_stage $stage
+read_sdc $::env(FUNC_SDC)
+set_wire_parasitics
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+if {[[ord::get_db_block] designIsRouted]} {
+  set parasitics extracted
+  extract_for_timing ${stage}_report
+} else {
+  set parasitics estimated
+  estimate_parasitics -placement
+}
+set block [ord::get_db_block]
+set corners {slow fast}
+
+# Latency of the rising edge at a pin, midway between early and late.
+proc rise_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  foreach line [split $text "\n"] {
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  error "no rising arrival at [get_full_name $pin] in the $corner corner"
+}
+
+# The tap whose register net a clock pin hangs from, found by walking up the drivers.
+proc tap_of {iterm} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return none
+    }
+    if {[regexp {^clk_regs_(\S+)_out$} [$net getName] -> tap]} {
+      return $tap
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return none
+    }
+    set inst [$driver getInst]
+    set next ""
+    foreach name {A CLK} {
+      set input [$inst findITerm $name]
+      if {$input ne "NULL"} {
+        set next $input
+      }
+    }
+    if {$next eq ""} {
+      return none
+    }
+    set iterm $next
+  }
+  return none
+}
+
+proc is_macro {inst} {
+  return [[[sta::sta_to_db_inst $inst] getMaster] isBlock]
+}
+
+proc summary {values} {
+  if {[llength $values] == 0} {
+    error "summary of an empty list"
+  }
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [lindex $sorted 0] $mean [lindex $sorted end]]
+}
+
+set out [open $report_file w]
+puts $out "Clock tree of $stage, $parasitics parasitics, rising edge, latency midway between early and late"
+puts $out ""
+
+# REGISTERS PER CLOCK
+puts $out [format "%-8s %-7s %-8s %6s %8s %8s %8s %8s" clock corner tap pins min_ns mean_ns max_ns skew_ns]
+foreach clock {clk_core clk_cfg} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    if {[is_macro [$pin instance]]} {
+      continue
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] == 0} {
+    error "no register clock pins on $clock"
+  }
+  set taps [dict create]
+  foreach pin $pins {
+    dict lappend taps [tap_of [sta::sta_to_db_pin $pin]] $pin
+  }
+  foreach corner $corners {
+    set all {}
+    foreach tap [lsort [dict keys $taps]] {
+      set values {}
+      foreach pin [dict get $taps $tap] {
+        lappend values [rise_arrival $pin $corner]
+      }
+      lassign [summary $values] low mean high
+      puts $out [format "%-8s %-7s %-8s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner $tap [llength $values] \
+        $low $mean $high [expr {$high - $low}]]
+      set all [concat $all $values]
+    }
+    lassign [summary $all] low mean high
+    puts $out [format "%-8s %-7s %-8s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner all [llength $all] \
+      $low $mean $high [expr {$high - $low}]]
+  }
+}
+puts $out ""
+
+# MACROS AGAINST THEIR LAUNCHING REGISTERS
+# The lead is the mean arrival at the registers that drive the macro's inputs, less the
+# arrival at its clock pin.
+puts $out [format "%-48s %-10s %-7s %8s %6s %8s %8s %8s" macro pin corner clock_ns regs reg_ns lead_ns lead_min]
+set macro_count 0
+foreach inst [get_cells -hierarchical *] {
+  if {![is_macro $inst]} {
+    continue
+  }
+  incr macro_count
+  set name [get_full_name $inst]
+  foreach port {A B} {
+    set clock_pin [get_pins -quiet $name/${port}_CLK]
+    if {[llength $clock_pin] == 0} {
+      continue
+    }
+    set inputs [get_pins -quiet [lmap pattern {ADDR* DIN* MEN WEN REN BM*} { string cat $name/${port}_ $pattern }]]
+    if {[llength $inputs] == 0} {
+      error "$name has no inputs on port $port"
+    }
+    set launch {}
+    foreach pin [get_fanin -to $inputs -startpoints_only] {
+      if {[get_property $pin is_register_clock] && ![is_macro [$pin instance]]} {
+        lappend launch $pin
+      }
+    }
+    if {[llength $launch] == 0} {
+      error "no register launches into $name port $port"
+    }
+    foreach corner $corners {
+      set macro_arrival [rise_arrival $clock_pin $corner]
+      set leads {}
+      foreach pin $launch {
+        lappend leads [expr {[rise_arrival $pin $corner] - $macro_arrival}]
+      }
+      lassign [summary $leads] lead_low lead_mean lead_high
+      puts $out [format "%-48s %-10s %-7s %8.3f %6d %8.3f %8.3f %8.3f" $name ${port}_CLK $corner $macro_arrival \
+        [llength $launch] [expr {$macro_arrival + $lead_mean}] $lead_mean $lead_low]
+    }
+  }
+}
+if {$macro_count == 0} {
+  error "no macros found"
+}
+close $out
+puts "clock report: $report_file"

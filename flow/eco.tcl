@@ -1,0 +1,65 @@
+source [file dirname [info script]]/setup.tcl
+read_corner_stage route
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+set_dont_use $dont_use_cells
+
+proc violations {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set fanout [sta::max_fanout_violation_count]
+  puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance, %d fanout violations" \
+    $setup $hold $slew $capacitance $fanout]
+  return [list $setup $hold [expr {$slew + $capacitance + $fanout}]]
+}
+
+# ROUTED TIMING
+extract_for_timing eco_before
+set report $build_dir/eco_timing.rpt
+puts "eco: before"
+lassign [violations] setup hold limits
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $report
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+
+# INCREMENTAL REPAIR
+# Each repair runs only where routed timing has lost its margin, so that the round touches as
+# few routed nets as it can.
+if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
+  global_route -start_incremental
+  if {$limits > 0} {
+    repair_design
+  }
+  if {$setup < 0} {
+    repair_timing -setup
+  }
+  if {$hold < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco_drc.rpt \
+    -bottom_routing_layer $signal_layer_min \
+    -top_routing_layer $signal_layer_max \
+    -verbose 1
+
+  # Rerouted nets can break antenna rules again.
+  set antenna_nets [check_antennas]
+  if {$antenna_nets > 0} {
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route -output_drc $build_dir/eco_drc.rpt \
+      -bottom_routing_layer $signal_layer_min \
+      -top_routing_layer $signal_layer_max \
+      -verbose 1
+  }
+  extract_for_timing eco_after
+  puts "eco: after"
+  violations
+} else {
+  puts "eco: routed timing and limits are met, the routed database is kept as it is"
+}
+save_stage eco

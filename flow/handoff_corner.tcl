@@ -1,0 +1,45 @@
+source [file dirname [info script]]/setup.tcl
+set corner $::env(HANDOFF_CORNER)
+set handoff_dir $::env(HANDOFF_DIR)
+
+# ONE CORNER
+# Each corner is written in a session of its own, since with several corners loaded every
+# view takes the slow clock to output.
+foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [set ${corner}_libs] {
+  read_liberty $lib
+}
+read_db $build_dir/final.odb
+
+# PARASITICS
+# The platform's rules hold one model, so both corners carry the same extracted wires.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $handoff_dir/${design}_$corner.spef
+read_spef $handoff_dir/${design}_$corner.spef
+
+# TIMING MODEL
+# The model is written without the driving cell of the inputs, which would be counted into
+# every arc.
+set sdc_in [open $handoff_dir/${design}_func.sdc]
+set sdc_text [read $sdc_in]
+close $sdc_in
+file mkdir $handoff_dir/scratch
+set model_sdc $handoff_dir/scratch/${design}_func_${corner}_model.sdc
+set sdc_out [open $model_sdc w]
+set dropped 0
+foreach line [split $sdc_text "\n"] {
+  if {[string match *set_driving_cell* $line]} {
+    incr dropped
+    continue
+  }
+  puts $sdc_out $line
+}
+close $sdc_out
+if {$dropped == 0} {
+  error "no set_driving_cell line found in $handoff_dir/${design}_func.sdc"
+}
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
