@@ -74,7 +74,15 @@ proc drive {driver loads} {
   }
 }
 
-set root [add_buffer clk_root $trunk_cell $port_x [expr {$core_y0 + 2 * $row_height}]]
+# The rows under the south trunk hold no cells, so the root goes two rows above its blockage.
+set free_y $core_y0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[to_um [$box yMin]] <= $core_y0} {
+    set free_y [expr {max($free_y, [to_um [$box yMax]])}]
+  }
+}
+set root [add_buffer clk_root $trunk_cell $port_x [expr {$free_y + 2 * $row_height}]]
 set centre [add_buffer clk_trunk_centre $trunk_cell [gap_centre 1] $centre_y]
 set branch_west [add_buffer clk_branch_west $trunk_cell [gap_centre 0] $centre_y]
 set branch_east [add_buffer clk_branch_east $trunk_cell [gap_centre 2] $centre_y]
@@ -194,6 +202,7 @@ foreach clock [all_clocks] {
     puts "clock: [$bterm getName] is driven by [$buffer getName]"
   }
 }
+puts "clock: [name_port_nets $block] port nets renamed after their ports"
 
 # TRUNK NETS
 [$root findITerm A] connect $port_net

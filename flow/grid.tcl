@@ -4,18 +4,75 @@ lassign [core_box] core_x0 core_y0 core_x1 core_y1
 set die_x1 [to_um [[$block getDieArea] xMax]]
 set die_y1 [to_um [[$block getDieArea] yMax]]
 
+# TRUNKS AND FINGERS
+# The VSS trunk lies along the south edge and the VDD trunk along the north edge, both on
+# TopMetal1 over the full die width. Each rail drops to the rows through vertical TopMetal1
+# fingers that hang from its own trunk and stop one gap short of the other trunk.
+set vss_trunk [list $trunk_edge_clearance [expr {$core_y0 + $trunk_width_vss}]]
+set vdd_trunk [list [expr {$core_y1 - $trunk_width_vdd}] [expr {$die_y1 - $trunk_edge_clearance}]]
+set vdd_finger_low [expr {[lindex $vss_trunk 1] + $trunk_gap}]
+set vss_finger_high [expr {[lindex $vdd_trunk 0] - $trunk_gap}]
+
+set fingers {}
+for {set x [expr {$core_x0 + $finger_offset}]} {$x + $finger_width / 2.0 < $core_x1} {set x [expr {$x + $finger_pitch / 2.0}]} {
+  set index [llength $fingers]
+  set x0 [expr {$x - $finger_width / 2.0}]
+  set x1 [expr {$x + $finger_width / 2.0}]
+  if {$index % 2 == 0} {
+    lappend fingers [list VDD $x0 $vdd_finger_low $x1 [lindex $vdd_trunk 0]]
+  } else {
+    lappend fingers [list VSS $x0 [lindex $vss_trunk 1] $x1 $vss_finger_high]
+  }
+}
+puts [format "grid: VSS trunk %.2f to %.2f, VDD trunk %.2f to %.2f, %d fingers of %.1f um" \
+  {*}$vss_trunk {*}$vdd_trunk [llength $fingers] $finger_width]
+
+# ROWS UNDER THE TRUNKS
+# A row under a trunk can reach only that trunk's rail. Such rows are taken out while the grid
+# is built, so that they get no Metal1 rails, and put back afterwards under a placement
+# blockage, so that the core outline keeps its size. A kept row has both rails on a finger of
+# each net, with room for the landing of the stack.
+set trunk_rows {}
+set south_rows_top $core_y0
+set north_rows_bottom $core_y1
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y0 [to_um [$box yMin]]
+  set y1 [to_um [$box yMax]]
+  if {$y0 < $vdd_finger_low + $stack_landing} {
+    set south_rows_top [expr {max($south_rows_top, $y1)}]
+  } elseif {$y1 > $vss_finger_high - $stack_landing} {
+    set north_rows_bottom [expr {min($north_rows_bottom, $y0)}]
+  } else {
+    continue
+  }
+  lappend trunk_rows [list [$row getName] [$row getSite] {*}[$row getOrigin] [$row getOrient] \
+    [$row getDirection] [$row getSiteCount] [$row getSpacing]]
+  odb::dbRow_destroy $row
+}
+puts [format "grid: %d rows under the trunks, kept rows from %.2f to %.2f" \
+  [llength $trunk_rows] $south_rows_top $north_rows_bottom]
+
 # IR ESTIMATE
-# Each trunk carries the whole current from both ends, each strap the share of its pitch.
+# A trunk carries its rail's current from both ends, a finger the current of its pitch from
+# one end, and a stack the rails of one pitch. The load is taken as uniform over the core.
 set sheet [[$tech findLayer TopMetal1] getResistance]
+set stack_resistance 0.0
+foreach cut_layer {Via1 Via2 Via3 Via4 TopVia1} {
+  set stack_resistance [expr {$stack_resistance + [[$tech findLayer $cut_layer] getResistance] / $stack_max_columns}]
+}
 set current [expr {$grid_power_mw * $grid_power_factor / 1000.0 / $supply_voltage}]
-set strap_current [expr {$current * $strap_pitch / ($core_x1 - $core_x0)}]
-foreach {rail width other} [list VDD $trunk_width_vdd $trunk_width_vss VSS $trunk_width_vss $trunk_width_vdd] {
+set density [expr {$current / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+set finger_length [expr {$vss_finger_high - $vdd_finger_low}]
+set finger_drop [expr {$sheet / $finger_width * $density * $finger_pitch * $finger_length * $finger_length / 2.0}]
+set stack_drop [expr {$density * $row_height * $finger_pitch * $stack_resistance}]
+foreach {rail trunk} [list VDD $vdd_trunk VSS $vss_trunk] {
+  set width [expr {[lindex $trunk 1] - [lindex $trunk 0]}]
   set trunk_drop [expr {$sheet * $current * $die_x1 / (8.0 * $width)}]
-  set strap_length [expr {$core_y1 - $core_y0 - $other - $trunk_gap}]
-  set strap_drop [expr {$sheet / $strap_width * $strap_current * $strap_length / 2.0}]
-  set drop_pct [expr {100.0 * ($trunk_drop + $strap_drop) / $supply_voltage}]
-  puts [format "grid: %s estimate at %.0f mA, trunk %.1f mV, strap %.1f mV, %.2f%% of the supply" \
-    $rail [expr {$current * 1000.0}] [expr {$trunk_drop * 1000.0}] [expr {$strap_drop * 1000.0}] $drop_pct]
+  set drop_pct [expr {100.0 * ($trunk_drop + $finger_drop + $stack_drop) / $supply_voltage}]
+  puts [format "grid: %s estimate at %.0f mA, trunk %.1f mV, finger %.1f mV, stack %.1f mV, %.2f%% of the supply" \
+    $rail [expr {$current * 1000.0}] [expr {$trunk_drop * 1000.0}] [expr {$finger_drop * 1000.0}] \
+    [expr {$stack_drop * 1000.0}] $drop_pct]
   if {$drop_pct > $ir_drop_limit_pct} {
     error "$rail drop estimate of [format %.2f $drop_pct]% is over $ir_drop_limit_pct%"
   }
@@ -30,42 +87,63 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# TRUNK BANDS
-# VDD straps stop short of the VSS trunk band and VSS straps short of the VDD trunk band.
-set vss_band_top [expr {$core_y0 + $trunk_width_vss + $trunk_gap}]
-set vdd_band_bottom [expr {$core_y1 - $trunk_width_vdd - $trunk_gap}]
+# TOPMETAL1 SHAPES
+# The grid generator draws a layer's straps only in its preferred direction and over the
+# full core, so trunks and fingers are drawn here and joined to the grid as existing wires.
+set top_layer [$tech findLayer TopMetal1]
+proc add_top_shape {net_name x0 y0 x1 y1} {
+  set net [$::block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  if {$swire eq ""} {
+    set swire [odb::dbSWire_create $net ROUTED]
+  }
+  odb::dbSBox_create $swire $::top_layer [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1] STRIPE
+}
+
+foreach {net_name trunk} [list VSS $vss_trunk VDD $vdd_trunk] {
+  add_top_shape $net_name $supply_lead_length [lindex $trunk 0] [expr {$die_x1 - $supply_lead_length}] [lindex $trunk 1]
+}
+foreach finger $fingers {
+  add_top_shape {*}$finger
+}
+define_pdn_grid -name top -existing
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
-  -spacing [expr {$strap_pitch / 2.0 - $strap_width}] -offset $strap_offset -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $stack_max_columns
 
 # MACRO TIES
-# Each macro gets a VDD tie across its VDD pins, one across its VDDARRAY pins and a VSS tie,
-# placed where straps of the same rail pass over it.
+# Each macro gets a VDD tie across its VDD pins, one across its VDDARRAY pins and a VSS tie.
+# A tie must lie where TopMetal1 of its own rail passes over it, so a VDD tie stays north of
+# the VSS trunk and a VSS tie south of the VDD trunk.
+set vdd_reach [list [expr {$vdd_finger_low + $tie_margin}] 1e9]
+set vss_reach [list -1e9 [expr {$vss_finger_high - $tie_margin}]]
+
 proc mirror_band {band height} {
   return [list [expr {$height - [lindex $band 1]}] [expr {$height - [lindex $band 0]}]]
 }
 
-proc clip_band {band low high} {
-  return [list [expr {max([lindex $band 0], $low)}] [expr {min([lindex $band 1], $high)}]]
+proc clip_band {band reach} {
+  set low [expr {max([lindex $band 0] + $::tie_margin, [lindex $reach 0])}]
+  set high [expr {min([lindex $band 1] - $::tie_margin, [lindex $reach 1])}]
+  return [list $low $high]
 }
 
 proc tie_centre {band name} {
-  set room [expr {[lindex $band 1] - [lindex $band 0]}]
-  if {$room < $::tie_width + 2 * $::tie_margin} {
+  if {[lindex $band 1] - [lindex $band 0] < $::tie_width} {
     error "no room for the $name tie in [format {%.2f %.2f} {*}$band]"
   }
   return [expr {round(([lindex $band 0] + [lindex $band 1]) * 50.0) / 100.0}]
 }
 
+set macro_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} {
     continue
   }
+  incr macro_count
   set name [$inst getName]
   set height [to_um [$master getHeight]]
   set bottom [to_um [[$inst getBBox] yMin]]
@@ -77,20 +155,21 @@ foreach inst [$block getInsts] {
     }
     dict set bands $pin [list [expr {$bottom + [lindex $band 0]}] [expr {$bottom + [lindex $band 1]}]]
   }
-  set vdd_centre [tie_centre [clip_band [dict get $bands VDD!] $vss_band_top 1e9] "$name VDD"]
-  set array_centre [tie_centre [clip_band [dict get $bands VDDARRAY!] $vss_band_top 1e9] "$name VDDARRAY"]
+  set vdd_centre [tie_centre [clip_band [dict get $bands VDD!] $vdd_reach] "$name VDD"]
+  set array_centre [tie_centre [clip_band [dict get $bands VDDARRAY!] $vdd_reach] "$name VDDARRAY"]
 
-  # The VSS tie takes the widest free span left between the two VDD ties.
-  set vss_band [clip_band [dict get $bands VSS!] -1e9 $vdd_band_bottom]
-  set clearance [expr {$tie_width / 2.0 + $tie_margin + $tie_width / 2.0}]
+  # The VSS tie takes the widest span of its band that keeps clear of both VDD ties.
+  set vss_band [clip_band [dict get $bands VSS!] $vss_reach]
+  set clearance [expr {$tie_width + $tie_margin}]
   set lower_tie [expr {min($vdd_centre, $array_centre)}]
   set upper_tie [expr {max($vdd_centre, $array_centre)}]
   set best {}
   set best_room 0
-  foreach {low high} [list [lindex $vss_band 0] [expr {$lower_tie - $clearance}] \
+  foreach {low high} [list -1e9 [expr {$lower_tie - $clearance}] \
                         [expr {$lower_tie + $clearance}] [expr {$upper_tie - $clearance}] \
-                        [expr {$upper_tie + $clearance}] [lindex $vss_band 1]] {
-    lassign [clip_band [list $low $high] {*}$vss_band] low high
+                        [expr {$upper_tie + $clearance}] 1e9] {
+    set low [expr {max($low, [lindex $vss_band 0])}]
+    set high [expr {min($high, [lindex $vss_band 1])}]
     if {$high - $low > $best_room} {
       set best_room [expr {$high - $low}]
       set best [list $low $high]
@@ -104,9 +183,9 @@ foreach inst [$block getInsts] {
   # The grid command matches instance names as patterns, so the escapes are escaped again.
   set grid "ties_[$inst getId]"
   set pattern [string map {\\ \\\\ [ \\[ ] \\]} $name]
-  define_pdn_grid -macro -name $grid -instances [list $pattern] -grid_over_boundary
-  foreach {net centre} [list VDD $vdd_centre VDD $array_centre VSS $vss_centre] {
-    add_pdn_stripe -grid $grid -layer Metal5 -width $tie_width -nets $net -number_of_straps 1 \
+  define_pdn_grid -macro -name $grid -instances [list $pattern]
+  foreach {net_name centre} [list VDD $vdd_centre VDD $array_centre VSS $vss_centre] {
+    add_pdn_stripe -grid $grid -layer Metal5 -width $tie_width -nets $net_name -number_of_straps 1 \
       -offset [expr {round(($centre - $bottom) * 100.0) / 100.0}] -pitch [expr {2 * $height}]
   }
   add_pdn_connect -grid $grid -layers {Metal4 Metal5}
@@ -115,9 +194,49 @@ foreach inst [$block getInsts] {
 
 pdngen
 
-# COMB
-# A trimmed strap keeps its stacks to Metal4 in the other trunk's band, and a Metal4 extension
-# joins them to the strap, so that the rows under each trunk get both rails.
+# ROWS BACK UNDER A BLOCKAGE
+foreach saved $trunk_rows {
+  odb::dbRow_create $block {*}$saved
+}
+create_blockage -region [list $core_x0 $core_y0 $core_x1 $south_rows_top]
+create_blockage -region [list $core_x0 $north_rows_bottom $core_x1 $core_y1]
+
+# SUPPLY PINS
+# Each end of a trunk holds its rail's pins, spread over the trunk's width. The trunk stops
+# short of the die edge, and a lead of pin height joins each pin to it. The IR solver models a
+# wide shape as a coarse mesh whose nodes can miss the pins, and it models a lead longer than
+# its height as a line through the pin.
+set pin_layer [$tech findLayer TopMetal1]
+foreach {net_name trunk type} [list VDD $vdd_trunk POWER VSS $vss_trunk GROUND] {
+  set net [$block findNet $net_name]
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+  }
+  $bterm setSigType $type
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  lassign $trunk low high
+  set step [expr {($high - $low) / double($supply_pins_per_end)}]
+  for {set i 0} {$i < $supply_pins_per_end} {incr i} {
+    set centre [expr {$low + ($i + 0.5) * $step}]
+    set pin_y0 [to_dbu [expr {$centre - $supply_pin_height / 2.0}]]
+    set pin_y1 [to_dbu [expr {$centre + $supply_pin_height / 2.0}]]
+    set ends [list 0 [to_dbu $supply_pin_depth] [to_dbu [expr {$die_x1 - $supply_pin_depth}]] [to_dbu $die_x1]]
+    set lead [expr {$supply_lead_length + $supply_pin_depth}]
+    add_top_shape $net_name 0 [to_um $pin_y0] $lead [to_um $pin_y1]
+    add_top_shape $net_name [expr {$die_x1 - $lead}] [to_um $pin_y0] $die_x1 [to_um $pin_y1]
+    foreach {pin_x0 pin_x1} $ends {
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $pin_layer $pin_x0 $pin_y0 $pin_x1 $pin_y1
+      $bpin setPlacementStatus FIRM
+    }
+  }
+}
+
+# MACRO SUPPLY PINS
+# Every supply pin of every macro must be reached by a Metal5 tie, and every tie by TopMetal1
+# of its rail.
 proc via_layers {box} {
   set via [$box getBlockVia]
   if {$via eq "NULL"} {
@@ -126,188 +245,18 @@ proc via_layers {box} {
   return "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]"
 }
 
-proc trim_strap {box keep_low keep_high} {
-  set x0 [$box xMin]
-  set x1 [$box xMax]
-  set y0 [expr {max([$box yMin], [to_dbu $keep_low])}]
-  set y1 [expr {min([$box yMax], [to_dbu $keep_high])}]
-  set swire [$box getSWire]
-  set layer [$box getTechLayer]
-  odb::dbSBox_destroy $box
-  odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
-  return [list $x0 $x1]
+proc overlaps {a b} {
+  return [expr {[$a xMin] < [$b xMax] && [$a xMax] > [$b xMin] && [$a yMin] < [$b yMax] && [$a yMax] > [$b yMin]}]
 }
 
-proc extend_to_rails {net strap cut_low cut_high} {
-  lassign $strap x0 x1
-  set stacks {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$centre_x < $x0 || $centre_x > $x1} {
-        continue
-      }
-      set layers [via_layers $box]
-      set inside [expr {$centre_y >= [to_dbu $cut_low] && $centre_y <= [to_dbu $cut_high]}]
-      if {$inside && $layers in {Metal4-Metal5 Metal5-TopMetal1}} {
-        odb::dbSBox_destroy $box
-      } elseif {$layers eq "Metal3-Metal4"} {
-        lappend stacks [list $centre_y [$box xMin] [$box xMax] [$box yMin] [$box yMax] $inside]
-      }
-    }
-  }
-  set stacks [lsort -integer -index 0 $stacks]
-
-  # Stacks on rows that follow each other form a run. The stacks of a run in the band, and the
-  # full stack next to them, are joined with Metal4.
-  set step_limit [to_dbu [expr {2 * $::row_height + 0.01}]]
-  set runs {}
-  set run {}
-  foreach stack $stacks {
-    if {$run ne {} && [lindex $stack 0] - [lindex $run end 0] > $step_limit} {
-      lappend runs $run
-      set run {}
-    }
-    lappend run $stack
-  }
-  lappend runs $run
-  set layer [$::tech findLayer Metal4]
-  set swire [lindex [$net getSWires] 0]
-  set extensions 0
-  foreach run $runs {
-    set inside [lsearch -all -exact -index 5 $run 1]
-    if {$inside eq {}} {
-      continue
-    }
-    set first [expr {max([lindex $inside 0] - 1, 0)}]
-    set last [expr {min([lindex $inside end] + 1, [llength $run] - 1)}]
-    set joined [lrange $run $first $last]
-    if {[llength $joined] < 2} {
-      continue
-    }
-    odb::dbSBox_create $swire $layer \
-      [tcl::mathfunc::min {*}[lmap stack $joined {lindex $stack 1}]] \
-      [tcl::mathfunc::min {*}[lmap stack $joined {lindex $stack 3}]] \
-      [tcl::mathfunc::max {*}[lmap stack $joined {lindex $stack 2}]] \
-      [tcl::mathfunc::max {*}[lmap stack $joined {lindex $stack 4}]] STRIPE
-    incr extensions
-  }
-  return $extensions
-}
-
-# OVERLAPPING TOP VIAS
-# Where a Metal5 tie runs under a strap beside its macro, the rail stacks of the rows there
-# put their TopVia1 cuts into the tie's own via array and break the cut spacing. The tie
-# joins those rails on Metal5 already, so the smaller array of each such pair is removed.
-proc via_rect {box} {
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set via_spacing [to_dbu 1.0]
-set removed_vias 0
-foreach net_name {VDD VSS} {
-  set by_strap [dict create]
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia] && [via_layers $box] eq "Metal5-TopMetal1"} {
-        dict lappend by_strap [$box xMin] $box
-      }
-    }
-  }
-  dict for {strap_x boxes} $by_strap {
-    set doomed [dict create]
-    set sorted [lsort -integer -index 1 [lmap box $boxes {list $box [$box yMin]}]]
-    for {set i 0} {$i < [llength $sorted]} {incr i} {
-      set first [lindex $sorted $i 0]
-      lassign [via_rect $first] ax0 ay0 ax1 ay1
-      for {set j [expr {$i + 1}]} {$j < [llength $sorted]} {incr j} {
-        set second [lindex $sorted $j 0]
-        lassign [via_rect $second] bx0 by0 bx1 by1
-        if {$by0 > $ay1 + $via_spacing} {
-          break
-        }
-        if {$bx0 > $ax1 + $via_spacing || $bx1 < $ax0 - $via_spacing} {
-          continue
-        }
-        set area_a [expr {($ax1 - $ax0) * ($ay1 - $ay0)}]
-        set area_b [expr {($bx1 - $bx0) * ($by1 - $by0)}]
-        dict set doomed [expr {$area_a < $area_b ? $first : $second}] 1
-      }
-    }
-    foreach box [dict keys $doomed] {
-      odb::dbSBox_destroy $box
-      incr removed_vias
-    }
-  }
-}
-puts "grid: $removed_vias rail stack TopVia1 arrays removed under Metal5 ties"
-
-set trimmed 0
-set extensions 0
-foreach {net_name keep_low keep_high cut_low cut_high} [list \
-    VSS -1e9 $vdd_band_bottom $vdd_band_bottom 1e9 \
-    VDD $vss_band_top 1e9 -1e9 $vss_band_top] {
-  set net [$block findNet $net_name]
-  set straps {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal1"} {
-        lappend straps $box
-      }
-    }
-  }
-  foreach box $straps {
-    set strap [trim_strap $box $keep_low $keep_high]
-    incr extensions [extend_to_rails $net $strap $cut_low $cut_high]
-    incr trimmed
-  }
-}
-puts "grid: $trimmed straps trimmed, $extensions Metal4 extensions"
-
-# TRUNKS AND SUPPLY PINS
-# The trunks run the whole width, and each end of a trunk holds its rail's three pins.
-set edge_clearance 2.0
-set trunks [list \
-  VDD [expr {$core_y1 - $trunk_width_vdd}] [expr {$die_y1 - $edge_clearance}] POWER \
-  VSS $edge_clearance [expr {$core_y0 + $trunk_width_vss}] GROUND]
-set layer [$tech findLayer TopMetal1]
-foreach {net_name low high type} $trunks {
-  set net [$block findNet $net_name]
-  set swire [lindex [$net getSWires] 0]
-  odb::dbSBox_create $swire $layer 0 [to_dbu $low] [to_dbu $die_x1] [to_dbu $high] STRIPE
-
-  set bterm [$block findBTerm $net_name]
-  if {$bterm eq "NULL"} {
-    set bterm [odb::dbBTerm_create $net $net_name]
-  }
-  $bterm setSigType $type
-  $bterm setIoType INOUT
-  $bterm setSpecial
-  set step [expr {($high - $low) / double($supply_pins_per_end)}]
-  for {set i 0} {$i < $supply_pins_per_end} {incr i} {
-    set centre [expr {$low + ($i + 0.5) * $step}]
-    set pin_y0 [to_dbu [expr {$centre - $supply_pin_height / 2.0}]]
-    set pin_y1 [to_dbu [expr {$centre + $supply_pin_height / 2.0}]]
-    set ends [list 0 [to_dbu $supply_pin_depth] [to_dbu [expr {$die_x1 - $supply_pin_depth}]] [to_dbu $die_x1]]
-    foreach {pin_x0 pin_x1} $ends {
-      set bpin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $bpin $layer $pin_x0 $pin_y0 $pin_x1 $pin_y1
-      $bpin setPlacementStatus FIRM
-    }
-  }
-}
-
-# MACRO SUPPLY PINS
-# Every supply pin of every macro must be reached by a Metal5 tie, and every tie by a strap.
 set pins_total 0
 set pins_connected 0
+set macro_boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
+  lappend macro_boxes [$inst getBBox]
   set transform [$inst getTransform]
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
@@ -334,8 +283,7 @@ foreach inst [$block getInsts] {
           continue
         }
         foreach rect $shapes {
-          if {[$box xMin] < [$rect xMax] && [$box xMax] > [$rect xMin] \
-                && [$box yMin] < [$rect yMax] && [$box yMax] > [$rect yMin]} {
+          if {[overlaps $box $rect]} {
             incr landed
             break
           }
@@ -354,6 +302,7 @@ if {$pins_connected != $pins_total || $pins_total == 0} {
   error "[expr {$pins_total - $pins_connected}] macro supply pins are not connected"
 }
 
+# A tie is a Metal5 wire over a macro. Shorter Metal5 shapes are the landings of rail stacks.
 set ties 0
 set ties_open 0
 foreach net_name {VDD VSS} {
@@ -365,27 +314,36 @@ foreach net_name {VDD VSS} {
     }
   }
   foreach box $boxes {
-    if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal5"} {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal5" || [$box getDX] < [to_dbu $finger_pitch]} {
+      continue
+    }
+    set over_macro 0
+    foreach macro_box $macro_boxes {
+      if {[overlaps $box $macro_box]} {
+        set over_macro 1
+        break
+      }
+    }
+    if {!$over_macro} {
       continue
     }
     incr ties
     set reached 0
     foreach via $top_vias {
-      if {[$via xMin] < [$box xMax] && [$via xMax] > [$box xMin] \
-            && [$via yMin] < [$box yMax] && [$via yMax] > [$box yMin]} {
+      if {[overlaps $via $box]} {
         set reached 1
         break
       }
     }
     if {!$reached} {
-      puts "grid: $net_name tie at y [to_um [$box yMin]], x [to_um [$box xMin]] reaches no strap"
+      puts "grid: $net_name tie at y [to_um [$box yMin]], x [to_um [$box xMin]] reaches no TopMetal1"
       incr ties_open
     }
   }
 }
-puts "grid: [expr {$ties - $ties_open}] of $ties Metal5 ties reach a strap"
-if {$ties_open > 0} {
-  error "$ties_open Metal5 ties reach no strap"
+puts "grid: [expr {$ties - $ties_open}] of $ties Metal5 ties reach TopMetal1"
+if {$ties_open > 0 || $ties != 3 * $macro_count} {
+  error "$ties_open of $ties Metal5 ties reach no TopMetal1, [expr {3 * $macro_count}] expected"
 }
 
 check_power_grid -net VDD

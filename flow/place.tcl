@@ -54,6 +54,7 @@ foreach bterm [$block getBTerms] {
   incr added_port_buffers
 }
 puts "place: $added_port_buffers port buffers beside those of buffer_ports"
+puts "place: [name_port_nets $block] port nets renamed after their ports"
 global_connect
 
 # PLACEMENT

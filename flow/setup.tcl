@@ -62,21 +62,34 @@ set pin_window 240.0
 
 # POWER GRID
 set supply_voltage 1.2
-set grid_power_mw 150.0
+# The dense run's estimate of 76 mW with 30% for routed wire, the tree's repairs and hold buffers.
+set grid_power_mw 100.0
 set grid_power_factor 1.25
 set ir_drop_limit_pct 2.0
-set trunk_width_vdd 120.0
-set trunk_width_vss 120.0
+# Trunk widths from the core edge. A north memory keeps room for its VSS tie below the VDD
+# trunk without moving, and the long-axis drop of each trunk stays near 1% at 1.25 times the load.
+set trunk_width_vdd 103.0
+set trunk_width_vss 103.0
+# Gap between a finger end and the other trunk, three times the TopMetal1 spacing.
 set trunk_gap 5.0
-set strap_width 16.0
-set strap_pitch 150.0
-set strap_offset 30.0
+# Trunk edge inside the die edge, to keep clear of the chip's own shapes there.
+set trunk_edge_clearance 2.0
+# Fingers alternate between the rails, so a row meets a stack of each rail every half pitch.
+set finger_width 12.0
+set finger_pitch 60.0
+# First VDD finger from the core edge, so that the west rows meet both rails within 60 um.
+set finger_offset 30.0
+# Least distance from a trunk's finger gap to a kept row, for the landing of a rail stack.
+set stack_landing 1.0
 set rail_width 0.44
 set tie_width 6.0
 set tie_margin 2.0
 set supply_pin_height 20.0
 set supply_pin_depth 6.0
 set supply_pins_per_end 3
+# Distance from the die edge to a trunk, spanned by the leads of the pins.
+set supply_lead_length 24.0
+# Cuts in a row on each level of a rail stack, few enough to keep Metal2 to Metal4 open.
 set stack_max_columns 4
 
 # SCAN
@@ -205,4 +218,24 @@ proc to_dbu {value} {
 proc core_box {} {
   set box [[ord::get_db_block] getCoreArea]
   return [list [to_um [$box xMin]] [to_um [$box yMin]] [to_um [$box xMax]] [to_um [$box yMax]]]
+}
+
+# Each port's net carries the port's name, and a net that a buffer split off a port is renamed,
+# so that readers which join nets by name never take a buffer's input for its port.
+proc name_port_nets {block} {
+  set renamed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name} {
+      continue
+    }
+    set other [$block findNet $name]
+    if {$other ne "NULL"} {
+      $other rename "${name}_inner"
+    }
+    $net rename $name
+    incr renamed
+  }
+  return $renamed
 }

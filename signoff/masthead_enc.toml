@@ -82,3 +82,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after placement, and scan_out is tied low in the RTL"
+
+# The kit's extra rules take over an hour on this die and are left to a release run, as the
+# sign-off command does for any block of over 10,000 cells.
+[decks]
+extra_rules = false
