@@ -27,28 +27,28 @@ For the netlist of this run the figures are:
    * - item
      - value
    * - standard cells, as synthesized
-     - 1,133,365 um2 (59,081 cells)
-   * - scan growth of 14,717 flops
-     - 213,620 um2
+     - 1,007,270 um2 (55,081 cells with the macros)
+   * - scan growth of 12,581 flops
+     - 182,616 um2
    * - macros
      - 1,166,041 um2
    * - core
-     - 4,663.68 x 1,039.50 um (4.85 mm2), aspect 4.49
+     - 4,515.36 x 1,005.48 um (4.54 mm2), aspect 4.49
    * - die
-     - 4,682.88 x 1,062.18 um
+     - 4,534.56 x 1,028.16 um (4.66 mm2)
    * - utilization at the floorplan
-     - 51.8%
+     - 51.9%
    * - utilization after placement
      - 53.3%
 
-The long axis runs east-west. The netlist holds more than twice the instances of the first
-estimate, so the core is 11% wider and taller than the 4,200 x 935 um of the plan.
+The long axis runs east-west. The netlist holds about twice the instances of the first
+estimate, so the core is 7.5% wider and taller than the 4,200 x 935 um of the plan.
 
 Macros
 ------
 
 The x positions of the first floorplan are scaled by the ratio of the core width to
-4,200 um (1.110 here) and snapped to the site grid. Each macro is found by its master, and
+4,200 um (1.075 here) and snapped to the site grid. Each macro is found by its master, and
 its strip by the index in its instance path (``g_strip[N]``). Coordinates are lower-left
 origins in the die.
 
@@ -63,33 +63,34 @@ origins in the die.
      - pin edge
    * - tile buffer, lower of pair k
      - 2k
-     - 202.56 + 1,165.92k
-     - 393.12
+     - 196.32 + 1,128.96k
+     - 376.11
      - R0
      - south
    * - tile buffer, upper of pair k
      - 2k+1
-     - 202.56 + 1,165.92k
-     - 532.09
+     - 196.32 + 1,128.96k
+     - 515.08
      - MX
      - north
    * - state memory, south
      - 2k
-     - 361.44 + 1,165.92k
-     - 75.60
+     - 349.92 + 1,128.96k
+     - 56.70
      - MX
      - north
    * - state memory, north
      - 2k+1
-     - 361.44 + 1,165.92k
-     - 913.16
+     - 349.92 + 1,128.96k
+     - 898.04
      - R0
      - south
 
 - The pairs sit on the horizontal centre line, back to back, with a 2 um gap. NWell and
   Metal2 of both macros reach the shared edge, and the gap keeps them apart.
-- The south memories are raised by 64.26 um (17 rows) and the north memories lowered by
-  18.90 um (5 rows). Both moves come from the power grid below.
+- The south memories are raised by 45.36 um (12 rows), so that their VDDARRAY tie fits above
+  the VSS trunk, and the north memories sit against the core top. Both follow from the power
+  grid below.
 - Every macro keeps a 6 um halo, 12 um on its pin edge. Rows are cut under the macros and
   their halos, and a hard blockage covers each halo.
 - A 24 um band in front of each pin edge is a partial blockage at 50% density. It keeps
@@ -142,42 +143,41 @@ after the first global placement.
 Power grid
 ----------
 
-The grid is a comb on TopMetal1 with Metal5 ties. TopMetal2 is not used.
+The grid is a comb on TopMetal1, with Metal5 ties across the macros and Metal1 rails on the
+rows. No other layer carries a strap, and TopMetal2 is not used. Supply enters only at three
+TopMetal1 pins per rail at each short end.
 
-- A VDD trunk runs along the north edge and a VSS trunk along the south edge, each over the
-  full die width. Each rail has three 20 um pins at each short end, inside its own trunk,
-  so the end of the trunk is the collector and no rail crosses the other.
-- VDD straps hang south from the VDD trunk and VSS straps rise from the VSS trunk,
-  interleaved, and stop 5 um short of the other trunk. They reach the Metal1 rails by via
-  stacks of at most four cuts in a row, to keep Metal2 to Metal4 open.
-- Under each trunk the rows still need the other rail. The trimmed strap keeps its stacks
-  up to Metal4 there, and a Metal4 extension joins them to the strap. Over macros there are
-  no rows and no extension.
-- Every macro gets three Metal5 ties: one across its VDD pins, one across its VDDARRAY pins
-  and one across its VSS pins. Each tie lies where straps of its own rail pass over it, so
-  the ties stay within the macros and leave Metal5 free elsewhere.
-- A south memory faces north (MX), so its VDDARRAY pins lie in its lowest 73.3 um. Its
-  VDDARRAY tie must lie above the VSS trunk and the gap, so the macro is raised until the
-  tie fits. A north memory takes its VSS tie low, below the VDD trunk, and is lowered until
-  that tie fits.
-- Where a tie runs under a strap beside its macro, the rail stacks of the rows there would
-  put their TopVia1 cuts into the tie's own via array. Those stack arrays are removed (four
-  in this run), since the tie joins the rails on Metal5.
-- The grid script counts the macro supply pins that a Metal5 via reaches (48 of 48) and the
-  ties that reach a strap (48 of 48), and stops if one is missing.
+- A VSS trunk runs along the south edge and a VDD trunk along the north edge, each over the
+  full die length. Each covers the die margin and 103 um of the core, so it lies over the row
+  of state memories on its edge.
+- Fingers of 12 um hang from each trunk, VDD fingers south from the VDD trunk and VSS
+  fingers north from the VSS trunk. They alternate every 30 um, so each rail has a finger
+  every 60 um, and they stop 5 um short of the other trunk. Fingers pass over the macros.
+- Where a finger crosses a Metal1 rail of its own net, a via stack joins them, with one row
+  of four cuts on each level so that Metal2 to Metal4 stay open.
+- A row under a trunk can only reach that trunk's rail. The 250 rows there are kept in the
+  outline, but they get no rails and lie under a hard placement blockage. The rows from
+  y = 120.96 um to 907.20 um take cells.
+- Each supply pin reaches its trunk through a lead of the pin's height. The trunk itself
+  starts 24 um inside the die edge. The IR solver models a wide shape as a coarse mesh
+  whose nodes can miss a pin, and the lead gives each pin a node of its own.
 
-The grid is sized from an estimate of 150 mW at 1.2 V, since the dense run has not been
-measured. At 1.25 times that load the block draws 156 mA, and each end feeds half of it.
-TopMetal1 has 0.021 ohm per square.
+Macro ties
+~~~~~~~~~~
 
-- Trunk, fed from both ends with the load spread along it: drop = R x I x L / (8 w) with
-  L = 4,683 um. A 120 um trunk gives 16.0 mV.
-- Strap, fed from one end: each carries the current of its 150 um pitch (5.0 mA) over
-  about 915 um. A 16 um strap gives 3.0 mV.
-- The total of 19.0 mV is 1.59% of the supply per rail, against the 2% target. The grid
-  script stops if its estimate passes 2%.
-- Current density is far from the limits: a trunk end carries 78 mA where TopMetal1 allows
-  15 mA per um, and three pins of 20 um give 60 um per rail at each end.
+Every macro gets three Metal5 ties of 6 um: one across its VDD pins, one across its VDDARRAY
+pins and one across its VSS pins. A VDD tie must lie north of the VSS trunk and a VSS tie
+south of the VDD trunk, since only there does TopMetal1 of its rail pass over it. The VSS
+tie takes the widest part of the VSS pins that keeps clear of the two VDD ties.
+
+- A south memory faces north (MX), so its VDDARRAY pins lie in its lowest 73.3 um. It is
+  raised by 45.36 um (12 rows), so that its VDDARRAY tie fits above the VSS trunk and the
+  finger gap.
+- A north memory faces south (R0) and sits against the core top. Its VSS tie lies in the
+  8.8 um of its pins below the VDD trunk and the finger gap.
+- The grid script counts the macro supply pins that a Metal4 to Metal5 via reaches (48 of
+  48) and the ties that reach TopMetal1 of their rail (48 of 48), and stops if one is
+  missing. It also stops if a tie has no room.
 
 .. list-table::
    :header-rows: 1
@@ -185,32 +185,149 @@ TopMetal1 has 0.021 ohm per square.
    * - item
      - layer
      - size
-   * - VDD and VSS trunk
+   * - VSS trunk, south edge
      - TopMetal1
-     - 120 um wide
-   * - straps
+     - 112.34 um (y = 2.00 to 114.34 um)
+   * - VDD trunk, north edge
      - TopMetal1
-     - 16 um wide, 150 um pitch per rail, interleaved
-   * - gap from a strap end to the other trunk
+     - 112.34 um (y = 913.82 to 1026.16 um)
+   * - fingers
+     - TopMetal1
+     - 12 um wide, 60 um pitch per rail, 75 per rail
+   * - gap from a finger end to the other trunk
      - TopMetal1
      - 5 um
+   * - supply pins and leads
+     - TopMetal1
+     - 6 x 20 um pins, 30 x 20 um leads
    * - macro ties
      - Metal5
      - 6 um wide, three per macro
+   * - rail stacks
+     - Via1 to TopVia1
+     - 1 x 4 cuts per level
    * - rails
      - Metal1
-     - 0.44 um, on every row
-   * - supply pins
-     - TopMetal1
-     - 6 x 20 um, three per rail at each end
+     - 0.44 um, on every row that takes cells
 
-The estimate is to be replaced by the dense run's power once it is measured. The static
-drop is then judged by sign-off, with the pins at the ends as the only sources.
+Sizing
+~~~~~~
+
+The dense run gives 76 mW with ideal clocks and the clock tree's estimate, and the grid is
+sized for 100 mW to leave room for routed wire, the tree's repairs and hold buffers. At 1.25
+times that load the block draws 104 mA, 52 mA at each end. TopMetal1 has 0.021 ohm per
+square.
+
+- Trunk, fed from both ends with the load spread along it: drop = R x I x L / (8 W), with
+  L = 4,534.56 um and W = 112.34 um, 11.0 mV.
+- Finger, fed from one end: drop = (R / w) x j x p x L^2 / 2, with j the mean current per
+  um2 of core, p = 60 um and L = 794 um, 0.8 mV.
+- Rail stack: 20 ohm per cut on Via1 to Via4 and 4 ohm on TopVia1, four cuts per level,
+  carrying the rails of one pitch, 0.1 mV at the mean density.
+
+These add to 0.99% of the supply at 1.25 times the load, and the grid script stops if its
+estimate passes 2%. The trunk width sets most of it. The solved drop is about 0.4% higher,
+because the coders' clock gates and context flops draw several times the mean density. The
+stack next to such a cluster carries up to 0.15 mA, eight times the mean.
+
+The trunks cost rows. Between the memories, 250 rows under the trunks cannot take cells,
+691,000 um2 in all. The standard cells fill 48.8% of the rows that remain.
+
+Results
+~~~~~~~
+
+OpenROAD's static solution of the placed design, with the 12 pins as the only sources and the
+dense run's power per instance. The 9% of instances that the simulated netlist did not name
+get their vectorless figure, scaled to match the named ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - VDD drop
+     - VSS drop
+     - limit
+   * - 76 mW, dense estimate
+     - 0.80%
+     - 0.87%
+     - 1.6%
+   * - 100 mW, sizing load
+     - 1.06%
+     - 1.14%
+     - 1.6%
+   * - 125 mW, 1.25 times the sizing load
+     - 1.32%
+     - 1.43%
+     - 2%
+
+The worst cells are the tile coders' clock gates (strip 5 for VDD, strip 2 for VSS). Along
+the die the drop rises from 2 to 6 mV at the ends to 10 to 14 mV near the middle at 100 mW.
+Across the die it changes by less than 3 mV, so the fingers add little.
+
+Current density at 1.25 times the sizing load, worst item of each layer in % of the
+technology LEF's DC limit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - VDD
+     - VSS
+   * - Metal1
+     - 1.5%
+     - 1.2%
+   * - Via1 to Via4
+     - 9.6%
+     - 8.7%
+   * - Metal4 (macro pins)
+     - 0.5%
+     - 0.1%
+   * - Metal5 (ties)
+     - 21.4%
+     - 22.2%
+   * - TopVia1
+     - 2.7%
+     - 2.5%
+   * - TopMetal1 wire and leads
+     - 5.9%
+     - 6.0%
+   * - TopMetal1 pins
+     - 5.8%
+     - 5.8%
+
+Each pin carries about 17.4 mA at 125 mW. The router's design rule check of the placed
+design with the grid reports no violation. The kit's KLayout deck (back-end tables, without
+density, extra and recommended rules) finds none on the grid's own shapes. The full deck on
+the merged layout is left to sign-off.
+
+Routing resources
+~~~~~~~~~~~~~~~~~
+
+Supply shapes block 5.9% of the Metal5 track length over the core (ties and stack landings)
+and 1.2% of the Metal4 track length (stacks). No Metal5 track is blocked over more than 90% of
+its length. TopMetal1 covers 52% of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - placed design
+     - value
+   * - utilization, cells and macros over the core
+     - 53.3%
+   * - standard cells over the rows that take cells
+     - 48.8%
+   * - worst setup slack at placement
+     - +0.801 ns
+   * - global route overflow
+     - none after the third extra iteration
+
+The figures rest on the typical Liberty views, placement parasitics and a clock tree whose
+power was estimated without activity. Sign-off's IR run on the routed layout, with the dense
+run as the power workload, replaces them.
 
 The kit's extra DRC rules allow TopMetal1 30 um wide without a slit (Slt.c.TM1), and both
-trunks break that rule as they stand. Each trunk is still to be built from stripes under
-30 um with gaps between them, and the drop estimate made again for the narrower metal
-(``runs/route_final.rst``).
+trunks are wider. They are still to be built from stripes under 30 um with gaps between
+them, and the drop estimate made again for the narrower metal.
 
 Scan
 ----
