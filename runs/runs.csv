@@ -13,3 +13,4 @@ port_buffers,f63c57b,final,0.548,0.000,0.110,,0,2543390,,"a buffer on every port
 tap_fanout,1ba01bd,final,0.602,0.000,0.110,,0,2542955,72089,"tap nets over eight loads are split; ECO added 2,344 hold buffers; sign-off placement, grid, macros, antenna, electrical, slack, clocks and routing passed"
 groute_hold,3c537eb,final,0.598,0.000,0.110,0,0,2543880,72351,"hold repaired at global route (392 buffers), routed hold +0.017 ns before the ECO, ECO added 2,214 hold buffers at a 0.1 ns margin"
 route_final,3c537eb,final,0.598,0.000,0.061,0,0,2532076,70841,"ECO hold margin 0.05 ns (704 buffers); macros counted in area and cells, 141,906 fill cells not; wns and hold from the extraction read back as SPEF, worst of both corners; drc counts router markers, the kit deck found Slt.c.TM1 on both TopMetal1 trunks and did not finish"
+grid_comb,25cdf92,final,0.984,0.000,0.059,0,0,2536631,71003,"comb grid on TopMetal1 and Metal5, rows under the trunks empty; 94,550 fill cells not counted; router extraction, worst of both corners"
