@@ -173,3 +173,17 @@ ci-flow: place
 	$(MAKE) check-scan
 	$(MAKE) check-reset-x
 	signoff run signoff/masthead_enc.toml --early $(FLOW_BUILD)/place.def
+
+# SIGN-OFF
+# Every check runs even when an earlier one fails, and the target fails if any did. The
+# sign-off command checks the final layout; the project's own checks cover the rest.
+.PHONY: signoff
+signoff: finish handoff
+	status=0; \
+	signoff run signoff/masthead_enc.toml || status=1; \
+	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) check-reset-x || status=1; \
+	$(MAKE) check-current || status=1; \
+	$(MAKE) check-taps || status=1; \
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_BUILD)/final.def || status=1; \
+	exit $$status

@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed twice against the requirements before design work, by reviewers who
 had no part in it. Each finding below has a failing case that was worked through the plan.
-The plan was then fixed, and each fix has a test or run that covers it. The result column
-names the run and commit that last exercised it.
+The plan was then fixed, and each fix has a test or run that covers it. The results of those
+tests and runs are listed after the tables.
 
 First review
 ------------
@@ -128,3 +128,40 @@ Second review
      - A core reset cancels any BIST, pending or running. ``BIST_DONE`` is cleared by a
        start and by a core reset and set only when all 16 macros have completed.
      - bench ``test=registers``, ``test=core_reset``
+
+Results
+-------
+
+Bench runs are those of sign-off's ``bench`` check, which passed all eleven runs on the RTL.
+The layout checks come from the whole sign-off run of the final layout (``runs/signoff_full.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - #
+     - result
+   * - R1, S1
+     - ``cfg_reset``, ``core_reset`` and ``both_resets`` pass; ``make check-reset-x`` passes
+       (no X or Z on any output after reset); sign-off ``crossings`` passes
+   * - R2, S4
+     - ``bist_midframe`` passes, with the input held 5,485 cycles and ``BIST_RESULT`` 0
+   * - R3, S2
+     - ``clear_midframe`` passes; ``workload`` gives ``frame_cycles`` 32,768
+   * - R4, S3
+     - ``malformed`` and the model case ``malformed`` pass, 32 tiles per strip per frame
+   * - R5
+     - ``core_reset`` passes
+   * - R6
+     - the model case ``flush_ff`` passes in ``vectors``
+   * - R7
+     - ``make check-floorplan`` and sign-off ``macros`` pass
+   * - R8
+     - the grid script connects 48 of 48 macro supply pins; sign-off ``macros`` and ``grid``
+       pass
+   * - R9
+     - sign-off ``power`` runs ``test=dense`` (91.1 mW); ``ir`` is open, see
+       ``signoff/pending``
+   * - R10
+     - sign-off ``slack`` passes hold at both corners in all three modes
+   * - S5
+     - ``registers`` and ``core_reset`` pass
