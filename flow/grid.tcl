@@ -27,6 +27,65 @@ for {set x [expr {$core_x0 + $finger_offset}]} {$x + $finger_width / 2.0 < $core
 puts [format "grid: VSS trunk %.2f to %.2f, VDD trunk %.2f to %.2f, %d fingers of %.1f um" \
   {*}$vss_trunk {*}$vdd_trunk [llength $fingers] $finger_width]
 
+# TRUNK STRIPES
+# TopMetal1 wider than 30 um needs slits, so each trunk is drawn as parallel stripes with
+# bridges across the gaps. Fingers meet the inner stripe, and the supply pins sit on stripes.
+set trunk_span [expr {[lindex $vss_trunk 1] - [lindex $vss_trunk 0]}]
+set grid_step [to_um [$tech getManufacturingGrid]]
+set stripe_width [expr {floor(($trunk_span - ($trunk_stripe_count - 1) * $trunk_stripe_gap_min) \
+  / $trunk_stripe_count / $grid_step + 1e-6) * $grid_step}]
+set stripe_width [expr {min($stripe_width, $trunk_stripe_width_max)}]
+set stripe_gap [expr {($trunk_span - $trunk_stripe_count * $stripe_width) / ($trunk_stripe_count - 1)}]
+if {$stripe_width >= $slit_free_width || $trunk_bridge_width >= $slit_free_width} {
+  error "trunk stripes and bridges must stay under $slit_free_width um"
+}
+if {$supply_pins_per_end < 2 || $supply_pins_per_end > $trunk_stripe_count} {
+  error "$supply_pins_per_end supply pins per end do not fit $trunk_stripe_count stripes"
+}
+
+# Stripe edges are snapped to the manufacturing grid, so the gaps may differ by one step.
+proc trunk_stripes {trunk} {
+  set stripes {}
+  set pitch [expr {($::trunk_span - $::stripe_width) / ($::trunk_stripe_count - 1)}]
+  for {set i 0} {$i < $::trunk_stripe_count} {incr i} {
+    set low [expr {[lindex $trunk 0] + round($i * $pitch / $::grid_step) * $::grid_step}]
+    lappend stripes [list $low [expr {$low + $::stripe_width}]]
+  }
+  return $stripes
+}
+
+proc stripe_gaps {stripes} {
+  set gaps {}
+  foreach lower [lrange $stripes 0 end-1] upper [lrange $stripes 1 end] {
+    lappend gaps [list [lindex $lower 1] [lindex $upper 0]]
+  }
+  return $gaps
+}
+
+set vss_stripes [trunk_stripes $vss_trunk]
+set vdd_stripes [trunk_stripes $vdd_trunk]
+set gap_floor [expr {max($trunk_stripe_gap_min, [to_um [[$tech findLayer TopMetal1] getSpacing]])}]
+foreach gap [concat [stripe_gaps $vss_stripes] [stripe_gaps $vdd_stripes]] {
+  if {[lindex $gap 1] - [lindex $gap 0] < $gap_floor - $grid_step / 2.0} {
+    error [format "trunk stripe gap of %.3f um at y %.3f is under %.2f um" \
+      [expr {[lindex $gap 1] - [lindex $gap 0]}] [lindex $gap 0] $gap_floor]
+  }
+}
+foreach {trunk stripes} [list $vss_trunk $vss_stripes $vdd_trunk $vdd_stripes] {
+  if {abs([lindex $stripes end 1] - [lindex $trunk 1]) > 0.01} {
+    error "trunk stripes do not fill the trunk, whose widths must be equal"
+  }
+}
+puts [format "grid: %d stripes of %.3f um per trunk, %.3f um of metal, gaps of %.3f um, bridges of %.1f um" \
+  $trunk_stripe_count $stripe_width [expr {$trunk_stripe_count * $stripe_width}] $stripe_gap $trunk_bridge_width]
+
+# The pins of an end are spread over the stripes, the two outer ones included. A stripe
+# without a pin is fed through the end bridges.
+set pin_stripes {}
+for {set i 0} {$i < $supply_pins_per_end} {incr i} {
+  lappend pin_stripes [expr {round(double($i) * ($trunk_stripe_count - 1) / ($supply_pins_per_end - 1))}]
+}
+
 # ROWS UNDER THE TRUNKS
 # A row under a trunk can reach only that trunk's rail. Such rows are taken out while the grid
 # is built, so that they get no Metal1 rails, and put back afterwards under a placement
@@ -67,7 +126,7 @@ set finger_length [expr {$vss_finger_high - $vdd_finger_low}]
 set finger_drop [expr {$sheet / $finger_width * $density * $finger_pitch * $finger_length * $finger_length / 2.0}]
 set stack_drop [expr {$density * $row_height * $finger_pitch * $stack_resistance}]
 foreach {rail trunk} [list VDD $vdd_trunk VSS $vss_trunk] {
-  set width [expr {[lindex $trunk 1] - [lindex $trunk 0]}]
+  set width [expr {$trunk_stripe_count * $stripe_width}]
   set trunk_drop [expr {$sheet * $current * $die_x1 / (8.0 * $width)}]
   set drop_pct [expr {100.0 * ($trunk_drop + $finger_drop + $stack_drop) / $supply_voltage}]
   puts [format "grid: %s estimate at %.0f mA, trunk %.1f mV, finger %.1f mV, stack %.1f mV, %.2f%% of the supply" \
@@ -91,22 +150,74 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The grid generator draws a layer's straps only in its preferred direction and over the
 # full core, so trunks and fingers are drawn here and joined to the grid as existing wires.
 set top_layer [$tech findLayer TopMetal1]
-proc add_top_shape {net_name x0 y0 x1 y1} {
+proc add_top_shape {net_name x0 y0 x1 y1 {layer ""}} {
   set net [$::block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
   if {$swire eq ""} {
     set swire [odb::dbSWire_create $net ROUTED]
   }
-  odb::dbSBox_create $swire $::top_layer [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1] STRIPE
+  if {$layer eq ""} {
+    set layer $::top_layer
+  }
+  odb::dbSBox_create $swire $layer [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1] STRIPE
 }
 
-foreach {net_name trunk} [list VSS $vss_trunk VDD $vdd_trunk] {
-  add_top_shape $net_name $supply_lead_length [lindex $trunk 0] [expr {$die_x1 - $supply_lead_length}] [lindex $trunk 1]
+# Each bridge has a Metal5 jumper under it, joined to every stripe by TopVia1. The stripes are
+# one piece of metal through the bridges already, but the IR solver models a wide stripe as
+# parallel lines that meet only at vias, so the jumper gives it the joints that the metal has.
+# Jumpers keep off the macros, whose Metal5 ties lie in the same band.
+set jumper_layer [$tech findLayer Metal5]
+set jumper_keepout {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend jumper_keepout [list [expr {[to_um [$box xMin]] - $tie_margin}] [expr {[to_um [$box xMax]] + $tie_margin}]]
+  }
 }
+proc add_bridge {net_name x0 y0 x1 y1} {
+  add_top_shape $net_name $x0 $y0 $x1 $y1
+  foreach span $::jumper_keepout {
+    if {$x1 > [lindex $span 0] && $x0 < [lindex $span 1]} {
+      return
+    }
+  }
+  add_top_shape $net_name $x0 $y0 $x1 $y1 $::jumper_layer
+}
+
+foreach {net_name stripes} [list VSS $vss_stripes VDD $vdd_stripes] {
+  foreach stripe $stripes {
+    add_top_shape $net_name $supply_lead_length [lindex $stripe 0] [expr {$die_x1 - $supply_lead_length}] [lindex $stripe 1]
+  }
+
+  # Bridges cross the whole band, from the outer edge of the first stripe to the inner edge of
+  # the last. The IR solver models a wide stripe as parallel lines joined only where another
+  # shape crosses them, so a bridge that covers only a gap leaves the pins' lines apart from the
+  # fingers' line.
+  set band_low [lindex $stripes 0 0]
+  set band_high [lindex $stripes end 1]
+  add_bridge $net_name $supply_lead_length $band_low [expr {$supply_lead_length + $trunk_bridge_width}] $band_high
+  add_bridge $net_name [expr {$die_x1 - $supply_lead_length - $trunk_bridge_width}] $band_low \
+    [expr {$die_x1 - $supply_lead_length}] $band_high
+}
+
+# A finger's bridge is left out where it would come closer than a stripe gap to an end bridge,
+# since the notch between them would break the TopMetal1 spacing.
+set bridge_west [expr {$supply_lead_length + $trunk_bridge_width + $trunk_stripe_gap_min}]
+set bridge_east [expr {$die_x1 - $bridge_west}]
 foreach finger $fingers {
   add_top_shape {*}$finger
+  lassign $finger net_name x0 y0 x1 y1
+  set centre [expr {($x0 + $x1) / 2.0}]
+  set bridge_x0 [expr {$centre - $trunk_bridge_width / 2.0}]
+  set bridge_x1 [expr {$centre + $trunk_bridge_width / 2.0}]
+  if {$bridge_x0 < $bridge_west || $bridge_x1 > $bridge_east} {
+    continue
+  }
+  set stripes [expr {$net_name eq "VSS" ? $vss_stripes : $vdd_stripes}]
+  add_bridge $net_name $bridge_x0 [lindex $stripes 0 0] $bridge_x1 [lindex $stripes end 1]
 }
 define_pdn_grid -name top -existing
+add_pdn_connect -grid top -layers {Metal5 TopMetal1}
 
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE
@@ -116,9 +227,12 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $stack_max_co
 # MACRO TIES
 # Each macro gets a VDD tie across its VDD pins, one across its VDDARRAY pins and a VSS tie.
 # A tie must lie where TopMetal1 of its own rail passes over it, so a VDD tie stays north of
-# the VSS trunk and a VSS tie south of the VDD trunk.
+# the VSS trunk and a VSS tie south of the VDD trunk. A tie under its own trunk keeps out of
+# the gaps between stripes, so that its TopVia1 array lands on a stripe.
 set vdd_reach [list [expr {$vdd_finger_low + $tie_margin}] 1e9]
 set vss_reach [list -1e9 [expr {$vss_finger_high - $tie_margin}]]
+set vdd_keepout [lmap gap [stripe_gaps $vdd_stripes] {list [expr {[lindex $gap 0] - $tie_margin}] [expr {[lindex $gap 1] + $tie_margin}]}]
+set vss_keepout [lmap gap [stripe_gaps $vss_stripes] {list [expr {[lindex $gap 0] - $tie_margin}] [expr {[lindex $gap 1] + $tie_margin}]}]
 
 proc mirror_band {band height} {
   return [list [expr {$height - [lindex $band 1]}] [expr {$height - [lindex $band 0]}]]
@@ -128,6 +242,22 @@ proc clip_band {band reach} {
   set low [expr {max([lindex $band 0] + $::tie_margin, [lindex $reach 0])}]
   set high [expr {min([lindex $band 1] - $::tie_margin, [lindex $reach 1])}]
   return [list $low $high]
+}
+
+# Widest part of a band that overlaps none of the excluded spans.
+proc widest_span {band excluded} {
+  set best {0 0}
+  set best_room 0
+  set low [lindex $band 0]
+  foreach span [concat [lsort -real -index 0 $excluded] [list [list [lindex $band 1] 1e9]]] {
+    set high [expr {min([lindex $span 0], [lindex $band 1])}]
+    if {$high - $low > $best_room} {
+      set best_room [expr {$high - $low}]
+      set best [list $low $high]
+    }
+    set low [expr {max($low, [lindex $span 1])}]
+  }
+  return $best
 }
 
 proc tie_centre {band name} {
@@ -155,30 +285,19 @@ foreach inst [$block getInsts] {
     }
     dict set bands $pin [list [expr {$bottom + [lindex $band 0]}] [expr {$bottom + [lindex $band 1]}]]
   }
-  set vdd_centre [tie_centre [clip_band [dict get $bands VDD!] $vdd_reach] "$name VDD"]
-  set array_centre [tie_centre [clip_band [dict get $bands VDDARRAY!] $vdd_reach] "$name VDDARRAY"]
+  set vdd_band [widest_span [clip_band [dict get $bands VDD!] $vdd_reach] $vdd_keepout]
+  set vdd_centre [tie_centre $vdd_band "$name VDD"]
+  set array_band [widest_span [clip_band [dict get $bands VDDARRAY!] $vdd_reach] $vdd_keepout]
+  set array_centre [tie_centre $array_band "$name VDDARRAY"]
 
   # The VSS tie takes the widest span of its band that keeps clear of both VDD ties.
-  set vss_band [clip_band [dict get $bands VSS!] $vss_reach]
   set clearance [expr {$tie_width + $tie_margin}]
-  set lower_tie [expr {min($vdd_centre, $array_centre)}]
-  set upper_tie [expr {max($vdd_centre, $array_centre)}]
-  set best {}
-  set best_room 0
-  foreach {low high} [list -1e9 [expr {$lower_tie - $clearance}] \
-                        [expr {$lower_tie + $clearance}] [expr {$upper_tie - $clearance}] \
-                        [expr {$upper_tie + $clearance}] 1e9] {
-    set low [expr {max($low, [lindex $vss_band 0])}]
-    set high [expr {min($high, [lindex $vss_band 1])}]
-    if {$high - $low > $best_room} {
-      set best_room [expr {$high - $low}]
-      set best [list $low $high]
-    }
+  set vss_keepout_here $vss_keepout
+  foreach centre [list $vdd_centre $array_centre] {
+    lappend vss_keepout_here [list [expr {$centre - $clearance}] [expr {$centre + $clearance}]]
   }
-  if {$best eq ""} {
-    error "no room for the $name VSS tie"
-  }
-  set vss_centre [tie_centre $best "$name VSS"]
+  set vss_band [widest_span [clip_band [dict get $bands VSS!] $vss_reach] $vss_keepout_here]
+  set vss_centre [tie_centre $vss_band "$name VSS"]
 
   # The grid command matches instance names as patterns, so the escapes are escaped again.
   set grid "ties_[$inst getId]"
@@ -202,12 +321,12 @@ create_blockage -region [list $core_x0 $core_y0 $core_x1 $south_rows_top]
 create_blockage -region [list $core_x0 $north_rows_bottom $core_x1 $core_y1]
 
 # SUPPLY PINS
-# Each end of a trunk holds its rail's pins, spread over the trunk's width. The trunk stops
+# Each end of a trunk holds its rail's pins, each in the middle of its stripe. The trunk stops
 # short of the die edge, and a lead of pin height joins each pin to it. The IR solver models a
 # wide shape as a coarse mesh whose nodes can miss the pins, and it models a lead longer than
 # its height as a line through the pin.
 set pin_layer [$tech findLayer TopMetal1]
-foreach {net_name trunk type} [list VDD $vdd_trunk POWER VSS $vss_trunk GROUND] {
+foreach {net_name stripes type} [list VDD $vdd_stripes POWER VSS $vss_stripes GROUND] {
   set net [$block findNet $net_name]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
@@ -216,10 +335,9 @@ foreach {net_name trunk type} [list VDD $vdd_trunk POWER VSS $vss_trunk GROUND] 
   $bterm setSigType $type
   $bterm setIoType INOUT
   $bterm setSpecial
-  lassign $trunk low high
-  set step [expr {($high - $low) / double($supply_pins_per_end)}]
-  for {set i 0} {$i < $supply_pins_per_end} {incr i} {
-    set centre [expr {$low + ($i + 0.5) * $step}]
+  foreach index $pin_stripes {
+    set stripe [lindex $stripes $index]
+    set centre [expr {([lindex $stripe 0] + [lindex $stripe 1]) / 2.0}]
     set pin_y0 [to_dbu [expr {$centre - $supply_pin_height / 2.0}]]
     set pin_y1 [to_dbu [expr {$centre + $supply_pin_height / 2.0}]]
     set ends [list 0 [to_dbu $supply_pin_depth] [to_dbu [expr {$die_x1 - $supply_pin_depth}]] [to_dbu $die_x1]]

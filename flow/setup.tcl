@@ -67,13 +67,24 @@ set grid_power_mw 100.0
 set grid_power_factor 1.25
 set ir_drop_limit_pct 2.0
 # Trunk widths from the core edge. A north memory keeps room for its VSS tie below the VDD
-# trunk without moving, and the long-axis drop of each trunk stays near 1% at 1.25 times the load.
+# trunk without moving, and the long-axis drop of each trunk's stripes stays near 1% at 1.25
+# times the load.
 set trunk_width_vdd 103.0
 set trunk_width_vss 103.0
 # Gap between a finger end and the other trunk, three times the TopMetal1 spacing.
 set trunk_gap 5.0
 # Trunk edge inside the die edge, to keep clear of the chip's own shapes there.
 set trunk_edge_clearance 2.0
+# A trunk is split into stripes along its length, each under the 30 um that TopMetal1 may span
+# without a slit. The stripes take the band less the least gaps, and the gaps share the rest.
+set trunk_stripe_count 4
+set trunk_stripe_width_max 28.0
+set slit_free_width 30.0
+# Least gap between stripes, the width of a slit and above the TopMetal1 spacing.
+set trunk_stripe_gap_min 2.8
+# Bridges cross the gaps at both ends and at every finger of the rail, so the outer stripes
+# feed the inner one.
+set trunk_bridge_width 20.0
 # Fingers alternate between the rails, so a row meets a stack of each rail every half pitch.
 set finger_width 12.0
 set finger_pitch 60.0
