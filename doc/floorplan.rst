@@ -325,9 +325,23 @@ The figures rest on the typical Liberty views, placement parasitics and a clock 
 power was estimated without activity. Sign-off's IR run on the routed layout, with the dense
 run as the power workload, replaces them.
 
-The kit's extra DRC rules allow TopMetal1 30 um wide without a slit (Slt.c.TM1), and both
-trunks are wider. They are still to be built from stripes under 30 um with gaps between
-them, and the drop estimate made again for the narrower metal.
+Trunk stripes
+~~~~~~~~~~~~~
+
+The kit's extra DRC rules allow TopMetal1 at most 30 um wide without a slit (Slt.c.TM1). Each
+trunk band is therefore drawn as four stripes of 25.985 um with 2.8 um gaps, 103.94 um of metal
+in the 112.34 um band. The three pins of a rail at each end sit on stripes 0, 2 and 3, and
+20 um bridges cross the whole band at every finger of the rail and at both ends of the
+trunk. The script stops if a stripe or bridge reaches 30 um or a gap falls under 2.8 um. The
+kit's deck with its extra rules is clean on the grid shapes, and it fails when a gap is
+filled.
+
+Under each bridge that is clear of a macro lies a Metal5 jumper of the bridge's size, joined
+to every stripe by TopVia1. The metal is one piece through the bridges already. The jumpers
+are there because the IR solver models a wide stripe as parallel lines that meet only at
+vias: without them, sign-off read 5 to 7% of drop on VSS, lowest at the centre of the die
+(``runs/grid_stripes.rst``). With them it reads 0.66% on VDD and 0.77% on VSS at the dense
+run's 91.1 mW.
 
 Scan
 ----

@@ -350,7 +350,8 @@ sizes follow.
 - The grid is a comb on TopMetal1 (a VSS trunk along the south edge, a VDD trunk along the
   north edge, interleaved fingers) with Metal5 ties across the macros' supply pins. No
   other layer carries a strap. The rows under the trunks can reach only one rail, so they
-  hold no cells.
+  hold no cells. Each trunk is drawn as four stripes under 30 um, for the kit's slit rule,
+  joined by bridges with Metal5 jumpers under them.
 - The grid is sized for 100 mW, the dense run's estimate of 76 mW with 30% for routed
   wire, the tree's repairs and hold buffers. Its static drop is to stay within 1.6% per
   rail at the dense run's power (2% at 1.25 times), and its current density under 70% of

@@ -14,3 +14,7 @@ tap_fanout,1ba01bd,final,0.602,0.000,0.110,,0,2542955,72089,"tap nets over eight
 groute_hold,3c537eb,final,0.598,0.000,0.110,0,0,2543880,72351,"hold repaired at global route (392 buffers), routed hold +0.017 ns before the ECO, ECO added 2,214 hold buffers at a 0.1 ns margin"
 route_final,3c537eb,final,0.598,0.000,0.061,0,0,2532076,70841,"ECO hold margin 0.05 ns (704 buffers); macros counted in area and cells, 141,906 fill cells not; wns and hold from the extraction read back as SPEF, worst of both corners; drc counts router markers, the kit deck found Slt.c.TM1 on both TopMetal1 trunks and did not finish"
 grid_comb,25cdf92,final,0.984,0.000,0.059,0,0,2536631,71003,"comb grid on TopMetal1 and Metal5, rows under the trunks empty; 94,550 fill cells not counted; router extraction, worst of both corners"
+signoff_full1,25cdf92,signoff,1.048,0.000,0.080,0,0,2536631,70987,"whole sign-off: 28 passed, ir failed (VDD 1.74%, VSS 5.02%), record not yet written"
+grid_stripes3,0c4ea6b,signoff ir,1.007,0.000,0.058,0,0,,,"three 28 um stripes per trunk; ir VSS 6.84%"
+grid_stripes4,0c4ea6b,signoff ir,0.994,0.000,0.057,0,0,,,"four 25.985 um stripes, bridges across the band; ir VSS 7.39%"
+grid_jumpers,0c4ea6b,signoff ir,0.995,0.000,0.056,0,0,,,"Metal5 jumpers under the bridges; ir VDD 0.66%, VSS 0.77% at 91.1 mW"
