@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import sys
 from collections import defaultdict
 
@@ -23,6 +24,19 @@ def micron(value, units):
     return value / units
 
 
+# Longest piece inside a cell's supply pin, in um: half a row of the kit's cells.
+CELL_PIECE_LIMIT = 1.89
+
+
+def rail_width(shapes, layer, x0, y0, x1, y1):
+    """Width of the horizontal rail that one end of a short cell piece lies on, or None."""
+    for x, y in ((x0, y0), (x1, y1)):
+        width, _ = shapes.width(layer, x - 1, y, x + 1, y)
+        if width is not None:
+            return width
+    return None
+
+
 def judge_net(layout, layers, net_name, segments, factor):
     """Every wire piece, via and pin of one net, as (layer, kind, ratio, text), and notes."""
     units = layout["units"]
@@ -33,6 +47,9 @@ def judge_net(layout, layers, net_name, segments, factor):
     unmatched = []
     landing = 0.0
     landing_count = 0
+    lowest = min(layers, key=lambda layer: layers[layer]["level"] if layers[layer]["type"] == "ROUTING" else 1e9)
+    cell_taps = 0
+    known_rail = None
     for segment in segments:
         layer0, x0, y0, layer1, x1, y1, amperes = segment
         milliamperes = abs(amperes) * 1000.0 * factor
@@ -41,6 +58,22 @@ def judge_net(layout, layers, net_name, segments, factor):
                 unmatched.append(segment)
                 continue
             width, via_only = shapes.width(layer0, x0, y0, x1, y1)
+            # The solver joins each cell's supply node to its rail by a short piece inside the cell.
+            # That piece carries one cell's current along the rail, so it is held to the rail's width.
+            if width is None and layer0 == lowest:
+                rail = rail_width(shapes, layer0, x0, y0, x1, y1)
+                if rail is not None:
+                    known_rail = rail
+                elif math.hypot(x1 - x0, y1 - y0) <= CELL_PIECE_LIMIT * units:
+                    rail = known_rail
+                if rail is not None:
+                    cell_taps += 1
+                    density = milliamperes / micron(rail, units)
+                    items.append((layer0, "cell", density / layers[layer0]["limit"],
+                                  f"cell tap at ({micron(x0, units):.2f}, {micron(y0, units):.2f}) {milliamperes:.4f} mA "
+                                  f"over the rail's {micron(rail, units):.2f} um = {density:.3f} mA/um, "
+                                  f"limit {layers[layer0]['limit']:g}"))
+                    continue
             if width is None:
                 unmatched.append(segment)
                 continue
@@ -86,6 +119,8 @@ def judge_net(layout, layers, net_name, segments, factor):
                       f"{milliamperes:.3f} mA over {cuts} cuts = {per_cut:.4f} mA per cut, limit {limit:g}"))
 
     notes = []
+    if cell_taps:
+        notes.append(f"{cell_taps} pieces from a cell's supply node to its rail are held to the rail's width")
     if landing_count:
         notes.append(f"{landing_count} pieces inside via landings are judged by their cuts alone, "
                      f"the largest carrying {landing:.3f} mA")
