@@ -185,5 +185,5 @@ signoff: finish handoff
 	$(MAKE) check-reset-x || status=1; \
 	$(MAKE) check-current || status=1; \
 	$(MAKE) check-taps || status=1; \
-	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_BUILD)/final.def || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	exit $$status
