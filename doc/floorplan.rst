@@ -160,7 +160,7 @@ TopMetal1 pins per rail at each short end.
   y = 120.96 um to 907.20 um take cells.
 - Each supply pin reaches its trunk through a lead of the pin's height. The trunk itself
   starts 24 um inside the die edge. The IR solver models a wide shape as a coarse mesh
-  whose nodes can miss a pin, and the lead gives each pin a node of its own.
+  whose nodes can miss a pin, and a lead gives each pin a node of its own.
 
 Macro ties
 ~~~~~~~~~~
@@ -435,7 +435,7 @@ with the slow and fast Liberty of the cells and of both SRAMs.
 ``make cts`` writes ``clock_tree.rpt`` from placement estimates, and ``make finish`` writes
 ``final_clock_tree.rpt`` from the routed wires. ``flow/clock_report.tcl`` lists, for each
 clock, corner and tap, the register clock pins and their latency, and for every SRAM
-clock pin the lead on the registers that launch into it. It stops when it cannot read its
+clock pin its clock lead on the registers that launch into it. It stops when it cannot read its
 database or finds no register or macro. From the routed design:
 
 .. list-table::
@@ -466,7 +466,7 @@ database or finds no register or macro. From the routed design:
 The skew over the block is set by the west end, whose free-running registers come 0.6 ns
 before the ``clk_cfg`` registers behind the gate. Paths between the two groups are timed like
 any other, and the hold repair covers them. The SRAM hold of 0.9 to 1.0 ns at the slow corner is
-met by the lead and by hold buffers on the SRAM inputs, as the plan expects. These are most
+met by the clock lead and by hold buffers on the SRAM inputs, as the plan expects. These are most
 of the hold buffers below.
 
 Routing and finish

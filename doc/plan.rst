@@ -321,7 +321,7 @@ Tile coder loop
 ---------------
 
 The loop that closes in one cycle is the context state, Qe, ``A - Qe``, the conditional
-exchange, the leading-zero count of the new A, the shift and the state update written back
+exchange, the count of leading zeros of the new A, the shift and the state update written back
 to the context flops. The next decision's context state is read one stage early, and the
 table also returns ``Qe(NMPS)`` and ``Qe(NLPS)`` for it, so a state forwarded from the
 decision ahead needs no second lookup. C, CT and B form a second one-cycle loop behind the

@@ -116,7 +116,7 @@ foreach clock {clk_core clk_cfg} {
 puts $out ""
 
 # MACROS AGAINST THEIR LAUNCHING REGISTERS
-# The lead is the mean arrival at the registers that drive the macro's inputs, less the
+# A macro's clock lead is the mean arrival at the registers that drive the macro's inputs, less the
 # arrival at its clock pin.
 puts $out [format "%-48s %-10s %-7s %8s %6s %8s %8s %8s" macro pin corner clock_ns regs reg_ns lead_ns lead_min]
 set macro_count 0

@@ -98,7 +98,7 @@ set tie_margin 2.0
 set supply_pin_height 20.0
 set supply_pin_depth 6.0
 set supply_pins_per_end 3
-# Distance from the die edge to a trunk, spanned by the leads of the pins.
+# Distance from the die edge to a trunk, spanned by the pins' leads.
 set supply_lead_length 24.0
 # Cuts in a row on each level of a rail stack, few enough to keep Metal2 to Metal4 open.
 set stack_max_columns 4

@@ -702,7 +702,7 @@ def run(beats, events=()):
     return model.result()
 
 
-# STIMULUS HELPERS
+# STIMULUS FUNCTIONS
 def random_tile(rng, density, large_fraction=0.25):
     """A tile with round(density * 1024) non-zero counts at random places.
 

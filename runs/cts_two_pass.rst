@@ -56,7 +56,7 @@ cells are marked dont_touch, so that the repairs keep the balance.
      - 2,762,731 um2
 
 The hold buffers grew with the fix because most of them sit in front of SRAM inputs, whose
-hold of 0.9 to 1.0 ns the plan covers partly by the lead and partly by delay cells. The
+hold of 0.9 to 1.0 ns the plan covers partly by the clock lead and partly by delay cells. The
 figures of this record rest on placement estimates. After routing, the extracted lead
 of the same structure on the ``MERGE_DEPTH`` 8 netlist is 0.47 to 0.67 ns
 (``route_final``).
