@@ -936,6 +936,21 @@ module masthead_enc_tb;
     wait_cycles(300);
     read_expect(STATUS_ADDRESS, 0);
 
+    // A core reset in mid-BIST must cancel it: no restart after the release and no BIST_DONE.
+    phase = "core reset during a running BIST";
+    axil_write(CONTROL_ADDRESS, BIST_START);
+    status = 0;
+    while (!(status & BIST_BUSY))
+      axil_read(STATUS_ADDRESS, status);
+    wait_cycles(500);
+    pulse_core_reset(10);
+    wait_cycles(10);
+    read_expect(STATUS_ADDRESS, 0);
+    read_expect(BIST_RESULT_ADDRESS, 0);
+    wait_cycles(6000);
+    read_expect(STATUS_ADDRESS, 0);
+    read_expect(CONTROL_ADDRESS, 0);
+
     phase = "counter read while it moves";
     axil_write(CONTROL_ADDRESS, BIST_START);
     live.request_clear();
