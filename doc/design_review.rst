@@ -164,4 +164,5 @@ The layout checks come from the whole sign-off run of the final layout (``runs/s
    * - R10
      - sign-off ``slack`` passes hold at both corners in all three modes
    * - S5
-     - ``registers`` and ``core_reset`` pass
+     - ``registers`` passes, with a core reset cancelling a pending BIST and one in mid-run
+       (no restart after the release and no ``BIST_DONE``); ``core_reset`` passes

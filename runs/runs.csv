@@ -19,3 +19,4 @@ grid_stripes3,0c4ea6b,signoff ir,1.007,0.000,0.058,0,0,,,"three 28 um stripes pe
 grid_stripes4,0c4ea6b,signoff ir,0.994,0.000,0.057,0,0,,,"four 25.985 um stripes, bridges across the band; ir VSS 7.39%"
 grid_jumpers,0c4ea6b,signoff ir,0.995,0.000,0.056,0,0,,,"Metal5 jumpers under the bridges; ir VDD 0.66%, VSS 0.77% at 91.1 mW"
 signoff_final,b958810,signoff,1.103,0.000,0.094,0,0,2537611,71366,"SIGNOFF PASS, 29 checks; ir VDD 0.66%, VSS 0.77% at 91.1 mW; extra DRC rules not run"
+bench_final,44b9b64,signoff bench,,,,,,,,"bench, gatesim on the final layout of b958810, coverage and mutants pass with the mid-BIST core reset"

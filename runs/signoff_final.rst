@@ -66,3 +66,9 @@ The project's own checks on the same layout, run after it:
 
 Not run: the kit's extra DRC rules on the merged layout (``signoff/pending``). The tap
 currents give each pin of an end an equal share of that end's current.
+
+After this run the bench's ``registers`` run gained a core reset in the middle of a running
+BIST. Run ``bench_final`` (``signoff run --only lock,design,bench,gatesim,coverage,mutants``
+at commit 44b9b64, on the same layout) passed all six checks: the bench on the RTL,
+gate-level simulation of every run on the synthesized and the final netlist, coverage and
+mutants.

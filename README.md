@@ -57,9 +57,7 @@ Figures come from the whole sign-off run `signoff_final` on the layout of commit
 - The sign-off command is the sign-off. The project's own checks (`checks/README.rst`) cover
   scan shift, four-state reset, current density and tap current, which it does not measure.
 - Weaknesses: mutants in the BIST engine's read and compare logic survive, since the kit's
-  SRAM models never fail; the bench checks that a core reset cancels a pending command and
-  clears `BIST_DONE`, but not a core reset during a running BIST; the tap table gives the
-  three pins of an end equal shares; the power figures come from a zero-delay simulation, so
+  SRAM models never fail; the tap table gives the three pins of an end equal shares; the power figures come from a zero-delay simulation, so
   glitch power is left out.
 
 ## Build
