@@ -327,16 +327,5 @@ save_stage clock
 
 # REPORTS
 estimate_parasitics -placement
-set report $build_dir/clock_timing.rpt
-report_worst_slack -max -digits 3 > $report
-report_worst_slack -min -digits 3 >> $report
-report_tns -digits 3 >> $report
-report_clock_skew -digits 3 >> $report
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+write_timing_report $build_dir/clock_timing.rpt 5 5 1
 report_design_area

@@ -22,15 +22,5 @@ puts "finish: $antenna_nets antenna violations"
 
 # TIMING ON EXTRACTED WIRES
 extract_for_timing final
-set report $build_dir/final_timing.rpt
-report_worst_slack -max -digits 3 > $report
-report_worst_slack -min -digits 3 >> $report
-report_tns -digits 3 >> $report
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 >> $report
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+write_timing_report $build_dir/final_timing.rpt 10 10
 report_design_area

@@ -29,17 +29,7 @@ puts "route: $antenna_nets antenna violations left on the global routes"
 estimate_parasitics -global_routing
 set global_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set global_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set report $build_dir/groute_timing.rpt
-report_worst_slack -max -digits 3 > $report
-report_worst_slack -min -digits 3 >> $report
-report_tns -digits 3 >> $report
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 3 >> $report
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_design_area >> $report
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
+write_timing_report $build_dir/groute_timing.rpt 10 5
 save_stage groute
 
 # Detailed routing starts only from a global route that is nearly met: the placed budget

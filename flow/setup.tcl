@@ -250,3 +250,21 @@ proc name_port_nets {block} {
   }
   return $renamed
 }
+
+# Worst slacks, total negative slack, the worst paths and the limit violations of a stage,
+# written to its report and summed up on the console.
+proc write_timing_report {report setup_paths hold_paths {with_skew 0}} {
+  report_worst_slack -max -digits 3 > $report
+  report_worst_slack -min -digits 3 >> $report
+  report_tns -digits 3 >> $report
+  if {$with_skew} {
+    report_clock_skew -digits 3 >> $report
+  }
+  report_checks -path_delay max -group_path_count $setup_paths -format full_clock_expanded -digits 3 >> $report
+  report_checks -path_delay min -group_path_count $hold_paths -format full_clock_expanded -digits 3 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
