@@ -25,6 +25,12 @@ period_ns = 14.284
 uncertainty_ns = [0.05, 0.43]
 
 [[timing.clock]]
+name = ["cfg_clk"]
+modes = ["func", "bist"]
+period_ns = 14.284
+uncertainty_ns = [0.05, 0.43]
+
+[[timing.clock]]
 name = ["clk_core"]
 modes = ["shift"]
 period_ns = 50.0
@@ -32,6 +38,12 @@ uncertainty_ns = [0.05, 0.21]
 
 [[timing.clock]]
 name = ["clk_cfg"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.43]
+
+[[timing.clock]]
+name = ["cfg_clk"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.43]
@@ -74,3 +86,7 @@ output_pct = [0.0, 40.0]
 [[goal]]
 figure = "bench_frame_cycles"
 max = 32800
+
+[[goal]]
+figure = "die_area_um2"
+max = 4670000

@@ -18,20 +18,6 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The forwarded AXI4-Lite clock captures the register outputs at the fabric, so
-# it is held to the same period and uncertainty as clk_cfg, which it copies.
-[[timing.clock]]
-name = ["cfg_clk"]
-modes = ["func", "bist"]
-period_ns = 14.284
-uncertainty_ns = [0.05, 0.43]
-
-[[timing.clock]]
-name = ["cfg_clk"]
-modes = ["shift"]
-period_ns = 50.0
-uncertainty_ns = [0.05, 0.43]
-
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
