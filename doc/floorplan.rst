@@ -10,16 +10,16 @@ new netlist. ``flow/setup.tcl`` holds every size and margin named below.
 Outline
 -------
 
-The core is derived from the synthesized netlist each time the floorplan runs. Every flop
-will become its scan twin, so the script adds that growth before it sizes the core:
+The outline is fixed. It was derived from the netlist at the RTL freeze (commit 831e0ba),
+and ``flow/setup.tcl`` now holds it as figures, so that a later synthesis setting or an ECO
+cannot move the die, the pins or the macros once the chip has the block's outline. The
+derivation counts the growth of every flop into its scan twin:
 
 - core area = (standard cells + scan growth + macros) / 0.52
 - core width = sqrt(core area x 4.5), rounded up to the 0.48 um site
 - core height = core area / core width, rounded up to the 3.78 um row
 - die = core + 9.60 um east and west, + 11.34 um north and south, so that the core origin
   lies on both signal track grids and on a row boundary
-
-For the netlist of this run the figures are:
 
 .. list-table::
    :header-rows: 1
@@ -40,6 +40,13 @@ For the netlist of this run the figures are:
      - 51.9%
    * - utilization after placement
      - 53.3%
+
+The floorplan reports the utilization of the netlist that it is given in the fixed core,
+and stops with an error above 53.5%, 1.5 points over the sizing target. Placement adds
+about 1.4 points (repair buffers, the ``scan_en`` tree and the lockup latch), so a netlist
+at that margin places near 55%, the upper bound that ``make check-floorplan`` accepts. A
+larger netlist needs a new outline, agreed with the chip. ``make check-floorplan`` also holds
+the core and the die to the fixed figures.
 
 The long axis runs east-west. The netlist holds about twice the instances of the first
 estimate, so the core is 7.5% wider and taller than the 4,200 x 935 um of the plan.

@@ -65,6 +65,16 @@ foreach {setting plan} [list plan_core_width $plan_width tile_buffer_x0 $plan_ti
 }
 
 # OUTLINE
+set outline_core_width 4515.36
+set outline_core_height 1005.48
+set outline_die_width 4534.56
+set outline_die_height 1028.16
+check {abs($core_width - $outline_core_width) < 0.001 && abs($core_height - $outline_core_height) < 0.001} \
+  [format "core is %.2f x %.2f um, not the fixed %.2f x %.2f um" $core_width $core_height \
+     $outline_core_width $outline_core_height]
+check {abs($die_x1 - $die_x0 - $outline_die_width) < 0.001 && abs($die_y1 - $die_y0 - $outline_die_height) < 0.001} \
+  [format "die is %.2f x %.2f um, not the fixed %.2f x %.2f um" [expr {$die_x1 - $die_x0}] \
+     [expr {$die_y1 - $die_y0}] $outline_die_width $outline_die_height]
 set aspect [expr {$core_width / $core_height}]
 check {abs($aspect - $aspect_target) <= $aspect_tolerance} [format "core aspect is %.3f" $aspect]
 check {$core_width > $core_height} "the long axis of the core is not east-west"

@@ -29,17 +29,18 @@ foreach inst [$block getInsts] {
 }
 
 # CORE OUTLINE
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
+set utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "floorplan: standard cells %.0f um2, scan growth %.0f um2 (%d flops), macros %.0f um2" \
   $cell_area $scan_growth $flop_count $macro_area]
 puts [format "floorplan: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um, utilization %.3f" \
-  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height \
-  [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]]
+  $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height $utilization]
+if {$utilization > $target_utilization + $utilization_margin} {
+  error [format "the netlist fills %.1f%% of the fixed core, above the %.1f%% that it allows" \
+    [expr {100.0 * $utilization}] [expr {100.0 * ($target_utilization + $utilization_margin)}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

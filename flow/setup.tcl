@@ -30,8 +30,14 @@ set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
+# The outline is fixed at the RTL freeze, where the netlist sized it to 52% at 4.5:1. A later
+# netlist keeps it, and the floorplan stops if that netlist would fill the core beyond the
+# margin above the sizing target.
 set target_utilization 0.52
+set utilization_margin 0.015
 set aspect_ratio 4.5
+set core_width 4515.36
+set core_height 1005.48
 # Die margin around the core, on the signal track grid of both directions.
 set core_margin_x 9.60
 set core_margin_y 11.34
