@@ -37,6 +37,13 @@ if {[info exists ::env(MERGE_DEPTH)] && $::env(MERGE_DEPTH) ne ""} {
 }
 read_rtl -top $top {*}$parameters {*}$sources
 
+# UNITS
+# A size report keeps the named units as modules, so that their cells can be counted. The
+# netlist of the flow is always flat.
+if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_UNITS)
+}
+
 # An always-enabled gate would otherwise be removed.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 

@@ -42,6 +42,17 @@ $(SYNTH_NETLIST): $(SYN_DIR)/inputs.sha256
 
 .PHONY: .tools-digest-check
 
+# UNIT SIZES
+# The same synthesis with the units kept as modules, for the size table of the specification.
+UNITS_DIR := build/syn_units
+SIZE_UNITS := tile_coder zero_run_scanner merge_buffer strip distributor merger axil_regs mbist_control clock_reset
+.PHONY: synth-units
+synth-units:
+	rm -rf $(UNITS_DIR) && mkdir -p $(UNITS_DIR)
+	SYNTH_KEEP_UNITS="$(SIZE_UNITS)" THREADS=$(THREADS) gatesyn tools/synth.tcl $(UNITS_DIR) $(TOP) $(RTL_FILES) \
+	  2> $(UNITS_DIR)/synth.log || { tail -n 20 $(UNITS_DIR)/synth.log; exit 1; }
+	python3 flow/unit_cells.py $(UNITS_DIR)/$(TOP).v --top $(TOP) | tee $(UNITS_DIR)/units.rpt
+
 # LAYOUT
 PNR := laypnr -no_init -no_splash -exit -threads $(THREADS)
 
