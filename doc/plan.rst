@@ -317,6 +317,94 @@ Units
 SRAMs, clock gates and synchronizers sit behind wrappers (``tile_buffer_ram``,
 ``state_ram``, ``clock_gate``, ``sync_stage``).
 
+Size
+----
+
+The first estimate was about 32,000 instances as placed, made before any synthesis. The
+design measures 55,065 standard cells as synthesized at ``MERGE_DEPTH`` 8, the smallest
+accepted depth, and 71,366 as placed, with the 16 macros apart and fill cells not counted.
+The planned size is corrected to these figures. Nothing was added or taken out to move them,
+and each unit holds only its function. The excess over the estimate lies in the coders and
+scanners. Each tile coder holds its 32 context states in flops and three copies of the
+47-state table (for the current state and both next states), besides A, C, CT and B, the flush
+and the word packer. Each scanner holds a four-word read buffer and the run and size logic.
+
+Synthesis with the units kept as modules (``make synth-units``, run ``synth_units``) gives
+the cells of each unit, its kept units below it not included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - copies
+     - cells each
+     - cells
+   * - ``tile_coder`` with its ``mq_state_table`` copies
+     - 8
+     - 3,630
+     - 29,040
+   * - ``zero_run_scanner``
+     - 8
+     - 1,321
+     - 10,568
+   * - ``strip`` logic with ``strip_bist`` and the memory wrappers
+     - 8
+     - 590
+     - 4,720
+   * - ``merge_buffer`` at depth 8
+     - 8
+     - 551
+     - 4,408
+   * - ``distributor``
+     - 1
+     - 4,027
+     - 4,027
+   * - ``merger``
+     - 1
+     - 1,637
+     - 1,637
+   * - ``axil_regs``, ``mbist_control``, ``clock_reset`` and the top
+     - 1
+     - 486
+     - 486
+   * - total
+     -
+     -
+     - 54,886
+
+The flat synthesis of the flow gives 55,065 cells, since it optimizes across the unit
+borders. Layout then adds cells that the netlist does not hold. The placed figures are
+those of the final layout (run ``signoff_final``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - logic from synthesis, after repair resized, remapped and removed some
+     - 40,518
+   * - flops, all scan flops after the swap
+     - 12,581
+   * - clock gates
+     - 337
+   * - timing and design-rule repair buffers
+     - 9,492
+   * - hold buffers and delay cells
+     - 3,412
+   * - clock tree buffers
+     - 2,669
+   * - tie cells, mostly for the reset pins of flops without a reset
+     - 2,138
+   * - port buffers
+     - 210
+   * - scan lockup latch and antenna diodes
+     - 9
+   * - placed standard cells
+     - 71,366
+
+Layout adds 30% to the synthesized count, more than the 15 to 25% assumed before the first
+placement. The timing and design-rule repair buffers are the largest part.
+
 Tile coder loop
 ---------------
 
