@@ -554,14 +554,22 @@ def beyond(where, line, x, y):
     return y >= line
 
 
+def crossing_point(where, line, x0, y0, x1, y1):
+    """Where a segment crosses the pin line of one side, as a position along that die edge."""
+    if where in ("west", "east"):
+        return y0 + (y1 - y0) * (line - x0) / (x1 - x0)
+    return x0 + (x1 - x0) * (line - y0) / (y1 - y0)
+
+
 def tap_currents(layout, net_name, segments):
-    """Current that enters a net through its supply pins on each side of the die, in amperes.
+    """Current that enters a net through each of its supply pins, in amperes.
 
     Between the die edge and the inner edge of the pins there is metal of the pin layer only, so
     no cell draws current there, and the current that crosses that line is the current of the pins.
-    The solver models a wide trunk as one line of nodes and cannot tell the pins of one end apart.
-    They sit at the centres of equal bands of the trunk, so each is given an equal share.
+    The leads of the pins are apart up to the trunk, and the solver gives each lead its own line of
+    nodes, so the segments that cross the line inside the span of a pin carry that pin's current.
     """
+    units = layout["units"]
     pins = [pin for pin in layout["pins"] if pin[0] == net_name]
     if not pins:
         raise CheckError(f"net {net_name} has no supply pin in the DEF")
@@ -579,20 +587,33 @@ def tap_currents(layout, net_name, segments):
             raise CheckError(f"the {where} pins of {net_name} are on more than one layer")
         line = {"west": max(pin[4] for pin in group), "east": min(pin[2] for pin in group),
                 "south": max(pin[5] for pin in group), "north": min(pin[3] for pin in group)}[where]
-        crossing = 0
-        entering = 0.0
+        along = (3, 5) if where in ("west", "east") else (2, 4)
+        pin_amperes = [0.0] * len(group)
+        pin_segments = [0] * len(group)
         for layer0, x0, y0, layer1, x1, y1, amperes in segments:
             first = beyond(where, line, x0, y0)
             second = beyond(where, line, x1, y1)
             for outer, outer_layer in ((first, layer0), (second, layer1)):
                 if outer and outer_layer != layer:
                     raise CheckError(f"{net_name} has a node on {outer_layer} beyond the {where} pins")
-            if first != second:
-                entering += abs(amperes)
-                crossing += 1
-        if crossing == 0:
-            raise CheckError(f"no segment of {net_name} leaves the pins on the {where} side")
-        for pin in group:
-            results.append({"pin": pin, "side": where, "amperes": entering / len(group),
-                            "side_amperes": entering, "shared": len(group)})
+            if first == second:
+                continue
+            # Every segment across the line must belong to exactly one pin, so that the pins of an
+            # end add up to the end current.
+            position = crossing_point(where, line, x0, y0, x1, y1)
+            owners = [index for index, pin in enumerate(group) if pin[along[0]] <= position <= pin[along[1]]]
+            if len(owners) != 1:
+                raise CheckError(f"a segment of {net_name} crosses the {where} pin line at "
+                                 f"{position / units:.3f} um, inside {len(owners)} pins, so the end current "
+                                 f"cannot be divided between them")
+            pin_amperes[owners[0]] += abs(amperes)
+            pin_segments[owners[0]] += 1
+        for index, pin in enumerate(group):
+            if pin_segments[index] == 0:
+                raise CheckError(f"no segment of {net_name} crosses the inner edge of the {where} pin from "
+                                 f"{pin[along[0]] / units:.3f} to {pin[along[1]] / units:.3f} um, so its current "
+                                 f"is not in the solution")
+        for index, pin in enumerate(group):
+            results.append({"pin": pin, "side": where, "amperes": pin_amperes[index],
+                            "side_amperes": sum(pin_amperes), "segments": pin_segments[index], "shared": 1})
     return sorted(results, key=lambda result: (result["pin"][2], result["pin"][3]))

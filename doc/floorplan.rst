@@ -302,7 +302,8 @@ technology LEF's DC limit:
      - 5.8%
      - 5.8%
 
-Each pin carries about 17.4 mA at 125 mW. The router's design rule check of the placed
+With the final layout's solution the pins carry 12.7 to 20.7 mA each at 1.25 times the
+dense run's power, the most on the inner stripe of each trunk (``checks/README.rst``). The router's design rule check of the placed
 design with the grid reports no violation. The kit's KLayout deck (back-end tables, without
 density, extra and recommended rules) finds none on the grid's own shapes. The full deck on
 the merged layout is left to sign-off.
