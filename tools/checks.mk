@@ -58,3 +58,40 @@ check-taps:
 	@mkdir -p $(CHECK_BUILD)
 	@$(call logged,$(CHECK_BUILD)/tap_current.log,python3 checks/tap_current.py --def $(GRID_DEF) \
 	  --tech-lef $(CHECK_TECH_LEF) --currents $(GRID_CURRENTS) --power-factor $(GRID_POWER_FACTOR) --output $(HANDOFF_TAPS))
+
+# HAND-OFF VIEWS
+# The views of HANDOFF_DIR are held to the routed database, and no stage is rebuilt for them.
+# MODEL_<corner> puts another Liberty file in place of that corner's model.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_CORNERS ?= slow typ fast
+HANDOFF_TOLERANCE_NS := 0.010
+HANDOFF_CHECKS := $(CHECK_BUILD)/handoff
+HANDOFF_PINS := $(HANDOFF_CHECKS)/pins.tsv
+
+handoff_model = $(or $(MODEL_$(1)),$(HANDOFF_DIR)/$(TOP)_$(1).lib)
+handoff_timing = { FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) \
+  TIMING_REPORT=$(HANDOFF_CHECKS)/timing_$(1).tsv TIMING_SPEF=$(HANDOFF_CHECKS)/extracted_$(1).spef \
+  $(PNR) checks/handoff_timing.tcl > $(HANDOFF_CHECKS)/timing_$(1).log 2>&1 \
+  || { tail -n 20 $(HANDOFF_CHECKS)/timing_$(1).log; echo "FAIL the timer stopped at corner $(1)"; false; }; } \
+  && python3 checks/handoff_timing.py --model $(call handoff_model,$(1)) \
+  --sdc $(HANDOFF_DIR)/scratch/$(TOP)_func_$(1)_model.sdc --timing $(HANDOFF_CHECKS)/timing_$(1).tsv \
+  --spef $(HANDOFF_DIR)/$(TOP)_$(1).spef --reference-spef $(HANDOFF_CHECKS)/extracted_$(1).spef \
+  --rows $(HANDOFF_CHECKS)/arcs_$(1).tsv --tolerance $(HANDOFF_TOLERANCE_NS) | tee $(HANDOFF_CHECKS)/compare_$(1).log
+
+.PHONY: check-handoff-timing handoff-pins check-abstract pin-table
+
+check-handoff-timing:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@status=0; $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(corner)) || status=1;) exit $$status
+
+handoff-pins:
+	@mkdir -p $(HANDOFF_CHECKS)
+	@$(call logged,$(HANDOFF_CHECKS)/pins.log,FLOW_BUILD=$(FLOW_BUILD) PIN_DUMP=$(HANDOFF_PINS) $(PNR) checks/abstract_pins.tcl)
+
+check-abstract: handoff-pins
+	@$(call logged,$(HANDOFF_CHECKS)/abstract.log,python3 checks/abstract_pins.py --pins $(HANDOFF_PINS) \
+	  --lef $(HANDOFF_DIR)/$(TOP).lef)
+
+pin-table: handoff-pins
+	@$(call logged,$(HANDOFF_CHECKS)/pin_table.log,python3 checks/abstract_pins.py --pins $(HANDOFF_PINS) \
+	  --table doc/pin_table.rst --source $(FLOW_BUILD)/final.odb)
