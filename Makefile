@@ -114,12 +114,17 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds_merge.py
 # HAND-OFF VIEWS
 HANDOFF := build/handoff
 MODES := func bist shift
-CORNERS := slow fast
+CORNERS := slow typ fast
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef \
   $(foreach mode,$(MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) \
   $(foreach corner,$(CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef)
 
 handoff: $(HANDOFF_VIEWS)
+
+# The views run with a thread count of their own, since THREADS is part of the layout
+# stages' digests and another value would start the layout again.
+HANDOFF_THREADS ?= $(THREADS)
+HANDOFF_PNR = $(subst -threads $(THREADS),-threads $(HANDOFF_THREADS),$(PNR))
 
 $(HANDOFF)/$(TOP).gds: $(FLOW_BUILD)/final.gds
 	@mkdir -p $(@D)
@@ -133,15 +138,16 @@ $(HANDOFF)/$(TOP).v: $(FLOW_BUILD)/final.v
 $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_func.sdc &: $(FLOW_BUILD)/final.def flow/handoff.tcl \
     $(sort $(wildcard constraints/*.sdc))
 	@mkdir -p $(@D)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=func $(PNR) flow/handoff.tcl
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=func $(HANDOFF_PNR) flow/handoff.tcl
 
 $(HANDOFF)/$(TOP)_%.sdc: $(FLOW_BUILD)/final.def flow/handoff.tcl $(sort $(wildcard constraints/*.sdc))
 	@mkdir -p $(@D)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* $(PNR) flow/handoff.tcl
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* $(HANDOFF_PNR) flow/handoff.tcl
 
+# Each corner is extracted with its own wire capacitance (flow/corners.tcl).
 $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(FLOW_BUILD)/final.def flow/handoff_corner.tcl \
-    $(HANDOFF)/$(TOP)_func.sdc
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* $(PNR) flow/handoff_corner.tcl
+    flow/corners.tcl $(HANDOFF)/$(TOP)_func.sdc
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* $(HANDOFF_PNR) flow/handoff_corner.tcl
 
 # PICTURE
 # The routed layout once it exists, else the placement.
@@ -191,14 +197,18 @@ drc-extra: finish
 
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did. The
-# sign-off command checks the final layout; the project's own checks cover the rest.
+# sign-off command checks the final layout; the project's own checks cover the rest. A
+# release run is 'make signoff SIGNOFF_FLAGS="--release --record"'.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: finish handoff
 	status=0; \
-	signoff run signoff/masthead_enc.toml || status=1; \
+	signoff run signoff/masthead_enc.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) check-reset-x || status=1; \
 	$(MAKE) check-current || status=1; \
 	$(MAKE) check-taps || status=1; \
 	$(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-abstract || status=1; \
+	$(MAKE) check-handoff-timing || status=1; \
 	exit $$status

@@ -130,13 +130,10 @@ def judge_net(layout, layers, net_name, segments, factor):
         milliamperes = tap["amperes"] * 1000.0 * factor
         width = micron(power_grid.pin_entry_width(pin, layout["die"]), units)
         density = milliamperes / width
-        shared = f", a share of {tap['shared']}" if tap["shared"] > 1 else ""
         items.append((layer, "pin", density / layers[layer]["limit"],
                       f"pin at ({micron(pin[2], units):.2f}, {micron(pin[3], units):.2f}) "
-                      f"{milliamperes:.3f} mA{shared} over {width:.2f} um = {density:.3f} mA/um, "
+                      f"{milliamperes:.3f} mA over {width:.2f} um = {density:.3f} mA/um, "
                       f"limit {layers[layer]['limit']:g}"))
-        if tap["shared"] > 1:
-            notes.append("the pins of one end get equal shares of its current")
     return items, sorted(set(notes))
 
 

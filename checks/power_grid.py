@@ -615,5 +615,5 @@ def tap_currents(layout, net_name, segments):
                                  f"is not in the solution")
         for index, pin in enumerate(group):
             results.append({"pin": pin, "side": where, "amperes": pin_amperes[index],
-                            "side_amperes": sum(pin_amperes), "segments": pin_segments[index], "shared": 1})
+                            "side_amperes": sum(pin_amperes), "segments": pin_segments[index]})
     return sorted(results, key=lambda result: (result["pin"][2], result["pin"][3]))

@@ -541,4 +541,6 @@ the SDC of each mode as read on the routed design (with its port budgets against
 routed tree), and for each corner a SPEF and a Liberty timing model. Each corner's model is
 written in a session with that corner's libraries alone, from the ``func`` SDC without its
 ``set_driving_cell`` lines, since the driving cell would be counted into every arc. The
-platform's extraction rules hold a single model, so both SPEF files carry the same wires.
+platform's extraction rules hold a single model, so ``flow/corners.tcl`` writes a copy for
+each corner with the wire capacitance scaled as sign-off scales it (1.12 slow, 1.00 typical,
+0.88 fast), and each corner is extracted with its own copy.

@@ -4,8 +4,15 @@ set mode $::env(HANDOFF_MODE)
 set handoff_dir $::env(HANDOFF_DIR)
 
 # MODE CONSTRAINTS
-# Extracted first, so that the port budgets count from the routed tree.
-extract_for_timing handoff_$mode
+# Extracted first, so that the port budgets count from the routed tree. The extraction is
+# passed through the hand-off's own folder, since the layout's folder stays as the finish
+# stage left it.
+set mode_spef $handoff_dir/scratch/${design}_$mode.spef
+file mkdir $handoff_dir/scratch
+extract_parasitics -ext_model_file $rc_rules
+write_spef $mode_spef
+read_spef $mode_spef
+file delete $mode_spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]

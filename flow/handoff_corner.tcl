@@ -1,6 +1,9 @@
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/corners.tcl
 set corner $::env(HANDOFF_CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
+set scratch_dir $handoff_dir/scratch
+file mkdir $scratch_dir
 
 # ONE CORNER
 # Each corner is written in a session of its own, since with several corners loaded every
@@ -14,8 +17,9 @@ foreach lib [set ${corner}_libs] {
 read_db $build_dir/final.odb
 
 # PARASITICS
-# The platform's rules hold one model, so both corners carry the same extracted wires.
-extract_parasitics -ext_model_file $rc_rules
+set corner_rules $scratch_dir/rcx_$corner.rules
+write_corner_rules $corner_rules [dict get $wire_cap_scale $corner]
+extract_parasitics -ext_model_file $corner_rules
 write_spef $handoff_dir/${design}_$corner.spef
 read_spef $handoff_dir/${design}_$corner.spef
 
@@ -25,8 +29,7 @@ read_spef $handoff_dir/${design}_$corner.spef
 set sdc_in [open $handoff_dir/${design}_func.sdc]
 set sdc_text [read $sdc_in]
 close $sdc_in
-file mkdir $handoff_dir/scratch
-set model_sdc $handoff_dir/scratch/${design}_func_${corner}_model.sdc
+set model_sdc $scratch_dir/${design}_func_${corner}_model.sdc
 set sdc_out [open $model_sdc w]
 set dropped 0
 foreach line [split $sdc_text "\n"] {
