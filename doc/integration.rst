@@ -1,23 +1,138 @@
 Integration notes
 =================
 
-Masthead-ENC is placed once per segment, between the segment's link receiver (south) and
-the output link (north), with the AXI4-Lite fabric and the test controller at the west
-end. These notes list what the chip must provide and what it gets.
+Masthead-ENC is placed once per sensor segment, between the segment's link receiver (south)
+and the output link (north), with the AXI4-Lite fabric and the test controller at the west
+end. These notes give what the chip must provide and what it gets from the hand-off views.
+Figures name the run that produced them (``runs/``).
 
-Clocks and resets
------------------
+Outline and layers
+------------------
 
-- ``clk_core`` must be a 140 MHz clock, from the same source as the link receiver's. It is
-  the root of both of the block's clocks.
-- The AXI4-Lite fabric must be clocked by ``cfg_clk``, which the block drives at 70 MHz from
-  its own ``clk_cfg`` tree, and its port delays are budgeted against that pin. In test mode
-  ``cfg_clk`` runs at the ``clk_core`` rate.
-- ``rst_core_n`` and ``rst_cfg_n`` are asynchronous and may be asserted alone. The output
-  link's receiver must be reset by ``rst_core_n`` too, because a core reset abandons the
-  tiles in flight, and a receiver that kept its state would join two tiles.
-- ``s_axis_tready`` stays low while the core is in reset. The link receiver may keep
-  ``tvalid`` high through the reset, and the block takes nothing until it is released.
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 4,534.56 x 1,028.16 um (4.66 mm2), origin at the lower-left corner
+   * - core
+     - 4,515.36 x 1,005.48 um, 9.60 um inside the die east and west, 11.34 um north and south
+   * - signal pins
+     - Metal4 on the south and north edges, Metal3 on the west edge
+   * - supply pins
+     - TopMetal1, three for each rail at each short end (west and east)
+   * - layers used by the block
+     - Metal1 to Metal5 for signals, Metal5 and TopMetal1 for the grid
+   * - layers free for the chip over the block
+     - TopMetal2 only
+
+The outline is fixed. The abstract (``masthead_enc.lef``) has obstructions on Metal1 to
+TopMetal1 over the whole block, apart from the pins, and nothing on TopMetal2. The sensor
+stream and ``clk_core`` are at the centre of the south edge, the output stream at the
+centre of the north edge, and AXI4-Lite, ``cfg_clk``, ``rst_cfg_n`` and the test ports on
+the west edge. ``rst_core_n`` is on the south edge beside ``clk_core``. Every signal pin is
+listed with its edge, layer and position in ``pin_table.rst``, which ``make pin-table``
+writes from the routed database. ``make check-abstract`` holds the abstract's pins to the
+same database.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period in ``func`` and ``bist``
+     - period in ``shift``
+   * - ``clk_core``
+     - port, from the chip's 140 MHz clock (same source as the link receiver's)
+     - 7.142 ns
+     - 50 ns
+   * - ``clk_cfg``
+     - generated inside the block, ``clk_core`` divided by 2 through a clock gate
+     - 14.284 ns
+     - 50 ns, the gate held open by ``test_mode``
+   * - ``cfg_clk``
+     - output port, ``clk_cfg`` forwarded through its own buffer
+     - 14.284 ns
+     - 50 ns
+
+The AXI4-Lite fabric must be clocked by ``cfg_clk``. The port budgets of the AXI4-Lite pins
+are set against that pin, so the fabric sees its own clock with the block's insertion delay
+already in it. The streams are timed against ``clk_core`` at the pin.
+
+The hand-off views are ``build/handoff/masthead_enc_MODE.sdc`` for the modes and
+``masthead_enc_CORNER.lib`` with ``masthead_enc_CORNER.spef`` for the corners. They are
+used as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip mode
+     - SDC
+     - Liberty and SPEF
+   * - operation
+     - ``masthead_enc_func.sdc``
+     - ``slow`` (1.08 V, 125 C, max RC) for setup, ``fast`` (1.32 V, -40 C, min RC) for
+       hold, ``typ`` (1.20 V, 25 C) for power and nominal checks
+   * - memory BIST
+     - ``masthead_enc_bist.sdc``, as ``func`` with the macros' BIST enables held at 1
+     - as in operation
+   * - scan shift
+     - ``masthead_enc_shift.sdc``, ``test_mode`` and ``scan_en`` held at 1
+     - as in operation
+
+The Liberty models are written in the ``func`` mode, each corner in a session of its own, and
+from constraints without the driving cell of the inputs. Each corner's SPEF and model use the
+extraction rules with that corner's wire capacitance (1.12 times nominal at slow, 0.88 at
+fast), as sign-off times it. ``make check-handoff-timing`` compares every model with the
+routed design at its corner, within 10 ps (``runs/handoff_views.rst``). Note the following
+limits of the models:
+
+- The ``bist`` mode has the same clocks and port budgets as ``func``. The shift mode's ports
+  have 40% of the 50 ns period each way and are not modelled. A chip that times scan shift
+  uses the netlist and SPEF with ``masthead_enc_shift.sdc``.
+- The model's only clock pin is ``clk_core``, so the AXI4-Lite arcs are referred to it,
+  although their registers run on ``clk_cfg``, which captures on every second edge. The
+  chip must time the AXI4-Lite fabric against ``cfg_clk`` as a clock generated from
+  ``clk_core`` by two, or give those arcs a setup multicycle of 2.
+- The models carry the 5% derates in their setup and hold arcs, and no clock uncertainty.
+
+Resets
+------
+
+- ``rst_core_n`` and ``rst_cfg_n`` are asynchronous, active low, and may be asserted alone.
+  Each must stay low for at least three ``clk_core`` cycles. At power-up both must be
+  asserted together.
+- Both are synchronized on ``clk_core`` inside the block, so they assert and release on a
+  clock edge.
+- The output link's receiver must be reset by ``rst_core_n`` too. A core reset drops every
+  word not yet taken and the tiles in flight, so a receiver that kept its state would join
+  two tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - seen at the ports while it is asserted
+     - after the release
+   * - ``rst_core_n``
+     - ``s_axis_tready`` and ``m_axis_tvalid`` low. AXI4-Lite is served, and every
+       core-domain register reads its reset value with ``STATUS.CORE_RESET`` at 1
+     - the stream starts with the next frame (``tuser``), frames are counted from 0, and a
+       command written before or during the reset is cancelled, a BIST included
+   * - ``rst_cfg_n``
+     - every AXI4-Lite ready and valid output low. The streams go on
+     - the first access in the next cycle is served; a command not yet taken by the core
+       is cancelled
+   * - both
+     - all of the above
+     - as for each
+
+The link receiver may keep ``tvalid`` high through a core reset. The block takes nothing
+until the reset is released.
 
 Streams
 -------
@@ -33,17 +148,143 @@ Streams
 Power
 -----
 
-- Supply enters at three TopMetal1 pins per rail at each short end (twelve pins), under the
-  chip's trunks. The chip must join all of them. TopMetal2 over the block belongs to the
-  chip.
-- The block's static drop is kept within its own share of the IR budget at 1.25 times the
-  dense run's power. Since drops add in a hierarchy, the chip's trunks must keep their own
-  drop within the rest of the budget. Peak current per pin is given with the hand-off
-  views.
+Supply enters only at the twelve TopMetal1 pins. The chip must join all of them to its
+trunks. The block's grid is a comb on TopMetal1 with Metal5 ties over the macros
+(``floorplan.rst``).
+
+IR drop adds across the levels, so the 2% per rail at 1.25 times the peak load is shared
+between the block and the chip. We take 1.0% of it for the block and leave 1.0% (12 mV) to
+the chip's trunks between its supply and the block's pins. The block's static drop was
+solved by sign-off on the final layout at the dense run's power, with the twelve pins as
+the only sources. The solution is linear in the load, so the drop at 1.25 times is 1.25
+times that figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - drop at the dense run's power (91.1 mW)
+     - drop at 1.25 times
+     - block's share
+     - left to the chip
+   * - VDD
+     - 0.66%
+     - 0.83%
+     - 1.0%
+     - 1.0%
+   * - VSS
+     - 0.77%
+     - 0.96%
+     - 1.0%
+     - 1.0%
+
+The peak current of each supply pin is its static current at 1.25 times the dense run's
+power. ``make check-taps`` reads it from sign-off's grid solution, in which each pin's lead
+has its own line of nodes, and writes it with the pin boxes to
+``build/handoff/tap_current.txt``. The figures below are from run ``signoff_final``. The pin
+on the inner stripe of each trunk, which the fingers meet, carries the most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin (y range in um)
+     - west end
+     - east end
+   * - VDD, 916.82 to 936.82
+     - 20.73 mA
+     - 19.24 mA
+   * - VDD, 974.39 to 994.39
+     - 14.18 mA
+     - 14.21 mA
+   * - VDD, 1,003.17 to 1,023.17
+     - 12.71 mA
+     - 13.83 mA
+   * - VSS, 5.00 to 25.00
+     - 15.63 mA
+     - 15.05 mA
+   * - VSS, 62.56 to 82.56
+     - 15.58 mA
+     - 14.98 mA
+   * - VSS, 91.35 to 111.35
+     - 16.43 mA
+     - 17.26 mA
+   * - each rail, both ends
+     - 47.6 mA
+     - 47.3 mA
+
+Each pin is 6 um deep from the die edge and 20 um high.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - chains
+     - 16, ``scan_in[i]`` to ``scan_out[i]``, chains 3, 6, 9, 12 and 15 of 787 flops and the
+       others of 786 (12,581 scan flops)
+   * - lockup latches
+     - 1, in chain 0, where the chain passes from the ``clk_cfg`` registers to ``clk_core``
+   * - shift clock
+     - ``clk_core`` at 50 ns (20 MHz), ``clk_cfg`` follows it with ``test_mode`` at 1
+   * - ``test_mode``
+     - 1 for the whole test: it opens the ``clk_cfg`` gate and routes both reset pins past
+       their synchronizers to every asynchronous clear
+   * - ``scan_en``
+     - 1 to shift, 0 to capture. It is also the test enable of every clock gate
+   * - resets in test
+     - held high (released) while the chains shift. In capture they act directly on the
+       flops through the bypass
+   * - in operation
+     - ``test_mode``, ``scan_en`` and ``scan_in`` tied to 0
+
+The chains are stitched by location after placement and hold no macro. The shift of every
+chain in the final netlist is simulated by ``make check-scan``.
+
+Memory BIST
+-----------
+
+Software runs the BIST as follows.
+
+1. Write 1 to ``CONTROL.BIST_START`` (bit 1 at 0x004). ``STATUS.BIST_PENDING`` reads 1.
+2. The block finishes the frame in progress and then holds ``s_axis_tready`` low. The link
+   receiver must hold the next frame until the input is released.
+3. When the strips have drained, the BIST runs on all 16 macros at once (March C- with two
+   data backgrounds, 10 operations on each of 256 words per background, so 5,120 accesses a
+   macro). ``STATUS.BIST_BUSY`` reads 1.
+4. ``STATUS.BIST_DONE`` rises when all 16 macros have completed, and the input is released.
+   In the bench the input was held for 5,514 ``clk_core`` cycles (run ``bench_final``,
+   test ``bist_midframe``).
+5. Read ``BIST_RESULT`` (0x00C): one fail bit per macro, valid while ``BIST_DONE`` is 1.
+   ``STATUS.BIST_FAIL`` is 1 when any bit is set.
+
+The BIST raises a statistics clear for the next frame, as the decoder must know. A core
+reset cancels a BIST that is pending or running. ``BIST_DONE`` then stays 0 and no BIST
+starts after the release, so software must write ``BIST_START`` again.
 
 Hand-off views
 --------------
 
-GDS, the routed netlist, LEF abstract, Liberty timing models per corner, SPEF and the SDC of
-each mode are built by ``make handoff``. Figures that rest on a typical-only or abstract
-model are marked as estimates where they are reported.
+``make handoff`` builds every view from the routed database into ``build/handoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``masthead_enc.gds``
+     - merged layout, the kit's cells and SRAMs included
+   * - ``masthead_enc.v``
+     - routed netlist
+   * - ``masthead_enc.lef``
+     - abstract
+   * - ``masthead_enc_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
+     - constraints of each mode, with the port budgets counted from the routed tree
+   * - ``masthead_enc_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing models, one for each corner
+   * - ``masthead_enc_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - parasitics at each corner's RC
+   * - ``tap_current.txt``
+     - static current of each supply pin at 1.25 times the peak load
