@@ -58,8 +58,13 @@ PNR := laypnr -no_init -no_splash -exit -threads $(THREADS)
 
 # SIMULATION
 SIM_COMMON := poppy sim --top $(BENCH_TOP) --threads $(THREADS) -nospecify $(BENCH_INCLUDES) +period_ns=$(CORE_PERIOD)
-SIM_RTL := $(SIM_COMMON) -v $(CELL_MODELS) $(addprefix -v ,$(MACRO_MODELS)) $(RTL_FILES) $(BENCH_FILES)
-SIM_NETLIST := $(SIM_COMMON) -v $(CELL_MODELS) $(addprefix -v ,$(MACRO_MODELS)) $(BENCH_FILES)
+# The bench takes the project's macro models, which can fail a read for the BIST runs.
+BENCH_MACRO_MODELS := tb/models/macro_probe.sv tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv \
+  tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+SIM_RTL := $(SIM_COMMON) -v $(CELL_MODELS) $(BENCH_FILES) $(BENCH_MACRO_MODELS) $(RTL_FILES)
+SIM_NETLIST := $(SIM_COMMON) -v $(CELL_MODELS) $(BENCH_FILES) $(BENCH_MACRO_MODELS)
 
 # EQUIVALENCE
 .PHONY: equiv
