@@ -41,6 +41,7 @@
   "bench": {
     "top": "masthead_enc_tb",
     "files": [
+      "tb/macro_faults.sv",
       "tb/masthead_enc_tb.sv"
     ],
     "inc": [
@@ -58,6 +59,7 @@
       "+test=cfg_reset",
       "+test=registers",
       "+test=bist_midframe",
+      "+test=bist_fault",
       "+test=clear_midframe",
       "+test=malformed",
       "+test=vectors",

@@ -18,11 +18,17 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The bench's models are the kit's memory cores behind wrappers that can force one read data
+# bit, so that the BIST bench sees a failing macro. Without a fault armed they are the kit's.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/macro_probe.sv", "tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv",
+         "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[crossing]]
 scheme = "reset"

@@ -195,6 +195,7 @@ module masthead_enc_tb;
   // Inputs change and outputs are read at the falling edge, half a cycle from every design edge.
   // A handshake seen here takes place at the next rising edge.
   always @(negedge clk_core) begin
+    macro_faults::reset_near = !rst_core_n || cycle - core_release_cycle <= 4;
     if (cycle > watchdog_cycles)
       fail($sformatf("watchdog after %0d cycles, %0d words still expected", watchdog_cycles, live.pending_words()));
     if (checks_on)
@@ -603,6 +604,7 @@ module masthead_enc_tb;
     cfg_release_cycle = cycle;
     wait_cycles(6);
     restart_cfg_rate_check();
+    macro_faults::watching = 1;
   endtask
 
   // WAITS ON THE STREAM
@@ -1350,6 +1352,96 @@ module masthead_enc_tb;
     registers_expect_model();
   endtask
 
+  // RUN: BIST WITH FAULTY MACROS
+  // First every macro has one read forced wrong, at reads spread over both backgrounds and all
+  // five read elements, the very first and last reads among them. Then a tile buffer and a
+  // state memory each fail alone, with one bit stuck through the whole test.
+  localparam int SINGLE_READ [16] = '{2560, 1, 256, 257, 600, 1000, 1100, 1280,
+                                      1281, 1400, 1700, 1900, 2200, 2304, 2305, 2450};
+  localparam int STUCK_TILE_BUFFER = 10;      // strip 5
+  localparam int STUCK_STATE_MEMORY = 5;      // strip 2
+
+  task automatic arm_fault(input int macro, input int stuck_bit, input bit value, input int first, input int last);
+    macro_faults::stuck_bit[macro] = stuck_bit;
+    macro_faults::stuck_value[macro] = value;
+    macro_faults::first_read[macro] = first;
+    macro_faults::last_read[macro] = last;
+    macro_faults::armed[macro] = 1'b1;
+  endtask
+
+  // The result of the previous test must not show while the next one is pending or running
+  task automatic faulty_bist(input bit [15:0] expected);
+    bit [31:0] status;
+    int busy_reads;
+    axil_write(CONTROL_ADDRESS, BIST_START);
+    live.request_clear();
+    busy_reads = 0;
+    status = BIST_PENDING;
+    while (status & (BIST_PENDING | BIST_BUSY)) begin
+      axil_read(STATUS_ADDRESS, status);
+      if ((status & (BIST_PENDING | BIST_BUSY)) && (status & BIST_DONE))
+        fail($sformatf("STATUS %h while the BIST is pending or running", status));
+      if ((status & BIST_PENDING) && (status & BIST_FAIL))
+        fail($sformatf("STATUS %h while the BIST is pending", status));
+
+      // BIST_FAIL may rise one cycle before BIST_DONE, so only the first read of a running
+      // test expects it low.
+      if (status & BIST_BUSY) begin
+        if (busy_reads == 0) begin
+          if (status & BIST_FAIL)
+            fail($sformatf("STATUS %h at the start of the BIST", status));
+          read_expect(BIST_RESULT_ADDRESS, 0);
+        end
+        busy_reads++;
+      end
+    end
+    if (busy_reads == 0)
+      fail("BIST_BUSY never read as 1");
+    if ((status & (BIST_DONE | BIST_FAIL)) != (BIST_DONE | BIST_FAIL))
+      fail($sformatf("STATUS %h after a BIST with faulty macros", status));
+    read_expect(BIST_RESULT_ADDRESS, expected);
+
+    for (int m = 0; m < 16; m++) begin
+      if (macro_faults::reads[m] != macro_faults::BIST_READS)
+        fail($sformatf("macro %0d saw %0d BIST reads", m, macro_faults::reads[m]));
+      if (macro_faults::forced_reads[m] != (macro_faults::armed[m]
+                                            ? macro_faults::last_read[m] - macro_faults::first_read[m] + 1 : 0))
+        fail($sformatf("macro %0d had %0d reads forced", m, macro_faults::forced_reads[m]));
+    end
+    macro_faults::armed = '0;
+  endtask
+
+  task automatic run_bist_fault();
+    bit [31:0] expected;
+    int stuck_bit;
+    watchdog_cycles = 40000;
+
+    phase = "one faulty read in every macro";
+    for (int m = 0; m < 16; m++) begin
+      expected = macro_faults::march_read_data(SINGLE_READ[m]);
+      stuck_bit = (7 * m + 3) % 32;
+      arm_fault(m, stuck_bit, ~expected[stuck_bit], SINGLE_READ[m], SINGLE_READ[m]);
+    end
+    faulty_bist(16'hFFFF);
+
+    phase = "tile buffer bit 13 stuck at 1";
+    arm_fault(STUCK_TILE_BUFFER, 13, 1'b1, 1, macro_faults::BIST_READS);
+    faulty_bist(16'(1) << STUCK_TILE_BUFFER);
+
+    phase = "state memory bit 22 stuck at 0";
+    arm_fault(STUCK_STATE_MEMORY, 22, 1'b0, 1, macro_faults::BIST_READS);
+    faulty_bist(16'(1) << STUCK_STATE_MEMORY);
+
+    phase = "stream after the faults";
+    stimulus.push_frame("moderate", 2);
+    stimulus.push_frame_start();
+    wait_input_done();
+    wait_output_done();
+    registers_expect_model();
+    read_expect(STATUS_ADDRESS, BIST_DONE | BIST_FAIL, BIST_DONE | BIST_FAIL | BIST_BUSY | BIST_PENDING);
+    read_expect(BIST_RESULT_ADDRESS, 16'(1) << STUCK_STATE_MEMORY);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1365,6 +1457,8 @@ module masthead_enc_tb;
       void'($urandom(seed));
 
     power_on_reset();
+    if (macro_faults::present != '1)
+      fail($sformatf("fault-capable models in macros %h, expected all 16", macro_faults::present));
     case (test_name)
       "workload":       run_workload();
       "dense":          run_dense();
@@ -1377,6 +1471,7 @@ module masthead_enc_tb;
       "malformed":      run_malformed();
       "vectors":        run_vectors();
       "both_resets":    run_both_resets();
+      "bist_fault":     run_bist_fault();
       default:          fail({"unknown test ", test_name});
     endcase
     finish_pass();
