@@ -89,6 +89,9 @@ March C- in order, with their addresses and write data, and no access in the two
 before or after a change of the BIST enable. Windows within four cycles of a core reset are
 left out, since a reset stops a running BIST at once.
 
+With a tile buffer model that ignores the armed fault, the run fails at the first BIST
+(``register 00c reads 0000aaaa, expected 0000ffff``), since only the state memories fail.
+
 The fault model is a single stuck bit on the read data, applied only while the BIST runs.
 Address, coupling and write faults are not modelled, and no fault is injected during normal
 streaming.
