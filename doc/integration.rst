@@ -169,7 +169,7 @@ times that figure.
      - left to the chip
    * - VDD
      - 0.66%
-     - 0.83%
+     - 0.82%
      - 1.0%
      - 1.0%
    * - VSS
@@ -181,7 +181,7 @@ times that figure.
 The peak current of each supply pin is its static current at 1.25 times the dense run's
 power. ``make check-taps`` reads it from sign-off's grid solution, in which each pin's lead
 has its own line of nodes, and writes it with the pin boxes to
-``build/handoff/tap_current.txt``. The figures below are from run ``signoff_final``. The pin
+``build/handoff/tap_current.txt``. The figures below are from run ``release_1_0``. The pin
 on the inner stripe of each trunk, which the fingers meet, carries the most.
 
 .. list-table::
@@ -255,7 +255,7 @@ Software runs the BIST as follows.
    data backgrounds, 10 operations on each of 256 words per background, so 5,120 accesses a
    macro). ``STATUS.BIST_BUSY`` reads 1.
 4. ``STATUS.BIST_DONE`` rises when all 16 macros have completed, and the input is released.
-   In the bench the input was held for 5,514 ``clk_core`` cycles (run ``bench_final``,
+   In the bench the input was held for 5,514 ``clk_core`` cycles (run ``release_1_0``,
    test ``bist_midframe``).
 5. Read ``BIST_RESULT`` (0x00C): one fail bit per macro, valid while ``BIST_DONE`` is 1.
    ``STATUS.BIST_FAIL`` is 1 when any bit is set.

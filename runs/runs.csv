@@ -20,3 +20,14 @@ grid_stripes4,0c4ea6b,signoff ir,0.994,0.000,0.057,0,0,,,"four 25.985 um stripes
 grid_jumpers,0c4ea6b,signoff ir,0.995,0.000,0.056,0,0,,,"Metal5 jumpers under the bridges; ir VDD 0.66%, VSS 0.77% at 91.1 mW"
 signoff_final,b958810,signoff,1.103,0.000,0.094,0,0,2537611,71366,"SIGNOFF PASS, 29 checks; ir VDD 0.66%, VSS 0.77% at 91.1 mW; extra DRC rules not run"
 bench_final,44b9b64,signoff bench,,,,,,,,"bench, gatesim on the final layout of b958810, coverage and mutants pass with the mid-BIST core reset"
+lock_check,14ef27e,signoff lock sdc constrained,,,,,,,,"lock copied again with the cfg_clk timing and the die-area goal, the configuration's own cfg_clk entries removed; lock, sdc and constrained pass"
+outline_fixed,207ed48,final,,,,,,,,"core and die fixed in the setup; a rebuild into a scratch folder gave DEFs identical at every stage"
+synth_units,9ac4f8c,synthesis,,,,,,,54902,"units kept as modules (make synth-units): 54,886 standard cells and 16 macros, against 55,065 and 16 flat"
+handoff_views,7a66f86,hand-off,,,,,,,,"timing views per corner with the corner's wire capacitance; worst model difference 7.8 ps against a 10 ps tolerance, the former views up to 164 ps"
+bist_fault_bench,7a66f86,signoff bench,,,,,,,,"uncommitted bench forcing macro read data by bind: bench and gatesim pass, design fails (bench reaches inside the design)"
+bist_model_bench,2fd2b55,signoff bench,,,,,,,,"bench macro models with a fault hook: design, bench (12 runs), macros and gatesim pass"
+bist_model_mutants,2fd2b55,signoff mutants,,,,,,,,"mutants 93.3% all, 95% control, no BIST-engine survivor; coverage 99.45% lines, 98.61% branches"
+mutant_tests_mutants,9c7f23a,signoff mutants,,,,,,,,"same bench; the same three survivors outside the BIST engine, shown to change no output in simulation"
+drc_extra,148b70f,signoff drc,,,,,,0,,"the kit's extra DRC rules on the merged layout (final.def identical to the release's): 0 markers, 7,978 s"
+signoff_record,04186c3,signoff,1.103,0.000,0.094,0,0,2537611,71366,"make signoff --record from a clean checkout: SIGNOFF PASS, 28 checks, lock not applicable outside the project folder; record unchanged; own checks pass"
+release_1_0,04186c3,signoff release,1.103,0.000,0.094,0,0,2537611,71366,"make signoff --release from a clean checkout: SIGNOFF PASS, 30 checks with lock and record; own checks pass; ir VDD 0.66%, VSS 0.77% at 91.1 mW (0.82%, 0.96% at 1.25 times)"

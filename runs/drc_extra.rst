@@ -1,0 +1,43 @@
+Extra DRC rules on the merged layout
+====================================
+
+The whole sign-off runs leave out the kit's extra DRC rules (``[decks] extra_rules = false``),
+because they take over an hour on this die, and a release of over 10,000 cells leaves them
+out too. An earlier attempt inside the whole run of ``route_final`` was stopped after 65
+minutes. Run ``drc_extra`` is ``make drc-extra``: the committed configuration with that key
+turned on, written to ``build/drc_extra`` by the recipe, and only the ``drc`` check, in its own
+output folder. It ran on ``build/flow/final.gds`` of the layout built at commit 148b70f, whose
+``final.def`` (sha256 5c1c1711...) is byte for byte the one that the clean checkout of the
+release rebuilt. The rules ran in nine KLayout jobs, up to four at a time, one thread each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - job
+     - rules
+     - time
+     - markers
+   * - main tables, front end, wells
+     - the deck's main rules
+     - 400 to 812 s
+     - 0
+   * - extra rules, part 0 (front end: NWell to gate poly and the implants)
+     - 194
+     - 7,547 s
+     - 0
+   * - extra rules, parts 1 to 5 (latch-up, TopMetal slits and the rest)
+     - 98
+     - 724 to 2,763 s
+     - 0
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7978 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The whole check took 2 hours 13 minutes, most of it in the front-end part of the extra rules,
+which runs on one core. No marker was found, so nothing needed a fix, and the pending row for
+these rules is removed. The density rules were not run, in this run or in the sign-off runs,
+since ``[decks] density`` is not set and the block has no metal fill of its own. They are left
+to the chip, after its fill.

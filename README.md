@@ -8,57 +8,79 @@ IHP SG13G2 at 140 MHz, with 16 SRAM macros and an AXI4-Lite register port.
 
 ![Routed layout](doc/layout.png)
 
-The whole sign-off run on the final layout gives **SIGNOFF PASS** (29 checks, run
-`signoff_final`, layout of commit `b958810`), and the project's own checks pass on the same
-layout. Open items stand in `signoff/pending`: the instance count is more than twice the
-planned 32,000, the kit's extra DRC rules were not run on the merged layout, and two gaps in
-the locked limits are listed.
+Release 1.0 is commit `04186c3`, signed off by the installed sign-off command: the release
+run `release_1_0` from a clean checkout gives **SIGNOFF PASS**, and the project's own checks
+pass on the same layout. The items that stay open are listed under Release below and in
+`signoff/pending`.
 
 ## Targets
 
-Figures come from the whole sign-off run `signoff_final` on the layout of commit `b958810`
-(`runs/signoff_final.rst`) unless a row names another run (`runs/runs.csv`).
+Figures come from the release run `release_1_0` on commit `04186c3` (`runs/release_1_0.rst`)
+unless a row names another run (`runs/runs.csv`).
 
 | target | specification | measured | met |
 | --- | --- | --- | --- |
 | `clk_core` | 140 MHz (7.142 ns), slow corner 1.08 V 125 C, 5% OCV, 0.21 ns uncertainty | setup slack +1.103 ns (func and bist) | yes |
-| `clk_cfg` | 70 MHz, divide-by-two of `clk_core`, 0.43 ns uncertainty | in the same timing run, all paths met | yes |
+| `clk_cfg`, `cfg_clk` | 70 MHz, divide-by-two of `clk_core`, forwarded on `cfg_clk`, 0.43 ns uncertainty | in the same timing run, all paths met | yes |
 | hold | fast corner too, 50 ps uncertainty | +0.094 ns worst (shift, fast corner) | yes |
 | port budgets | 2.9 ns sensor stream, 3.2 ns output stream, 7.8 ns AXI4-Lite, 40% test ports | sign-off `sdc`, `constrained`, `slack` pass; port skew 0.252 ns | yes |
 | modes | `func`, `bist`, `shift` (scan shift 20 MHz) | three SDCs, all timed at slow, typical and fast corners | yes |
 | full scan | every flop but the macros' | 12,581 scan flops in 16 chains of 786 to 787, `make check-scan` passes on the final netlist | yes |
 | clock gates | coder and buffer enables | one per context register, one on the interval registers, one per merge-buffer word | yes |
-| outline | 4.5:1, long axis east-west, 52% utilization | core 4,515.36 x 1,005.48 um (4.49:1), 51.9% at the floorplan, 53.3% placed, 55.9% final | yes |
-| pins | sensor stream south, output north, AXI4-Lite and test west | `make check-floorplan` passes | yes |
-| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes with top layer Metal5; grid straps on TopMetal1 and Metal5 only | yes |
-| supply | three TopMetal1 pins per rail at each short end | 12 pins; peak 15.9 mA a pin at 1.25 times the dense power (`make check-taps`) | yes |
-| static IR drop | 2% at 1.25 times peak (1.6% at the dense run's power) | VDD 0.66%, VSS 0.77% at 91.1 mW | yes |
+| outline | 4.5:1, long axis east-west, 52% utilization; fixed at RTL freeze, die area at most 4,670,000 um2 | die 4,534.56 x 1,028.16 um (4,662,253 um2), core 4.49:1, 51.9% at the floorplan, 53.3% placed, 55.9% final | yes |
+| pins | sensor stream south, output north, AXI4-Lite and test west | `make check-floorplan` and `make check-abstract` pass | yes |
+| layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes with top layer Metal5; TopMetal2 free for the chip | yes |
+| supply | three TopMetal1 pins per rail at each short end | 12 pins; 12.7 to 20.7 mA a pin at 1.25 times the dense power, solved per pin (`make check-taps`) | yes |
+| static IR drop | 2% at 1.25 times peak | VDD 0.66%, VSS 0.77% at 91.1 mW; 0.82% and 0.96% at 1.25 times (linear) | yes |
 | current density | under 70% of the DC limit at 1.25 times peak | 57.2% worst (VSS Metal1 rail), `make check-current` | yes |
 | throughput | about 32,800 cycles for a 512 x 512 frame | `FIGURE frame_cycles` 32,768 (bench `test=workload`) | yes |
-| dense run | under 40,000 cycles, every coder each cycle, every SRAM accessed | 24,671 cycles, each coder codes in at least 86% of them | yes |
-| memory BIST | all 16 macros, passing in simulation of the final netlist | bench `bist_midframe` passes on the RTL and in sign-off `gatesim` on the synthesized and final netlists | yes |
-| size | about 32,000 placed instances | 71,366 placed cells at `MERGE_DEPTH` 8 | no, see `signoff/pending` |
-| DRC | kit deck, no waiver | 0 markers without the extra rules; the extra rules pass on the grid shapes only | partly, see `signoff/pending` |
+| dense run | under 40,000 cycles, every coder each cycle, every SRAM accessed | 24,642 cycles, each coder codes at least 21,068 decisions (85%) | yes |
+| memory BIST | all 16 macros, a failing macro found | `bist_fault` flags exactly the failing macros (16, one tile buffer, one state memory) on the RTL and both netlists | yes |
+| hand-off views | GDS, netlist, abstract, timing model per corner, SPEF, SDC, peak current per tap | `make handoff`; each corner's model within 7.8 ps of the routed design (`make check-handoff-timing`, tolerance 10 ps) | yes |
+| size | about 32,000 placed instances (estimate) | planned size corrected to 55,065 synthesized and 71,366 placed cells at `MERGE_DEPTH` 8 (`doc/plan.rst`, Size) | estimate missed, see `signoff/pending` |
+| DRC | kit deck, no waiver | 0 markers; the extra rules 0 markers in a run of their own (`drc_extra`, `runs/drc_extra.rst`); density rules not run | yes, density left to the chip's fill |
+
+## Release
+
+Release 1.0 is commit `04186c3`, tagged `v1.0`. Its release run (`make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout) gives SIGNOFF PASS, and `make handoff` builds
+the views in `build/handoff`. Closed for this release:
+
+- The outline is fixed at the figures of the RTL freeze, and the floorplan stops for a
+  netlist that would not fit it.
+- The planned size is corrected to the measured figures, with the cells of each unit.
+- The bench runs a BIST with failing macros, and no BIST-engine mutant survives (mutants
+  93.3% of all, 95% of control; coverage 99.45% of lines, 98.61% of branches).
+- The timing views are written for each corner with that corner's wire capacitance and are
+  held to the routed design. The abstract and the pin table are checked against the routed
+  database.
+- The current of each supply pin is solved, and the IR margins at 1.25 times peak are
+  recorded.
+- The kit's extra DRC rules ran on the merged layout in a run of their own (`drc_extra`,
+  2 hours 13 minutes) and found no marker.
+
+Open (`signoff/pending`):
+
+- Size: the first estimate of about 32,000 instances was missed. The design is 71,366 placed
+  cells, and the excess is function in the coders and scanners.
+- IR share: the locked limit gives the block the whole 2% per rail. The block takes 1.0% at
+  1.25 times peak and measures 0.96% there (VSS), but sign-off holds it to the locked 1.6%
+  at 1.0 times only.
 
 ## Status
 
-- RTL freeze: the RTL is frozen at commit `831e0ba`, its last change. Later RTL changes need
-  a reason from a report, a review or a failing test.
-- Outline at 52% utilization: core 4,515.36 x 1,005.48 um (4.54 mm2), die 4,534.56 x
-  1,028.16 um (4.66 mm2), at 4.49:1.
-- Coverage 99.1% of lines and 98.0% of branches; mutants 86.7% of all and 90% of control
-  caught (`signoff_final`).
+- RTL freeze: the RTL is frozen at commit `831e0ba`, its last change.
 - Equivalence: sign-off `equiv` and `rtl` pass on the final netlist; CI proves the placed
   netlist equal to the RTL.
-- `MERGE_DEPTH` is 8, the smallest accepted depth, because the design is already far above
-  the planned size (`runs/place_first.rst`).
-- Hand-off views (GDS, routed netlist, LEF, Liberty per corner, SPEF per corner, SDC per mode,
-  tap currents) are built by `make handoff`; nothing built is committed.
 - The sign-off command is the sign-off. The project's own checks (`checks/README.rst`) cover
-  scan shift, four-state reset, current density and tap current, which it does not measure.
-- Weaknesses: mutants in the BIST engine's read and compare logic survive, since the kit's
-  SRAM models never fail; the tap table gives the three pins of an end equal shares; the power figures come from a zero-delay simulation, so
-  glitch power is left out.
+  scan shift, four-state reset, current density, supply pin current, the hand-off timing
+  models and the abstract, which it does not measure.
+- Weaknesses: three mutants outside the BIST engine survive, and change no output in
+  simulation (`runs/bist_fault.rst`); the BIST fault model is a single stuck read-data bit;
+  the timing models refer the AXI4-Lite arcs to `clk_core` and cover the `func` mode only
+  (`doc/integration.rst`); the router's extraction reads 3.9% more wire capacitance than
+  sign-off's; the power figures come from a zero-delay simulation, so glitch power is left
+  out.
 
 ## Build
 
@@ -73,8 +95,10 @@ cache folder.
 | `make ci` | the test command: model self-test, bench, coverage and mutants, flow through placement, equivalence, floorplan, scan and reset checks, early sign-off |
 | `make place` | synthesis, floorplan, power grid, scan and placement |
 | `make finish` | clock tree, routing, ECO, final DEF and GDS |
-| `make handoff` | GDS, netlist, LEF, Liberty per corner, SPEF and SDC in `build/handoff/` |
-| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run`, then the project's own checks |
+| `make handoff` | GDS, netlist, LEF, Liberty and SPEF for each corner, and SDC for each mode in `build/handoff/` |
+| `make signoff` | the whole flow to GDS and the hand-off views, `signoff run`, then the project's own checks; `SIGNOFF_FLAGS="--record"` or `"--release"` are passed to the sign-off run |
+| `make drc-extra` | the kit's extra DRC rules on the merged layout, in a run of their own |
+| `make synth-units` | synthesis with the units kept, and the cells of each unit |
 | `make picture` | `doc/layout.png` |
 
 Each stage saves a database and is redone only when its inputs' content changes.
@@ -83,14 +107,14 @@ Each stage saves a database and is redone only when its inputs' content changes.
 
 | folder | contents |
 | --- | --- |
-| `doc/` | specification (`plan.rst`), interface, floorplan, design review, integration notes |
+| `doc/` | specification (`plan.rst`), interface, floorplan, design review, verification and integration notes, pin table |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench and its SRAM models |
 | `model/` | bit-exact reference model in Python |
 | `tests/` | model cases (`tests/cases/`, generated) and typed-in fixtures |
 | `constraints/` | SDC per mode (`func`, `bist`, `shift`) |
 | `flow/` | layout scripts by stage |
-| `checks/` | the project's own checks (reset X, scan shift, current density, tap current) |
+| `checks/` | the project's own checks (reset X, scan shift, current density, supply pin current, hand-off timing, abstract) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table and records |
 | `tools/` | everything specific to the installed tools |
