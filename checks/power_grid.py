@@ -566,7 +566,7 @@ def tap_currents(layout, net_name, segments):
 
     Between the die edge and the inner edge of the pins there is metal of the pin layer only, so
     no cell draws current there, and the current that crosses that line is the current of the pins.
-    The leads of the pins are apart up to the trunk, and the solver gives each lead its own line of
+    Each pin has a lead of its own up to the trunk, and the solver gives each lead its own line of
     nodes, so the segments that cross the line inside the span of a pin carry that pin's current.
     """
     units = layout["units"]

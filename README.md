@@ -8,9 +8,9 @@ IHP SG13G2 at 140 MHz, with 16 SRAM macros and an AXI4-Lite register port.
 
 ![Routed layout](doc/layout.png)
 
-Release 1.0 is commit `04186c3`, signed off by the installed sign-off command: the release
-run `release_1_0` from a clean checkout gives **SIGNOFF PASS**, and the project's own checks
-pass on the same layout. The items that stay open are listed under Release below and in
+Release 1.0 (tag `v1.0`) is signed off by the installed sign-off command: the release run
+`release_1_0` from a clean checkout of commit `04186c3` gives **SIGNOFF PASS**, and the
+project's own checks pass on the same layout. The items that stay open are listed under Release below and in
 `signoff/pending`.
 
 ## Targets
@@ -42,9 +42,11 @@ unless a row names another run (`runs/runs.csv`).
 
 ## Release
 
-Release 1.0 is commit `04186c3`, tagged `v1.0`. Its release run (`make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout) gives SIGNOFF PASS, and `make handoff` builds
-the views in `build/handoff`. Closed for this release:
+Release 1.0 is tagged `v1.0`. Its release run (`make signoff SIGNOFF_FLAGS=--release` from a
+clean checkout of commit `04186c3`) gives SIGNOFF PASS, and `make handoff` builds the views in
+`build/handoff`. The commits after `04186c3` up to the tag add only records and notes
+(`runs/`, `README.md`, `doc/integration.rst` and the wording of `signoff/pending`). Closed
+for this release:
 
 - The outline is fixed at the figures of the RTL freeze, and the floorplan stops for a
   netlist that would not fit it.
