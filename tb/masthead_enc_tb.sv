@@ -623,6 +623,15 @@ module masthead_enc_tb;
       @(posedge clk_core);
   endtask
 
+  // A short frame after the queued stimulus, drained and checked with the registers
+  task automatic stream_checked_frame();
+    stimulus.push_frame("moderate", 2);
+    stimulus.push_frame_start();
+    wait_input_done();
+    wait_output_done();
+    registers_expect_model();
+  endtask
+
   // END OF RUN
   task automatic finish_pass();
     phase = "drain";
@@ -695,11 +704,7 @@ module masthead_enc_tb;
     stimulus.fill_band("moderate");
     for (int line = 0; line < 16; line++)
       stimulus.push_span(line, 0, line == 15 ? 66 : 64, 1'b0, line != 15);
-    stimulus.push_frame("moderate", 2);
-    stimulus.push_frame_start();
-    wait_input_done();
-    wait_output_done();
-    registers_expect_model();
+    stream_checked_frame();
     read_expect(ERROR_COUNT_ADDRESS, 32'h0002_0100);
   endtask
 
@@ -1345,11 +1350,7 @@ module masthead_enc_tb;
     read_expect(STATUS_ADDRESS, 0);
 
     phase = "stream after the resets";
-    stimulus.push_frame("moderate", 2);
-    stimulus.push_frame_start();
-    wait_input_done();
-    wait_output_done();
-    registers_expect_model();
+    stream_checked_frame();
   endtask
 
   // RUN: BIST WITH FAULTY MACROS
@@ -1433,11 +1434,7 @@ module masthead_enc_tb;
     faulty_bist(16'(1) << STUCK_STATE_MEMORY);
 
     phase = "stream after the faults";
-    stimulus.push_frame("moderate", 2);
-    stimulus.push_frame_start();
-    wait_input_done();
-    wait_output_done();
-    registers_expect_model();
+    stream_checked_frame();
     read_expect(STATUS_ADDRESS, BIST_DONE | BIST_FAIL, BIST_DONE | BIST_FAIL | BIST_BUSY | BIST_PENDING);
     read_expect(BIST_RESULT_ADDRESS, 16'(1) << STUCK_STATE_MEMORY);
   endtask
