@@ -31,3 +31,4 @@ mutant_tests_mutants,9c7f23a,signoff mutants,,,,,,,,"same bench; the same three 
 drc_extra,148b70f,signoff drc,,,,,,0,,"the kit's extra DRC rules on the merged layout (final.def identical to the release's): 0 markers, 7,978 s"
 signoff_record,04186c3,signoff,1.103,0.000,0.094,0,0,2537611,71366,"make signoff --record from a clean checkout: SIGNOFF PASS, 28 checks, lock not applicable outside the project folder; record unchanged; own checks pass"
 release_1_0,04186c3,signoff release,1.103,0.000,0.094,0,0,2537611,71366,"make signoff --release from a clean checkout: SIGNOFF PASS, 30 checks with lock and record; own checks pass; ir VDD 0.66%, VSS 0.77% at 91.1 mW (0.82%, 0.96% at 1.25 times)"
+refactor_bench,3be9e20,signoff bench,,,,,,,,"bench with the shared short-frame task: design, bench (12 runs) and gatesim pass; the three runs check the same words in the same cycles as before"
