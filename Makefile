@@ -144,10 +144,17 @@ $(HANDOFF)/$(TOP)_%.sdc: $(FLOW_BUILD)/final.def flow/handoff.tcl $(sort $(wildc
 	@mkdir -p $(@D)
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* $(HANDOFF_PNR) flow/handoff.tcl
 
-# Each corner is extracted with its own wire capacitance (flow/corners.tcl).
+# Each corner is extracted with its own wire capacitance (flow/corners.tcl). The model writer
+# relates every arc to clk_core; flow/model_cfg_clk.py relates the AXI4-Lite arcs to cfg_clk,
+# cut at the clk_core transition that the chip-side SDC of checks/chip_harness.sdc sets.
+HANDOFF_CLOCK_SLEW := 0.1
 $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(FLOW_BUILD)/final.def flow/handoff_corner.tcl \
-    flow/corners.tcl $(HANDOFF)/$(TOP)_func.sdc
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* $(HANDOFF_PNR) flow/handoff_corner.tcl
+    flow/corners.tcl flow/cfg_arcs.tcl flow/model_cfg_clk.py $(HANDOFF)/$(TOP)_func.sdc
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_CLOCK_SLEW=$(HANDOFF_CLOCK_SLEW) \
+	  $(HANDOFF_PNR) flow/handoff_corner.tcl
+	python3 flow/model_cfg_clk.py --model $(HANDOFF)/scratch/$(TOP)_$*_clk_core.lib \
+	  --figures $(HANDOFF)/scratch/$(TOP)_$*_cfg_arcs.tsv --sdc $(HANDOFF)/scratch/$(TOP)_func_$*_model.sdc \
+	  --clock-slew $(HANDOFF_CLOCK_SLEW) --output $(HANDOFF)/$(TOP)_$*.lib
 
 # PICTURE
 # The routed layout once it exists, else the placement.

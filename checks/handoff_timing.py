@@ -7,7 +7,7 @@ import sys
 REQUIRED_KINDS = {
     's_axis': {'setup', 'hold', 'output_max', 'output_min'},
     'm_axis': {'setup', 'hold', 'output_max', 'output_min'},
-    's_axil': {'setup', 'hold', 'output_max', 'output_min', 'clock_early', 'clock_late'},
+    's_axil': {'clock_early', 'clock_late'},
     'scan': {'setup', 'hold', 'output_max', 'output_min'},
 }
 FIELDS = ['corner', 'setting', 'interface', 'port', 'kind', 'edge', 'clock_slew_ns', 'data_slew_ns',

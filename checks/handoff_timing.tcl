@@ -7,7 +7,9 @@ set check_spef $::env(TIMING_SPEF)
 
 # ARCS
 # A few ports of each interface. Inputs are timed for setup and hold, outputs for their clock
-# to output delay, and the forwarded clock for its delay from clk_core.
+# to output delay, and the forwarded clock for its delay from clk_core. The AXI4-Lite arcs are
+# related to cfg_clk in the model, and the chip-level harness (checks/chip_harness.tcl) holds
+# them to the routed design; here only the forwarded clock of that interface is compared.
 set interfaces {
   s_axis {
     inputs {s_axis_tdata[0] s_axis_tdata[31] s_axis_tvalid s_axis_tuser s_axis_tlast}
@@ -18,10 +20,8 @@ set interfaces {
     outputs {m_axis_tdata[0] m_axis_tdata[31] m_axis_tvalid m_axis_tlast m_axis_tuser[2]}
   }
   s_axil {
-    inputs {s_axil_awaddr[2] s_axil_awvalid s_axil_wdata[0] s_axil_wvalid s_axil_araddr[11]
-      s_axil_arvalid s_axil_bready s_axil_rready}
-    outputs {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid
-      s_axil_rdata[0] s_axil_rdata[31]}
+    inputs {}
+    outputs {}
     clocks {cfg_clk}
   }
   scan {

@@ -45,4 +45,11 @@ if {$dropped == 0} {
 }
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+# The writer relates every arc to clk_core; flow/model_cfg_clk.py relates the AXI4-Lite arcs to
+# cfg_clk and writes the hand-off's model from this one and the figures below.
+write_timing_model -library_name ${design}_$corner -cell_name $design $scratch_dir/${design}_${corner}_clk_core.lib
+
+# REGISTER PORT ARCS
+# Measured at the clock transition that the chip's harness drives (checks/chip_harness).
+source $flow_dir/cfg_arcs.tcl
+write_cfg_arcs $scratch_dir/${design}_${corner}_cfg_arcs.tsv $::env(HANDOFF_CLOCK_SLEW)
