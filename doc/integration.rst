@@ -63,6 +63,36 @@ The AXI4-Lite fabric must be clocked by ``cfg_clk``. The port budgets of the AXI
 are set against that pin, so the fabric sees its own clock with the block's insertion delay
 already in it. The streams are timed against ``clk_core`` at the pin.
 
+The chip writes these lines for the block's clocks, with the block instantiated as ``u_enc``
+and ``clk_core`` created where the chip's 140 MHz clock starts (here a port). They are the
+clock lines of ``checks/chip_harness.sdc``, with which the chip-level harness is timed
+(below), and ``make check-handoff-timing`` fails if they differ from that file. They hold
+for the timing models and for the routed netlist alike, and name no multicycle or false
+path: the AXI4-Lite paths get the two ``clk_core`` periods of ``cfg_clk`` from the clock
+itself, and their hold check stays on the launching edge.
+
+.. code-block:: tcl
+
+   create_clock -name clk_core -period 7.142 [get_ports clk_core]
+   set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
+   set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+   create_generated_clock -name cfg_clk -source [get_pins u_enc/clk_core] -master_clock clk_core \
+     -edges {1 2 5} [get_pins u_enc/cfg_clk]
+   set_clock_uncertainty -setup 0.43 [get_clocks cfg_clk]
+   set_clock_uncertainty -hold 0.05 [get_clocks cfg_clk]
+   set_propagated_clock [all_clocks]
+   set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+``cfg_clk`` is ``clk_core`` divided by two: high for one ``clk_core`` period from every
+second rising edge (edges 1, 2 and 5). The uncertainties are those that the block was
+signed off with; the chip may set its own. In ``bist`` the lines are the same. In scan
+shift the chip times the netlist and SPEF with ``masthead_enc_shift.sdc`` instead, since
+the models do not cover that mode.
+
+Timing the routed netlist flat also needs the block's own register clock, which the
+models carry inside their arcs: the ``clk_cfg`` line of ``masthead_enc_func.sdc``, with
+``u_enc/`` in front of its pin.
+
 The hand-off views are ``build/handoff/masthead_enc_MODE.sdc`` for the modes and
 ``masthead_enc_CORNER.lib`` with ``masthead_enc_CORNER.spef`` for the corners. They are
 used as follows.
@@ -88,16 +118,29 @@ The Liberty models are written in the ``func`` mode, each corner in a session of
 from constraints without the driving cell of the inputs. Each corner's SPEF and model use the
 extraction rules with that corner's wire capacitance (1.12 times nominal at slow, 0.88 at
 fast), as sign-off times it. ``make check-handoff-timing`` compares every model with the
-routed design at its corner, within 10 ps (``runs/handoff_views.rst``). Note the following
-limits of the models:
+routed design at its corner, within 10 ps (``runs/handoff_views.rst``), and times the
+chip-level harness of ``checks/chip_harness.py`` under the lines above, once around each
+corner's model and once around the routed netlist with that corner's SPEF: every harness
+path's setup and hold slack agrees within 10 ps (``runs/chip_harness.rst``). Note the
+following limits of the models:
 
 - The ``bist`` mode has the same clocks and port budgets as ``func``. The shift mode's ports
   have 40% of the 50 ns period each way and are not modelled. A chip that times scan shift
   uses the netlist and SPEF with ``masthead_enc_shift.sdc``.
-- The model's only clock pin is ``clk_core``, so the AXI4-Lite arcs are referred to it,
-  although their registers run on ``clk_cfg``, which captures on every second edge. The
-  chip must time the AXI4-Lite fabric against ``cfg_clk`` as a clock generated from
-  ``clk_core`` by two, or give those arcs a setup multicycle of 2.
+- ``cfg_clk`` is a clock output of the models, with its delay from ``clk_core`` (rise and
+  fall, early and late), and every ``s_axil_*`` arc is related to ``cfg_clk``. The model
+  writer relates every arc to ``clk_core``; ``flow/model_cfg_clk.py`` relates the
+  AXI4-Lite arcs to ``cfg_clk`` and says so in the file. The table's clock axis is the
+  transition at ``cfg_clk``, which stands for the chip's load on that pin; the arcs are
+  cut at a ``clk_core`` transition of 0.1 ns at the block's pin. OpenSTA reads these arcs
+  with warning STA-1212 (timing group from an output port) and times them as written.
+- A timer credits no common clock path between ``cfg_clk`` as the chip defines it and the
+  block's own ``clk_cfg``, both generated from ``clk_core``. Flat timing therefore gives the
+  AXI4-Lite paths none of the block's common clock path, and the models take none either:
+  both are pessimistic by that credit, up to 0.35 ns at the slow corner (``runs/``).
+- A timer takes gate inputs that carry one signal as switching together and shortens their
+  early delays. A chip that drives several AXI4-Lite or stream inputs from one register
+  sees this in flat timing and not with the models.
 - The models carry the 5% derates in their setup and hold arcs, and no clock uncertainty.
 
 Resets
@@ -283,7 +326,8 @@ Hand-off views
    * - ``masthead_enc_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
      - constraints of each mode, with the port budgets counted from the routed tree
    * - ``masthead_enc_slow.lib``, ``_typ.lib``, ``_fast.lib``
-     - timing models, one for each corner
+     - timing models, one for each corner; ``cfg_clk`` a clock output, the AXI4-Lite arcs
+       related to it
    * - ``masthead_enc_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics at each corner's RC
    * - ``tap_current.txt``
