@@ -78,11 +78,33 @@ handoff_timing = { FLOW_BUILD=$(FLOW_BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_C
   --spef $(HANDOFF_DIR)/$(TOP)_$(1).spef --reference-spef $(HANDOFF_CHECKS)/extracted_$(1).spef \
   --rows $(HANDOFF_CHECKS)/arcs_$(1).tsv --tolerance $(HANDOFF_TOLERANCE_NS) | tee $(HANDOFF_CHECKS)/compare_$(1).log
 
+# CHIP-LEVEL HARNESS
+# The block in a small top with the fabric's and the streams' registers, timed under the
+# chip-side SDC once around the corner's model and once around the routed netlist with the
+# corner's SPEF (checks/chip_harness.*). Both views of a corner run side by side.
+HARNESS := $(HANDOFF_CHECKS)/harness.v
+HARNESS_TOP := $(TOP)_harness
+harness_view = FLOW_BUILD=$(FLOW_BUILD) HARNESS_CORNER=$(1) HARNESS_VIEW=$(2) HARNESS_TOP=$(HARNESS_TOP) \
+  HARNESS_VERILOG=$(HARNESS) HARNESS_REPORT=$(HANDOFF_CHECKS)/harness_$(2)_$(1).tsv \
+  HARNESS_MODEL=$(call handoff_model,$(1)) HARNESS_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+  HARNESS_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef HARNESS_BLOCK_SDC=$(HANDOFF_DIR)/$(TOP)_func.sdc \
+  $(PNR) checks/chip_harness.tcl > $(HANDOFF_CHECKS)/harness_$(2)_$(1).log 2>&1 \
+  || { tail -n 20 $(HANDOFF_CHECKS)/harness_$(2)_$(1).log; echo "FAIL the harness stopped: $(2) at corner $(1)"; false; }
+harness_timing = { $(call harness_view,$(1),model) & model=$$!; $(call harness_view,$(1),netlist) || netlist=1; \
+  wait $$model && [ -z "$$netlist" ]; } \
+  && python3 checks/chip_harness_compare.py --model $(HANDOFF_CHECKS)/harness_model_$(1).tsv \
+  --netlist $(HANDOFF_CHECKS)/harness_netlist_$(1).tsv --tolerance $(HANDOFF_TOLERANCE_NS) \
+  --sdc checks/chip_harness.sdc --doc doc/integration.rst --rows $(HANDOFF_CHECKS)/harness_$(1).tsv \
+  | tee $(HANDOFF_CHECKS)/harness_$(1).log
+
 .PHONY: check-handoff-timing handoff-pins check-abstract pin-table
 
 check-handoff-timing:
 	@mkdir -p $(HANDOFF_CHECKS)
-	@status=0; $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(corner)) || status=1;) exit $$status
+	@python3 checks/chip_harness.py --netlist $(HANDOFF_DIR)/$(TOP).v --block $(TOP) --top $(HARNESS_TOP) \
+	  --output $(HARNESS)
+	@status=0; $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(corner)) || status=1; \
+	  $(call harness_timing,$(corner)) || status=1;) exit $$status
 
 handoff-pins:
 	@mkdir -p $(HANDOFF_CHECKS)
