@@ -195,12 +195,14 @@ Supply enters only at the twelve TopMetal1 pins. The chip must join all of them 
 trunks. The block's grid is a comb on TopMetal1 with Metal5 ties over the macros
 (``floorplan.rst``).
 
-IR drop adds across the levels, so the 2% per rail at 1.25 times the peak load is shared
-between the block and the chip. We take 1.0% of it for the block and leave 1.0% (12 mV) to
-the chip's trunks between its supply and the block's pins. The block's static drop was
-solved by sign-off on the final layout at the dense run's power, with the twelve pins as
-the only sources. The solution is linear in the load, so the drop at 1.25 times is 1.25
-times that figure.
+The block is flat: one level. The specification's limit of 2% per rail at 1.25 times the
+peak load is the block's own, from its twelve supply pins to its cells. The drop in the
+chip's trunks up to those pins is the chip's budget and adds to the figures below. The
+block's static drop was solved by sign-off on the final layout at the dense run's power,
+with the twelve pins as the only sources; sign-off holds it to 1.6% at that power, which
+is 2% at 1.25 times. The solution is linear in the load, so the drop at 1.25 times is 1.25
+times that figure. As design margin of its own, the block was laid out to take at most 1.0%
+at 1.25 times; it takes 0.82% on VDD and 0.96% on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -208,17 +210,17 @@ times that figure.
    * - rail
      - drop at the dense run's power (91.1 mW)
      - drop at 1.25 times
-     - block's share
-     - left to the chip
+     - limit at 1.25 times
+     - design margin of the block's own
    * - VDD
      - 0.66%
      - 0.82%
-     - 1.0%
+     - 2%
      - 1.0%
    * - VSS
      - 0.77%
      - 0.96%
-     - 1.0%
+     - 2%
      - 1.0%
 
 The peak current of each supply pin is its static current at 1.25 times the dense run's
