@@ -396,7 +396,7 @@ and from the placed DEF before that.
 Clock tree
 ----------
 
-The tree is built by ``flow/clock.tcl`` on the placed design. We draw the trunk ourselves,
+The tree is built by ``flow/clock.tcl`` on the placed design. The trunk is drawn by the script itself,
 because the block is 4.5 times as wide as it is tall and has one clock pin at the south
 centre. The tree builder only fills in the register trees below the taps. All trunk cells
 are found or placed by query from the macro positions, and are dont_touch, so that the

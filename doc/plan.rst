@@ -51,7 +51,7 @@ on the coders' timing and is not specified. A decoder separates the strips by
 Binarization
 ------------
 
-We use baseline JPEG's run/size coding of the zero runs (Design of Entropy Encoder for JPEG
+The encoder uses baseline JPEG's run/size coding of the zero runs (Design of Entropy Encoder for JPEG
 using VHDL, sections 2.3 to 2.5), with the counts taken as unsigned magnitudes, and a
 fixed binary tree in place of the Huffman table. A tile is scanned in raster order, line 0
 column 0 first, column order within a beat as in the data flow above.
@@ -112,7 +112,7 @@ MQ coder
 The tile coder is the MQ coder of ITU-T T.800 (JPEG 2000 image coding system: core coding
 system), Annex C, clause C.2: the 47-state probability table with its Qe, NMPS, NLPS and
 SWITCH columns, 16-bit A, 28-bit C, CT and B, CODEMPS, CODELPS, RENORME, BYTEOUT with bit
-stuffing after 0xFF, INITENC and FLUSH with SETBITS. We code the decisions exactly as
+stuffing after 0xFF, INITENC and FLUSH with SETBITS. The decisions are coded exactly as
 described there. The table is typed into the RTL and the model from that clause.
 
 - Every tile starts with INITENC: A = 0x8000, C = 0, CT = 12, B = 0.

@@ -17,7 +17,7 @@ those joined a stack, and rows below the raised south memories only along Metal1
    VDD static drop 9.5% at 150 mW, worst under the VSS trunk
 
 A second design with east-west TopMetal1 stripes and a Metal4 mesh met both targets, but
-put straps on Metal4, which the specification reserves for signals. The grid that we kept
+put straps on Metal4, which the specification reserves for signals. The grid that was kept
 is a comb again, with every strap on TopMetal1 or Metal5. Its trunks lie over the edge rows
 of state memories, the rows under them hold no cells, and 12 um fingers alternate every
 30 um. The macros get Metal5 ties under TopMetal1 of their own rail.

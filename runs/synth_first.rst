@@ -1,7 +1,7 @@
 First synthesis and merge buffer depth
 ======================================
 
-We synthesized the whole design flat at the slow corner (1.08 V, 125 C) against
+The whole design was synthesized flat at the slow corner (1.08 V, 125 C) against
 ``constraints/func.sdc``, with registers kept by name and polarity and four threads. The
 first run used the RTL at commit 008719c with ``MERGE_DEPTH`` 16. Trials at 8, 12, 24 and
 32 overrode the top parameter in synthesis only. Each build took about 15 s.
