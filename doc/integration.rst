@@ -137,11 +137,14 @@ following limits of the models:
 - A timer credits no common clock path between ``cfg_clk`` as the chip defines it and the
   block's own ``clk_cfg``, both generated from ``clk_core``. Flat timing therefore gives the
   AXI4-Lite paths none of the block's common clock path, and the models take none either:
-  both are pessimistic by that credit, up to 0.35 ns at the slow corner (``runs/``).
+  both are pessimistic by that credit, up to 0.35 ns at the slow corner
+  (``runs/chip_harness.rst``).
 - A timer takes gate inputs that carry one signal as switching together and shortens their
   early delays. A chip that drives several AXI4-Lite or stream inputs from one register
   sees this in flat timing and not with the models.
 - The models carry the 5% derates in their setup and hold arcs, and no clock uncertainty.
+  Their delay arcs, ``cfg_clk``'s included, are without derates: the chip derates the
+  model as a cell, as the harness does with 5% early and late.
 
 Resets
 ------

@@ -32,3 +32,8 @@ drc_extra,148b70f,signoff drc,,,,,,0,,"the kit's extra DRC rules on the merged l
 signoff_record,04186c3,signoff,1.103,0.000,0.094,0,0,2537611,71366,"make signoff --record from a clean checkout: SIGNOFF PASS, 28 checks, lock not applicable outside the project folder; record unchanged; own checks pass"
 release_1_0,04186c3,signoff release,1.103,0.000,0.094,0,0,2537611,71366,"make signoff --release from a clean checkout: SIGNOFF PASS, 30 checks with lock and record; own checks pass; ir VDD 0.66%, VSS 0.77% at 91.1 mW (0.82%, 0.96% at 1.25 times)"
 refactor_bench,3be9e20,signoff bench,,,,,,,,"bench with the shared short-frame task: design, bench (12 runs) and gatesim pass; the three runs check the same words in the same cycles as before"
+harness_tries,e6a6f1b,handoff check,,,,,,,,"chip-level harness while the model step was written (figures in runs/chip_harness.rst): one data port for all input registers 137.8 ps, registers straight on cfg_clk 27.3 ps, tables on the writer's axis 23.5 ps, all FAIL; the committed step 8.2/6.0/5.7 ps PASS"
+harness_v1_0_model,e6a6f1b,handoff check,,,,,,,,"release 1.0 slow model (reproduced byte for byte by the 1.0 script) in the harness: FAIL, 66 AXI4-Lite setups one clk_core period short (worst 7,145.6 ps), holds within 2.7 ps"
+harness_sta,e6a6f1b,handoff check,,,,,,,,"harness around the slow model timed in OpenSTA 3.1.0: 132 warnings STA-1212, every slack within 7.1 ps of the router's timer"
+harness_slew03,e6a6f1b,handoff check,,,,,,,,"harness with a 0.3 ns clk_core transition at slow: worst difference 9.3 ps (model cut at 0.1 ns)"
+release_1_0_1,e6a6f1b,signoff release,1.103,0.000,0.094,0,0,2537611,71366,"make signoff --release from a clean checkout beside the lock: SIGNOFF PASS, 30 checks; own checks pass; final.def identical to release 1.0; model arcs within 3.4 ps; harness within 8.2/6.0/5.7 ps at slow/typ/fast"
