@@ -1,12 +1,13 @@
 # REGISTER PORT ARCS
 # The AXI4-Lite port runs on cfg_clk, the register clock that leaves the block on its own pin,
-# so the model relates the port's arcs to that pin (flow/model_cfg_clk.py). A chip times the
-# fabric from cfg_clk and credits the clock path up to the pin as common to launch and
-# capture. Inside the block the register clock branches off the cfg_clk path earlier, at a
-# pin that differs from register to register, so the credit that the block really gives is
-# smaller. This file measures, for each port, check and edge, how much the worst figure moves
-# once every path is given only its own credit. It is sourced by flow/handoff_corner.tcl
-# after the model is written, and changes the session's input delays.
+# so the model relates the port's arcs to that pin (flow/model_cfg_clk.py). This file times
+# the routed design at the corner and lists, for each port, check and edge, whether the timer
+# finds a path, which the model's arcs must match, and the common clock path credit that the
+# block's clock tree would give each path: the clock path that the capturing or launching
+# register shares with the cfg_clk pin. Neither the model nor flat timing with the chip's
+# generated cfg_clk takes that credit, so it is the pessimism that both share. It is sourced
+# by flow/handoff_corner.tcl after the model is written, and changes the session's input
+# delays.
 #
 # Figures are in ns, derated as the block's SDC derates them, with clk_core's ideal edge at 0:
 #   setup, hold    constraint at the port: data arrival plus setup, or clock arrival plus hold

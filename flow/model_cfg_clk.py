@@ -22,7 +22,7 @@ at 0 and the block's derates (all figures in ns), the arcs become
 since the timer credits the model's own cfg_clk arc, from clk_core to the pin, as common to
 launch and capture. The tables keep the writer's dependence on the data transition and the
 load, cut at the clk_core transition given here, whose effect on the port's figures and on
-the forwarded clock's delay cancels. Their first axis becomes cfg_clk's transition at the
+the forwarded clock's delay largely cancels. Their first axis becomes cfg_clk's transition at the
 pin, which stands for the chip's load on cfg_clk, and the forwarded clock's delay at that
 load is taken from the model's own cfg_clk arc. Delay arcs stay without derates, since the
 chip derates the model as a cell; check arcs keep them, as the writer writes them.

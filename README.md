@@ -47,7 +47,8 @@ Figures come from the release run `release_1_0_1` on commit `e6a6f1b`
 Release 1.0.1 is tagged `v1.0.1`. Its release run (`make signoff SIGNOFF_FLAGS=--release`
 from a clean checkout of commit `e6a6f1b`, beside the locked limits) gives SIGNOFF PASS, and
 `make handoff` builds the views in `build/handoff`. The commits after `e6a6f1b` up to the tag
-add only records and notes (`runs/`, `README.md`). Closed for this release:
+add only records, notes and the header comments of two hand-off scripts, whose output is
+unchanged (`runs/`, `README.md`, `doc/integration.rst`). Closed for this release:
 
 - The timing models give `cfg_clk` as a clock output with its delay from `clk_core`, and
   relate every AXI4-Lite arc to it (`flow/model_cfg_clk.py`, which says that it generates
