@@ -29,7 +29,7 @@ bring ``cfg_clk`` into the model were weighed:
   that the chip has to invent, and it moves the hold check too unless the chip adds a hold
   multicycle and the read direction's exceptions.
 - Arcs related to the ``cfg_clk`` output pin itself, with the chip's generated clock on
-  that pin. Both timers read them: laypnr's without a message, OpenSTA 3.1.0 with warning
+  that pin. Both timers read them: the router's without a message, OpenSTA 3.1.0 with warning
   STA-1212 (timing group from an output port) once per arc. This is the one taken.
 
 ``flow/model_cfg_clk.py`` therefore writes the hand-off's model from the writer's. It moves
@@ -130,7 +130,7 @@ Side runs
        by the release 1.0 script
      - ``FAIL harness at slow: ... worst difference 7145.6 ps``: all 66 AXI4-Lite setups one
        ``clk_core`` period short, holds within 2.7 ps
-   * - the slow model in OpenSTA 3.1.0 (``sta``) instead of laypnr's timer
-     - 132 warnings STA-1212; every slack within 7.1 ps of laypnr's, clocks equal
+   * - the slow model in OpenSTA 3.1.0 (``sta``) instead of the router's timer
+     - 132 warnings STA-1212; every slack within 7.1 ps of the router's timer, clocks equal
    * - ``clk_core`` transition 0.3 ns in the harness SDC, slow
      - worst difference 9.3 ps (the model's AXI4-Lite arcs are cut at 0.1 ns)
