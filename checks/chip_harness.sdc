@@ -7,8 +7,8 @@
 create_clock -name clk_core -period 7.142 [get_ports clk_core]
 set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
-# The block's register clock leaves on its cfg_clk pin: clk_core divided by two, high for one
-# clk_core period from every second rising edge. The AXI4-Lite fabric runs on it.
+# The block's register clock leaves on its cfg_clk pin. It is clk_core divided by two, high
+# for the high phase of every second clk_core cycle. The AXI4-Lite fabric runs on it.
 create_generated_clock -name cfg_clk -source [get_pins u_enc/clk_core] -master_clock clk_core \
   -edges {1 2 5} [get_pins u_enc/cfg_clk]
 set_clock_uncertainty -setup 0.43 [get_clocks cfg_clk]

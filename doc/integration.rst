@@ -83,11 +83,31 @@ itself, and their hold check stays on the launching edge.
    set_propagated_clock [all_clocks]
    set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-``cfg_clk`` is ``clk_core`` divided by two: high for one ``clk_core`` period from every
-second rising edge (edges 1, 2 and 5). The uncertainties are those that the block was
-signed off with; the chip may set its own. In ``bist`` the lines are the same. In scan
-shift the chip times the netlist and SPEF with ``masthead_enc_shift.sdc`` instead, since
-the models do not cover that mode.
+``cfg_clk`` is ``clk_core`` divided by two through the block's clock gate. It is high for
+the high phase of every second ``clk_core`` cycle, half a ``clk_core`` period, and low for
+the next one and a half periods (edges 1, 2 and 5). The uncertainties are those that the
+block was signed off with; the chip may set its own. In ``bist`` the lines are the same. In
+scan shift the chip times the netlist and SPEF with ``masthead_enc_shift.sdc`` instead,
+since the models do not cover that mode.
+
+While ``rst_core_n`` and ``rst_cfg_n`` are both asserted, ``cfg_clk`` is held low. It
+starts again a few ``clk_core`` cycles after their release (``interface.rst``, Register
+clock), so a fabric whose reset is released together with the block's resets is out of
+reset before its first ``cfg_clk`` edge. Fabric flops with an asynchronous clear are reset
+all the same. Logic that is reset synchronously, or through a synchronizer that needs clock
+edges to assert, is never reset. The chip's fabric reset must therefore do one of the
+following:
+
+- pass through a reset synchronizer of its own on ``cfg_clk``, which asserts asynchronously
+  and releases on ``cfg_clk``. The fabric then enters reset at once and leaves it after the
+  second ``cfg_clk`` edge.
+- stay asserted for at least five ``clk_core`` cycles after the release of ``rst_core_n``
+  and ``rst_cfg_n``, so that it is still asserted at the first ``cfg_clk`` edge. The five
+  cycles allow for the point in a ``clk_core`` cycle at which the pins are released and for
+  one edge more in the block's synchronizers.
+
+With ``test_mode`` at 1 the gate is held open, so ``cfg_clk`` follows ``clk_core`` under any
+reset and the fabric is clocked while in reset.
 
 Timing the routed netlist flat also needs the block's own register clock, which the
 models carry inside their arcs: the ``clk_cfg`` line of ``masthead_enc_func.sdc``, with
@@ -154,6 +174,8 @@ Resets
   asserted together.
 - Both are synchronized on ``clk_core`` inside the block, so they assert and release on a
   clock edge.
+- The AXI4-Lite fabric gets no ``cfg_clk`` edge while both resets are asserted. Its reset
+  must follow the rule in Clocks and modes.
 - The output link's receiver must be reset by ``rst_core_n`` too. A core reset drops every
   word not yet taken and the tiles in flight, so a receiver that kept its state would join
   two tiles.

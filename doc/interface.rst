@@ -155,6 +155,64 @@ The order between strips is free. ``m_axis_tlast`` marks the last word of a tile
 unused bytes are 0xFF. ``m_axis_tvalid`` stays high until the word is taken. A core reset
 drops every word not yet taken, and the tiles in flight are lost.
 
+Register clock
+--------------
+
+``cfg_clk`` is ``clk_cfg``, the output of a latch-based clock gate on ``clk_core``. The
+gate's enable flop toggles at every rising edge of ``clk_core``, and its latch is transparent
+while ``clk_core`` is low, so the gate passes the high phase of every second ``clk_core``
+cycle. ``cfg_clk`` is therefore high for 3.571 ns and low for 10.713 ns, a period of
+14.284 ns. Its edges are edges 1, 2 and 5 of ``clk_core``, delayed through the gate and the
+output buffer.
+
+While ``rst_core_n`` and ``rst_cfg_n`` are both asserted, the enable flop is held at 0 and
+``cfg_clk`` stays low. Its last rising edge comes no later than the third ``clk_core`` edge,
+counting as the first the edge that samples the later of the two assertions. A reset of one
+domain alone never stops ``cfg_clk``.
+
+After the release ``cfg_clk`` first rises at the fourth ``clk_core`` edge, as the table
+shows. Edge 1 is the first rising edge of ``clk_core`` at which the synchronizers sample the
+released pins. The table assumes that both pins are released before that edge by at least
+the setup time of the synchronizer flops. A pin released closer to the edge can be taken
+one edge later. If the pins are released at different edges, the count starts at the first
+of them, because the enable flop is held only while both resets are asserted.
+
+.. list-table:: ``cfg_clk`` after the release of both resets
+   :header-rows: 1
+
+   * - ``clk_core`` edge
+     - synchronized resets after the edge
+     - enable flop after the edge
+     - ``cfg_clk`` until the next edge
+   * - 1
+     - 0
+     - 0
+     - low
+   * - 2
+     - 1
+     - 0
+     - low
+   * - 3
+     - 1
+     - 1
+     - low
+   * - 4
+     - 1
+     - 0
+     - high, then low
+   * - 5
+     - 1
+     - 1
+     - low
+   * - 6
+     - 1
+     - 0
+     - high, then low
+
+The enable that the flop takes at one edge passes the latch in the low phase after it, so
+the gate opens at the next edge. With ``test_mode`` at 1 the gate is held open, and
+``cfg_clk`` follows ``clk_core`` from its next rising edge, under reset as well.
+
 AXI4-Lite
 ---------
 
