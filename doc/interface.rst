@@ -119,7 +119,7 @@ Ports
      - in
      - 1
      - ``clk_core``
-     - scan shift enable, test enable of every clock gate
+     - scan shift enable, test enable of every clock gate but the ``clk_cfg`` gate
    * - ``scan_in``
      - in
      - 16
