@@ -233,6 +233,16 @@ power-report:
 	  --period-ns $(CORE_PERIOD) --label "$(POWER_LABEL)" --output $(POWER_BUILD)/power_tables.rst \
 	  --registers $(POWER_BUILD)/registers.tsv > $(POWER_BUILD)/power_report.log
 
+# HOLD CELLS
+# The hold cells of the routed layout by master and endpoint class, with the clock lead and
+# the hold requirement behind each class.
+HOLD_BUILD := build/hold_report
+.PHONY: hold-report
+hold-report: finish
+	@mkdir -p $(HOLD_BUILD)
+	@$(call logged,$(HOLD_BUILD)/timing.log,FLOW_BUILD=$(FLOW_BUILD) HOLD_REPORT_DIR=$(HOLD_BUILD) $(PNR) flow/hold_report.tcl) > /dev/null
+	python3 flow/hold_report.py --dir $(HOLD_BUILD) --output $(HOLD_BUILD)/hold_tables.rst
+
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did. The
 # sign-off command checks the final layout; the project's own checks cover the rest. A

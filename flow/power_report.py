@@ -294,7 +294,7 @@ def main():
     parser.add_argument("--output", required=True, help="reStructuredText tables")
     parser.add_argument("--registers", required=True, help="TSV of every register")
     parser.add_argument("--hold-share", type=float, default=0.5,
-                        help="a register is listed as holding when it loads in fewer cycles than this")
+                        help="a register is listed as holding when its value changes in fewer cycles than this")
     args = parser.parse_args()
 
     clock_rate = 2.0e9 / args.period_ns
@@ -372,10 +372,11 @@ def main():
                 for name, entry in candidates[:40]]
         listed = sum(entry["saving"] for _, entry in candidates)
         listed_bits = sum(entry["bits"] for _, entry in candidates)
-        out += [f"Ungated registers that load in under {fmt(100 * args.hold_share, 0)}% of cycles, run ``{run}``"
+        out += [f"Ungated registers whose value changes in under {fmt(100 * args.hold_share, 0)}% of cycles, "
+                f"run ``{run}``"
                 f" (the 40 largest of {len(candidates)}, {listed_bits} flops, estimated saving "
                 f"{fmt(listed * 1e3)} mW in all)", "",
-                table(rows, ["Register", "Unit", "Flops", "Loads (% of cycles, at most)",
+                table(rows, ["Register", "Unit", "Flops", "Changes (% of cycles)",
                              "Saving if gated (mW)"]), ""]
 
     with open(args.output, "w") as handle:
