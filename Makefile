@@ -259,4 +259,5 @@ signoff: finish handoff
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-abstract || status=1; \
 	$(MAKE) check-handoff-timing || status=1; \
+	$(MAKE) check-lockstep || status=1; \
 	exit $$status
