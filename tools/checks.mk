@@ -117,3 +117,61 @@ check-abstract: handoff-pins
 pin-table: handoff-pins
 	@$(call logged,$(HANDOFF_CHECKS)/pin_table.log,python3 checks/abstract_pins.py --pins $(HANDOFF_PINS) \
 	  --table doc/pin_table.rst --source $(FLOW_BUILD)/final.odb)
+
+# LOCKSTEP WITH RELEASE 1.0.1
+# Every bench run of design.json on the RTL in LOCKSTEP_RTL (a folder with the files of
+# design.json, rtl by default), with the release's RTL renamed to ref_* beside it in the same
+# simulation (checks/lockstep). The files are copied to the log folder first, so that every run
+# sees the same RTL while it is being edited. Three runs go at once with four threads each, beside other jobs.
+LOCKSTEP_COMMIT := e6a6f1b
+LOCKSTEP_RTL ?= rtl
+LOCKSTEP_BUILD := $(CHECK_BUILD)/lockstep
+LOCKSTEP_LOGS := $(LOCKSTEP_BUILD)/$(if $(filter rtl,$(LOCKSTEP_RTL)),runs,runs_$(notdir $(abspath $(LOCKSTEP_RTL))))
+LOCKSTEP_PLUSARGS := $(call design_field,d["bench"]["plusargs"])
+LOCKSTEP_RUNS := $(patsubst +test=%,%,$(LOCKSTEP_PLUSARGS))
+LOCKSTEP_JOBS := 3
+LOCKSTEP_THREADS := 4
+LOCKSTEP_TIMEOUT_S := 1800
+LOCKSTEP_SIM = timeout $(LOCKSTEP_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(LOCKSTEP_THREADS) -nospecify \
+  $(BENCH_INCLUDES) +period_ns=$(CORE_PERIOD) -v $(CELL_MODELS) $(BENCH_FILES) $(BENCH_MACRO_MODELS) \
+  $(patsubst rtl/%,$(LOCKSTEP_LOGS)/rtl/%,$(RTL_FILES)) -f $(LOCKSTEP_BUILD)/reference/files.f \
+  checks/lockstep/reference_macros.sv checks/lockstep/lockstep_check.sv
+
+.PHONY: check-lockstep
+
+check-lockstep:
+	@rm -rf $(LOCKSTEP_LOGS) && mkdir -p $(LOCKSTEP_LOGS)
+	@test -n "$(LOCKSTEP_RUNS)" || { echo "FAIL design.json names no bench runs"; exit 1; }
+	@test -z "$(filter-out +test=%,$(LOCKSTEP_PLUSARGS))" \
+	  || { echo "FAIL bench runs not of the form +test=NAME: $(filter-out +test=%,$(LOCKSTEP_PLUSARGS))"; exit 1; }
+	@cases=$$(grep -oE '^\s*"\w+":' tb/masthead_enc_tb.sv | tr -d ' ":' | sort | xargs); \
+	  runs=$$(printf '%s\n' $(LOCKSTEP_RUNS) | sort | xargs); \
+	  [ "$$cases" = "$$runs" ] || { echo "FAIL the bench's runs ($$cases) are not those of design.json ($$runs)"; exit 1; }
+	@python3 checks/lockstep/reference.py --commit $(LOCKSTEP_COMMIT) --out $(LOCKSTEP_BUILD)/reference
+	@mkdir -p $(LOCKSTEP_LOGS)/rtl && cp $(patsubst rtl/%,$(LOCKSTEP_RTL)/%,$(RTL_FILES)) $(LOCKSTEP_LOGS)/rtl/
+	@cd $(LOCKSTEP_LOGS)/rtl && sha256sum $(notdir $(RTL_FILES)) > ../rtl.sha256
+	@printf '%s\n' $(LOCKSTEP_RUNS) | xargs -P $(LOCKSTEP_JOBS) -I {} bash -c 'start=$$(date +%s%N); \
+	  $(LOCKSTEP_SIM) +test={} > $(LOCKSTEP_LOGS)/{}.log 2>&1; code=$$?; \
+	  echo "$$code $$(( ($$(date +%s%N) - start) / 1000000 ))" > $(LOCKSTEP_LOGS)/{}.status'
+	@status=0; failed=0; for run in $(LOCKSTEP_RUNS); do \
+	  log=$(LOCKSTEP_LOGS)/$$run.log; \
+	  if [ ! -s $$log ] || [ ! -s $(LOCKSTEP_LOGS)/$$run.status ]; then \
+	    echo "FAIL $$run: no log in $(LOCKSTEP_LOGS)"; status=1; failed=$$((failed + 1)); continue; fi; \
+	  read code ms < $(LOCKSTEP_LOGS)/$$run.status; \
+	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$ms / 1000 }"); \
+	  problems=""; \
+	  [ "$$code" = 0 ] || problems="$$problems, exit $$code$$([ "$$code" != 124 ] || echo ' (time-out)')"; \
+	  ! grep -q 'FAIL' $$log || problems="$$problems, $$(grep -c 'FAIL' $$log) FAIL lines"; \
+	  ! grep -qE '(^|: )(error|fatal|Error|Fatal|ERROR|FATAL)\b' $$log || problems="$$problems, error lines"; \
+	  grep -q '^BENCH PASS' $$log || problems="$$problems, no bench pass line"; \
+	  grep -q '^LOCKSTEP PASS' $$log || problems="$$problems, no lockstep pass line"; \
+	  if [ -z "$$problems" ]; then \
+	    echo "PASS $$run: $$(sed -n 's/^LOCKSTEP PASS //p' $$log), $$seconds s"; \
+	  else \
+	    echo "FAIL $$run: $${problems#, }, $$seconds s, log $$log"; \
+	    { grep -m 8 -E 'FAIL|error|fatal|Error|Fatal|ERROR|FATAL' $$log || tail -n 5 $$log; } | sed 's/^/  /'; \
+	    status=1; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "LOCKSTEP PASS all $(words $(LOCKSTEP_RUNS)) runs"; \
+	else echo "LOCKSTEP FAIL $$failed of $(words $(LOCKSTEP_RUNS)) runs"; fi; exit $$status
