@@ -2,6 +2,7 @@
 module distributor (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             s_axis_tvalid,
   output logic             s_axis_tready,
   input  logic [31:0]      s_axis_tdata,
@@ -64,12 +65,16 @@ module distributor (
   assign head_free = ~head_valid | consume;
   assign skid_valid_next = ~head_free & (skid_valid | accept);
 
+  logic skid_load;
+  logic skid_clock;
+
+  assign skid_load = ~head_free & accept;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       head <= '0;
       skid_valid <= 1'b0;
-      skid <= '0;
     end else begin
       if (head_free) begin
         if (skid_valid) begin
@@ -79,10 +84,23 @@ module distributor (
           head_valid <= accept;
           head <= pin_beat;
         end
-      end else if (accept) begin
-        skid <= pin_beat;
       end
       skid_valid <= skid_valid_next;
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      skid <= '0;
+    end else begin
+      skid <= pin_beat;
     end
   end
 
@@ -292,20 +310,44 @@ module distributor (
     end
   end
 
+  logic [7:0] index_load;
+  logic [7:0] index_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       nonempty <= '0;
-      last_index <= '0;
     end else begin
       for (int strip = 0; strip < 8; strip++) begin
         if (commit) begin
           nonempty[strip] <= 1'b0;
         end else if (count_hit[strip]) begin
           nonempty[strip] <= 1'b1;
-          last_index[strip] <= write_index;
         end
       end
     end
+  end
+
+  for (genvar strip = 0; strip < 8; strip++) begin : g_last_index
+    assign index_load[strip] = ~commit & count_hit[strip];
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (index_load[strip]),
+      .test_enable (scan_en),
+      .gated_clk   (index_clock[strip])
+    );
+
+    logic [9:0] index_q;
+
+    always_ff @(posedge index_clock[strip] or negedge rst_n) begin
+      if (!rst_n) begin
+        index_q <= '0;
+      end else begin
+        index_q <= write_index;
+      end
+    end
+
+    assign last_index[strip] = index_q;
   end
 
   // HALF TRACKING
@@ -340,64 +382,98 @@ module distributor (
   // STRIP BUSES
   // The distributor's own register is followed by two more stages for every
   // strip, so that each lane can be spread towards its strip across the core.
+  // A stage's address, data and commit fields are clocked only when the stage
+  // before it holds a write or a commit for that strip, and its two strobes
+  // every cycle.
   typedef struct packed {
-    logic        wr_en;
-    logic [7:0]  wr_addr;
-    logic [31:0] wr_data;
-    logic        commit;
-    logic        half;
-    logic [4:0]  pos;
-    logic        clear;
-    logic        empty;
-    logic [9:0]  last;
-  } strip_bus_t;
+    logic [7:0]  addr;
+    logic [31:0] data;
+  } write_fields_t;
 
-  strip_bus_t [7:0] bus_q [3];
+  typedef struct packed {
+    logic       half;
+    logic [4:0] pos;
+    logic       clear;
+    logic       empty;
+    logic [9:0] last;
+  } commit_fields_t;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bus_q[0] <= '0;
-    end else begin
-      for (int strip = 0; strip < 8; strip++) begin
-        bus_q[0][strip].wr_en <= write & (target_strip == 3'(strip));
-        if (write && target_strip == 3'(strip)) begin
-          bus_q[0][strip].wr_addr <= {band_half, line[3:0], beat[2:0]};
-          bus_q[0][strip].wr_data <= write_data;
+  for (genvar strip = 0; strip < 8; strip++) begin : g_strip_bus
+    logic [2:0]     write_q;
+    logic [2:0]     commit_q;
+    write_fields_t  write_fields_q [3];
+    commit_fields_t commit_fields_q [3];
+    logic [2:0]     write_load;
+    logic [2:0]     commit_load;
+    logic [2:0]     write_clock;
+    logic [2:0]     commit_clock;
+    write_fields_t  write_in [3];
+    commit_fields_t commit_in [3];
+
+    assign write_load[0] = write & (target_strip == 3'(strip));
+    assign commit_load[0] = commit;
+    assign write_in[0] = '{addr: {band_half, line[3:0], beat[2:0]}, data: write_data};
+    assign commit_in[0] = '{half: band_half, pos: line[8:4], clear: frame_clear & (line[8:4] == 5'd0),
+                            empty: tile_empty[strip], last: tile_last[strip]};
+
+    for (genvar stage = 1; stage < 3; stage++) begin : g_stage_input
+      assign write_load[stage] = write_q[stage - 1];
+      assign commit_load[stage] = commit_q[stage - 1];
+      assign write_in[stage] = write_fields_q[stage - 1];
+      assign commit_in[stage] = commit_fields_q[stage - 1];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_q <= '0;
+        commit_q <= '0;
+      end else begin
+        write_q <= {write_q[1:0], write_load[0]};
+        commit_q <= {commit_q[1:0], commit_load[0]};
+      end
+    end
+
+    for (genvar stage = 0; stage < 3; stage++) begin : g_stage
+      clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_load[stage]),
+        .test_enable (scan_en),
+        .gated_clk   (write_clock[stage])
+      );
+
+      clock_gate u_commit_gate (
+        .clk         (clk),
+        .enable      (commit_load[stage]),
+        .test_enable (scan_en),
+        .gated_clk   (commit_clock[stage])
+      );
+
+      always_ff @(posedge write_clock[stage] or negedge rst_n) begin
+        if (!rst_n) begin
+          write_fields_q[stage] <= '0;
+        end else begin
+          write_fields_q[stage] <= write_in[stage];
         end
-        bus_q[0][strip].commit <= commit;
-        if (commit) begin
-          bus_q[0][strip].half <= band_half;
-          bus_q[0][strip].pos <= line[8:4];
-          bus_q[0][strip].clear <= frame_clear & (line[8:4] == 5'd0);
-          bus_q[0][strip].empty <= tile_empty[strip];
-          bus_q[0][strip].last <= tile_last[strip];
+      end
+
+      always_ff @(posedge commit_clock[stage] or negedge rst_n) begin
+        if (!rst_n) begin
+          commit_fields_q[stage] <= '0;
+        end else begin
+          commit_fields_q[stage] <= commit_in[stage];
         end
       end
     end
-  end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bus_q[1] <= '0;
-      bus_q[2] <= '0;
-    end else begin
-      bus_q[1] <= bus_q[0];
-      bus_q[2] <= bus_q[1];
-    end
-  end
-
-  always_comb begin
-    for (int strip = 0; strip < 8; strip++) begin
-      strip_wr_en[strip] = bus_q[2][strip].wr_en;
-      strip_wr_addr[strip] = bus_q[2][strip].wr_addr;
-      strip_wr_data[strip] = bus_q[2][strip].wr_data;
-      strip_commit[strip] = bus_q[2][strip].commit;
-      strip_commit_half[strip] = bus_q[2][strip].half;
-      strip_commit_pos[strip] = bus_q[2][strip].pos;
-      strip_commit_clear[strip] = bus_q[2][strip].clear;
-      strip_commit_empty[strip] = bus_q[2][strip].empty;
-      strip_commit_last[strip] = bus_q[2][strip].last;
-    end
+    assign strip_wr_en[strip] = write_q[2];
+    assign strip_wr_addr[strip] = write_fields_q[2].addr;
+    assign strip_wr_data[strip] = write_fields_q[2].data;
+    assign strip_commit[strip] = commit_q[2];
+    assign strip_commit_half[strip] = commit_fields_q[2].half;
+    assign strip_commit_pos[strip] = commit_fields_q[2].pos;
+    assign strip_commit_clear[strip] = commit_fields_q[2].clear;
+    assign strip_commit_empty[strip] = commit_fields_q[2].empty;
+    assign strip_commit_last[strip] = commit_fields_q[2].last;
   end
 
   // COMMANDS
@@ -408,28 +484,60 @@ module distributor (
   assign error_clear_take = error_clear_req & ~error_clear_ack;
   assign clear_pending = clear_armed;
 
+  logic frame_clock;
+  logic clear_frame_load;
+  logic clear_frame_clock;
+
+  assign clear_frame_load = start_frame & clear_armed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_ack <= 1'b0;
       error_clear_ack <= 1'b0;
       clear_armed <= 1'b0;
       frame_clear <= 1'b0;
-      frame_count <= '0;
-      clear_frame <= '0;
     end else begin
       clear_ack <= clear_req;
       error_clear_ack <= error_clear_req;
       if (start_frame) begin
-        frame_count <= frame_count + 1'b1;
         frame_clear <= clear_armed;
         if (clear_armed) begin
-          clear_frame <= frame_count;
           clear_armed <= 1'b0;
         end
       end
       if (clear_take || bist_restart) begin
         clear_armed <= 1'b1;
       end
+    end
+  end
+
+  clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (start_frame),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else begin
+      frame_count <= frame_count + 1'b1;
+    end
+  end
+
+  clock_gate u_clear_frame_gate (
+    .clk         (clk),
+    .enable      (clear_frame_load),
+    .test_enable (scan_en),
+    .gated_clk   (clear_frame_clock)
+  );
+
+  always_ff @(posedge clear_frame_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_frame <= '0;
+    end else begin
+      clear_frame <= frame_count;
     end
   end
 
@@ -441,21 +549,55 @@ module distributor (
   assign error_event = {outside_error, cut_error, long_error, short_error};
   assign error_count = error_counter;
 
+  logic [3:0] error_load;
+  logic [3:0] error_clock;
+  logic       stall_clock;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_counter <= '0;
       stall_seen <= 1'b0;
+    end else begin
+      stall_seen <= s_axis_tvalid & ~s_axis_tready;
+    end
+  end
+
+  for (genvar kind = 0; kind < 4; kind++) begin : g_error_counter
+    assign error_load[kind] = error_clear_take | (error_event[kind] & (error_counter[kind] != 8'hff));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (error_load[kind]),
+      .test_enable (scan_en),
+      .gated_clk   (error_clock[kind])
+    );
+
+    logic [7:0] count_q;
+
+    always_ff @(posedge error_clock[kind] or negedge rst_n) begin
+      if (!rst_n) begin
+        count_q <= '0;
+      end else if (error_clear_take) begin
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 1'b1;
+      end
+    end
+
+    assign error_counter[kind] = count_q;
+  end
+
+  clock_gate u_stall_gate (
+    .clk         (clk),
+    .enable      (stall_seen),
+    .test_enable (scan_en),
+    .gated_clk   (stall_clock)
+  );
+
+  always_ff @(posedge stall_clock or negedge rst_n) begin
+    if (!rst_n) begin
       stall_count <= '0;
     end else begin
-      for (int kind = 0; kind < 4; kind++) begin
-        if (error_clear_take) begin
-          error_counter[kind] <= '0;
-        end else if (error_event[kind] && error_counter[kind] != 8'hff) begin
-          error_counter[kind] <= error_counter[kind] + 1'b1;
-        end
-      end
-      stall_seen <= s_axis_tvalid & ~s_axis_tready;
-      stall_count <= stall_count + stall_seen;
+      stall_count <= stall_count + 1'b1;
     end
   end
 

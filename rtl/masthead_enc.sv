@@ -114,6 +114,7 @@ module masthead_enc #(
   distributor u_distributor (
     .clk                 (clk_core),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .s_axis_tvalid       (s_axis_tvalid),
     .s_axis_tready       (s_axis_tready),
     .s_axis_tdata        (s_axis_tdata),
@@ -180,6 +181,7 @@ module masthead_enc #(
   merger u_merger (
     .clk           (clk_core),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .in_valid      (strip_out_valid),
     .in_ready      (strip_out_ready),
     .in_data       (strip_out_data),
