@@ -1,6 +1,7 @@
 // State memory of one strip, a single-port 256 x 32 macro with registered read data.
 module state_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -46,8 +47,23 @@ module state_ram (
   );
 
   // READ DATA REGISTER
-  // Loaded every cycle from the macro pins, without reset like the macro output.
+  // Loaded in the cycle after each read at the macro pins, functional or BIST,
+  // and without reset like the macro output.
+  logic read_issued;
+  logic read_clock;
+
   always_ff @(posedge clk) begin
+    read_issued <= (access_enable & ~we) | (bist_access_enable & ~bist_we);
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_word_q <= read_word;
   end
 

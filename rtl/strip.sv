@@ -76,15 +76,11 @@ module strip #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue[0] <= '0;
-      queue[1] <= '0;
       queue_write_pointer <= 1'b0;
       queue_read_pointer <= 1'b0;
       queue_count <= '0;
     end else begin
       if (commit) begin
-        queue[queue_write_pointer] <= '{half: commit_half, pos: commit_pos, clear: commit_clear,
-                                        empty: commit_empty, last: commit_last};
         queue_write_pointer <= ~queue_write_pointer;
       end
       if (start_now) begin
@@ -94,21 +90,61 @@ module strip #(
     end
   end
 
+  for (genvar entry = 0; entry < 2; entry++) begin : g_queue_entry
+    logic entry_load;
+    logic entry_clock;
+
+    assign entry_load = commit & (queue_write_pointer == 1'(entry));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    tile_t entry_q;
+
+    always_ff @(posedge entry_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= '{half: commit_half, pos: commit_pos, clear: commit_clear, empty: commit_empty,
+                     last: commit_last};
+      end
+    end
+
+    assign queue[entry] = entry_q;
+  end
+
   // TILE START AND RELEASE
+  logic tile_clock;
+
+  clock_gate u_tile_gate (
+    .clk         (clk),
+    .enable      (start_now),
+    .test_enable (scan_en),
+    .gated_clk   (tile_clock)
+  );
+
+  always_ff @(posedge tile_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      tile <= '0;
+    end else begin
+      tile <= head;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       tile_start <= 1'b0;
-      tile <= '0;
       release_valid <= 1'b0;
       release_half <= 1'b0;
       strip_idle <= 1'b1;
     end else begin
       busy <= busy_next;
       tile_start <= start_now;
-      if (start_now) begin
-        tile <= head;
-      end
       release_valid <= tile_done;
       release_half <= tile.half;
       strip_idle <= (queue_count_next == 2'd0) & ~busy_next;
@@ -130,6 +166,7 @@ module strip #(
 
   tile_buffer_ram u_tile_buffer (
     .clk          (clk),
+    .scan_en      (scan_en),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
     .wr_data      (wr_data),
@@ -155,6 +192,7 @@ module strip #(
   zero_run_scanner u_scanner (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .tile_start (tile_start),
     .tile_half  (tile.half),
     .tile_empty (tile.empty),
@@ -209,6 +247,7 @@ module strip #(
 
   state_ram u_state_memory (
     .clk            (clk),
+    .scan_en        (scan_en),
     .en             (sm_en),
     .we             (sm_we),
     .addr           (sm_addr),
@@ -243,6 +282,7 @@ module strip #(
   strip_bist u_bist (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .bist_start    (bist_start),
     .bist_done     (bist_done),
     .bist_fail     (bist_fail),

@@ -2,6 +2,7 @@
 module strip_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_start,
   output logic        bist_done,
   output logic [1:0]  bist_fail,       // bit 0 tile buffer, bit 1 state memory
@@ -47,8 +48,23 @@ module strip_bist (
   assign last_step = single_operation | step;
   assign address = (element >= 3'd3) ? ~count : count;
 
+  // ENGINE CLOCK
+  // Outside a test every register of the engine holds its value, so the whole
+  // engine is clocked only from a start until it is back in IDLE.
+  logic engine_active;
+  logic engine_clock;
+
+  assign engine_active = (phase != IDLE) | bist_start;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (engine_active),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clock)
+  );
+
   // SEQUENCER
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clock or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       wait_count <= '0;
@@ -150,7 +166,7 @@ module strip_bist (
   assign march_active = (phase == MARCH);
   assign bist_data = {16{data_pair}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clock or negedge rst_n) begin
     if (!rst_n) begin
       bist_write <= 1'b0;
       bist_read <= 1'b0;
@@ -166,7 +182,7 @@ module strip_bist (
 
   // READ CHECK
   // Both wrappers give read data two cycles after the operation registers.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clock or negedge rst_n) begin
     if (!rst_n) begin
       check_valid <= '0;
       check_pair[0] <= '0;
@@ -180,7 +196,7 @@ module strip_bist (
 
   assign expected = {16{check_pair[1]}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clock or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= '0;
     end else if (phase == IDLE && bist_start) begin

@@ -1,6 +1,7 @@
 // Tile buffer of one strip, a two-port 256 x 32 macro with registered read data.
 module tile_buffer_ram (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -70,10 +71,24 @@ module tile_buffer_ram (
   );
 
   // READ DATA REGISTER
-  // Loaded every cycle straight from the macro pins. The macro output holds its
-  // last read, so the register keeps the word until the next read. It has no
-  // reset because the macro output it follows has none.
+  // Loaded in the cycle after each read at the macro pins, functional or BIST,
+  // which is when the macro output changes. It has no reset because the macro
+  // output it follows has none.
+  logic read_issued;
+  logic read_clock;
+
   always_ff @(posedge clk) begin
+    read_issued <= read_enable | bist_read_enable;
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     read_word_q <= read_word;
   end
 
