@@ -2,6 +2,7 @@
 module merger (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [7:0]       in_valid,
   output logic [7:0]       in_ready,
   input  logic [7:0][31:0] in_data,
@@ -29,6 +30,8 @@ module merger (
   logic [3:0]       pair_last_grant;    // 1 when the odd strip was served last
   logic [3:0]       pair_grant_odd;
   logic [3:0]       pair_accept;
+  logic [3:0]       pair_skid_load;
+  logic [3:0]       pair_skid_clock;
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     logic       even_valid;
@@ -46,12 +49,13 @@ module merger (
     assign selected.last = pair_grant_odd[pair] ? in_last[2 * pair + 1] : in_last[2 * pair];
     assign selected.data = pair_grant_odd[pair] ? in_data[2 * pair + 1] : in_data[2 * pair];
 
+    assign pair_skid_load[pair] = pair_valid[pair] & ~pair_take[pair] & pair_accept[pair];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         pair_valid[pair] <= 1'b0;
         pair_word[pair] <= '0;
         pair_skid_valid[pair] <= 1'b0;
-        pair_skid[pair] <= '0;
         pair_last_grant[pair] <= 1'b0;
       end else begin
         if (pair_accept[pair]) begin
@@ -68,10 +72,28 @@ module merger (
           end
         end else if (pair_accept[pair]) begin
           pair_skid_valid[pair] <= 1'b1;
-          pair_skid[pair] <= selected;
         end
       end
     end
+
+    clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (pair_skid_load[pair]),
+      .test_enable (scan_en),
+      .gated_clk   (pair_skid_clock[pair])
+    );
+
+    pair_word_t skid_q;
+
+    always_ff @(posedge pair_skid_clock[pair] or negedge rst_n) begin
+      if (!rst_n) begin
+        skid_q <= '0;
+      end else begin
+        skid_q <= selected;
+      end
+    end
+
+    assign pair_skid[pair] = skid_q;
   end
 
   // SECOND LEVEL
@@ -83,6 +105,8 @@ module merger (
   logic        skid_valid;
   logic [35:0] skid_word;
   logic [35:0] chosen_word;
+  logic        skid_load;
+  logic        skid_clock;
 
   always_comb begin
     pair_found = 1'b0;
@@ -106,11 +130,12 @@ module merger (
   // OUTPUT SKID BUFFER
   // m_axis_* come from the main register, and the skid register takes the word
   // that arrives in the cycle after the sink stops.
+  assign skid_load = m_axis_tvalid & ~m_axis_tready & output_accept;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_pair <= '0;
       skid_valid <= 1'b0;
-      skid_word <= '0;
       m_axis_tvalid <= 1'b0;
       m_axis_tdata <= '0;
       m_axis_tuser <= '0;
@@ -130,8 +155,22 @@ module merger (
         end
       end else if (output_accept) begin
         skid_valid <= 1'b1;
-        skid_word <= chosen_word;
       end
+    end
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_word <= '0;
+    end else begin
+      skid_word <= chosen_word;
     end
   end
 
