@@ -2,6 +2,7 @@
 module zero_run_scanner (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        tile_start,
   input  logic        tile_half,
   input  logic        tile_empty,
@@ -37,13 +38,21 @@ module zero_run_scanner (
   logic       half;
   logic [6:0] last_word;
   logic [2:0] last_count;
+  logic       setup_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_setup_gate (
+    .clk         (clk),
+    .enable      (tile_start),
+    .test_enable (scan_en),
+    .gated_clk   (setup_clock)
+  );
+
+  always_ff @(posedge setup_clock or negedge rst_n) begin
     if (!rst_n) begin
       half <= 1'b0;
       last_word <= '0;
       last_count <= '0;
-    end else if (tile_start) begin
+    end else begin
       half <= tile_half;
       last_word <= tile_last[9:3];
       last_count <= tile_last[2:0];
@@ -59,34 +68,59 @@ module zero_run_scanner (
   logic       read_issue;
   logic       word_pop;
   logic [1:0] read_arrival;
+  logic       read_load;
+  logic       read_clock;
+  logic       address_clock;
 
   assign read_issue = read_active & ((words_held != 3'(FIFO_DEPTH)) | word_pop);
+  assign read_load = tile_start | read_issue;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
-      read_word <= '0;
       words_held <= '0;
       rd_en <= 1'b0;
-      rd_addr <= '0;
       read_arrival <= '0;
     end else begin
-      if (tile_start) begin
+      if (tile_start)
         read_active <= !tile_empty;
-        read_word <= '0;
-      end else if (read_issue) begin
+      else if (read_issue)
         read_active <= read_word != last_word;
-        read_word <= read_word + 7'd1;
-      end
 
       words_held <= words_held + 3'(read_issue) - 3'(word_pop);
-
       rd_en <= read_issue;
-      if (read_issue)
-        rd_addr <= {half, read_word};
-
       read_arrival <= {read_arrival[0], rd_en};
     end
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock or negedge rst_n) begin
+    if (!rst_n)
+      read_word <= '0;
+    else if (tile_start)
+      read_word <= '0;
+    else
+      read_word <= read_word + 7'd1;
+  end
+
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (read_issue),
+    .test_enable (scan_en),
+    .gated_clk   (address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge rst_n) begin
+    if (!rst_n)
+      rd_addr <= '0;
+    else
+      rd_addr <= {half, read_word};
   end
 
   // PREFETCH FIFO
@@ -95,21 +129,41 @@ module zero_run_scanner (
   logic [2:0]  fifo_read;
   logic        head_valid;
   logic [31:0] head;
+  logic        fifo_load [FIFO_DEPTH];
+  logic        fifo_clock [FIFO_DEPTH];
 
   assign head_valid = fifo_write != fifo_read;
   assign head = fifo_word[fifo_read[1:0]];
 
+  for (genvar index = 0; index < FIFO_DEPTH; index++) begin : g_fifo_word
+    assign fifo_load[index] = read_arrival[1] & (fifo_write[1:0] == 2'(index));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fifo_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_clock[index])
+    );
+
+    logic [31:0] word;
+
+    always_ff @(posedge fifo_clock[index] or negedge rst_n) begin
+      if (!rst_n)
+        word <= '0;
+      else
+        word <= rd_data;
+    end
+
+    assign fifo_word[index] = word;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < FIFO_DEPTH; i++)
-        fifo_word[i] <= '0;
       fifo_write <= '0;
       fifo_read <= '0;
     end else begin
-      if (read_arrival[1]) begin
-        fifo_word[fifo_write[1:0]] <= rd_data;
+      if (read_arrival[1])
         fifo_write <= fifo_write + 3'd1;
-      end
       if (word_pop)
         fifo_read <= fifo_read + 3'd1;
     end
@@ -134,6 +188,10 @@ module zero_run_scanner (
   logic        push_zrl;
   logic        push_run;
   logic        push_eot;
+  logic        search_load;
+  logic        search_clock;
+  logic        scan_word_load;
+  logic        scan_word_clock;
 
   assign last_here = scan_word == last_word;
   assign limit = last_here ? last_count : 3'd7;
@@ -169,33 +227,60 @@ module zero_run_scanner (
     if (!rst_n) begin
       scanning <= 1'b0;
       eot_only <= 1'b0;
-      scan_word <= '0;
-      scan_count <= '0;
-      run_length <= '0;
     end else if (tile_start) begin
       scanning <= !tile_empty;
       eot_only <= tile_empty;
-      scan_word <= '0;
+    end else if (push_eot) begin
+      scanning <= 1'b0;
+      eot_only <= 1'b0;
+    end
+  end
+
+  // Search position
+  assign search_load = tile_start | push_zrl | push_run | word_pop;
+
+  clock_gate u_search_gate (
+    .clk         (clk),
+    .enable      (search_load),
+    .test_enable (scan_en),
+    .gated_clk   (search_clock)
+  );
+
+  always_ff @(posedge search_clock or negedge rst_n) begin
+    if (!rst_n) begin
       scan_count <= '0;
       run_length <= '0;
+    end else if (tile_start) begin
+      scan_count <= '0;
+      run_length <= '0;
+    end else if (push_zrl) begin
+      run_length <= 10'(run_total - 11'd16);
+      scan_count <= {1'b0, found_count};
+    end else if (push_run) begin
+      run_length <= '0;
+      scan_count <= {1'b0, found_count} + 4'd1;
     end else begin
-      if (push_eot) begin
-        scanning <= 1'b0;
-        eot_only <= 1'b0;
-      end
-
-      if (push_zrl) begin
-        run_length <= 10'(run_total - 11'd16);
-        scan_count <= {1'b0, found_count};
-      end else if (push_run) begin
-        run_length <= '0;
-        scan_count <= {1'b0, found_count} + 4'd1;
-      end else if (word_pop) begin
-        run_length <= run_length + 10'(zero_tail);
-        scan_count <= '0;
-        scan_word <= scan_word + 7'd1;
-      end
+      run_length <= run_length + 10'(zero_tail);
+      scan_count <= '0;
     end
+  end
+
+  assign scan_word_load = tile_start | word_pop;
+
+  clock_gate u_scan_word_gate (
+    .clk         (clk),
+    .enable      (scan_word_load),
+    .test_enable (scan_en),
+    .gated_clk   (scan_word_clock)
+  );
+
+  always_ff @(posedge scan_word_clock or negedge rst_n) begin
+    if (!rst_n)
+      scan_word <= '0;
+    else if (tile_start)
+      scan_word <= '0;
+    else
+      scan_word <= scan_word + 7'd1;
   end
 
   // SYMBOL QUEUE
@@ -207,27 +292,51 @@ module zero_run_scanner (
   logic [1:0] queue_count;
   logic       queue_push;
   logic       queue_pop;
+  logic       queue_load [2];
+  logic       queue_clock [2];
 
   assign symbol_room = queue_count != 2'd2;
   assign queue_push = push_zrl | push_run | push_eot;
 
+  for (genvar index = 0; index < 2; index++) begin : g_queue_entry
+    assign queue_load[index] = queue_push & (queue_write == 1'(index));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (queue_load[index]),
+      .test_enable (scan_en),
+      .gated_clk   (queue_clock[index])
+    );
+
+    symbol_t    kind;
+    logic [3:0] run;
+    logic [3:0] value;
+
+    always_ff @(posedge queue_clock[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        kind <= SYMBOL_RUN;
+        run <= '0;
+        value <= '0;
+      end else begin
+        kind <= push_eot ? SYMBOL_EOT : push_zrl ? SYMBOL_ZRL : SYMBOL_RUN;
+        run <= run_total[3:0];
+        value <= found_value;
+      end
+    end
+
+    assign queue_kind[index] = kind;
+    assign queue_run[index] = run;
+    assign queue_value[index] = value;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < 2; i++) begin
-        queue_kind[i] <= SYMBOL_RUN;
-        queue_run[i] <= '0;
-        queue_value[i] <= '0;
-      end
       queue_write <= 1'b0;
       queue_read <= 1'b0;
       queue_count <= '0;
     end else begin
-      if (queue_push) begin
-        queue_kind[queue_write] <= push_eot ? SYMBOL_EOT : push_zrl ? SYMBOL_ZRL : SYMBOL_RUN;
-        queue_run[queue_write] <= run_total[3:0];
-        queue_value[queue_write] <= found_value;
+      if (queue_push)
         queue_write <= !queue_write;
-      end
       if (queue_pop)
         queue_read <= !queue_read;
       queue_count <= queue_count + 2'(queue_push) - 2'(queue_pop);
@@ -253,6 +362,7 @@ module zero_run_scanner (
   logic       next_bit;
   logic       symbol_done;
   logic       out_free;
+  logic       symbol_clock;
 
   // Size class
   always_comb begin
@@ -321,12 +431,28 @@ module zero_run_scanner (
   assign out_free = !dec_valid | dec_ready;
   assign queue_pop = (queue_count != 2'd0) & (!symbol_valid | (out_free & symbol_done));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_symbol_gate (
+    .clk         (clk),
+    .enable      (queue_pop),
+    .test_enable (scan_en),
+    .gated_clk   (symbol_clock)
+  );
+
+  always_ff @(posedge symbol_clock or negedge rst_n) begin
     if (!rst_n) begin
-      symbol_valid <= 1'b0;
       symbol_kind <= SYMBOL_RUN;
       symbol_run <= '0;
       symbol_value <= '0;
+    end else begin
+      symbol_kind <= queue_kind[queue_read];
+      symbol_run <= queue_run[queue_read];
+      symbol_value <= queue_value[queue_read];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_valid <= 1'b0;
       step <= STEP_END;
       run_bit <= '0;
       node <= '0;
@@ -345,9 +471,6 @@ module zero_run_scanner (
 
       if (queue_pop) begin
         symbol_valid <= 1'b1;
-        symbol_kind <= queue_kind[queue_read];
-        symbol_run <= queue_run[queue_read];
-        symbol_value <= queue_value[queue_read];
         step <= STEP_END;
       end else if (out_free & symbol_valid) begin
         if (symbol_done)
