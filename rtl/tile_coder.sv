@@ -475,28 +475,44 @@ module tile_coder (
   logic [7:0] pack_byte0;
   logic [7:0] pack_byte1;
   logic       pack_end;
+  logic       pack_enable;
+  logic       pack_clock;
+
+  // A byte not counted in pack_count is always 0xFF. The gate shuts only when no byte
+  // is kept and none is due, where the bytes would load 0xFF over 0xFF.
+  assign pack_enable = run & (flush_final | !no_byte | (pack_count != 2'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      pack_end <= 1'b0;
+    else if (run)
+      pack_end <= flush_final;
+  end
+
+  clock_gate u_pack_gate (
+    .clk         (clk),
+    .enable      (pack_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pack_clock)
+  );
+
+  always_ff @(posedge pack_clock or negedge rst_n) begin
     if (!rst_n) begin
       pack_count <= '0;
       pack_byte0 <= 8'hFF;
       pack_byte1 <= 8'hFF;
-      pack_end <= 1'b0;
-    end else if (run) begin
-      pack_end <= flush_final;
-      if (flush_final) begin
-        pack_count <= {1'b0, !buffer_ff};
-        pack_byte0 <= byte_buffer;
-        pack_byte1 <= 8'hFF;
-      end else if (byte_started) begin
-        pack_count <= 2'(!no_byte) + 2'(two_bytes);
-        pack_byte0 <= no_byte ? 8'hFF : out_first;
-        pack_byte1 <= two_bytes ? buffer_first : 8'hFF;
-      end else begin
-        pack_count <= {1'b0, two_bytes};
-        pack_byte0 <= two_bytes ? buffer_first : 8'hFF;
-        pack_byte1 <= 8'hFF;
-      end
+    end else if (flush_final) begin
+      pack_count <= {1'b0, !buffer_ff};
+      pack_byte0 <= byte_buffer;
+      pack_byte1 <= 8'hFF;
+    end else if (byte_started) begin
+      pack_count <= 2'(!no_byte) + 2'(two_bytes);
+      pack_byte0 <= no_byte ? 8'hFF : out_first;
+      pack_byte1 <= two_bytes ? buffer_first : 8'hFF;
+    end else begin
+      pack_count <= {1'b0, two_bytes};
+      pack_byte0 <= two_bytes ? buffer_first : 8'hFF;
+      pack_byte1 <= 8'hFF;
     end
   end
 
@@ -512,6 +528,10 @@ module tile_coder (
   logic [2:0]  total;
   logic [39:0] merged;
   logic        hold_load;
+  logic        part_enable;
+  logic        part_clock;
+  logic        hold_enable;
+  logic        hold_clock;
 
   assign total = {1'b0, part_count} + {1'b0, pack_count};
 
@@ -533,29 +553,29 @@ module tile_coder (
   assign hold_load = total[2] | (pack_end & (total != 3'd0));
   assign run = !(hold_valid & !taken & hold_load);
 
+  // Bytes past part_count are 0xFF, so with no byte kept the part register would load its
+  // own value. Reset and the end of a tile leave other bytes with part_count at zero, so the
+  // gate also opens before the first byte of a tile and while the last word is held.
+  assign part_enable = run & (total[2] | !pack_end) & ((pack_count != 2'd0) | !byte_started | hold_last);
+  assign hold_enable = run & hold_load;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      part_data <= '0;
       part_count <= '0;
       hold_valid <= 1'b0;
-      hold_data <= '0;
       hold_last <= 1'b0;
     end else begin
       if (run) begin
-        if (total[2]) begin
-          part_data <= {merged[7:0], 16'hFFFF};
+        if (total[2])
           part_count <= 2'(total - 3'd4);
-        end else if (pack_end) begin
+        else if (pack_end)
           part_count <= '0;
-        end else begin
-          part_data <= merged[39:16];
+        else
           part_count <= total[1:0];
-        end
       end
 
       if (run & hold_load) begin
         hold_valid <= 1'b1;
-        hold_data <= merged[39:8];
         hold_last <= pack_end;
       end else if (run & pack_end) begin
         hold_last <= 1'b1;
@@ -566,16 +586,63 @@ module tile_coder (
     end
   end
 
+  clock_gate u_part_gate (
+    .clk         (clk),
+    .enable      (part_enable),
+    .test_enable (scan_en),
+    .gated_clk   (part_clock)
+  );
+
+  always_ff @(posedge part_clock or negedge rst_n) begin
+    if (!rst_n)
+      part_data <= '0;
+    else if (total[2])
+      part_data <= {merged[7:0], 16'hFFFF};
+    else
+      part_data <= merged[39:16];
+  end
+
+  clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clock)
+  );
+
+  always_ff @(posedge hold_clock or negedge rst_n) begin
+    if (!rst_n)
+      hold_data <= '0;
+    else
+      hold_data <= merged[39:8];
+  end
+
   // TILE CONTROL
+  logic start_clock;
+
   assign initial_states = tile_start & (tile_clear | restart_mask[tile_pos]);
   assign finish_done = (phase == PHASE_FINISH) & (memory_count == 4'd8) & last_sent;
   assign coder_idle = phase == PHASE_IDLE;
 
+  clock_gate u_start_gate (
+    .clk         (clk),
+    .enable      (tile_start),
+    .test_enable (scan_en),
+    .gated_clk   (start_clock)
+  );
+
+  always_ff @(posedge start_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+      restart_mask <= '1;
+    end else begin
+      position <= tile_pos;
+      restart_mask <= (tile_clear ? '1 : restart_mask) & ~(32'd1 << tile_pos);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
-      position <= '0;
-      restart_mask <= '1;
       eot_taken <= 1'b0;
       last_sent <= 1'b0;
       tile_done <= 1'b0;
@@ -584,8 +651,6 @@ module tile_coder (
 
       if (tile_start) begin
         phase <= initial_states ? PHASE_CODE : PHASE_RESTORE;
-        position <= tile_pos;
-        restart_mask <= (tile_clear ? '1 : restart_mask) & ~(32'd1 << tile_pos);
         eot_taken <= 1'b0;
         last_sent <= 1'b0;
       end else begin
@@ -607,13 +672,22 @@ module tile_coder (
   // STATE MEMORY
   // Each access is registered right before the macro, and read data is visible two
   // cycles after the read is presented.
+  logic        restore_next;
   logic        save_next;
   logic [1:0]  read_pending;
   logic [2:0]  pending_word;
   logic [31:0] save_word;
+  logic        address_enable;
+  logic        address_clock;
+  logic        save_clock;
 
+  assign restore_next = (phase == PHASE_RESTORE) & (memory_count != 4'd8);
   assign save_next = (phase == PHASE_FINISH) & (memory_count != 4'd8);
   assign load_valid = read_pending[1];
+
+  // The save branch below also needs no tile start and no end of tile, but neither comes
+  // in PHASE_FINISH, so save_next alone enables the address and the write data.
+  assign address_enable = tile_start | restore_next | save_next;
 
   always_comb begin
     for (int j = 0; j < 4; j++)
@@ -624,8 +698,6 @@ module tile_coder (
     if (!rst_n) begin
       sm_en <= 1'b0;
       sm_we <= 1'b0;
-      sm_addr <= '0;
-      sm_wdata <= '0;
       memory_count <= '0;
       read_pending <= '0;
       pending_word <= '0;
@@ -634,11 +706,9 @@ module tile_coder (
       if (tile_start) begin
         sm_en <= !initial_states;
         sm_we <= 1'b0;
-        sm_addr <= {tile_pos, 3'd0};
         memory_count <= initial_states ? 4'd8 : 4'd1;
-      end else if ((phase == PHASE_RESTORE) & (memory_count != 4'd8)) begin
+      end else if (restore_next) begin
         sm_en <= 1'b1;
-        sm_addr <= {position, memory_count[2:0]};
         memory_count <= memory_count + 4'd1;
       end else if (update_valid & decision_eot) begin
         sm_en <= 1'b0;
@@ -646,8 +716,6 @@ module tile_coder (
       end else if (save_next) begin
         sm_en <= 1'b1;
         sm_we <= 1'b1;
-        sm_addr <= {position, memory_count[2:0]};
-        sm_wdata <= save_word;
         memory_count <= memory_count + 4'd1;
       end else begin
         sm_en <= 1'b0;
@@ -660,11 +728,44 @@ module tile_coder (
     end
   end
 
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clock)
+  );
+
+  always_ff @(posedge address_clock or negedge rst_n) begin
+    if (!rst_n)
+      sm_addr <= '0;
+    else if (tile_start)
+      sm_addr <= {tile_pos, 3'd0};
+    else
+      sm_addr <= {position, memory_count[2:0]};
+  end
+
+  clock_gate u_save_gate (
+    .clk         (clk),
+    .enable      (save_next),
+    .test_enable (scan_en),
+    .gated_clk   (save_clock)
+  );
+
+  always_ff @(posedge save_clock or negedge rst_n) begin
+    if (!rst_n)
+      sm_wdata <= '0;
+    else
+      sm_wdata <= save_word;
+  end
+
   // CHECKS
   start_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !tile_start || coder_idle);
   interval_stays_normal: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !update_valid || interval_next[15]);
   idle_step_adds_nothing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) code_valid || (code_shift == 4'd0 && code_add == 16'd0));
   last_word_waits: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(run && pack_end && total == 3'd0) || hold_valid);
   no_word_lost: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(run && hold_load && hold_valid) || taken);
+  save_alone_in_finish: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !save_next || !(tile_start || (update_valid && decision_eot)));
+  empty_bytes_are_ones: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pack_count != 2'd0 || pack_byte0 == 8'hFF) && (pack_count == 2'd2 || pack_byte1 == 8'hFF));
+  part_tail_is_ones: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (part_count != 2'd1 || part_data[15:0] == 16'hFFFF) && (part_count != 2'd2 || part_data[7:0] == 8'hFF));
 
 endmodule
