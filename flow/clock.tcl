@@ -97,8 +97,6 @@ set taps {}
 set regs {}
 set macro_south {}
 set macro_north {}
-set delay_south {}
-set delay_north {}
 for {set pair 0} {$pair < $pair_count} {incr pair} {
   set x [expr {([lindex $pair_x0 $pair] + [lindex $pair_x1 $pair]) / 2.0}]
   set y [expr {[lindex $pair_lower_y0 $pair] - $macro_pin_halo - $pin_channel_depth - $tap_clearance}]
@@ -107,9 +105,9 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
 }
 
 # MACRO TAPS
-# The SRAM clock pins hang from the column tap through a delay cell and a buffer, ahead of
-# the register tree, so that the macros are clocked early enough to meet their input hold.
-# The delay cell keeps that lead near 0.6 ns, since a deeper lead costs hold buffers.
+# The SRAM clock pins hang from the column tap through one buffer, ahead of the register
+# tree, so that the macros are clocked early enough to meet their input hold without delay
+# cells. The lead of 1.0 to 1.2 ns at slow costs the write paths setup slack they have to spare.
 proc pin_centre {iterms} {
   set sum_x 0.0
   set sum_y 0.0
@@ -144,9 +142,6 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
     }
     set buffer [add_buffer clk_macro_${pair}_$band $tap_cell $x $y]
     lappend macro_$band $buffer
-    set delay [add_buffer clk_delay_${pair}_$band $clock_delay_cell $x [expr {$y + $row_height}]]
-    lappend delay_$band $delay
-    drive $delay [list $buffer]
     foreach iterm $pins {
       $iterm connect [[$buffer findITerm X] getNet]
     }
@@ -213,7 +208,7 @@ drive $branch_east [list [lindex $taps 2] [lindex $taps 3]]
 drive $tap_west [list $delay_west]
 drive $delay_west [list $regs_west]
 for {set pair 0} {$pair < $pair_count} {incr pair} {
-  drive [lindex $taps $pair] [list [lindex $regs $pair] [lindex $delay_south $pair] [lindex $delay_north $pair]]
+  drive [lindex $taps $pair] [list [lindex $regs $pair] [lindex $macro_south $pair] [lindex $macro_north $pair]]
 }
 foreach iterm [$port_net getITerms] {
   if {[$iterm getInst] ne $root} {

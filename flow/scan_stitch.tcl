@@ -11,6 +11,19 @@ foreach clock {clk_core clk_cfg} {
     dict set domain_of [[sta::sta_to_db_inst $cell] getId] $clock
   }
 }
+proc gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
 set flops {}
 set unclocked 0
 foreach inst [$block getInsts] {
@@ -23,7 +36,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  lappend flops [list $inst [dict get $domain_of [$inst getId]] $x $y]
+  lappend flops [list $inst [dict get $domain_of [$inst getId]] $x $y [gate_of $inst]]
 }
 if {$unclocked > 0} {
   error "$unclocked scan flops have no clock"
@@ -33,21 +46,49 @@ if {$flop_total < $scan_chain_count} {
   error "only $flop_total scan flops for $scan_chain_count chains"
 }
 
-# ORDER BY LOCATION
+# ORDER BY LOCATION AND CLOCK GATE
 # Chains take equal slices of the block from west to east. Inside a slice the flops of one
-# domain follow each other, in rows of 20 um that run alternately east and west.
+# domain follow each other, in rows of 20 um that run alternately east and west. The flops
+# behind one clock gate stay together at the place of their mean location, because a link
+# between two gated branches needs a hold buffer for the derate on their unshared clock paths.
 set row_pitch [to_dbu 20.0]
 proc serpentine {flops row_pitch} {
+  set sum_x [dict create]
+  set sum_y [dict create]
+  set count [dict create]
+  foreach flop $flops {
+    lassign $flop inst domain x y gate
+    if {$gate eq ""} {
+      continue
+    }
+    if {![dict exists $count $gate]} {
+      dict set count $gate 0
+      dict set sum_x $gate 0
+      dict set sum_y $gate 0
+    }
+    dict incr count $gate
+    dict set sum_x $gate [expr {[dict get $sum_x $gate] + $x}]
+    dict set sum_y $gate [expr {[dict get $sum_y $gate] + $y}]
+  }
   set keyed {}
   foreach flop $flops {
-    lassign $flop inst domain x y
-    set row [expr {int($y / $row_pitch)}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along $flop]
+    lassign $flop inst domain x y gate
+    set place_x $x
+    set place_y $y
+    if {$gate ne ""} {
+      set place_x [expr {[dict get $sum_x $gate] / [dict get $count $gate]}]
+      set place_y [expr {[dict get $sum_y $gate] / [dict get $count $gate]}]
+    }
+    set row [expr {int($place_y / $row_pitch)}]
+    set along [expr {$row % 2 ? -$place_x : $place_x}]
+    lappend keyed [list $row $along $gate [expr {$row % 2 ? -$x : $x}] $flop]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-    lappend ordered [lindex $item 2]
+  set keyed [lsort -integer -index 3 $keyed]
+  set keyed [lsort -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend ordered [lindex $item 4]
   }
   return $ordered
 }
@@ -107,7 +148,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set previous {}
   foreach flop [lindex $chains $chain] {
-    lassign $flop inst domain x y
+    lassign $flop inst domain x y gate
     if {$previous ne {} && [lindex $previous 1] ne $domain} {
       # Lockup latch, transparent while the launching clock is low.
       set launch [lindex $previous 0]

@@ -141,7 +141,10 @@ set hold_margin 0.1
 # ROUTING
 set signal_layer_min Metal2
 set signal_layer_max Metal5
-set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal3 keeps 55% of its tracks for the global route, since the mouth of a tile buffer's
+# pin channel, where its write bus and read address enter from the west, ended one track
+# short at 50%.
+set routing_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}
 # The trunk nets, which reach no register, keep to the two upper signal layers.
 set clock_layer_min Metal4
 set antenna_cell sg13g2_antennanp
