@@ -361,6 +361,9 @@ grid (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` and the like). SCE is joined t
 - The flops are cut into 16 slices of equal count from west to east, one chain each.
 - Inside a slice, the ``clk_cfg`` flops come first and the ``clk_core`` flops follow, each
   in 20 um rows run alternately east and west.
+- The flops behind one clock gate follow each other, at the place of their mean location.
+  A link between two gated branches gets the derate on both unshared clock paths without
+  common-path credit, so it needs a hold cell where a link within one branch does not.
 - Where a chain changes domain, a lockup latch (``sg13g2_dllrq_1``, RESET_B tied high) on
   the launching clock sits between the two flops. This run needed one, in chain 0.
 - No chain ends on a synchronizer flop.
@@ -410,8 +413,8 @@ repairs keep the balance.
   sits at the column centre, just south of the pin channel of the lower tile buffer. The
   west branch also drives the west tap, in the gap west of pair 0.
 - A column tap drives the register tree of its column (``clk_regs_k``) and two macro
-  branches, one for each band. A macro branch is a delay cell (``sg13g2_dlygate4sd3_1``)
-  and a buffer, which drives the six clock pins of the band's tile buffer and state memory.
+  buffers, one for each band, which drive the six clock pins of the band's tile buffer and
+  state memory.
 - The west tap drives a delay cell and the register tree of the west end. The delay cell
   makes up for the shallow tree of its 206 sinks.
 - Registers and clock gates join the tap of the column in which they are placed. The column
@@ -422,18 +425,21 @@ repairs keep the balance.
 - The trunk nets, from the root to the outputs of the taps, are routed at double width and
   spacing on Metal4 and Metal5.
 
-The tree builder runs twice. The first call builds the trees of the 337 gated nets, and the
+The tree builder runs twice. The first call builds the trees of the 598 gated nets, and the
 second those of the five tap register nets, so that it counts the latency behind each gate
 and clocks the gates that much earlier (``runs/cts_single_pass.rst``). Leaf clusters have at
 most eight loads, the fanout limit of the kit's Liberty, and the skew bound is 0.15 ns. A tap
 register net left with more than eight loads gets one more level of buffers, evenly for all
 its loads.
 
-The SRAM lead comes from the depth of the register trees against the macro branch. The
-registers of a column sit about 1.4 ns (slow corner) below their tap, and the macro branch
-takes about 0.8 ns, delay cell and buffer together, which leaves the 0.5 to 0.7 ns that the
-plan asks for. The delay cell was added after a run without it clocked the SRAMs 1.3 to
-1.5 ns early (``runs/cts_two_pass.rst``).
+The SRAM lead comes from the depth of the register trees against the macro buffer. The
+registers of a column sit about 1.4 ns (slow corner) below their tap, and the macro buffer
+takes about 0.2 ns, which leaves a lead of 1.0 to 1.2 ns at slow and 0.43 to 0.52 ns at
+fast. Release 1.0.1 had a delay cell ahead of each macro buffer for a lead of 0.5 to
+0.7 ns. That lead fell short of the macros' input hold (0.85 ns at slow, 0.34 ns at fast),
+and hold repair filled the gap with 1,018 hold cells on the SRAM inputs
+(``runs/power_baseline.rst``). The write paths into the macros have over 3 ns of setup slack
+to give.
 
 After the tree, the flow sets ``clock_tree_built``, reads the constraints again so that the
 port budgets count from the mean register arrival, and repairs at both corners: slew and
@@ -484,8 +490,9 @@ Routing and finish
 route as ``groute`` before the detailed route.
 
 - Signals use Metal2 to Metal5 and nothing above. Global routing reduces the capacity of
-  Metal2 by 65%, Metal3 by 50% and Metal4 and Metal5 by 15%, which keeps the crowded lower
-  layers open for the detailed route.
+  Metal2 by 65%, Metal3 by 45% and Metal4 and Metal5 by 15%, which keeps the crowded lower
+  layers open for the detailed route. Metal3 kept 50% until the gated design ended one
+  track short at the mouth of a tile buffer's pin channel.
 - ``repair_antennas`` with ``sg13g2_antennanp`` and a 30% margin runs on the global routes,
   and ``check_antennas`` follows.
 - The stage stops after the global route if any gcell ends over its capacity, or if setup

@@ -229,6 +229,57 @@ asserted. A reset of one domain alone leaves ``clk_cfg`` and ``cfg_clk`` running
   ``m_axis_tvalid`` and the AXI4-Lite ready and valid outputs are 0 then.
 - In test mode each synchronized reset is replaced by its pin.
 
+Clock gating
+------------
+
+A register that keeps its value in most cycles is clocked through a clock gate on its load
+condition, so that neither the flop nor the tree behind the gate switches while it holds.
+The gates are latch-based cells behind the ``clock_gate`` wrapper. A gate's enable is the
+register's own load condition, or a condition that is true in every cycle in which the
+register's next value differs from its current one, so every register holds exactly the
+value that it held without the gate, in every cycle. Registers that load in most cycles,
+and single flops, stay on the free clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gated registers
+     - enable
+   * - ``distributor``
+     - each strip's address, data and commit fields in the three write bus stages, the input
+       skid, each strip's last non-zero index, frame, clear-frame, error and stall counters
+     - a write or commit for that strip in the stage before, and the existing load conditions
+   * - ``tile_buffer_ram``, ``state_ram``
+     - read data register
+     - a read at the macro pins in the cycle before, functional or BIST
+   * - ``strip``
+     - tile queue entries, tile register
+     - a commit to the entry, a tile start
+   * - ``strip_bist``
+     - the whole engine
+     - a start, or a phase other than idle
+   * - ``zero_run_scanner``
+     - tile set-up, prefetch words, read address and word, search counters, run queue,
+       symbol
+     - the existing load conditions
+   * - ``tile_coder``
+     - context states, save word, restart mask and position, state memory address, pack
+       bytes, partial and hold words
+     - the existing load conditions, or the cycles in which the value can change
+   * - ``merge_buffer``
+     - each word
+     - a push to that word
+   * - ``merger``
+     - pair skids and output skid
+     - a word that arrives while the stage is stopped
+
+The read data registers follow the macro pins, because the functional read enables are
+masked while the BIST runs. A register gated on them would miss every March C- read. The
+registers that software reads (counters, status) load on exactly the cycles in which they
+loaded before. In ``bist`` and ``func`` a gate opens only on its enable, since ``scan_en``
+is 0; in shift every gate is open.
+
 Commands cross from ``clk_cfg`` to ``clk_core`` as a request level held in the registers
 until the core acknowledges it. A core reset cancels every command written before it. A
 command written while the core is in reset waits for its release.
@@ -270,9 +321,11 @@ Modes
      - ``test_mode`` 1, ``scan_en`` 1
 
 Every flop but the macros' is a scan flop, in 16 chains stitched by location after
-placement. A chain stays in one clock domain or has a lockup latch where it changes, and no
-chain ends on a synchronizer's first stage. Every clock gate takes ``scan_en`` on its test
-enable, and the ``clk_cfg`` gate takes ``test_mode``.
+placement. The flops behind one clock gate follow each other in their chain, since a link
+between two gated branches needs a hold cell for the derate on their unshared clock paths.
+A chain stays in one clock domain or has a lockup latch where it changes, and no chain ends
+on a synchronizer's first stage. Every clock gate takes ``scan_en`` on its test enable, and
+the ``clk_cfg`` gate takes ``test_mode``.
 
 Units
 -----
@@ -433,8 +486,10 @@ sizes follow.
   the test ports on the west edge.
 - The clock tree has one root at the ``clk_core`` pin and a trunk along the long axis with
   a tap for each pair column and one for the west end. ``clk_cfg`` is a gated branch of
-  the west tap. The SRAM clock pins hang on the taps, ahead of the registers that drive
-  their inputs, so that their input hold of 0.9 to 1.0 ns is met with few delay cells.
+  the west tap. The SRAM clock pins hang on the column taps through one buffer, 1.0 to
+  1.2 ns at slow and 0.44 to 0.52 ns at fast ahead of the registers that drive their
+  inputs, so that their input hold (0.85 ns at slow, 0.34 ns at fast) is met without delay
+  cells. The write paths into the macros keep over 3 ns of setup slack.
 - The grid is a comb on TopMetal1 (a VSS trunk along the south edge, a VDD trunk along the
   north edge, interleaved fingers) with Metal5 ties across the macros' supply pins. No
   other layer carries a strap. The rows under the trunks can reach only one rail, so they

@@ -469,7 +469,12 @@ def main():
         if row['delay_cell'] in delay_by_cell:
             macro_delay[row['macro']] = delay_by_cell[row['delay_cell']]
     if not macro_delay:
-        raise ReportError('no SRAM clock pin hangs below a trunk delay cell')
+        lines.append('No SRAM clock pin hangs below a trunk delay cell, so the table of an earlier SRAM '
+                     'clock is left out.')
+        with open(output, 'w') as handle:
+            handle.write('\n'.join(lines).rstrip('\n') + '\n')
+        print(f'hold report: {len(cells)} hold cells in {len(class_keys)} classes, {output}')
+        return
     ratio = (sum(item['slow'] for item in macro_delay.values()) /
              sum(item['fast'] for item in macro_delay.values()))
     sram_keys = ('sram_func', 'sram_bist')
