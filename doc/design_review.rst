@@ -129,6 +129,113 @@ Second review
        start and by a core reset and set only when all 16 macros have completed.
      - bench ``test=registers``, ``test=core_reset``
 
+Power and area recovery
+-----------------------
+
+Release 1.1 puts rarely loaded registers behind clock gates, clocks the SRAMs from the column
+taps without delay cells and keeps each gate's flops together in the scan chains. The draft
+of that work was reviewed before it started (P1 to P5), and the changed plan again once it
+was written (Q1 to Q8), each time by a reviewer with no part in it and only the requirements
+and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A read data register gated by the functional read stays shut for every March C- read,
+       because the functional enables are masked while the BIST runs. Every strip compares
+       stale words and ``BIST_RESULT`` reads 0xFFFF.
+     - high
+     - A read data register is clocked in the cycle after a read at the macro pins,
+       functional or BIST.
+     - bench ``test=bist_midframe``, ``test=bist_fault`` on the RTL and both netlists
+   * - P2
+     - The power groups of the first count added to 104.7 mW against a total of 91.1 mW,
+       since switching power is a component, not a group. Hold and repair cells cannot save
+       power, and the idle flops first named could not reach the 80 mW aim.
+     - medium
+     - The baseline gives each group with internal, switching and leakage columns, names the
+       write bus stages, and states what the gateable flops can supply before any change.
+     - ``runs/power_baseline.rst``
+   * - P3
+     - The bench reads ``STALL_COUNT`` only after a reset, so a gate that loses the last cycle
+       of each stall passes every bench run and every equivalence check.
+     - high
+     - An own check runs every bench run with the RTL of release 1.0.1 beside the new one and
+       compares the outputs and every readable register in every cycle.
+     - ``make check-lockstep``, seen to fail on that gate
+   * - P4
+     - ``cfg_clk`` stops while both resets are asserted and first rises at the fourth
+       ``clk_core`` edge after the release, so a fabric reset released with them is never
+       seen by the fabric.
+     - medium
+     - The interface and the integration notes give the waveform, the stop, the first edge
+       and what the fabric reset must do.
+     - ``doc/interface.rst`` (Register clock), read against ``rtl/clock_reset.sv`` and a
+       simulation of the release
+   * - P5
+     - The hold cell baseline came from an older layout and counted the trunk's delay cells.
+     - low
+     - The baseline is counted on the release 1.0.1 layout by master and endpoint class,
+       with the trunk's delay cells as clock cells.
+     - ``runs/hold_baseline_tables.rst``
+   * - Q1
+     - A chain link between two gated branches needs a hold cell, and the plan names no hold
+       repair in scan shift.
+     - medium
+     - None needed. The flops' scan data hold check does not depend on ``scan_en``, so the
+       repair in ``func`` times and repairs every chain link. The plan says so.
+     - sign-off ``slack`` in ``shift`` at both corners; ``make check-scan``
+   * - Q2
+     - The hold of the read data registers against the larger SRAM lead is not budgeted.
+     - medium
+     - The plan gives the read path's setup and hold slack on the routed layout.
+     - ``make hold-report``; sign-off ``slack``
+   * - Q3
+     - The plan gave two SRAM input hold figures and two leads, one of them from release
+       1.0.1.
+     - medium
+     - One set of figures from the routed layout and the macros' Liberty, by pin group.
+     - ``make hold-report``: 7 hold cells left on SRAM inputs
+   * - Q4
+     - The setup slack of the paths into the SRAMs was carried over from release 1.0.1 and
+       named only the write paths.
+     - low
+     - The plan gives the functional, BIST and read path slacks of release 1.1.
+     - ``make hold-report``; sign-off ``slack``
+   * - Q5
+     - Metal3's capacity for the global route was raised for the whole die to clear one
+       gcell.
+     - low
+     - Kept, because the layout routes with no overflow and no router marker at 55%.
+     - route stage; sign-off ``routing`` and ``drc``
+   * - Q6
+     - Scan capture is not a timed mode, ``scan_en`` is timed in no mode, and the timing model
+       covers ``func`` only.
+     - low
+     - None in this release. The modes are those of the requirements, and the gates take
+       ``scan_en`` as the 337 gates of release 1.0.1 did. Listed as an open weakness.
+     - README, weaknesses
+   * - Q7
+     - Nothing bounds the latency of a gated branch against the free registers of its tap,
+       and the ``clk_cfg`` branch comes 0.8 ns late at slow.
+     - low
+     - None in this release. Every path between the branches is timed and repaired, and the
+       lateness is given in ``doc/floorplan.rst``. Listed as an open weakness.
+     - sign-off ``slack`` and ``clocks``
+   * - Q8
+     - The plan's tables mixed figures of two releases and gave no figure before and after.
+     - low
+     - Every table of the plan and the floorplan holds release 1.1 figures, and the run record
+       compares both releases.
+     - ``runs/power_recovery.rst``
+
 Results
 -------
 

@@ -458,30 +458,29 @@ database or finds no register or macro. From the routed design:
    * - figure
      - slow corner
      - fast corner
-   * - trunk, pin to tap output
-     - 0.77 to 0.84 ns
-     - 0.34 to 0.37 ns
-   * - ``clk_core`` register latency
-     - 1.92 to 2.52 ns, mean 2.19 ns
-     - 0.85 to 1.11 ns, mean 0.96 ns
+   * - ``clk_core`` register latency in the columns
+     - 2.00 to 2.29 ns
+     - 0.85 to 0.99 ns
    * - ``clk_core`` skew inside a column
-     - 0.15 to 0.20 ns
-     - 0.06 to 0.07 ns
-   * - ``clk_core`` skew over the block
-     - 0.60 ns
-     - 0.26 ns
+     - 0.15 to 0.25 ns
+     - 0.06 to 0.10 ns
+   * - ``clk_core`` skew over the block, ``clk_cfg`` included
+     - 0.93 ns
+     - 0.42 ns
    * - ``clk_cfg`` register latency
-     - 2.49 to 2.52 ns
-     - 1.09 to 1.11 ns
+     - 2.93 ns
+     - 1.27 ns
    * - SRAM lead on the launching registers
-     - 0.46 to 0.67 ns, mean 0.57 ns
-     - 0.20 to 0.31 ns
+     - 1.01 to 1.22 ns
+     - 0.43 to 0.52 ns
 
-The skew over the block is set by the west end, whose free-running registers come 0.6 ns
-before the ``clk_cfg`` registers behind the gate. Paths between the two groups are timed like
-any other, and the hold repair covers them. The SRAM hold of 0.9 to 1.0 ns at the slow corner is
-met by the clock lead and by hold buffers on the SRAM inputs, as the plan expects. These are most
-of the hold buffers below.
+The skew over the block is set by the ``clk_cfg`` registers behind their gate at the west
+end, which come 0.8 ns after the column registers at slow. The tree builder balances a gated
+branch against the free registers of its tap only coarsely. Paths between the two groups
+are timed like any other, and the hold repair covers them. With the SRAM lead of 1.0 to
+1.2 ns the macro input hold needs almost no hold cells. Most of the 436 left sit on paths
+from one gated branch to another, such as one write bus stage to the next, whose unshared
+clock paths get the derate without common-path credit (``runs/power_recovery.rst``).
 
 Routing and finish
 ------------------
@@ -518,25 +517,25 @@ with the kit's layouts of the cells and both SRAMs in KLayout into ``final.gds``
    * - global route overflow
      - 0
    * - setup WNS and hold at global route, after the hold repair
-     - +0.670 ns, +0.100 ns
+     - +0.579 ns, +0.100 ns
    * - router markers
      - 0
    * - setup WNS and hold on extracted wires, before the ECO
-     - +0.597 ns, +0.017 ns
-   * - setup WNS and hold after the ECO (704 hold buffers)
-     - +0.598 ns, +0.061 ns
-   * - hold buffers, clock stage, global route and ECO
-     - 2,452, 392 and 704
+     - +0.661 ns, +0.094 ns
+   * - ECO
+     - none needed, the routed database is kept
+   * - hold cells in the final layout
+     - 436
    * - instances, macros included, fill cells not
-     - 70,841
+     - 60,114
    * - fill cells
-     - 141,906
+     - 93,670
    * - utilization, cells and macros over the core
-     - 56%
+     - 55%
    * - signal wire length
-     - 4.09 m, of which Metal2 0.90 m, Metal3 1.45 m, Metal4 0.69 m, Metal5 1.06 m
+     - 4.01 m, of which Metal2 0.84 m, Metal3 1.40 m, Metal4 0.67 m, Metal5 1.09 m
 
-The figures come from the extraction with the platform's rules, at both corners. Every stage
+These are the figures of release 1.1 (run ``release_1_1``). The figures come from the extraction with the platform's rules, at both corners. Every stage
 hands an extraction to the timer through a SPEF, written and read back, because the
 extraction alone showed 0.5 ns of false hold misses (``runs/eco_first.rst``).
 

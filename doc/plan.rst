@@ -374,16 +374,18 @@ Size
 ----
 
 The first estimate was about 32,000 instances as placed, made before any synthesis. The
-design measures 55,065 standard cells as synthesized at ``MERGE_DEPTH`` 8, the smallest
-accepted depth, and 71,366 as placed, with the 16 macros apart and fill cells not counted.
-The planned size is corrected to these figures. Nothing was added or taken out to move them,
-and each unit holds only its function. The excess over the estimate lies in the coders and
-scanners. Each tile coder holds its 32 context states in flops and three copies of the
-47-state table (for the current state and both next states), besides A, C, CT and B, the flush
-and the word packer. Each scanner holds a four-word read buffer and the run and size logic.
+design measures 47,781 standard cells as synthesized at ``MERGE_DEPTH`` 8, the smallest
+accepted depth, and 60,101 as placed, with the 16 macros apart and fill cells not counted
+(release 1.1). The planned size is corrected to these figures. Nothing was added or taken
+out to move them, and each unit holds only its function. The excess over the estimate lies
+in the coders and scanners. Each tile coder holds its 32 context states in flops and three
+copies of the 47-state table (for the current state and both next states), besides A, C, CT
+and B, the flush and the word packer. Each scanner holds a four-word read buffer and the run
+and size logic. Release 1.0.1 measured 55,065 and 71,366 cells. The clock gates of release
+1.1 took the place of the feedback multiplexers of most enable flops, and of most hold cells.
 
-Synthesis with the units kept as modules (``make synth-units``, run ``synth_units``) gives
-the cells of each unit, its kept units below it not included.
+Synthesis with the units kept as modules (``make synth-units``, run ``synth_units_1_1``)
+gives the cells of each unit, its kept units below it not included.
 
 .. list-table::
    :header-rows: 1
@@ -394,40 +396,40 @@ the cells of each unit, its kept units below it not included.
      - cells
    * - ``tile_coder`` with its ``mq_state_table`` copies
      - 8
-     - 3,630
-     - 29,040
+     - 3,487
+     - 27,896
    * - ``zero_run_scanner``
      - 8
-     - 1,321
-     - 10,568
+     - 922
+     - 7,376
    * - ``strip`` logic with ``strip_bist`` and the memory wrappers
      - 8
-     - 590
-     - 4,720
+     - 469
+     - 3,752
    * - ``merge_buffer`` at depth 8
      - 8
      - 551
      - 4,408
    * - ``distributor``
      - 1
-     - 4,027
-     - 4,027
+     - 2,796
+     - 2,796
    * - ``merger``
      - 1
-     - 1,637
-     - 1,637
+     - 1,378
+     - 1,378
    * - ``axil_regs``, ``mbist_control``, ``clock_reset`` and the top
      - 1
-     - 486
-     - 486
+     - 504
+     - 504
    * - total
      -
      -
-     - 54,886
+     - 48,110
 
-The flat synthesis of the flow gives 55,065 cells, since it optimizes across the unit
+The flat synthesis of the flow gives 47,781 cells, since it optimizes across the unit
 borders. Layout then adds cells that the netlist does not hold. The placed figures are
-those of the final layout (run ``signoff_final``).
+those of the final layout of release 1.1 (run ``release_1_1``).
 
 .. list-table::
    :header-rows: 1
@@ -435,27 +437,27 @@ those of the final layout (run ``signoff_final``).
    * - cells
      - count
    * - logic from synthesis, after repair resized, remapped and removed some
-     - 40,518
+     - 32,905
    * - flops, all scan flops after the swap
-     - 12,581
+     - 12,597
    * - clock gates
-     - 337
+     - 598
    * - timing and design-rule repair buffers
-     - 9,492
-   * - hold buffers and delay cells
-     - 3,412
+     - 8,209
+   * - hold cells
+     - 436
    * - clock tree buffers
-     - 2,669
+     - 3,002
    * - tie cells, mostly for the reset pins of flops without a reset
      - 2,138
    * - port buffers
-     - 210
-   * - scan lockup latch and antenna diodes
-     - 9
+     - 211
+   * - scan lockup latch, its tie cell and antenna diodes
+     - 5
    * - placed standard cells
-     - 71,366
+     - 60,101
 
-Layout adds 30% to the synthesized count, more than the 15 to 25% assumed before the first
+Layout adds 26% to the synthesized count, more than the 15 to 25% assumed before the first
 placement. The timing and design-rule repair buffers are the largest part.
 
 Tile coder loop
@@ -520,7 +522,30 @@ Memories
 Every pin of these macros lies on one long edge, and clock to data out is 5.3 ns at the slow
 corner. Every read data bit is registered next to its pin, with no logic in front of the
 register, so read data reaches the logic two cycles after the address. ``A_DLY`` and
-``B_DLY`` are tied high. The read data registers are the only flops without a reset, since
-they are loaded on every read. The input hold time of 0.9 to 1.0 ns at the slow corner is met by
-clocking the macros 0.5 to 0.7 ns ahead of their registers, which also widens the read
-path, and by delay cells for the rest.
+``B_DLY`` are tied high. The read data registers and the flops that gate them are the only
+flops without a reset, since the macro output that they follow has none.
+
+The macros' input hold is 0.74 to 0.92 ns at the slow corner and 0.30 to 0.35 ns at the fast
+corner, by pin. It is met by clocking the macros ahead of the registers that drive them, 1.0
+to 1.2 ns at slow and 0.42 to 0.51 ns at fast, with no delay cells. The same lead shortens
+the window of the paths into the macros and widens the read path. On the routed layout of
+release 1.1 (``make hold-report``) the budgets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup slack, slow
+     - hold slack, fast
+   * - functional inputs (address, data, enables)
+     - 3.41 ns
+     - 0.12 ns
+   * - BIST inputs
+     - 3.53 ns
+     - 0.20 ns
+   * - read data to its registers
+     - 1.73 ns
+     - 1.27 ns
+
+The hold of a read data register is met by the macro's clock to data out, which is longer
+than the lead at both corners.
