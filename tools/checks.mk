@@ -135,7 +135,7 @@ LOCKSTEP_TIMEOUT_S := 1800
 LOCKSTEP_SIM = timeout $(LOCKSTEP_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(LOCKSTEP_THREADS) -nospecify \
   $(BENCH_INCLUDES) +period_ns=$(CORE_PERIOD) -v $(CELL_MODELS) $(BENCH_FILES) $(BENCH_MACRO_MODELS) \
   $(patsubst rtl/%,$(LOCKSTEP_LOGS)/rtl/%,$(RTL_FILES)) -f $(LOCKSTEP_BUILD)/reference/files.f \
-  checks/lockstep/reference_macros.sv checks/lockstep/lockstep_check.sv
+  checks/lockstep/reference_macros.sv checks/lockstep/lockstep_check.sv checks/lockstep/read_gate_check.sv
 
 .PHONY: check-lockstep
 
