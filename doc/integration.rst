@@ -138,7 +138,8 @@ The Liberty models are written in the ``func`` mode, each corner in a session of
 from constraints without the driving cell of the inputs. Each corner's SPEF and model use the
 extraction rules with that corner's wire capacitance (1.12 times nominal at slow, 0.88 at
 fast), as sign-off times it. ``make check-handoff-timing`` compares every model with the
-routed design at its corner, within 10 ps (``runs/handoff_views.rst``), and times the
+routed design at its corner, within 10 ps but for one arc named below
+(``runs/handoff_views.rst``), and times the
 chip-level harness of ``checks/chip_harness.py`` under the lines above, once around each
 corner's model and once around the routed netlist with that corner's SPEF: every harness
 path's setup and hold slack agrees within 10 ps (``runs/chip_harness.rst``). Note the
@@ -157,8 +158,12 @@ following limits of the models:
 - A timer credits no common clock path between ``cfg_clk`` as the chip defines it and the
   block's own ``clk_cfg``, both generated from ``clk_core``. Flat timing therefore gives the
   AXI4-Lite paths none of the block's common clock path, and the models take none either:
-  both are pessimistic by that credit, up to 0.35 ns at the slow corner
+  both are pessimistic by that credit, up to 0.36 ns at the slow corner
   (``runs/chip_harness.rst``).
+- The setup arc of ``scan_in[15]`` is pessimistic against the routed design by 13.5 ps at
+  slow, 12.1 ps at typ and 10.8 ps at fast, over the check's 10 ps. Its path crosses the
+  block from the west edge to chain 15 through four inverters. The hold arc agrees, and
+  every other arc of the models lies within 3.8 ps.
 - A timer takes gate inputs that carry one signal as switching together and shortens their
   early delays. A chip that drives several AXI4-Lite or stream inputs from one register
   sees this in flat timing and not with the models.
@@ -227,31 +232,32 @@ block's static drop was solved by sign-off on the final layout at the dense run'
 with the twelve pins as the only sources; sign-off holds it to 1.6% at that power, which
 is 2% at 1.25 times. The solution is linear in the load, so the drop at 1.25 times is 1.25
 times that figure. As design margin of its own, the block was laid out to take at most 1.0%
-at 1.25 times; it takes 0.82% on VDD and 0.96% on VSS.
+at 1.25 times; it takes 0.46% on VDD and 0.52% on VSS. The grid is that of release 1.0.1,
+sized for 100 mW, and release 1.1 draws 51.9 mW on the dense run.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - drop at the dense run's power (91.1 mW)
+     - drop at the dense run's power (51.9 mW)
      - drop at 1.25 times
      - limit at 1.25 times
      - design margin of the block's own
    * - VDD
-     - 0.66%
-     - 0.82%
+     - 0.37%
+     - 0.46%
      - 2%
      - 1.0%
    * - VSS
-     - 0.77%
-     - 0.96%
+     - 0.41%
+     - 0.52%
      - 2%
      - 1.0%
 
 The peak current of each supply pin is its static current at 1.25 times the dense run's
 power. ``make check-taps`` reads it from sign-off's grid solution, in which each pin's lead
 has its own line of nodes, and writes it with the pin boxes to
-``build/handoff/tap_current.txt``. The figures below are from run ``release_1_0``. The pin
+``build/handoff/tap_current.txt``. The figures below are from run ``release_1_1``. The pin
 on the inner stripe of each trunk, which the fingers meet, carries the most.
 
 .. list-table::
@@ -261,26 +267,26 @@ on the inner stripe of each trunk, which the fingers meet, carries the most.
      - west end
      - east end
    * - VDD, 916.82 to 936.82
-     - 20.73 mA
-     - 19.24 mA
-   * - VDD, 974.39 to 994.39
-     - 14.18 mA
-     - 14.21 mA
+     - 11.65 mA
+     - 10.93 mA
+   * - VDD, 974.38 to 994.38
+     - 8.05 mA
+     - 8.23 mA
    * - VDD, 1,003.17 to 1,023.17
-     - 12.71 mA
-     - 13.83 mA
+     - 7.22 mA
+     - 8.03 mA
    * - VSS, 5.00 to 25.00
-     - 15.63 mA
-     - 15.05 mA
+     - 8.86 mA
+     - 8.72 mA
    * - VSS, 62.56 to 82.56
-     - 15.58 mA
-     - 14.98 mA
+     - 8.79 mA
+     - 8.65 mA
    * - VSS, 91.35 to 111.35
-     - 16.43 mA
-     - 17.26 mA
-   * - each rail, both ends
-     - 47.6 mA
-     - 47.3 mA
+     - 9.22 mA
+     - 9.87 mA
+   * - each rail, at each end
+     - VDD 26.9 mA, VSS 26.9 mA
+     - VDD 27.2 mA, VSS 27.2 mA
 
 Each pin is 6 um deep from the die edge and 20 um high.
 
