@@ -273,3 +273,32 @@ The layout checks come from the whole sign-off run of the final layout (``runs/s
    * - S5
      - ``registers`` passes, with a core reset cancelling a pending BIST and one in mid-run
        (no restart after the release and no ``BIST_DONE``); ``core_reset`` passes
+   * - P1
+     - ``bist_midframe`` and ``bist_fault`` pass on the gated RTL and on both netlists (release
+       run ``release_1_1``); the read gate checker of ``make check-lockstep`` passes
+   * - P2
+     - ``runs/power_baseline.rst``: groups add up to 91.1 mW (dense) and 94.9 mW (typical
+       frame); the gateable registers were estimated at 39.7 mW and gave 38.6 mW
+   * - P3
+     - ``make check-lockstep`` passes all 12 runs on the gated RTL and fails 9 of 12 on the
+       stall counter gated on the stall itself
+   * - P4
+     - ``doc/interface.rst`` (Register clock) agrees with ``rtl/clock_reset.sv``; a short
+       simulation of the clock and reset unit alone showed the first rise at the fourth edge
+   * - P5
+     - ``runs/hold_baseline_tables.rst`` counts 3,412 hold cells on the release 1.0.1 layout,
+       with the nine trunk delay cells apart
+   * - Q1
+     - sign-off ``slack`` passes ``shift`` hold at all three corners (+0.066 ns at fast);
+       ``make check-scan`` shifts all 16 chains of the final netlist
+   * - Q2, Q3, Q4
+     - ``make hold-report`` on the release 1.1 layout: read path setup 1.73 ns and hold
+       1.27 ns, functional input setup 3.41 ns and hold 0.12 ns, BIST input setup 3.53 ns
+       and hold 0.20 ns, 7 hold cells on SRAM inputs
+   * - Q5
+     - global route overflow 0 and 0 router markers; sign-off ``routing`` and ``drc`` pass
+   * - Q6, Q7
+     - open, listed in the README
+   * - Q8
+     - ``runs/power_recovery.rst``
+

@@ -374,7 +374,7 @@ Size
 ----
 
 The first estimate was about 32,000 instances as placed, made before any synthesis. The
-design measures 47,781 standard cells as synthesized at ``MERGE_DEPTH`` 8, the smallest
+design measures 47,765 standard cells as synthesized at ``MERGE_DEPTH`` 8, the smallest
 accepted depth, and 60,101 as placed, with the 16 macros apart and fill cells not counted
 (release 1.1). The planned size is corrected to these figures. Nothing was added or taken
 out to move them, and each unit holds only its function. The excess over the estimate lies
@@ -427,7 +427,7 @@ gives the cells of each unit, its kept units below it not included.
      -
      - 48,110
 
-The flat synthesis of the flow gives 47,781 cells, since it optimizes across the unit
+The flat synthesis of the flow gives 47,765 cells, since it optimizes across the unit
 borders. Layout then adds cells that the netlist does not hold. The placed figures are
 those of the final layout of release 1.1 (run ``release_1_1``).
 

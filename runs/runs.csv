@@ -37,3 +37,14 @@ harness_v1_0_model,e6a6f1b,handoff check,,,,,,,,"release 1.0 slow model (reprodu
 harness_sta,e6a6f1b,handoff check,,,,,,,,"harness around the slow model timed in OpenSTA 3.1.0: 132 warnings STA-1212, every slack within 7.1 ps of the router's timer"
 harness_slew03,e6a6f1b,handoff check,,,,,,,,"harness with a 0.3 ns clk_core transition at slow: worst difference 9.3 ps (model cut at 0.1 ns)"
 release_1_0_1,e6a6f1b,signoff release,1.103,0.000,0.094,0,0,2537611,71366,"make signoff --release from a clean checkout beside the lock: SIGNOFF PASS, 30 checks; own checks pass; final.def identical to release 1.0; model arcs within 3.4 ps; harness within 8.2/6.0/5.7 ps at slow/typ/fast"
+power_baseline,f1f4f09,power,,,,,,2537611,71366,"release 1.0.1 layout (e6a6f1b) measured by make power-runs: dense 91.1 mW, typical frame (test=workload) 94.9 mW; 165 ungated registers of 6,996 flops change in under half the cycles; 3,412 hold cells, 1,018 on SRAM inputs and 2,165 on scan links between gate groups (runs/power_baseline.rst)"
+trial_gated,bc38662,global route,0.579,,,1,,,,"gated RTL with the SRAM clock from the taps and chains by gate: global route ended one track short at one gcell edge at the mouth of strip 3's tile buffer pin channel, stage stopped"
+route_channel_density,bc38662,global route,,,,1,,,,"the same with the pin channel density 0.4 in place of 0.5: still one track short, stopped"
+route_metal3,9e36e38,finish,0.661,0.000,0.094,0,0,2495441,60101,"Metal3 global route capacity 55% in place of 50%: overflow 0, 0 router markers, ECO found nothing to repair, 436 hold cells"
+timing_1_1,654bf35,signoff timing,0.824,0.000,0.066,,,,,"signoff --only slack,electrical,clocks on the route_metal3 layout: PASS; worst setup s_axis_tvalid to the distributor's line count"
+power_1_1,654bf35,power,,,,,,2495441,60101,"make power-runs on the route_metal3 layout: dense 51.9 mW (-43%), typical frame 57.0 mW (-40%); 11,246 of 12,597 flops behind a gate (runs/power_recovery.rst)"
+lockstep_stall_mutant,2ec2d86,lockstep check,,,,,,,,"check-lockstep on the 1.0.1 RTL with the stall counter gated on the stall itself: LOCKSTEP FAIL 9 of 12 runs (the bench alone fails 1); the gated RTL of bc38662 passes all 12"
+signoff_record_1_1,654bf35,signoff record,0.824,0.000,0.066,0,0,2495441,60101,"make signoff --record: SIGNOFF PASS, 29 checks, runs/signoff.csv written; own checks pass but check-handoff-timing (scan_in[15] setup arc 13.5/12.1/10.8 ps over 10 ps at slow/typ/fast, model pessimistic); IR 0.41%; mutants 27 of 30, control 20 of 20"
+lockstep_read_gate_mutant,27ad150,lockstep check,,,,,,,,"check-lockstep with every tile buffer's read gate held open: LOCKSTEP FAIL 12 of 12 runs at READ GATE FAIL, the comparison itself passes; the committed RTL passes all 12"
+ci_1_1,2591d3d,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 584 s"
+release_1_1,2591d3d,signoff release,0.824,0.000,0.066,0,0,2495441,60101,"make signoff --release from a clean checkout beside the lock: SIGNOFF PASS, 30 checks with lock (bench included) and record; final.def identical to route_metal3 (sha256 59cc26d9); own checks pass but check-handoff-timing (scan_in[15] setup arc 13.5/12.1/10.8 ps over 10 ps); harness within 7.0/5.3/4.9 ps; lockstep 12 of 12"
