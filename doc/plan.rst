@@ -548,4 +548,4 @@ release 1.1 (``make hold-report``) the budgets are:
      - 1.27 ns
 
 The hold of a read data register is met by the macro's clock to data out, which is longer
-than the lead at both corners.
+than the SRAM clock lead at both corners.

@@ -150,7 +150,7 @@ counted.
      - 120
      - output budgets counted from the mean register arrival, and small misses of the margin
 
-With the trunk's delay cells taken out of the SRAM clock, the lead grows by about 0.28 ns at
+With the trunk's delay cells taken out of the SRAM clock, the SRAM clock lead grows by about 0.28 ns at
 fast and 0.68 ns at slow. The report estimates that this frees about 920 of the 1,018 SRAM
 cells, costs the write paths 0.7 ns of their 4.2 ns setup slack and the read paths 0.3 ns of
 their 1.5 ns hold slack at fast, and gives the read paths 0.66 ns of setup. Chains that keep
