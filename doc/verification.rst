@@ -113,6 +113,8 @@ internal state that reaches no output or register, test mode, or the netlists.
 Results
 -------
 
+The figures come from the release run ``release_1_1`` (commit 2591d3d), with the locked bench.
+
 .. list-table::
    :header-rows: 1
 
@@ -121,13 +123,18 @@ Results
      - run
    * - bench, 12 runs on the RTL
      - pass
-     - ``bist_model_bench``
+     - ``release_1_1``
    * - gate-level simulation, 12 runs on each netlist from three random starts and all ones
      - pass
-     - ``bist_model_bench``
+     - ``release_1_1``
    * - coverage
-     - 99.45% of lines, 98.61% of branches
-     - ``bist_model_mutants``
+     - 99.47% of lines, 98.52% of branches
+     - ``release_1_1``
    * - mutants
-     - see ``runs/bist_fault.rst``
-     - ``bist_model_mutants``
+     - 27 of 30, and 20 of 20 in control logic. Two survivors are those of release 1.0.1
+       (``runs/bist_fault.rst``). The third holds a read data gate open and changes no word;
+       the read gate checker of ``make check-lockstep`` fails on it
+     - ``release_1_1``, ``lockstep_read_gate_mutant``
+   * - lockstep with release 1.0.1, 12 runs, with the read gate checker
+     - pass
+     - ``release_1_1``
