@@ -142,7 +142,8 @@ class Layout:
         for inst in self.masters:
             unit = unit_of_name(inst)
             if unit is not None and self.group[inst] not in ("clock tree",):
-                self.share[inst] = {unit: 1.0}
+                strip = strip_of(inst)
+                self.share[inst] = {unit if strip is None else f"{unit}@{strip}": 1.0}
         for inst in self.masters:
             if inst not in self.share:
                 self._share_of(inst, set())
@@ -248,6 +249,18 @@ def analyse(layout, run, power, activity, clock_rate):
             cell = by_unit[unit][group]
             for index in range(3):
                 cell[index] += values[index] * weight
+    by_strip = collections.defaultdict(lambda: [0.0, 0.0, 0.0])
+    for unit in list(by_unit):
+        if "@" not in unit:
+            for cell in by_unit[unit].values():
+                for index in range(3):
+                    by_strip["outside the strips"][index] += cell[index]
+            continue
+        base, strip = unit.split("@")
+        for group, cell in by_unit.pop(unit).items():
+            for index in range(3):
+                by_unit[base][group][index] += cell[index]
+                by_strip[f"strip {strip}"][index] += cell[index]
 
     # registers
     leaf_sinks = collections.Counter()
@@ -268,7 +281,7 @@ def analyse(layout, run, power, activity, clock_rate):
             "flop": flop, "clocked": clock[0] / clock_rate, "toggles": data[0] / (clock_rate / 2.0),
             "power": sum(power[flop]), "internal": power[flop][0], "leaf": leaf_power, "gated": gated,
             "unit": unit_of_name(flop) or "ports"})
-    return by_unit, registers
+    return by_unit, by_strip, registers
 
 
 def fmt(value, digits=2):
@@ -305,7 +318,7 @@ def main():
         run, folder = spec.split("=", 1)
         power = read_power(f"{folder}/power/instances.tsv")
         activity = read_activity(f"{folder}/activity/activity.tcl")
-        by_unit, registers = analyse(layout, run, power, activity, clock_rate)
+        by_unit, by_strip, registers = analyse(layout, run, power, activity, clock_rate)
 
         total = [sum(cell[index] for unit in by_unit.values() for cell in unit.values()) for index in range(3)]
         out += [f"Run ``{run}``: {fmt(sum(total) * 1e3, 1)} mW (internal {fmt(total[0] * 1e3, 1)}, "
@@ -337,6 +350,12 @@ def main():
         out += [f"Power by unit, run ``{run}`` (mW; strip units summed over the eight strips)", "",
                 table(rows, ["Unit", "Internal", "Switching", "Leakage", "Clock", "Flops", "Logic",
                              "Macros", "Total"]), ""]
+
+        # by strip
+        rows = [[name, fmt(values[0] * 1e3), fmt(values[1] * 1e3), fmt(values[2] * 1e3, 3), fmt(sum(values) * 1e3)]
+                for name, values in sorted(by_strip.items(), key=lambda item: (item[0][0] != "s", item[0]))]
+        out += [f"Power by strip, run ``{run}`` (mW)", "",
+                table(rows, ["Strip", "Internal", "Switching", "Leakage", "Total"]), ""]
 
         # register activity by unit
         rows = []
