@@ -6,7 +6,9 @@ of commit 2591d3d beside the project, where the locked limits and the locked ben
 compared, with a build folder of its own. It rebuilt synthesis and every layout stage at 8
 threads and gave the ``final.def`` of the record run ``signoff_record_1_1`` byte for byte
 (sha256 59cc26d9...), the layout of commit 9e36e38. It took 41 minutes, 30 of them in the
-sign-off run. What changed against release 1.0.1 is in ``power_recovery.rst``.
+sign-off run. What changed against release 1.0.1 is in ``power_recovery.rst``. The commits
+after 2591d3d up to the tag change a comment in ``flow/clock.tcl``, and the clock stage and
+those after it, rebuilt from the tag's commit, gave the same ``final.def`` again.
 
 .. code-block:: text
 

@@ -53,7 +53,9 @@ Figures come from the release run `release_1_1` on commit `2591d3d`
 Release 1.1 is tagged `v1.1`. Its release run (`make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of commit `2591d3d`, beside the locked limits and the locked bench) gives
 SIGNOFF PASS, after a `--record` run on the same layout (`signoff_record_1_1`). The commits
-after `2591d3d` up to the tag add only records and notes. Closed for this release:
+after `2591d3d` up to the tag add records and notes, reword a comment in `flow/clock.tcl`
+and add a table of each strip to the power report; the flow rebuilt from the tag's commit
+gives the same `final.def` (sha256 59cc26d9). Closed for this release:
 
 - Power by unit and group on the dense run and the typical frame, and the hold cells by
   class, for release 1.0.1 (`runs/power_baseline.rst`, `make power-report`,
