@@ -9,7 +9,7 @@ IHP SG13G2 at 140 MHz, with 16 SRAM macros and an AXI4-Lite register port.
 ![Routed layout](doc/layout.png)
 
 Release 1.1 (tag `v1.1`) puts the block's rarely loaded registers behind clock gates and
-clocks its SRAMs early enough to need no hold cells, at the same function, outline, pins,
+clocks its SRAMs early enough to need almost no hold cells, at the same function, outline, pins,
 grid and targets as release 1.0.1. The dense run's power falls from 91.1 to 51.9 mW and the
 hold cells from 3,412 to 436 (`runs/power_recovery.rst`). The release run `release_1_1`,
 from a clean checkout of commit `2591d3d`, gives **SIGNOFF PASS**. Of the project's own
