@@ -302,8 +302,9 @@ technology LEF's DC limit:
      - 5.8%
      - 5.8%
 
-With the final layout's solution the pins carry 12.7 to 20.7 mA each at 1.25 times the
-dense run's power, the most on the inner stripe of each trunk (``checks/README.rst``). The router's design rule check of the placed
+With the final layout's solution the pins carry 7.2 to 11.7 mA each at 1.25 times the
+dense run's power in release 1.1 (12.7 to 20.7 mA in release 1.0.1, at 91.1 mW), the most on
+the inner stripe of each trunk (``checks/README.rst``). The router's design rule check of the placed
 design with the grid reports no violation. The kit's KLayout deck (back-end tables, without
 density, extra and recommended rules) finds none on the grid's own shapes. The full deck on
 the merged layout is left to sign-off.
@@ -348,8 +349,8 @@ Under each bridge that is clear of a macro lies a Metal5 jumper of the bridge's 
 to every stripe by TopVia1. The metal is one piece through the bridges already. The jumpers
 are there because the IR solver models a wide stripe as parallel lines that meet only at
 vias: without them, sign-off read 5 to 7% of drop on VSS, lowest at the centre of the die
-(``runs/grid_stripes.rst``). With them it reads 0.66% on VDD and 0.77% on VSS at the dense
-run's 91.1 mW.
+(``runs/grid_stripes.rst``). With them it reads 0.37% on VDD and 0.41% on VSS at the dense
+run's 51.9 mW in release 1.1, and read 0.66% and 0.77% at 91.1 mW in release 1.0.1.
 
 Scan
 ----
