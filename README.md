@@ -32,9 +32,9 @@ Figures come from the release run `release_1_1` on commit `2591d3d`
 | modes | `func`, `bist`, `shift` (scan shift 20 MHz) | three SDCs, all timed at slow, typical and fast corners | yes |
 | full scan | every flop but the macros' | 12,597 scan flops in 16 chains of 787 to 788, `make check-scan` passes on the final netlist | yes |
 | clock gates | coder and buffer enables | 598 gates: every register that holds in most cycles, on its own load condition (`doc/plan.rst`, Clock gating); `make check-lockstep` holds outputs and readable registers to release 1.0.1 in every cycle | yes |
-| dense power | at most 80 mW (release 1.1 aim) | 51.9 mW, 91.1 mW in release 1.0.1 (sign-off `power`, `test=dense`) | yes |
-| typical frame power | 20% below release 1.0.1 (release 1.1 aim) | 57.0 mW against 94.9 mW, 40% below (run `power_1_1`, `make power-runs`, `test=workload`; the project's own figure) | yes |
-| hold cells | at most 1,500 (release 1.1 aim) | 436, 3,412 in release 1.0.1 (`make hold-report`) | yes |
+| dense power | at most 80 mW (release 1.1 aim) | 51.9 mW (sign-off `power`, `test=dense`, run `release_1_1`, commit `2591d3d`); 91.1 mW in release 1.0.1 | yes |
+| typical frame power | 20% below release 1.0.1 (release 1.1 aim) | 57.0 mW against 94.9 mW, 40% below (run `power_1_1` on the layout of commit `9e36e38`, which `release_1_1` rebuilt; `make power-runs`, `test=workload`; the project's own figure) | yes |
+| hold cells | at most 1,500 (release 1.1 aim) | 436 (run `hold_1_1`, `make hold-report` on the layout of commit `9e36e38`); 3,412 in release 1.0.1 | yes |
 | outline | 4.5:1, long axis east-west, 52% utilization; fixed at RTL freeze, die area at most 4,670,000 um2 | die 4,534.56 x 1,028.16 um (4,662,253 um2), core 4.49:1, 55.0% final | yes |
 | pins | sensor stream south, output north, AXI4-Lite and test west | `make check-floorplan` and `make check-abstract` pass | yes |
 | layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | sign-off `routing` passes with top layer Metal5; TopMetal2 free for the chip | yes |
