@@ -41,3 +41,17 @@ which runs on one core. No marker was found, so nothing needed a fix, and the pe
 these rules is removed. The density rules were not run, in this run or in the sign-off runs,
 since ``[decks] density`` is not set and the block has no metal fill of its own. They are left
 to the chip, after its fill.
+
+Release 1.1
+-----------
+
+Run ``drc_extra_1_1`` repeated ``make drc-extra`` on the layout of release 1.1, whose
+``final.def`` (sha256 59cc26d9...) is the one that the release run ``release_1_1`` rebuilt.
+The 862 rules found no marker. It took 8,563 s, of which the front-end part of the extra
+rules took 8,021 s on one core, beside other runs.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8563 s
+           deck: ran 862 KLayout rules
+           note: density was not checked

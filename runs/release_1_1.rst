@@ -125,4 +125,5 @@ loads the same words as the correct gate, so no bench run can see it. The lockst
 read gate checker fails on it in every run (``checks/README.rst``).
 
 Not run in this release run: the kit's extra DRC rules and the density rules. The extra rules
-ran on the same layout in a run of their own (``drc_extra_1_1``, see ``runs/runs.csv``).
+ran on the same layout in a run of their own (``drc_extra_1_1``, ``drc_extra.rst``) and found
+no marker. The density rules were not run.

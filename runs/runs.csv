@@ -49,3 +49,4 @@ lockstep_read_gate_mutant,27ad150,lockstep check,,,,,,,,"check-lockstep with eve
 ci_1_1,2591d3d,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 584 s"
 release_1_1,2591d3d,signoff release,0.824,0.000,0.066,0,0,2495441,60101,"make signoff --release from a clean checkout beside the lock: SIGNOFF PASS, 30 checks with lock (bench included) and record; final.def identical to route_metal3 (sha256 59cc26d9); own checks pass but check-handoff-timing (scan_in[15] setup arc 13.5/12.1/10.8 ps over 10 ps); harness within 7.0/5.3/4.9 ps; lockstep 12 of 12"
 hold_1_1,654bf35,hold report,,,,,,,,"make hold-report on the route_metal3 layout (9e36e38): 436 hold cells, 7 on SRAM inputs, 104 on scan links, 281 between gated branches; SRAM lead 1.01 to 1.22 ns slow, 0.43 to 0.52 ns fast (runs/hold_recovery_tables.rst)"
+drc_extra_1_1,8b17364,drc extra,,,,,0,,,"make drc-extra on the release 1.1 layout (final.def sha256 59cc26d9): PASS, 862 KLayout rules with the extra rules, 0 markers, 8,563 s; density rules not run"

@@ -46,7 +46,7 @@ Figures come from the release run `release_1_1` on commit `2591d3d`
 | memory BIST | all 16 macros, a failing macro found | the locked bench's `bist_midframe` and `bist_fault` pass on the RTL and both netlists | yes |
 | hand-off views | GDS, netlist, abstract, timing model per corner, SPEF, SDC, peak current per tap | `make handoff`; chip-level harness around model and netlist within 7.0 ps at slow; every model arc within 10 ps but the `scan_in[15]` setup arc, 13.5 ps pessimistic (`make check-handoff-timing`) | no, see `signoff/pending` |
 | size | about 32,000 placed instances (estimate) | planned size corrected to 47,765 synthesized and 60,101 placed cells at `MERGE_DEPTH` 8 (`doc/plan.rst`, Size) | estimate missed, see `signoff/pending` |
-| DRC | kit deck, no waiver | 0 markers; the extra rules and density rules not run on this layout (release 1.0's extra-rule run gave 0 markers, `runs/drc_extra.rst`) | yes, extra and density rules left out |
+| DRC | kit deck, no waiver | 0 markers; the extra rules 0 markers in a run of their own on the same layout (`drc_extra_1_1`, `runs/drc_extra.rst`); density rules not run | yes, density left to the chip's fill |
 
 ## Release
 
