@@ -76,11 +76,11 @@ $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v &: $(FLOW_
 $(FLOW_BUILD)/clock.odb $(FLOW_BUILD)/clock.def &: $(FLOW_BUILD)/clock.sha256
 	$(call stage,clock)
 
-$(FLOW_BUILD)/clock_tree.rpt: $(FLOW_BUILD)/clock.def flow/clock_report.tcl
+$(FLOW_BUILD)/clock_tree.rpt: $(FLOW_BUILD)/clock.def flow/clock_report.tcl flow/macro_clock.tcl
 	REPORT_STAGE=clock REPORT_FILE=$@.new $(PNR) flow/clock_report.tcl
 	mv $@.new $@
 
-$(FLOW_BUILD)/final_clock_tree.rpt: $(FLOW_BUILD)/final.def flow/clock_report.tcl
+$(FLOW_BUILD)/final_clock_tree.rpt: $(FLOW_BUILD)/final.def flow/clock_report.tcl flow/macro_clock.tcl
 	REPORT_STAGE=final REPORT_FILE=$@.new $(PNR) flow/clock_report.tcl
 	mv $@.new $@
 

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/macro_clock.tcl
 
 # INPUTS
 set stage $::env(REPORT_STAGE)
@@ -60,10 +61,6 @@ proc tap_of {iterm} {
     set iterm $next
   }
   return none
-}
-
-proc is_macro {inst} {
-  return [[[sta::sta_to_db_inst $inst] getMaster] isBlock]
 }
 
 proc summary {values} {
@@ -135,15 +132,7 @@ foreach inst [get_cells -hierarchical *] {
     if {[llength $inputs] == 0} {
       error "$name has no inputs on port $port"
     }
-    set launch {}
-    foreach pin [get_fanin -to $inputs -startpoints_only] {
-      if {[get_property $pin is_register_clock] && ![is_macro [$pin instance]]} {
-        lappend launch $pin
-      }
-    }
-    if {[llength $launch] == 0} {
-      error "no register launches into $name port $port"
-    }
+    set launch [launch_registers $name $port $inputs]
     foreach corner $corners {
       set macro_arrival [rise_arrival $clock_pin $corner]
       set leads {}

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/corners.tcl
+source $flow_dir/macro_clock.tcl
 set start_ms [clock milliseconds]
 set stage final
 set report_dir build/hold_report
@@ -412,10 +413,6 @@ proc slack_of {corner path_delay args} {
   return [ns $worst]
 }
 
-proc is_macro {inst} {
-  return [[[sta::sta_to_db_inst $inst] getMaster] isBlock]
-}
-
 # Arrivals are taken midway between early and late, as the clock report takes them.
 set macro_file [open $report_dir/sram_clock.tsv w]
 puts $macro_file [join {macro master port corner clock_ns registers register_mean_ns lead_mean_ns \
@@ -455,15 +452,7 @@ foreach name $macros {
       }
       set iterm [[$driver getInst] findITerm A]
     }
-    set launch {}
-    foreach pin [get_fanin -to $inputs -startpoints_only] {
-      if {[get_property $pin is_register_clock] && ![is_macro [$pin instance]]} {
-        lappend launch $pin
-      }
-    }
-    if {[llength $launch] == 0} {
-      error "no register launches into $name port $port"
-    }
+    set launch [launch_registers $name $port $inputs]
     foreach corner $corners {
       lassign [rise_arrival $clock_pin $corner clk_core] early late
       set macro_arrival [expr {($early + $late) / 2.0}]
