@@ -48,6 +48,29 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.43]
 
+# Scan capture: scan_en low, test_mode high, the tester's clock at the
+# shift rate. Optional until the mode is configured.
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.21]
+optional = true
+
+[[timing.clock]]
+name = ["clk_cfg"]
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.43]
+optional = true
+
+[[timing.clock]]
+name = ["cfg_clk"]
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.43]
+optional = true
+
 [[timing.port]]
 driver = "sg13g2_buf_4"
 load_ff = 10
@@ -79,7 +102,7 @@ output_pct = [0.0, 40.0]
 load_ff = 20
 
 [[timing.port]]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
