@@ -10,7 +10,7 @@ module reset_x_tb;
   localparam int WATCHDOG_CYCLES = 2000;
   localparam logic [11:0] STATUS_ADDRESS = 12'h008;
 
-  real period_ns = 7.142;
+  real period_ns = 6.25;
 
   // PORTS
   logic        clk_core = 1'b0;

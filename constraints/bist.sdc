@@ -1,4 +1,5 @@
-set core_period 7.142
+source constraints/grade.sdc
+set core_period $grade_period
 set cfg_edges {1 2 5}
 source constraints/clocks.sdc
 

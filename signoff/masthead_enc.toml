@@ -18,6 +18,10 @@ sdc = ["constraints/bist.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # The bench's models are the kit's memory cores behind wrappers that can force one read data
 # bit, so that the BIST bench sees a failing macro. Without a fault armed they are the kit's.
 [[macro]]
@@ -41,6 +45,12 @@ scheme = "static"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "the tester holds both resets released while the chains shift, and test_mode then routes the pins past the synchronizers"
+
+[[crossing]]
+scheme = "static"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["capture"]
+reason = "the tester holds both resets released while it captures, as in shift, so the pins that test_mode routes past the synchronizers to the clears never change in this mode"
 
 [[allow]]
 what = "unread_input"

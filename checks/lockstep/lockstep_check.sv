@@ -167,7 +167,7 @@ module lockstep_check #(
   end
 
   // COMPARISON
-  real    period_ns = 7.142;
+  real    period_ns = 6.25;
   longint cycle = 0;
   longint samples = 0;
   int     differences = 0;
