@@ -128,18 +128,43 @@ module distributor (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_frame_open <= 1'b0;
-      input_line <= '0;
       hold_stop <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
       input_frame_open <= input_frame_open_next;
-      if (accept && s_axis_tuser) begin
-        input_line <= {8'd0, s_axis_tlast};
-      end else if (accept && s_axis_tlast && input_frame_open) begin
-        input_line <= input_line + 1'b1;
-      end
       hold_stop <= stop_next;
       s_axis_tready <= ~skid_valid_next & ~stop_next;
+    end
+  end
+
+  // input line count
+  // The count has a clock gate of its own, so that s_axis_tvalid reaches the gate's enable
+  // and not the carry chain of the increment.
+  logic       input_line_start;
+  logic       input_line_step;
+  logic       input_line_load;
+  logic       input_line_clock;
+  logic [8:0] input_line_plus;
+
+  assign input_line_start = accept & s_axis_tuser;
+  assign input_line_step = accept & s_axis_tlast & input_frame_open;
+  assign input_line_load = input_line_start | input_line_step;
+  assign input_line_plus = input_line + 1'b1;
+
+  clock_gate u_input_line_gate (
+    .clk         (clk),
+    .enable      (input_line_load),
+    .test_enable (scan_en),
+    .gated_clk   (input_line_clock)
+  );
+
+  always_ff @(posedge input_line_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      input_line <= '0;
+    end else if (s_axis_tuser) begin
+      input_line <= {8'd0, s_axis_tlast};
+    end else begin
+      input_line <= input_line_plus;
     end
   end
 
