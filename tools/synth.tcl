@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 
 # LIBRARIES
 # The standard cells come first, since the first library sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
