@@ -9,8 +9,9 @@ SHELL := bash
 .DEFAULT_GOAL := place
 
 FUNC_SDC := constraints/func.sdc
+CAPTURE_SDC := constraints/capture.sdc
 CHECK_DEF ?= $(FLOW_BUILD)/place.def
-export FLOW_BUILD FUNC_SDC
+export FLOW_BUILD FUNC_SDC CAPTURE_SDC
 export NETLIST := $(SYNTH_NETLIST)
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
@@ -242,6 +243,29 @@ hold-report: finish
 	@mkdir -p $(HOLD_BUILD)
 	@$(call logged,$(HOLD_BUILD)/timing.log,FLOW_BUILD=$(FLOW_BUILD) HOLD_REPORT_DIR=$(HOLD_BUILD) $(PNR) flow/hold_report.tcl) > /dev/null
 	python3 flow/hold_report.py --dir $(HOLD_BUILD) --output $(HOLD_BUILD)/hold_tables.rst
+
+# SPEED GRADE
+# Every endpoint's worst path by class, in each mode at each corner, on the routed layout with
+# the parasitics of a sign-off run of that same layout, whose report names its DEF.
+GRADE_BUILD ?= build/speed_grade
+GRADE_SIGNOFF ?= build/signoff/masthead_enc
+GRADE_DEF ?= $(FLOW_BUILD)/final.def
+GRADE_LABEL ?= the layout of $(GRADE_DEF)
+GRADE_MODES := func bist shift capture
+GRADE_CORNERS := slow typ fast
+.PHONY: speed-grade-report
+speed-grade-report:
+	@mkdir -p $(GRADE_BUILD)
+	python3 -c 'import hashlib, json, sys; d = json.load(open("$(GRADE_SIGNOFF)/report.json"))["inputs"]; \
+	  h = hashlib.sha256(open("$(GRADE_DEF)", "rb").read()).hexdigest(); \
+	  sys.exit(0 if d.get("build/flow/final.def") == h else "the sign-off run in $(GRADE_SIGNOFF) timed another layout")'
+	@status=0; for mode in $(GRADE_MODES); do for corner in $(GRADE_CORNERS); do \
+	  GRADE_MODE=$$mode GRADE_CORNER=$$corner GRADE_REPORT_DIR=$(GRADE_BUILD) GRADE_LAYOUT=$(GRADE_SIGNOFF)/layout/final.odb \
+	    GRADE_SPEF_DIR=$(GRADE_SIGNOFF)/parasitics openroad -no_init -no_splash -exit -threads $(THREADS) flow/speed_grade_report.tcl \
+	    > $(GRADE_BUILD)/$${mode}_$$corner.log 2>&1 || { echo "FAIL $$mode $$corner"; status=1; }; \
+	done; done; exit $$status
+	python3 flow/speed_grade_report.py --dir $(GRADE_BUILD) --label "$(GRADE_LABEL)" \
+	  --output $(GRADE_BUILD)/speed_grade_tables.rst
 
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did. The

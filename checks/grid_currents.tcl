@@ -20,7 +20,7 @@ foreach lef [concat [list $tech_lef $cell_lef] $macro_lefs] {
   read_lef $lef
 }
 foreach library [list \
-    $kit_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
     $kit_dir/libs.ref/sg13g2_sram/lib/${tile_buffer_master}_typ_1p20V_25C.lib \
     $kit_dir/libs.ref/sg13g2_sram/lib/${state_memory_master}_typ_1p20V_25C.lib] {
   read_liberty $library

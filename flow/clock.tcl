@@ -151,7 +151,9 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
 
 # REGISTER SINKS
 # Each register and clock gate goes to the tap of the column that it lies in, and the west
-# end to its own tap. The clk_cfg gate stays at the west end wherever it is placed.
+# end to its own tap. The clk_cfg gate hangs from the west delay cell beside that tap's
+# register buffer, ahead of the tree below it, because the tree under the gate takes as long
+# as the west register tree and the clk_cfg registers came 0.8 ns late at its leaves.
 set column_bounds [list [gap_centre 0] [gap_centre 1] [gap_centre 2]]
 set sink_count [dict create]
 foreach iterm [$port_net getITerms] {
@@ -161,7 +163,10 @@ foreach iterm [$port_net getITerms] {
   }
   lassign [$inst getLocation] x y
   set x [to_um $x]
-  if {[string match *u_cfg_gate* [$inst getName]] || $x < [lindex $pair_x0 0]} {
+  if {[string match *u_cfg_gate* [$inst getName]]} {
+    set driver $delay_west
+    set key cfg_gate
+  } elseif {$x < [lindex $pair_x0 0]} {
     set driver $regs_west
     set key west
   } else {
@@ -302,9 +307,7 @@ split_wide_nets $register_nets
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean register arrival, which exists only now.
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+read_repair_constraints
 
 # REPAIR
 estimate_parasitics -placement
@@ -313,7 +316,7 @@ report_worst_slack -min -digits 3
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 split_wide_nets $register_nets

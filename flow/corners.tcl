@@ -1,6 +1,6 @@
 # TYPICAL LIBRARIES
 set typ_libs [list \
-  $kit_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib \
   $kit_dir/libs.ref/sg13g2_sram/lib/${tile_buffer_master}_typ_1p20V_25C.lib \
   $kit_dir/libs.ref/sg13g2_sram/lib/${state_memory_master}_typ_1p20V_25C.lib]
 

@@ -1,8 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 read_corner_stage route
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+read_repair_constraints
 set_wire_parasitics
 set_dont_use $dont_use_cells
 
@@ -29,13 +27,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 # INCREMENTAL REPAIR
 # Each repair runs only where routed timing has lost its margin, so that the round touches as
 # few routed nets as it can.
-if {$setup < 0 || $hold < $eco_hold_margin || $limits > 0} {
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits > 0} {
   global_route -start_incremental
   if {$limits > 0} {
     repair_design
   }
-  if {$setup < 0} {
-    repair_timing -setup
+  if {$setup < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
   }
   if {$hold < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin

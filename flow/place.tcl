@@ -66,7 +66,7 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
 check_power_grid -net VDD

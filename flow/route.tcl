@@ -1,8 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 read_corner_stage clock
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-set_propagated_clock [all_clocks]
+read_repair_constraints
 set_wire_parasitics
 set_dont_use $dont_use_cells
 

@@ -47,12 +47,13 @@ if {$flop_total < $scan_chain_count} {
 }
 
 # ORDER BY LOCATION AND CLOCK GATE
-# Chains take equal slices of the block from west to east. Inside a slice the flops of one
-# domain follow each other, in rows of 20 um that run alternately east and west. The flops
-# behind one clock gate stay together at the place of their mean location, because a link
-# between two gated branches needs a hold buffer for the derate on their unshared clock paths.
-set row_pitch [to_dbu 20.0]
-proc serpentine {flops row_pitch} {
+# Chains take equal bands of the block from south to north. Each chain leaves the west end
+# along the south half of its band and comes back along the north half, so that its scan_in
+# and scan_out nets stay at the west end with the pins. The clk_cfg flops, which all sit at
+# the west end, lead the chain, so that it changes domain once. The flops behind one clock
+# gate stay together at the place of their mean location, because a link between two gated
+# branches needs a hold buffer for the derate on their unshared clock paths.
+proc group_places {flops} {
   set sum_x [dict create]
   set sum_y [dict create]
   set count [dict create]
@@ -70,7 +71,7 @@ proc serpentine {flops row_pitch} {
     dict set sum_x $gate [expr {[dict get $sum_x $gate] + $x}]
     dict set sum_y $gate [expr {[dict get $sum_y $gate] + $y}]
   }
-  set keyed {}
+  set placed {}
   foreach flop $flops {
     lassign $flop inst domain x y gate
     set place_x $x
@@ -79,30 +80,32 @@ proc serpentine {flops row_pitch} {
       set place_x [expr {[dict get $sum_x $gate] / [dict get $count $gate]}]
       set place_y [expr {[dict get $sum_y $gate] / [dict get $count $gate]}]
     }
-    set row [expr {int($place_y / $row_pitch)}]
-    set along [expr {$row % 2 ? -$place_x : $place_x}]
-    lappend keyed [list $row $along $gate [expr {$row % 2 ? -$x : $x}] $flop]
+    lappend placed [list $place_x $place_y $gate $x $y $flop]
   }
-  set ordered {}
-  set keyed [lsort -integer -index 3 $keyed]
-  set keyed [lsort -index 2 $keyed]
-  set keyed [lsort -integer -index 1 $keyed]
-  foreach item [lsort -integer -index 0 $keyed] {
-    lappend ordered [lindex $item 4]
-  }
-  return $ordered
+  return $placed
 }
 
-set by_x [lsort -integer -index 2 $flops]
+# Flops in order of place along x, one gate's flops together, eastward or westward.
+proc along_x {placed direction} {
+  set order [expr {$direction eq "east" ? "-increasing" : "-decreasing"}]
+  set placed [lsort -integer $order -index 3 $placed]
+  set placed [lsort -index 2 $placed]
+  set placed [lsort -real $order -index 0 $placed]
+  return [lmap item $placed {lindex $item 5}]
+}
+
+set by_y [lsort -real -index 1 [lsort -index 2 [group_places $flops]]]
 set chains {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $flop_total / $scan_chain_count}]
   set last [expr {($chain + 1) * $flop_total / $scan_chain_count - 1}]
-  set slice [lrange $by_x $first $last]
-  set ordered {}
-  foreach clock {clk_cfg clk_core} {
-    set ordered [concat $ordered [serpentine [lsearch -all -inline -index 1 $slice $clock] $row_pitch]]
-  }
+  set band [lrange $by_y $first $last]
+  set cfg_flops [lmap item $band {expr {[lindex $item 5 1] eq "clk_cfg" ? $item : [continue]}}]
+  set core_flops [lmap item $band {expr {[lindex $item 5 1] eq "clk_core" ? $item : [continue]}}]
+  set half [expr {[llength $core_flops] / 2}]
+  set ordered [concat [along_x $cfg_flops east] \
+    [along_x [lrange $core_flops 0 [expr {$half - 1}]] east] \
+    [along_x [lrange $core_flops $half end] west]]
 
   # No chain may end on a synchronizer stage, so the last other flop is moved to the end.
   set tail [lindex $ordered end 0]

@@ -14,12 +14,15 @@ set state_memory_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_lefs [list \
   $kit_dir/libs.ref/sg13g2_sram/lef/$tile_buffer_master.lef \
   $kit_dir/libs.ref/sg13g2_sram/lef/$state_memory_master.lef]
+# The cells' Liberty is the platform's copy, which sign-off times with. The kit's later
+# revision reads 0.16 ns slower on a 13-stage port path at the slow corner.
+set cell_lib_dir $platform_dir/lib
 set slow_libs [list \
-  $kit_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit_dir/libs.ref/sg13g2_sram/lib/${tile_buffer_master}_slow_1p08V_125C.lib \
   $kit_dir/libs.ref/sg13g2_sram/lib/${state_memory_master}_slow_1p08V_125C.lib]
 set fast_libs [list \
-  $kit_dir/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_dir/libs.ref/sg13g2_sram/lib/${tile_buffer_master}_fast_1p32V_m55C.lib \
   $kit_dir/libs.ref/sg13g2_sram/lib/${state_memory_master}_fast_1p32V_m55C.lib]
 
@@ -137,6 +140,9 @@ set tap_clearance 20.0
 set macro_buffer_clearance 8.0
 # Hold into the SRAMs needs margin beyond the extracted figure.
 set hold_margin 0.1
+# The repairs keep this much setup slack at the slow corner, above the 0.10 ns that the speed
+# grade holds back for crosstalk, since routing and sign-off's own extraction move it further.
+set setup_margin 0.15
 
 # ROUTING
 set signal_layer_min Metal2
@@ -154,6 +160,7 @@ set routing_slack_budget 0.05
 # The routed ECO repairs hold to a smaller margin than the earlier stages, since it works on
 # extracted wires. A margin of 0.1 ns there cost six hold buffers for each endpoint.
 set eco_hold_margin 0.05
+set eco_setup_margin 0.10
 
 # FINISH
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
@@ -190,6 +197,22 @@ proc read_corner_libraries {} {
 proc read_corner_stage {stage} {
   read_corner_libraries
   read_db $::build_dir/$stage.odb
+}
+
+# The repairs after the tree keep func and capture. Capture times scan_en and the clk_cfg
+# registers at clk_core's rate, which func holds by case analysis, so its hold needs a repair
+# of its own.
+proc read_repair_constraints {} {
+  set ::clock_tree_built 1
+  set_mode func
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode capture
+  define_scene capture_slow -mode capture -liberty $::slow_libs
+  define_scene capture_fast -mode capture -liberty $::fast_libs
+  read_sdc $::env(CAPTURE_SDC)
+  set_propagated_clock [all_clocks]
+  set_mode func
 }
 
 proc save_stage {stage} {
