@@ -92,6 +92,10 @@ set west_x [expr {($core_x0 + [lindex $pair_x0 0]) / 2.0}]
 set tap_west [add_buffer clk_tap_west $tap_cell $west_x $centre_y]
 set delay_west [add_buffer clk_delay_west $clock_delay_cell $west_x [expr {$centre_y - $row_height}]]
 set regs_west [add_buffer clk_regs_west $tap_cell $west_x [expr {$centre_y - 2 * $row_height}]]
+# The clk_cfg gate has a feed of two buffers from the delay cell, which brings its registers
+# near the mean latency of the clk_core registers.
+set cfg_feed_first [add_buffer clk_cfg_feed_0 $tap_cell $west_x [expr {$centre_y - 3 * $row_height}]]
+set cfg_feed [add_buffer clk_cfg_feed_1 $tap_cell $west_x [expr {$centre_y - 4 * $row_height}]]
 
 set taps {}
 set regs {}
@@ -151,9 +155,9 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
 
 # REGISTER SINKS
 # Each register and clock gate goes to the tap of the column that it lies in, and the west
-# end to its own tap. The clk_cfg gate hangs from the west delay cell beside that tap's
-# register buffer, ahead of the tree below it, because the tree under the gate takes as long
-# as the west register tree and the clk_cfg registers came 0.8 ns late at its leaves.
+# end to its own tap. The clk_cfg gate hangs from its feed beside that tap's register buffer,
+# ahead of the tree below it, because the tree under the gate takes as long as the west
+# register tree, and as a leaf of that tree the gate clocked its registers 0.8 ns late.
 set column_bounds [list [gap_centre 0] [gap_centre 1] [gap_centre 2]]
 set sink_count [dict create]
 foreach iterm [$port_net getITerms] {
@@ -164,7 +168,7 @@ foreach iterm [$port_net getITerms] {
   lassign [$inst getLocation] x y
   set x [to_um $x]
   if {[string match *u_cfg_gate* [$inst getName]]} {
-    set driver $delay_west
+    set driver $cfg_feed
     set key cfg_gate
   } elseif {$x < [lindex $pair_x0 0]} {
     set driver $regs_west
@@ -212,7 +216,8 @@ drive $centre [list $branch_west $branch_east]
 drive $branch_west [list $tap_west [lindex $taps 0] [lindex $taps 1]]
 drive $branch_east [list [lindex $taps 2] [lindex $taps 3]]
 drive $tap_west [list $delay_west]
-drive $delay_west [list $regs_west]
+drive $delay_west [list $regs_west $cfg_feed_first]
+drive $cfg_feed_first [list $cfg_feed]
 for {set pair 0} {$pair < $pair_count} {incr pair} {
   drive [lindex $taps $pair] [list [lindex $regs $pair] [lindex $macro_south $pair] [lindex $macro_north $pair]]
 }

@@ -43,6 +43,9 @@ proc tap_of {iterm} {
     if {[regexp {^clk_regs_(\S+)_out$} [$net getName] -> tap]} {
       return $tap
     }
+    if {[regexp {^clk_cfg_feed_[0-9]+_out$} [$net getName]]} {
+      return cfg
+    }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       return none
@@ -77,6 +80,7 @@ puts $out "Clock tree of $stage, $parasitics parasitics, rising edge, latency mi
 puts $out ""
 
 # REGISTERS PER CLOCK
+set arrivals [dict create]
 puts $out [format "%-8s %-7s %-8s %6s %8s %8s %8s %8s" clock corner tap pins min_ns mean_ns max_ns skew_ns]
 foreach clock {clk_core clk_cfg} {
   set pins {}
@@ -98,7 +102,9 @@ foreach clock {clk_core clk_cfg} {
     foreach tap [lsort [dict keys $taps]] {
       set values {}
       foreach pin [dict get $taps $tap] {
-        lappend values [rise_arrival $pin $corner]
+        set arrival [rise_arrival $pin $corner]
+        dict set arrivals $clock $corner $pin $arrival
+        lappend values $arrival
       }
       lassign [summary $values] low mean high
       puts $out [format "%-8s %-7s %-8s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner $tap [llength $values] \
@@ -109,6 +115,94 @@ foreach clock {clk_core clk_cfg} {
     puts $out [format "%-8s %-7s %-8s %6d %8.3f %8.3f %8.3f %8.3f" $clock $corner all [llength $all] \
       $low $mean $high [expr {$high - $low}]]
   }
+}
+puts $out ""
+
+# GATED BRANCHES
+# Each clock gate's registers against the free registers of the same tap, and the clk_cfg
+# registers against every clk_core register, by their mean latency.
+proc gate_of {iterm} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      return [$inst getName]
+    }
+    set next ""
+    foreach name {A CLK} {
+      set input [$inst findITerm $name]
+      if {$input ne "NULL"} {
+        set next $input
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+set branch_bound [dict create slow $gated_branch_bound_slow fast $gated_branch_bound_fast]
+set gated [dict create]
+set free [dict create]
+foreach pin [dict keys [dict get $arrivals clk_core slow]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set tap [tap_of $iterm]
+  set gate [gate_of $iterm]
+  if {$gate eq ""} {
+    dict lappend free $tap $pin
+  } else {
+    dict lappend gated [list $tap $gate] $pin
+  }
+}
+puts $out [format "%-8s %-7s %-8s %6s %6s %9s %9s %6s %8s" clock corner tap gates regs worst_ns mean_ns over bound_ns]
+set over_list {}
+foreach corner $corners {
+  set bound [dict get $branch_bound $corner]
+  foreach tap [lsort [dict keys $free]] {
+    set free_mean [mean_of [lmap pin [dict get $free $tap] {dict get $arrivals clk_core $corner $pin}]]
+    set offsets {}
+    set registers 0
+    dict for {key pins} $gated {
+      if {[lindex $key 0] ne $tap} {
+        continue
+      }
+      set offset [expr {[mean_of [lmap pin $pins {dict get $arrivals clk_core $corner $pin}]] - $free_mean}]
+      lappend offsets $offset
+      incr registers [llength $pins]
+      if {abs($offset) > $bound} {
+        lappend over_list [list $corner $tap [lindex $key 1] [llength $pins] $offset]
+      }
+    }
+    if {[llength $offsets] == 0} {
+      continue
+    }
+    set worst [lindex [lsort -real -command {apply {{a b} {expr {abs($a) < abs($b) ? -1 : abs($a) > abs($b)}}}} $offsets] end]
+    set over [llength [lmap offset $offsets {expr {abs($offset) > $bound ? 1 : [continue]}}]]
+    puts $out [format "%-8s %-7s %-8s %6d %6d %+9.3f %+9.3f %6d %8.3f" clk_core $corner $tap [llength $offsets] \
+      $registers $worst [mean_of $offsets] $over $bound]
+  }
+  set core_mean [mean_of [dict values [dict get $arrivals clk_core $corner]]]
+  set cfg_mean [mean_of [dict values [dict get $arrivals clk_cfg $corner]]]
+  set offset [expr {$cfg_mean - $core_mean}]
+  puts $out [format "%-8s %-7s %-8s %6d %6d %+9.3f %+9.3f %6d %8.3f" clk_cfg $corner all 1 \
+    [dict size [dict get $arrivals clk_cfg $corner]] $offset $offset [expr {abs($offset) > $bound}] $bound]
+}
+foreach item $over_list {
+  lassign $item corner tap gate registers offset
+  puts $out [format "over bound: %-7s tap %-6s %-60s %5d regs %+8.3f ns" $corner $tap $gate $registers $offset]
 }
 puts $out ""
 

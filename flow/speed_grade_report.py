@@ -22,6 +22,9 @@ PORT_CLASSES = [
 ]
 
 
+PORT_NAMES = {label for label, patterns in PORT_CLASSES}
+
+
 def unit(pin):
     name = pin.split("/")[0]
     for part, label in [
@@ -126,8 +129,10 @@ def class_table(rows, roles, corners, label):
     for (name, mode), found in sorted(groups.items(), key=lambda item: min(r["slack"] for r in item[1])):
         worst = min(found, key=lambda r: r["slack"])
         failing = sum(1 for r in found if r["slack"] < 0.0)
+        # A port's delay counts from a reference register, so the timer's skew means nothing there
+        skew = "-" if name in PORT_NAMES else f"{worst['skew']:+.3f}"
         body.append([name, mode, worst["corner"], len(found), failing, f"{worst['slack']:+.3f}",
-                     f"{worst['skew']:+.3f}", worst["end"]])
+                     skew, worst["end"]])
     header = ["class", "mode", "corner", "endpoints", "failing", "worst slack", "skew", "worst endpoint"]
     return table(label, header, body)
 
@@ -170,7 +175,7 @@ def worst_paths(directory, rows, count):
         last = found[-1]["pin"]
         data_delay = float(found[-1]["arrival"]) - float(found[0]["arrival"])
         match = ends.get((mode, corner, round(slack, 4)))
-        skew = f"{match['skew']:+.3f}" if match else "-"
+        skew = f"{match['skew']:+.3f}" if match and match["class"] not in PORT_NAMES else "-"
         kinds = collections.Counter(c["master"].replace("sg13g2_", "") for c in cells)
         mix = " ".join(f"{k}x{n}" if n > 1 else k for k, n in kinds.most_common(4))
         body.append([f"{slack:+.3f}", mode, corner, skew, len(cells), f"{data_delay:.3f}", first, last, mix])
