@@ -1,0 +1,181 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import os
+import re
+import shlex
+import sys
+import tomllib
+
+POWER_FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "macro_power_mw"]
+DROP_ITEM = re.compile(r"^drop/(\S+)$")
+DROP_TEXT = re.compile(r"^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV\b")
+
+
+class PeakError(Exception):
+    pass
+
+
+def number(value):
+    return isinstance(value, (int, float)) and not isinstance(value, bool) and math.isfinite(value)
+
+
+def read_config(name, path):
+    try:
+        with open(path, "rb") as handle:
+            config = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise PeakError(f"{name}: configuration {path} unreadable: {error}")
+    power = config.get("power", {})
+    layout = config.get("files", {}).get("def")
+    if not isinstance(power.get("workload"), str) or not isinstance(layout, str):
+        raise PeakError(f"{name}: {path} has no [power] workload or no [files] def")
+    window = None
+    if "from_ns" in power or "to_ns" in power:
+        if not number(power.get("from_ns")) or not number(power.get("to_ns")):
+            raise PeakError(f"{name}: {path} gives a window without two times in ns")
+        window = (float(power["from_ns"]), float(power["to_ns"]))
+    return power["workload"], window, layout
+
+
+def read_report(name, folder):
+    path = os.path.join(folder, "report.json")
+    if not os.path.isfile(path):
+        raise PeakError(f"{name}: no report {path}")
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        raise PeakError(f"{name}: {path} unreadable: {error}")
+    figures = report.get("figures")
+    checks = report.get("checks")
+    if not isinstance(figures, dict) or not isinstance(checks, dict):
+        raise PeakError(f"{name}: {path} has no figures or no checks")
+    for check in ("power", "ir"):
+        if not isinstance(checks.get(check), dict) or "status" not in checks[check]:
+            raise PeakError(f"{name}: {path} has no {check} check")
+    values = {}
+    for figure in POWER_FIGURES + ["workload_ns", "ir_drop_pct", "ir_drop_mv"]:
+        if not number(figures.get(figure)):
+            raise PeakError(f"{name}: {path} has no figure {figure}")
+        values[figure] = float(figures[figure])
+
+    # IR DROP PER NET
+    drops = {}
+    for item in checks["ir"].get("items", []):
+        match = DROP_ITEM.match(item.get("name", ""))
+        if not match:
+            continue
+        text = DROP_TEXT.match(item.get("text", ""))
+        if not text:
+            raise PeakError(f"{name}: {path}: ir item {item.get('name')} reads '{item.get('text')}'")
+        drops[match.group(1)] = (float(text.group(1)), float(text.group(3)), float(text.group(2)))
+    if len(drops) < 2:
+        raise PeakError(f"{name}: {path} gives the drop of {len(drops)} supply nets, a power and a ground net are needed")
+    worst = max(drop[0] for drop in drops.values())
+    if abs(worst - values["ir_drop_pct"]) > 0.001:
+        raise PeakError(f"{name}: {path}: the worst net's drop {worst} % is not the figure ir_drop_pct "
+                        f"{values['ir_drop_pct']} %")
+    status = {check: checks[check]["status"] for check in ("power", "ir")}
+    return values, drops, status
+
+
+def read_run(name, config_path, folder, period_ns):
+    workload, window, layout = read_config(name, config_path)
+    values, drops, status = read_report(name, folder)
+    ir_folder = os.path.join(folder, "ir")
+    for net in drops:
+        if not os.path.isfile(os.path.join(ir_folder, f"{net}.current.csv")):
+            raise PeakError(f"{name}: no current file for {net} in {ir_folder}")
+
+    # A window that sign-off did not apply would give the power of the whole run.
+    if window is not None and abs(values["workload_ns"] - (window[1] - window[0])) > period_ns:
+        raise PeakError(f"{name}: the run measured {values['workload_ns']} ns, the window "
+                        f"{window[0]} to {window[1]} ns is {window[1] - window[0]} ns")
+    return {"name": name, "workload": workload, "window": window, "layout": layout, "folder": folder,
+            "ir_folder": ir_folder, "values": values, "drops": drops, "status": status}
+
+
+def table(rows, header):
+    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append(" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Peak power and drop among the power runs of one layout.")
+    parser.add_argument("--run", nargs=3, action="append", required=True, metavar=("NAME", "CONFIG", "FOLDER"),
+                        help="a run's name, generated configuration and sign-off output folder")
+    parser.add_argument("--period-ns", type=float, required=True, help="clk_core period of the runs")
+    parser.add_argument("--output", required=True, help="reStructuredText table")
+    parser.add_argument("--env", required=True, help="shell assignments naming the peak run")
+    arguments = parser.parse_args()
+
+    for path in (arguments.output, arguments.env):
+        if os.path.exists(path):
+            os.remove(path)
+    try:
+        runs = [read_run(name, config, folder, arguments.period_ns) for name, config, folder in arguments.run]
+        layouts = sorted(set(run["layout"] for run in runs))
+        if len(layouts) != 1:
+            raise PeakError(f"the runs judged different layouts: {', '.join(layouts)}")
+        nets = sorted(set(net for run in runs for net in run["drops"]))
+        for run in runs:
+            if sorted(run["drops"]) != nets:
+                raise PeakError(f"{run['name']}: drops of {', '.join(sorted(run['drops']))}, the others have "
+                                f"{', '.join(nets)}")
+    except PeakError as error:
+        print(f"FAIL {error}")
+        return 1
+
+    peak = max(runs, key=lambda run: run["values"]["power_mw"])
+
+    # TABLE
+    header = ["run", "workload"] + POWER_FIGURES + [f"drop/{net} %" for net in nets] + ["power", "ir"]
+    rows = []
+    for run in runs:
+        workload = run["workload"]
+        if run["window"] is not None:
+            workload += f", {run['window'][0]:.3f} to {run['window'][1]:.3f} ns"
+        rows.append([run["name"] + (" (peak)" if run is peak else ""), workload]
+                    + [f"{run['values'][figure]:.3f}" for figure in POWER_FIGURES]
+                    + [f"{run['drops'][net][0]:.3f}" for net in nets]
+                    + [run["status"]["power"], run["status"]["ir"]])
+    limits = sorted(set(drop[2] for run in runs for drop in run["drops"].values()))
+    lines = [
+        f".. Generated by make power-peak (checks/power_peak.py) from the sign-off runs in "
+        f"{', '.join(run['folder'] for run in runs)}; do not edit.",
+        "",
+        f"Power and static drop of each run on {layouts[0]}, clk_core at {arguments.period_ns:g} ns. Power in mW as "
+        f"sign-off's figures name it; drop per supply net in % of the supply, against the limit of "
+        f"{', '.join(f'{limit:g}' for limit in limits)} %.",
+        "",
+        table(rows, header),
+        "",
+        f"Peak: run ``{peak['name']}`` ({peak['workload']}), {peak['values']['power_mw']:.3f} mW; its current "
+        f"files are in ``{peak['ir_folder']}``.",
+        "",
+    ]
+    text = "\n".join(lines)
+    directory = os.path.dirname(arguments.output)
+    if directory:
+        os.makedirs(directory, exist_ok=True)
+    with open(arguments.output, "w") as handle:
+        handle.write(text)
+    with open(arguments.env, "w") as handle:
+        handle.write(f"# Generated by make power-peak (checks/power_peak.py); do not edit.\n"
+                     f"peak_name={shlex.quote(peak['name'])}\n"
+                     f"peak_currents={shlex.quote(peak['ir_folder'])}\n"
+                     f"peak_def={shlex.quote(peak['layout'])}\n")
+    print(text, end="")
+    print(f"PASS peak run {peak['name']}, {peak['values']['power_mw']:.3f} mW of {len(runs)} runs")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
