@@ -59,6 +59,19 @@ check-taps:
 	@$(call logged,$(CHECK_BUILD)/tap_current.log,python3 checks/tap_current.py --def $(GRID_DEF) \
 	  --tech-lef $(CHECK_TECH_LEF) --currents $(GRID_CURRENTS) --power-factor $(GRID_POWER_FACTOR) --output $(HANDOFF_TAPS))
 
+# Peak load
+# The same two checks on the run that make power-peak names in POWER_PEAK_ENV as the one of
+# the highest power, with that run's layout. Their logs and tap table go to a folder of their
+# own, so the hand-off's table stays that of the sign-off run.
+GRID_PEAK_BUILD := $(CHECK_BUILD)/peak
+.PHONY: check-current-peak check-taps-peak
+
+check-current-peak check-taps-peak:
+	@test -s "$(POWER_PEAK_ENV)" || { echo "FAIL no peak run in $(POWER_PEAK_ENV): run make power-peak"; exit 1; }
+	@. ./$(POWER_PEAK_ENV) && echo "peak run $$peak_name: $$peak_currents on $$peak_def" \
+	  && $(MAKE) --no-print-directory $(@:-peak=) GRID_CURRENTS=$$peak_currents GRID_DEF=$$peak_def \
+	  CHECK_BUILD=$(GRID_PEAK_BUILD)/$$peak_name HANDOFF_TAPS=$(GRID_PEAK_BUILD)/$$peak_name/tap_current.txt
+
 # HAND-OFF VIEWS
 # The views of HANDOFF_DIR are held to the routed database, and no stage is rebuilt for them.
 # MODEL_<corner> puts another Liberty file in place of that corner's model.
@@ -118,12 +131,12 @@ pin-table: handoff-pins
 	@$(call logged,$(HANDOFF_CHECKS)/pin_table.log,python3 checks/abstract_pins.py --pins $(HANDOFF_PINS) \
 	  --table doc/pin_table.rst --source $(FLOW_BUILD)/final.odb)
 
-# LOCKSTEP WITH RELEASE 1.0.1
+# LOCKSTEP WITH RELEASE 1.1
 # Every bench run of design.json on the RTL in LOCKSTEP_RTL (a folder with the files of
 # design.json, rtl by default), with the release's RTL renamed to ref_* beside it in the same
 # simulation (checks/lockstep). The files are copied to the log folder first, so that every run
 # sees the same RTL while it is being edited. Three runs go at once with four threads each, beside other jobs.
-LOCKSTEP_COMMIT := e6a6f1b
+LOCKSTEP_COMMIT := f5deba4
 LOCKSTEP_RTL ?= rtl
 LOCKSTEP_BUILD := $(CHECK_BUILD)/lockstep
 LOCKSTEP_LOGS := $(LOCKSTEP_BUILD)/$(if $(filter rtl,$(LOCKSTEP_RTL)),runs,runs_$(notdir $(abspath $(LOCKSTEP_RTL))))
