@@ -4,7 +4,7 @@
 # and name no exception.
 
 # CHIP CLOCKS
-create_clock -name clk_core -period 7.142 [get_ports clk_core]
+create_clock -name clk_core -period 6.25 [get_ports clk_core]
 set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 # The block's register clock leaves on its cfg_clk pin. It is clk_core divided by two, high
