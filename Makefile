@@ -114,7 +114,7 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/gds_merge.py
 
 # HAND-OFF VIEWS
 HANDOFF := build/handoff
-MODES := func bist shift
+MODES := func bist shift capture
 CORNERS := slow typ fast
 HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef \
   $(foreach mode,$(MODES),$(HANDOFF)/$(TOP)_$(mode).sdc) \
@@ -356,6 +356,9 @@ signoff: finish handoff
 	$(MAKE) check-reset-x || status=1; \
 	$(MAKE) check-current || status=1; \
 	$(MAKE) check-taps || status=1; \
+	$(MAKE) power-runs power-peak || status=1; \
+	$(MAKE) check-current-peak || status=1; \
+	$(MAKE) check-taps-peak || status=1; \
 	$(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-abstract || status=1; \
 	$(MAKE) check-handoff-timing || status=1; \

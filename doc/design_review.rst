@@ -236,6 +236,135 @@ and the plan.
        compares both releases.
      - ``runs/power_recovery.rst``
 
+Speed grade of 160 MHz
+----------------------
+
+Release 1.2 closes the block at ``clk_core`` 6.25 ns on the same function, outline and pins.
+Three sets of findings shaped it. F1 to F5 came from a review of the released 1.1 project.
+G1 to G5 came from a review of the draft of the grade's work, before it started. C1 to C7
+came from a reviewer with only the requirements and the changed plan (grade, capture mode,
+the ``clk_cfg`` gate's feed, the chains in bands), after the layout changes were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The grid's margins were recorded at the dense run only, while the typical frame and
+       the BIST March phase draw more (all 16 macros every cycle in March).
+     - high
+     - The peak is the largest of the dense run, the typical frame and the March phase
+       alone, each measured by sign-off's ``power`` and ``ir``; the supply checks run at
+       1.25 times that peak.
+     - ``make power-runs power-peak check-current-peak check-taps-peak``
+   * - F2
+     - The models' ``scan_in[15]`` setup arc missed the hand-off tolerance on a 4.3 mm port
+       net.
+     - medium
+     - Chains run in bands that leave and return to the west end, so no scan port net crosses
+       the block.
+     - ``make check-handoff-timing`` at every corner
+   * - F3
+     - Scan capture was not timed, and ``scan_en`` was timed in no mode.
+     - medium
+     - A ``capture`` mode in sign-off with its own SDC and crossing entry; the resets held
+       by case analysis (``plan.rst``, Modes).
+     - sign-off ``slack``, ``constrained`` and ``crossings`` in ``capture``
+   * - F4
+     - Nothing bounded a gated branch's latency, and ``clk_cfg`` came 0.8 ns late at slow.
+     - medium
+     - The ``clk_cfg`` gate hangs from a feed of its own; the plan bounds every branch and the
+       clock report gives each one against the bound.
+     - ``final_clock_tree.rpt`` of ``make finish``
+   * - F5
+     - The review's results said that sign-off ``ir`` was open at 91.1 mW, and R9 took the
+       throughput run to draw less than the dense run.
+     - low
+     - R9 is answered again below with the three workloads of this release.
+     - ``make power-runs``
+   * - G1
+     - The grade never reached the bench: a period in the SDCs alone leaves the bench, the
+       power runs and the checks at 7.142 ns.
+     - high
+     - ``design.json``'s ``period_ns`` and ``target_ns`` follow ``constraints/grade.sdc``.
+     - sign-off ``power`` (within 1% of the SDC's period) and ``record``
+   * - G2
+     - The memory BIST is the peak load, which an average over the whole BIST run hides.
+     - high
+     - As F1, with a window of the March phase alone.
+     - as F1
+   * - G3
+     - Only the ``clk_cfg`` gate takes ``test_mode``; the other gates open on their functional
+       enables in capture, and ``test_mode`` opens the reset bypass.
+     - medium
+     - The plan states both, and capture has a crossing entry of its own.
+     - sign-off ``crossings`` and ``slack`` in ``capture``
+   * - G4
+     - Capture hold of ``scan_en`` would go unrepaired, since every repair read ``func`` alone.
+     - high
+     - The repairs after the tree load ``capture`` as a second mode.
+     - sign-off ``slack`` hold in ``capture``; ``make hold-report``
+   * - G5
+     - A baseline that times removal as if it moved with the period.
+     - low
+     - The baseline lists recovery with the reset tree's delay, and removal beside hold.
+     - ``runs/speed_grade_baseline.rst``
+   * - C1
+     - Every slack in the plan came from 7.142 ns; the worst path must gain 0.33 ns at
+       6.25 ns, and the coder loop had no stated budget there.
+     - high
+     - The flow was rebuilt at 6.25 ns before the grade was adopted. The plan gives the
+       measured slack by class.
+     - ``runs/speed_grade.rst``; sign-off ``slack``
+   * - C2
+     - A cfg reset asserts on a ``clk_core`` edge that is not a ``clk_cfg`` edge, so the
+       AXI4-Lite ready and valid outputs fall between ``cfg_clk`` edges, and the clear-to-output
+       paths are not timed.
+     - medium
+     - None in the block. The fabric and the output receiver enter reset with the block's
+       pins (``integration.rst``), so no change between edges at assertion is captured. The
+       clear-to-output arcs stay untimed, as in release 1.1.
+     - bench ``test=cfg_reset``, ``test=core_reset``; listed as a weakness
+   * - C3
+     - Two gated branches of one tap can differ by twice the bound.
+     - medium
+     - The bound is halved to 0.125 ns at slow and 0.06 ns at fast around the tap's free
+       registers, so that two branches differ by at most 4% of the period.
+     - ``final_clock_tree.rpt``
+   * - C4
+     - Figures of the plan still followed 7.142 ns (route gate, SRAM budgets, pin currents).
+     - medium
+     - The flow's route gate is a share of the SDC's period; the figures were measured again
+       at 6.25 ns.
+     - ``runs/speed_grade.rst``
+   * - C5
+     - Shift and capture drive the SRAM enables with scan data, so macro contents and read
+       data are unknown in capture.
+     - medium
+     - None in this release. The macros must be treated as blocked for pattern generation
+       (``integration.rst``, Scan).
+     - listed as a weakness
+   * - C6
+     - Capture never exercises the clears, and leaving test mode with both synchronizers at
+       1 starts ``func`` with scan data in every flop.
+     - low
+     - Both resets must be asserted while ``test_mode`` falls (``integration.rst``, Scan).
+       A production reset test is left to the chip.
+     - listed as a weakness
+   * - C7
+     - The rule that keeps a gate's flops together and the rule that puts ``clk_cfg`` flops
+       first seemed to conflict, and the links between taps were not counted.
+     - low
+     - All 56 ``clk_cfg`` flops sit behind one gate, so they stay in one chain and lead it,
+       with the only lockup latch. The hold cells of links between taps are counted in the
+       hold report.
+     - ``make check-scan``, ``make hold-report``
+
 Results
 -------
 

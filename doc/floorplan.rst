@@ -359,9 +359,12 @@ Every flop but the macros' is swapped to its scan twin after the floorplan and b
 grid (``sg13g2_dfrbpq_1`` to ``sg13g2_sdfrbpq_1`` and the like). SCE is joined to
 ``scan_en`` at once. After the first global placement, the chains are stitched by location:
 
-- The flops are cut into 16 slices of equal count from west to east, one chain each.
-- Inside a slice, the ``clk_cfg`` flops come first and the ``clk_core`` flops follow, each
-  in 20 um rows run alternately east and west.
+- The flops are cut into 16 bands of equal count from south to north, one chain each.
+- Inside a band, the ``clk_cfg`` flops come first, then the ``clk_core`` flops of the band's
+  south half from west to east, then those of its north half from east to west. Every chain
+  thus starts and ends at the west end, and its ``scan_in`` and ``scan_out`` nets run only
+  from the west pins to their band. In release 1.1 the chains took slices from west to east,
+  and the port nets of the eastern chains crossed up to 4.3 mm of the block.
 - The flops behind one clock gate follow each other, at the place of their mean location.
   A link between two gated branches gets the derate on both unshared clock paths without
   common-path credit, so it needs a hold cell where a link within one branch does not.
@@ -416,11 +419,14 @@ repairs keep the balance.
 - A column tap drives the register tree of its column (``clk_regs_k``) and two macro
   buffers, one for each band, which drive the six clock pins of the band's tile buffer and
   state memory.
-- The west tap drives a delay cell and the register tree of the west end. The delay cell
-  makes up for the shallow tree of its 206 sinks.
+- The west tap drives a delay cell, which makes up for the shallow tree of the west end.
+  The delay cell drives the register tree of the west end and a feed of two
+  ``sg13g2_buf_8`` for the ``clk_cfg`` gate.
 - Registers and clock gates join the tap of the column in which they are placed. The column
-  boundaries lie at the gaps between pairs, and everything west of pair 0, with the
-  ``clk_cfg`` gate wherever it is placed, joins the west tap.
+  boundaries lie at the gaps between pairs, and everything west of pair 0 joins the west
+  tap. The ``clk_cfg`` gate, wherever it is placed, hangs from its feed. As a leaf of the
+  west register tree it clocked its registers 0.8 ns after the column registers at slow in
+  release 1.1, since the tree below the gate is as deep as the tree above it.
 - ``cfg_clk`` leaves through a buffer of its own, which the ``clk_cfg`` tree clocks like a
   register.
 - The trunk nets, from the root to the outputs of the taps, are routed at double width and
@@ -444,8 +450,14 @@ to give.
 
 After the tree, the flow sets ``clock_tree_built``, reads the constraints again so that the
 port budgets count from the mean register arrival, and repairs at both corners: slew and
-load, then setup, then hold with a margin of 0.1 ns. Both corners are loaded in one session,
-with the slow and fast Liberty of the cells and of both SRAMs.
+load, then setup with 0.15 ns in hand, then hold with a margin of 0.1 ns. Both corners are
+loaded in one session, with the slow and fast Liberty of the cells and of both SRAMs, and
+with two modes: ``func``, and ``capture`` at both corners as scenes of its own. Capture times
+``scan_en`` as data and the ``clk_cfg`` registers at ``clk_core``'s rate, which ``func``
+holds by case analysis, so the hold repair sees the scan enable pins only there. The global
+route's hold repair and the routed ECO load the same two modes. Every stage reads the
+platform's copy of the cells' Liberty, which sign-off reads; the kit's later revision, which
+the flow read up to release 1.1, times a 13-stage port path 0.16 ns slower at slow.
 
 ``make cts`` writes ``clock_tree.rpt`` from placement estimates, and ``make finish`` writes
 ``final_clock_tree.rpt`` from the routed wires. ``flow/clock_report.tcl`` lists, for each
@@ -460,28 +472,34 @@ database or finds no register or macro. From the routed design:
      - slow corner
      - fast corner
    * - ``clk_core`` register latency in the columns
-     - 2.00 to 2.29 ns
-     - 0.85 to 0.99 ns
+     - 2.11 to 2.44 ns
+     - 0.91 to 1.08 ns
    * - ``clk_core`` skew inside a column
-     - 0.15 to 0.25 ns
-     - 0.06 to 0.10 ns
+     - 0.14 to 0.17 ns
+     - 0.06 to 0.09 ns
    * - ``clk_core`` skew over the block, ``clk_cfg`` included
-     - 0.93 ns
-     - 0.42 ns
+     - 0.34 ns
+     - 0.17 ns
    * - ``clk_cfg`` register latency
-     - 2.93 ns
-     - 1.27 ns
+     - 2.19 ns
+     - 0.97 ns
+   * - worst gated branch against the free registers of its tap (bound 0.125 and 0.06 ns)
+     - +0.106 ns
+     - +0.054 ns
+   * - ``clk_cfg`` registers against the ``clk_core`` mean (same bound)
+     - -0.105 ns
+     - -0.037 ns
    * - SRAM lead on the launching registers
-     - 1.01 to 1.22 ns
-     - 0.43 to 0.52 ns
+     - 1.05 to 1.35 ns
+     - 0.44 to 0.60 ns
 
-The skew over the block is set by the ``clk_cfg`` registers behind their gate at the west
-end, which come 0.8 ns after the column registers at slow. The tree builder balances a gated
-branch against the free registers of its tap only coarsely. Paths between the two groups
-are timed like any other, and the hold repair covers them. With the SRAM lead of 1.0 to
-1.2 ns the macro input hold needs almost no hold cells. Most of the 436 left sit on paths
-from one gated branch to another, such as one write bus stage to the next, whose unshared
-clock paths get the derate without common-path credit (``runs/power_recovery.rst``).
+In release 1.1 the ``clk_cfg`` registers came 0.8 ns after the column registers at slow and
+set a skew of 0.93 ns over the block. With the feed of their own they lie within the bound
+of ``plan.rst`` (Clocks and resets), and the skew over the block is that of the columns. The
+tree builder balances a gated branch against the free registers of its tap only coarsely,
+but every branch stays within 0.11 ns at slow. Paths between the groups are timed like any
+other, and the hold repair covers them. With the SRAM lead of 1.0 to 1.4 ns the macro input
+hold needs almost no hold cells.
 
 Routing and finish
 ------------------
@@ -496,7 +514,7 @@ route as ``groute`` before the detailed route.
 - ``repair_antennas`` with ``sg13g2_antennanp`` and a 30% margin runs on the global routes,
   and ``check_antennas`` follows.
 - The stage stops after the global route if any gcell ends over its capacity, or if setup
-  or hold on the global routes misses by more than 5% of the period (0.357 ns), the budget
+  or hold on the global routes misses by more than 5% of the period (0.3125 ns), the budget
   the plan sets before routing.
 - Hold is repaired again on the global routes with the 0.1 ns margin, and the detailed route
   follows, on Metal2 to Metal5.

@@ -47,16 +47,16 @@ Clocks and modes
      - period in ``func`` and ``bist``
      - period in ``shift``
    * - ``clk_core``
-     - port, from the chip's 140 MHz clock (same source as the link receiver's)
-     - 7.142 ns
+     - port, from the chip's 160 MHz clock (same source as the link receiver's)
+     - 6.25 ns
      - 50 ns
    * - ``clk_cfg``
      - generated inside the block, ``clk_core`` divided by 2 through a clock gate
-     - 14.284 ns
+     - 12.5 ns
      - 50 ns, the gate held open by ``test_mode``
    * - ``cfg_clk``
      - output port, ``clk_cfg`` forwarded through its own buffer
-     - 14.284 ns
+     - 12.5 ns
      - 50 ns
 
 The AXI4-Lite fabric must be clocked by ``cfg_clk``. The port budgets of the AXI4-Lite pins
@@ -64,7 +64,7 @@ are set against that pin, so the fabric sees its own clock with the block's inse
 already in it. The streams are timed against ``clk_core`` at the pin.
 
 The chip writes these lines for the block's clocks, with the block instantiated as ``u_enc``
-and ``clk_core`` created where the chip's 140 MHz clock starts (here a port). They are the
+and ``clk_core`` created where the chip's 160 MHz clock starts (here a port). They are the
 clock lines of ``checks/chip_harness.sdc``, with which the chip-level harness is timed
 (below), and ``make check-handoff-timing`` fails if they differ from that file. They hold
 for the timing models and for the routed netlist alike, and name no multicycle or false
@@ -73,7 +73,7 @@ itself, and their hold check stays on the launching edge.
 
 .. code-block:: tcl
 
-   create_clock -name clk_core -period 7.142 [get_ports clk_core]
+   create_clock -name clk_core -period 6.25 [get_ports clk_core]
    set_clock_uncertainty -setup 0.21 [get_clocks clk_core]
    set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
    create_generated_clock -name cfg_clk -source [get_pins u_enc/clk_core] -master_clock clk_core \
@@ -133,21 +133,23 @@ used as follows.
    * - scan shift
      - ``masthead_enc_shift.sdc``, ``test_mode`` and ``scan_en`` held at 1
      - as in operation
+   * - scan capture
+     - ``masthead_enc_capture.sdc``, ``test_mode`` held at 1, ``scan_en`` timed
+     - as in operation
 
 The Liberty models are written in the ``func`` mode, each corner in a session of its own, and
 from constraints without the driving cell of the inputs. Each corner's SPEF and model use the
 extraction rules with that corner's wire capacitance (1.12 times nominal at slow, 0.88 at
 fast), as sign-off times it. ``make check-handoff-timing`` compares every model with the
-routed design at its corner, within 10 ps but for one arc named below
-(``runs/handoff_views.rst``), and times the
+routed design at its corner, within 10 ps (``runs/handoff_views.rst``), and times the
 chip-level harness of ``checks/chip_harness.py`` under the lines above, once around each
 corner's model and once around the routed netlist with that corner's SPEF: every harness
 path's setup and hold slack agrees within 10 ps (``runs/chip_harness.rst``). Note the
 following limits of the models:
 
-- The ``bist`` mode has the same clocks and port budgets as ``func``. The shift mode's ports
-  have 40% of the 50 ns period each way and are not modelled. A chip that times scan shift
-  uses the netlist and SPEF with ``masthead_enc_shift.sdc``.
+- The ``bist`` mode has the same clocks and port budgets as ``func``. The ports of shift and
+  capture have 40% of the 50 ns period each way and are not modelled. A chip that times scan
+  uses the netlist and SPEF with ``masthead_enc_shift.sdc`` and ``masthead_enc_capture.sdc``.
 - ``cfg_clk`` is a clock output of the models, with its delay from ``clk_core`` (rise and
   fall, early and late), and every ``s_axil_*`` arc is related to ``cfg_clk``. The model
   writer relates every arc to ``clk_core``; ``flow/model_cfg_clk.py`` relates the
@@ -160,10 +162,6 @@ following limits of the models:
   AXI4-Lite paths none of the block's common clock path, and the models take none either:
   both are pessimistic by that credit, up to 0.36 ns at the slow corner
   (``runs/chip_harness.rst``).
-- The setup arc of ``scan_in[15]`` is pessimistic against the routed design by 13.5 ps at
-  slow, 12.1 ps at typ and 10.8 ps at fast, over the check's 10 ps. Its path crosses the
-  block from the west edge to chain 15 through four inverters. The hold arc agrees, and
-  every other arc of the models lies within 3.8 ps.
 - A timer takes gate inputs that carry one signal as switching together and shortens their
   early delays. A chip that drives several AXI4-Lite or stream inputs from one register
   sees this in flat timing and not with the models.
@@ -299,25 +297,36 @@ Test
    * - item
      - value
    * - chains
-     - 16, ``scan_in[i]`` to ``scan_out[i]``, chains 3, 6, 9, 12 and 15 of 787 flops and the
-       others of 786 (12,581 scan flops)
+     - 16, ``scan_in[i]`` to ``scan_out[i]``, of 787 or 788 flops (12,597 scan flops). Each
+       chain takes a band of the core from south to north and starts and ends at the west
+       end, beside its pins
    * - lockup latches
-     - 1, in chain 0, where the chain passes from the ``clk_cfg`` registers to ``clk_core``
-   * - shift clock
+     - 1, in the chain that holds the 56 ``clk_cfg`` registers, where it passes from them to
+       ``clk_core``
+   * - shift and capture clock
      - ``clk_core`` at 50 ns (20 MHz), ``clk_cfg`` follows it with ``test_mode`` at 1
    * - ``test_mode``
      - 1 for the whole test: it opens the ``clk_cfg`` gate and routes both reset pins past
        their synchronizers to every asynchronous clear
    * - ``scan_en``
-     - 1 to shift, 0 to capture. It is also the test enable of every clock gate
+     - 1 to shift, 0 to capture, timed at 40% of the 50 ns clock in both. It is also the
+       test enable of every clock gate but the ``clk_cfg`` gate
    * - resets in test
-     - held high (released) while the chains shift. In capture they act directly on the
-       flops through the bypass
+     - held high (released) while the chains shift and while they capture; the constraints
+       of both modes hold them by case analysis, so capture patterns never exercise the
+       clears
+   * - leaving test mode
+     - both resets asserted while ``test_mode`` falls, since the clears then change from the
+       pins to the synchronizers, which hold the last shifted bits
+   * - SRAMs
+     - blocked for pattern generation: in shift and capture their enables take scan data,
+       so their contents and read data are unknown
    * - in operation
      - ``test_mode``, ``scan_en`` and ``scan_in`` tied to 0
 
 The chains are stitched by location after placement and hold no macro. The shift of every
-chain in the final netlist is simulated by ``make check-scan``.
+chain in the final netlist is simulated by ``make check-scan``. Capture is timed with
+``masthead_enc_capture.sdc`` on the netlist and SPEF, like shift.
 
 Memory BIST
 -----------

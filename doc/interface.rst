@@ -19,7 +19,7 @@ Ports
      - in
      - 1
      -
-     - 140 MHz clock, the only clock input
+     - 160 MHz clock (6.25 ns) in this grade, 140 MHz in release 1.1, the only clock input
    * - ``rst_core_n``
      - in
      - 1
@@ -161,8 +161,9 @@ Register clock
 ``cfg_clk`` is ``clk_cfg``, the output of a latch-based clock gate on ``clk_core``. The
 gate's enable flop toggles at every rising edge of ``clk_core``, and its latch is transparent
 while ``clk_core`` is low, so the gate passes the high phase of every second ``clk_core``
-cycle. ``cfg_clk`` is therefore high for 3.571 ns and low for 10.713 ns, a period of
-14.284 ns. Its edges are edges 1, 2 and 5 of ``clk_core``, delayed through the gate and the
+cycle. In this grade ``cfg_clk`` is therefore high for 3.125 ns and low for 9.375 ns, a
+period of 12.5 ns (80 MHz), and in release 1.1 at 140 MHz high for 3.571 ns and low for
+10.713 ns. Its edges are edges 1, 2 and 5 of ``clk_core``, delayed through the gate and the
 output buffer.
 
 While ``rst_core_n`` and ``rst_cfg_n`` are both asserted, the enable flop is held at 0 and

@@ -5,7 +5,10 @@ Masthead-ENC is the entropy encoder of one 512 x 512 segment of an electron-coun
 camera. It takes the segment's 4-bit counts as a 32-bit AXI4-Stream, codes each 64 x 16
 tile with a zero-run binarizer and the JPEG 2000 MQ arithmetic coder, and sends the coded
 words on a second 32-bit AXI4-Stream. Sixteen chips carry one block each. The block is flat
-(level and top ``masthead_enc``) in IHP SG13G2 and runs at 140 MHz.
+(level and top ``masthead_enc``) in IHP SG13G2. The specification sets ``clk_core`` at 140 MHz,
+and this release closes a faster grade of 160 MHz (6.25 ns) on the same function, outline and
+pins, for a segment readout of 1.28 Gcount/s. Release 1.1 (tag ``v1.1``) is the 140 MHz
+build.
 
 The ports and registers are specified in ``interface.rst``. The review of this plan is kept
 in ``design_review.rst``.
@@ -202,13 +205,29 @@ The merger sends one word per cycle. At 0.8 decisions per count a tile codes to 
 Clocks and resets
 -----------------
 
-``clk_core`` (140 MHz, 7.142 ns) is the only clock input. ``clk_cfg`` (70 MHz) is the output
+``clk_core`` is the only clock input, at 6.25 ns in this grade (7.142 ns in the
+specification's). The period is set once, in ``constraints/grade.sdc``, and ``design.json``
+gives the same figure to the bench, the power runs and the checks. ``clk_cfg`` (80 MHz) is the output
 of a clock gate whose enable flop toggles every ``clk_core`` cycle. It is declared as a
 generated clock with edges 1, 2 and 5 of ``clk_core``, so the two domains are synchronous and
 share one tree root, and signals between them need no synchronizer. In test mode the gate
 is held open and ``clk_cfg`` equals ``clk_core``. ``cfg_clk`` forwards ``clk_cfg`` to the west
 edge, so the AXI4-Lite fabric sees the port's clock and phase, and the AXI4-Lite budgets
 are set against it.
+
+The clock tree is drawn by the flow from a root beside the pin through a centre buffer to a
+tap in each column and one at the west end (``floorplan.rst``, Clock tree). Every gated
+branch must clock its registers within 0.125 ns at slow and 0.06 ns at fast of the free
+registers of its own tap, by mean latency, and the ``clk_cfg`` registers must lie within the
+same bound of the ``clk_core`` registers. Two branches of one tap then differ by at most
+0.25 ns at slow, 4% of the period, which a path between them can lose and still keep the
+0.10 ns of setup slack that the grade holds back. At fast they differ by at most 0.12 ns,
+which the hold repair's margin of 0.1 ns and one hold cell cover. Paths between taps see the
+spread of the column latencies as well, and are timed and repaired like any other. ``make
+finish`` reports each branch against the bound. In the released layout the worst
+gated branch lies 0.106 ns after its tap's free registers at slow (0.054 ns at fast), and the
+``clk_cfg`` registers 0.105 ns before the ``clk_core`` mean (0.037 ns at fast), because the
+``clk_cfg`` gate hangs from a feed of its own ahead of the west register tree.
 
 Both reset pins are asynchronous and active low. Each goes through a two-stage synchronizer
 clocked by ``clk_core``, for assertion and release alike, whose output drives the
@@ -218,7 +237,7 @@ after one ``clk_core`` edge, and nothing that leaves the domain changes between 
 release of ``rst_cfg_n`` is timed as a recovery check from ``clk_core`` to ``clk_cfg``.
 
 The enable flop of the ``clk_cfg`` gate is held at 0 only while both synchronized resets are
-asserted. A reset of one domain alone leaves ``clk_cfg`` and ``cfg_clk`` running at 70 MHz.
+asserted. A reset of one domain alone leaves ``clk_cfg`` and ``cfg_clk`` running at 80 MHz.
 
 - A core reset alone resets the stream path, the strips, the counters and the masks. It
   abandons any tile in flight on the output stream, so the output link's receiver must
@@ -311,17 +330,32 @@ Modes
      - clocks
      - held by case analysis
    * - ``func``
-     - ``clk_core`` 7.142 ns, ``clk_cfg`` 14.284 ns
+     - ``clk_core`` 6.25 ns, ``clk_cfg`` 12.5 ns
      - ``test_mode`` 0, ``scan_en`` 0
    * - ``bist``
      - as ``func``
      - ``test_mode`` 0, ``scan_en`` 0, the macros' BIST enables 1
    * - ``shift``
      - ``clk_core`` 50 ns, ``clk_cfg`` equal to it
-     - ``test_mode`` 1, ``scan_en`` 1
+     - ``test_mode`` 1, ``scan_en`` 1, both resets 1
+   * - ``capture``
+     - ``clk_core`` 50 ns, ``clk_cfg`` equal to it
+     - ``test_mode`` 1, both resets 1
+
+In capture ``scan_en`` is 0 and timed as an input at 40% of the tester's clock, like every
+other port. The clock gates then open on their functional enables, the ``clk_cfg`` gate is
+held open by ``test_mode``, and ``test_mode`` routes the reset pins past the synchronizers to
+the clears. The tester holds both resets released in capture, as in shift, so they are held
+by case analysis there. Timing them through the bypass would add removal checks from the pins
+whose repair sits on the functional reset tree, and cost the core reset's recovery in func,
+which keeps +0.5 ns at 6.25 ns. Capture patterns therefore never exercise the clears. The
+layout's hold repairs keep capture beside func as a second mode.
 
 Every flop but the macros' is a scan flop, in 16 chains stitched by location after
-placement. The flops behind one clock gate follow each other in their chain, since a link
+placement. Each chain takes one of 16 bands of the core from south to north, runs east along
+the south half of its band and returns west along the north half, so that its ``scan_in`` and
+``scan_out`` nets stay at the west end beside their pins. The ``clk_cfg`` flops, which all lie
+at the west end, lead their chain. The flops behind one clock gate follow each other in their chain, since a link
 between two gated branches needs a hold cell for the derate on their unshared clock paths.
 A chain stays in one clock domain or has a lockup latch where it changes, and no chain ends
 on a synchronizer's first stage. Every clock gate takes ``scan_en`` on its test enable, and

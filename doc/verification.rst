@@ -96,19 +96,21 @@ The fault model is a single stuck bit on the read data, applied only while the B
 Address, coupling and write faults are not modelled, and no fault is injected during normal
 streaming.
 
-Lockstep with release 1.0.1
----------------------------
+Lockstep with release 1.1
+-------------------------
 
-The clock gates of release 1.1 must keep every register's value in every cycle. The bench
-reads some counters only after a reset (``STALL_COUNT`` among them), so a gate that loses
-the last cycle of a stall would pass it. ``make check-lockstep`` runs each of the bench's
-runs with the RTL of release 1.0.1 (commit e6a6f1b, its modules renamed) beside the current
-one, on the same inputs, and compares every output and the value of every register word
-readable on AXI4-Lite at each edge of ``clk_core``. The first difference fails the run. Both
-designs start from the same X, and an X on one side only is a difference. The check failed
-on a copy of the RTL whose stall counter was gated on the stall itself and lost one count
-per stall, in 9 of the 12 runs, where the bench alone caught it in one. It does not compare
-internal state that reaches no output or register, test mode, or the netlists.
+Clock gates must keep every register's value in every cycle, and the grade of release 1.2
+must change no port's cycle behaviour. The bench reads some counters only after a reset
+(``STALL_COUNT`` among them), so a gate that loses the last cycle of a stall would pass it.
+``make check-lockstep`` runs each of the bench's runs with the RTL of release 1.1 (commit
+f5deba4, its modules renamed) beside the current one, on the same inputs, and compares every
+output and the value of every register word readable on AXI4-Lite at each edge of
+``clk_core``. The first difference fails the run. Both designs start from the same X, and an X
+on one side only is a difference. Release 1.2 moves no port's cycle behaviour, so the check
+runs without an offset. It failed on a copy of the current RTL whose stall counter was gated
+on the stall itself and lost one count per stall, in 9 of the 12 runs (run
+``lockstep_stall_mutant_1_2``). It does not compare internal state that reaches no output or
+register, test mode, or the netlists.
 
 Results
 -------

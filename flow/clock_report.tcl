@@ -206,6 +206,22 @@ foreach item $over_list {
 }
 puts $out ""
 
+# Every gated branch
+puts $out [format "%-64s %-6s %5s %9s %9s" gate tap regs slow_ns fast_ns]
+dict for {key pins} [lsort -stride 2 -index 0 $gated] {
+  lassign $key tap gate
+  if {![dict exists $free $tap]} {
+    continue
+  }
+  set offsets {}
+  foreach corner $corners {
+    set free_mean [mean_of [lmap pin [dict get $free $tap] {dict get $arrivals clk_core $corner $pin}]]
+    lappend offsets [expr {[mean_of [lmap pin $pins {dict get $arrivals clk_core $corner $pin}]] - $free_mean}]
+  }
+  puts $out [format "%-64s %-6s %5d %+9.3f %+9.3f" $gate $tap [llength $pins] {*}$offsets]
+}
+puts $out ""
+
 # MACROS AGAINST THEIR LAUNCHING REGISTERS
 # A macro's clock lead is the mean arrival at the registers that drive the macro's inputs, less the
 # arrival at its clock pin.

@@ -19,6 +19,7 @@ CLASSES = [
     ('scan_same', 'scan data, same tree group'),
     ('scan_between', 'scan data, between tree groups'),
     ('scan_enable', 'scan enable'),
+    ('capture_scan_enable', 'scan enable, timed in capture only'),
     ('port_in', 'from input ports'),
     ('port_out', 'to output ports'),
 ]
@@ -231,8 +232,13 @@ def main():
     for cell in cells:
         timed = [(float(cell[f'{corner}_slack_ns']), corner) for corner in CORNERS
                  if cell[f'{corner}_endpoint'] not in ('', 'none')]
+        # Func holds scan_en at 0, so a cell that serves only scan enable pins behind the port's
+        # buffer has no path there. Capture times it, and it is counted in a class of its own.
         if not timed:
-            cell_class[cell['cell']] = 'untimed'
+            served = cell['served_registers'].split()
+            only_scan_enable = (served and all(pin.endswith('/SCE') for pin in served) and
+                                not cell['served_ports'] and not cell['served_logic'])
+            cell_class[cell['cell']] = 'capture_scan_enable' if only_scan_enable else 'untimed'
             continue
         _, corner = min(timed)
         name = cell[f'{corner}_endpoint']
@@ -257,12 +263,12 @@ def main():
         members = [cell for cell in cells if cell['master'] == master]
         row = [master, str(len(members)), f'{sum(float(cell["area_um2"]) for cell in members):.1f}']
         for corner in CORNERS:
-            total = sum(float(cell[f'{corner}_delay_ns']) for cell in members)
+            total = sum(float(cell[f'{corner}_delay_ns'] or 0) for cell in members)
             row.append(f'{total:.1f} ({total / len(members):.3f})')
         rows.append(row)
     row = ['all', str(len(cells)), f'{sum(float(cell["area_um2"]) for cell in cells):.1f}']
     for corner in CORNERS:
-        total = sum(float(cell[f'{corner}_delay_ns']) for cell in cells)
+        total = sum(float(cell[f'{corner}_delay_ns'] or 0) for cell in cells)
         row.append(f'{total:.1f} ({total / len(cells):.3f})')
     rows.append(row)
     lines.append('Hold cells are the instances named ``hold`` and a number, which hold repair inserts. '
@@ -301,11 +307,11 @@ def main():
         return [cell for cell in cells if cell_class[cell['cell']] == key]
 
     def endpoints_of(key):
-        return sorted({cell_endpoint[cell['cell']] for cell in members_of(key)})
+        return sorted({cell_endpoint[cell['cell']] for cell in members_of(key) if cell['cell'] in cell_endpoint})
 
     def totals(members):
         return ([str(len(members)), f'{sum(float(cell["area_um2"]) for cell in members):.1f}'] +
-                [f'{sum(float(cell[f"{corner}_delay_ns"]) for cell in members):.1f}' for corner in CORNERS])
+                [f'{sum(float(cell[f"{corner}_delay_ns"] or 0) for cell in members):.1f}' for corner in CORNERS])
 
     rows = [[class_label(key), str(len(endpoints_of(key)))] + totals(members_of(key)) for key in class_keys]
     rows.append(['all', str(len(set(cell_endpoint.values())))] + totals(cells))
@@ -337,6 +343,8 @@ def main():
         bins = [0, 0, 0, 0]
         for cell in cells:
             if key != 'all' and cell_class[cell['cell']] != key:
+                continue
+            if cell['cell'] not in cell_endpoint:
                 continue
             name = cell_endpoint[cell['cell']]
             bare = min(figures(endpoints[(name, corner)])['bare_slack'] for corner in CORNERS

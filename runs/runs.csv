@@ -50,3 +50,9 @@ ci_1_1,2591d3d,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in
 release_1_1,2591d3d,signoff release,0.824,0.000,0.066,0,0,2495441,60101,"make signoff --release from a clean checkout beside the lock: SIGNOFF PASS, 30 checks with lock (bench included) and record; final.def identical to route_metal3 (sha256 59cc26d9); own checks pass but check-handoff-timing (scan_in[15] setup arc 13.5/12.1/10.8 ps over 10 ps); harness within 7.0/5.3/4.9 ps; lockstep 12 of 12"
 hold_1_1,654bf35,hold report,,,,,,,,"make hold-report on the route_metal3 layout (9e36e38): 436 hold cells, 7 on SRAM inputs, 104 on scan links, 281 between gated branches; SRAM lead 1.01 to 1.22 ns slow, 0.43 to 0.52 ns fast (runs/hold_recovery_tables.rst)"
 drc_extra_1_1,8b17364,drc extra,,,,,0,,,"make drc-extra on the release 1.1 layout (final.def sha256 59cc26d9): PASS, 862 KLayout rules with the extra rules, 0 markers, 8,563 s; density rules not run"
+grade_baseline,55d551d,signoff timing,-0.068,,-0.738,0,,,,"the release 1.1 layout (final.def 59cc26d9) with the 6.25 ns constraints: slack FAIL, setup -0.068 ns on s_axis_tvalid to the input line count (3 endpoints), capture hold -0.738 ns on scan_en (19 endpoints); every other class passes (runs/speed_grade_baseline.rst)"
+power_1_1_grade,bf3f20b,power,,,,,,,,"make power-runs on the release 1.1 layout at 6.25 ns: dense 59.35 mW, typical frame 65.16 mW, BIST March window 108.84 mW (peak); check-current at 1.25 times the peak 75.71% FAIL (VSS Metal1 rail beside pair 0), check-taps 24.51 mA peak pin"
+grade_r1,60d5374,signoff timing,0.331,0.000,0.063,0,0,,,"trial: input line count gated, flow on sign-off's cell Liberty with 0.15 ns setup margin, capture in the repairs, chains returning west; slack PASS 72 of 72; clk_cfg registers 0.307 ns before the clk_core mean at slow"
+grade_r2,ce9b583,signoff timing,0.243,0.000,0.058,0,0,,,"trial: clk_cfg gate on a feed of two buffers; slack PASS 72 of 72, clk_cfg -0.105 ns slow, worst gated branch +0.106 ns, block skew 0.336 ns; final.def e8f41a15"
+grid_fingers_18,ce9b583,power ir,,,,,,,,"experiment on the grade_r2 layout with the TopMetal1 fingers widened from 12 to 18 um in the DEF: BIST March 108.41 mW, check-current 70.54% FAIL (VSS Metal1 rail beside pair 0); not adopted: TopMetal1 would reach about 69% of its 70% global density limit (TM1.d) and the target is still missed"
+lockstep_stall_mutant_1_2,befaf17,lockstep check,,,,,,,,"check-lockstep against release 1.1's RTL on the 1.2 RTL with the stall counter gated on the stall itself: LOCKSTEP FAIL 9 of 12 runs; the committed RTL passes all 12"

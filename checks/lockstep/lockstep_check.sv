@@ -186,7 +186,7 @@ module lockstep_check #(
                                   input int bits);
     logic [31:0] mask = bits == 32 ? '1 : (32'(1) << bits) - 1;
     if ((value & mask) !== (reference & mask)) begin
-      $display("LOCKSTEP FAIL %s differs in cycle %0d (%s phase, %0.3f ns): current %s, release 1.0.1 %s",
+      $display("LOCKSTEP FAIL %s differs in cycle %0d (%s phase, %0.3f ns): current %s, release %s",
                name, cycle, sample_phase, $realtime, hex(value, bits), hex(reference, bits));
       differences++;
     end else if ($isunknown(value & mask)) begin
