@@ -137,8 +137,8 @@ set cluster_size 8
 set tree_max_skew 0.15
 # A gated branch's registers lie within this much of the free registers of their tap, by
 # mean latency, and the clk_cfg registers within it of the clk_core registers.
-set gated_branch_bound_slow 0.25
-set gated_branch_bound_fast 0.12
+set gated_branch_bound_slow 0.125
+set gated_branch_bound_fast 0.06
 # Taps sit this far south of the lower tile buffer of their pair, clear of its pin channel.
 set tap_clearance 20.0
 set macro_buffer_clearance 8.0
