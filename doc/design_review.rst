@@ -394,9 +394,10 @@ The layout checks come from the whole sign-off run of the final layout (``runs/s
    * - R8
      - the grid script connects 48 of 48 macro supply pins; sign-off ``macros`` and ``grid``
        pass
-   * - R9
-     - sign-off ``power`` runs ``test=dense`` (91.1 mW); ``ir`` is open, see
-       ``signoff/pending``
+   * - R9, F5
+     - sign-off ``power`` and ``ir`` pass on ``test=dense`` (57.6 mW at 160 MHz). The
+       throughput run is not below it: the typical frame draws 63.6 mW and the BIST March
+       phase 108.3 mW, the peak (run ``power_1_2``)
    * - R10
      - sign-off ``slack`` passes hold at both corners in all three modes
    * - S5
@@ -423,10 +424,37 @@ The layout checks come from the whole sign-off run of the final layout (``runs/s
    * - Q2, Q3, Q4
      - ``make hold-report`` on the release 1.1 layout: read path setup 1.73 ns and hold
        1.27 ns, functional input setup 3.41 ns and hold 0.12 ns, BIST input setup 3.53 ns
-       and hold 0.20 ns, 7 hold cells on SRAM inputs
+       and hold 0.20 ns, 7 hold cells on SRAM inputs. At 6.25 ns on the release 1.2
+       layout: read path 1.10 and 1.17 ns, inputs 2.44 and 0.14 ns, 9 hold cells on SRAM
+       inputs
    * - Q5
      - global route overflow 0 and 0 router markers; sign-off ``routing`` and ``drc`` pass
    * - Q6, Q7
+     - closed in release 1.2 as F3 and F4
+   * - F1, G2
+     - ``make power-runs power-peak``: the BIST March phase is the peak at 108.3 mW; at 1.25
+       times it the drop is 0.98% (VDD) and 1.19% (VSS), current density 66.7% of the DC
+       limit (``make check-current-peak``) and the most loaded pin 24.6 mA
+       (``make check-taps-peak``), all on the grid of release 1.1
+   * - F2, C7
+     - ``make check-handoff-timing`` passes at every corner, scan arcs within 0.7 ps, every
+       arc within 2.8 ps, the harness within 5.7 ps; ``make check-scan`` shifts all 16 chains;
+       316 hold cells, 65 on scan links between tree groups (``runs/hold_1_2_tables.rst``)
+   * - F3, G3, G4
+     - sign-off ``slack`` passes ``capture`` at every corner, ``scan_en`` hold +0.118 ns at
+       fast; ``crossings`` and ``constrained`` pass with the capture entry
+   * - F4, C3
+     - worst gated branch +0.106 ns (slow) and +0.054 ns (fast); ``clk_cfg`` -0.105 and
+       -0.037 ns against the ``clk_core`` mean; skew over the block 0.336 ns
+   * - G1
+     - sign-off ``power`` passes at ``period_ns`` 6.25; the record reads 6.25 ns
+   * - G5
+     - ``runs/speed_grade_baseline.rst``: core recovery +0.516 ns with a tree of up to
+       4.72 ns, removal +0.224 ns at fast
+   * - C1, C4
+     - ``runs/speed_grade.rst``: setup +0.243 ns at slow, every class above +0.10 ns; the
+       route gate is 5% of the SDC's period
+   * - C2, C5, C6
      - open, listed in the README
    * - Q8
      - ``runs/power_recovery.rst``

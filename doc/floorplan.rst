@@ -302,9 +302,42 @@ technology LEF's DC limit:
      - 5.8%
      - 5.8%
 
-With the final layout's solution the pins carry 7.2 to 11.7 mA each at 1.25 times the
-dense run's power in release 1.1 (12.7 to 20.7 mA in release 1.0.1, at 91.1 mW), the most on
-the inner stripe of each trunk (``checks/README.rst``). The router's design rule check of the placed
+The grid's load at the peak
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The dense run is not the peak. In the memory BIST's March phase all 16 macros are accessed
+every cycle for 5,120 cycles, and the block draws 108.3 mW at 160 MHz, of which 76.2 mW are
+the macros', against 57.6 mW on the dense run (run ``power_1_2``). The grid was sized for
+100 mW with the dense estimate and is unchanged, since it meets the limits at 1.25 times that
+peak:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at 1.25 times the load
+     - dense run (57.6 mW)
+     - BIST March phase (108.3 mW)
+     - limit
+   * - static drop, VDD and VSS
+     - 0.55%, 0.60%
+     - 0.98%, 1.19%
+     - 2%
+   * - current density, worst item
+     - 34.1%
+     - 66.7%
+     - 70% of the DC limit
+   * - most loaded supply pin
+     - 13.1 mA
+     - 24.6 mA
+     -
+
+At the peak the worst items are Metal1 rail segments in rows beside the tile buffers of the
+end pairs, about 5 um outside the macros' halos. The cells on them are idle in the March
+phase, so the rails carry current between the grid's stacks rather than their own cells'.
+The margin depends on the layout: the release 1.1 layout read 75.7% at the same load. Fingers
+of 18 um in place of 12 um read 70.5% on the release 1.2 layout, worse than the 66.7% with
+12 um, and would take TopMetal1 to about 69% of its 70% global density limit, so they were
+not adopted. The router's design rule check of the placed
 design with the grid reports no violation. The kit's KLayout deck (back-end tables, without
 density, extra and recommended rules) finds none on the grid's own shapes. The full deck on
 the merged layout is left to sign-off.
@@ -349,8 +382,8 @@ Under each bridge that is clear of a macro lies a Metal5 jumper of the bridge's 
 to every stripe by TopVia1. The metal is one piece through the bridges already. The jumpers
 are there because the IR solver models a wide stripe as parallel lines that meet only at
 vias: without them, sign-off read 5 to 7% of drop on VSS, lowest at the centre of the die
-(``runs/grid_stripes.rst``). With them it reads 0.37% on VDD and 0.41% on VSS at the dense
-run's 51.9 mW in release 1.1, and read 0.66% and 0.77% at 91.1 mW in release 1.0.1.
+(``runs/grid_stripes.rst``). With them it reads 0.44% on VDD and 0.48% on VSS at the dense
+run's 57.6 mW and 0.78% and 0.95% at the BIST March phase's 108.3 mW in release 1.2.
 
 Scan
 ----

@@ -160,7 +160,7 @@ following limits of the models:
 - A timer credits no common clock path between ``cfg_clk`` as the chip defines it and the
   block's own ``clk_cfg``, both generated from ``clk_core``. Flat timing therefore gives the
   AXI4-Lite paths none of the block's common clock path, and the models take none either:
-  both are pessimistic by that credit, up to 0.36 ns at the slow corner
+  both are pessimistic by that credit, up to 0.22 ns at the slow corner
   (``runs/chip_harness.rst``).
 - A timer takes gate inputs that carry one signal as switching together and shortens their
   early delays. A chip that drives several AXI4-Lite or stream inputs from one register
@@ -224,39 +224,44 @@ trunks. The block's grid is a comb on TopMetal1 with Metal5 ties over the macros
 (``floorplan.rst``).
 
 The block is flat: one level. The specification's limit of 2% per rail at 1.25 times the
-peak load is the block's own, from its twelve supply pins to its cells. The drop in the
-chip's trunks up to those pins is the chip's budget and adds to the figures below. The
-block's static drop was solved by sign-off on the final layout at the dense run's power,
-with the twelve pins as the only sources; sign-off holds it to 1.6% at that power, which
-is 2% at 1.25 times. The solution is linear in the load, so the drop at 1.25 times is 1.25
-times that figure. As design margin of its own, the block was laid out to take at most 1.0%
-at 1.25 times; it takes 0.46% on VDD and 0.52% on VSS. The grid is that of release 1.0.1,
-sized for 100 mW, and release 1.1 draws 51.9 mW on the dense run.
+peak load is shared between the block, from its twelve supply pins to its cells, and the
+chip's trunks up to those pins. The peak load is the memory BIST's March phase, in which all
+16 macros are accessed every cycle: 108.3 mW at 160 MHz, against 57.6 mW for the dense run
+and 63.6 mW for the typical frame (run ``power_1_2``, ``make power-runs``, on the layout of
+release 1.2). Sign-off solved the static drop of each workload with the twelve pins as the
+only sources. The solution is linear in the load, so the drop at 1.25 times is 1.25 times
+that figure. At 1.25 times the peak the block takes 0.98% on VDD and 1.19% on VSS, which
+leaves 1.0% and 0.81% to the chip. Releases up to 1.1 stated these margins at the dense run
+only, where the block took 0.46% and 0.52% at 140 MHz.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - drop at the dense run's power (51.9 mW)
-     - drop at 1.25 times
+     - dense run, 57.6 mW
+     - typical frame, 63.6 mW
+     - BIST March phase, 108.3 mW
+     - at 1.25 times the peak
      - limit at 1.25 times
-     - design margin of the block's own
    * - VDD
-     - 0.37%
-     - 0.46%
+     - 0.44%
+     - 0.48%
+     - 0.78%
+     - 0.98%
      - 2%
-     - 1.0%
    * - VSS
-     - 0.41%
-     - 0.52%
+     - 0.48%
+     - 0.53%
+     - 0.95%
+     - 1.19%
      - 2%
-     - 1.0%
 
-The peak current of each supply pin is its static current at 1.25 times the dense run's
-power. ``make check-taps`` reads it from sign-off's grid solution, in which each pin's lead
-has its own line of nodes, and writes it with the pin boxes to
-``build/handoff/tap_current.txt``. The figures below are from run ``release_1_1``. The pin
-on the inner stripe of each trunk, which the fingers meet, carries the most.
+The peak current of each supply pin is its static current at 1.25 times the peak load.
+``make check-taps-peak`` reads it from sign-off's grid solution of the March phase, in which
+each pin's lead has its own line of nodes, and writes it with the pin boxes to
+``build/checks/peak/bist_march/tap_current.txt``; ``make check-taps`` writes the dense run's
+to ``build/handoff/tap_current.txt``. The figures below are from run ``power_1_2``. The pin on
+the inner stripe of each trunk, which the fingers meet, carries the most on VDD.
 
 .. list-table::
    :header-rows: 1
@@ -265,26 +270,26 @@ on the inner stripe of each trunk, which the fingers meet, carries the most.
      - west end
      - east end
    * - VDD, 916.82 to 936.82
-     - 11.65 mA
-     - 10.93 mA
+     - 24.59 mA
+     - 22.18 mA
    * - VDD, 974.38 to 994.38
-     - 8.05 mA
-     - 8.23 mA
+     - 17.05 mA
+     - 17.06 mA
    * - VDD, 1,003.17 to 1,023.17
-     - 7.22 mA
-     - 8.03 mA
+     - 15.29 mA
+     - 16.70 mA
    * - VSS, 5.00 to 25.00
-     - 8.86 mA
-     - 8.72 mA
+     - 18.66 mA
+     - 17.98 mA
    * - VSS, 62.56 to 82.56
-     - 8.79 mA
-     - 8.65 mA
+     - 18.73 mA
+     - 17.74 mA
    * - VSS, 91.35 to 111.35
-     - 9.22 mA
-     - 9.87 mA
+     - 19.71 mA
+     - 20.05 mA
    * - each rail, at each end
-     - VDD 26.9 mA, VSS 26.9 mA
-     - VDD 27.2 mA, VSS 27.2 mA
+     - VDD 56.9 mA, VSS 57.1 mA
+     - VDD 55.9 mA, VSS 55.8 mA
 
 Each pin is 6 um deep from the die edge and 20 um high.
 

@@ -408,9 +408,9 @@ Size
 ----
 
 The first estimate was about 32,000 instances as placed, made before any synthesis. The
-design measures 47,765 standard cells as synthesized at ``MERGE_DEPTH`` 8, the smallest
-accepted depth, and 60,101 as placed, with the 16 macros apart and fill cells not counted
-(release 1.1). The planned size is corrected to these figures. Nothing was added or taken
+design measures 48,171 standard cells as synthesized at ``MERGE_DEPTH`` 8, the smallest
+accepted depth, and 61,328 as placed, with the 16 macros apart and fill cells not counted
+(release 1.2 at 6.25 ns; release 1.1 at 7.142 ns measured 47,765 and 60,101). The planned size is corrected to these figures. Nothing was added or taken
 out to move them, and each unit holds only its function. The excess over the estimate lies
 in the coders and scanners. Each tile coder holds its 32 context states in flops and three
 copies of the 47-state table (for the current state and both next states), besides A, C, CT
@@ -461,9 +461,9 @@ gives the cells of each unit, its kept units below it not included.
      -
      - 48,110
 
-The flat synthesis of the flow gives 47,765 cells, since it optimizes across the unit
-borders. Layout then adds cells that the netlist does not hold. The placed figures are
-those of the final layout of release 1.1 (run ``release_1_1``).
+The flat synthesis of the flow gives 48,171 cells at 6.25 ns, since it optimizes across the
+unit borders. Layout then adds cells that the netlist does not hold. The placed figures are
+those of the final layout of release 1.2, counted from its DEF by name and master.
 
 .. list-table::
    :header-rows: 1
@@ -471,27 +471,27 @@ those of the final layout of release 1.1 (run ``release_1_1``).
    * - cells
      - count
    * - logic from synthesis, after repair resized, remapped and removed some
-     - 32,905
+     - 33,975
    * - flops, all scan flops after the swap
      - 12,597
    * - clock gates
-     - 598
+     - 599
    * - timing and design-rule repair buffers
-     - 8,209
+     - 8,203
    * - hold cells
-     - 436
-   * - clock tree buffers
-     - 3,002
+     - 316
+   * - clock tree and trunk buffers
+     - 3,282
    * - tie cells, mostly for the reset pins of flops without a reset
-     - 2,138
+     - 2,139
    * - port buffers
-     - 211
-   * - scan lockup latch, its tie cell and antenna diodes
-     - 5
+     - 213
+   * - scan lockup latch and antenna diodes
+     - 4
    * - placed standard cells
-     - 60,101
+     - 61,328
 
-Layout adds 26% to the synthesized count, more than the 15 to 25% assumed before the first
+Layout adds 27% to the synthesized count, more than the 15 to 25% assumed before the first
 placement. The timing and design-rule repair buffers are the largest part.
 
 Tile coder loop
@@ -560,10 +560,10 @@ register, so read data reaches the logic two cycles after the address. ``A_DLY``
 flops without a reset, since the macro output that they follow has none.
 
 The macros' input hold is 0.74 to 0.92 ns at the slow corner and 0.30 to 0.35 ns at the fast
-corner, by pin. It is met by clocking the macros ahead of the registers that drive them, 1.0
-to 1.2 ns at slow and 0.42 to 0.51 ns at fast, with no delay cells. The same lead shortens
+corner, by pin. It is met by clocking the macros ahead of the registers that drive them, 1.05
+to 1.35 ns at slow and 0.44 to 0.60 ns at fast, with no delay cells. The same lead shortens
 the window of the paths into the macros and widens the read path. On the routed layout of
-release 1.1 (``make hold-report``) the budgets are:
+release 1.2 at 6.25 ns (``make hold-report``, ``make speed-grade-report``) the budgets are:
 
 .. list-table::
    :header-rows: 1
@@ -572,14 +572,14 @@ release 1.1 (``make hold-report``) the budgets are:
      - setup slack, slow
      - hold slack, fast
    * - functional inputs (address, data, enables)
-     - 3.41 ns
-     - 0.12 ns
-   * - BIST inputs
-     - 3.53 ns
-     - 0.20 ns
+     - 2.50 ns
+     - 0.14 ns
+   * - all inputs, BIST included
+     - 2.44 ns
+     - 0.14 ns
    * - read data to its registers
-     - 1.73 ns
-     - 1.27 ns
+     - 1.10 ns
+     - 1.17 ns
 
 The hold of a read data register is met by the macro's clock to data out, which is longer
 than the SRAM clock lead at both corners.
