@@ -39,6 +39,13 @@ same database.
 Clocks and modes
 ----------------
 
+The block comes in two speed grades on the same outline, pins and function. The views built
+from tag ``v1.2`` (and ``main``) serve the 160 MHz grade, ``clk_core`` at 6.25 ns and
+``cfg_clk`` at 12.5 ns (3.125 ns high, 9.375 ns low). The views built from tag ``v1.1`` serve
+the 140 MHz grade of the specification, ``clk_core`` at 7.142 ns. A chip must take every view
+of one tag, since the models' arcs and the SDCs carry the grade's period. The peak supply
+current of the 160 MHz grade is 112.9 mA a rail at 1.25 times the peak load (Power, below).
+
 .. list-table::
    :header-rows: 1
 
