@@ -408,7 +408,7 @@ Size
 ----
 
 The first estimate was about 32,000 instances as placed, made before any synthesis. The
-design measures 48,171 standard cells as synthesized at ``MERGE_DEPTH`` 8, the smallest
+design measures 48,155 standard cells as synthesized at ``MERGE_DEPTH`` 8, the smallest
 accepted depth, and 61,328 as placed, with the 16 macros apart and fill cells not counted
 (release 1.2 at 6.25 ns; release 1.1 at 7.142 ns measured 47,765 and 60,101). The planned size is corrected to these figures. Nothing was added or taken
 out to move them, and each unit holds only its function. The excess over the estimate lies
@@ -461,7 +461,7 @@ gives the cells of each unit, its kept units below it not included.
      -
      - 48,110
 
-The flat synthesis of the flow gives 48,171 cells at 6.25 ns, since it optimizes across the
+The flat synthesis of the flow gives 48,155 cells at 6.25 ns, since it optimizes across the
 unit borders. Layout then adds cells that the netlist does not hold. The placed figures are
 those of the final layout of release 1.2, counted from its DEF by name and master.
 

@@ -56,3 +56,7 @@ grade_r1,60d5374,signoff timing,0.331,0.000,0.063,0,0,,,"trial: input line count
 grade_r2,ce9b583,signoff timing,0.243,0.000,0.058,0,0,,,"trial: clk_cfg gate on a feed of two buffers; slack PASS 72 of 72, clk_cfg -0.105 ns slow, worst gated branch +0.106 ns, block skew 0.336 ns; final.def e8f41a15"
 grid_fingers_18,ce9b583,power ir,,,,,,,,"experiment on the grade_r2 layout with the TopMetal1 fingers widened from 12 to 18 um in the DEF: BIST March 108.41 mW, check-current 70.54% FAIL (VSS Metal1 rail beside pair 0); not adopted: TopMetal1 would reach about 69% of its 70% global density limit (TM1.d) and the target is still missed"
 lockstep_stall_mutant_1_2,befaf17,lockstep check,,,,,,,,"check-lockstep against release 1.1's RTL on the 1.2 RTL with the stall counter gated on the stall itself: LOCKSTEP FAIL 9 of 12 runs; the committed RTL passes all 12"
+power_1_2,ce9b583,power ir,,,,,,,,"make power-runs on the release 1.2 layout (final.def e8f41a15) at 6.25 ns: dense 57.60 mW, typical frame 63.65 mW, BIST March window 108.35 mW (peak, macros 76.22 mW); drop at the peak VDD 0.782%, VSS 0.949%; check-current-peak 66.65%, check-taps-peak 24.59 mA a pin, 112.9 mA a rail; at the dense run 34.12% and 13.13 mA"
+hold_1_2,6ab2a25,hold report,,,,,,,,"make hold-report on the release 1.2 layout (final.def e8f41a15): 316 hold cells, 9 on SRAM inputs, 65 on scan links, 110 between gated branches, 1 on scan_en for capture (runs/hold_1_2_tables.rst)"
+ci_1_2,735a74a,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 695 s"
+signoff_record_1_2,fe4a2ac,signoff record,0.243,0.000,0.058,0,0,1321670,61328,"signoff run --record on the release 1.2 layout (final.def e8f41a15): SIGNOFF PASS, 29 checks; runs/signoff.csv rewritten with period_ns 6.25, power_mw 57.604, setup +0.243 ns, hold +0.058 ns, synth_cells 48,155"
