@@ -59,4 +59,4 @@ lockstep_stall_mutant_1_2,befaf17,lockstep check,,,,,,,,"check-lockstep against 
 power_1_2,ce9b583,power ir,,,,,,,,"make power-runs on the release 1.2 layout (final.def e8f41a15) at 6.25 ns: dense 57.60 mW, typical frame 63.65 mW, BIST March window 108.35 mW (peak, macros 76.22 mW); drop at the peak VDD 0.782%, VSS 0.949%; check-current-peak 66.65%, check-taps-peak 24.59 mA a pin, 112.9 mA a rail; at the dense run 34.12% and 13.13 mA"
 hold_1_2,6ab2a25,hold report,,,,,,,,"make hold-report on the release 1.2 layout (final.def e8f41a15): 316 hold cells, 9 on SRAM inputs, 65 on scan links, 110 between gated branches, 1 on scan_en for capture (runs/hold_1_2_tables.rst)"
 ci_1_2,735a74a,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 695 s"
-signoff_record_1_2,fe4a2ac,signoff record,0.243,0.000,0.058,0,0,1321670,61328,"signoff run --record on the release 1.2 layout (final.def e8f41a15): SIGNOFF PASS, 29 checks; runs/signoff.csv rewritten with period_ns 6.25, power_mw 57.604, setup +0.243 ns, hold +0.058 ns, synth_cells 48,155"
+signoff_record_1_2,735a74a,signoff record,0.243,0.000,0.058,0,0,1321670,61328,"signoff run --record on the release 1.2 layout (final.def e8f41a15): SIGNOFF PASS, 29 checks; runs/signoff.csv rewritten with period_ns 6.25, power_mw 57.604, setup +0.243 ns, hold +0.058 ns, synth_cells 48,155"
