@@ -569,25 +569,28 @@ with the kit's layouts of the cells and both SRAMs in KLayout into ``final.gds``
    * - global route overflow
      - 0
    * - setup WNS and hold at global route, after the hold repair
-     - +0.579 ns, +0.100 ns
+     - +0.621 ns, +0.100 ns
    * - router markers
      - 0
    * - setup WNS and hold on extracted wires, before the ECO
-     - +0.661 ns, +0.094 ns
+     - +0.566 ns, +0.100 ns
    * - ECO
      - none needed, the routed database is kept
    * - hold cells in the final layout
-     - 436
+     - 316
    * - instances, macros included, fill cells not
-     - 60,114
+     - 61,344
    * - fill cells
-     - 93,670
+     - 93,422
    * - utilization, cells and macros over the core
      - 55%
    * - signal wire length
-     - 4.01 m, of which Metal2 0.84 m, Metal3 1.40 m, Metal4 0.67 m, Metal5 1.09 m
+     - 3.99 m, of which Metal2 0.83 m, Metal3 1.41 m, Metal4 0.67 m, Metal5 1.08 m
 
-These are the figures of release 1.1 (run ``release_1_1``). The figures come from the extraction with the platform's rules, at both corners. Every stage
+These are the figures of release 1.2 at 6.25 ns (the layout of trial ``grade_r2``, final.def
+sha256 e8f41a15). The figures come from the flow's extraction with the platform's rules, at
+both corners, which reads more wire capacitance than sign-off's: sign-off gives +0.243 ns of
+setup on the same layout. Every stage
 hands an extraction to the timer through a SPEF, written and read back, because the
 extraction alone showed 0.5 ns of false hold misses (``runs/eco_first.rst``).
 

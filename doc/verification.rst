@@ -115,7 +115,8 @@ register, test mode, or the netlists.
 Results
 -------
 
-The figures come from the release run ``release_1_1`` (commit 2591d3d), with the locked bench.
+The figures come from the release run ``release_1_2``, with the locked bench, at the 6.25 ns
+period of the 160 MHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -125,18 +126,18 @@ The figures come from the release run ``release_1_1`` (commit 2591d3d), with the
      - run
    * - bench, 12 runs on the RTL
      - pass
-     - ``release_1_1``
+     - ``release_1_2``
    * - gate-level simulation, 12 runs on each netlist from three random starts and all ones
      - pass
-     - ``release_1_1``
+     - ``release_1_2``
    * - coverage
-     - 99.47% of lines, 98.52% of branches
-     - ``release_1_1``
+     - 99.48% of lines, 98.52% of branches
+     - ``release_1_2``
    * - mutants
      - 27 of 30, and 20 of 20 in control logic. Two survivors are those of release 1.0.1
        (``runs/bist_fault.rst``). The third holds a read data gate open and changes no word;
        the read gate checker of ``make check-lockstep`` fails on it
-     - ``release_1_1``, ``lockstep_read_gate_mutant``
-   * - lockstep with release 1.0.1, 12 runs, with the read gate checker
+     - ``release_1_2``, ``lockstep_read_gate_mutant``
+   * - lockstep with release 1.1, 12 runs, with the read gate checker
      - pass
-     - ``release_1_1``
+     - ``release_1_2``
