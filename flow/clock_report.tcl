@@ -33,9 +33,29 @@ proc rise_arrival {pin corner} {
   error "no rising arrival at [get_full_name $pin] in the $corner corner"
 }
 
+# The clock input of the cell that drives a clock pin's net, or "" at the top of the tree.
+proc clock_input_above {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set next ""
+  foreach name {A CLK} {
+    set input [[$driver getInst] findITerm $name]
+    if {$input ne "NULL"} {
+      set next $input
+    }
+  }
+  return $next
+}
+
 # The tap whose register net a clock pin hangs from, found by walking up the drivers.
 proc tap_of {iterm} {
-  for {set depth 0} {$depth < 40} {incr depth} {
+  for {set depth 0} {$depth < 40 && $iterm ne ""} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL"} {
       return none
@@ -46,22 +66,7 @@ proc tap_of {iterm} {
     if {[regexp {^clk_cfg_feed_[0-9]+_out$} [$net getName]]} {
       return cfg
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return none
-    }
-    set inst [$driver getInst]
-    set next ""
-    foreach name {A CLK} {
-      set input [$inst findITerm $name]
-      if {$input ne "NULL"} {
-        set next $input
-      }
-    }
-    if {$next eq ""} {
-      return none
-    }
-    set iterm $next
+    set iterm [clock_input_above $iterm]
   }
   return none
 }
@@ -122,30 +127,16 @@ puts $out ""
 # Each clock gate's registers against the free registers of the same tap, and the clk_cfg
 # registers against every clk_core register, by their mean latency.
 proc gate_of {iterm} {
-  for {set depth 0} {$depth < 40} {incr depth} {
+  for {set depth 0} {$depth < 40 && $iterm ne ""} {incr depth} {
     set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
       return ""
     }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
+    set inst [[$net getFirstOutput] getInst]
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
       return [$inst getName]
     }
-    set next ""
-    foreach name {A CLK} {
-      set input [$inst findITerm $name]
-      if {$input ne "NULL"} {
-        set next $input
-      }
-    }
-    if {$next eq ""} {
-      return ""
-    }
-    set iterm $next
+    set iterm [clock_input_above $iterm]
   }
   return ""
 }
