@@ -72,8 +72,12 @@ run's power.
 
 Release 1.2 is tagged `v1.2`. Its release run (`make signoff SIGNOFF_FLAGS=--release` from a
 clean checkout of commit `077ffb0`, beside the locked limits and the locked bench) gives
-SIGNOFF PASS, after a `--record` run on the same layout (`signoff_record_1_2`). Closed for this
-release (`runs/speed_grade_baseline.rst`, `runs/speed_grade.rst`):
+SIGNOFF PASS, after a `--record` run on the same layout (`signoff_record_1_2`), and every one
+of the project's own checks passes (`runs/release_1_2.rst`). The flow in the clean checkout
+gave the layout of trial `grade_r2` byte for byte (final.def sha256 e8f41a15). The commits
+after `077ffb0` up to the tag change notes and records, and let the clock report's two
+searches share one step, with its report unchanged. Closed for this release
+(`runs/speed_grade_baseline.rst`, `runs/speed_grade.rst`):
 
 - The release 1.1 layout timed at 6.25 ns in every mode and corner by path class, with a
   script (`make speed-grade-report`).
