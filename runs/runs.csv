@@ -61,3 +61,4 @@ hold_1_2,6ab2a25,hold report,,,,,,,,"make hold-report on the release 1.2 layout 
 ci_1_2,735a74a,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 695 s"
 signoff_record_1_2,735a74a,signoff record,0.243,0.000,0.058,0,0,1321670,61328,"signoff run --record on the release 1.2 layout (final.def e8f41a15): SIGNOFF PASS, 29 checks; runs/signoff.csv rewritten with period_ns 6.25, power_mw 57.604, setup +0.243 ns, hold +0.058 ns, synth_cells 48,155"
 release_1_2,077ffb0,signoff release,0.243,0.000,0.058,0,0,1321667,61328,"make signoff --release from a clean checkout beside the lock: SIGNOFF PASS, 30 checks with lock (bench included) and record; final.def identical to grade_r2 (sha256 e8f41a15); own checks all pass: scan, reset X, current density 34.12% dense and 66.65% at the BIST March peak, supply pins 13.13 and 24.59 mA, floorplan, abstract, hand-off models within 2.8 ps and harness within 5.7 ps, lockstep 12 of 12; 3,396 s"
+ci_1_2b,17c2386,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 475 s"
