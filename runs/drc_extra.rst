@@ -55,3 +55,21 @@ rules took 8,021 s on one core, beside other runs.
    PASS  drc          3 of 3 items passed, 8563 s
            deck: ran 862 KLayout rules
            note: density was not checked
+
+Release 1.2
+-----------
+
+Run ``drc_extra_1_2`` repeated ``make drc-extra THREADS=8`` on the layout of release 1.2. The
+flow, rebuilt from the committed files of commit 6d8e273 on a machine with an empty build
+folder, gave ``final.def`` sha256 e8f41a15..., the layout that the release run
+``release_1_2`` rebuilt, and ``final.gds`` sha256 ce46adf6.... The 862 rules found no marker.
+It took 8,200 s, of which the front-end part of the extra rules took 7,815 s on one core.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8200 s
+           gds/wires: 0 shapes of the database are missing from the GDS
+           gds/cells: 0 cells differ between the GDS and the database
+           deck: ran 862 KLayout rules
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked

@@ -81,9 +81,10 @@ skew over the block, slow          0.934 ns        0.336 ns
 Not run or not met
 ------------------
 
-- The kit's extra DRC rules and the density rules were not part of the release run; the
-  extra rules run on their own (``make drc-extra``, run ``drc_extra_1_2`` in
-  ``runs/runs.csv``), and the density rules were not run.
+- The kit's extra DRC rules and the density rules were not part of the release run. The
+  extra rules ran on the same layout in a run of their own (``make drc-extra``, run
+  ``drc_extra_1_2``, ``runs/drc_extra.rst``): 862 rules, no marker, 8,200 s. The density
+  rules were not run; the block has no fill of its own.
 - The commits after 077ffb0 change notes and records, and make the clock report's two
   searches share one step, which gives the release layout's report byte for byte.
 - The power of the typical frame and of the BIST March phase, and the drop and current

@@ -62,3 +62,5 @@ ci_1_2,735a74a,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in
 signoff_record_1_2,735a74a,signoff record,0.243,0.000,0.058,0,0,1321670,61328,"signoff run --record on the release 1.2 layout (final.def e8f41a15): SIGNOFF PASS, 29 checks; runs/signoff.csv rewritten with period_ns 6.25, power_mw 57.604, setup +0.243 ns, hold +0.058 ns, synth_cells 48,155"
 release_1_2,077ffb0,signoff release,0.243,0.000,0.058,0,0,1321667,61328,"make signoff --release from a clean checkout beside the lock: SIGNOFF PASS, 30 checks with lock (bench included) and record; final.def identical to grade_r2 (sha256 e8f41a15); own checks all pass: scan, reset X, current density 34.12% dense and 66.65% at the BIST March peak, supply pins 13.13 and 24.59 mA, floorplan, abstract, hand-off models within 2.8 ps and harness within 5.7 ps, lockstep 12 of 12; 3,396 s"
 ci_1_2b,17c2386,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 475 s"
+ci_1_2c,6d8e273,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 413 s"
+drc_extra_1_2,6d8e273,drc extra,,,,,0,,,"make drc-extra on the release 1.2 layout, rebuilt from committed files with an empty build folder (final.def sha256 e8f41a15, final.gds ce46adf6): PASS, 862 KLayout rules with the extra rules, 0 markers, 8,200 s; density rules not run"
