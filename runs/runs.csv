@@ -64,3 +64,4 @@ release_1_2,077ffb0,signoff release,0.243,0.000,0.058,0,0,1321667,61328,"make si
 ci_1_2b,17c2386,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 475 s"
 ci_1_2c,6d8e273,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 413 s"
 drc_extra_1_2,6d8e273,drc extra,,,,,0,,,"make drc-extra on the release 1.2 layout, rebuilt from committed files with an empty build folder (final.def sha256 e8f41a15, final.gds ce46adf6): PASS, 862 KLayout rules with the extra rules, 0 markers, 8,200 s; density rules not run"
+ci_1_2d,0aaaabc,ci,,,,,,,,".ci/run from a clean clone of the v1.2 tag with an empty HOME: pass in 472 s"
