@@ -62,7 +62,7 @@ The second holds the specification's rows that the grade does not change.
 | dense run | under 40,000 cycles, every coder each cycle, every SRAM accessed | 24,665 cycles | yes |
 | memory BIST | all 16 macros, a failing macro found | the locked bench's `bist_midframe` and `bist_fault` pass on the RTL and both netlists | yes |
 | size | about 32,000 placed instances (estimate) | planned size corrected (`doc/plan.rst`, Size): 48,155 synthesized, 61,328 placed | estimate missed, see `signoff/pending` |
-| DRC | kit deck, no waiver | 0 markers; the extra rules 0 markers in a run of their own (`make drc-extra`, run `drc_extra_1_2`); the density rules were not run | yes |
+| DRC | kit deck, no waiver | 0 markers; the extra rules found 0 markers in a run of their own (`make drc-extra`, run `drc_extra_1_2`); the density rules were not run | yes |
 
 Releases up to 1.1 recorded their IR drop, current density and supply pin currents at the
 dense run only, which is not the peak: the BIST March phase draws about 1.8 times the dense
