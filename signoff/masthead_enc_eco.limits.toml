@@ -1,0 +1,2 @@
+# Limits of the block's functional ECO: exactly the block's own limits, included unchanged.
+include = "signoff/masthead_enc.limits.toml"
