@@ -310,8 +310,8 @@ A BIST start is taken by the core and held pending. From the end of the current 
 once if no frame is open) ``s_axis_tready`` stays low. A frame whose first beat is accepted
 in the cycle in which the hold rises, or whose ``tuser`` cuts the current frame, is taken
 and completed first. When every strip has saved its last
-tile and released both halves, ``mbist_control`` starts the BIST engines of all eight
-strips together. Each engine tests its two macros through their BIST ports with March C-
+tile and released both halves, ``mbist_control`` runs the strips' BIST engines in four
+groups, one group after another. Each engine tests its two macros through their BIST ports with March C-
 (write 0 up; read 0, write 1 up; read 1, write 0 up; read 0, write 1 down; read 1, write 0
 down; read 0 down) over all 256 words, with the data backgrounds 0x00000000 and
 0x55555555 in turn. The tile buffer is written on port A and read on port B. No access is
@@ -319,6 +319,38 @@ made in the two cycles before or after a BIST enable changes. At the end ``BIST_
 set with one fail bit per macro, a clear is raised for the next frame, and the input is
 released. ``BUSY`` stays set from the start until then. A core reset cancels a BIST that is
 pending or running, and ``BIST_DONE`` stays 0.
+
+Group g holds strips g and 7 - g, so the groups run in the order {0, 7}, {1, 6}, {2, 5} and
+{3, 4}. Each group has one strip in each half of the block, and draws its current from both
+ends' supply pins alike. A group starts with a one-cycle start pulse to its two engines. The
+sequencer then waits until both engines' done flags have fallen, so that flags left set by
+the group's run in the previous command cannot end it, and then until both are set again. The
+next group starts in the cycle after. The fail bits are taken from all eight engines after the
+last group, and each engine clears its own at its start, so every bit of ``BIST_RESULT``
+comes from this command's test of its macro. A core reset between two groups returns the
+sequencer to idle, so no later group starts.
+
+An engine takes 5,130 cycles from its start pulse to its done flag: one to take the start, two
+before the BIST enable rises, two after it, 5,120 March operations, three to check the last read
+and idle the macros, and two after the enable falls. A group takes 5,131 cycles with the
+sequencer's cycle, and a command 20,524 from the first start pulse to ``BIST_DONE``, 15,393
+more than when all eight engines ran together.
+
+The input is held for the drain, the BIST and the restart. While the last tiles of the frame
+stay within the 0.8 decisions per count of the throughput target, the drain takes about 1,000
+cycles and the hold stays within one frame time of 32,800 cycles (about 21,500). A last tile
+beyond that rate lengthens the drain as it did in release 1.2, by up to 12,310 cycles for a
+band of tiles at 12 decisions per count, and the hold can then pass 32,800 cycles. The output
+stream's back-pressure lengthens the drain in the same way.
+
+Why four groups: with all 16 macros accessed in every cycle, the BIST's March phase drew
+108.3 mW, against 63.6 mW for the typical frame (run ``power_1_2``). The BIST run of
+``power_1_2`` gives about 9.5 mW a strip in the macros and 32.1 mW outside them, so a group of
+two strips is estimated at 51 mW and one of three at 61 mW. Groups of three would sit 3 mW
+under the typical frame on that estimate, and groups of two 12 mW under it. Pairs mirrored
+about the block's centre load the west and east supply pins alike. The power, drop and current
+of each group are measured in runs of their own on the final layout. Release 1.2 ran all 16
+macros at once.
 
 Modes
 -----
