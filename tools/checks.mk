@@ -131,40 +131,83 @@ pin-table: handoff-pins
 	@$(call logged,$(HANDOFF_CHECKS)/pin_table.log,python3 checks/abstract_pins.py --pins $(HANDOFF_PINS) \
 	  --table doc/pin_table.rst --source $(FLOW_BUILD)/final.odb)
 
-# LOCKSTEP WITH RELEASE 1.1
-# Every bench run of design.json on the RTL in LOCKSTEP_RTL (a folder with the files of
-# design.json, rtl by default), with the release's RTL renamed to ref_* beside it in the same
-# simulation (checks/lockstep). The files are copied to the log folder first, so that every run
-# sees the same RTL while it is being edited. Three runs go at once with four threads each, beside other jobs.
-LOCKSTEP_COMMIT := f5deba4
-LOCKSTEP_RTL ?= rtl
+# LOCKSTEP WITH RELEASE 1.2
+# Every bench run of the ECO's design file on the patched RTL in LOCKSTEP_RTL (a folder with
+# its files), with the RTL of release 1.2 renamed to ref_* beside it in the same simulation
+# (checks/lockstep). The RTL and the bench are copied to the log folder first, so that every
+# run sees the same files while the patched copy is made again. Three runs go at once with
+# four threads each, beside other jobs.
+#
+# Each BIST command of the patched RTL must take exactly LOCKSTEP_EXTRA_CYCLES more than
+# release 1.2. Another figure must fail in every run that completes a BIST:
+#   make check-lockstep LOCKSTEP_EXTRA_CYCLES=15394
+# LOCKSTEP_MUTANT names a patch that is applied to a copy of LOCKSTEP_RTL, and the check must
+# fail on it too:
+#   make check-lockstep LOCKSTEP_MUTANT=checks/lockstep/stall_gate_mutant.patch
+#   make check-lockstep LOCKSTEP_MUTANT=checks/lockstep/read_gate_mutant.patch
+# A run is one entry of the design file's plusargs, named by its tests joined with +
+# (bist_fault+bist_schedule). LOCKSTEP_RUNS selects some of them.
+LOCKSTEP_COMMIT := 0aaaabc
+LOCKSTEP_DESIGN := eco/design.json
+LOCKSTEP_STATED_CYCLES := 15393
+LOCKSTEP_EXTRA_CYCLES ?= $(LOCKSTEP_STATED_CYCLES)
+LOCKSTEP_RTL ?= $(ECO_SRC)/rtl
+LOCKSTEP_MUTANT ?=
 LOCKSTEP_BUILD := $(CHECK_BUILD)/lockstep
-LOCKSTEP_LOGS := $(LOCKSTEP_BUILD)/$(if $(filter rtl,$(LOCKSTEP_RTL)),runs,runs_$(notdir $(abspath $(LOCKSTEP_RTL))))
-LOCKSTEP_PLUSARGS := $(call design_field,d["bench"]["plusargs"])
-LOCKSTEP_RUNS := $(patsubst +test=%,%,$(LOCKSTEP_PLUSARGS))
+
+lockstep_field = $(if $(wildcard $(LOCKSTEP_DESIGN)),$(shell python3 -c 'import json; d = json.load(open("$(LOCKSTEP_DESIGN)")); v = $(1); print(" ".join(v) if isinstance(v, list) else v)'))
+LOCKSTEP_RTL_FILES := $(call lockstep_field,d["files"])
+LOCKSTEP_BENCH_TOP := $(call lockstep_field,d["bench"]["top"])
+LOCKSTEP_BENCH_FILES := $(call lockstep_field,d["bench"]["files"])
+LOCKSTEP_BENCH_DIR := $(patsubst %/,%,$(sort $(dir $(LOCKSTEP_BENCH_FILES))))
+LOCKSTEP_BENCH_INCLUDES := $(call lockstep_field,d["bench"]["inc"])
+LOCKSTEP_PERIOD := $(call lockstep_field,d["clocks"][0]["period_ns"])
+LOCKSTEP_COMMA := ,
+LOCKSTEP_ENTRIES := $(call lockstep_field,[chr(44).join(entry.split()) for entry in d["bench"]["plusargs"]])
+LOCKSTEP_ALL_RUNS := $(foreach entry,$(LOCKSTEP_ENTRIES),$(subst $(LOCKSTEP_COMMA)+then=,+,$(patsubst +test=%,%,$(entry))))
+LOCKSTEP_RUNS ?= $(LOCKSTEP_ALL_RUNS)
+
+LOCKSTEP_MUTANT_NAME := $(basename $(notdir $(LOCKSTEP_MUTANT)))
+LOCKSTEP_MUTANT_DIR := $(LOCKSTEP_BUILD)/mutant_$(LOCKSTEP_MUTANT_NAME)
+LOCKSTEP_DUT_RTL := $(if $(LOCKSTEP_MUTANT),$(LOCKSTEP_MUTANT_DIR)/rtl,$(LOCKSTEP_RTL))
+LOCKSTEP_LOGS := $(LOCKSTEP_BUILD)/runs$(if $(filter $(ECO_SRC)/rtl,$(LOCKSTEP_RTL)),,_$(notdir $(abspath $(LOCKSTEP_RTL))))$(if $(LOCKSTEP_MUTANT),_$(LOCKSTEP_MUTANT_NAME))$(if $(filter $(LOCKSTEP_STATED_CYCLES),$(LOCKSTEP_EXTRA_CYCLES)),,_extra_$(LOCKSTEP_EXTRA_CYCLES))
+
 LOCKSTEP_JOBS := 3
 LOCKSTEP_THREADS := 4
 LOCKSTEP_TIMEOUT_S := 1800
-LOCKSTEP_SIM = timeout $(LOCKSTEP_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(LOCKSTEP_THREADS) -nospecify \
-  $(BENCH_INCLUDES) +period_ns=$(CORE_PERIOD) -v $(CELL_MODELS) $(BENCH_FILES) $(BENCH_MACRO_MODELS) \
-  $(patsubst rtl/%,$(LOCKSTEP_LOGS)/rtl/%,$(RTL_FILES)) -f $(LOCKSTEP_BUILD)/reference/files.f \
+LOCKSTEP_SIM = timeout $(LOCKSTEP_TIMEOUT_S) poppy sim --top $(LOCKSTEP_BENCH_TOP) --threads $(LOCKSTEP_THREADS) -nospecify \
+  -I$(LOCKSTEP_LOGS)/tb +period_ns=$(LOCKSTEP_PERIOD) +lockstep_extra_cycles=$(LOCKSTEP_EXTRA_CYCLES) -v $(CELL_MODELS) \
+  $(addprefix $(LOCKSTEP_LOGS)/tb/,$(notdir $(LOCKSTEP_BENCH_FILES))) $(BENCH_MACRO_MODELS) \
+  $(addprefix $(LOCKSTEP_LOGS)/rtl/,$(notdir $(LOCKSTEP_RTL_FILES))) -f $(LOCKSTEP_LOGS)/reference/files.f \
   checks/lockstep/reference_macros.sv checks/lockstep/lockstep_check.sv checks/lockstep/read_gate_check.sv
 
 .PHONY: check-lockstep
 
-check-lockstep:
-	@rm -rf $(LOCKSTEP_LOGS) && mkdir -p $(LOCKSTEP_LOGS)
-	@test -n "$(LOCKSTEP_RUNS)" || { echo "FAIL design.json names no bench runs"; exit 1; }
-	@test -z "$(filter-out +test=%,$(LOCKSTEP_PLUSARGS))" \
-	  || { echo "FAIL bench runs not of the form +test=NAME: $(filter-out +test=%,$(LOCKSTEP_PLUSARGS))"; exit 1; }
-	@cases=$$(grep -oE '^\s*"\w+":' tb/masthead_enc_tb.sv | tr -d ' ":' | sort | xargs); \
-	  runs=$$(printf '%s\n' $(LOCKSTEP_RUNS) | sort | xargs); \
-	  [ "$$cases" = "$$runs" ] || { echo "FAIL the bench's runs ($$cases) are not those of design.json ($$runs)"; exit 1; }
-	@python3 checks/lockstep/reference.py --commit $(LOCKSTEP_COMMIT) --out $(LOCKSTEP_BUILD)/reference
-	@mkdir -p $(LOCKSTEP_LOGS)/rtl && cp $(patsubst rtl/%,$(LOCKSTEP_RTL)/%,$(RTL_FILES)) $(LOCKSTEP_LOGS)/rtl/
-	@cd $(LOCKSTEP_LOGS)/rtl && sha256sum $(notdir $(RTL_FILES)) > ../rtl.sha256
+check-lockstep: eco-source
+	@rm -rf $(LOCKSTEP_LOGS) && mkdir -p $(LOCKSTEP_LOGS)/rtl $(LOCKSTEP_LOGS)/tb
+	@test -s $(LOCKSTEP_DESIGN) || { echo "FAIL no design file $(LOCKSTEP_DESIGN)"; exit 1; }
+	@test -n "$(LOCKSTEP_ALL_RUNS)" || { echo "FAIL $(LOCKSTEP_DESIGN) names no bench runs"; exit 1; }
+	@for entry in $(LOCKSTEP_ENTRIES); do echo "$$entry" | grep -qE '^\+test=\w+(,\+then=\w+)*$$' \
+	  || { echo "FAIL bench run not of the form +test=NAME [+then=NAME]: $$entry" | tr , ' '; exit 1; }; done
+	@test -n "$(LOCKSTEP_RUNS)" && test -z "$(filter-out $(LOCKSTEP_ALL_RUNS),$(LOCKSTEP_RUNS))" \
+	  || { echo "FAIL LOCKSTEP_RUNS ($(LOCKSTEP_RUNS)) are not runs of $(LOCKSTEP_DESIGN)"; exit 1; }
+	@test "$(LOCKSTEP_BENCH_INCLUDES)" = "$(LOCKSTEP_BENCH_DIR)" \
+	  || { echo "FAIL the bench's files ($(LOCKSTEP_BENCH_DIR)) and includes ($(LOCKSTEP_BENCH_INCLUDES)) are not one folder"; exit 1; }
+	@if [ -n "$(LOCKSTEP_MUTANT)" ]; then \
+	  rm -rf $(LOCKSTEP_MUTANT_DIR) && mkdir -p $(LOCKSTEP_MUTANT_DIR)/rtl \
+	  && cp $(addprefix $(LOCKSTEP_RTL)/,$(notdir $(LOCKSTEP_RTL_FILES))) $(LOCKSTEP_MUTANT_DIR)/rtl/ \
+	  && patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(LOCKSTEP_MUTANT_DIR) < "$(LOCKSTEP_MUTANT)" \
+	  || { echo "FAIL $(LOCKSTEP_MUTANT) does not apply to $(LOCKSTEP_RTL)"; exit 1; }; fi
+	@cp $(addprefix $(LOCKSTEP_DUT_RTL)/,$(notdir $(LOCKSTEP_RTL_FILES))) $(LOCKSTEP_LOGS)/rtl/
+	@cp $(wildcard $(LOCKSTEP_BENCH_DIR)/*.sv $(LOCKSTEP_BENCH_DIR)/*.svh) $(LOCKSTEP_LOGS)/tb/
+	@cd $(LOCKSTEP_LOGS) && sha256sum rtl/* tb/* > sources.sha256
+	@cases=$$(grep -oE '^\s*"\w+":' $(LOCKSTEP_LOGS)/tb/$(LOCKSTEP_BENCH_TOP).sv | tr -d ' ":' | sort -u | xargs); \
+	  runs=$$(printf '%s\n' $(LOCKSTEP_ALL_RUNS) | tr + '\n' | sort -u | xargs); \
+	  [ -n "$$cases" ] && [ "$$cases" = "$$runs" ] \
+	  || { echo "FAIL the bench's runs ($$cases) are not those of $(LOCKSTEP_DESIGN) ($$runs)"; exit 1; }
+	@python3 checks/lockstep/reference.py --commit $(LOCKSTEP_COMMIT) --out $(LOCKSTEP_LOGS)/reference
 	@printf '%s\n' $(LOCKSTEP_RUNS) | xargs -P $(LOCKSTEP_JOBS) -I {} bash -c 'start=$$(date +%s%N); \
-	  $(LOCKSTEP_SIM) +test={} > $(LOCKSTEP_LOGS)/{}.log 2>&1; code=$$?; \
+	  $(LOCKSTEP_SIM) +test=$$(echo {} | sed "s/+/ +then=/g") > $(LOCKSTEP_LOGS)/{}.log 2>&1; code=$$?; \
 	  echo "$$code $$(( ($$(date +%s%N) - start) / 1000000 ))" > $(LOCKSTEP_LOGS)/{}.status'
 	@status=0; failed=0; for run in $(LOCKSTEP_RUNS); do \
 	  log=$(LOCKSTEP_LOGS)/$$run.log; \
@@ -180,9 +223,10 @@ check-lockstep:
 	  grep -q '^LOCKSTEP PASS' $$log || problems="$$problems, no lockstep pass line"; \
 	  if [ -z "$$problems" ]; then \
 	    echo "PASS $$run: $$(sed -n 's/^LOCKSTEP PASS //p' $$log), $$seconds s"; \
+	    sed -n 's/^LOCKSTEP INFO \(BIST command\)/  \1/p' $$log; \
 	  else \
 	    echo "FAIL $$run: $${problems#, }, $$seconds s, log $$log"; \
-	    { grep -m 8 -E 'FAIL|error|fatal|Error|Fatal|ERROR|FATAL' $$log || tail -n 5 $$log; } | sed 's/^/  /'; \
+	    { grep -m 8 -E 'FAIL|error|fatal|Error|Fatal|ERROR|FATAL|LOCKSTEP INFO BIST' $$log || tail -n 5 $$log; } | sed 's/^/  /'; \
 	    status=1; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
