@@ -155,6 +155,60 @@ The order between strips is free. ``m_axis_tlast`` marks the last word of a tile
 unused bytes are 0xFF. ``m_axis_tvalid`` stays high until the word is taken. A core reset
 drops every word not yet taken, and the tiles in flight are lost.
 
+Memory BIST
+-----------
+
+A write of ``BIST_START`` tests all 16 macros through their BIST ports. The core takes the
+start, holds ``s_axis_tready`` low from the end of the current frame, and lets the strips save
+their last tiles. It then runs the strips' March C- engines in four groups, one group after
+another. Group g holds strips g and 7 - g. The cycles count from the first start pulse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - strips
+     - ``BIST_RESULT`` bits
+     - start pulse
+     - done flags
+   * - 0
+     - 0 and 7
+     - 0, 1, 14, 15
+     - 0
+     - 5,130
+   * - 1
+     - 1 and 6
+     - 2, 3, 12, 13
+     - 5,131
+     - 10,261
+   * - 2
+     - 2 and 5
+     - 4, 5, 10, 11
+     - 10,262
+     - 15,392
+   * - 3
+     - 3 and 4
+     - 6, 7, 8, 9
+     - 15,393
+     - 20,523
+
+The BIST enable of each macro is high for 5,125 cycles of its group, and no other macro is in
+BIST meanwhile. A group starts only after both done flags of the group before it have been
+seen set, and the flags of a group's run in an earlier command cannot end it. ``BIST_DONE``
+rises 20,525 cycles after the first start pulse, with one fail bit per macro from this
+command. The input is released with it. Release 1.2 ran all 16 macros at once, and
+``BIST_DONE`` rose 5,132 cycles after the start pulse.
+
+The input is held for the drain, the BIST and the restart. In the testbench's
+``bist_midframe`` run the hold was 20,909 cycles, and in its ``bist_schedule`` run, which
+starts from an idle core, 20,528 (sign-off's bench check of the patched RTL,
+``eco_bench_check``). The hold stays within one frame time of 32,800 cycles while the last
+tiles of the frame stay within 0.8 decisions per count. A slower last tile or back-pressure on
+the output stream lengthens the drain, as it did in release 1.2.
+
+A core reset between two groups cancels the command. No later group starts, ``BIST_DONE``
+stays 0 and ``BIST_RESULT`` reads 0.
+
 Register clock
 --------------
 
@@ -347,6 +401,11 @@ Requests that meet
    * - ``BIST_START`` in mid-frame
      - pending; the input stops at the end of the frame, the strips drain, the BIST runs,
        and the input resumes with ``BIST_DONE`` set
+   * - ``BIST_START`` while a BIST runs
+     - held in ``CONTROL`` and taken when the BIST ends. ``BIST_DONE`` is set for one cycle
+       and the input is released for that cycle, in which a frame's first beat is taken
+       and completed first; otherwise the second BIST starts two cycles after the first
+       ends, with ``BIST_DONE`` cleared
    * - ``STATS_CLEAR`` in mid-frame
      - takes effect at the next start of frame; ``CLEAR_FRAME`` gets that frame's number
    * - a command written while the core is in reset

@@ -32,7 +32,7 @@
  
      phase = "one faulty read in every macro";
      for (int m = 0; m < 16; m++) begin
-@@ -1439,6 +1446,194 @@
+@@ -1439,6 +1446,293 @@
      read_expect(BIST_RESULT_ADDRESS, 16'(1) << STUCK_STATE_MEMORY);
    endtask
  
@@ -43,19 +43,24 @@
 +  localparam int BIST_MACROS_AT_ONCE = 4;      // one group, two strips
 +  localparam int ENABLE_CYCLES = 5125;         // 5,120 operations, two idle cycles before and three after
 +  localparam int START_TO_ENABLE = 4;          // group start pulse to the rise of its enables at the probes
++  localparam int CFG_RESET_FAULT = 14;         // tile buffer of strip 7, in the first group
++  localparam int HELD_FAULT = 2;               // tile buffer of strip 1, in group 1
 +  localparam int SCHEDULE_FAULT = 7;           // state memory of strip 3, in the last group
 +
 +  bit        schedule_watch = 1'b0;
 +  bit        schedule_cancelled = 1'b0;
++  bit        start_held = 1'b0;                // a BIST_START written while the command runs
 +  bit [15:0] in_bist = '0;
 +  bit [15:0] tested = '0;
 +  int        current_group = -1;
 +  longint    group_rise [BIST_GROUPS] = '{default: 0};
++  longint    ended_rise [BIST_GROUPS] = '{default: 0};   // group starts of the command before the held one
 +  longint    enable_rise [16] = '{default: 0};
 +  int        forced_seen [16] = '{default: 0};
 +  bit        ready_seen = 1'b1;
 +  longint    hold_start = 0;
 +  longint    hold_end = 0;
++  int        releases = 0;                     // rises of s_axis_tready
 +
 +  function automatic int group_of(input int macro);
 +    return macro / 2 < BIST_GROUPS ? macro / 2 : 7 - macro / 2;
@@ -63,6 +68,13 @@
 +
 +  function automatic bit [15:0] group_macros(input int group);
 +    return (16'b11 << 2 * group) | (16'b11 << 2 * (7 - group));
++  endfunction
++
++  function automatic bit [15:0] rising_enables();
++    bit [15:0] rising = '0;
++    for (int m = 0; m < 16; m++)
++      rising[m] = !in_bist[m] && macro_faults::forced_reads[m] != -1;
++    return rising;
 +  endfunction
 +
 +  always @(negedge clk_core)
@@ -83,10 +95,12 @@
 +
 +    // INPUT HOLD
 +    if (s_axis_tready !== ready_seen) begin
-+      if (s_axis_tready === 1'b0)
++      if (s_axis_tready === 1'b0) begin
 +        hold_start = cycle;
-+      else
++      end else begin
 +        hold_end = cycle;
++        releases++;
++      end
 +      ready_seen = s_axis_tready;
 +    end
 +
@@ -103,6 +117,15 @@
 +        in_bist[m] = 1'b0;
 +        tested[m] = 1'b1;
 +      end
++
++    // HELD START
++    // Only a start held from the command before may begin again once all 16 macros are tested
++    if (start_held && tested == '1 && in_bist == '0 && rising_enables() != '0) begin
++      ended_rise = group_rise;
++      tested = '0;
++      current_group = -1;
++      start_held = 0;
++    end
 +
 +    // START OF A MACRO TEST
 +    for (int m = 0; m < 16; m++)
@@ -139,14 +162,34 @@
 +                     group_macros(current_group)));
 +  endtask
 +
-+  task automatic schedule_command(input int number, input bit [15:0] expected);
-+    bit [31:0] status;
-+    bit [31:0] expected_status;
-+    longint command_cycles;
++  task automatic schedule_start();
 +    tested = '0;
 +    current_group = -1;
 +    axil_write(CONTROL_ADDRESS, BIST_START);
 +    live.request_clear();
++  endtask
++
++  task automatic wait_group(input int group);
++    longint limit;
++    limit = cycle + BIST_COMMAND_CYCLES;
++    while (current_group != group) begin
++      if (cycle > limit)
++        fail($sformatf("group %0d not started within %0d cycles", group, BIST_COMMAND_CYCLES));
++      @(posedge clk_core);
++    end
++  endtask
++
++  task automatic forced_expect();
++    for (int m = 0; m < 16; m++)
++      if (forced_seen[m] != (macro_faults::armed[m] ? macro_faults::last_read[m] - macro_faults::first_read[m] + 1 : 0))
++        fail($sformatf("macro %0d had %0d reads forced", m, forced_seen[m]));
++    macro_faults::armed = '0;
++  endtask
++
++  task automatic schedule_end(input int number, input bit [15:0] expected);
++    bit [31:0] status;
++    bit [31:0] expected_status;
++    longint command_cycles;
 +    status = BIST_PENDING;
 +    while (status & (BIST_PENDING | BIST_BUSY)) begin
 +      axil_read(STATUS_ADDRESS, status);
@@ -164,20 +207,17 @@
 +    if ((status & (BIST_DONE | BIST_FAIL)) != expected_status)
 +      fail($sformatf("STATUS %h after command %0d, expected %h", status, number, expected_status));
 +    read_expect(BIST_RESULT_ADDRESS, expected);
-+    for (int m = 0; m < 16; m++)
-+      if (forced_seen[m] != (macro_faults::armed[m] ? macro_faults::last_read[m] - macro_faults::first_read[m] + 1 : 0))
-+        fail($sformatf("macro %0d had %0d reads forced", m, forced_seen[m]));
-+    macro_faults::armed = '0;
++    forced_expect();
 +
 +    // s_axis_tready rises in the cycle after BIST_DONE
-+    if (hold_end <= group_rise[BIST_GROUPS - 1] || hold_start >= group_rise[0])
-+      fail("no input hold around the BIST");
-+    if (hold_end - hold_start > FRAME_CYCLE_BOUND)
-+      fail($sformatf("input held for %0d cycles, bound %0d", hold_end - hold_start, FRAME_CYCLE_BOUND));
 +    command_cycles = hold_end - 1 - (group_rise[0] - START_TO_ENABLE);
 +    $display("INFO bist_schedule: command %0d, groups start at +0 +%0d +%0d +%0d, BIST_DONE at +%0d, input held %0d cycles",
 +             number, group_rise[1] - group_rise[0], group_rise[2] - group_rise[0], group_rise[3] - group_rise[0],
 +             command_cycles, hold_end - hold_start);
++    if (hold_end <= group_rise[BIST_GROUPS - 1] || hold_start >= group_rise[0])
++      fail("no input hold around the BIST");
++    if (hold_end - hold_start > FRAME_CYCLE_BOUND)
++      fail($sformatf("input held for %0d cycles, bound %0d", hold_end - hold_start, FRAME_CYCLE_BOUND));
 +    if (command_cycles != BIST_COMMAND_CYCLES)
 +      fail($sformatf("command %0d took %0d cycles from its first start pulse to BIST_DONE, expected %0d", number,
 +                     command_cycles, BIST_COMMAND_CYCLES));
@@ -187,7 +227,11 @@
 +  // also clears every engine's done flag.
 +  task automatic run_bist_schedule();
 +    bit [31:0] expected;
-+    watchdog_cycles = cycle + 50000;
++    longint second_hold_start;
++    longint second_done;
++    longint beats_before;
++    int releases_before;
++    watchdog_cycles = cycle + 4 * BIST_COMMAND_CYCLES;   // three commands and the cancelled one
 +    phase = "core reset before the schedule";
 +    pulse_core_reset(8);
 +    for (int m = 0; m < 16; m++) begin
@@ -195,22 +239,77 @@
 +      macro_faults::reads[m] = -1;
 +    end
 +    schedule_watch = 1;
-+
-+    phase = "first command";
-+    schedule_command(1, 0);
-+
-+    // Every engine's done flag is still set from the first command
-+    phase = "second command, fault in group 3";
 +    expected = macro_faults::march_read_data(macro_faults::BIST_READS);
++
++    // The core's BIST goes on through a cfg reset. BIST_FAIL is left out of the status read,
++    // since BIST_RESULT is defined only with BIST_DONE, and so is CLEAR_PENDING, since the
++    // interface does not say whether a clear raised before the core reset of the run survives it.
++    phase = "first command, cfg reset from group 1 to group 2";
++    arm_fault(CFG_RESET_FAULT, 5, ~expected[5], macro_faults::BIST_READS, macro_faults::BIST_READS);
++    schedule_start();
++    wait_group(1);
++    wait_cycles(100);
++    assert_cfg_reset();
++    wait_group(2);
++    wait_cycles(100);
++    release_cfg_reset();
++    read_expect(ID_ADDRESS, ID_VALUE);
++    read_expect(CONTROL_ADDRESS, 0);
++    read_expect(STATUS_ADDRESS, BUSY | BIST_BUSY, ~(CLEAR_PENDING | BIST_FAIL));
++    schedule_end(1, 16'(1) << CFG_RESET_FAULT);
++
++    // Every engine's done flag is still set from the command before. The held start clears
++    // BIST_DONE of the second command at once, and no clk_cfg edge is given at which it can be
++    // read, so that command's result is checked at the macros and through the third command's
++    // BIST_RESULT.
++    phase = "second command, BIST_START written in group 2";
++    arm_fault(HELD_FAULT, 30, ~expected[30], macro_faults::BIST_READS, macro_faults::BIST_READS);
++    schedule_start();
++    wait_group(2);
++    start_held = 1;
++    second_hold_start = hold_start;
++    releases_before = releases;
++    beats_before = beats_accepted;
++    axil_write(CONTROL_ADDRESS, BIST_START);
++    live.request_clear();
++    read_expect(CONTROL_ADDRESS, BIST_START);
++    read_expect(STATUS_ADDRESS, BUSY | CLEAR_PENDING | BIST_PENDING | BIST_BUSY, ~BIST_FAIL);
++    while (start_held)
++      @(posedge clk_core);
++    phase = "end of command 2";
++    forced_expect();
++
++    // HAND-OVER
++    // BIST_DONE of command 2 is set for one cycle, 20,525 cycles after its first start pulse.
++    // With no beat offered, the input is released in the next cycle only, as at the end of
++    // commands 1 and 3, and the held start pulses the cycle after that.
++    second_done = ended_rise[0] - START_TO_ENABLE + BIST_COMMAND_CYCLES;
++    $display("INFO bist_schedule: command 2, groups start at +0 +%0d +%0d +%0d, input released at +%0d, held again at +%0d, command 3 starts at +%0d",
++             ended_rise[1] - ended_rise[0], ended_rise[2] - ended_rise[0], ended_rise[3] - ended_rise[0],
++             hold_end - (ended_rise[0] - START_TO_ENABLE), hold_start - (ended_rise[0] - START_TO_ENABLE),
++             group_rise[0] - ended_rise[0]);
++    if (beats_accepted != beats_before)
++      fail("beat taken at the hand-over, which the run does not cover");
++    if (second_hold_start >= ended_rise[0])
++      fail("no input hold around the BIST");
++    if (releases - releases_before != 1)
++      fail($sformatf("input released %0d times between the held BIST_START and command 3, expected once",
++                     releases - releases_before));
++    if (hold_end != second_done + 1 || hold_start != second_done + 2)
++      fail($sformatf("input released from cycle %0d to %0d, expected in cycle %0d only", hold_end, hold_start,
++                     second_done + 1));
++    if (group_rise[0] - START_TO_ENABLE != second_done + 2)
++      fail($sformatf("command 3 started %0d cycles after BIST_DONE of command 2, expected 2",
++                     group_rise[0] - START_TO_ENABLE - second_done));
++    read_expect(CONTROL_ADDRESS, 0);
++
++    phase = "third command, from the held start, fault in group 3";
 +    arm_fault(SCHEDULE_FAULT, 19, ~expected[19], macro_faults::BIST_READS, macro_faults::BIST_READS);
-+    schedule_command(2, 16'(1) << SCHEDULE_FAULT);
++    schedule_end(3, 16'(1) << SCHEDULE_FAULT);
 +
 +    // Reset in the gap between groups 0 and 1, where the next group would start within six cycles
 +    phase = "core reset between groups";
-+    tested = '0;
-+    current_group = -1;
-+    axil_write(CONTROL_ADDRESS, BIST_START);
-+    live.request_clear();
++    schedule_start();
 +    while (current_group != 0 || in_bist != '0)
 +      @(posedge clk_core);
 +    schedule_cancelled = 1;
@@ -227,7 +326,7 @@
    // MAIN
    initial begin
      int seed;
-@@ -1469,8 +1664,16 @@
+@@ -1469,8 +1763,16 @@
        "vectors":        run_vectors();
        "both_resets":    run_both_resets();
        "bist_fault":     run_bist_fault();
