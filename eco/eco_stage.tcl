@@ -4,6 +4,7 @@ set eco_dir $::env(ECO_FLOW)
 
 read_corner_libraries
 read_db $build_dir/final.odb
+set build_dir $eco_dir
 read_repair_constraints
 set_wire_parasitics
 set_dont_use $dont_use_cells
@@ -518,25 +519,16 @@ foreach inst $new_registers {
   place_near $inst $x $y
 }
 
-# A logic cell goes next to the mean place of its loads, so that a cone sits by the register it
-# feeds and each of its inputs crosses the block once. The cells were made drivers first, so in
-# reverse every load is placed before its driver.
-foreach inst [lreverse $new_cells] {
-  set points {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [loads [$iterm getNet]] {
-      if {[[$load getInst] isPlaced]} {
-        lappend points [center [$load getInst]]
-      }
-    }
-  }
-  if {[llength $points] == 0} {
-    set points [list [dict get $position [$inst getName]]]
-  }
-  lassign [mean $points] x y
+# Logic cells take their places from the same rounds, those with the most placed neighbours
+# first. A cone then lies along the way from its sources to its register, where a cell at the
+# mean place of its loads alone made a path cross the block several times.
+set order {}
+foreach inst $new_cells {
+  lappend order [list $inst [llength [lindex [dict get $neighbours [$inst getName]] 0]]]
+}
+foreach entry [lsort -integer -decreasing -index 1 $order] {
+  set inst [lindex $entry 0]
+  lassign [dict get $position [$inst getName]] x y
   place_near $inst $x $y
 }
 
@@ -695,38 +687,30 @@ global_route -end_incremental
 puts "eco: [dict size $touched_nets] nets touched by the change"
 
 # REPAIR OF THE CHANGED PATHS
-# The repairs work on global routes, like those before the routed ECO of the frozen flow, so
-# setup takes that flow's margin for them, not the routed ECO's.
-# Every start cell and every untouched net is held, and the start cells are locked in place,
-# so that the repairs reach only the paths through the change. A new cell that a repair adds,
-# resizes or moves is put on free sites again.
+# The first repairs work on global routes, whose estimates read the sequencer's new long nets
+# 0.9 ns better than their routed wires did (+0.62 against -0.26 ns), so setup repair aims 1.0
+# ns beyond zero there. The routed rounds aim at the routed ECO's margin of the frozen flow.
+# Cells stay where they are in the repairs on global routes, since a start cell may not move
+# and a new cell must go on fill sites; those that a repair adds or resizes are put on free
+# sites after it, and a second round mends what that cost.
+set eco_global_setup_margin 1.0
+set eco_routed_setup_margin $eco_setup_margin
+# The repairs reach a few hundred cells, so area weighs next to nothing against slack.
+set_opt_config -area_per_period 30 -effort high
+
+# Every start cell and every untouched net is held in each round, and the start cells are
+# locked in place, so that the repairs reach only the paths through the change.
 estimate_parasitics -global_routing
 report_checks -path_delay max -slack_max 0 -group_path_count 10 -format full_clock_expanded -digits 3 -fields {fanout cap slew} > $eco_dir/placed_timing.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 >> $eco_dir/placed_timing.rpt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 if {[catch {check_placement -verbose -report_file_name $eco_dir/placed_check.rpt} message]} {
-  puts "eco: placement check after the change: $message"
+  error "eco: placement check after the change: $message, see $eco_dir/placed_check.rpt"
 }
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
   write_def $eco_dir/placed.def
   exit
-}
-set start_status [dict create]
-foreach inst [$block getInsts] {
-  if {[dict exists $start_cells [$inst getName]]} {
-    dict set start_status [$inst getName] [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-    if {![is_fill $inst]} {
-      $inst setDoNotTouch 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {![dict exists $touched_nets [$net getName]] || [dict exists $held_nets [$net getName]] \
-        || [$net getSigType] ne "SIGNAL"} {
-    $net setDoNotTouch 1
-  }
 }
 proc new_insts {} {
   set result {}
@@ -751,38 +735,86 @@ foreach inst [new_insts] {
   dict set classified [$inst getName] 1
 }
 
-global_route -start_incremental
-repair_design
-classify_new "repair buffer" "slew, load or fanout of a changed net"
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves -skip_placing_again
-classify_new "repair buffer" "setup of a changed path"
-repair_timing -hold -hold_margin $eco_hold_margin -skip_cell_moves -skip_placing_again
-classify_new "hold buffer" "hold of a changed path"
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-  if {[dict exists $start_status [$inst getName]]} {
-    $inst setPlacementStatus [dict get $start_status [$inst getName]]
+proc repair_round {round estimate} {
+  # held: start cells and untouched nets
+  set open_nets $::touched_nets
+  foreach inst [new_insts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set open_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set status [dict create]
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::start_cells [$inst getName]]} {
+      dict set status [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+      if {![is_fill $inst]} {
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    if {![dict exists $open_nets [$net getName]] || [dict exists $::held_nets [$net getName]] \
+          || [$net getSigType] ne "SIGNAL"} {
+      $net setDoNotTouch 1
+    }
+  }
+
+  global_route -start_incremental
+  if {$estimate} {
+    estimate_parasitics -global_routing
+  }
+  repair_design
+  classify_new "repair buffer" "slew, load or fanout of a changed net"
+  # On routed wires a few new cells may move towards their paths, and are put on free sites
+  # again below; on global routes their moves were too many to keep.
+  if {$estimate} {
+    repair_timing -setup -setup_margin $::eco_global_setup_margin -skip_cell_moves -skip_placing_again
+  } else {
+    repair_timing -setup -setup_margin $::eco_routed_setup_margin -skip_placing_again
+  }
+  classify_new "repair buffer" "setup of a changed path"
+  repair_timing -hold -hold_margin $::eco_hold_margin -skip_cell_moves -skip_placing_again
+  classify_new "hold buffer" "hold of a changed path"
+  foreach inst [$::block getInsts] {
+    $inst setDoNotTouch 0
+    if {[dict exists $status [$inst getName]]} {
+      $inst setPlacementStatus [dict get $status [$inst getName]]
+    }
+  }
+  foreach net [$::block getNets] {
+    $net setDoNotTouch 0
+  }
+
+  # cells that a repair added or resized
+  set moved {}
+  foreach inst [new_insts] {
+    if {![in_place $inst]} {
+      unplace $inst
+      lappend moved $inst
+    }
+  }
+  foreach inst $moved {
+    lassign [center $inst] x y
+    place_near $inst $x $y
+  }
+  puts "eco: repair round $round put [llength $moved] added or resized cells on free sites"
+  if {[catch {check_placement -verbose -report_file_name $::eco_dir/repaired_check.rpt} message]} {
+    error "eco: placement check after repair round $round: $message, see $::eco_dir/repaired_check.rpt"
+  }
+  global_connect
+  global_route -end_incremental
+  if {$estimate} {
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
   }
 }
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
-set moved_again {}
-foreach inst [new_insts] {
-  if {![in_place $inst]} {
-    unplace $inst
-    lappend moved_again $inst
-  }
-}
-foreach inst $moved_again {
-  lassign [center $inst] x y
-  place_near $inst $x $y
-}
-puts "eco: [llength $moved_again] cells that the repairs added or resized put on free sites"
-if {[catch {check_placement -verbose -report_file_name $eco_dir/repaired_check.rpt} message]} {
-  write_db $eco_dir/repaired.odb
-  error "eco: placement check after the repairs: $message, see $eco_dir/repaired_check.rpt"
-}
+
+repair_round 1 1
+repair_round 2 1
 if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repaired"} {
   write_db $eco_dir/repaired.odb
   exit
@@ -792,14 +824,49 @@ report_checks -path_delay max -slack_max 0 -group_path_count 10 -format full_clo
   -fields {fanout cap slew} > $eco_dir/repaired_timing.rpt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-global_connect
-global_route -end_incremental
 
 # DETAILED ROUTE
 detailed_route -output_drc $eco_dir/eco_drc.rpt \
   -bottom_routing_layer $signal_layer_min \
   -top_routing_layer $signal_layer_max \
   -verbose 1
+# ROUTED REPAIR
+# The global routes' estimates read the sequencer's long nets up to 0.5 ns better than the
+# routed wires, so the changed paths are repaired once more on the extracted wires, and the
+# nets that this changes are routed again. Each corner is extracted with sign-off's wire
+# capacitance for it (flow/corners.tcl).
+source $flow_dir/corners.tcl
+proc extract_corners {name} {
+  foreach corner {slow fast} {
+    set rules $::eco_dir/rcx_$corner.rules
+    write_corner_rules $rules [dict get $::wire_cap_scale $corner]
+    extract_parasitics -ext_model_file $rules
+    write_spef $::eco_dir/${name}_$corner.spef
+    read_spef -corner $corner $::eco_dir/${name}_$corner.spef
+  }
+}
+extract_corners eco_routed
+write_timing_report $eco_dir/routed_timing.rpt 10 10
+
+# Rounds go on while setup misses and the last round gained.
+set round 3
+set last_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+while {$round <= 5 && $last_setup < 0} {
+  repair_round $round 0
+  detailed_route -output_drc $eco_dir/eco_drc.rpt \
+    -bottom_routing_layer $signal_layer_min \
+    -top_routing_layer $signal_layer_max \
+    -verbose 1
+  extract_corners eco_routed
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts [format "eco: routed round %d, setup %.3f ns" $round $setup]
+  if {$setup < $last_setup + 0.01} {
+    break
+  }
+  set last_setup $setup
+  incr round
+}
+
 set antenna_nets [check_antennas -report_file $eco_dir/eco_antennas.rpt]
 puts "eco: $antenna_nets antenna violations after routing"
 classify_new "antenna diode" "antenna rule on a new wire"
@@ -820,7 +887,6 @@ foreach inst [$block getInsts] {
 }
 
 # VIEWS
-set build_dir $eco_dir
 save_stage final
 write_verilog -remove_cells $fill_cells $eco_dir/final.v
 set out [open $eco_dir/rerouted_nets.txt w]
@@ -843,5 +909,5 @@ foreach row $change_rows {
 }
 close $out
 
-extract_for_timing final
+extract_corners final
 write_timing_report $eco_dir/final_timing.rpt 10 10
