@@ -60,17 +60,29 @@ check-taps:
 	  --tech-lef $(CHECK_TECH_LEF) --currents $(GRID_CURRENTS) --power-factor $(GRID_POWER_FACTOR) --output $(HANDOFF_TAPS))
 
 # Peak load
-# The same two checks on the run that make power-peak names in POWER_PEAK_ENV as the one of
-# the highest power, with that run's layout. Their logs and tap table go to a folder of their
-# own, so the hand-off's table stays that of the sign-off run.
+# The same two checks on every run that make power-peak lists in POWER_PEAK_ENV, each at 1.25
+# times its own power and on its own layout. Their logs and tap tables go to a folder of each
+# run, so the hand-off's table stays that of the sign-off run. make power-summary then names
+# the worst item and pin over all runs.
 GRID_PEAK_BUILD := $(CHECK_BUILD)/peak
 .PHONY: check-current-peak check-taps-peak
 
+# The bench of the power runs' design file (POWER_DESIGN, set by the Makefile) for make
+# power-window, which adds the RTL or a netlist.
+POWER_WINDOW_SIM = poppy sim --top $(POWER_BENCH_TOP) --threads $(THREADS) -nospecify \
+  $(addprefix -I,$(POWER_BENCH_INCLUDES)) +period_ns=$(POWER_PERIOD) -v $(CELL_MODELS) $(POWER_BENCH_FILES) \
+  $(BENCH_MACRO_MODELS)
+
 check-current-peak check-taps-peak:
-	@test -s "$(POWER_PEAK_ENV)" || { echo "FAIL no peak run in $(POWER_PEAK_ENV): run make power-peak"; exit 1; }
-	@. ./$(POWER_PEAK_ENV) && echo "peak run $$peak_name: $$peak_currents on $$peak_def" \
-	  && $(MAKE) --no-print-directory $(@:-peak=) GRID_CURRENTS=$$peak_currents GRID_DEF=$$peak_def \
-	  CHECK_BUILD=$(GRID_PEAK_BUILD)/$$peak_name HANDOFF_TAPS=$(GRID_PEAK_BUILD)/$$peak_name/tap_current.txt
+	@test -s "$(POWER_PEAK_ENV)" || { echo "FAIL no runs in $(POWER_PEAK_ENV): run make power-peak"; exit 1; }
+	@. ./$(POWER_PEAK_ENV) && test -n "$$runs" || { echo "FAIL $(POWER_PEAK_ENV) names no runs"; exit 1; }; \
+	  status=0; for name in $$runs; do \
+	    eval "currents=\$$currents_$$name layout=\$$def_$$name"; \
+	    rm -f $(addprefix $(GRID_PEAK_BUILD)/$$name/,$(if $(filter check-current-peak,$@),current_density.log,tap_current.log tap_current.txt)); \
+	    echo "run $$name: $$currents on $$layout"; \
+	    $(MAKE) --no-print-directory $(@:-peak=) GRID_CURRENTS=$$currents GRID_DEF=$$layout \
+	      CHECK_BUILD=$(GRID_PEAK_BUILD)/$$name HANDOFF_TAPS=$(GRID_PEAK_BUILD)/$$name/tap_current.txt || status=1; \
+	  done; exit $$status
 
 # HAND-OFF VIEWS
 # The views of HANDOFF_DIR are held to the routed database, and no stage is rebuilt for them.
