@@ -11,6 +11,7 @@ import tomllib
 POWER_FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "macro_power_mw"]
 DROP_ITEM = re.compile(r"^drop/(\S+)$")
 DROP_TEXT = re.compile(r"^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV\b")
+RUN_NAME = re.compile(r"^[A-Za-z][A-Za-z0-9_]*$")
 
 
 class PeakError(Exception):
@@ -111,15 +112,28 @@ def main():
     parser = argparse.ArgumentParser(description="Peak power and drop among the power runs of one layout.")
     parser.add_argument("--run", nargs=3, action="append", required=True, metavar=("NAME", "CONFIG", "FOLDER"),
                         help="a run's name, generated configuration and sign-off output folder")
+    parser.add_argument("--typical", help="run of the typical frame, which the bounded runs must not exceed")
+    parser.add_argument("--bounded", action="append", default=[], help="a run that may draw no more than the typical one")
     parser.add_argument("--period-ns", type=float, required=True, help="clk_core period of the runs")
+    parser.add_argument("--power-factor", type=float, required=True, help="load over the largest power for the drop")
     parser.add_argument("--output", required=True, help="reStructuredText table")
-    parser.add_argument("--env", required=True, help="shell assignments naming the peak run")
+    parser.add_argument("--env", required=True, help="shell assignments naming each run and the peak run")
+    parser.add_argument("--json", required=True, help="the runs' figures for make power-summary")
     arguments = parser.parse_args()
 
-    for path in (arguments.output, arguments.env):
+    for path in (arguments.output, arguments.env, arguments.json):
         if os.path.exists(path):
             os.remove(path)
     try:
+        names = [name for name, _, _ in arguments.run]
+        for name in names:
+            if not RUN_NAME.match(name) or names.count(name) > 1:
+                raise PeakError(f"run name {name!r} is not a unique word of letters, digits and underscores")
+        if arguments.bounded and arguments.typical is None:
+            raise PeakError("bounded runs are given without a typical run")
+        for name in ([arguments.typical] if arguments.typical else []) + arguments.bounded:
+            if name not in names:
+                raise PeakError(f"no run {name} among {', '.join(names)}")
         runs = [read_run(name, config, folder, arguments.period_ns) for name, config, folder in arguments.run]
         layouts = sorted(set(run["layout"] for run in runs))
         if len(layouts) != 1:
@@ -133,7 +147,10 @@ def main():
         print(f"FAIL {error}")
         return 1
 
+    by_name = {run["name"]: run for run in runs}
     peak = max(runs, key=lambda run: run["values"]["power_mw"])
+    factor = arguments.power_factor
+    failures = []
 
     # TABLE
     header = ["run", "workload"] + POWER_FIGURES + [f"drop/{net} %" for net in nets] + ["power", "ir"]
@@ -147,6 +164,36 @@ def main():
                     + [f"{run['drops'][net][0]:.3f}" for net in nets]
                     + [run["status"]["power"], run["status"]["ir"]])
     limits = sorted(set(drop[2] for run in runs for drop in run["drops"].values()))
+
+    # DROP AT THE SCALED PEAK
+    # The static solution is linear in the load, so the drop at a multiple of the power is that
+    # multiple of sign-off's figure.
+    scaled = []
+    for net in nets:
+        drop, _, limit = peak["drops"][net]
+        scaled.append(f"{net} {factor * drop:.3f} %")
+        if drop > limit:
+            failures.append(f"{net} drops {factor * drop:.3f} % at {factor:g} times the peak, above {factor * limit:g} %")
+    drop_line = (f"Drop at {factor:g} times the largest power ({peak['name']}, {factor * peak['values']['power_mw']:.3f} mW): "
+                 f"{', '.join(scaled)}, against {', '.join(f'{factor * limit:g}' for limit in limits)} % "
+                 f"(sign-off's limit scaled alike).")
+
+    # TARGET
+    target_line = None
+    if arguments.bounded:
+        typical = by_name[arguments.typical]
+        ceiling = typical["values"]["power_mw"]
+        highest = max((by_name[name] for name in arguments.bounded), key=lambda run: run["values"]["power_mw"])
+        over = [name for name in arguments.bounded if by_name[name]["values"]["power_mw"] > ceiling]
+        verdict = "met" if not over else f"not met by {', '.join(over)}"
+        target_line = (f"Target: none of {', '.join(arguments.bounded)} above the typical frame ``{typical['name']}`` "
+                       f"({ceiling:.3f} mW). The largest is ``{highest['name']}`` at "
+                       f"{highest['values']['power_mw']:.3f} mW, {highest['values']['power_mw'] / ceiling:.3f} times "
+                       f"the typical frame: {verdict}.")
+        for name in over:
+            failures.append(f"{name} draws {by_name[name]['values']['power_mw']:.3f} mW, above the typical frame's "
+                            f"{ceiling:.3f} mW")
+
     lines = [
         f".. Generated by make power-peak (checks/power_peak.py) from the sign-off runs in "
         f"{', '.join(run['folder'] for run in runs)}; do not edit.",
@@ -160,20 +207,44 @@ def main():
         f"Peak: run ``{peak['name']}`` ({peak['workload']}), {peak['values']['power_mw']:.3f} mW; its current "
         f"files are in ``{peak['ir_folder']}``.",
         "",
+        drop_line,
+        "",
     ]
+    if target_line:
+        lines += [target_line, ""]
     text = "\n".join(lines)
-    directory = os.path.dirname(arguments.output)
-    if directory:
-        os.makedirs(directory, exist_ok=True)
+    for path in (arguments.output, arguments.env, arguments.json):
+        directory = os.path.dirname(path)
+        if directory:
+            os.makedirs(directory, exist_ok=True)
     with open(arguments.output, "w") as handle:
         handle.write(text)
     with open(arguments.env, "w") as handle:
         handle.write(f"# Generated by make power-peak (checks/power_peak.py); do not edit.\n"
-                     f"peak_name={shlex.quote(peak['name'])}\n"
+                     f"runs={shlex.quote(' '.join(run['name'] for run in runs))}\n"
+                     + "".join(f"currents_{run['name']}={shlex.quote(run['ir_folder'])}\n"
+                               f"def_{run['name']}={shlex.quote(run['layout'])}\n" for run in runs)
+                     + f"peak_name={shlex.quote(peak['name'])}\n"
                      f"peak_currents={shlex.quote(peak['ir_folder'])}\n"
                      f"peak_def={shlex.quote(peak['layout'])}\n")
+    with open(arguments.json, "w") as handle:
+        json.dump({"generated": "make power-peak (checks/power_peak.py); do not edit",
+                   "period_ns": arguments.period_ns, "power_factor": factor, "layout": layouts[0],
+                   "peak": peak["name"], "typical": arguments.typical, "bounded": arguments.bounded,
+                   "runs": [{"name": run["name"], "workload": run["workload"], "window": run["window"],
+                             "folder": run["folder"], "currents": run["ir_folder"], "layout": run["layout"],
+                             "power_mw": run["values"]["power_mw"],
+                             "drops": {net: {"pct": drop[0], "mv": drop[1], "limit_pct": drop[2]}
+                                       for net, drop in run["drops"].items()}} for run in runs]},
+                  handle, indent=1)
+        handle.write("\n")
     print(text, end="")
-    print(f"PASS peak run {peak['name']}, {peak['values']['power_mw']:.3f} mW of {len(runs)} runs")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    if failures:
+        return 1
+    print(f"PASS peak run {peak['name']}, {peak['values']['power_mw']:.3f} mW of {len(runs)} runs"
+          + (f"; no bounded run above {arguments.typical}" if arguments.bounded else ""))
     return 0
 
 

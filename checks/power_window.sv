@@ -1,23 +1,57 @@
 `timescale 1ns/1ps
 
 // Bound into the bench and both macro models, in the RTL or in a netlist. Prints each stretch
-// of clk_core rising edges at which every macro is accessed, with a power window around it.
+// of clk_core rising edges at which the same set of macros is accessed, with a power window
+// around it.
 package power_window_state;
-  int macros = 0;
-  int accessed = 0;
+  localparam int MACROS = 16;
+
+  bit [MACROS-1:0] present = '0;
+  bit [MACROS-1:0] accessed = '0;
 endpackage
 
-module power_window_macro (
+module power_window_macro #(
+  parameter bit TILE_BUFFER = 1'b0
+) (
   input logic clock,
   input logic access
 );
-  initial power_window_state::macros++;
+  string path;
+  int    number = -1;
+
+  // IDENTITY
+  // Macro 2s is the tile buffer of strip s and 2s + 1 its state memory, as the bench numbers
+  // them. The instance path has the same parts in the RTL and in a flattened netlist.
+  function automatic int strip_of(input string text);
+    for (int i = 0; i + 9 < text.len(); i++)
+      if (text.substr(i, i + 7) == "g_strip[" && text.getc(i + 9) == "]"
+          && text.getc(i + 8) >= "0" && text.getc(i + 8) <= "7")
+        return text.getc(i + 8) - "0";
+    return -1;
+  endfunction
+
+  function automatic bit contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    path = $sformatf("%m");
+    if (strip_of(path) < 0 || !contains(path, TILE_BUFFER ? "u_tile_buffer" : "u_state_memory"))
+      $fatal(1, "POWER WINDOW FAIL no strip or memory in the instance path %s", path);
+    number = 2 * strip_of(path) + (TILE_BUFFER ? 0 : 1);
+    if (power_window_state::present[number])
+      $fatal(1, "POWER WINDOW FAIL two macros numbered %0d, the second at %s", number, path);
+    power_window_state::present[number] = 1'b1;
+  end
 
   // The pins are sampled at the falling edge, half a cycle from the edge at which the macro
-  // takes them, so the count does not depend on the order of events at the rising edge.
+  // takes them, so the set does not depend on the order of events at the rising edge.
   always @(negedge clock)
     if (access === 1'b1)
-      power_window_state::accessed++;
+      power_window_state::accessed[number] = 1'b1;
 endmodule
 
 module power_window_report (
@@ -33,19 +67,29 @@ module power_window_report (
   real first_ns = 0.0;
   real last_ns = 0.0;
   int  length = 0;
-  int  accessed_before = 0;
-  int  previous_accessed = 0;
 
-  function automatic void print_stretch(input int accessed_after);
+  bit [power_window_state::MACROS-1:0] stretch_set = '0;
+  bit [power_window_state::MACROS-1:0] set_before = '0;
+  bit [power_window_state::MACROS-1:0] previous_set = '0;
+
+  function automatic string macro_list(input bit [power_window_state::MACROS-1:0] set);
+    string text = "";
+    for (int number = 0; number < power_window_state::MACROS; number++)
+      if (set[number])
+        text = {text, text.len() ? "," : "", $sformatf("%0d", number)};
+    return text.len() ? text : "none";
+  endfunction
+
+  function automatic void print_stretch(input bit [power_window_state::MACROS-1:0] set_after, input bit at_end);
     real from_ns;
     real to_ns;
     stretches++;
     from_ns = first_ns - period_ns / 2.0;
     to_ns = last_ns + period_ns / 2.0;
-    $display("POWER WINDOW %0d: edges %0d to %0d, %0d edges with all %0d macros accessed, %0.3f to %0.3f ns",
-             stretches, first_edge, last_edge, length, power_window_state::macros, from_ns, to_ns);
-    $display("POWER WINDOW %0d: %0d macros accessed at the edge before, %0d at the edge after",
-             stretches, accessed_before, accessed_after);
+    $display("POWER WINDOW %0d: edges %0d to %0d, %0d edges, macros %s, %0.3f to %0.3f ns",
+             stretches, first_edge, last_edge, length, macro_list(stretch_set), from_ns, to_ns);
+    $display("POWER WINDOW %0d: macros %s at the edge before, %s at the edge after",
+             stretches, macro_list(set_before), at_end ? "end of run" : macro_list(set_after));
   endfunction
 
   initial begin
@@ -57,41 +101,43 @@ module power_window_report (
   // The window runs from the falling edge before the stretch's first rising edge to the one
   // after its last, so that it holds exactly the edges of the stretch and none on its bounds.
   always @(posedge clock) begin
-    int count;
+    bit [power_window_state::MACROS-1:0] set;
     edge_count++;
-    count = power_window_state::accessed;
-    power_window_state::accessed = 0;
-    if (power_window_state::macros > 0 && count == power_window_state::macros) begin
+    set = power_window_state::accessed;
+    power_window_state::accessed = '0;
+    if (length > 0 && set != stretch_set) begin
+      if (length >= SHORTEST_STRETCH)
+        print_stretch(set, 1'b0);
+      length = 0;
+    end
+    if (set != '0) begin
       if (length == 0) begin
+        stretch_set = set;
         first_edge = edge_count;
         first_ns = $realtime;
-        accessed_before = previous_accessed;
+        set_before = previous_set;
       end
       last_edge = edge_count;
       last_ns = $realtime;
       length++;
-    end else begin
-      if (length >= SHORTEST_STRETCH)
-        print_stretch(count);
-      length = 0;
     end
-    previous_accessed = count;
+    previous_set = set;
   end
 
   final begin
     if (length >= SHORTEST_STRETCH)
-      print_stretch(-1);
-    $display("POWER WINDOW END %0d stretches, %0d edges, %0d macros, period %0.3f ns",
-             stretches, edge_count, power_window_state::macros, period_ns);
+      print_stretch('0, 1'b1);
+    $display("POWER WINDOW END %0d stretches, %0d edges, macros %s, period %0.3f ns",
+             stretches, edge_count, macro_list(power_window_state::present), period_ns);
   end
 endmodule
 
-bind RM_IHPSG13_2P_256x32_c2_bm_bist power_window_macro u_power_window (
+bind RM_IHPSG13_2P_256x32_c2_bm_bist power_window_macro #(.TILE_BUFFER(1'b1)) u_power_window (
   .clock  (masthead_enc_tb.clk_core),
   .access (A_MEN | A_BIST_MEN | B_MEN | B_BIST_MEN)
 );
 
-bind RM_IHPSG13_1P_256x32_c2_bm_bist power_window_macro u_power_window (
+bind RM_IHPSG13_1P_256x32_c2_bm_bist power_window_macro #(.TILE_BUFFER(1'b0)) u_power_window (
   .clock  (masthead_enc_tb.clk_core),
   .access (A_MEN | A_BIST_MEN)
 );
