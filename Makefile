@@ -1,8 +1,12 @@
 FLOW_BUILD := build/flow
 EQUIV_NETLIST := $(FLOW_BUILD)/place.v
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/eco_checks.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -168,11 +172,98 @@ picture: $(PICTURE_DEF)
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) $(PNR) flow/check_floorplan.tcl
 
+# FUNCTIONAL ECO: PATCHED COPY
+# The patches of eco/ applied to a copy of rtl/ and tb/, which stay as they are. The copy is
+# made again when the content of a source or a patch changes, and a patch that does not apply
+# exactly (no fuzz) stops it.
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_BENCH_SOURCES := $(sort $(wildcard tb/*.sv tb/*.svh))
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_SRC)/patched.sha256
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_BUILD)/sources.sha256: $(RTL_FILES) $(ECO_BENCH_SOURCES) $(ECO_PATCHES) FORCE
+	$(digest)
+
+$(ECO_SRC)/patched.sha256: $(ECO_BUILD)/sources.sha256
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp $(RTL_FILES) $(ECO_SRC)/rtl/
+	cp $(ECO_BENCH_SOURCES) $(ECO_SRC)/tb/
+	for file in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$file; done
+	cd $(ECO_SRC) && sha256sum rtl/* tb/* > patched.sha256
+
+# FUNCTIONAL ECO: STAGE
+# The change is derived from the synthesis of the frozen and of the patched RTL, and applied to
+# the routed release 1.2 database, whose final.def must be that of the release.
+ECO_FLOW := $(ECO_BUILD)/flow
+FROZEN_DEF_SHA256 := e8f41a15a3b35add371b1905ca2d72114940879aec5645e8b25744d2f730e706
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+ECO_STAGE_INPUTS := $(FLOW_BUILD)/final.def $(ECO_FLOW)/change.tcl eco/eco_stage.tcl flow/setup.tcl \
+  $(sort $(wildcard constraints/*.sdc))
+
+.PHONY: eco-change eco-layout
+eco-change: $(ECO_FLOW)/change.tcl
+eco-layout: $(ECO_FLOW)/final.gds
+
+$(ECO_FLOW)/change.tcl $(ECO_FLOW)/change.json &: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FLOW_BUILD)/final.v \
+    eco/netlist_diff.py
+	@mkdir -p $(ECO_FLOW)
+	python3 eco/netlist_diff.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --routed $(FLOW_BUILD)/final.v \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --output $(ECO_FLOW)/change.json --tcl $(ECO_FLOW)/change.tcl \
+	  > $(ECO_FLOW)/change.log
+	head -n 1 $(ECO_FLOW)/change.log
+
+$(ECO_FLOW)/eco.sha256: $(ECO_STAGE_INPUTS) FORCE
+	$(digest)
+
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/eco.sha256
+	echo "$(FROZEN_DEF_SHA256)  $(FLOW_BUILD)/final.def" | sha256sum --check --quiet \
+	  || { echo "FAIL $(FLOW_BUILD)/final.def is not the release 1.2 layout"; exit 1; }
+	@start=$$(date +%s); \
+	FLOW_DIR=flow ECO_FLOW=$(ECO_FLOW) ECO_CHANGE=$(ECO_FLOW)/change.tcl $(PNR) eco/eco_stage.tcl 2>&1 \
+	  | tee $(ECO_FLOW)/eco.log; \
+	echo "eco stage: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_FLOW)/eco.log
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds_merge.py
+	$(MERGE_ENV) MERGE_DEF=$(ECO_FLOW)/final.def MERGE_GDS=$(ECO_FLOW)/final.gds.new $(PYTHON_EXE) flow/gds_merge.py
+	mv $@.new $@
+
+# FUNCTIONAL ECO: FRESH LAYOUT
+# The whole flow on the patched RTL's synthesis, in a build folder of its own, as the next
+# base-layer spin will lay it out. It runs a copy of the flow's scripts with eco/fresh/flow.patch
+# applied, and sign-off's timing checks then time it under a configuration written from the
+# ECO's, with the fresh layout in [files] and no [frozen] table. The released layout is that of
+# eco-layout.
+ECO_FRESH := $(ECO_BUILD)/fresh
+ECO_FRESH_THREADS := 8
+ECO_FRESH_PNR = $(subst -threads $(THREADS),-threads $(ECO_FRESH_THREADS),$(PNR))
+ECO_FRESH_STAGES := floorplan place clock route eco finish
+.PHONY: eco-fresh
+eco-fresh: $(ECO_SYNTH_NETLIST)
+	rm -rf $(ECO_FRESH) && mkdir -p $(ECO_FRESH)/src
+	cp -r flow $(ECO_FRESH)/src/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_FRESH)/src < eco/fresh/flow.patch
+	for stage in $(ECO_FRESH_STAGES); do \
+	  FLOW_BUILD=$(ECO_FRESH) NETLIST=$(ECO_SYNTH_NETLIST) $(ECO_FRESH_PNR) $(ECO_FRESH)/src/flow/$$stage.tcl \
+	    > $(ECO_FRESH)/$$stage.log 2>&1 || { tail -n 20 $(ECO_FRESH)/$$stage.log; echo "FAIL fresh layout: $$stage"; exit 1; }; \
+	  echo "fresh layout: $$stage done"; \
+	done
+	python3 -c 'import re, sys; text = open("$(ECO_CONFIG)").read(); \
+	  text = re.sub(r"\[frozen\].*?# END CHANGE\n", "", text, flags=re.S); \
+	  text = re.sub(r"\[\[goal\]\]\nfigure = \"cells_(moved|added)\"\nmax = \d+\n", "", text); \
+	  text = text.replace("build/eco/flow/final.", "$(ECO_FRESH)/final."); \
+	  sys.exit("no [frozen] or [files] to change") if "[frozen]" in text or "$(ECO_FRESH)/final.def" not in text else None; \
+	  open("$(ECO_FRESH)/masthead_enc_eco.toml", "w").write("# Generated by make eco-fresh from $(ECO_CONFIG); do not edit.\n" + text)'
+	signoff run $(ECO_FRESH)/masthead_enc_eco.toml --only slack,electrical,clocks --out build/signoff/eco_fresh
+
 # CONTINUOUS INTEGRATION
 # The flow runs through placement; the equivalence checker then proves the placed netlist
 # equal to the RTL, and the early sign-off holds the placed DEF's constraints to the limits.
-.PHONY: ci ci-model ci-function ci-flow
-ci: ci-model ci-function ci-flow
+.PHONY: ci ci-model ci-function ci-eco ci-flow
+ci: ci-model ci-function ci-eco ci-flow
 
 ci-model:
 	python3 model/masthead_enc.py --self-test
@@ -180,6 +271,13 @@ ci-model:
 
 ci-function:
 	signoff run signoff/masthead_enc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# The ECO's patched copy: its bench under the ECO's configuration, and the BIST schedule run on
+# the patched RTL and its synthesis. The routed database and the ECO stage belong to make signoff.
+ci-eco: eco-source $(ECO_SYNTH_NETLIST)
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
+	$(MAKE) eco-schedule
+	$(MAKE) eco-schedule SCHEDULE_NETLIST=$(ECO_SYNTH_NETLIST)
 
 ci-flow: place
 	$(MAKE) equiv
@@ -205,70 +303,106 @@ drc-extra: finish
 
 # POWER BY WORKLOAD
 # Sign-off measures power and the grid's drop on the dense run. The same measurements on
-# another bench run use the committed configuration with the limits inlined and only the
-# [power] workload changed, and for a window its bounds, written to the build folder by this
-# recipe. POWER_WORKLOADS names the runs: a bench run, or a name whose bench run and window are
-# set below. The POWER_FILES_* paths point the configurations at another layout.
-POWER_WORKLOADS ?= dense workload bist_march
+# another bench run use a configuration written to the build folder from POWER_SOURCE's
+# committed one, with its limits inlined and only the [power] workload changed, and for a
+# window its bounds (checks/power_config.py). POWER_WORKLOADS names the runs: a bench run, or a
+# name whose bench run and window are set below. The POWER_FILES_* paths point the
+# configurations at another layout.
+#
+# POWER_SOURCE is eco by default: the ECO's configuration, layout and patched RTL, which make
+# release 1.3. POWER_SOURCE=frozen gives the runs of release 1.2 on signoff/masthead_enc.toml.
+POWER_SOURCE ?= eco
+POWER_CONFIG_eco := signoff/masthead_enc_eco.toml
+POWER_CONFIG_frozen := signoff/masthead_enc.toml
+POWER_CONFIG = $(POWER_CONFIG_$(POWER_SOURCE))
+POWER_FILES_eco := $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/flow/final.def $(ECO_BUILD)/flow/final.gds
+POWER_FILES_frozen := $(SYNTH_NETLIST) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+POWER_DESIGN_eco := eco/design.json
+POWER_DESIGN_frozen := design.json
+POWER_WORKLOADS_eco := dense workload bist_group0 bist_group1 bist_group2 bist_group3
+POWER_WORKLOADS_frozen := dense workload bist_march
+
+POWER_WORKLOADS ?= $(POWER_WORKLOADS_$(POWER_SOURCE))
 POWER_BUILD := build/power
-POWER_FILES_SYNTH ?= $(SYNTH_NETLIST)
-POWER_FILES_DEF ?= $(FLOW_BUILD)/final.def
-POWER_FILES_GDS ?= $(FLOW_BUILD)/final.gds
+POWER_SIGNOFF := build/signoff
+POWER_FILES_SYNTH ?= $(word 1,$(POWER_FILES_$(POWER_SOURCE)))
+POWER_FILES_DEF ?= $(word 2,$(POWER_FILES_$(POWER_SOURCE)))
+POWER_FILES_GDS ?= $(word 3,$(POWER_FILES_$(POWER_SOURCE)))
 POWER_LAYOUT ?= $(POWER_FILES_DEF)
 POWER_JOBS := 2
 
-# BIST March window
-# The March phase of the bench's bist_midframe run at the 6.25 ns period: the 5,120 rising
-# edges 33,133 to 38,252 at which all 16 macros are accessed, with no access at the edges on
-# either side, from the falling edge before the first to the one after the last. make
-# power-window found it on the RTL, and POWER_WINDOW_NETLIST=final.v of release 1.1 gave the
-# same edges. The window moves with the bench and the period, so power-runs holds it to the
-# period and power-window checks it again.
+# BIST group windows
+# The March phase of each BIST group in the bist_midframe run of the ECO's bench and RTL at the
+# 6.25 ns period: the 5,120 rising edges at which exactly the group's four macros are
+# accessed, strips g and 7 - g with macros 2s and 2s + 1, and no macro at the edges on either
+# side, from the falling edge before the first to the one after the last. Group 0 holds edges
+# 33,109 to 38,228 and each later group starts 5,131 edges on. make power-window found them on
+# the patched RTL, and POWER_WINDOW_NETLIST=build/eco/syn/masthead_enc.v gave the same edges.
+# The windows move with the bench and the period, so power-runs holds them to the period and
+# power-window checks them again.
+POWER_TEST_bist_group0 := bist_midframe
+POWER_FROM_NS_bist_group0 := 206925.0
+POWER_TO_NS_bist_group0 := 238925.0
+POWER_PERIOD_NS_bist_group0 := 6.25
+POWER_MACROS_bist_group0 := 0,1,14,15
+
+POWER_TEST_bist_group1 := bist_midframe
+POWER_FROM_NS_bist_group1 := 238993.75
+POWER_TO_NS_bist_group1 := 270993.75
+POWER_PERIOD_NS_bist_group1 := 6.25
+POWER_MACROS_bist_group1 := 2,3,12,13
+
+POWER_TEST_bist_group2 := bist_midframe
+POWER_FROM_NS_bist_group2 := 271062.5
+POWER_TO_NS_bist_group2 := 303062.5
+POWER_PERIOD_NS_bist_group2 := 6.25
+POWER_MACROS_bist_group2 := 4,5,10,11
+
+POWER_TEST_bist_group3 := bist_midframe
+POWER_FROM_NS_bist_group3 := 303131.25
+POWER_TO_NS_bist_group3 := 335131.25
+POWER_PERIOD_NS_bist_group3 := 6.25
+POWER_MACROS_bist_group3 := 6,7,8,9
+
+# BIST March window of release 1.2
+# All 16 macros at once, edges 33,133 to 38,252 of the frozen RTL's bist_midframe run.
+# make power-window found it on that RTL, and POWER_WINDOW_NETLIST=final.v of release 1.1
+# gave the same edges.
 POWER_TEST_bist_march := bist_midframe
 POWER_FROM_NS_bist_march := 207075.0
 POWER_TO_NS_bist_march := 239075.0
 POWER_PERIOD_NS_bist_march := 6.25
+POWER_MACROS_bist_march := 0,1,2,3,4,5,6,7,8,9,10,11,12,13,14,15
 
 power_test = $(or $(POWER_TEST_$(1)),$(1))
 power_config = $(POWER_BUILD)/$(1)/masthead_enc.toml
-power_lines = workload = "test=$(call power_test,$(1))"$(if $(POWER_FROM_NS_$(1)),\nfrom_ns = $(POWER_FROM_NS_$(1))\nto_ns = $(POWER_TO_NS_$(1)))
-power_keys := /^\(workload\|from_ns\|to_ns\|synth\|def\|gds\) = /d
-power_inlined = sed -n '/^include = /d; /^\[/q; p' signoff/masthead_enc.toml; \
-  cat signoff/masthead_enc.limits.toml; sed -n '/^\[/,$$p' signoff/masthead_enc.toml
+power_out = $(POWER_SIGNOFF)/power_$(1)
 
 # Configuration of one run
-# The guards check that each change took, and that no other line differs from the committed
-# configuration and limits.
+# The script checks that each change took, that no other line differs from the committed
+# configuration and the limits it includes, and that a window was found at the design's period.
 define power_configure
-mkdir -p $(POWER_BUILD)/$(1); \
-{ echo "# Generated by make power-runs from signoff/masthead_enc.toml and its limits; do not edit."; \
-  sed -n '/^include = /d; /^\[/q; p' signoff/masthead_enc.toml; \
-  sed 's/^workload = .*$$/$(call power_lines,$(1))/' signoff/masthead_enc.limits.toml; \
-  sed -n '/^\[/,$$p' signoff/masthead_enc.toml | sed '/^\[files\]$$/,/^\[/ { \
-    s|^synth = .*$$|synth = "$(POWER_FILES_SYNTH)"|; s|^def = .*$$|def = "$(POWER_FILES_DEF)"|; \
-    s|^gds = .*$$|gds = "$(POWER_FILES_GDS)"|; }'; } > $(call power_config,$(1)); \
-printf '$(call power_lines,$(1))\nsynth = "$(POWER_FILES_SYNTH)"\ndef = "$(POWER_FILES_DEF)"\ngds = "$(POWER_FILES_GDS)"\n' \
-  | while IFS= read -r line; do grep -qxF "$$line" $(call power_config,$(1)) \
-    || { echo "FAIL $(1): no line '$$line' in $(call power_config,$(1))"; exit 1; }; done || exit 1; \
-diff <({ $(power_inlined); } | sed '$(power_keys)') <(sed '1d; $(power_keys)' $(call power_config,$(1))) > /dev/null \
-  || { echo "FAIL $(1): $(call power_config,$(1)) differs from the committed configuration in other lines"; exit 1; }; \
-$(if $(POWER_PERIOD_NS_$(1)),awk 'BEGIN { exit !($(CORE_PERIOD) == $(POWER_PERIOD_NS_$(1))) }' \
-  || { echo "FAIL $(1): the window was found at $(POWER_PERIOD_NS_$(1)) ns and the period is $(CORE_PERIOD) ns"; exit 1; };)
+python3 checks/power_config.py --config $(POWER_CONFIG) --workload "test=$(call power_test,$(1))" \
+  $(if $(POWER_FROM_NS_$(1)),--window $(POWER_FROM_NS_$(1)) $(POWER_TO_NS_$(1)) --period-ns $(POWER_PERIOD_NS_$(1))) \
+  --synth $(POWER_FILES_SYNTH) --def $(POWER_FILES_DEF) --gds $(POWER_FILES_GDS) --output $(call power_config,$(1)) \
+  && { signoff validate $(call power_config,$(1)) > $(POWER_BUILD)/$(1)/validate.log 2>&1 \
+  || { cat $(POWER_BUILD)/$(1)/validate.log; echo "FAIL $(1): sign-off does not read $(call power_config,$(1))"; false; }; }
 endef
 
 # The layout is built first only when the configurations read the flow's own files.
 POWER_FLOW_FILES := $(filter $(FLOW_BUILD)/% $(SYN_DIR)/%,$(POWER_FILES_SYNTH) $(POWER_FILES_DEF) $(POWER_FILES_GDS))
 
-.PHONY: power-runs power-report power-peak power-window
+.PHONY: power-runs power-report power-peak power-window power-summary
 power-runs: $(if $(POWER_FLOW_FILES),finish)
+	@test -n "$(POWER_CONFIG)" || { echo "FAIL POWER_SOURCE is '$(POWER_SOURCE)', not eco or frozen"; exit 1; }
 	@for file in $(POWER_FILES_SYNTH) $(POWER_FILES_DEF) $(POWER_FILES_GDS); do \
 	  test -s $$file || { echo "FAIL no layout file $$file"; exit 1; }; done
-	@$(foreach name,$(POWER_WORKLOADS),$(call power_configure,$(name)))
+	@$(foreach name,$(POWER_WORKLOADS),$(call power_configure,$(name)) &&) true
 	@printf '%s\n' $(POWER_WORKLOADS) | xargs -P $(POWER_JOBS) -I {} bash -c 'rm -f $(POWER_BUILD)/{}/signoff.status; \
-	  signoff run $(POWER_BUILD)/{}/masthead_enc.toml --only power,ir --out build/signoff/power_{} \
+	  signoff run $(POWER_BUILD)/{}/masthead_enc.toml --only power,ir --out $(call power_out,{}) \
 	    > $(POWER_BUILD)/{}/signoff.log 2>&1; echo $$? > $(POWER_BUILD)/{}/signoff.status'
 	@status=0; for name in $(POWER_WORKLOADS); do \
-	  out=build/signoff/power_$$name; log=$(POWER_BUILD)/$$name/signoff.log; \
+	  out=$(call power_out,$$name); log=$(POWER_BUILD)/$$name/signoff.log; \
 	  echo "$$name: $$(grep -o '^SIGNOFF [A-Z]*' $$log || echo 'no verdict'), $$(grep -m 1 '^figures:' $$log || echo 'no figures')"; \
 	  [ "$$(cat $(POWER_BUILD)/$$name/signoff.status 2>/dev/null)" = 0 ] \
 	    || { echo "FAIL $$name: sign-off did not pass, log $$log"; status=1; }; \
@@ -281,34 +415,65 @@ power-runs: $(if $(POWER_FLOW_FILES),finish)
 POWER_LABEL ?= the layout of $(POWER_LAYOUT)
 power-report:
 	python3 flow/power_report.py --def $(POWER_LAYOUT) \
-	  $(foreach workload,$(POWER_WORKLOADS),--run $(workload)=build/signoff/power_$(workload)) \
+	  $(foreach workload,$(POWER_WORKLOADS),--run $(workload)=$(call power_out,$(workload))) \
 	  --period-ns $(CORE_PERIOD) --label "$(POWER_LABEL)" --output $(POWER_BUILD)/power_tables.rst \
 	  --registers $(POWER_BUILD)/registers.tsv > $(POWER_BUILD)/power_report.log
 
 # Peak load
-# The run of the highest power among the runs of power-runs, in a table of all of them, and
-# its current files and layout in POWER_PEAK_ENV for check-current-peak and check-taps-peak.
+# A table of all runs of power-runs with the run of the highest power, and the drop at 1.25
+# times that power. Each run's current files and layout go to POWER_PEAK_ENV for
+# check-current-peak and check-taps-peak. The ECO's target fails the step: no BIST group may
+# draw more than the typical frame. Release 1.2's March phase drew 1.7 times the typical frame,
+# so the frozen runs are only tabled.
 POWER_PEAK_ENV := $(POWER_BUILD)/peak.env
+POWER_PEAK_JSON := $(POWER_BUILD)/peak.json
+POWER_TYPICAL := workload
+POWER_BIST_RUNS_eco := bist_group0 bist_group1 bist_group2 bist_group3
+POWER_BIST_RUNS_frozen := bist_march
+POWER_BIST_RUNS ?= $(POWER_BIST_RUNS_$(POWER_SOURCE))
+POWER_BOUNDED_eco := $(POWER_BIST_RUNS_eco)
+POWER_BOUNDED ?= $(POWER_BOUNDED_$(POWER_SOURCE))
+
 power-peak:
 	python3 checks/power_peak.py $(foreach name,$(POWER_WORKLOADS),--run $(name) $(call power_config,$(name)) \
-	  build/signoff/power_$(name)) --period-ns $(CORE_PERIOD) --output $(POWER_BUILD)/peak.rst --env $(POWER_PEAK_ENV)
+	  $(call power_out,$(name))) $(if $(POWER_BOUNDED),--typical $(POWER_TYPICAL) $(addprefix --bounded ,$(POWER_BOUNDED))) \
+	  --period-ns $(POWER_PERIOD) --power-factor $(GRID_POWER_FACTOR) --output $(POWER_BUILD)/peak.rst \
+	  --env $(POWER_PEAK_ENV) --json $(POWER_PEAK_JSON)
 
-# The macro accesses of the window's bench run on the RTL, or on POWER_WINDOW_NETLIST, and a
-# check that the window's bounds are those of one stretch in which every macro is accessed.
-POWER_WINDOW_RUN ?= bist_march
+# The worst current density item and supply pin over all runs, from the logs and tap tables of
+# check-current-peak and check-taps-peak, and each pin's largest current over the BIST runs
+# for the integration notes.
+power-summary:
+	python3 checks/power_summary.py --peak $(POWER_PEAK_JSON) --checks $(GRID_PEAK_BUILD) \
+	  $(addprefix --bist ,$(POWER_BIST_RUNS)) --output $(POWER_BUILD)/summary.rst --pins $(POWER_BUILD)/bist_pins.rst
+
+# The macro accesses of the windows' bench runs on the RTL of POWER_SOURCE's design file, or
+# on POWER_WINDOW_NETLIST, with that file's bench and period, and a check that each window's
+# bounds are those of the one stretch in which exactly its macros are accessed.
+POWER_DESIGN = $(POWER_DESIGN_$(POWER_SOURCE))
+power_design_field = $(shell python3 -c 'import json; d = json.load(open("$(POWER_DESIGN)")); v = $(1); print(" ".join(v) if isinstance(v, list) else v)')
+POWER_RTL = $(call power_design_field,d["files"])
+POWER_BENCH_TOP = $(call power_design_field,d["bench"]["top"])
+POWER_BENCH_FILES = $(call power_design_field,d["bench"]["files"])
+POWER_BENCH_INCLUDES = $(call power_design_field,d["bench"]["inc"])
+POWER_PERIOD = $(call power_design_field,d["clocks"][0]["period_ns"])
+POWER_WINDOW_RUNS ?= $(foreach name,$(POWER_WORKLOADS),$(if $(POWER_FROM_NS_$(name)),$(name)))
 POWER_WINDOW_NETLIST ?=
-power-window:
+POWER_WINDOW_TESTS = $(sort $(foreach name,$(POWER_WINDOW_RUNS),$(call power_test,$(name))))
+power_windows = $(foreach name,$(POWER_WINDOW_RUNS),$(if $(filter $(1),$(call power_test,$(name))),--window $(name) \
+  $(POWER_FROM_NS_$(name)) $(POWER_TO_NS_$(name)) $(POWER_MACROS_$(name)) $(POWER_PERIOD_NS_$(name))))
+
+power-window: $(if $(filter eco,$(POWER_SOURCE)),eco-source)
+	@test -n "$(POWER_CONFIG)" || { echo "FAIL POWER_SOURCE is '$(POWER_SOURCE)', not eco or frozen"; exit 1; }
+	@test -n "$(POWER_WINDOW_RUNS)" || { echo "FAIL no window among the runs $(POWER_WORKLOADS)"; exit 1; }
+	@test -n "$(POWER_RTL)" && test -n "$(POWER_BENCH_FILES)" && test -n "$(POWER_PERIOD)" \
+	  || { echo "FAIL no RTL, bench or period in $(POWER_DESIGN)"; exit 1; }
 	@mkdir -p $(POWER_BUILD)/window
-	@$(if $(POWER_WINDOW_NETLIST),$(SIM_NETLIST) $(POWER_WINDOW_NETLIST),$(SIM_RTL)) checks/power_window.sv \
-	  +test=$(call power_test,$(POWER_WINDOW_RUN)) > $(POWER_BUILD)/window/sim.log 2>&1 \
-	  || { tail -n 20 $(POWER_BUILD)/window/sim.log; echo "FAIL the simulation stopped"; exit 1; }
-	@grep '^POWER WINDOW\|^BENCH' $(POWER_BUILD)/window/sim.log
-	@awk -v from=$(POWER_FROM_NS_$(POWER_WINDOW_RUN)) -v to=$(POWER_TO_NS_$(POWER_WINDOW_RUN)) \
-	  '/^POWER WINDOW [0-9]+: edges/ { if ($$(NF - 3) == from && $$(NF - 1) == to) found++ } \
-	  END { exit found != 1 }' $(POWER_BUILD)/window/sim.log \
-	  || { echo "FAIL the window of $(POWER_WINDOW_RUN) is no stretch of this run"; exit 1; }
-	@grep -q '^BENCH PASS' $(POWER_BUILD)/window/sim.log || { echo "FAIL the bench did not pass"; exit 1; }
-	@echo "PASS the window of $(POWER_WINDOW_RUN) is a stretch of $(call power_test,$(POWER_WINDOW_RUN))"
+	@status=0; $(foreach test,$(POWER_WINDOW_TESTS),log=$(POWER_BUILD)/window/$(test).log; \
+	  $(POWER_WINDOW_SIM) $(or $(POWER_WINDOW_NETLIST),$(POWER_RTL)) checks/power_window.sv \
+	    +test=$(test) > $$log 2>&1 || { tail -n 20 $$log; echo "FAIL the simulation of $(test) stopped"; status=1; }; \
+	  grep '^POWER WINDOW\|^BENCH' $$log; \
+	  python3 checks/power_window.py --log $$log $(call power_windows,$(test)) || status=1;) exit $$status
 
 # HOLD CELLS
 # The hold cells of the routed layout by master and endpoint class, with the clock lead and
@@ -343,24 +508,64 @@ speed-grade-report:
 	python3 flow/speed_grade_report.py --dir $(GRADE_BUILD) --label "$(GRADE_LABEL)" \
 	  --output $(GRADE_BUILD)/speed_grade_tables.rst
 
+# FUNCTIONAL ECO: VIEWS AND RECORDS
+# The hand-off views, the clock report and the checks that read the layout folder are made from
+# the ECO'd layout by the same rules with FLOW_BUILD set to its folder. Its final files come
+# from eco-layout and are never remade by the frozen design's stage rules.
+ECO_ON_LAYOUT = $(MAKE) -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.v \
+  -o $(ECO_FLOW)/final.gds FLOW_BUILD=$(ECO_FLOW)
+ECO_SIGNOFF := build/signoff/masthead_enc_eco
+ECO_CONFIG := signoff/masthead_enc_eco.toml
+ECO_LABEL ?= the ECO'd layout of $(ECO_FLOW)/final.def
+
+.PHONY: eco-handoff eco-clock-report eco-config check-eco-config eco-report
+eco-handoff: eco-layout
+	$(ECO_ON_LAYOUT) handoff
+
+eco-clock-report: eco-layout
+	$(ECO_ON_LAYOUT) $(ECO_FLOW)/final_clock_tree.rpt
+
+# The cells that the frozen-placement check may find removed, and the bound of the cells_added
+# goal, are written into the ECO's configuration from the stage's change list.
+eco-config:
+	python3 eco/change_report.py --changes $(ECO_FLOW)/changes.tsv --config $(ECO_CONFIG) --write
+
+check-eco-config:
+	python3 eco/change_report.py --changes $(ECO_FLOW)/changes.tsv --config $(ECO_CONFIG) --check
+
+eco-report:
+	python3 eco/change_report.py --changes $(ECO_FLOW)/changes.tsv --config $(ECO_CONFIG) --check \
+	  --tables $(ECO_BUILD)/change_tables.rst --label "$(ECO_LABEL)"
+
 # SIGN-OFF
-# Every check runs even when an earlier one fails, and the target fails if any did. The
-# sign-off command checks the final layout; the project's own checks cover the rest. A
-# release run is 'make signoff SIGNOFF_FLAGS="--release --record"'.
+# Every check runs even when an earlier one fails, and the target fails if any did. The frozen
+# release 1.2 database is rebuilt from the committed files, the ECO is applied to it, and the
+# GDS, the views and every check are made from the ECO'd layout: the ECO's sign-off
+# configuration, and the project's own checks for the rest. SIGNOFF_FLAGS passes --record or
+# --release to the sign-off command.
 SIGNOFF_FLAGS ?=
+ECO_GRID := GRID_DEF=$(ECO_FLOW)/final.def GRID_CURRENTS=$(ECO_SIGNOFF)/ir
 .PHONY: signoff
-signoff: finish handoff
+signoff: eco-layout
 	status=0; \
-	signoff run signoff/masthead_enc.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
-	$(MAKE) check-reset-x || status=1; \
-	$(MAKE) check-current || status=1; \
-	$(MAKE) check-taps || status=1; \
+	$(MAKE) check-eco-config || status=1; \
+	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) eco-clock-report || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-scan SCAN_NETLIST=$(ECO_FLOW)/final.v || status=1; \
+	$(MAKE) eco-schedule SCHEDULE_NETLIST=$(ECO_FLOW)/final.v || status=1; \
+	$(MAKE) eco-schedule-mutants || status=1; \
+	$(MAKE) check-reset-x RESET_X_RTL="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) check-current $(ECO_GRID) || status=1; \
+	$(MAKE) check-taps $(ECO_GRID) || status=1; \
+	$(MAKE) power-window || status=1; \
+	$(MAKE) power-window POWER_WINDOW_NETLIST=$(ECO_FLOW)/final.v || status=1; \
 	$(MAKE) power-runs power-peak || status=1; \
 	$(MAKE) check-current-peak || status=1; \
 	$(MAKE) check-taps-peak || status=1; \
-	$(MAKE) check-floorplan || status=1; \
-	$(MAKE) check-abstract || status=1; \
-	$(MAKE) check-handoff-timing || status=1; \
+	$(MAKE) power-summary || status=1; \
+	$(MAKE) check-floorplan CHECK_DEF=$(ECO_FLOW)/final.def || status=1; \
+	$(ECO_ON_LAYOUT) check-abstract || status=1; \
+	$(ECO_ON_LAYOUT) check-handoff-timing || status=1; \
 	$(MAKE) check-lockstep || status=1; \
 	exit $$status
