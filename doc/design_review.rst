@@ -365,6 +365,132 @@ the ``clk_cfg`` gate's feed, the chains in bands), after the layout changes were
        hold report.
      - ``make check-scan``, ``make hold-report``
 
+Memory BIST in groups
+---------------------
+
+Release 1.3 runs the memory BIST in four groups of mirrored strip pairs, as a functional ECO
+on the routed layout of release 1.2. E1 to E5 came from a review of the job's draft, against
+the BIST RTL, the locked bench's BIST runs, the power and lockstep checks and sign-off's rules
+for ``frozen``, ``equiv`` and goals. V1 to V9 came from a reviewer with only the requirements
+and the changed plan (its Memory BIST section).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - ``bist_fault`` runs three BIST commands under a 40,000-cycle watchdog, which three or
+       four groups cannot meet, so the locked bench rules out every grouping that meets the
+       power target.
+     - high
+     - The ECO's bench is the locked bench with ``eco/tb_bist_groups.patch``, which raises only
+       the watchdogs and waits that the longer BIST needs, each derived from the command
+       length, and adds the ``bist_schedule`` run. No expected value, tolerance or stimulus of
+       another run changes.
+     - sign-off ``bench`` and ``gatesim`` under the ECO's configuration; the patch's changes in
+       ``runs/eco_bist_groups.rst``
+   * - E2
+     - The power runs could not see a group's peak: the window check took the stretch in
+       which all 16 macros are accessed, and a group at one end can load one pin more than the
+       whole frame does.
+     - high
+     - Each group's March stretch is found on the patched RTL and on the ECO'd netlist, each
+       group has a power run of its own, and the current density and supply pin checks run on
+       every run at 1.25 times its power.
+     - ``make power-window``, ``make power-runs power-peak``
+   * - E3
+     - A lockstep on shared inputs cannot pass once the BIST lasts longer: the bench holds the
+       input, the reference takes beats that the bench never counts, and ``STALL_COUNT``
+       differs.
+     - high
+     - Identity in every cycle until the first BIST start; after it each strip's words in
+       order, the registers at each rise of ``BIST_DONE``, and each command exactly 15,393
+       cycles longer, against release 1.2's RTL.
+     - ``make check-lockstep``, seen to fail with the offset set to 15,394
+   * - E4
+     - A ``cells_added`` goal bounded by the netlist difference fails, since repair and hold
+       buffers, fill put back and tree buffers count too.
+     - medium
+     - The change table counts every added instance by class, and the goal takes its total.
+       Sign-off's ``frozen`` takes fill for no placement change and fails on an ``except`` name
+       that matches none, so ``except`` names the removed cells other than fill, and the fill
+       taken out is listed in the change table.
+     - sign-off ``frozen`` and ``goals`` under the ECO's configuration
+   * - E5
+     - CI cannot run a check on the ECO'd netlist, which exists only after the routed flow.
+     - medium
+     - CI runs the schedule run on the patched RTL and its synthesis; ``make signoff`` runs it
+       on the ECO'd final netlist as well.
+     - ``make ci``; the release run
+   * - V1
+     - A dense last band (12 decisions per count) lengthens the drain by up to 12,310 cycles,
+       so the hold passes 32,800 cycles with the 20,525-cycle BIST, where all engines at once
+       stayed within it.
+     - high
+     - The bound is stated with its condition: the last tiles within 0.8 decisions per count
+       of the throughput target and the output ready. The dense case is given as a limit of
+       the grouped BIST (``plan.rst``, ``interface.rst``). No design change: two groups of
+       four would draw about 70 mW, over the typical frame.
+     - ``bist_midframe`` and ``bist_schedule`` measure the hold; listed in the README
+   * - V2
+     - A BIST start written while a BIST runs has no stated outcome.
+     - medium
+     - ``interface.rst`` gives it, unchanged from release 1.2: the start is held and taken
+       when the BIST ends, and a second BIST follows.
+     - bench ``test=registers`` (a start during a running BIST)
+   * - V3
+     - ``BUSY`` after a core reset in mid-BIST is not defined.
+     - medium
+     - ``interface.rst`` defines it: every core-domain bit reads its reset value in reset,
+       and ``BUSY``, ``BIST_PENDING`` read 0; the command is cancelled.
+     - bench ``test=registers`` (core reset during a running BIST), ``bist_schedule``
+       (core reset between two groups)
+   * - V4
+     - A core reset in the March phase clears an engine's access and enable in one cycle,
+       inside the two-cycle guard around an enable change.
+     - medium
+     - None in this release: the behaviour is that of release 1.2, the contents are then
+       unused, since every statistics mask bit is set and the tile buffer is written before
+       it is read.
+     - bench ``test=registers`` and ``bist_schedule`` with a frame after the reset
+   * - V5
+     - A cfg reset alone during the BIST, or across its end, could lose ``BIST_DONE``.
+     - medium
+     - None needed: the core holds done and the fail bits as levels, and the registers show
+       them after the cfg reset (``interface.rst``); unchanged from release 1.2.
+     - bench ``test=cfg_reset``
+   * - V6
+     - The ECO's new registers and long start nets are not planned: scan, clock, reset,
+       buffering and proof.
+     - medium
+     - The ECO stage makes the new registers scan flops in the nearest chain, on the nearest
+       leaf of their clock and reset with room, and buffers the changed nets. The group
+       registers are not gated: they change in every BIST group.
+     - ``make check-scan``, sign-off ``equiv``, ``rtl``, ``slack``, ``clocks`` and
+       ``routing``; ``runs/eco_bist_groups.rst``
+   * - V7
+     - The grouping's power argument uses total power, while the centre group loads the
+       mid-block drop about 1.5 times as much.
+     - medium
+     - Each group's power, drop, current density and pin currents are measured in a run of
+       its own; the argument in ``plan.rst`` names the run it rests on.
+     - ``make power-runs power-peak``
+   * - V8
+     - The engine's 5,130 cycles were not derived.
+     - low
+     - ``plan.rst`` lists them: 1, 2, 2, 5,120, 3 and 2.
+     - ``bist_schedule`` measures 5,130 and 5,131
+   * - V9
+     - The power paragraph named the wrong run for the split per strip.
+     - low
+     - Reworded to the BIST run of ``power_1_2``.
+     - none
+
 Results
 -------
 

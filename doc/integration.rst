@@ -348,18 +348,25 @@ Software runs the BIST as follows.
 1. Write 1 to ``CONTROL.BIST_START`` (bit 1 at 0x004). ``STATUS.BIST_PENDING`` reads 1.
 2. The block finishes the frame in progress and then holds ``s_axis_tready`` low. The link
    receiver must hold the next frame until the input is released.
-3. When the strips have drained, the BIST runs on all 16 macros at once (March C- with two
-   data backgrounds, 10 operations on each of 256 words per background, so 5,120 accesses a
-   macro). ``STATUS.BIST_BUSY`` reads 1.
-4. ``STATUS.BIST_DONE`` rises when all 16 macros have completed, and the input is released.
-   In the bench the input was held for 5,514 ``clk_core`` cycles (run ``release_1_0``,
-   test ``bist_midframe``).
+3. When the strips have drained, the BIST runs in four groups of two strips, one group after
+   another: strips 0 and 7, then 1 and 6, 2 and 5, and 3 and 4. Each group tests its four
+   macros with March C- (two data backgrounds, 10 operations on each of 256 words per
+   background, so 5,120 accesses a macro) in 5,131 cycles. ``STATUS.BIST_BUSY`` reads 1.
+4. ``STATUS.BIST_DONE`` rises 20,525 ``clk_core`` cycles after the first group's start, and
+   the input is released. In the bench the input was held for 20,909 cycles (test
+   ``bist_midframe``, sign-off's bench check of the patched RTL). Release 1.2 ran all 16
+   macros at once in 5,132 cycles and held the input for about 5,500.
 5. Read ``BIST_RESULT`` (0x00C): one fail bit per macro, valid while ``BIST_DONE`` is 1.
    ``STATUS.BIST_FAIL`` is 1 when any bit is set.
 
 The BIST raises a statistics clear for the next frame, as the decoder must know. A core
-reset cancels a BIST that is pending or running. ``BIST_DONE`` then stays 0 and no BIST
-starts after the release, so software must write ``BIST_START`` again.
+reset cancels a BIST that is pending or running, also between two groups. ``BIST_DONE`` then
+stays 0 and no BIST starts after the release, so software must write ``BIST_START`` again.
+
+The input hold stays within one frame time (32,800 cycles) while the last tiles of the frame
+keep to 0.8 decisions per count. A slower last tile, or back-pressure on the output stream,
+lengthens the drain before the BIST. The camera's sixteen chips can start their BIST on one
+register write, and each then draws its group's current, not that of all 16 macros (see Power).
 
 Hand-off views
 --------------

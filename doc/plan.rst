@@ -333,7 +333,7 @@ sequencer to idle, so no later group starts.
 An engine takes 5,130 cycles from its start pulse to its done flag: one to take the start, two
 before the BIST enable rises, two after it, 5,120 March operations, three to check the last read
 and idle the macros, and two after the enable falls. A group takes 5,131 cycles with the
-sequencer's cycle, and a command 20,524 from the first start pulse to ``BIST_DONE``, 15,393
+sequencer's cycle, and a command 20,525 from the first start pulse to ``BIST_DONE``, 15,393
 more than when all eight engines ran together.
 
 The input is held for the drain, the BIST and the restart. While the last tiles of the frame
