@@ -518,7 +518,7 @@ ECO_SIGNOFF := build/signoff/masthead_enc_eco
 ECO_CONFIG := signoff/masthead_enc_eco.toml
 ECO_LABEL ?= the ECO'd layout of $(ECO_FLOW)/final.def
 
-.PHONY: eco-handoff eco-clock-report eco-config check-eco-config eco-report
+.PHONY: eco-handoff eco-clock-report eco-config check-eco-config eco-report eco-picture
 eco-handoff: eco-layout
 	$(ECO_ON_LAYOUT) handoff
 
@@ -532,6 +532,12 @@ eco-config:
 
 check-eco-config:
 	python3 eco/change_report.py --changes $(ECO_FLOW)/changes.tsv --config $(ECO_CONFIG) --check
+
+# The ECO's region: its added cells and rerouted nets over the die and macros.
+eco-picture:
+	$(PYTHON_EXE) eco/picture.py --def $(ECO_FLOW)/final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$(MACRO_LEFS)) --changes $(ECO_FLOW)/changes.tsv --nets $(ECO_FLOW)/rerouted_nets.txt \
+	  --output doc/eco_region.png --width 960
 
 eco-report:
 	python3 eco/change_report.py --changes $(ECO_FLOW)/changes.tsv --config $(ECO_CONFIG) --check \

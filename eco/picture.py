@@ -138,6 +138,7 @@ def main():
         properties.frame_color = colour
         properties.dither_pattern = dither
         view.insert_layer(view.end_layers(), properties)
+    view.max_hier()
     view.zoom_fit()
     height = int(args.width * (die[3] - die[1]) / (die[2] - die[0])) + 20
     view.save_image(args.output, args.width, height)
