@@ -58,6 +58,12 @@ module lockstep_check #(
   localparam int STALL_WORD = 7;
   localparam int BIST_BUSY_BIT = 3;
   localparam int BIST_DONE_BIT = 4;
+  localparam int CONTROL_WORD = 1;
+  localparam int STATUS_WORD = 2;
+  localparam logic [31:0] HELD_START_CONTROL = 32'h02;   // BIST_START
+  localparam logic [31:0] HELD_START_STATUS = 32'h05;    // BUSY, BIST_PENDING
+  localparam int RESULT_WORD = 3;
+  localparam logic [31:0] FAIL_STATUS = 32'h20;           // BIST_FAIL
 
   // RELEASE COPY
   logic        lockstep = 1'b1;              // cleared at the first BIST start
@@ -363,6 +369,8 @@ module lockstep_check #(
   longint stall_offset = 0;                  // expected STALL_COUNT of the design less the copy's
   int     commands = 0;
   int     cancelled = 0;
+  bit     held_before = 1'b0;                // the last BIST_DONE came with a start held
+  int     held_commands = 0;
 
   task automatic follow_bist();
     bit busy_now = status[BIST_BUSY_BIT] === 1'b1;
@@ -405,10 +413,25 @@ module lockstep_check #(
                  commands, duration, entry.duration, signed_text(duration - entry.duration), words[STALL_WORD],
                  entry.words[STALL_WORD], signed_text(longint'(words[STALL_WORD]) - longint'(entry.words[STALL_WORD])),
                  entry.stalls, entry.between);
-        for (int word = 0; word < WORDS; word++)
-          if (word != STALL_WORD && words[word] !== entry.words[word])
+        // A start written while the current RTL's BIST ran is still held at its BIST_DONE, where
+        // the release had ended that BIST before the write and taken the start at once. Its
+        // bits are left out there. The release then runs that command while the bench still
+        // arms the faults of the one before, so its fail bits are left out at the next
+        // BIST_DONE too, which the bench's own run checks.
+        bit held_now = (words[CONTROL_WORD] & HELD_START_CONTROL) != 0;
+        for (int word = 0; word < WORDS; word++) begin
+          logic [31:0] skip = '0;
+          if (held_now)
+            skip = word == CONTROL_WORD ? HELD_START_CONTROL : word == STATUS_WORD ? HELD_START_STATUS : '0;
+          if (held_before)
+            skip |= word == RESULT_WORD ? '1 : word == STATUS_WORD ? FAIL_STATUS : '0;
+          if (word != STALL_WORD && (words[word] & ~skip) !== (entry.words[word] & ~skip))
             stop($sformatf("register %s at BIST_DONE of command %0d: current %s, release %s", word_names[word],
                            commands, hex(words[word], 32), hex(entry.words[word], 32)));
+        end
+        if (held_before)
+          held_commands++;
+        held_before = held_now;
         if (entry.duration < 0 || duration < 0 || duration - entry.duration != extra_cycles)
           stop($sformatf("BIST command %0d took %0d cycles, release %0d: %0d more, stated %0d", commands,
                          duration, entry.duration, duration - entry.duration, extra_cycles));
@@ -519,8 +542,8 @@ module lockstep_check #(
       if (lockstep)
         $display("LOCKSTEP PASS %0d cycles compared in every cycle, %0d samples", cycle, samples);
       else
-        $display("LOCKSTEP PASS %0d cycles, every cycle up to the first BIST start in cycle %0d, then %0d output words in order, the registers at %0d BIST_DONE rises, each %0d cycles later, and at the end",
-                 cycle, first_bist_cycle, words_compared, commands, extra_cycles);
+        $display("LOCKSTEP PASS %0d cycles, every cycle up to the first BIST start in cycle %0d, then %0d output words in order, the registers at %0d BIST_DONE rises, each %0d cycles later (%0d after a held start, fail bits left out), and at the end",
+                 cycle, first_bist_cycle, words_compared, commands, extra_cycles, held_commands);
     end
   end
 
