@@ -96,21 +96,101 @@ The fault model is a single stuck bit on the read data, applied only while the B
 Address, coupling and write faults are not modelled, and no fault is injected during normal
 streaming.
 
-Lockstep with release 1.1
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.3 runs the memory BIST in four groups (``doc/plan.rst``, Memory BIST), applied as a
+functional ECO on the routed layout of release 1.2. The frozen RTL and the locked bench stay as
+they are. ``make eco-source`` copies ``rtl/`` and ``tb/`` to ``build/eco/src`` and applies the
+patches of ``eco/`` to the copy, and ``eco/design.json`` points sign-off and the checks at it.
+The bench patch ``eco/tb_bist_groups.patch`` changes only what the longer BIST needs, and adds
+one run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - ``registers``: the wait after a core reset in a running BIST, 6,000 cycles, is raised
+       by 15,393
+     - a command that outlived the reset would set ``BIST_DONE`` before the read, and the wait
+       must now cover the three groups after the first
+   * - ``bist_fault``: the watchdog of 40,000 cycles is raised by 3 times 15,393
+     - three commands, each 15,393 cycles longer
+   * - new run ``bist_schedule``
+     - the order, spacing and overlap of the groups at the macro pins, a cfg reset and a held
+       start during a command, and a core reset between two groups (``checks/README.rst``, BIST
+       schedule)
+   * - ``+then=NAME``, a second run in the same simulation
+     - the design file runs ``+test=bist_fault +then=bist_schedule``, so the bench keeps the
+       twelve runs that sign-off takes
+
+Apart from that wait and that watchdog, no expected value, tolerance or stimulus of another run
+changes. The ECO is then verified as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it holds
+     - run by
+   * - sign-off ``bench`` and ``gatesim`` under ``signoff/masthead_enc_eco.toml``
+     - the patched bench on the patched RTL, its synthesis and the ECO'd final netlist
+     - ``make ci`` (``bench``), ``make signoff``
+   * - ``make eco-schedule``
+     - the schedule run on the patched RTL, on its synthesis and on the ECO'd final netlist
+       (``build/eco/flow/final.v``)
+     - ``make ci`` (RTL and synthesis), ``make signoff``
+   * - ``make eco-schedule-mutants``
+     - the schedule run fails on both mutants of ``eco/mutants``
+     - ``make signoff``
+   * - ``make check-lockstep``
+     - the patched RTL against the RTL of release 1.2, below
+     - ``make signoff``
+   * - sign-off ``equiv``
+     - the ECO'd final netlist proved equal to the patched synthesis (``files.synth``)
+     - ``make signoff``
+   * - sign-off ``rtl``
+     - the ECO'd final netlist against the patched RTL of ``eco/design.json``
+     - ``make signoff``
+   * - ``make check-scan``
+     - every chain of the ECO'd final netlist shifts in its length, with the new registers that
+       the ECO stage put into the chains
+     - ``make signoff``
+   * - ``make check-reset-x``
+     - the reset of the patched RTL
+     - ``make signoff``
+
+The change itself is derived from the frozen and the patched synthesis, so ``equiv`` and
+``rtl`` together hold the ECO'd layout both to the netlist that the change came from and to
+the RTL behind it. Sign-off's ``frozen`` and ``goals`` hold the rest of the layout to the
+release 1.2 database, within the entries that ``make check-eco-config`` keeps equal to the ECO
+stage's change list. The power runs measure each BIST group on its own (``checks/README.rst``).
+
+Lockstep with release 1.2
 -------------------------
 
-Clock gates must keep every register's value in every cycle, and the grade of release 1.2
-must change no port's cycle behaviour. The bench reads some counters only after a reset
-(``STALL_COUNT`` among them), so a gate that loses the last cycle of a stall would pass it.
-``make check-lockstep`` runs each of the bench's runs with the RTL of release 1.1 (commit
-f5deba4, its modules renamed) beside the current one, on the same inputs, and compares every
-output and the value of every register word readable on AXI4-Lite at each edge of
-``clk_core``. The first difference fails the run. Both designs start from the same X, and an X
-on one side only is a difference. Release 1.2 moves no port's cycle behaviour, so the check
-runs without an offset. It failed on a copy of the current RTL whose stall counter was gated
-on the stall itself and lost one count per stall, in 9 of the 12 runs (run
-``lockstep_stall_mutant_1_2``). It does not compare internal state that reaches no output or
-register, test mode, or the netlists.
+The ECO must change the BIST's duration and nothing else. ``make check-lockstep`` runs each run
+of ``eco/design.json`` on the patched RTL and bench, with the RTL of release 1.2 (commit
+0aaaabc, its modules renamed) beside it on the same inputs. Up to the first BIST start every
+output and every register word readable on AXI4-Lite must agree at each edge of ``clk_core``,
+and an X on one side only is a difference. Release 1.2 then ends its BIST earlier, and it would
+take the beat that the testbench holds for the patched design again in every cycle. It is
+therefore given each beat that the patched design has taken, once, at its own pace. From then on
+each strip's output words must agree in order, and the register words at each rise of
+``BIST_DONE`` and at the end of the run. Each BIST command must take exactly 15,393 cycles more,
+and ``STALL_COUNT`` must be larger by the input stalls of those cycles, which is 15,393 where a
+beat waits throughout. The macros of the release copy apply the testbench's read faults by read
+number themselves.
+
+All 12 runs passed with the schedule run as first written, and the check failed with the extra
+duration set to 15,394 and on the stall counter and read gate mutants. The schedule run now also
+writes ``BIST_START`` while a command runs. That start is still held at the patched design's
+``BIST_DONE``, where release 1.2 had ended the command before the write and taken the start at
+once, so the check leaves out the held start's bits there and the fail bits of the command that
+follows it, which the schedule run checks itself. Output timing after a BIST, the order of the groups
+(which the schedule run checks), state that reaches no output or register, test mode and the
+netlists are not compared.
 
 Results
 -------
