@@ -689,12 +689,13 @@ puts "eco: [dict size $touched_nets] nets touched by the change"
 # REPAIR OF THE CHANGED PATHS
 # The first repairs work on global routes, whose estimates read the sequencer's new long nets
 # 0.9 ns better than their routed wires did (+0.62 against -0.26 ns), so setup repair aims 1.0
-# ns beyond zero there. The routed rounds aim at the routed ECO's margin of the frozen flow.
+# ns beyond zero there. The routed rounds aim at the setup margin of the frozen flow's repairs,
+# since at its routed ECO's margin of 0.10 ns sign-off read +0.077 ns.
 # Cells stay where they are in the repairs on global routes, since a start cell may not move
 # and a new cell must go on fill sites; those that a repair adds or resizes are put on free
 # sites after it, and a second round mends what that cost.
 set eco_global_setup_margin 1.0
-set eco_routed_setup_margin $eco_setup_margin
+set eco_routed_setup_margin $setup_margin
 # The repairs reach a few hundred cells, so area weighs next to nothing against slack.
 set_opt_config -area_per_period 30 -effort high
 
