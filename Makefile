@@ -127,35 +127,37 @@ HANDOFF_VIEWS := $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef
 handoff: $(HANDOFF_VIEWS)
 
 # The views run with a thread count of their own, since THREADS is part of the layout
-# stages' digests and another value would start the layout again.
+# stages' digests and another value would start the layout again. HANDOFF_FLOW names the
+# folder of the layout they are made from, the ECO'd layout for release 1.3 (make eco-handoff).
+HANDOFF_FLOW ?= $(FLOW_BUILD)
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_PNR = $(subst -threads $(THREADS),-threads $(HANDOFF_THREADS),$(PNR))
 
-$(HANDOFF)/$(TOP).gds: $(FLOW_BUILD)/final.gds
+$(HANDOFF)/$(TOP).gds: $(HANDOFF_FLOW)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(TOP).v: $(FLOW_BUILD)/final.v
+$(HANDOFF)/$(TOP).v: $(HANDOFF_FLOW)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The abstract is written in the session of the func mode.
-$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_func.sdc &: $(FLOW_BUILD)/final.def flow/handoff.tcl \
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_func.sdc &: $(HANDOFF_FLOW)/final.def flow/handoff.tcl \
     $(sort $(wildcard constraints/*.sdc))
 	@mkdir -p $(@D)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=func $(HANDOFF_PNR) flow/handoff.tcl
+	FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=func $(HANDOFF_PNR) flow/handoff.tcl
 
-$(HANDOFF)/$(TOP)_%.sdc: $(FLOW_BUILD)/final.def flow/handoff.tcl $(sort $(wildcard constraints/*.sdc))
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_FLOW)/final.def flow/handoff.tcl $(sort $(wildcard constraints/*.sdc))
 	@mkdir -p $(@D)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* $(HANDOFF_PNR) flow/handoff.tcl
+	FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* $(HANDOFF_PNR) flow/handoff.tcl
 
 # Each corner is extracted with its own wire capacitance (flow/corners.tcl). The model writer
 # relates every arc to clk_core; flow/model_cfg_clk.py relates the AXI4-Lite arcs to cfg_clk,
 # cut at the clk_core transition that the chip-side SDC of checks/chip_harness.sdc sets.
 HANDOFF_CLOCK_SLEW := 0.1
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(FLOW_BUILD)/final.def flow/handoff_corner.tcl \
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_FLOW)/final.def flow/handoff_corner.tcl \
     flow/corners.tcl flow/cfg_arcs.tcl flow/model_cfg_clk.py $(HANDOFF)/$(TOP)_func.sdc
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_CLOCK_SLEW=$(HANDOFF_CLOCK_SLEW) \
+	FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_CLOCK_SLEW=$(HANDOFF_CLOCK_SLEW) \
 	  $(HANDOFF_PNR) flow/handoff_corner.tcl
 	python3 flow/model_cfg_clk.py --model $(HANDOFF)/scratch/$(TOP)_$*_clk_core.lib \
 	  --figures $(HANDOFF)/scratch/$(TOP)_$*_cfg_arcs.tsv --sdc $(HANDOFF)/scratch/$(TOP)_func_$*_model.sdc \
@@ -509,9 +511,9 @@ speed-grade-report:
 	  --output $(GRADE_BUILD)/speed_grade_tables.rst
 
 # FUNCTIONAL ECO: VIEWS AND RECORDS
-# The hand-off views, the clock report and the checks that read the layout folder are made from
-# the ECO'd layout by the same rules with FLOW_BUILD set to its folder. Its final files come
-# from eco-layout and are never remade by the frozen design's stage rules.
+# The hand-off views and the clock report are made from the ECO'd layout by the same scripts.
+# The checks that read the layout folder run with FLOW_BUILD set to the ECO's; they depend on
+# no layout file, and the -o options keep the frozen design's stage rules from remaking one.
 ECO_ON_LAYOUT = $(MAKE) -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.v \
   -o $(ECO_FLOW)/final.gds FLOW_BUILD=$(ECO_FLOW)
 ECO_SIGNOFF := build/signoff/masthead_enc_eco
@@ -520,10 +522,13 @@ ECO_LABEL ?= the ECO'd layout of $(ECO_FLOW)/final.def
 
 .PHONY: eco-handoff eco-clock-report eco-config check-eco-config eco-report eco-picture
 eco-handoff: eco-layout
-	$(ECO_ON_LAYOUT) handoff
+	$(MAKE) handoff HANDOFF_FLOW=$(ECO_FLOW)
 
-eco-clock-report: eco-layout
-	$(ECO_ON_LAYOUT) $(ECO_FLOW)/final_clock_tree.rpt
+eco-clock-report: $(ECO_FLOW)/final_clock_tree.rpt
+
+$(ECO_FLOW)/final_clock_tree.rpt: $(ECO_FLOW)/final.def flow/clock_report.tcl flow/macro_clock.tcl
+	FLOW_BUILD=$(ECO_FLOW) REPORT_STAGE=final REPORT_FILE=$@.new $(PNR) flow/clock_report.tcl
+	mv $@.new $@
 
 # The cells that the frozen-placement check may find removed, and the bound of the cells_added
 # goal, are written into the ECO's configuration from the stage's change list.
@@ -541,7 +546,7 @@ eco-picture:
 
 eco-report:
 	python3 eco/change_report.py --changes $(ECO_FLOW)/changes.tsv --config $(ECO_CONFIG) --check \
-	  --tables $(ECO_BUILD)/change_tables.rst --label "$(ECO_LABEL)"
+	  --tables runs/eco_bist_groups_tables.rst --label "$(ECO_LABEL)"
 
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did. The frozen

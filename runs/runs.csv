@@ -65,3 +65,10 @@ ci_1_2b,17c2386,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass i
 ci_1_2c,6d8e273,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 413 s"
 drc_extra_1_2,6d8e273,drc extra,,,,,0,,,"make drc-extra on the release 1.2 layout, rebuilt from committed files with an empty build folder (final.def sha256 e8f41a15, final.gds ce46adf6): PASS, 862 KLayout rules with the extra rules, 0 markers, 8,200 s; density rules not run"
 ci_1_2d,0aaaabc,ci,,,,,,,,".ci/run from a clean clone of the v1.2 tag with an empty HOME: pass in 472 s"
+eco_try1,a7b8a13,eco signoff,-0.500,,,,,,,"ECO stage with load-centred placement and one repair on global routes to 0.10 ns; sign-off slack -0.500 ns at slow (bist_done of strip 4 to bist_result[13], 14 ends), electrical 367 fF on a start cell's output; frozen failed on 600 except names of fill that match no change; equiv, rtl, crossings, placement, antenna pass"
+eco_try2,a7b8a13,eco signoff,-0.273,,,,,,,"buffers beside start cells for their new loads, repair to 0.15 ns: slack -0.273 ns (group[1] to bist_result[8], 11 ends); electrical and frozen pass"
+eco_try3,2ac07e3,eco signoff,-0.914,,,,,,,"placement from rounds over all neighbours, two repair rounds on global routes: their estimate read +0.62 ns, sign-off -0.914 ns (group_start[0] to strip 7, 19 ends)"
+eco_try4,2ac07e3,eco signoff,-0.379,,,,,,,"one repair round on routed wires with nominal extraction: -0.379 ns (strip_idle of strip 6 to state[0], 4 ends)"
+eco_try5,2ac07e3,eco signoff,-0.067,,,,,,,"routed rounds on wires extracted at each corner's capacitance, area weighed lightly: -0.067 ns (1 end)"
+eco_try6,2ac07e3,eco signoff,0.077,,0.046,,,,,"global rounds aim at 1.0 ns: every sign-off check run passes (slack, frozen, equiv, rtl, clocks, electrical, routing); setup +0.077 ns on strip_idle of strip 6 to state[1]"
+eco_fresh,d8ba53a,signoff slack,0.386,,0.028,0,,,61843,"make eco-fresh: the whole flow on the patched synthesis (48,144 cells); the frozen scripts stopped at global route with one gcell one track over on Metal3 in strip 0's coder at 4 and 8 threads; with eco/fresh/flow.patch (60% of Metal3 for the global route) it routed; sign-off slack, electrical and clocks pass"
