@@ -585,3 +585,32 @@ The layout checks come from the whole sign-off run of the final layout (``runs/s
    * - Q8
      - ``runs/power_recovery.rst``
 
+   * - E1
+     - sign-off ``bench`` and ``gatesim`` pass under the ECO's configuration with the patched
+       bench, ``bist_fault`` and ``bist_midframe`` among the runs; the patch's changes are
+       listed in ``runs/eco_bist_groups.rst``
+   * - E2, V7
+     - each group's window found on the patched RTL and the ECO'd netlist; groups 46.0 to
+       46.3 mW against 63.8 mW for the typical frame; worst current density 49.6% (group 2),
+       most loaded pin 14.46 mA (typical frame)
+   * - E3
+     - ``make check-lockstep`` passes 12 of 12 runs against release 1.2's RTL, each command
+       15,393 cycles longer; it fails 3 of 12 with the offset set to 15,394
+   * - E4
+     - sign-off ``frozen`` passes: ``cells_added`` 672, ``cells_removed`` 353,
+       ``cells_moved`` 0; ``goals`` passes
+   * - E5
+     - ``make ci`` runs the schedule run on the patched RTL and its synthesis; the release run
+       runs it on the ECO'd netlist
+   * - V1
+     - the input was held 20,909 cycles in ``bist_midframe``; a dense last band is not run
+   * - V2, V3, V5
+     - the schedule run passes with a start written during a BIST, a cfg reset during a group
+       and a core reset between groups, on the patched RTL and both netlists
+   * - V4
+     - ``registers`` and ``bist_schedule`` pass with frames after the resets
+   * - V6
+     - ``make check-scan`` shifts 16 chains of 787 to 790 on the ECO'd netlist; sign-off
+       ``equiv``, ``rtl``, ``clocks`` and ``routing`` pass; setup +0.077 ns, listed open
+   * - V8
+     - the schedule run measures 5,130 cycles an engine and 5,131 a group

@@ -232,43 +232,71 @@ trunks. The block's grid is a comb on TopMetal1 with Metal5 ties over the macros
 
 The block is flat: one level. The specification's limit of 2% per rail at 1.25 times the
 peak load is shared between the block, from its twelve supply pins to its cells, and the
-chip's trunks up to those pins. The peak load is the memory BIST's March phase, in which all
-16 macros are accessed every cycle: 108.3 mW at 160 MHz, against 57.6 mW for the dense run
-and 63.6 mW for the typical frame (run ``power_1_2``, ``make power-runs``, on the layout of
-release 1.2). Sign-off solved the static drop of each workload with the twelve pins as the
-only sources. The solution is linear in the load, so the drop at 1.25 times is 1.25 times
-that figure. At 1.25 times the peak the block takes 0.98% on VDD and 1.19% on VSS, which
-leaves 1.0% and 0.81% to the chip. Releases up to 1.1 stated these margins at the dense run
-only, where the block took 0.46% and 0.52% at 140 MHz.
+chip's trunks up to those pins. Since release 1.3 the memory BIST runs in four groups of two
+strips, and each group's March phase draws about 46 mW, so the peak load is the typical frame:
+63.8 mW at 160 MHz, against 57.7 mW for the dense run. Release 1.2 ran all 16 macros at once,
+and its March phase drew 108.3 mW. Sign-off solved the static drop of each workload with the
+twelve pins as the only sources, and the figures below are at 1.25 times each run's own power
+(``make power-runs power-peak``, ``make power-summary``, on the ECO'd layout). At 1.25 times
+the typical frame the block takes 0.61% on VDD and 0.67% on VSS, which leaves 1.39% and 1.33%
+to the chip.
 
 .. list-table::
    :header-rows: 1
 
-   * - rail
-     - dense run, 57.6 mW
-     - typical frame, 63.6 mW
-     - BIST March phase, 108.3 mW
-     - at 1.25 times the peak
-     - limit at 1.25 times
-   * - VDD
-     - 0.44%
-     - 0.48%
-     - 0.78%
-     - 0.98%
-     - 2%
-   * - VSS
-     - 0.48%
-     - 0.53%
-     - 0.95%
-     - 1.19%
-     - 2%
+   * - run
+     - power
+     - drop VDD
+     - drop VSS
+     - current density, % of the DC limit
+     - most loaded pin
+   * - dense run
+     - 57.7 mW
+     - 0.56%
+     - 0.60%
+     - 34.1%
+     - 13.15 mA
+   * - typical frame
+     - 63.8 mW
+     - 0.61%
+     - 0.67%
+     - 38.3%
+     - 14.46 mA
+   * - BIST group 0, strips 0 and 7
+     - 46.0 mW
+     - 0.40%
+     - 0.52%
+     - 37.0%
+     - 10.95 mA
+   * - BIST group 1, strips 1 and 6
+     - 46.3 mW
+     - 0.40%
+     - 0.55%
+     - 40.7%
+     - 10.86 mA
+   * - BIST group 2, strips 2 and 5
+     - 46.2 mW
+     - 0.56%
+     - 0.67%
+     - 49.6%
+     - 10.48 mA
+   * - BIST group 3, strips 3 and 4
+     - 46.1 mW
+     - 0.56%
+     - 0.71%
+     - 37.3%
+     - 10.44 mA
 
-The peak current of each supply pin is its static current at 1.25 times the peak load.
-``make check-taps-peak`` reads it from sign-off's grid solution of the March phase, in which
-each pin's lead has its own line of nodes, and writes it with the pin boxes to
-``build/checks/peak/bist_march/tap_current.txt``; ``make check-taps`` writes the dense run's
-to ``build/handoff/tap_current.txt``. The figures below are from run ``power_1_2``. The pin on
-the inner stripe of each trunk, which the fingers meet, carries the most on VDD.
+The middle groups draw less than the typical frame but load the mid-block rails more: the
+worst current density, 49.6% of the limit, is on a VSS Metal1 rail in group 2's run.
+
+The peak current of each supply pin is its static current at 1.25 times a run's power.
+``make check-taps-peak`` reads it from sign-off's grid solution of each run, in which each
+pin's lead has its own line of nodes, and writes it with the pin boxes to
+``build/checks/peak/RUN/tap_current.txt``; ``make check-taps`` writes the dense run's to
+``build/handoff/tap_current.txt``. The most loaded pin of the block is VDD west, inner stripe,
+at 14.46 mA in the typical frame. The camera's sixteen chips may run their BIST on one register
+write, so the BIST's current per pin is given below, the largest over the four groups.
 
 .. list-table::
    :header-rows: 1
@@ -277,26 +305,28 @@ the inner stripe of each trunk, which the fingers meet, carries the most on VDD.
      - west end
      - east end
    * - VDD, 916.82 to 936.82
-     - 24.59 mA
-     - 22.18 mA
+     - 10.95 mA (group 0)
+     - 9.54 mA (group 1)
    * - VDD, 974.38 to 994.38
-     - 17.05 mA
-     - 17.06 mA
+     - 7.39 mA (group 2)
+     - 7.24 mA (group 2)
    * - VDD, 1,003.17 to 1,023.17
-     - 15.29 mA
-     - 16.70 mA
+     - 6.66 mA (group 2)
+     - 7.12 mA (group 2)
    * - VSS, 5.00 to 25.00
-     - 18.66 mA
-     - 17.98 mA
+     - 8.33 mA (group 2)
+     - 7.76 mA (group 2)
    * - VSS, 62.56 to 82.56
-     - 18.73 mA
-     - 17.74 mA
+     - 8.15 mA (group 0)
+     - 7.51 mA (group 1)
    * - VSS, 91.35 to 111.35
-     - 19.71 mA
-     - 20.05 mA
+     - 8.80 mA (group 1)
+     - 8.59 mA (group 1)
    * - each rail, at each end
-     - VDD 56.9 mA, VSS 57.1 mA
-     - VDD 55.9 mA, VSS 55.8 mA
+     - VDD 24.7 mA (group 1), VSS 24.7 mA (group 0)
+     - VDD 23.6 mA (group 2), VSS 23.6 mA (group 2)
+
+Release 1.2's BIST drew up to 24.59 mA at one pin and 57.1 mA at one end of a rail.
 
 Each pin is 6 um deep from the die edge and 20 um high.
 
@@ -371,7 +401,11 @@ register write, and each then draws its group's current, not that of all 16 macr
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the routed database into ``build/handoff``.
+``make eco-handoff`` builds every view from the ECO'd layout of release 1.3 into
+``build/handoff`` (``make handoff`` builds them from the release 1.2 database). The abstract is
+byte for byte that of release 1.2: the ECO moved no pin and left the obstructions as they were.
+The netlist, models, SPEF and GDS are new, since the BIST sequencer and each strip's BIST
+engine changed.
 
 .. list-table::
    :header-rows: 1
