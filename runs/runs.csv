@@ -73,3 +73,4 @@ eco_try5,2ac07e3,eco signoff,-0.067,,,,,,,"routed rounds on wires extracted at e
 eco_try6,2ac07e3,eco signoff,0.077,,0.046,,,,,"global rounds aim at 1.0 ns: every sign-off check run passes (slack, frozen, equiv, rtl, clocks, electrical, routing); setup +0.077 ns on strip_idle of strip 6 to state[1]"
 eco_fresh,d8ba53a,signoff slack,0.386,,0.028,0,,,61843,"make eco-fresh: the whole flow on the patched synthesis (48,144 cells); the frozen scripts stopped at global route with one gcell one track over on Metal3 in strip 0's coder at 4 and 8 threads; with eco/fresh/flow.patch (60% of Metal3 for the global route) it routed; sign-off slack, electrical and clocks pass"
 signoff_record_1_3,a4b942d,signoff record,0.077,0.000,0.046,0,0,1325600,61647,"signoff run signoff/masthead_enc_eco.toml --record on the ECO'd layout: SIGNOFF PASS, 30 checks, frozen passes with cells_added 672, cells_removed 353, cells_resized 0, cells_moved 0, nets_rerouted 1623; 14 figures written to runs/signoff.csv"
+ci_1_3a,337287b,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 621 s, the ECO's bench and schedule runs on the patched RTL and its synthesis among it"
