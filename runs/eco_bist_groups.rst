@@ -62,6 +62,57 @@ check failed with "600 frozen.except names that match no change". ``except`` now
 included. ``make eco-config`` writes both from ``changes.tsv``, and ``make check-eco-config``,
 part of ``make signoff``, fails when the configuration does not hold the change.
 
+Sign-off's ``frozen`` check of the record run (``signoff_record_1_3``) read the layer names
+of the grid's top, and passed every item: ports, placement, pins and outline with 0 changes,
+TopMetal1 and TopVia1 with 0 changes, and no ``except`` name without a change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``cells_added``
+     - 672, the table's added cells other than fill (bound 672)
+   * - ``cells_removed``
+     - 353
+   * - ``cells_resized``
+     - 0
+   * - ``cells_moved``
+     - 0 (bound 0)
+   * - ``nets_rerouted``
+     - 1,623
+
+Sign-off counts 1,623 rerouted nets where the stage changed the pins of 976: the router also
+moved wires of neighbouring nets to make room, as it may.
+
+The bench's patch
+-----------------
+
+``eco/tb_bist_groups.patch`` changes the locked bench as follows. No expected value, tolerance or
+stimulus of a run other than ``bist_schedule`` changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - constants ``BIST_GROUPS`` (4), ``BIST_GROUP_CYCLES`` (5,131), ``BIST_COMMAND_CYCLES``
+       (20,525) and ``BIST_EXTRA_CYCLES`` (15,393)
+     - the stated command length, from which the changes below are derived
+   * - ``bist_fault`` watchdog 40,000 to 40,000 + 3 x 15,393 cycles
+     - the run issues three BIST commands, each 15,393 cycles longer; the locked bench stops
+       at its watchdog on the patched RTL
+   * - ``registers``: the wait after the core reset in mid-BIST, 6,000 to 6,000 + 15,393 cycles
+     - the wait must outlast a command that survived the reset, so that ``STATUS`` reading 0
+       shows the cancel; its watchdog of 60,000 stays (the run takes 45,794 cycles)
+   * - the run ``bist_schedule``, and ``+then=`` to run it after ``bist_fault`` in one
+       simulation
+     - the schedule's test; sign-off's ``design`` check allows 12 runs, so it shares
+       ``bist_fault``'s entry in ``eco/design.json``
+
+``bist_midframe`` (57,950 cycles against its 100,000-cycle watchdog) and ``both_resets``
+(whose BIST is cancelled before it starts) need no change.
+
 Timing trials
 -------------
 
