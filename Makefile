@@ -549,6 +549,8 @@ eco-report:
 	  --tables runs/eco_bist_groups_tables.rst --label "$(ECO_LABEL)"
 
 # SIGN-OFF
+# The floorplan check reads the frozen placement, as in release 1.2: it stops at the wires of a
+# routed DEF, and sign-off's frozen check holds the ECO'd layout's placement to that one.
 # Every check runs even when an earlier one fails, and the target fails if any did. The frozen
 # release 1.2 database is rebuilt from the committed files, the ECO is applied to it, and the
 # GDS, the views and every check are made from the ECO'd layout: the ECO's sign-off
@@ -575,7 +577,7 @@ signoff: eco-layout
 	$(MAKE) check-current-peak || status=1; \
 	$(MAKE) check-taps-peak || status=1; \
 	$(MAKE) power-summary || status=1; \
-	$(MAKE) check-floorplan CHECK_DEF=$(ECO_FLOW)/final.def || status=1; \
+	$(MAKE) check-floorplan || status=1; \
 	$(ECO_ON_LAYOUT) check-abstract || status=1; \
 	$(ECO_ON_LAYOUT) check-handoff-timing || status=1; \
 	$(MAKE) check-lockstep || status=1; \
