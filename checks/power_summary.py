@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+from power_peak import table
+
 DENSITY_HEAD = re.compile(r"^current density at ([0-9.]+) times the power of the solution in (\S+), against ([0-9.]+)% ")
 DENSITY_ROW = re.compile(r"^(\S+)\s+(\S+)\s+(wire|via|cell|pin)\s+(\d+)\s+([0-9.]+)%\s+(.+)$")
 DENSITY_VERDICT = re.compile(r"^(PASS|FAIL) current density (?:at most|reaches) ([0-9.]+)% of the DC limit")
@@ -107,16 +109,6 @@ def span(end, box):
 def pin_name(key):
     net, end, box = key
     return f"{net} {end}, {span(end, box)} um"
-
-
-def table(rows, header):
-    widths = [max(len(str(row[index])) for row in rows + [header]) for index in range(len(header))]
-    rule = " ".join("=" * width for width in widths)
-    lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
-    for row in rows:
-        lines.append(" ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
-    lines.append(rule)
-    return "\n".join(lines)
 
 
 def pin_table(bist, taps, factor):

@@ -6,51 +6,18 @@
 package power_window_state;
   localparam int MACROS = 16;
 
-  bit [MACROS-1:0] present = '0;
   bit [MACROS-1:0] accessed = '0;
 endpackage
 
-module power_window_macro #(
-  parameter bit TILE_BUFFER = 1'b0
-) (
+module power_window_macro (
   input logic clock,
-  input logic access
+  input logic access,
+  input int   number          // the bench's macro number, from the macro's probe
 );
-  string path;
-  int    number = -1;
-
-  // IDENTITY
-  // Macro 2s is the tile buffer of strip s and 2s + 1 its state memory, as the bench numbers
-  // them. The instance path has the same parts in the RTL and in a flattened netlist.
-  function automatic int strip_of(input string text);
-    for (int i = 0; i + 9 < text.len(); i++)
-      if (text.substr(i, i + 7) == "g_strip[" && text.getc(i + 9) == "]"
-          && text.getc(i + 8) >= "0" && text.getc(i + 8) <= "7")
-        return text.getc(i + 8) - "0";
-    return -1;
-  endfunction
-
-  function automatic bit contains(input string text, input string part);
-    for (int i = 0; i + part.len() <= text.len(); i++)
-      if (text.substr(i, i + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  initial begin
-    path = $sformatf("%m");
-    if (strip_of(path) < 0 || !contains(path, TILE_BUFFER ? "u_tile_buffer" : "u_state_memory"))
-      $fatal(1, "POWER WINDOW FAIL no strip or memory in the instance path %s", path);
-    number = 2 * strip_of(path) + (TILE_BUFFER ? 0 : 1);
-    if (power_window_state::present[number])
-      $fatal(1, "POWER WINDOW FAIL two macros numbered %0d, the second at %s", number, path);
-    power_window_state::present[number] = 1'b1;
-  end
-
   // The pins are sampled at the falling edge, half a cycle from the edge at which the macro
   // takes them, so the set does not depend on the order of events at the rising edge.
   always @(negedge clock)
-    if (access === 1'b1)
+    if (access === 1'b1 && number >= 0)
       power_window_state::accessed[number] = 1'b1;
 endmodule
 
@@ -128,18 +95,20 @@ module power_window_report (
     if (length >= SHORTEST_STRETCH)
       print_stretch('0, 1'b1);
     $display("POWER WINDOW END %0d stretches, %0d edges, macros %s, period %0.3f ns",
-             stretches, edge_count, macro_list(power_window_state::present), period_ns);
+             stretches, edge_count, macro_list(macro_faults::present), period_ns);
   end
 endmodule
 
-bind RM_IHPSG13_2P_256x32_c2_bm_bist power_window_macro #(.TILE_BUFFER(1'b1)) u_power_window (
+bind RM_IHPSG13_2P_256x32_c2_bm_bist power_window_macro u_power_window (
   .clock  (masthead_enc_tb.clk_core),
-  .access (A_MEN | A_BIST_MEN | B_MEN | B_BIST_MEN)
+  .access (A_MEN | A_BIST_MEN | B_MEN | B_BIST_MEN),
+  .number (u_probe.number)
 );
 
-bind RM_IHPSG13_1P_256x32_c2_bm_bist power_window_macro #(.TILE_BUFFER(1'b0)) u_power_window (
+bind RM_IHPSG13_1P_256x32_c2_bm_bist power_window_macro u_power_window (
   .clock  (masthead_enc_tb.clk_core),
-  .access (A_MEN | A_BIST_MEN)
+  .access (A_MEN | A_BIST_MEN),
+  .number (u_probe.number)
 );
 
 bind masthead_enc_tb power_window_report u_power_window (

@@ -48,22 +48,6 @@ foreach y $line_y {
 }
 set line_count [llength $line_y]
 
-proc lines_of_box {box} {
-  set y0 [$box yMin]
-  if {[dict exists $::line_of $y0] && [$box yMax] - $y0 <= $::row_height_dbu} {
-    return [dict get $::line_of $y0]
-  }
-  set result {}
-  set index 0
-  foreach y $::line_y {
-    if {$y < [$box yMax] && $y + $::row_height_dbu > $y0} {
-      lappend result $index
-    }
-    incr index
-  }
-  return $result
-}
-
 proc build_free_sites {} {
   set ::placed [dict create]
   set ::free [dict create]
@@ -709,10 +693,6 @@ report_worst_slack -min -digits 3
 if {[catch {check_placement -verbose -report_file_name $eco_dir/placed_check.rpt} message]} {
   error "eco: placement check after the change: $message, see $eco_dir/placed_check.rpt"
 }
-if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
-  write_def $eco_dir/placed.def
-  exit
-}
 proc new_insts {} {
   set result {}
   foreach inst [$::block getInsts] {
@@ -816,10 +796,6 @@ proc repair_round {round estimate} {
 
 repair_round 1 1
 repair_round 2 1
-if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "repaired"} {
-  write_db $eco_dir/repaired.odb
-  exit
-}
 estimate_parasitics -global_routing
 report_checks -path_delay max -slack_max 0 -group_path_count 10 -format full_clock_expanded -digits 3 \
   -fields {fanout cap slew} > $eco_dir/repaired_timing.rpt

@@ -22,7 +22,7 @@ def lef_sizes(paths):
     return sizes
 
 
-def read_def(path, cells, nets):
+def read_def(path, nets):
     units = 1000.0
     die = None
     placed = {}
@@ -40,7 +40,7 @@ def read_def(path, cells, nets):
                 die = [n / units for n in numbers[:4]]
             elif line.startswith("COMPONENTS"):
                 section = "components"
-            elif line.startswith("NETS") and not line.startswith("NETS ") is False:
+            elif line.startswith("NETS "):
                 section = "nets"
             elif line.startswith("END COMPONENTS") or line.startswith("END NETS"):
                 section = None
@@ -98,7 +98,7 @@ def main():
             added.add(fields[2])
     nets = {line.strip() for line in open(args.nets) if line.strip() and not line.startswith("#")}
     sizes = lef_sizes(args.lef)
-    die, placed, wires = read_def(args.def_file, added, nets)
+    die, placed, wires = read_def(args.def_file, nets)
     if die is None or not placed:
         raise SystemExit(f"no die or no components in {args.def_file}")
 
