@@ -32,7 +32,8 @@ BIST sequencer whose first cells the ECO may not touch (`runs/eco_bist_groups.rs
 ## Targets
 
 The first table holds the 160 MHz grade with the BIST in groups, from the release run
-`release_1_3` (`runs/release_1_3.rst`) unless a row names another run (`runs/runs.csv`), and
+`release_1_3` on commit `337287b` (`runs/release_1_3.rst`) unless a row names another run
+(`runs/runs.csv`), and
 release 1.2's figure beside it. The second holds the specification's rows that the grade does
 not change.
 
