@@ -76,3 +76,4 @@ signoff_record_1_3,a4b942d,signoff record,0.077,0.000,0.046,0,0,1325600,61647,"s
 ci_1_3a,337287b,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 621 s, the ECO's bench and schedule runs on the patched RTL and its synthesis among it"
 release_1_3,337287b,signoff release,0.077,0.000,0.046,0,0,1325600,61647,"make signoff --release from a clean checkout beside the lock, empty build folder: frozen database e8f41a15 and ECO'd layout 36c20b1a rebuilt byte for byte; SIGNOFF PASS, 31 checks with lock, frozen (cells_added 672, removed 353, moved 0, nets_rerouted 1623) and record; own checks pass (scan 16 chains 787 to 790, schedule on the ECO'd netlist and its mutants, reset X, windows, power dense 57.71 typical 63.76 groups 46.04 to 46.27 mW, worst density 49.55% group 2, worst pin 14.46 mA typical, drop 0.606/0.670% at 1.25 times, abstract, hand-off within 2.8 ps and harness 5.7 ps, lockstep 12 of 12) but check-floorplan, which stopped on the routed DEF's wires and passed on the frozen placement (25,832); 77 min"
 ci_1_3b,822dd0d,ci,,,,,,,,".ci/run from a clean clone of the v1.3 tag with an empty HOME: pass in 580 s"
+ci_1_3c,fa17daa,ci,,,,,,,,".ci/run from a clean clone with an empty HOME after the tidy commit: pass in 569 s"
