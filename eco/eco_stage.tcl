@@ -673,13 +673,15 @@ puts "eco: [dict size $touched_nets] nets touched by the change"
 # REPAIR OF THE CHANGED PATHS
 # The first repairs work on global routes, whose estimates read the sequencer's new long nets
 # 0.9 ns better than their routed wires did (+0.62 against -0.26 ns), so setup repair aims 1.0
-# ns beyond zero there. The routed rounds aim at the setup margin of the frozen flow's repairs,
-# since at its routed ECO's margin of 0.10 ns sign-off read +0.077 ns.
+# ns beyond zero there. The stage's own routed slack read up to 65 ps better than sign-off's
+# (+0.142 against +0.077 ns in release 1.3), so the routed rounds go on until it reaches the
+# +0.10 ns target plus that, and aim 35 ps beyond that screen.
 # Cells stay where they are in the repairs on global routes, since a start cell may not move
 # and a new cell must go on fill sites; those that a repair adds or resizes are put on free
 # sites after it, and a second round mends what that cost.
 set eco_global_setup_margin 1.0
-set eco_routed_setup_margin $setup_margin
+set eco_routed_setup_screen 0.165
+set eco_routed_setup_margin 0.20
 # The repairs reach a few hundred cells, so area weighs next to nothing against slack.
 set_opt_config -area_per_period 30 -effort high
 
@@ -825,10 +827,10 @@ proc extract_corners {name} {
 extract_corners eco_routed
 write_timing_report $eco_dir/routed_timing.rpt 10 10
 
-# Rounds go on while setup misses and the last round gained.
+# Rounds go on while setup is short of the screen and the last round gained.
 set round 3
 set last_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-while {$round <= 5 && $last_setup < 0} {
+while {$round <= 5 && $last_setup < $eco_routed_setup_screen} {
   repair_round $round 0
   detailed_route -output_drc $eco_dir/eco_drc.rpt \
     -bottom_routing_layer $signal_layer_min \
