@@ -80,6 +80,8 @@ check {abs($aspect - $aspect_target) <= $aspect_tolerance} [format "core aspect 
 check {$core_width > $core_height} "the long axis of the core is not east-west"
 
 # UTILIZATION
+# Fill and decap cells (CORE SPACER) are left out, so a routed layout reads the same as its
+# placement. Antenna diodes count.
 set cell_area 0.0
 set macro_area 0.0
 set cell_count 0
@@ -246,9 +248,14 @@ foreach rail {VDD VSS} {
 }
 
 # ROUTING LAYERS
-# No signal wire above Metal5, and nothing at all on TopMetal2.
+# No signal wire above Metal5, and nothing at all on TopMetal2. A routed net's shapes are read
+# with the shape iterator, since a wire object has no method that lists them. A via counts at
+# its top layer.
 set top_level [[$tech findLayer $top_signal_layer] getRoutingLevel]
 set high_wires 0
+set routed_nets 0
+set wire_shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
@@ -264,16 +271,22 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
+  incr routed_nets
+  $wire_shapes begin $wire
+  while {[$wire_shapes next $shape]} {
+    if {![$shape isVia]} {
+      set layer [$shape getTechLayer]
+    } elseif {[$shape getTechVia] ne "NULL"} {
+      set layer [[$shape getTechVia] getTopLayer]
+    } else {
+      set layer [[$shape getVia] getTopLayer]
     }
-    if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+    if {[$layer getRoutingLevel] > $top_level} {
       incr high_wires
     }
   }
 }
-check {$high_wires == 0} "$high_wires wires lie above $top_signal_layer or on TopMetal2"
+check {$high_wires == 0} "$high_wires wire shapes lie above $top_signal_layer or on TopMetal2"
 
 # SCAN CHAINS
 set scan_masters [dict values $scan_twins]
@@ -444,6 +457,8 @@ check {$enable_fanout <= $fanout_limit} "a scan_en tree net has $enable_fanout l
 # RESULT
 puts [format "core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%, %d cells" \
   $core_width $core_height [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $utilization $cell_count]
+puts [format "area: cells %.2f um2, macros %.2f um2, core %.2f um2, %d routed nets" \
+  $cell_area $macro_area [expr {$core_width * $core_height}] $routed_nets]
 if {[llength $chain_lengths]} {
   puts "scan: $chained flops in [llength $chain_lengths] chains of [tcl::mathfunc::min {*}$chain_lengths]\
     to [tcl::mathfunc::max {*}$chain_lengths], scan_en fanout at most $enable_fanout"
