@@ -32,7 +32,7 @@
  
      phase = "one faulty read in every macro";
      for (int m = 0; m < 16; m++) begin
-@@ -1439,6 +1446,293 @@
+@@ -1439,6 +1446,440 @@
      read_expect(BIST_RESULT_ADDRESS, 16'(1) << STUCK_STATE_MEMORY);
    endtask
  
@@ -43,6 +43,7 @@
 +  localparam int BIST_MACROS_AT_ONCE = 4;      // one group, two strips
 +  localparam int ENABLE_CYCLES = 5125;         // 5,120 operations, two idle cycles before and three after
 +  localparam int START_TO_ENABLE = 4;          // group start pulse to the rise of its enables at the probes
++  localparam int HELD_START_CYCLES = 4;        // BIST_DONE to the first start pulse of a start held during the BIST
 +  localparam int CFG_RESET_FAULT = 14;         // tile buffer of strip 7, in the first group
 +  localparam int HELD_FAULT = 2;               // tile buffer of strip 1, in group 1
 +  localparam int SCHEDULE_FAULT = 7;           // state memory of strip 3, in the last group
@@ -211,9 +212,9 @@
 +
 +    // s_axis_tready rises in the cycle after BIST_DONE
 +    command_cycles = hold_end - 1 - (group_rise[0] - START_TO_ENABLE);
-+    $display("INFO bist_schedule: command %0d, groups start at +0 +%0d +%0d +%0d, BIST_DONE at +%0d, input held %0d cycles",
-+             number, group_rise[1] - group_rise[0], group_rise[2] - group_rise[0], group_rise[3] - group_rise[0],
-+             command_cycles, hold_end - hold_start);
++    $display("INFO bist_schedule: command %0d, first start pulse in cycle %0d, groups start at +0 +%0d +%0d +%0d, BIST_DONE at +%0d, input held %0d cycles",
++             number, group_rise[0] - START_TO_ENABLE, group_rise[1] - group_rise[0], group_rise[2] - group_rise[0],
++             group_rise[3] - group_rise[0], command_cycles, hold_end - hold_start);
 +    if (hold_end <= group_rise[BIST_GROUPS - 1] || hold_start >= group_rise[0])
 +      fail("no input hold around the BIST");
 +    if (hold_end - hold_start > FRAME_CYCLE_BOUND)
@@ -282,7 +283,8 @@
 +    // HAND-OVER
 +    // BIST_DONE of command 2 is set for one cycle, 20,525 cycles after its first start pulse.
 +    // With no beat offered, the input is released in the next cycle only, as at the end of
-+    // commands 1 and 3, and the held start pulses the cycle after that.
++    // commands 1 and 3. The held start pulses three cycles after the release, because the drain
++    // test needs the ready low both in the cycle that it samples and in the one before.
 +    second_done = ended_rise[0] - START_TO_ENABLE + BIST_COMMAND_CYCLES;
 +    $display("INFO bist_schedule: command 2, groups start at +0 +%0d +%0d +%0d, input released at +%0d, held again at +%0d, command 3 starts at +%0d",
 +             ended_rise[1] - ended_rise[0], ended_rise[2] - ended_rise[0], ended_rise[3] - ended_rise[0],
@@ -298,9 +300,9 @@
 +    if (hold_end != second_done + 1 || hold_start != second_done + 2)
 +      fail($sformatf("input released from cycle %0d to %0d, expected in cycle %0d only", hold_end, hold_start,
 +                     second_done + 1));
-+    if (group_rise[0] - START_TO_ENABLE != second_done + 2)
-+      fail($sformatf("command 3 started %0d cycles after BIST_DONE of command 2, expected 2",
-+                     group_rise[0] - START_TO_ENABLE - second_done));
++    if (group_rise[0] - START_TO_ENABLE != second_done + HELD_START_CYCLES)
++      fail($sformatf("command 3 started %0d cycles after BIST_DONE of command 2, expected %0d",
++                     group_rise[0] - START_TO_ENABLE - second_done, HELD_START_CYCLES));
 +    read_expect(CONTROL_ADDRESS, 0);
 +
 +    phase = "third command, from the held start, fault in group 3";
@@ -323,14 +325,160 @@
 +      fail($sformatf("macros %h tested before the reset, expected group 0", tested));
 +  endtask
 +
++  // RUN: BIST HAND-OVER
++  // A BIST_START written while the BIST runs is held, and a frame's first beat waits at the held
++  // input. The beat is taken in the released cycle, so the whole frame must be taken before any
++  // macro of the held command enters BIST. Nothing here depends on the number of groups.
++  localparam int FRAME_BEATS = 512 * 64;
++  localparam int FIRST_COMMAND_FAULT = 9;      // state memory of strip 4
++  localparam int HELD_COMMAND_FAULT = 12;      // tile buffer of strip 6
++
++  bit        handover_watch = 1'b0;
++  bit [15:0] handover_running = '0;
++  bit [15:0] handover_tested [2] = '{default: '0};
++  int        handover_command [16] = '{default: 0};
++  int        handover_forced [2][16];
++  longint    handover_first_rise [2] = '{default: 0};
++  longint    handover_last_fall [2] = '{default: 0};
++  longint    handover_release = 0;             // first cycle with s_axis_tready high after the first command
++  longint    frame_beats_before = -1;          // beats_accepted when the frame was queued
++
++  always @(negedge clk_core)
++    if (handover_watch)
++      handover_edge();
++
++  task automatic handover_edge();
++    int command;
++
++    // END OF A MACRO TEST
++    for (int m = 0; m < 16; m++)
++      if (handover_running[m] && macro_faults::reads[m] != -1) begin
++        command = handover_command[m];
++        if (macro_faults::reads[m] != macro_faults::BIST_READS)
++          fail($sformatf("macro %0d saw %0d BIST reads", m, macro_faults::reads[m]));
++        handover_forced[command][m] = macro_faults::forced_reads[m];
++        macro_faults::forced_reads[m] = -1;
++        handover_running[m] = 1'b0;
++        handover_tested[command][m] = 1'b1;
++        handover_last_fall[command] = cycle;
++      end
++
++    if (handover_release == 0 && handover_tested[0] == '1 && s_axis_tready === 1'b1)
++      handover_release = cycle;
++
++    // START OF A MACRO TEST
++    for (int m = 0; m < 16; m++)
++      if (!handover_running[m] && macro_faults::forced_reads[m] != -1) begin
++        command = handover_tested[0][m] ? 1 : 0;
++        if (handover_tested[1][m])
++          fail($sformatf("macro %0d tested a third time", m));
++        if (command == 1 && handover_tested[0] != '1)
++          fail($sformatf("macro %0d tested by the held command while macros %h were untested", m,
++                         ~handover_tested[0]));
++        if (command == 1 && frame_beats_before >= 0 && beats_accepted - frame_beats_before < FRAME_BEATS)
++          fail($sformatf("BIST enable of macro %0d rose with %0d of the frame's %0d beats taken, the input released in cycle %0d",
++                         m, beats_accepted - frame_beats_before, FRAME_BEATS, handover_release));
++        if (handover_first_rise[command] == 0)
++          handover_first_rise[command] = cycle;
++        handover_command[m] = command;
++        handover_running[m] = 1'b1;
++        macro_faults::reads[m] = -1;
++      end
++  endtask
++
++  task automatic handover_forced_expect(input int command, input int macro);
++    for (int m = 0; m < 16; m++)
++      if (handover_forced[command][m] != (m == macro ? 1 : 0))
++        fail($sformatf("macro %0d had %0d reads forced in command %0d", m, handover_forced[command][m],
++                       command + 1));
++  endtask
++
++  // The run may follow another in the same simulation, so it starts from a core reset
++  task automatic run_bist_handover();
++    bit [31:0] expected;
++    bit [31:0] status;
++    longint first_beat;
++    longint last_beat;
++    watchdog_cycles = cycle + 2 * BIST_COMMAND_CYCLES + 2 * FRAME_CYCLE_BOUND;
++    phase = "core reset before the hand-over";
++    schedule_watch = 0;
++    macro_faults::armed = '0;
++    pulse_core_reset(8);
++    for (int m = 0; m < 16; m++) begin
++      macro_faults::forced_reads[m] = -1;
++      macro_faults::reads[m] = -1;
++    end
++    handover_watch = 1;
++    expected = macro_faults::march_read_data(macro_faults::BIST_READS);
++
++    phase = "first command";
++    arm_fault(FIRST_COMMAND_FAULT, 11, ~expected[11], macro_faults::BIST_READS, macro_faults::BIST_READS);
++    axil_write(CONTROL_ADDRESS, BIST_START);
++    live.request_clear();
++    while (handover_running == '0)
++      @(posedge clk_core);
++
++    phase = "BIST_START while the BIST runs";
++    axil_write(CONTROL_ADDRESS, BIST_START);
++    live.request_clear();
++    read_expect(CONTROL_ADDRESS, BIST_START);
++    read_expect(STATUS_ADDRESS, BUSY | BIST_PENDING | BIST_BUSY, ~(CLEAR_PENDING | BIST_FAIL));
++    if (s_axis_tready !== 1'b0)
++      fail("input not held while the BIST runs");
++    frame_beats_before = beats_accepted;
++    stimulus.push_frame("light", 32);
++
++    // The first command's fault is disarmed before any macro of the held command reads
++    phase = "end of the first command";
++    while (handover_tested[0] != '1)
++      @(posedge clk_core);
++    macro_faults::armed = '0;
++    arm_fault(HELD_COMMAND_FAULT, 24, ~expected[24], macro_faults::BIST_READS, macro_faults::BIST_READS);
++
++    phase = "frame taken at the hand-over";
++    wait_position(1, 16);
++    read_expect(STATUS_ADDRESS, BUSY | BIST_PENDING | FRAME_OPEN,
++                BUSY | BIST_PENDING | BIST_BUSY | BIST_DONE | FRAME_OPEN);
++    wait_input_done();
++    first_beat = frame_first_beat[$];
++    last_beat = frame_last_beat;
++    if (beats_accepted - frame_beats_before != FRAME_BEATS)
++      fail($sformatf("%0d beats taken, the frame has %0d", beats_accepted - frame_beats_before, FRAME_BEATS));
++    if (handover_release == 0 || first_beat != handover_release + 1)
++      fail($sformatf("frame's first beat taken in cycle %0d, the input released in cycle %0d", first_beat,
++                     handover_release));
++
++    phase = "held command";
++    while (handover_tested[1] != '1 || handover_running != '0)
++      @(posedge clk_core);
++    status = BIST_PENDING;
++    while (status & (BIST_PENDING | BIST_BUSY))
++      axil_read(STATUS_ADDRESS, status);
++    if ((status & (BIST_DONE | BIST_FAIL)) != (BIST_DONE | BIST_FAIL))
++      fail($sformatf("STATUS %h after the held command", status));
++    read_expect(BIST_RESULT_ADDRESS, 16'(1) << HELD_COMMAND_FAULT);
++    handover_forced_expect(0, FIRST_COMMAND_FAULT);
++    handover_forced_expect(1, HELD_COMMAND_FAULT);
++    macro_faults::armed = '0;
++    $display("INFO bist_handover: first command's last enable fell in cycle %0d, input released in cycle %0d, frame's beats taken in cycles %0d to %0d, held command's first enable rose in cycle %0d and its last fell in cycle %0d",
++             handover_last_fall[0], handover_release, first_beat, last_beat, handover_first_rise[1],
++             handover_last_fall[1]);
++
++    phase = "output of the frame";
++    wait_output_done();
++    registers_expect_model();
++    handover_watch = 0;
++  endtask
++
    // MAIN
    initial begin
      int seed;
-@@ -1469,8 +1763,16 @@
+@@ -1469,8 +1910,18 @@
        "vectors":        run_vectors();
        "both_resets":    run_both_resets();
        "bist_fault":     run_bist_fault();
 +      "bist_schedule":  run_bist_schedule();
++      "bist_handover":  run_bist_handover();
        default:          fail({"unknown test ", test_name});
      endcase
 +
@@ -338,6 +486,7 @@
 +    if ($value$plusargs("then=%s", test_name))
 +      case (test_name)
 +        "bist_schedule": run_bist_schedule();
++        "bist_handover": run_bist_handover();
 +        default:         fail({"unknown test ", test_name});
 +      endcase
      finish_pass();
