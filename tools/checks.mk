@@ -158,7 +158,15 @@ pin-table: handoff-pins
 #   make check-lockstep LOCKSTEP_MUTANT=checks/lockstep/stall_gate_mutant.patch
 #   make check-lockstep LOCKSTEP_MUTANT=checks/lockstep/read_gate_mutant.patch
 # A run is one entry of the design file's plusargs, named by its tests joined with +
-# (bist_fault+bist_schedule). LOCKSTEP_RUNS selects some of them.
+# (bist_fault+bist_schedule). LOCKSTEP_RUNS selects some of them, and may also name a whole
+# entry that the default shortens.
+#
+# The bench's bist_handover run is left out, and the rest of its entry (bist_midframe) runs
+# alone. Release 1.2 fails that run: its drain test still reads the input as stopped in the
+# cycle in which the end of a BIST releases it for a held start, so its BIST starts with the
+# frame's first beat taken and the frame is coded wrongly. The patched RTL is held to the
+# interface there by the bench alone. A name in LOCKSTEP_LEFT_OUT that is not a run of the
+# design file stops the check.
 LOCKSTEP_COMMIT := 0aaaabc
 LOCKSTEP_DESIGN := eco/design.json
 LOCKSTEP_STATED_CYCLES := 15393
@@ -177,7 +185,12 @@ LOCKSTEP_PERIOD := $(call lockstep_field,d["clocks"][0]["period_ns"])
 LOCKSTEP_COMMA := ,
 LOCKSTEP_ENTRIES := $(call lockstep_field,[chr(44).join(entry.split()) for entry in d["bench"]["plusargs"]])
 LOCKSTEP_ALL_RUNS := $(foreach entry,$(LOCKSTEP_ENTRIES),$(subst $(LOCKSTEP_COMMA)+then=,+,$(patsubst +test=%,%,$(entry))))
-LOCKSTEP_RUNS ?= $(LOCKSTEP_ALL_RUNS)
+LOCKSTEP_LEFT_OUT := bist_handover
+LOCKSTEP_EMPTY :=
+LOCKSTEP_SPACE := $(LOCKSTEP_EMPTY) $(LOCKSTEP_EMPTY)
+LOCKSTEP_KEPT_RUNS := $(foreach run,$(LOCKSTEP_ALL_RUNS),$(subst $(LOCKSTEP_SPACE),+,$(strip \
+  $(filter-out $(LOCKSTEP_LEFT_OUT),$(subst +, ,$(run))))))
+LOCKSTEP_RUNS ?= $(LOCKSTEP_KEPT_RUNS)
 
 LOCKSTEP_MUTANT_NAME := $(basename $(notdir $(LOCKSTEP_MUTANT)))
 LOCKSTEP_MUTANT_DIR := $(LOCKSTEP_BUILD)/mutant_$(LOCKSTEP_MUTANT_NAME)
@@ -201,7 +214,9 @@ check-lockstep: eco-source
 	@test -n "$(LOCKSTEP_ALL_RUNS)" || { echo "FAIL $(LOCKSTEP_DESIGN) names no bench runs"; exit 1; }
 	@for entry in $(LOCKSTEP_ENTRIES); do echo "$$entry" | grep -qE '^\+test=\w+(,\+then=\w+)*$$' \
 	  || { echo "FAIL bench run not of the form +test=NAME [+then=NAME]: $$entry" | tr , ' '; exit 1; }; done
-	@test -n "$(LOCKSTEP_RUNS)" && test -z "$(filter-out $(LOCKSTEP_ALL_RUNS),$(LOCKSTEP_RUNS))" \
+	@test -z "$(filter-out $(subst +, ,$(LOCKSTEP_ALL_RUNS)),$(LOCKSTEP_LEFT_OUT))" \
+	  || { echo "FAIL LOCKSTEP_LEFT_OUT ($(LOCKSTEP_LEFT_OUT)) names no run of $(LOCKSTEP_DESIGN)"; exit 1; }
+	@test -n "$(LOCKSTEP_RUNS)" && test -z "$(filter-out $(LOCKSTEP_ALL_RUNS) $(LOCKSTEP_KEPT_RUNS),$(LOCKSTEP_RUNS))" \
 	  || { echo "FAIL LOCKSTEP_RUNS ($(LOCKSTEP_RUNS)) are not runs of $(LOCKSTEP_DESIGN)"; exit 1; }
 	@test "$(LOCKSTEP_BENCH_INCLUDES)" = "$(LOCKSTEP_BENCH_DIR)" \
 	  || { echo "FAIL the bench's files ($(LOCKSTEP_BENCH_DIR)) and includes ($(LOCKSTEP_BENCH_INCLUDES)) are not one folder"; exit 1; }
@@ -242,5 +257,5 @@ check-lockstep: eco-source
 	    status=1; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
-	if [ $$status = 0 ]; then echo "LOCKSTEP PASS all $(words $(LOCKSTEP_RUNS)) runs"; \
+	if [ $$status = 0 ]; then echo "LOCKSTEP PASS all $(words $(LOCKSTEP_RUNS)) runs$(if $(LOCKSTEP_LEFT_OUT),$(LOCKSTEP_COMMA) $(LOCKSTEP_LEFT_OUT) left out)"; \
 	else echo "LOCKSTEP FAIL $$failed of $(words $(LOCKSTEP_RUNS)) runs"; fi; exit $$status
