@@ -491,6 +491,134 @@ and the changed plan (its Memory BIST section).
      - Reworded to the BIST run of ``power_1_2``.
      - none
 
+BIST drain and hand-over
+------------------------
+
+Release 1.3.1 changes the drain test of the BIST sequencer, as a second round of the same ECO
+on the routed layout of release 1.2. K1 to K5 came from a review of the job's draft, against
+the sequencer and distributor RTL, the bench's BIST runs, the lockstep, the floorplan check and
+the ECO's recorded figures. W1 to W9 came from a reviewer with only the requirements and the
+changed plan (its Memory BIST section).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A start held during a BIST is taken in the cycle after ``BIST_DONE``. The ready is high
+       in the cycle after that, a frame's first beat is taken there, and ``input_stopped``,
+       sampled a cycle earlier, still reads 1, so the BIST starts while the frame streams
+       in. No run offered a beat in that cycle.
+     - high
+     - The drain test is ``input_stopped`` AND ``hold_stop``, so the released cycle cannot
+       pass it (``eco/rtl_drain_handover.patch``). The distributor asserts that a drained
+       input has taken no beat in that cycle or the one before and holds nothing. Erratum of
+       ``v1.2`` and ``v1.3`` in the README and ``integration.rst``.
+     - ``bist_handover`` fails on release 1.2's and release 1.3's RTL (6 of 32,768 beats taken
+       when a BIST enable rose) and passes on the patched RTL; the mutant
+       ``drain_held_across_release`` fails it and fires the assertion
+   * - K2
+     - Registering the whole drain test would move every BIST start and the rise of
+       ``BIST_BUSY`` by a cycle, so the lockstep, which holds the designs identical up to the
+       first BIST start, would fail.
+     - high
+     - The idle flags enter only through ``input_stopped``, already a register, and
+       ``hold_stop`` is a register beside the ready. Every start keeps release 1.2's cycle
+       except one taken in the cycle after ``BIST_DONE``, which comes two cycles later; the
+       plan states it with all that it touches.
+     - ``make check-lockstep`` passes (``bist_handover`` left out, as release 1.2 fails it)
+       and fails with the offset at 15,394; ``bist_schedule`` expects the held command four
+       cycles after ``BIST_DONE`` and fails at two
+   * - K3
+     - A ``cells_added`` bound taken from the change table's total (with about 2,000 fill
+       cells) would allow 2,000 more cells than sign-off counts.
+     - medium
+     - The goal is the table's added cells other than fill, which sign-off counts.
+     - sign-off ``frozen`` and ``goals``: ``cells_added`` 673, bound 673
+   * - K4
+     - The floorplan check's bad input could not fail: the macros' pin channels are partial
+       blockages where cells may stand, and the check tests the hard halos only. The ECO's
+       area headroom under the check's 55% ceiling was not stated.
+     - medium
+     - The bad input moves a new cell into a macro halo. The headroom is stated: 54.88% on
+       release 1.3's layout, room for about 500 cells of the ECO's mean size.
+     - ``make check-floorplan`` on the routed ECO'd DEF; the bad input fails with
+       "FAIL 1 cells lie in macro keep-outs"
+   * - K5
+     - A global-route figure cannot decide an attempt: release 1.3 read +0.62 ns there against
+       -0.914 ns at sign-off, and +0.142 ns after its routed rounds against +0.077 ns.
+     - high
+     - Each attempt is judged by sign-off's ``slack`` on the routed ECO'd layout. The stage's
+       routed rounds go on until its own slack reaches +0.165 ns, the target plus the 65 ps
+       of recorded optimism.
+     - ``eco_r1`` (stage +0.115, sign-off +0.098 ns) and ``eco_r2`` (stage +0.195, sign-off
+       +0.232 ns)
+   * - W1
+     - The plan did not say from which cycle the sequencer tests the drain, nor that
+       ``hold_stop`` is the register that holds the ready low. Read as the hold alone, a frame
+       taken in the released cycle passes the test one cycle later.
+     - high
+     - The plan defines both: the start is taken in one cycle and the drain tested from the
+       next, and the ready is low in every cycle in which ``hold_stop`` is 1.
+     - ``bist_handover`` and the distributor's assertion
+   * - W2
+     - A commit still on its way to a strip seemed not to be covered by the drain test, so a
+       BIST could start before band 31 reaches the strips.
+     - high
+     - No design change: a half stops being free in the cycle its commit is issued, and only
+       the strip's release gives it back. The plan now says so.
+     - ``bist_midframe``; the start-time assertion that every strip is idle
+   * - W3
+     - A sender that cuts every frame with ``tuser`` keeps a pending BIST from starting.
+     - medium
+     - No change in this ECO: release 1.2's rule, a start waits for a frame that ends or a
+       gap in the stream. Listed in the README.
+     - none
+   * - W4
+     - A start whose request reaches the core in the cycle after ``BIST_DONE`` also moves,
+       and a start after a core reset seemed to.
+     - medium
+     - The plan names the cycle, not the held start: any start taken there comes two cycles
+       later. After a reset ``hold_stop`` and ``input_stopped`` are 0, so that start keeps
+       its cycle.
+     - the plan's reading of the RTL only; no run takes a start in the cycle after a
+       ``BIST_DONE`` with its request unheld, or in the first cycles after a reset
+   * - W5
+     - The registers' outcomes around a held command and resets are not all given in the
+       plan, and a held start leaves the first command's ``BIST_DONE`` set for one cycle.
+     - medium
+     - No change: ``interface.rst`` gives the outcomes of release 1.2, which this ECO keeps.
+       Listed in the README.
+     - ``registers`` and ``bist_schedule``
+   * - W6
+     - The four-cycle hand-over holds only with no beat offered, and its reference event was
+       unclear.
+     - medium
+     - The plan gives it from the cycle in which ``BIST_DONE`` is first 1, and the cases
+       of a beat without ``tuser`` and of a frame.
+     - ``bist_schedule`` (no beat) and ``bist_handover`` (a frame)
+   * - W7
+     - Two slow last bands make the drain about 23,600 cycles, not 12,310.
+     - medium
+     - The plan's figure is corrected. No design change, as for V1.
+     - none
+   * - W8
+     - The plan's sentence on what the lockstep compares was ambiguous.
+     - medium
+     - Reworded: each command's length against release 1.2's plus 15,393 cycles.
+     - ``make check-lockstep``
+   * - W9
+     - A core reset drops a BIST enable and its access at one edge, against the rule of two
+       quiet cycles.
+     - low
+     - The plan excepts a core reset, after which the macros' contents are undefined.
+     - none
+
 Results
 -------
 

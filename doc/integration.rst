@@ -389,6 +389,19 @@ Software runs the BIST as follows.
 5. Read ``BIST_RESULT`` (0x00C): one fail bit per macro, valid while ``BIST_DONE`` is 1.
    ``STATUS.BIST_FAIL`` is 1 when any bit is set.
 
+A ``BIST_START`` written while a BIST runs is held, and the input is released for one cycle
+after ``BIST_DONE``. A frame whose first beat is taken in that cycle is coded and sent before
+the second BIST starts. With no beat there, the second BIST starts four cycles after
+``BIST_DONE``.
+
+Erratum of releases 1.2 and 1.3 (tags ``v1.2`` and ``v1.3``): in that case both start the
+second BIST in the cycle after the release while the frame streams in, so the frame is coded
+wrongly and its tiles are written into macros under test. The bench's ``bist_handover`` run
+shows it: on release 1.2's RTL a macro's BIST enable rose with 6 of the frame's 32,768 beats
+taken, and the first output word of strip 3 differed. Release 1.3.1 (tag ``v1.3.1``) fixes
+it. On the earlier releases, software must not write ``BIST_START`` while ``BIST_PENDING`` or
+``BIST_BUSY`` reads 1.
+
 The BIST raises a statistics clear for the next frame, as the decoder must know. A core
 reset cancels a BIST that is pending or running, also between two groups. ``BIST_DONE`` then
 stays 0 and no BIST starts after the release, so software must write ``BIST_START`` again.

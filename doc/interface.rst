@@ -403,9 +403,10 @@ Requests that meet
        and the input resumes with ``BIST_DONE`` set
    * - ``BIST_START`` while a BIST runs
      - held in ``CONTROL`` and taken when the BIST ends. ``BIST_DONE`` is set for one cycle
-       and the input is released for that cycle, in which a frame's first beat is taken
-       and completed first; otherwise the second BIST starts two cycles after the first
-       ends, with ``BIST_DONE`` cleared
+       and the input is released in the cycle after it, in which a frame's first beat is
+       taken. That frame is completed first, and the second BIST follows its drain. With no
+       beat offered, the second BIST starts four ``clk_core`` cycles after ``BIST_DONE`` is
+       set, with ``BIST_DONE`` cleared
    * - ``STATS_CLEAR`` in mid-frame
      - takes effect at the next start of frame; ``CLEAR_FRAME`` gets that frame's number
    * - a command written while the core is in reset

@@ -315,7 +315,8 @@ groups, one group after another. Each engine tests its two macros through their 
 (write 0 up; read 0, write 1 up; read 1, write 0 up; read 0, write 1 down; read 1, write 0
 down; read 0 down) over all 256 words, with the data backgrounds 0x00000000 and
 0x55555555 in turn. The tile buffer is written on port A and read on port B. No access is
-made in the two cycles before or after a BIST enable changes. At the end ``BIST_DONE`` is
+made in the two cycles before or after a BIST enable changes, except at a core reset, which
+drops the enable and the access at one edge and leaves the macros' contents undefined. At the end ``BIST_DONE`` is
 set with one fail bit per macro, a clear is raised for the next frame, and the input is
 released. ``BUSY`` stays set from the start until then. A core reset cancels a BIST that is
 pending or running, and ``BIST_DONE`` stays 0.
@@ -330,6 +331,44 @@ last group, and each engine clears its own at its start, so every bit of ``BIST_
 comes from this command's test of its macro. A core reset between two groups returns the
 sequencer to idle, so no later group starts.
 
+The first group starts when the distributor reports the input drained. The sequencer takes a
+start in one cycle and tests the drain from the next. The test is the AND of two registers of
+the distributor. ``hold_stop`` is the stop of the input for the BIST, registered beside
+``s_axis_tready``, so the ready is low in every cycle in which it is 1. ``input_stopped`` says
+that in the cycle before, ``hold_stop`` was 1, the head, the skid buffer and the frame were
+empty, both halves of every strip were free and every strip was idle. A half stops being free
+in the cycle in which its commit is issued, and comes back only with the strip's release after
+the strip has saved that tile, so a commit still on its way to a strip keeps the test at 0.
+
+The second term matters in the hand-over from a BIST to a start taken in the cycle after its
+``BIST_DONE``: a start held during that BIST, or one whose request reaches the core in exactly
+that cycle. Let D be the cycle in which ``BIST_DONE`` is 1 for the first time. The hold is low in
+D, the start is taken in D and the hold is up again from D + 1, so ``s_axis_tready`` is 1 in
+D + 1 only. A frame's first beat can be taken there while ``input_stopped`` still reads 1 from D.
+Releases 1.2 and 1.3 tested ``input_stopped`` alone, started the BIST at the end of D + 1, and
+lost that frame's writes to the strips under test (the bench's ``bist_handover`` run). Now
+``hold_stop`` is 0 in D + 1, the frame is taken and completed, and the BIST follows its drain.
+With no beat offered, ``input_stopped`` is 0 in D + 2 and 1 in D + 3, and the first group's
+start pulse is issued at the end of D + 3, two cycles later than in release 1.2. A beat without
+``tuser`` in D + 1 is dropped as outside a frame and delays the start by one more cycle.
+
+The strips' idle flags reach the sequencer only through ``input_stopped``. While the input stays
+stopped no band can be committed, since the frame is closed, so no strip leaves idle before the
+start, and an assertion checks every strip idle at each group's start. Release 1.3 also ANDed
+the idle flags into the drain test directly, so the flags of the far strips crossed the block
+into the sequencer's state in the same cycle and set the worst setup path of that release
+(+0.077 ns at slow, strip 6).
+
+We chose the registered form because it keeps every other BIST start in release 1.2's cycle,
+and the lockstep against release 1.2 holds the two designs identical up to the first BIST start.
+A start taken after a core reset or from idle finds ``hold_stop`` and ``input_stopped`` at 0, as
+release 1.2 did. Only the start taken in D moves, by two cycles, and the input hold between the
+two commands grows by those two cycles. A command's length from its first start pulse to
+``BIST_DONE``, the group timing and the hold of a command not taken in D do not change. The
+bench's schedule run expects the new hand-over cycles. The lockstep compares each command's
+length from the rise of ``BIST_BUSY`` to ``BIST_DONE`` with release 1.2's plus the stated
+15,393 cycles, and both ends of a command taken in D move together.
+
 An engine takes 5,130 cycles from its start pulse to its done flag: one to take the start, two
 before the BIST enable rises, two after it, 5,120 March operations, three to check the last read
 and idle the macros, and two after the enable falls. A group takes 5,131 cycles with the
@@ -338,9 +377,10 @@ more than when all eight engines ran together.
 
 The input is held for the drain, the BIST and the restart. While the last tiles of the frame
 stay within the 0.8 decisions per count of the throughput target, the drain takes about 1,000
-cycles and the hold stays within one frame time of 32,800 cycles (about 21,500). A last tile
-beyond that rate lengthens the drain as it did in release 1.2, by up to 12,310 cycles for a
-band of tiles at 12 decisions per count, and the hold can then pass 32,800 cycles. The output
+cycles and the hold stays within one frame time of 32,800 cycles (about 21,500). Slower last tiles
+lengthen the drain as they did in release 1.2. A strip can hold two tiles at the end of a frame,
+one coding and one waiting, so with the last two bands at 12 decisions per count the drain takes
+up to about 23,600 cycles (2 x 12,310 - 1,024), and the hold can then pass 32,800 cycles. The output
 stream's back-pressure lengthens the drain in the same way.
 
 Why four groups: with all 16 macros accessed in every cycle, the BIST's March phase drew
