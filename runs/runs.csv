@@ -77,3 +77,9 @@ ci_1_3a,337287b,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass i
 release_1_3,337287b,signoff release,0.077,0.000,0.046,0,0,1325600,61647,"make signoff --release from a clean checkout beside the lock, empty build folder: frozen database e8f41a15 and ECO'd layout 36c20b1a rebuilt byte for byte; SIGNOFF PASS, 31 checks with lock, frozen (cells_added 672, removed 353, moved 0, nets_rerouted 1623) and record; own checks pass (scan 16 chains 787 to 790, schedule on the ECO'd netlist and its mutants, reset X, windows, power dense 57.71 typical 63.76 groups 46.04 to 46.27 mW, worst density 49.55% group 2, worst pin 14.46 mA typical, drop 0.606/0.670% at 1.25 times, abstract, hand-off within 2.8 ps and harness 5.7 ps, lockstep 12 of 12) but check-floorplan, which stopped on the routed DEF's wires and passed on the frozen placement (25,832); 77 min"
 ci_1_3b,822dd0d,ci,,,,,,,,".ci/run from a clean clone of the v1.3 tag with an empty HOME: pass in 580 s"
 ci_1_3c,fa17daa,ci,,,,,,,,".ci/run from a clean clone with an empty HOME after the tidy commit: pass in 569 s"
+handover_1_3_1,07770eb,bench,,,,,,,,"bist_handover (a start held during a BIST, a frame's first beat in the released cycle) in the simulator: fails on release 1.2's RTL (BIST enable of macro 0 rose with 6 of the frame's 32768 beats taken) and on release 1.3's, passes on the patched RTL; the mutant drain_held_across_release fails it and fires drained_input_is_empty"
+eco_r1,6411b80,signoff slack,0.098,,0.045,0,,,,"make eco-layout with the new drain test (final.def b8a3a187): the drain path gone; stage's routed slack +0.115 ns so no routed round ran; sign-off worst strip 5 read_word_q[15] to u_bist.bist_fail[0] through four new cells of drive 1"
+eco_r2,c6af1f0,signoff slack,0.232,,0.045,0,,,,"routed rounds until the stage reads +0.165 ns (target plus 65 ps of recorded optimism): one round, stage +0.195 ns; sign-off worst is release 1.2's merger path from strip 6, all start cells; final.def 17c3937d"
+eco_fresh_1_3_1,c6af1f0,signoff slack,0.216,,0.049,0,,,61413,"make eco-fresh on the patched synthesis with eco/fresh/flow.patch (60% of Metal3 for the global route): slack, electrical and clocks pass"
+floorplan_eco_1_3_1,de6d299,check,,,,,,1325920,61666,"make check-floorplan on the routed ECO'd DEF 17c3937d: 25842 passed, 54.89% utilization; a copy with eco_bist_1 moved into strip 2's tile buffer halo fails: FAIL 1 cells lie in macro keep-outs"
+signoff_record_1_3_1,bc38b1f,signoff record,0.232,0.000,0.045,0,0,1325920,61666,"signoff run signoff/masthead_enc_eco.toml --record on final.def 17c3937d: SIGNOFF PASS, 30 checks, frozen passes with cells_added 673, cells_removed 335, cells_resized 0, cells_moved 0, nets_rerouted 1563; bench runs 49 s together"

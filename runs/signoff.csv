@@ -14,16 +14,16 @@ masthead_enc,synth_cells,48155
 masthead_enc,timed_endpoints,146365
 masthead_enc,wire_length_um,3.99008e+06
 masthead_enc_eco,bench_frame_cycles,32768
-masthead_enc_eco,cell_area_um2,1.32565e+06
+masthead_enc_eco,cell_area_um2,1.32592e+06
 masthead_enc_eco,core_area_um2,4.5401e+06
 masthead_enc_eco,die_area_um2,4.66225e+06
 masthead_enc_eco,excepted_endpoints,16
 masthead_enc_eco,exceptions,14
-masthead_enc_eco,hold_slack_ns,0.04641
+masthead_enc_eco,hold_slack_ns,0.045024
 masthead_enc_eco,max_delays_ns,6.25
 masthead_enc_eco,period_ns,6.25
-masthead_enc_eco,power_mw,57.7137
-masthead_enc_eco,setup_slack_ns,0.076646
-masthead_enc_eco,synth_cells,48144
+masthead_enc_eco,power_mw,57.7033
+masthead_enc_eco,setup_slack_ns,0.23212
+masthead_enc_eco,synth_cells,48177
 masthead_enc_eco,timed_endpoints,146420
-masthead_enc_eco,wire_length_um,4.11115e+06
+masthead_enc_eco,wire_length_um,4.10605e+06
