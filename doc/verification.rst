@@ -188,7 +188,11 @@ duration set to 15,394 and on the stall counter and read gate mutants. The sched
 writes ``BIST_START`` while a command runs. That start is still held at the patched design's
 ``BIST_DONE``, where release 1.2 had ended the command before the write and taken the start at
 once, so the check leaves out the held start's bits there and the fail bits of the command that
-follows it, which the schedule run checks itself. Output timing after a BIST, the order of the groups
+follows it, which the schedule run checks itself against the armed fault. The ``bist_handover``
+run is left out and the rest of its entry (``bist_midframe``) runs alone, because release 1.2
+fails it: its BIST starts with the frame's first beat taken, and the check stopped at a
+differing output word. The bench alone holds the patched RTL to the interface there. Output
+timing after a BIST, the order of the groups
 (which the schedule run checks), state that reaches no output or register, test mode and the
 netlists are not compared.
 
