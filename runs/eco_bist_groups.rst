@@ -7,7 +7,9 @@ typical frame (run ``power_1_2``), and at 1.25 times it the current density read
 DC limit. Release 1.3 runs the engines in four groups of two strips, strips g and 7 - g, one
 group after another, and makes the change as a functional ECO on the routed release 1.2
 database with every start cell left in its place. The grouping and its cycles are derived in
-``doc/plan.rst`` (Memory BIST).
+``doc/plan.rst`` (Memory BIST). Release 1.3.1 lays the same ECO out again from the release 1.2
+database with the sequencer's drain test changed (``eco_drain_handover.rst``), and this record
+stays as release 1.3's.
 
 We keep the frozen design as it is. ``make finish THREADS=8`` rebuilds the release 1.2
 database from the committed files (final.def sha256 e8f41a15), and the ECO stage stops unless
