@@ -351,35 +351,35 @@ POWER_LAYOUT ?= $(POWER_FILES_DEF)
 POWER_JOBS := 2
 
 # BIST group windows
-# The March phase of each BIST group in the bist_midframe run of the ECO's bench and RTL at the
-# 6.25 ns period: the 5,120 rising edges at which exactly the group's four macros are
-# accessed, strips g and 7 - g with macros 2s and 2s + 1, and no macro at the edges on either
-# side, from the falling edge before the first to the one after the last. Group 0 holds edges
-# 33,109 to 38,228 and each later group starts 5,131 edges on. make power-window found them on
-# the patched RTL, and POWER_WINDOW_NETLIST=build/eco/syn/masthead_enc.v gave the same edges.
-# The windows move with the bench and the period, so power-runs holds them to the period and
-# power-window checks them again.
+# The March phase of each BIST group in the bist_midframe run of the ECO's bench and RTL: the
+# 5,120 rising edges at which exactly the group's four macros are accessed, strips g and 7 - g
+# with macros 2s and 2s + 1, and no macro at the edges on either side, from the falling edge
+# before the first to the one after the last. The bench prints each bound as a figure, which
+# sign-off's power run takes as its window, so that the window follows the stimulus of the
+# simulator that gives the activity. Release 1.3 committed times found in the other simulator,
+# whose stimulus differs, and its windows lay 65 cycles early in sign-off's. power-window holds
+# the printed figures to the accessed edges on the RTL and a netlist.
 POWER_TEST_bist_group0 := bist_midframe
-POWER_FROM_NS_bist_group0 := 206925.0
-POWER_TO_NS_bist_group0 := 238925.0
+POWER_FROM_NS_bist_group0 := bist_group0_from_ns
+POWER_TO_NS_bist_group0 := bist_group0_to_ns
 POWER_PERIOD_NS_bist_group0 := 6.25
 POWER_MACROS_bist_group0 := 0,1,14,15
 
 POWER_TEST_bist_group1 := bist_midframe
-POWER_FROM_NS_bist_group1 := 238993.75
-POWER_TO_NS_bist_group1 := 270993.75
+POWER_FROM_NS_bist_group1 := bist_group1_from_ns
+POWER_TO_NS_bist_group1 := bist_group1_to_ns
 POWER_PERIOD_NS_bist_group1 := 6.25
 POWER_MACROS_bist_group1 := 2,3,12,13
 
 POWER_TEST_bist_group2 := bist_midframe
-POWER_FROM_NS_bist_group2 := 271062.5
-POWER_TO_NS_bist_group2 := 303062.5
+POWER_FROM_NS_bist_group2 := bist_group2_from_ns
+POWER_TO_NS_bist_group2 := bist_group2_to_ns
 POWER_PERIOD_NS_bist_group2 := 6.25
 POWER_MACROS_bist_group2 := 4,5,10,11
 
 POWER_TEST_bist_group3 := bist_midframe
-POWER_FROM_NS_bist_group3 := 303131.25
-POWER_TO_NS_bist_group3 := 335131.25
+POWER_FROM_NS_bist_group3 := bist_group3_from_ns
+POWER_TO_NS_bist_group3 := bist_group3_to_ns
 POWER_PERIOD_NS_bist_group3 := 6.25
 POWER_MACROS_bist_group3 := 6,7,8,9
 

@@ -22,7 +22,8 @@ def parse_arguments():
         description="A sign-off configuration with its includes inlined and only the power workload and the files changed.")
     parser.add_argument("--config", required=True, help="committed sign-off configuration")
     parser.add_argument("--workload", required=True, help="value of [power] workload")
-    parser.add_argument("--window", nargs=2, type=float, metavar=("FROM_NS", "TO_NS"), help="[power] from_ns and to_ns")
+    parser.add_argument("--window", nargs=2, metavar=("FROM_NS", "TO_NS"),
+                        help="[power] from_ns and to_ns: two times, or the names of two figures that the run prints")
     parser.add_argument("--period-ns", type=float, help="clk_core period at which the window was found")
     parser.add_argument("--synth", required=True, help="value of [files] synth")
     parser.add_argument("--def", dest="def_path", required=True, help="value of [files] def")
@@ -77,6 +78,24 @@ def table_keys(lines):
     return result
 
 
+# WINDOW
+FIGURE_NAME = re.compile(r"^[a-z][a-z0-9_]*$")
+
+
+def window_bound(text):
+    """A time in ns, or the name of a figure that the run prints."""
+    if FIGURE_NAME.match(text):
+        return text
+    try:
+        return float(text)
+    except ValueError:
+        return None
+
+
+def toml_value(bound):
+    return json.dumps(bound) if isinstance(bound, str) else repr(bound)
+
+
 # CHANGES
 def changed(lines, settings, window):
     """The lines with each setting of settings in place, and the window's keys after the workload."""
@@ -90,8 +109,8 @@ def changed(lines, settings, window):
             found[place] += 1
             output.append(f"{place[1]} = {settings[place]}")
             if place == ("power", "workload") and window is not None:
-                output.append(f"from_ns = {window[0]!r}")
-                output.append(f"to_ns = {window[1]!r}")
+                output.append(f"from_ns = {toml_value(window[0])}")
+                output.append(f"to_ns = {toml_value(window[1])}")
             continue
         output.append(line)
     for place, count in found.items():
@@ -110,10 +129,17 @@ def main():
     if os.path.exists(arguments.output):
         os.remove(arguments.output)
     if arguments.window is not None:
-        start, end = arguments.window
-        if not (math.isfinite(start) and math.isfinite(end) and 0 <= start < end):
-            print(f"FAIL the window {start} to {end} ns is no stretch of time")
+        start, end = (window_bound(text) for text in arguments.window)
+        if isinstance(start, str) and isinstance(end, str):
+            if start == end:
+                print(f"FAIL the window's bounds are both the figure {start}")
+                return 1
+        elif not (isinstance(start, float) and isinstance(end, float)
+                  and math.isfinite(start) and math.isfinite(end) and 0 <= start < end):
+            print(f"FAIL the window {arguments.window[0]} to {arguments.window[1]} is neither a stretch of time in ns "
+                  f"nor two figure names")
             return 1
+        arguments.window = (start, end)
     settings = {
         ("power", "workload"): json.dumps(arguments.workload),
         ("files", "synth"): json.dumps(arguments.synth),

@@ -9,6 +9,7 @@ import sys
 import tomllib
 
 POWER_FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "macro_power_mw"]
+COUNTED = re.compile(r"^activity is counted from (-?[0-9.]+) to (-?[0-9.]+) ns of the run's")
 DROP_ITEM = re.compile(r"^drop/(\S+)$")
 DROP_TEXT = re.compile(r"^([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV\b")
 RUN_NAME = re.compile(r"^[A-Za-z][A-Za-z0-9_]*$")
@@ -34,9 +35,13 @@ def read_config(name, path):
         raise PeakError(f"{name}: {path} has no [power] workload or no [files] def")
     window = None
     if "from_ns" in power or "to_ns" in power:
-        if not number(power.get("from_ns")) or not number(power.get("to_ns")):
-            raise PeakError(f"{name}: {path} gives a window without two times in ns")
-        window = (float(power["from_ns"]), float(power["to_ns"]))
+        bounds = (power.get("from_ns"), power.get("to_ns"))
+        if all(number(bound) for bound in bounds):
+            window = (float(bounds[0]), float(bounds[1]))
+        elif all(isinstance(bound, str) and bound for bound in bounds):
+            window = bounds
+        else:
+            raise PeakError(f"{name}: {path} gives a window that is neither two times in ns nor two figure names")
     return power["workload"], window, layout
 
 
@@ -82,6 +87,16 @@ def read_report(name, folder):
     return values, drops, status
 
 
+def applied_window(name, folder):
+    path = os.path.join(folder, "report.json")
+    with open(path) as handle:
+        notes = json.load(handle).get("checks", {}).get("power", {}).get("notes", [])
+    windows = [match for match in (COUNTED.match(note) for note in notes) if match]
+    if len(windows) != 1:
+        raise PeakError(f"{name}: {path} gives {len(windows)} notes of the window that the power check counted, one is needed")
+    return (float(windows[0].group(1)), float(windows[0].group(2)))
+
+
 def read_run(name, config_path, folder, period_ns):
     workload, window, layout = read_config(name, config_path)
     values, drops, status = read_report(name, folder)
@@ -89,6 +104,10 @@ def read_run(name, config_path, folder, period_ns):
     for net in drops:
         if not os.path.isfile(os.path.join(ir_folder, f"{net}.current.csv")):
             raise PeakError(f"{name}: no current file for {net} in {ir_folder}")
+
+    # A window named by the run's figures is the one that sign-off reports to have counted.
+    if window is not None and isinstance(window[0], str):
+        window = applied_window(name, folder)
 
     # A window that sign-off did not apply would give the power of the whole run.
     if window is not None and abs(values["workload_ns"] - (window[1] - window[0])) > period_ns:

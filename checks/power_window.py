@@ -7,6 +7,7 @@ STRETCH = re.compile(r"^POWER WINDOW (\d+): edges (\d+) to (\d+), (\d+) edges, m
                      r"(-?[0-9.]+) to (-?[0-9.]+) ns$")
 NEIGHBOURS = re.compile(r"^POWER WINDOW (\d+): macros (\S+) at the edge before, (.+) at the edge after$")
 END = re.compile(r"^POWER WINDOW END (\d+) stretches, (\d+) edges, macros ([0-9,]+), period ([0-9.]+) ns$")
+FIGURE = re.compile(r"^FIGURE ([a-z][a-z0-9_]*) (-?[0-9.]+)$")
 TOLERANCE_NS = 0.0005
 
 
@@ -16,7 +17,8 @@ def parse_arguments():
     parser.add_argument("--log", required=True, help="simulation log with the lines of checks/power_window.sv")
     parser.add_argument("--window", nargs=5, action="append", required=True,
                         metavar=("NAME", "FROM_NS", "TO_NS", "MACROS", "PERIOD_NS"),
-                        help="a window's name, committed bounds, its macros (comma-separated) and the period it was found at")
+                        help="a window's name, its bounds (times in ns, or the names of figures that the run prints), "
+                             "its macros (comma-separated) and the period it was found at")
     return parser.parse_args()
 
 
@@ -36,7 +38,14 @@ def main():
     stretches = {}
     neighbours = {}
     ends = []
+    figures = {}
     for line in lines:
+        if line.startswith("FIGURE "):
+            if not (match := FIGURE.match(line)):
+                print(f"FAIL unread line in {arguments.log}: {line}")
+                return 1
+            figures.setdefault(match.group(1), []).append(float(match.group(2)))
+            continue
         if not line.startswith("POWER WINDOW"):
             continue
         if match := STRETCH.match(line):
@@ -67,7 +76,20 @@ def main():
 
     status = 0
     for name, start, finish, macros, found_at in arguments.window:
-        start, finish = float(start), float(finish)
+        bounds = []
+        for bound in (start, finish):
+            try:
+                bounds.append(float(bound))
+            except ValueError:
+                values = figures.get(bound, [])
+                if len(values) != 1:
+                    print(f"FAIL {name}: the run prints the figure {bound} {len(values)} times, once is needed")
+                    break
+                bounds.append(values[0])
+        if len(bounds) != 2:
+            status = 1
+            continue
+        start, finish = bounds
         if abs(float(found_at) - period) > 1e-6:
             print(f"FAIL {name}: the window was found at {found_at} ns and the simulation ran clk_core at {period:g} ns")
             status = 1

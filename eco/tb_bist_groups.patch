@@ -32,7 +32,7 @@
  
      phase = "one faulty read in every macro";
      for (int m = 0; m < 16; m++) begin
-@@ -1439,6 +1446,440 @@
+@@ -1439,6 +1446,475 @@
      read_expect(BIST_RESULT_ADDRESS, 16'(1) << STUCK_STATE_MEMORY);
    endtask
  
@@ -470,10 +470,55 @@
 +    handover_watch = 0;
 +  endtask
 +
++  // RUN: BIST MIDFRAME, POWER WINDOWS
++  // Each group's March phase is printed as two figures, which the power runs take as their
++  // window, so that a window follows the stimulus of whichever simulator gives the activity. A
++  // window runs from the falling edge before the group's first March access to the one after
++  // its last.
++  localparam int ENABLE_TO_MARCH = 2;          // enable rise seen at the probes to the falling edge before the first access
++  localparam int MARCH_EDGES = 5120;
++
++  bit        march_watch = 1'b0;
++  bit [15:0] march_seen = '0;
++
++  always @(negedge clk_core)
++    if (march_watch)
++      march_edge();
++
++  task automatic march_edge();
++    real from_ns;
++    for (int m = 0; m < 16; m++)
++      if (!march_seen[m] && macro_faults::forced_reads[m] != -1) begin
++        march_seen |= group_macros(group_of(m));
++        from_ns = $realtime + ENABLE_TO_MARCH * period_ns;
++        $display("FIGURE bist_group%0d_from_ns %0.3f", group_of(m), from_ns);
++        $display("FIGURE bist_group%0d_to_ns %0.3f", group_of(m), from_ns + MARCH_EDGES * period_ns);
++      end
++    if (march_seen == '1)
++      march_watch = 0;
++  endtask
++
++  task automatic march_windows();
++    for (int m = 0; m < 16; m++)
++      macro_faults::forced_reads[m] = -1;
++    march_seen = '0;
++    march_watch = 1;
++  endtask
++
    // MAIN
    initial begin
      int seed;
-@@ -1469,8 +1910,18 @@
+@@ -1463,14 +1939,27 @@
+       "core_reset":     run_core_reset();
+       "cfg_reset":      run_cfg_reset();
+       "registers":      run_registers();
+-      "bist_midframe":  run_bist_midframe();
++      "bist_midframe": begin
++        march_windows();
++        run_bist_midframe();
++      end
+       "clear_midframe": run_clear_midframe();
+       "malformed":      run_malformed();
        "vectors":        run_vectors();
        "both_resets":    run_both_resets();
        "bist_fault":     run_bist_fault();
