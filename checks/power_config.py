@@ -202,7 +202,12 @@ def main():
         os.makedirs(directory, exist_ok=True)
     with open(arguments.output, "w") as handle:
         handle.write(text)
-    window = "" if arguments.window is None else f", {arguments.window[0]:.3f} to {arguments.window[1]:.3f} ns"
+    if arguments.window is None:
+        window = ""
+    elif isinstance(arguments.window[0], str):
+        window = f", from the figure {arguments.window[0]} to the figure {arguments.window[1]}"
+    else:
+        window = f", {arguments.window[0]:.3f} to {arguments.window[1]:.3f} ns"
     print(f"PASS {arguments.output}: {arguments.config} with workload {arguments.workload}{window} on {arguments.def_path}")
     return 0
 
