@@ -400,8 +400,10 @@ power_out = $(POWER_SIGNOFF)/power_$(1)
 # Configuration of one run
 # The script checks that each change took, that no other line differs from the committed
 # configuration and the limits it includes, and that a window was found at the design's period.
+# The workload is given as plusargs, since the bench chains a second run to some entries of the
+# design file (bist_midframe runs bist_handover after it).
 define power_configure
-python3 checks/power_config.py --config $(POWER_CONFIG) --workload "test=$(call power_test,$(1))" \
+python3 checks/power_config.py --config $(POWER_CONFIG) --workload "+test=$(call power_test,$(1))" \
   $(if $(POWER_FROM_NS_$(1)),--window $(POWER_FROM_NS_$(1)) $(POWER_TO_NS_$(1)) --period-ns $(POWER_PERIOD_NS_$(1))) \
   --synth $(POWER_FILES_SYNTH) --def $(POWER_FILES_DEF) --gds $(POWER_FILES_GDS) --output $(call power_config,$(1)) \
   && { signoff validate $(call power_config,$(1)) > $(POWER_BUILD)/$(1)/validate.log 2>&1 \
