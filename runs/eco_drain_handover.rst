@@ -144,6 +144,31 @@ fails::
     FAIL 1 cells lie in macro keep-outs
     25841 passed, 1 failed
 
+Power windows
+-------------
+
+The first release run of this round (``release_1_3_1a``, stopped) failed ``make power-window``:
+the committed window of group 0, 206,925 to 238,925 ns, was no longer the stretch in which
+exactly its macros are accessed ("is not the stretch 1, edges 33120 to 38239"). The bench patch
+had added processes, and the random frames of ``bist_midframe`` changed in the simulator of
+``make power-window`` (the input held 20,844 cycles with release 1.3's bench patch and 20,855
+with this one, on the same RTL). In sign-off's simulator the run held the input 20,909 cycles
+with both. Built with the sign-off bench's own options and seed and the window probe, that simulator
+put group 0's March at edges 33,174 to 38,293, 65 cycles after the committed window. Release
+1.3's windows were therefore found in one simulator and applied in the other, and each group's
+power in release 1.3 counted 65 cycles before its March and left out its last 65, about 1.3% of
+the window.
+
+The bench now prints each group's window as two figures in ``bist_midframe``
+(``bist_group0_from_ns`` and so on), from the rise of the group's BIST enables at the probes,
+and the power runs name those figures as their window, so each simulator's run measures its
+own March phase. ``make power-window`` holds the printed figures to the accessed edges: it
+passes on the patched RTL and on the ECO'd netlist, and failed on a copy of the log with one
+figure moved by one cycle ("the window 271406.250 to 303400.000 ns is not the stretch 3"). The
+power runs give the bench's plusargs, since the design file's ``bist_midframe`` entry now also
+runs the hand-over. In sign-off's power run of group 0 the activity was counted from 207,319
+to 239,319 ns of the netlist's run.
+
 Fresh layout
 ------------
 
