@@ -254,41 +254,41 @@ to the chip.
      - 57.7 mW
      - 0.56%
      - 0.60%
-     - 34.1%
-     - 13.15 mA
+     - 33.8%
+     - 13.14 mA
    * - typical frame
      - 63.8 mW
      - 0.61%
      - 0.67%
-     - 38.3%
+     - 37.9%
      - 14.46 mA
    * - BIST group 0, strips 0 and 7
-     - 46.0 mW
+     - 46.1 mW
      - 0.40%
      - 0.52%
-     - 37.0%
-     - 10.95 mA
+     - 37.2%
+     - 10.97 mA
    * - BIST group 1, strips 1 and 6
-     - 46.3 mW
+     - 46.2 mW
      - 0.40%
      - 0.55%
      - 40.7%
-     - 10.86 mA
+     - 10.85 mA
    * - BIST group 2, strips 2 and 5
-     - 46.2 mW
+     - 46.3 mW
      - 0.56%
      - 0.67%
-     - 49.6%
-     - 10.48 mA
+     - 50.1%
+     - 10.50 mA
    * - BIST group 3, strips 3 and 4
-     - 46.1 mW
-     - 0.56%
+     - 46.2 mW
+     - 0.57%
      - 0.71%
-     - 37.3%
+     - 37.4%
      - 10.44 mA
 
 The middle groups draw less than the typical frame but load the mid-block rails more: the
-worst current density, 49.6% of the limit, is on a VSS Metal1 rail in group 2's run.
+worst current density, 50.1% of the limit, is on a VSS Metal1 rail in group 2's run.
 
 The peak current of each supply pin is its static current at 1.25 times a run's power.
 ``make check-taps-peak`` reads it from sign-off's grid solution of each run, in which each
@@ -305,26 +305,26 @@ write, so the BIST's current per pin is given below, the largest over the four g
      - west end
      - east end
    * - VDD, 916.82 to 936.82
-     - 10.95 mA (group 0)
-     - 9.54 mA (group 1)
+     - 10.97 mA (group 0)
+     - 9.52 mA (group 1)
    * - VDD, 974.38 to 994.38
-     - 7.39 mA (group 2)
-     - 7.24 mA (group 2)
+     - 7.41 mA (group 2)
+     - 7.26 mA (group 2)
    * - VDD, 1,003.17 to 1,023.17
-     - 6.66 mA (group 2)
-     - 7.12 mA (group 2)
+     - 6.68 mA (group 2)
+     - 7.13 mA (group 2)
    * - VSS, 5.00 to 25.00
-     - 8.33 mA (group 2)
-     - 7.76 mA (group 2)
+     - 8.35 mA (group 2)
+     - 7.78 mA (group 2)
    * - VSS, 62.56 to 82.56
-     - 8.15 mA (group 0)
-     - 7.51 mA (group 1)
+     - 8.16 mA (group 0)
+     - 7.51 mA (group 2)
    * - VSS, 91.35 to 111.35
-     - 8.80 mA (group 1)
-     - 8.59 mA (group 1)
+     - 8.79 mA (group 1)
+     - 8.58 mA (group 1)
    * - each rail, at each end
      - VDD 24.7 mA (group 1), VSS 24.7 mA (group 0)
-     - VDD 23.6 mA (group 2), VSS 23.6 mA (group 2)
+     - VDD 23.7 mA (group 2), VSS 23.6 mA (group 2)
 
 Release 1.2's BIST drew up to 24.59 mA at one pin and 57.1 mA at one end of a rail.
 

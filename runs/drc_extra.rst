@@ -73,3 +73,28 @@ It took 8,200 s, of which the front-end part of the extra rules took 7,815 s on 
            deck: ran 862 KLayout rules
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
            note: density was not checked
+
+Release 1.3.1
+-------------
+
+Run ``drc_extra_1_3_1`` is ``make eco-drc-extra THREADS=8``, the same check on the ECO'd layout.
+The recipe copies ``final.def`` and ``final.gds`` of ``build/eco/flow`` beside its configuration,
+with their checksums, so the ECO could be laid out again while the rules ran. It ran on the
+layout of commit c6af1f0, ``final.def`` sha256 17c3937d... and ``final.gds`` sha256 4d4a6670....
+The release run ``release_1_3_1`` rebuilt that ``final.def`` byte for byte. Its ``final.gds``
+(2de98607...) differs only in the time stamps of the library and structure records, which the
+GDS merge writes: all 8,850,991 records but those are equal. The 862 rules found no marker.
+It took 7,668 s beside other runs, of which the front-end part of the extra rules took 7,216 s
+on one core. Release 1.3's ECO'd layout (final.def 36c20b1a) was not put through these rules.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7668 s
+           gds/wires: 0 shapes of the database are missing from the GDS
+           gds/cells: 0 cells differ between the GDS and the database
+           deck: ran 862 KLayout rules
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
+The density rules apply to a layout after its metal fill. The block carries no fill of its own,
+since the chip adds fill over it, so they are left to the chip's check after fill.
