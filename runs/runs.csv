@@ -84,3 +84,6 @@ eco_fresh_1_3_1,c6af1f0,signoff slack,0.216,,0.049,0,,,61413,"make eco-fresh on 
 floorplan_eco_1_3_1,de6d299,check,,,,,,1325920,61666,"make check-floorplan on the routed ECO'd DEF 17c3937d: 25842 passed, 54.89% utilization; a copy with eco_bist_1 moved into strip 2's tile buffer halo fails: FAIL 1 cells lie in macro keep-outs"
 signoff_record_1_3_1,bc38b1f,signoff record,0.232,0.000,0.045,0,0,1325920,61666,"signoff run signoff/masthead_enc_eco.toml --record on final.def 17c3937d: SIGNOFF PASS, 30 checks, frozen passes with cells_added 673, cells_removed 335, cells_resized 0, cells_moved 0, nets_rerouted 1563; bench runs 49 s together"
 drc_extra_1_3_1,c6af1f0,drc extra,,,,,0,,,"make eco-drc-extra on the ECO'd layout (final.def 17c3937d, final.gds 4d4a6670, equal to the release run's but for time stamps): 862 rules, 0 markers, 7,668 s; density rules left to the chip after its fill"
+release_1_3_1a,4aaaabc,signoff release,0.232,0.000,0.045,0,0,1325920,61666,"make signoff --release from a clean checkout: SIGNOFF PASS; then make power-window failed on the committed windows of release 1.3 (the bench patch had changed that simulator's frames), stopped"
+release_1_3_1b,b9de0ab,signoff release,0.232,0.000,0.045,0,0,1325920,61666,"make signoff --release from a clean checkout with the windows from the run's figures: sign-off record failed (8 figures are not in runs/signoff.csv); every project check it reached passed, power-window on the RTL and the ECO'd netlist among them; stopped in the power runs"
+signoff_record_1_3_1b,b9de0ab,signoff record,0.232,0.000,0.045,0,0,1325920,61666,"signoff run signoff/masthead_enc_eco.toml --record on final.def 17c3937d with the bench that prints the power windows: SIGNOFF PASS, 30 checks; the eight window figures written to runs/signoff.csv"

@@ -13,6 +13,14 @@ masthead_enc,setup_slack_ns,0.243099
 masthead_enc,synth_cells,48155
 masthead_enc,timed_endpoints,146365
 masthead_enc,wire_length_um,3.99008e+06
+masthead_enc_eco,bench_bist_group0_from_ns,207331
+masthead_enc_eco,bench_bist_group0_to_ns,239331
+masthead_enc_eco,bench_bist_group1_from_ns,239400
+masthead_enc_eco,bench_bist_group1_to_ns,271400
+masthead_enc_eco,bench_bist_group2_from_ns,271469
+masthead_enc_eco,bench_bist_group2_to_ns,303469
+masthead_enc_eco,bench_bist_group3_from_ns,303538
+masthead_enc_eco,bench_bist_group3_to_ns,335538
 masthead_enc_eco,bench_frame_cycles,32768
 masthead_enc_eco,cell_area_um2,1.32592e+06
 masthead_enc_eco,core_area_um2,4.5401e+06
