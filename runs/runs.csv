@@ -87,3 +87,4 @@ drc_extra_1_3_1,c6af1f0,drc extra,,,,,0,,,"make eco-drc-extra on the ECO'd layou
 release_1_3_1a,4aaaabc,signoff release,0.232,0.000,0.045,0,0,1325920,61666,"make signoff --release from a clean checkout: SIGNOFF PASS; then make power-window failed on the committed windows of release 1.3 (the bench patch had changed that simulator's frames), stopped"
 release_1_3_1b,b9de0ab,signoff release,0.232,0.000,0.045,0,0,1325920,61666,"make signoff --release from a clean checkout with the windows from the run's figures: sign-off record failed (8 figures are not in runs/signoff.csv); every project check it reached passed, power-window on the RTL and the ECO'd netlist among them; stopped in the power runs"
 signoff_record_1_3_1b,b9de0ab,signoff record,0.232,0.000,0.045,0,0,1325920,61666,"signoff run signoff/masthead_enc_eco.toml --record on final.def 17c3937d with the bench that prints the power windows: SIGNOFF PASS, 30 checks; the eight window figures written to runs/signoff.csv"
+ci_1_3_1,a8cf4cd,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 655 s beside the release run, the schedule and hand-over runs on the patched RTL and its synthesis among it"
