@@ -84,22 +84,14 @@ def read_report(name, folder):
         raise PeakError(f"{name}: {path}: the worst net's drop {worst} % is not the figure ir_drop_pct "
                         f"{values['ir_drop_pct']} %")
     status = {check: checks[check]["status"] for check in ("power", "ir")}
-    return values, drops, status
-
-
-def applied_window(name, folder):
-    path = os.path.join(folder, "report.json")
-    with open(path) as handle:
-        notes = json.load(handle).get("checks", {}).get("power", {}).get("notes", [])
-    windows = [match for match in (COUNTED.match(note) for note in notes) if match]
-    if len(windows) != 1:
-        raise PeakError(f"{name}: {path} gives {len(windows)} notes of the window that the power check counted, one is needed")
-    return (float(windows[0].group(1)), float(windows[0].group(2)))
+    counted = [(float(match.group(1)), float(match.group(2)))
+               for match in (COUNTED.match(note) for note in checks["power"].get("notes", [])) if match]
+    return values, drops, status, counted
 
 
 def read_run(name, config_path, folder, period_ns):
     workload, window, layout = read_config(name, config_path)
-    values, drops, status = read_report(name, folder)
+    values, drops, status, counted = read_report(name, folder)
     ir_folder = os.path.join(folder, "ir")
     for net in drops:
         if not os.path.isfile(os.path.join(ir_folder, f"{net}.current.csv")):
@@ -107,7 +99,10 @@ def read_run(name, config_path, folder, period_ns):
 
     # A window named by the run's figures is the one that sign-off reports to have counted.
     if window is not None and isinstance(window[0], str):
-        window = applied_window(name, folder)
+        if len(counted) != 1:
+            raise PeakError(f"{name}: {folder}/report.json gives {len(counted)} notes of the window that the power "
+                            f"check counted, one is needed")
+        window = counted[0]
 
     # A window that sign-off did not apply would give the power of the whole run.
     if window is not None and abs(values["workload_ns"] - (window[1] - window[0])) > period_ns:
