@@ -89,3 +89,4 @@ release_1_3_1b,b9de0ab,signoff release,0.232,0.000,0.045,0,0,1325920,61666,"make
 signoff_record_1_3_1b,b9de0ab,signoff record,0.232,0.000,0.045,0,0,1325920,61666,"signoff run signoff/masthead_enc_eco.toml --record on final.def 17c3937d with the bench that prints the power windows: SIGNOFF PASS, 30 checks; the eight window figures written to runs/signoff.csv"
 ci_1_3_1,a8cf4cd,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 655 s beside the release run, the schedule and hand-over runs on the patched RTL and its synthesis among it"
 release_1_3_1,a8cf4cd,signoff release,0.232,0.000,0.045,0,0,1325920,61666,"make signoff --release from a clean checkout beside the lock, empty build folder: frozen database e8f41a15 and ECO'd layout 17c3937d rebuilt byte for byte; SIGNOFF PASS, 31 checks, frozen passes with cells_added 673, cells_removed 335, cells_resized 0, cells_moved 0, nets_rerouted 1563; every project check passes, the floorplan check on the ECO'd DEF among them; 82 min"
+ci_1_3_1b,9866833,ci,,,,,,,,".ci/run from a clean clone with an empty HOME after the v1.3.1 tag and the peak table's tidy commit: pass in 571 s"
