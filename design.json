@@ -58,8 +58,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=registers",
-      "+test=bist_midframe",
-      "+test=bist_fault",
+      "+test=bist_midframe +then=bist_handover",
+      "+test=bist_fault +then=bist_schedule",
       "+test=clear_midframe",
       "+test=malformed",
       "+test=vectors",

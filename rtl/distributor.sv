@@ -26,6 +26,7 @@ module distributor (
   output logic             error_clear_ack,
   input  logic             bist_hold,
   output logic             input_stopped,
+  output logic             input_drained,
   input  logic             bist_restart,
   output logic             frame_open,
   output logic             clear_pending,
@@ -637,6 +638,12 @@ module distributor (
     end
   end
 
+  // The drain test of the BIST sequencer. input_stopped tells of the cycle before; hold_stop
+  // tells that the ready is low in this cycle, so that no beat can arrive between the sample and
+  // the BIST start. Without it, the cycle in which a hold is released and taken again (a start
+  // held during a BIST) could take a frame's first beat while input_stopped still reads 1.
+  assign input_drained = input_stopped & hold_stop;
+
   // PROTOCOL CHECKS
   logic [7:0] release_of_free_half;
 
@@ -649,5 +656,7 @@ module distributor (
   write_to_free_half : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write || target_free);
   release_of_committed_half : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_of_free_half == 8'd0);
   ready_only_with_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(s_axis_tready && skid_valid));
+  drained_input_is_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    input_drained |-> !accept && !$past(accept) && !head_valid && !skid_valid && !frame_open && !input_frame_open);
 
 endmodule

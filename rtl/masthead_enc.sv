@@ -74,7 +74,8 @@ module masthead_enc #(
   // BIST
   logic                    bist_hold;
   logic                    input_stopped;
-  logic                    bist_start;
+  logic                    input_drained;
+  logic [STRIPS/2-1:0]     group_start;      // BIST start of strips g and 7 - g
   logic                    bist_restart;
   logic [STRIPS-1:0]       strip_bist_done;
   logic [STRIPS-1:0][1:0]  strip_bist_fail;
@@ -138,6 +139,7 @@ module masthead_enc #(
     .error_clear_ack     (error_clear_ack),
     .bist_hold           (bist_hold),
     .input_stopped       (input_stopped),
+    .input_drained       (input_drained),
     .bist_restart        (bist_restart),
     .frame_open          (frame_open),
     .clear_pending       (clear_pending),
@@ -171,7 +173,7 @@ module masthead_enc #(
       .out_ready     (strip_out_ready[s]),
       .out_data      (strip_out_data[s]),
       .out_last      (strip_out_last[s]),
-      .bist_start    (bist_start),
+      .bist_start    (group_start[s < STRIPS / 2 ? s : STRIPS - 1 - s]),
       .bist_done     (strip_bist_done[s]),
       .bist_fail     (strip_bist_fail[s])
     );
@@ -200,10 +202,10 @@ module masthead_enc #(
     .bist_req        (bist_req),
     .bist_ack        (bist_ack),
     .bist_hold       (bist_hold),
-    .input_stopped   (input_stopped),
+    .input_drained   (input_drained),
     .frame_open      (frame_open),
     .strip_idle      (strip_idle),
-    .bist_start      (bist_start),
+    .group_start     (group_start),
     .strip_bist_done (strip_bist_done),
     .strip_bist_fail (strip_bist_fail),
     .bist_restart    (bist_restart),
