@@ -1,0 +1,81 @@
+# Uses the variables of tools/tools.mk and tools/checks.mk.
+
+# BIST RUNS
+# The bench's BIST command runs on the RTL or on the netlist that SCHEDULE_NETLIST names. Each
+# entry of BIST_RUNS is one simulation, its plusargs joined by commas. The mutants of
+# checks/mutants are each applied to a copy of rtl/, and every one of them must fail the runs
+# named on its "runs:" line. A mutant counts as caught only where the bench prints BENCH FAIL,
+# so a copy that does not build or a simulation that stops by itself is an error.
+SCHEDULE_BUILD := $(CHECK_BUILD)/bist_runs
+SCHEDULE_NETLIST ?=
+BIST_RUNS := +test=bist_fault,+then=bist_schedule +test=bist_midframe,+then=bist_handover
+SCHEDULE_TIMEOUT_S := 900
+SCHEDULE_MUTANTS := $(sort $(wildcard checks/mutants/*.patch))
+SCHEDULE_TAG = $(if $(SCHEDULE_NETLIST),$(subst /,_,$(patsubst build/%.v,%,$(SCHEDULE_NETLIST))),rtl)
+
+BIST_SIM = timeout $(SCHEDULE_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(THREADS) -nospecify \
+  $(BENCH_INCLUDES) +period_ns=$(CORE_PERIOD) -v $(CELL_MODELS) $(BENCH_FILES) $(BENCH_MACRO_MODELS)
+
+.PHONY: bist-runs bist-mutants
+
+bist-runs:
+	@mkdir -p $(SCHEDULE_BUILD)
+	@test -z "$(SCHEDULE_NETLIST)" || test -s "$(SCHEDULE_NETLIST)" || { echo "FAIL no netlist $(SCHEDULE_NETLIST)"; exit 1; }
+	@status=0; for run in $(BIST_RUNS); do \
+	  log=$(SCHEDULE_BUILD)/$(SCHEDULE_TAG)_$$(echo $$run | sed 's/+test=//; s/,+then=/+/g').log; \
+	  $(BIST_SIM) $(or $(SCHEDULE_NETLIST),$(RTL_FILES)) $$(echo $$run | tr , ' ') > $$log 2>&1 || true; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "PASS $$run"; \
+	  else echo "FAIL $$run, log $$log"; grep -m 5 'FAIL\|rror' $$log || tail -n 5 $$log; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "BIST RUNS PASS $(or $(SCHEDULE_NETLIST),RTL)"; else echo "BIST RUNS FAIL"; fi; exit $$status
+
+# The unmutated runs go first, since a mutant that fails a run that fails anyway shows nothing.
+bist-mutants: override SCHEDULE_NETLIST :=
+bist-mutants: bist-runs
+	@test -n "$(SCHEDULE_MUTANTS)" || { echo "FAIL no mutant in checks/mutants"; exit 1; }
+	@status=0; for patch in $(SCHEDULE_MUTANTS); do \
+	  name=$$(basename $$patch .patch); copy=$(SCHEDULE_BUILD)/mutants/$$name; \
+	  runs=$$(sed -n 's/^runs: *//p' $$patch); \
+	  if [ -z "$$runs" ]; then echo "ERROR $$name: no runs: line"; status=1; continue; fi; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/; \
+	  if ! patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $$copy < $$patch; then \
+	    echo "ERROR $$name: the patch does not apply to rtl/"; status=1; continue; fi; \
+	  caught=""; verdicts=0; for run in $$runs; do \
+	    log=$$copy/$$(echo $$run | sed 's/+test=//; s/,+then=/+/g').log; \
+	    $(BIST_SIM) $(addprefix $$copy/,$(RTL_FILES)) $$(echo $$run | tr , ' ') > $$log 2>&1 || true; \
+	    if grep -q '^BENCH FAIL' $$log; then caught="$$run: $$(grep -m 1 '^BENCH FAIL' $$log)"; break; \
+	    elif grep -q '^BENCH PASS' $$log; then verdicts=$$((verdicts + 1)); \
+	    else echo "ERROR $$name: no verdict in $$log"; tail -n 5 $$log; status=1; fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then echo "CAUGHT $$name by $$caught"; \
+	  elif [ $$verdicts -gt 0 ]; then echo "SURVIVED $$name ($$copy)"; status=1; fi; \
+	done; \
+	if [ $$status = 0 ]; then echo "BIST MUTANTS PASS, every mutant caught"; \
+	else echo "BIST MUTANTS FAIL"; fi; exit $$status
+
+# WORST SETUP PATH
+# The worst clk_core setup path of a routed layout cell by cell, and the next ten endpoints,
+# at the slow corner with the extraction and the effective constraints of a sign-off run of
+# that same layout. A cell is a start cell where the layout of PATH_FROZEN_DEF holds it
+# unchanged, the base layout of an ECO.
+PATH_FLOW ?= build/flow
+PATH_SIGNOFF ?= build/signoff/masthead_enc
+PATH_MODE ?= func
+PATH_BUILD := build/path_report
+PATH_OUTPUT ?= $(PATH_BUILD)/path_$(PATH_MODE).rst
+PATH_CORNER := slow_1p08V_125C
+PATH_TABLE = $(PATH_BUILD)/path_$(PATH_MODE).tsv
+PATH_FROZEN_DEF ?= build/flow/final.def
+
+.PHONY: path-report
+path-report:
+	@mkdir -p $(PATH_BUILD)
+	@rm -f $(PATH_TABLE)
+	@FLOW_BUILD=$(PATH_FLOW) PATH_SPEF=$(PATH_SIGNOFF)/parasitics/$(PATH_CORNER).spef \
+	  PATH_SDC=$(PATH_SIGNOFF)/timing/$(PATH_MODE)/$(PATH_CORNER)/effective.sdc PATH_TABLE=$(PATH_TABLE) \
+	  $(PNR) eco/path_report.tcl > $(PATH_BUILD)/timing_$(PATH_MODE).log 2>&1 \
+	  || { tail -n 20 $(PATH_BUILD)/timing_$(PATH_MODE).log; echo "FAIL path report: the timing run stopped"; exit 1; }
+	@test -s $(PATH_TABLE) || { echo "FAIL path report: no table in $(PATH_TABLE)"; exit 1; }
+	python3 eco/path_report.py --table $(PATH_TABLE) --frozen-def $(PATH_FROZEN_DEF) \
+	  --signoff-report $(PATH_SIGNOFF)/timing/$(PATH_MODE)/$(PATH_CORNER)/setup.rpt \
+	  --target path-report --mode $(PATH_MODE) --corner $(PATH_CORNER) --output $(PATH_OUTPUT)
