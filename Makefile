@@ -1,12 +1,9 @@
 FLOW_BUILD := build/flow
 EQUIV_NETLIST := $(FLOW_BUILD)/place.v
-ECO_BUILD := build/eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 include tools/tools.mk
 include tools/checks.mk
-include tools/eco_checks.mk
+include tools/bist_checks.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -128,7 +125,7 @@ handoff: $(HANDOFF_VIEWS)
 
 # The views run with a thread count of their own, since THREADS is part of the layout
 # stages' digests and another value would start the layout again. HANDOFF_FLOW names the
-# folder of the layout they are made from, the ECO'd layout for release 1.3 (make eco-handoff).
+# folder of the layout they are made from.
 HANDOFF_FLOW ?= $(FLOW_BUILD)
 HANDOFF_THREADS ?= $(THREADS)
 HANDOFF_PNR = $(subst -threads $(THREADS),-threads $(HANDOFF_THREADS),$(PNR))
@@ -174,98 +171,11 @@ picture: $(PICTURE_DEF)
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) $(PNR) flow/check_floorplan.tcl
 
-# FUNCTIONAL ECO: PATCHED COPY
-# The patches of eco/ applied to a copy of rtl/ and tb/, which stay as they are. The copy is
-# made again when the content of a source or a patch changes, and a patch that does not apply
-# exactly (no fuzz) stops it.
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_BENCH_SOURCES := $(sort $(wildcard tb/*.sv tb/*.svh))
-
-.PHONY: eco-source eco-synth
-eco-source: $(ECO_SRC)/patched.sha256
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(ECO_BUILD)/sources.sha256: $(RTL_FILES) $(ECO_BENCH_SOURCES) $(ECO_PATCHES) FORCE
-	$(digest)
-
-$(ECO_SRC)/patched.sha256: $(ECO_BUILD)/sources.sha256
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp $(RTL_FILES) $(ECO_SRC)/rtl/
-	cp $(ECO_BENCH_SOURCES) $(ECO_SRC)/tb/
-	for file in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$file; done
-	cd $(ECO_SRC) && sha256sum rtl/* tb/* > patched.sha256
-
-# FUNCTIONAL ECO: STAGE
-# The change is derived from the synthesis of the frozen and of the patched RTL, and applied to
-# the routed release 1.2 database, whose final.def must be that of the release.
-ECO_FLOW := $(ECO_BUILD)/flow
-FROZEN_DEF_SHA256 := e8f41a15a3b35add371b1905ca2d72114940879aec5645e8b25744d2f730e706
-ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-ECO_STAGE_INPUTS := $(FLOW_BUILD)/final.def $(ECO_FLOW)/change.tcl eco/eco_stage.tcl flow/setup.tcl \
-  $(sort $(wildcard constraints/*.sdc))
-
-.PHONY: eco-change eco-layout
-eco-change: $(ECO_FLOW)/change.tcl
-eco-layout: $(ECO_FLOW)/final.gds
-
-$(ECO_FLOW)/change.tcl $(ECO_FLOW)/change.json &: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FLOW_BUILD)/final.v \
-    eco/netlist_diff.py
-	@mkdir -p $(ECO_FLOW)
-	python3 eco/netlist_diff.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --routed $(FLOW_BUILD)/final.v \
-	  $(addprefix --liberty ,$(ECO_LIBERTY)) --output $(ECO_FLOW)/change.json --tcl $(ECO_FLOW)/change.tcl \
-	  > $(ECO_FLOW)/change.log
-	head -n 1 $(ECO_FLOW)/change.log
-
-$(ECO_FLOW)/eco.sha256: $(ECO_STAGE_INPUTS) FORCE
-	$(digest)
-
-$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/eco.sha256
-	echo "$(FROZEN_DEF_SHA256)  $(FLOW_BUILD)/final.def" | sha256sum --check --quiet \
-	  || { echo "FAIL $(FLOW_BUILD)/final.def is not the release 1.2 layout"; exit 1; }
-	@start=$$(date +%s); \
-	FLOW_DIR=flow ECO_FLOW=$(ECO_FLOW) ECO_CHANGE=$(ECO_FLOW)/change.tcl $(PNR) eco/eco_stage.tcl 2>&1 \
-	  | tee $(ECO_FLOW)/eco.log; \
-	echo "eco stage: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_FLOW)/eco.log
-
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds_merge.py
-	$(MERGE_ENV) MERGE_DEF=$(ECO_FLOW)/final.def MERGE_GDS=$(ECO_FLOW)/final.gds.new $(PYTHON_EXE) flow/gds_merge.py
-	mv $@.new $@
-
-# FUNCTIONAL ECO: FRESH LAYOUT
-# The whole flow on the patched RTL's synthesis, in a build folder of its own, as the next
-# base-layer spin will lay it out. It runs a copy of the flow's scripts with eco/fresh/flow.patch
-# applied, and sign-off's timing checks then time it under a configuration written from the
-# ECO's, with the fresh layout in [files] and no [frozen] table. The released layout is that of
-# eco-layout.
-ECO_FRESH := $(ECO_BUILD)/fresh
-ECO_FRESH_THREADS := 8
-ECO_FRESH_PNR = $(subst -threads $(THREADS),-threads $(ECO_FRESH_THREADS),$(PNR))
-ECO_FRESH_STAGES := floorplan place clock route eco finish
-.PHONY: eco-fresh
-eco-fresh: $(ECO_SYNTH_NETLIST)
-	rm -rf $(ECO_FRESH) && mkdir -p $(ECO_FRESH)/src
-	cp -r flow $(ECO_FRESH)/src/
-	patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_FRESH)/src < eco/fresh/flow.patch
-	for stage in $(ECO_FRESH_STAGES); do \
-	  FLOW_BUILD=$(ECO_FRESH) NETLIST=$(ECO_SYNTH_NETLIST) $(ECO_FRESH_PNR) $(ECO_FRESH)/src/flow/$$stage.tcl \
-	    > $(ECO_FRESH)/$$stage.log 2>&1 || { tail -n 20 $(ECO_FRESH)/$$stage.log; echo "FAIL fresh layout: $$stage"; exit 1; }; \
-	  echo "fresh layout: $$stage done"; \
-	done
-	python3 -c 'import re, sys; text = open("$(ECO_CONFIG)").read(); \
-	  text = re.sub(r"\[frozen\].*?# END CHANGE\n", "", text, flags=re.S); \
-	  text = re.sub(r"\[\[goal\]\]\nfigure = \"cells_(moved|added)\"\nmax = \d+\n", "", text); \
-	  text = text.replace("build/eco/flow/final.", "$(ECO_FRESH)/final."); \
-	  sys.exit("no [frozen] or [files] to change") if "[frozen]" in text or "$(ECO_FRESH)/final.def" not in text else None; \
-	  open("$(ECO_FRESH)/masthead_enc_eco.toml", "w").write("# Generated by make eco-fresh from $(ECO_CONFIG); do not edit.\n" + text)'
-	signoff run $(ECO_FRESH)/masthead_enc_eco.toml --only slack,electrical,clocks --out build/signoff/eco_fresh
-
 # CONTINUOUS INTEGRATION
 # The flow runs through placement; the equivalence checker then proves the placed netlist
 # equal to the RTL, and the early sign-off holds the placed DEF's constraints to the limits.
-.PHONY: ci ci-model ci-function ci-eco ci-flow
-ci: ci-model ci-function ci-eco ci-flow
+.PHONY: ci ci-model ci-function ci-flow
+ci: ci-model ci-function ci-flow
 
 ci-model:
 	python3 model/masthead_enc.py --self-test
@@ -274,14 +184,8 @@ ci-model:
 ci-function:
 	signoff run signoff/masthead_enc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-# The ECO's patched copy: its bench under the ECO's configuration, and the BIST schedule run on
-# the patched RTL and its synthesis. The routed database and the ECO stage belong to make signoff.
-ci-eco: eco-source $(ECO_SYNTH_NETLIST)
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci_eco
-	$(MAKE) eco-schedule
-	$(MAKE) eco-schedule SCHEDULE_NETLIST=$(ECO_SYNTH_NETLIST)
-
 ci-flow: place
+	$(MAKE) bist-runs SCHEDULE_NETLIST=$(SYNTH_NETLIST)
 	$(MAKE) equiv
 	$(MAKE) check-floorplan
 	$(MAKE) check-scan
@@ -303,55 +207,26 @@ drc-extra: finish
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/masthead_enc.toml
 	signoff run $(DRC_EXTRA)/masthead_enc.toml --only drc --out build/signoff/drc_extra
 
-# The same on the ECO'd layout. The GDS and DEF are copied beside the configuration with their
-# checksums, so that the ECO can be laid out again while the rules run.
-ECO_DRC_EXTRA := build/drc_extra_eco
-.PHONY: eco-drc-extra
-eco-drc-extra: eco-layout
-	@rm -rf $(ECO_DRC_EXTRA) && mkdir -p $(ECO_DRC_EXTRA)
-	cp $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds $(ECO_DRC_EXTRA)/
-	cd $(ECO_DRC_EXTRA) && sha256sum final.def final.gds | tee layout.sha256
-	{ echo '# Generated by make eco-drc-extra from $(ECO_CONFIG); do not edit.'; \
-	  echo 'patience = 6'; \
-	  sed -e 's/^extra_rules = false$$/extra_rules = true/' -e 's#^def = "$(ECO_FLOW)/final.def"$$#def = "$(ECO_DRC_EXTRA)/final.def"#' \
-	    -e 's#^gds = "$(ECO_FLOW)/final.gds"$$#gds = "$(ECO_DRC_EXTRA)/final.gds"#' $(ECO_CONFIG); } \
-	  > $(ECO_DRC_EXTRA)/masthead_enc_eco.toml
-	grep -q '^extra_rules = true$$' $(ECO_DRC_EXTRA)/masthead_enc_eco.toml
-	grep -q '^gds = "$(ECO_DRC_EXTRA)/final.gds"$$' $(ECO_DRC_EXTRA)/masthead_enc_eco.toml
-	signoff run $(ECO_DRC_EXTRA)/masthead_enc_eco.toml --only drc --out build/signoff/drc_extra_eco
-
 # POWER BY WORKLOAD
 # Sign-off measures power and the grid's drop on the dense run. The same measurements on
-# another bench run use a configuration written to the build folder from POWER_SOURCE's
-# committed one, with its limits inlined and only the [power] workload changed, and for a
-# window its bounds (checks/power_config.py). POWER_WORKLOADS names the runs: a bench run, or a
-# name whose bench run and window are set below. The POWER_FILES_* paths point the
-# configurations at another layout.
-#
-# POWER_SOURCE is eco by default: the ECO's configuration, layout and patched RTL, which make
-# release 1.3. POWER_SOURCE=frozen gives the runs of release 1.2 on signoff/masthead_enc.toml.
-POWER_SOURCE ?= eco
-POWER_CONFIG_eco := signoff/masthead_enc_eco.toml
-POWER_CONFIG_frozen := signoff/masthead_enc.toml
-POWER_CONFIG = $(POWER_CONFIG_$(POWER_SOURCE))
-POWER_FILES_eco := $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/flow/final.def $(ECO_BUILD)/flow/final.gds
-POWER_FILES_frozen := $(SYNTH_NETLIST) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
-POWER_DESIGN_eco := eco/design.json
-POWER_DESIGN_frozen := design.json
-POWER_WORKLOADS_eco := dense workload bist_group0 bist_group1 bist_group2 bist_group3
-POWER_WORKLOADS_frozen := dense workload bist_march
-
-POWER_WORKLOADS ?= $(POWER_WORKLOADS_$(POWER_SOURCE))
+# another bench run use a configuration written to the build folder from the committed one,
+# with its limits inlined and only the [power] workload changed, and for a window its bounds
+# (checks/power_config.py). POWER_WORKLOADS names the runs: a bench run, or a name whose bench
+# run and window are set below. The POWER_FILES_* paths point the configurations at another
+# layout.
+POWER_CONFIG := signoff/masthead_enc.toml
+POWER_DESIGN := design.json
+POWER_WORKLOADS ?= dense workload bist_group0 bist_group1 bist_group2 bist_group3
 POWER_BUILD := build/power
 POWER_SIGNOFF := build/signoff
-POWER_FILES_SYNTH ?= $(word 1,$(POWER_FILES_$(POWER_SOURCE)))
-POWER_FILES_DEF ?= $(word 2,$(POWER_FILES_$(POWER_SOURCE)))
-POWER_FILES_GDS ?= $(word 3,$(POWER_FILES_$(POWER_SOURCE)))
+POWER_FILES_SYNTH ?= $(SYNTH_NETLIST)
+POWER_FILES_DEF ?= $(FLOW_BUILD)/final.def
+POWER_FILES_GDS ?= $(FLOW_BUILD)/final.gds
 POWER_LAYOUT ?= $(POWER_FILES_DEF)
 POWER_JOBS := 2
 
 # BIST group windows
-# The March phase of each BIST group in the bist_midframe run of the ECO's bench and RTL: the
+# The March phase of each BIST group in the bench's bist_midframe run: the
 # 5,120 rising edges at which exactly the group's four macros are accessed, strips g and 7 - g
 # with macros 2s and 2s + 1, and no macro at the edges on either side, from the falling edge
 # before the first to the one after the last. The bench prints each bound as a figure, which
@@ -383,16 +258,6 @@ POWER_TO_NS_bist_group3 := bist_group3_to_ns
 POWER_PERIOD_NS_bist_group3 := 6.25
 POWER_MACROS_bist_group3 := 6,7,8,9
 
-# BIST March window of release 1.2
-# All 16 macros at once, edges 33,133 to 38,252 of the frozen RTL's bist_midframe run.
-# make power-window found it on that RTL, and POWER_WINDOW_NETLIST=final.v of release 1.1
-# gave the same edges.
-POWER_TEST_bist_march := bist_midframe
-POWER_FROM_NS_bist_march := 207075.0
-POWER_TO_NS_bist_march := 239075.0
-POWER_PERIOD_NS_bist_march := 6.25
-POWER_MACROS_bist_march := 0,1,2,3,4,5,6,7,8,9,10,11,12,13,14,15
-
 power_test = $(or $(POWER_TEST_$(1)),$(1))
 power_config = $(POWER_BUILD)/$(1)/masthead_enc.toml
 power_out = $(POWER_SIGNOFF)/power_$(1)
@@ -415,7 +280,6 @@ POWER_FLOW_FILES := $(filter $(FLOW_BUILD)/% $(SYN_DIR)/%,$(POWER_FILES_SYNTH) $
 
 .PHONY: power-runs power-report power-peak power-window power-summary
 power-runs: $(if $(POWER_FLOW_FILES),finish)
-	@test -n "$(POWER_CONFIG)" || { echo "FAIL POWER_SOURCE is '$(POWER_SOURCE)', not eco or frozen"; exit 1; }
 	@for file in $(POWER_FILES_SYNTH) $(POWER_FILES_DEF) $(POWER_FILES_GDS); do \
 	  test -s $$file || { echo "FAIL no layout file $$file"; exit 1; }; done
 	@$(foreach name,$(POWER_WORKLOADS),$(call power_configure,$(name)) &&) true
@@ -443,17 +307,13 @@ power-report:
 # Peak load
 # A table of all runs of power-runs with the run of the highest power, and the drop at 1.25
 # times that power. Each run's current files and layout go to POWER_PEAK_ENV for
-# check-current-peak and check-taps-peak. The ECO's target fails the step: no BIST group may
-# draw more than the typical frame. Release 1.2's March phase drew 1.7 times the typical frame,
-# so the frozen runs are only tabled.
+# check-current-peak and check-taps-peak. The step fails if a BIST group draws more than the
+# typical frame.
 POWER_PEAK_ENV := $(POWER_BUILD)/peak.env
 POWER_PEAK_JSON := $(POWER_BUILD)/peak.json
 POWER_TYPICAL := workload
-POWER_BIST_RUNS_eco := bist_group0 bist_group1 bist_group2 bist_group3
-POWER_BIST_RUNS_frozen := bist_march
-POWER_BIST_RUNS ?= $(POWER_BIST_RUNS_$(POWER_SOURCE))
-POWER_BOUNDED_eco := $(POWER_BIST_RUNS_eco)
-POWER_BOUNDED ?= $(POWER_BOUNDED_$(POWER_SOURCE))
+POWER_BIST_RUNS ?= bist_group0 bist_group1 bist_group2 bist_group3
+POWER_BOUNDED ?= $(POWER_BIST_RUNS)
 
 power-peak:
 	python3 checks/power_peak.py $(foreach name,$(POWER_WORKLOADS),--run $(name) $(call power_config,$(name)) \
@@ -468,10 +328,9 @@ power-summary:
 	python3 checks/power_summary.py --peak $(POWER_PEAK_JSON) --checks $(GRID_PEAK_BUILD) \
 	  $(addprefix --bist ,$(POWER_BIST_RUNS)) --output $(POWER_BUILD)/summary.rst --pins $(POWER_BUILD)/bist_pins.rst
 
-# The macro accesses of the windows' bench runs on the RTL of POWER_SOURCE's design file, or
-# on POWER_WINDOW_NETLIST, with that file's bench and period, and a check that each window's
-# bounds are those of the one stretch in which exactly its macros are accessed.
-POWER_DESIGN = $(POWER_DESIGN_$(POWER_SOURCE))
+# The macro accesses of the windows' bench runs on the RTL, or on POWER_WINDOW_NETLIST, and a
+# check that each window's bounds are those of the one stretch in which exactly its macros are
+# accessed.
 power_design_field = $(shell python3 -c 'import json; d = json.load(open("$(POWER_DESIGN)")); v = $(1); print(" ".join(v) if isinstance(v, list) else v)')
 POWER_RTL = $(call power_design_field,d["files"])
 POWER_BENCH_TOP = $(call power_design_field,d["bench"]["top"])
@@ -484,8 +343,7 @@ POWER_WINDOW_TESTS = $(sort $(foreach name,$(POWER_WINDOW_RUNS),$(call power_tes
 power_windows = $(foreach name,$(POWER_WINDOW_RUNS),$(if $(filter $(1),$(call power_test,$(name))),--window $(name) \
   $(POWER_FROM_NS_$(name)) $(POWER_TO_NS_$(name)) $(POWER_MACROS_$(name)) $(POWER_PERIOD_NS_$(name))))
 
-power-window: $(if $(filter eco,$(POWER_SOURCE)),eco-source)
-	@test -n "$(POWER_CONFIG)" || { echo "FAIL POWER_SOURCE is '$(POWER_SOURCE)', not eco or frozen"; exit 1; }
+power-window:
 	@test -n "$(POWER_WINDOW_RUNS)" || { echo "FAIL no window among the runs $(POWER_WORKLOADS)"; exit 1; }
 	@test -n "$(POWER_RTL)" && test -n "$(POWER_BENCH_FILES)" && test -n "$(POWER_PERIOD)" \
 	  || { echo "FAIL no RTL, bench or period in $(POWER_DESIGN)"; exit 1; }
@@ -529,76 +387,32 @@ speed-grade-report:
 	python3 flow/speed_grade_report.py --dir $(GRADE_BUILD) --label "$(GRADE_LABEL)" \
 	  --output $(GRADE_BUILD)/speed_grade_tables.rst
 
-# FUNCTIONAL ECO: VIEWS AND RECORDS
-# The hand-off views and the clock report are made from the ECO'd layout by the same scripts.
-# The checks that read the layout folder run with FLOW_BUILD set to the ECO's; they depend on
-# no layout file, and the -o options keep the frozen design's stage rules from remaking one.
-ECO_ON_LAYOUT = $(MAKE) -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.v \
-  -o $(ECO_FLOW)/final.gds FLOW_BUILD=$(ECO_FLOW)
-ECO_SIGNOFF := build/signoff/masthead_enc_eco
-ECO_CONFIG := signoff/masthead_enc_eco.toml
-ECO_LABEL ?= the ECO'd layout of $(ECO_FLOW)/final.def
-ECO_TABLES ?= runs/eco_drain_handover_tables.rst
-
-.PHONY: eco-handoff eco-clock-report eco-config check-eco-config eco-report eco-picture
-eco-handoff: eco-layout
-	$(MAKE) handoff HANDOFF_FLOW=$(ECO_FLOW)
-
-eco-clock-report: $(ECO_FLOW)/final_clock_tree.rpt
-
-$(ECO_FLOW)/final_clock_tree.rpt: $(ECO_FLOW)/final.def flow/clock_report.tcl flow/macro_clock.tcl
-	FLOW_BUILD=$(ECO_FLOW) REPORT_STAGE=final REPORT_FILE=$@.new $(PNR) flow/clock_report.tcl
-	mv $@.new $@
-
-# The cells that the frozen-placement check may find removed, and the bound of the cells_added
-# goal, are written into the ECO's configuration from the stage's change list.
-eco-config:
-	python3 eco/change_report.py --changes $(ECO_FLOW)/changes.tsv --config $(ECO_CONFIG) --write
-
-check-eco-config:
-	python3 eco/change_report.py --changes $(ECO_FLOW)/changes.tsv --config $(ECO_CONFIG) --check
-
-# The ECO's region: its added cells and rerouted nets over the die and macros.
-eco-picture:
-	$(PYTHON_EXE) eco/picture.py --def $(ECO_FLOW)/final.def --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	  $(addprefix --lef ,$(MACRO_LEFS)) --changes $(ECO_FLOW)/changes.tsv --nets $(ECO_FLOW)/rerouted_nets.txt \
-	  --output doc/eco_region.png --width 960
-
-eco-report:
-	python3 eco/change_report.py --changes $(ECO_FLOW)/changes.tsv --config $(ECO_CONFIG) --check \
-	  --tables $(ECO_TABLES) --label "$(ECO_LABEL)"
-
 # SIGN-OFF
-# The floorplan check reads the routed ECO'd layout, so the cells of the ECO count in its
-# utilization, keep-outs, scan chains and wire layers. CI runs it on the global placement.
-# Every check runs even when an earlier one fails, and the target fails if any did. The frozen
-# release 1.2 database is rebuilt from the committed files, the ECO is applied to it, and the
-# GDS, the views and every check are made from the ECO'd layout: the ECO's sign-off
-# configuration, and the project's own checks for the rest. SIGNOFF_FLAGS passes --record or
-# --release to the sign-off command.
+# Every check runs even when an earlier one fails, and the target fails if any did. The layout
+# is rebuilt from the committed files where an input changed, and the GDS, the views and every
+# check are made from it: the sign-off command under the block's configuration, and the
+# project's own checks for the rest. SIGNOFF_FLAGS passes --record or --release to the sign-off
+# command.
 SIGNOFF_FLAGS ?=
-ECO_GRID := GRID_DEF=$(ECO_FLOW)/final.def GRID_CURRENTS=$(ECO_SIGNOFF)/ir
 .PHONY: signoff
-signoff: eco-layout
+signoff: finish
 	status=0; \
-	$(MAKE) check-eco-config || status=1; \
-	$(MAKE) eco-handoff || status=1; \
-	$(MAKE) eco-clock-report || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-scan SCAN_NETLIST=$(ECO_FLOW)/final.v || status=1; \
-	$(MAKE) eco-schedule SCHEDULE_NETLIST=$(ECO_FLOW)/final.v || status=1; \
-	$(MAKE) eco-schedule-mutants || status=1; \
-	$(MAKE) check-reset-x RESET_X_RTL="$(ECO_RTL_FILES)" || status=1; \
-	$(MAKE) check-current $(ECO_GRID) || status=1; \
-	$(MAKE) check-taps $(ECO_GRID) || status=1; \
+	$(MAKE) handoff || status=1; \
+	signoff run signoff/masthead_enc.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) bist-runs SCHEDULE_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) bist-mutants || status=1; \
+	$(MAKE) check-reset-x || status=1; \
+	$(MAKE) check-current || status=1; \
+	$(MAKE) check-taps || status=1; \
 	$(MAKE) power-window || status=1; \
-	$(MAKE) power-window POWER_WINDOW_NETLIST=$(ECO_FLOW)/final.v || status=1; \
+	$(MAKE) power-window POWER_WINDOW_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) power-runs power-peak || status=1; \
 	$(MAKE) check-current-peak || status=1; \
 	$(MAKE) check-taps-peak || status=1; \
 	$(MAKE) power-summary || status=1; \
-	$(MAKE) check-floorplan CHECK_DEF=$(ECO_FLOW)/final.def || status=1; \
-	$(ECO_ON_LAYOUT) check-abstract || status=1; \
-	$(ECO_ON_LAYOUT) check-handoff-timing || status=1; \
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_BUILD)/final.def || status=1; \
+	$(MAKE) check-abstract || status=1; \
+	$(MAKE) check-handoff-timing || status=1; \
 	$(MAKE) check-lockstep || status=1; \
 	exit $$status
