@@ -345,6 +345,12 @@ Registers
      - 0
      - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, wrapping. It is counted
        from the pin registers, so a read lags the pins by one cycle
+   * - 0x020
+     - ``BIST_PREVIOUS``
+     - RO
+     - 0
+     - bits 15:0 the fail bits of ``BIST_RESULT`` and bit 16 the ``BIST_DONE`` flag, as they were
+       when the core last took a BIST start from idle
 
 .. list-table:: ``STATUS`` bits
    :header-rows: 1
@@ -379,6 +385,14 @@ Registers
      - ``FRAME_OPEN``
      - the distributor is inside a frame
 
+Every BIST start that the core takes from idle copies ``BIST_DONE`` and ``BIST_RESULT`` into
+``BIST_PREVIOUS`` at the same ``clk_core`` edge that clears them, so no read finds an outcome in
+neither register. A start merged into one that the core already holds pending copies nothing.
+A core reset clears ``BIST_PREVIOUS``. The outcome of a command therefore stays readable until
+the second start after it, and when two commands are written, the second while the first runs,
+the first command's outcome reads from ``BIST_PREVIOUS`` and the second's from ``BIST_RESULT``
+and ``BIST_DONE``.
+
 Every core-domain register and bit reads as its reset value while the core is in reset.
 ``BUSY``, ``CLEAR_PENDING`` and ``BIST_PENDING`` then read 0 too, and commands that wait
 for the release show only in ``CONTROL``.
@@ -394,7 +408,7 @@ Requests that meet
    * - read and write of one address accepted in the same cycle
      - both served; the read gives the old value
    * - a command written while the same command is pending
-     - merged with it
+     - merged with it; a merged ``BIST_START`` changes no register, ``BIST_PREVIOUS`` included
    * - ``STATS_CLEAR`` and ``BIST_START`` in one write
      - both taken; the BIST runs after the current frame, and the clear and the BIST's own
        restart take effect together at the next start of frame
@@ -406,7 +420,12 @@ Requests that meet
        and the input is released in the cycle after it, in which a frame's first beat is
        taken. That frame is completed first, and the second BIST follows its drain. With no
        beat offered, the second BIST starts four ``clk_core`` cycles after ``BIST_DONE`` is
-       set, with ``BIST_DONE`` cleared
+       set, with ``BIST_DONE`` cleared. A read can find ``BIST_DONE`` at 1 at one ``clk_cfg``
+       edge at most. From the ``clk_core`` edge after the one that sets ``BIST_DONE``,
+       ``BIST_PREVIOUS`` reads the first command's outcome (bit 16 set, its fail bits in 15:0)
+       and ``BIST_RESULT`` reads 0. When the second command ends, ``BIST_DONE`` and
+       ``BIST_RESULT`` give its outcome, and ``BIST_PREVIOUS`` keeps the first command's until
+       the next start is taken from idle
    * - ``STATS_CLEAR`` in mid-frame
      - takes effect at the next start of frame; ``CLEAR_FRAME`` gets that frame's number
    * - a command written while the core is in reset

@@ -369,6 +369,17 @@ bench's schedule run expects the new hand-over cycles. The lockstep compares eac
 length from the rise of ``BIST_BUSY`` to ``BIST_DONE`` with release 1.2's plus the stated
 15,393 cycles, and both ends of a command taken in D move together.
 
+A start held during a BIST clears ``BIST_DONE`` and ``BIST_RESULT`` in D, the only cycle in
+which the first command's outcome is set. The register port samples at half the ``clk_core``
+rate and can miss that cycle altogether, so up to release 1.3.1 software could lose the first
+command's fail bits. Release 1.4 keeps the held start and its hand-over cycles, which the bench's
+hand-over run checks, and adds the read-only register ``BIST_PREVIOUS`` (``interface.rst``,
+Registers). Every start that the sequencer takes from idle copies ``BIST_DONE`` and
+``BIST_RESULT`` into it in the cycle in which it clears them. A start merged into one taken in
+the drain copies nothing, and a core reset clears the register. Software that writes two
+commands reads the first one's outcome from ``BIST_PREVIOUS`` and the second one's from
+``BIST_RESULT``. No other register, bit or cycle changes.
+
 An engine takes 5,130 cycles from its start pulse to its done flag: one to take the start, two
 before the BIST enable rises, two after it, 5,120 March operations, three to check the last read
 and idle the macros, and two after the enable falls. A group takes 5,131 cycles with the

@@ -35,6 +35,7 @@ module axil_regs (
   input  logic        bist_busy,
   input  logic        bist_done,
   input  logic [15:0] bist_result,
+  input  logic [16:0] bist_previous,
   input  logic        frame_open,
   input  logic [31:0] frame_count,
   input  logic [31:0] clear_frame,
@@ -51,6 +52,7 @@ module axil_regs (
   localparam logic [9:0] WORD_CLEAR_FRAME = 10'h005;
   localparam logic [9:0] WORD_ERROR_COUNT = 10'h006;
   localparam logic [9:0] WORD_STALL_COUNT = 10'h007;
+  localparam logic [9:0] WORD_BIST_PREVIOUS = 10'h008;
 
   localparam logic [31:0] BLOCK_ID = 32'h4D45_4E43;
 
@@ -190,6 +192,7 @@ module axil_regs (
       WORD_CLEAR_FRAME: read_value = clear_frame;
       WORD_ERROR_COUNT: read_value = error_count;
       WORD_STALL_COUNT: read_value = stall_count;
+      WORD_BIST_PREVIOUS: read_value = {15'h0, bist_previous};
       default:          read_value = '0;
     endcase
   end

@@ -83,6 +83,7 @@ module masthead_enc #(
   logic                    bist_busy;
   logic                    bist_done;
   logic [15:0]             bist_result;
+  logic [16:0]             bist_previous;
 
   // commands and status
   logic                    clear_req;
@@ -213,6 +214,7 @@ module masthead_enc #(
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),
     .bist_result     (bist_result),
+    .bist_previous   (bist_previous),
     .busy            (busy)
   );
 
@@ -250,6 +252,7 @@ module masthead_enc #(
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),
     .bist_result     (bist_result),
+    .bist_previous   (bist_previous),
     .frame_open      (frame_open),
     .frame_count     (frame_count),
     .clear_frame     (clear_frame),

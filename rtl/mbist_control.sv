@@ -20,6 +20,7 @@ module mbist_control (
   output logic            bist_busy,
   output logic            bist_done,
   output logic [15:0]     bist_result,
+  output logic [16:0]     bist_previous,     // done flag and fail bits before the last start
   output logic            busy
 );
 
@@ -80,9 +81,15 @@ module mbist_control (
       bist_busy <= 1'b0;
       bist_done <= 1'b0;
       bist_result <= '0;
+      bist_previous <= '0;
     end else begin
       group_start <= '0;
       bist_restart <= 1'b0;
+
+      // A start taken from idle keeps the outcome that it clears, so that the first command of a
+      // pair held during a BIST can still be read. A start merged in the drain copies nothing.
+      if (take && state == IDLE)
+        bist_previous <= {bist_done, bist_result};
 
       case (state)
         IDLE: begin
@@ -154,5 +161,11 @@ module mbist_control (
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) group_start[0] |-> $past(drained));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bist_pending && bist_busy));
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bist_pending || bist_busy) || bist_hold);
+
+  // PREVIOUS OUTCOME CHECKS
+  previous_copied_at_idle_take : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    take && state == IDLE |=> bist_previous == $past({bist_done, bist_result}));
+  previous_held_otherwise : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(take && state == IDLE) |=> $stable(bist_previous));
 
 endmodule
