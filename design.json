@@ -57,7 +57,7 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=registers",
+      "+test=registers +then=bist_held_results",
       "+test=bist_midframe +then=bist_handover",
       "+test=bist_fault +then=bist_schedule",
       "+test=clear_midframe",

@@ -44,6 +44,9 @@ Runs
      - both resets together, released in either order
    * - ``bist_fault``
      - three BISTs with failing macros, described below
+   * - ``bist_held_results``
+     - the outcomes of a held pair of BIST commands in ``BIST_PREVIOUS`` and ``BIST_RESULT``,
+       described below with the other BIST runs of release 1.4
 
 Memory BIST with failing macros
 -------------------------------
@@ -95,6 +98,43 @@ With a tile buffer model that ignores the armed fault, the run fails at the firs
 The fault model is a single stuck bit on the read data, applied only while the BIST runs.
 Address, coupling and write faults are not modelled, and no fault is injected during normal
 streaming.
+
+BIST commands of release 1.4
+----------------------------
+
+Release 1.4 adds the register ``BIST_PREVIOUS``, which keeps the outcome of the command before a
+BIST start (``interface.rst``, Registers). The runs below cover it. Each starts from a core
+reset, so that it does not depend on the run before it, and the design file chains it to an
+older run in the same simulation.
+
+These runs see a command only at the ports and at the macro pins, as the schedule run does, so
+they run unchanged on both netlists. A command ends once all 16 macros have been tested, and the
+next rise of a BIST enable starts the next one. In every command each macro must see 2,560 BIST
+reads and be tested once, and the read armed for it must be forced in that command and in no
+other. A command's first start pulse comes four cycles before its first enable rise at the
+probes, and its ``BIST_DONE`` is first 1 20,525 cycles after that pulse, so both ends of a
+command are known from the pins alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - chained after
+     - what it drives and checks
+   * - ``bist_held_results``
+     - ``registers``
+     - A command from a core reset, with one read of the strip 6 state memory forced wrong, and
+       a ``BIST_START`` written while it runs, with one read of the strip 0 tile buffer forced
+       wrong. ``BIST_PREVIOUS`` reads 0 once the first command has started. ``STATUS`` and
+       ``BIST_PREVIOUS`` are then read back to back until the second command ends.
+       ``BIST_PREVIOUS`` must read 0 up to the edge that sets the first command's
+       ``BIST_DONE`` and 0x0001_2000 from the second edge after it, and the held command must
+       start four cycles after that ``BIST_DONE``. At the end ``BIST_RESULT`` reads 0x0001 with
+       ``BIST_DONE`` and ``BIST_FAIL`` set, and ``BIST_PREVIOUS`` still 0x0001_2000. A start
+       written in an open frame then copies 0x0001_0001, and a second start merged into it
+       leaves that value. A core reset with that command pending clears ``BIST_PREVIOUS``,
+       which reads 0 in and after the reset, and no BIST follows. A frame is then coded and
+       checked.
 
 Functional ECO of release 1.3
 -----------------------------

@@ -14,11 +14,13 @@ module masthead_enc_tb;
   localparam bit [11:0] CLEAR_FRAME_ADDRESS = 12'h014;
   localparam bit [11:0] ERROR_COUNT_ADDRESS = 12'h018;
   localparam bit [11:0] STALL_COUNT_ADDRESS = 12'h01C;
+  localparam bit [11:0] BIST_PREVIOUS_ADDRESS = 12'h020;
   localparam bit [31:0] ID_VALUE = 32'h4D45_4E43;
 
   localparam bit [31:0] STATS_CLEAR = 32'h1;
   localparam bit [31:0] BIST_START  = 32'h2;
   localparam bit [31:0] ERROR_CLEAR = 32'h4;
+  localparam bit [31:0] PREVIOUS_DONE = 32'h1_0000;
 
   localparam bit [31:0] BUSY          = 32'h01;
   localparam bit [31:0] CLEAR_PENDING = 32'h02;
@@ -179,6 +181,7 @@ module masthead_enc_tb;
   bit        bvalid_held = 1'b0;
   bit        rvalid_held = 1'b0;
   bit [31:0] rdata_held = '0;
+  longint    read_edge = 0;                    // clk_core edge of the last read handshake
 
   // FAILURE
   task automatic fail(input string message);
@@ -431,8 +434,10 @@ module masthead_enc_tb;
         fail($sformatf("rresp %b", s_axil_rresp));
       read_outstanding = 0;
     end
-    if (read_taken)
+    if (read_taken) begin
       read_outstanding = 1;
+      read_edge = cycle + 2;
+    end
     rvalid_held = s_axil_rvalid && !s_axil_rready;
     rdata_held = s_axil_rdata;
   endtask
@@ -1915,6 +1920,238 @@ module masthead_enc_tb;
     march_watch = 1;
   endtask
 
+  // RELEASE 1.4 RUNS: COMMANDS AT THE MACRO PINS
+  // A command is over once all 16 macros have been tested, and the next enable that rises starts
+  // the next one. The cycles of a command follow from its first enable rise, so these runs need
+  // nothing but the ports and the probes, on the RTL and on a netlist alike.
+  localparam int WATCHED_COMMANDS = 4;
+
+  bit        command_watch = 1'b0;
+  int        commands = 0;
+  bit [15:0] command_running = '0;
+  bit [15:0] command_tested [WATCHED_COMMANDS];
+  int        command_forced [WATCHED_COMMANDS][16];
+  longint    command_rise [WATCHED_COMMANDS];
+  int        rearm_macro = -1;                 // armed once the first command has tested every macro
+  int        rearm_bit = 0;
+  int        rearm_read = 0;
+
+  always @(negedge clk_core)
+    if (command_watch)
+      command_edge();
+
+  task automatic command_edge();
+    int current;
+    if (macro_faults::reset_near) begin
+      if (command_running != '0)
+        fail($sformatf("core reset with macros %h in BIST", command_running));
+      return;
+    end
+
+    // END OF A MACRO TEST
+    current = commands - 1;
+    for (int m = 0; m < 16; m++)
+      if (command_running[m] && macro_faults::reads[m] != -1) begin
+        if (macro_faults::reads[m] != macro_faults::BIST_READS)
+          fail($sformatf("macro %0d saw %0d BIST reads", m, macro_faults::reads[m]));
+        command_forced[current][m] = macro_faults::forced_reads[m];
+        macro_faults::forced_reads[m] = -1;
+        command_running[m] = 1'b0;
+        command_tested[current][m] = 1'b1;
+      end
+
+    if (rearm_macro >= 0 && commands == 1 && command_tested[0] == '1) begin
+      macro_faults::armed = '0;
+      arm_read_fault(rearm_macro, rearm_bit, rearm_read);
+      rearm_macro = -1;
+    end
+
+    // START OF A MACRO TEST
+    for (int m = 0; m < 16; m++)
+      if (!command_running[m] && macro_faults::forced_reads[m] != -1) begin
+        if (commands == 0 || command_tested[commands - 1] == '1) begin
+          if (commands == WATCHED_COMMANDS)
+            fail($sformatf("BIST enable of macro %0d rose for a command beyond the %0d the run writes", m, commands));
+          commands++;
+          command_tested[commands - 1] = '0;
+          command_rise[commands - 1] = cycle;
+        end else if (command_tested[commands - 1][m]) begin
+          fail($sformatf("macro %0d tested twice in command %0d", m, commands));
+        end
+        command_running[m] = 1'b1;
+        macro_faults::reads[m] = -1;
+      end
+  endtask
+
+  function automatic longint pulse_of(input int command);
+    return command_rise[command] - START_TO_ENABLE;
+  endfunction
+
+  // BIST_DONE is first 1 in this cycle
+  function automatic longint done_of(input int command);
+    return pulse_of(command) + BIST_COMMAND_CYCLES;
+  endfunction
+
+  function automatic bit [31:0] previous_value(input bit done, input bit [15:0] result);
+    return (done ? PREVIOUS_DONE : 0) | 32'(result);
+  endfunction
+
+  // One read of a macro forced to the opposite of the word that March C- expects
+  task automatic arm_read_fault(input int macro, input int stuck_bit, input int read);
+    bit [31:0] expected;
+    expected = macro_faults::march_read_data(read);
+    arm_fault(macro, stuck_bit, ~expected[stuck_bit], read, read);
+  endtask
+
+  // The run may follow another in the same simulation, so it starts from a core reset
+  task automatic begin_command_watch(input longint budget);
+    watchdog_cycles = cycle + budget;
+    schedule_watch = 0;
+    handover_watch = 0;
+    march_watch = 0;
+    ready_random = 0;
+    input_gap_pct = 0;
+    stall_bound = 0;
+    macro_faults::armed = '0;
+    pulse_core_reset(8);
+    for (int m = 0; m < 16; m++) begin
+      macro_faults::forced_reads[m] = -1;
+      macro_faults::reads[m] = -1;
+    end
+    commands = 0;
+    command_running = '0;
+    rearm_macro = -1;
+    command_watch = 1;
+  endtask
+
+  task automatic command_expect(input int command, input int fault_macro);
+    if (command_tested[command] != '1)
+      fail($sformatf("command %0d left macros %h untested", command + 1, ~command_tested[command]));
+    for (int m = 0; m < 16; m++)
+      if (command_forced[command][m] != (m == fault_macro ? 1 : 0))
+        fail($sformatf("macro %0d had %0d reads forced in command %0d", m, command_forced[command][m], command + 1));
+  endtask
+
+  task automatic results_expect(input bit [15:0] result, input bit [31:0] previous);
+    read_expect(STATUS_ADDRESS, result != 0 ? BIST_DONE | BIST_FAIL : BIST_DONE,
+                BIST_DONE | BIST_FAIL | BIST_PENDING | BIST_BUSY);
+    read_expect(BIST_RESULT_ADDRESS, 32'(result));
+    read_expect(BIST_PREVIOUS_ADDRESS, previous);
+    read_expect(CONTROL_ADDRESS, 0);
+  endtask
+
+  // One band and a cut, coded and checked with the registers
+  task automatic short_frame_checked();
+    stimulus.push_frame("light", 1);
+    stimulus.push_frame_start();
+    wait_input_done();
+    wait_output_done();
+    registers_expect_model();
+  endtask
+
+  // RUN: BIST RESULTS OF A HELD COMMAND
+  // The held start is taken in the cycle in which the first command's BIST_DONE is set, so software
+  // reads that command's flag and fail bits from BIST_PREVIOUS.
+  localparam int PAIR_FIRST_FAULT = 13;        // state memory of strip 6, group 1
+  localparam int PAIR_FIRST_READ = 1280;
+  localparam int PAIR_HELD_FAULT = 0;          // tile buffer of strip 0, group 0
+  localparam int PAIR_HELD_READ = 2305;
+
+  task automatic run_bist_held_results();
+    bit [31:0] status;
+    bit [31:0] previous;
+    bit [31:0] first_previous;
+    bit [31:0] held_previous;
+    int previous_reads;
+    int polls;
+    phase = "core reset before the held pair";
+    begin_command_watch(3 * BIST_COMMAND_CYCLES);
+    read_expect(BIST_PREVIOUS_ADDRESS, 0);
+    first_previous = previous_value(1'b1, 16'(1) << PAIR_FIRST_FAULT);
+    held_previous = previous_value(1'b1, 16'(1) << PAIR_HELD_FAULT);
+
+    phase = "first command, from the core reset";
+    arm_read_fault(PAIR_FIRST_FAULT, 9, PAIR_FIRST_READ);
+    rearm_macro = PAIR_HELD_FAULT;
+    rearm_bit = 17;
+    rearm_read = PAIR_HELD_READ;
+    axil_write(CONTROL_ADDRESS, BIST_START);
+    live.request_clear();
+    while (commands == 0)
+      @(posedge clk_core);
+    read_expect(BIST_PREVIOUS_ADDRESS, 0);
+
+    phase = "BIST_START held during the first command";
+    axil_write(CONTROL_ADDRESS, BIST_START);
+    live.request_clear();
+    read_expect(CONTROL_ADDRESS, BIST_START);
+
+    // A read returns the value from before its edge, and the copy is made at the edge after the
+    // one that sets BIST_DONE, so only a read at that edge may find either value
+    phase = "polling across the hand-over";
+    previous_reads = 0;
+    polls = 0;
+    status = BIST_PENDING;
+    while (!(status & BIST_DONE) || (status & (BIST_PENDING | BIST_BUSY))) begin
+      axil_read(STATUS_ADDRESS, status);
+      axil_read(BIST_PREVIOUS_ADDRESS, previous);
+      polls++;
+      if (previous == first_previous)
+        previous_reads++;
+      if (read_edge <= done_of(0) && previous != 0 || read_edge > done_of(0) + 1 && previous != first_previous)
+        fail($sformatf("BIST_PREVIOUS read %h at edge %0d, BIST_DONE of the first command set at edge %0d", previous,
+                       read_edge, done_of(0)));
+    end
+    if (commands != 2)
+      fail($sformatf("%0d commands ran, two were written", commands));
+    if (previous_reads == 0)
+      fail("BIST_PREVIOUS never read the first command's result while the held one ran");
+    if (pulse_of(1) != done_of(0) + HELD_START_CYCLES)
+      fail($sformatf("held command started %0d cycles after BIST_DONE, expected %0d", pulse_of(1) - done_of(0),
+                     HELD_START_CYCLES));
+    results_expect(16'(1) << PAIR_HELD_FAULT, first_previous);
+    command_expect(0, PAIR_FIRST_FAULT);
+    command_expect(1, PAIR_HELD_FAULT);
+    macro_faults::armed = '0;
+    $display("INFO bist_held_results: BIST_DONE of the first command in cycle %0d, held command from cycle %0d, BIST_PREVIOUS read %h in %0d of %0d polls",
+             done_of(0), pulse_of(1), first_previous, previous_reads, polls);
+
+    // Once the first start has cleared BIST_DONE, a copy by the merged one would leave 0
+    phase = "BIST_START merged into a pending one";
+    stimulus.push_frame("light", 1);
+    wait_input_done();
+    axil_write(CONTROL_ADDRESS, BIST_START);
+    live.request_clear();
+    wait_cycles(10);
+    read_expect(STATUS_ADDRESS, BUSY | BIST_PENDING | FRAME_OPEN,
+                BUSY | BIST_PENDING | BIST_BUSY | BIST_DONE | BIST_FAIL | FRAME_OPEN);
+    read_expect(BIST_RESULT_ADDRESS, 0);
+    read_expect(BIST_PREVIOUS_ADDRESS, held_previous);
+    axil_write(CONTROL_ADDRESS, BIST_START);
+    wait_cycles(10);
+    read_expect(CONTROL_ADDRESS, 0);
+    read_expect(BIST_PREVIOUS_ADDRESS, held_previous);
+
+    phase = "core reset with the command pending";
+    assert_core_reset();
+    wait_cycles(4);
+    read_expect(STATUS_ADDRESS, CORE_RESET);
+    read_expect(BIST_PREVIOUS_ADDRESS, 0);
+    wait_cycles(3);
+    release_core_reset();
+    wait_cycles(4);
+    read_expect(BIST_PREVIOUS_ADDRESS, 0);
+    read_expect(STATUS_ADDRESS, 0);
+    wait_cycles(200);
+    if (commands != 2 || command_running != '0)
+      fail("BIST enable rose after a core reset cancelled the pending command");
+
+    phase = "frame after the reset";
+    short_frame_checked();
+    read_expect(BIST_PREVIOUS_ADDRESS, 0);
+    command_watch = 0;
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1950,6 +2187,7 @@ module masthead_enc_tb;
       "bist_fault":     run_bist_fault();
       "bist_schedule":  run_bist_schedule();
       "bist_handover":  run_bist_handover();
+      "bist_held_results": run_bist_held_results();
       default:          fail({"unknown test ", test_name});
     endcase
 
@@ -1958,6 +2196,7 @@ module masthead_enc_tb;
       case (test_name)
         "bist_schedule": run_bist_schedule();
         "bist_handover": run_bist_handover();
+        "bist_held_results": run_bist_held_results();
         default:         fail({"unknown test ", test_name});
       endcase
     finish_pass();
