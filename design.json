@@ -61,7 +61,7 @@
       "+test=bist_midframe +then=bist_handover",
       "+test=bist_fault +then=bist_schedule",
       "+test=clear_midframe",
-      "+test=malformed",
+      "+test=malformed +then=bist_cut_frames",
       "+test=vectors",
       "+test=both_resets"
     ]

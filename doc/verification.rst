@@ -47,6 +47,8 @@ Runs
    * - ``bist_held_results``
      - the outcomes of a held pair of BIST commands in ``BIST_PREVIOUS`` and ``BIST_RESULT``,
        described below with the other BIST runs of release 1.4
+   * - ``bist_cut_frames``
+     - a BIST start among frames that each cut the one before, described below
 
 Memory BIST with failing macros
 -------------------------------
@@ -103,9 +105,10 @@ BIST commands of release 1.4
 ----------------------------
 
 Release 1.4 adds the register ``BIST_PREVIOUS``, which keeps the outcome of the command before a
-BIST start (``interface.rst``, Registers). The runs below cover it. Each starts from a core
-reset, so that it does not depend on the run before it, and the design file chains it to an
-older run in the same simulation.
+BIST start, and lets a ``tuser`` that cuts a frame end that frame for a pending BIST
+(``interface.rst``, Registers and Memory BIST). The runs below cover both. Each starts from a
+core reset, so that it does not depend on the run before it, and the design file chains it to
+an older run in the same simulation.
 
 These runs see a command only at the ports and at the macro pins, as the schedule run does, so
 they run unchanged on both netlists. A command ends once all 16 macros have been tested, and the
@@ -135,6 +138,17 @@ command are known from the pins alone.
        leaves that value. A core reset with that command pending clears ``BIST_PREVIOUS``,
        which reads 0 in and after the reset, and no BIST follows. A frame is then coded and
        checked.
+   * - ``bist_cut_frames``
+     - ``malformed``
+     - Frames of two bands sent back to back, each cut by the next one's ``tuser``, whose first
+       beat carries counts, and a ``BIST_START`` written in the second frame with one read of
+       the strip 3 tile buffer forced wrong. The first frame start taken after the write must
+       be the last beat taken before the BIST, no beat may follow it until ``BIST_DONE``, and
+       the first start pulse must come within 32,800 cycles of the write. By ``BIST_DONE`` every
+       word of the frames before the BIST has been sent. The frame after the BIST is coded by the
+       reference as one that starts with the held beat, from the initial states, and
+       ``CLEAR_FRAME`` gives its number. ``BIST_RESULT`` reads 0x0040 with ``BIST_DONE`` and
+       ``BIST_FAIL`` set.
 
 Functional ECO of release 1.3
 -----------------------------

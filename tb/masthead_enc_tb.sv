@@ -181,7 +181,8 @@ module masthead_enc_tb;
   bit        bvalid_held = 1'b0;
   bit        rvalid_held = 1'b0;
   bit [31:0] rdata_held = '0;
-  longint    read_edge = 0;                    // clk_core edge of the last read handshake
+  longint    write_edge = 0;                   // clk_core edges of the last handshakes
+  longint    read_edge = 0;
 
   // FAILURE
   task automatic fail(input string message);
@@ -418,8 +419,10 @@ module masthead_enc_tb;
         fail($sformatf("bresp %b", s_axil_bresp));
       write_outstanding = 0;
     end
-    if (write_taken)
+    if (write_taken) begin
       write_outstanding = 1;
+      write_edge = cycle + 2;
+    end
     bvalid_held = s_axil_bvalid && !s_axil_bready;
 
     read_taken = s_axil_arvalid && s_axil_arready;
@@ -2152,6 +2155,107 @@ module masthead_enc_tb;
     command_watch = 0;
   endtask
 
+  task automatic wait_command_end(input int command);
+    while (commands <= command || command_tested[command] != '1 || command_running != '0)
+      @(posedge clk_core);
+  endtask
+
+  // Software's view: STATUS is read back to back until a command has ended with none pending
+  task automatic poll_bist_done(output bit [31:0] status);
+    status = BIST_PENDING;
+    while (!(status & BIST_DONE) || (status & (BIST_PENDING | BIST_BUSY)))
+      axil_read(STATUS_ADDRESS, status);
+  endtask
+
+  // RUN: BIST AMONG CUT FRAMES
+  // Every frame is cut by the next one's tuser. The cutting beat that follows BIST_START is taken
+  // and held through the BIST, and its frame is coded after BIST_DONE with that beat first, so
+  // that beat carries counts.
+  localparam int CUT_FRAME_BANDS = 2;
+  localparam int CUT_FAULT = 6;                // tile buffer of strip 3, group 3
+  localparam int CUT_READ = 1281;
+
+  task automatic push_cut_frame();
+    for (int p = 0; p < CUT_FRAME_BANDS; p++) begin
+      stimulus.fill_band("light");
+      if (p == 0) begin
+        stimulus.band[0][0] = 4'd9;
+        stimulus.band[0][3] = 4'd1;
+        stimulus.band[0][7] = 4'd6;
+      end
+      stimulus.push_band(p == 0);
+    end
+  endtask
+
+  task automatic run_bist_cut_frames();
+    bit [31:0] status;
+    longint command_edge;
+    longint held_edge;
+    longint held_beats;
+    int held_frame;
+    phase = "core reset before the cut frames";
+    begin_command_watch(2 * FRAME_CYCLE_BOUND + BIST_COMMAND_CYCLES);
+    arm_read_fault(CUT_FAULT, 21, CUT_READ);
+    push_cut_frame();
+    push_cut_frame();
+
+    // The first frame start after the write is the cutting beat, and no beat may follow it
+    // before the BIST
+    phase = "BIST_START among cut frames";
+    wait_position(2, 8);
+    axil_write(CONTROL_ADDRESS, BIST_START);
+    live.request_clear();
+    command_edge = write_edge;
+    held_edge = 0;
+    while (commands == 0) begin
+      if (cycle - command_edge > FRAME_CYCLE_BOUND)
+        fail($sformatf("BIST not started within %0d cycles of BIST_START, every frame cut by the next",
+                       FRAME_CYCLE_BOUND));
+      if (held_edge == 0 && frame_first_beat[$] > command_edge) begin
+        held_edge = frame_first_beat[$];
+        held_beats = beats_accepted;
+        held_frame = live.frame_count;
+      end
+      if (held_edge != 0 && beats_accepted != held_beats)
+        fail($sformatf("beat taken in cycle %0d after the cutting beat of cycle %0d, with the BIST pending",
+                       frame_last_beat, held_edge));
+      if (stimulus.beats.size() < 64)
+        push_cut_frame();
+      @(posedge clk_core);
+    end
+
+    phase = "BIST after the cut";
+    if (held_edge == 0)
+      fail("BIST started with no frame cut after BIST_START");
+    while (cycle < done_of(0))
+      @(posedge clk_core);
+    if (beats_accepted != held_beats)
+      fail($sformatf("%0d beats taken between the held beat and BIST_DONE", beats_accepted - held_beats));
+    if (live.pending_words() != 0)
+      fail($sformatf("%0d words of the frames before the BIST not sent by BIST_DONE", live.pending_words()));
+    wait_command_end(0);
+    while (beats_accepted == held_beats)
+      @(posedge clk_core);
+    if (frame_last_beat <= done_of(0))
+      fail($sformatf("beat after the held one taken in cycle %0d, BIST_DONE in cycle %0d", frame_last_beat,
+                     done_of(0)));
+    $display("INFO bist_cut_frames: BIST_START taken at edge %0d, held beat in cycle %0d, first start pulse in cycle %0d (+%0d), BIST_DONE in cycle %0d, next beat in cycle %0d",
+             command_edge, held_edge, pulse_of(0), pulse_of(0) - command_edge, done_of(0), frame_last_beat);
+
+    phase = "frames after the BIST";
+    poll_bist_done(status);
+    results_expect(16'(1) << CUT_FAULT, 0);
+    command_expect(0, CUT_FAULT);
+    macro_faults::armed = '0;
+    push_cut_frame();
+    stimulus.push_frame_start();
+    wait_input_done();
+    wait_output_done();
+    registers_expect_model();
+    read_expect(CLEAR_FRAME_ADDRESS, held_frame - 1);
+    command_watch = 0;
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2188,6 +2292,7 @@ module masthead_enc_tb;
       "bist_schedule":  run_bist_schedule();
       "bist_handover":  run_bist_handover();
       "bist_held_results": run_bist_held_results();
+      "bist_cut_frames":   run_bist_cut_frames();
       default:          fail({"unknown test ", test_name});
     endcase
 
@@ -2197,6 +2302,7 @@ module masthead_enc_tb;
         "bist_schedule": run_bist_schedule();
         "bist_handover": run_bist_handover();
         "bist_held_results": run_bist_held_results();
+        "bist_cut_frames":   run_bist_cut_frames();
         default:         fail({"unknown test ", test_name});
       endcase
     finish_pass();
