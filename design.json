@@ -55,7 +55,7 @@
       "+test=workload",
       "+test=dense",
       "+test=backpressure",
-      "+test=core_reset",
+      "+test=core_reset +then=bist_after_done",
       "+test=cfg_reset",
       "+test=registers +then=bist_held_results",
       "+test=bist_midframe +then=bist_handover",

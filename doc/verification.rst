@@ -49,6 +49,9 @@ Runs
        described below with the other BIST runs of release 1.4
    * - ``bist_cut_frames``
      - a BIST start among frames that each cut the one before, described below
+   * - ``bist_after_done``
+     - a BIST start whose request reaches the core in the cycle in which ``BIST_DONE`` is
+       first 1, with no start held, described below
 
 Memory BIST with failing macros
 -------------------------------
@@ -149,6 +152,17 @@ command are known from the pins alone.
        reference as one that starts with the held beat, from the initial states, and
        ``CLEAR_FRAME`` gives its number. ``BIST_RESULT`` reads 0x0040 with ``BIST_DONE`` and
        ``BIST_FAIL`` set.
+   * - ``bist_after_done``
+     - ``core_reset``
+     - A command from an idle core, with one read of the strip 1 state memory forced wrong,
+       whose first start pulse must come four cycles after the write's handshake. A second
+       ``BIST_START`` is then written at the ``clk_cfg`` edge one cycle before the first
+       command's ``BIST_DONE``, so that its request reaches the core in the cycle in which
+       ``BIST_DONE`` is first 1 (call it D), with one read of the strip 4 tile buffer forced
+       wrong. The input must be released in D + 1 only and the second command must start in
+       D + 4, as a held start does. While it runs ``STATUS`` reads ``BIST_DONE`` 0,
+       ``BIST_RESULT`` 0 and ``BIST_PREVIOUS`` 0x0001_0008. At its end ``BIST_RESULT`` reads
+       0x0100 and ``BIST_PREVIOUS`` still 0x0001_0008. A frame is then coded and checked.
 
 Functional ECO of release 1.3
 -----------------------------

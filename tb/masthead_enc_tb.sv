@@ -1938,6 +1938,9 @@ module masthead_enc_tb;
   int        rearm_macro = -1;                 // armed once the first command has tested every macro
   int        rearm_bit = 0;
   int        rearm_read = 0;
+  bit        ready_watched = 1'b0;
+  longint    ready_rise = 0;
+  longint    ready_fall = 0;
 
   always @(negedge clk_core)
     if (command_watch)
@@ -1949,6 +1952,15 @@ module masthead_enc_tb;
       if (command_running != '0)
         fail($sformatf("core reset with macros %h in BIST", command_running));
       return;
+    end
+
+    // INPUT RELEASE
+    if (s_axis_tready !== ready_watched) begin
+      if (s_axis_tready === 1'b1)
+        ready_rise = cycle;
+      else
+        ready_fall = cycle;
+      ready_watched = s_axis_tready;
     end
 
     // END OF A MACRO TEST
@@ -2024,6 +2036,7 @@ module masthead_enc_tb;
     commands = 0;
     command_running = '0;
     rearm_macro = -1;
+    ready_watched = s_axis_tready;
     command_watch = 1;
   endtask
 
@@ -2256,6 +2269,104 @@ module masthead_enc_tb;
     command_watch = 0;
   endtask
 
+  // RUN: BIST_START REACHING THE CORE WITH BIST_DONE
+  // The second write is timed from the first command's BIST_DONE, so that its request reaches the
+  // core in that cycle with no start held. From an idle core the request is taken
+  // IDLE_START_CYCLES - DRAIN_TEST_CYCLES after the handshake.
+  localparam int IDLE_START_CYCLES = 4;        // write handshake to the first start pulse, from an idle core
+  localparam int DRAIN_TEST_CYCLES = 3;        // start taken to the first start pulse, from an idle core
+  localparam int AFTER_DONE_FIRST_FAULT = 3;   // state memory of strip 1, group 1
+  localparam int AFTER_DONE_FIRST_READ = 2560;
+  localparam int AFTER_DONE_SECOND_FAULT = 8;  // tile buffer of strip 4, group 3
+  localparam int AFTER_DONE_SECOND_READ = 1;
+
+  // The write is handed to the agent at once, and its handshake comes at the first clk_cfg edge
+  // with the slave ready
+  task automatic issue_write(input bit [11:0] address, input bit [31:0] data);
+    agent_address = address;
+    agent_data = data;
+    agent_strobe = 4'hF;
+    agent_request = AGENT_WRITE;
+  endtask
+
+  task automatic wait_agent();
+    while (agent_request != AGENT_IDLE)
+      @(posedge clk_core);
+  endtask
+
+  // The slave raises its ready a clk_cfg cycle after the valid, so the agent must have the write
+  // two clk_cfg edges ahead of the handshake
+  localparam int WRITE_LEAD = 5;
+
+  task automatic write_at_edge(input bit [11:0] address, input bit [31:0] data, input longint handshake);
+    if (handshake - WRITE_LEAD <= cycle)
+      fail($sformatf("write for edge %0d asked for in cycle %0d", handshake, cycle));
+    do
+      @(negedge clk_core);
+    while (cycle < handshake - WRITE_LEAD);
+    issue_write(address, data);
+    wait_agent();
+    if (write_edge != handshake)
+      fail($sformatf("write taken at edge %0d, expected %0d", write_edge, handshake));
+  endtask
+
+  task automatic run_bist_after_done();
+    bit [31:0] status;
+    longint first_write;
+    longint handshake;
+    longint done;
+    phase = "core reset before the first command";
+    begin_command_watch(3 * BIST_COMMAND_CYCLES);
+
+    phase = "first command, from an idle core";
+    arm_read_fault(AFTER_DONE_FIRST_FAULT, 2, AFTER_DONE_FIRST_READ);
+    rearm_macro = AFTER_DONE_SECOND_FAULT;
+    rearm_bit = 30;
+    rearm_read = AFTER_DONE_SECOND_READ;
+    axil_write(CONTROL_ADDRESS, BIST_START);
+    live.request_clear();
+    first_write = write_edge;
+    while (commands == 0)
+      @(posedge clk_core);
+    if (pulse_of(0) - first_write != IDLE_START_CYCLES)
+      fail($sformatf("first start pulse %0d cycles after the write, expected %0d", pulse_of(0) - first_write,
+                     IDLE_START_CYCLES));
+    done = done_of(0);
+    handshake = done - (IDLE_START_CYCLES - DRAIN_TEST_CYCLES);
+    if ((handshake - first_write) % 2 != 0)
+      fail($sformatf("no clk_cfg edge at %0d, from which a request reaches the core with BIST_DONE", handshake));
+
+    phase = "BIST_START reaching the core with BIST_DONE";
+    write_at_edge(CONTROL_ADDRESS, BIST_START, handshake);
+    live.request_clear();
+    while (commands < 2)
+      @(posedge clk_core);
+    if (ready_rise != done + 1 || ready_fall != done + 2)
+      fail($sformatf("input released from cycle %0d to %0d, BIST_DONE in cycle %0d; expected cycle %0d only",
+                     ready_rise, ready_fall - 1, done, done + 1));
+    if (pulse_of(1) != done + HELD_START_CYCLES)
+      fail($sformatf("second command started %0d cycles after BIST_DONE, expected %0d", pulse_of(1) - done,
+                     HELD_START_CYCLES));
+    $display("INFO bist_after_done: first write at edge %0d, start pulse in cycle %0d, BIST_DONE in cycle %0d, second write at edge %0d, input released in cycle %0d only, second start pulse in cycle %0d",
+             first_write, pulse_of(0), done, handshake, ready_rise, pulse_of(1));
+    read_expect(STATUS_ADDRESS, BUSY | BIST_BUSY, ~(CLEAR_PENDING | BIST_FAIL));
+    read_expect(BIST_RESULT_ADDRESS, 0);
+    read_expect(BIST_PREVIOUS_ADDRESS, previous_value(1'b1, 16'(1) << AFTER_DONE_FIRST_FAULT));
+
+    phase = "end of the second command";
+    poll_bist_done(status);
+    results_expect(16'(1) << AFTER_DONE_SECOND_FAULT, previous_value(1'b1, 16'(1) << AFTER_DONE_FIRST_FAULT));
+    command_expect(0, AFTER_DONE_FIRST_FAULT);
+    command_expect(1, AFTER_DONE_SECOND_FAULT);
+    macro_faults::armed = '0;
+    if (commands != 2)
+      fail($sformatf("%0d commands ran, two were written", commands));
+
+    phase = "frame after the BIST";
+    short_frame_checked();
+    command_watch = 0;
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2293,6 +2404,7 @@ module masthead_enc_tb;
       "bist_handover":  run_bist_handover();
       "bist_held_results": run_bist_held_results();
       "bist_cut_frames":   run_bist_cut_frames();
+      "bist_after_done":   run_bist_after_done();
       default:          fail({"unknown test ", test_name});
     endcase
 
@@ -2303,6 +2415,7 @@ module masthead_enc_tb;
         "bist_handover": run_bist_handover();
         "bist_held_results": run_bist_held_results();
         "bist_cut_frames":   run_bist_cut_frames();
+        "bist_after_done":   run_bist_after_done();
         default:         fail({"unknown test ", test_name});
       endcase
     finish_pass();
