@@ -63,7 +63,7 @@
       "+test=clear_midframe",
       "+test=malformed +then=bist_cut_frames",
       "+test=vectors",
-      "+test=both_resets"
+      "+test=both_resets +then=bist_after_resets"
     ]
   },
   "spec": "doc/plan.rst",

@@ -52,6 +52,8 @@ Runs
    * - ``bist_after_done``
      - a BIST start whose request reaches the core in the cycle in which ``BIST_DONE`` is
        first 1, with no start held, described below
+   * - ``bist_after_resets``
+     - a BIST start written in the first cycle after each kind of reset, described below
 
 Memory BIST with failing macros
 -------------------------------
@@ -163,6 +165,20 @@ command are known from the pins alone.
        D + 4, as a held start does. While it runs ``STATUS`` reads ``BIST_DONE`` 0,
        ``BIST_RESULT`` 0 and ``BIST_PREVIOUS`` 0x0001_0008. At its end ``BIST_RESULT`` reads
        0x0100 and ``BIST_PREVIOUS`` still 0x0001_0008. A frame is then coded and checked.
+   * - ``bist_after_resets``
+     - ``both_resets``
+     - A ``BIST_START`` written right after a register reset alone, a core reset alone and both
+       resets together, each command with one read of a different state memory forced wrong
+       (strips 5, 0 and 7). After the register reset and after both resets the write waits at
+       the slave from within the reset and is taken at the first edge the slave gives. After the
+       core reset alone it is taken at the edge at which the core leaves reset. Each write must
+       be taken within six cycles of the reset's end and each command must start four cycles
+       after its handshake, as one from an idle core. Each command runs once (no enable rises in
+       the 100 cycles after its end and ``CONTROL`` reads 0) with ``BIST_DONE``, ``BIST_FAIL``
+       and its one fail bit, and ``BIST_PREVIOUS`` reads 0, since each command follows a core
+       reset (the core reset alone follows a command that left ``BIST_DONE`` and a fail bit
+       set). A frame is coded and checked after each. The register reset case comes first,
+       because the frame after a command is left open and only a core reset closes it.
 
 Functional ECO of release 1.3
 -----------------------------

@@ -2367,6 +2367,92 @@ module masthead_enc_tb;
     command_watch = 0;
   endtask
 
+  // RUN: BIST_START RIGHT AFTER A RESET
+  // Each command is written in the first cycle after a reset ends and must start as one from an
+  // idle core, run once and leave the input free for a frame. That frame stays open, and only the
+  // register reset leaves it so, so that case comes first.
+  localparam int RESET_CFG_FAULT = 11;         // state memory of strip 5, group 2
+  localparam int RESET_CORE_FAULT = 1;         // state memory of strip 0, group 0
+  localparam int RESET_BOTH_FAULT = 15;        // state memory of strip 7, group 0
+  localparam int FIRST_WRITE_CYCLES = 6;       // reset end to the first handshake the slave can give, clk_cfg restart included
+
+  task automatic reset_command_end(input int command, input int fault, input bit [31:0] previous,
+                                   input longint reset_end);
+    bit [31:0] status;
+    if (write_edge - reset_end > FIRST_WRITE_CYCLES)
+      fail($sformatf("write taken at edge %0d, %0d cycles after the reset ended", write_edge, write_edge - reset_end));
+    wait_cycles(IDLE_START_CYCLES + START_TO_ENABLE + 2);
+    if (commands <= command)
+      fail($sformatf("no BIST enable risen %0d cycles after the write at edge %0d", cycle - write_edge, write_edge));
+    if (pulse_of(command) - write_edge != IDLE_START_CYCLES)
+      fail($sformatf("first start pulse %0d cycles after the write, expected %0d", pulse_of(command) - write_edge,
+                     IDLE_START_CYCLES));
+    poll_bist_done(status);
+    wait_cycles(100);
+    if (commands != command + 1 || command_running != '0)
+      fail($sformatf("%0d commands ran, %0d were written", commands, command + 1));
+    results_expect(16'(1) << fault, previous);
+    command_expect(command, fault);
+    macro_faults::armed = '0;
+    $display("INFO bist_after_resets: %s, reset ended at edge %0d, write at edge %0d, first start pulse in cycle %0d",
+             phase, reset_end, write_edge, pulse_of(command));
+    short_frame_checked();
+  endtask
+
+  task automatic run_bist_after_resets();
+    longint release_edge;
+    phase = "core reset before the commands";
+    begin_command_watch(3 * BIST_COMMAND_CYCLES + 3 * FRAME_CYCLE_BOUND);
+
+    // The write waits at the slave from within the reset
+    phase = "register reset alone";
+    arm_read_fault(RESET_CFG_FAULT, 12, 1900);
+    assert_cfg_reset();
+    wait_cycles(6);
+    issue_write(CONTROL_ADDRESS, BIST_START);
+    release_cfg_reset();
+    wait_agent();
+    live.request_clear();
+    reset_command_end(0, RESET_CFG_FAULT, 0, cfg_release_cycle + 2);
+
+    // The handshake comes at the edge at which the core leaves reset, two edges after the pin
+    phase = "core reset alone";
+    arm_read_fault(RESET_CORE_FAULT, 4, 700);
+    assert_core_reset();
+    wait_cycles(4);
+    @(negedge clk_core);
+    if ((cycle - read_edge) % 2 == 0)
+      @(negedge clk_core);
+    release_edge = cycle + WRITE_LEAD - 2;
+    issue_write(CONTROL_ADDRESS, BIST_START);
+    wait_cycles(WRITE_LEAD - 3);
+    release_core_reset();
+    wait_agent();
+    live.request_clear();
+    if (core_release_cycle != release_edge || write_edge != release_edge + 2)
+      fail($sformatf("write taken at edge %0d, the core reset released at edge %0d", write_edge,
+                     core_release_cycle + 2));
+    reset_command_end(1, RESET_CORE_FAULT, 0, core_release_cycle + 2);
+
+    phase = "both resets";
+    arm_read_fault(RESET_BOTH_FAULT, 28, 100);
+    both_resets_assert();
+    wait_cycles(12);
+    issue_write(CONTROL_ADDRESS, BIST_START);
+    @(posedge clk_core);
+    #(period_ns * 0.4);
+    rst_core_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    core_release_cycle = cycle;
+    cfg_release_cycle = cycle;
+    wait_cycles(6);
+    restart_cfg_rate_check();
+    wait_agent();
+    live.request_clear();
+    reset_command_end(2, RESET_BOTH_FAULT, 0, core_release_cycle + 2);
+    command_watch = 0;
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -2405,6 +2491,7 @@ module masthead_enc_tb;
       "bist_held_results": run_bist_held_results();
       "bist_cut_frames":   run_bist_cut_frames();
       "bist_after_done":   run_bist_after_done();
+      "bist_after_resets": run_bist_after_resets();
       default:          fail({"unknown test ", test_name});
     endcase
 
@@ -2416,6 +2503,7 @@ module masthead_enc_tb;
         "bist_held_results": run_bist_held_results();
         "bist_cut_frames":   run_bist_cut_frames();
         "bist_after_done":   run_bist_after_done();
+        "bist_after_resets": run_bist_after_resets();
         default:         fail({"unknown test ", test_name});
       endcase
     finish_pass();
