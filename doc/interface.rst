@@ -144,8 +144,9 @@ The stream follows AXI4-Stream. A frame is 512 lines of 64 beats, ``tuser`` on t
 beat and ``tlast`` on the last beat of each line. ``s_axis_tready`` is high while the
 distributor can take a beat. It is low while the core is in reset, while a half is not yet
 free for the next band, while a short line is completed or a cut frame is closed, and from
-the end of a frame while a BIST start is pending or the BIST runs. The handling of
-malformed frames is given in the specification (``plan.rst``).
+the end of a frame while a BIST start is pending or the BIST runs. While a BIST start is
+pending, a ``tuser`` that cuts the frame ends it for this purpose (see Requests that meet).
+The handling of malformed frames is given in the specification (``plan.rst``).
 
 Output stream
 -------------
@@ -159,9 +160,9 @@ Memory BIST
 -----------
 
 A write of ``BIST_START`` tests all 16 macros through their BIST ports. The core takes the
-start, holds ``s_axis_tready`` low from the end of the current frame, and lets the strips save
-their last tiles. It then runs the strips' March C- engines in four groups, one group after
-another. Group g holds strips g and 7 - g. The cycles count from the first start pulse.
+start, holds ``s_axis_tready`` low from the end of the current frame, or from a ``tuser`` that
+cuts it, and lets the strips save their last tiles. It then runs the strips' March C- engines
+in four groups, one group after another. Group g holds strips g and 7 - g. The cycles count from the first start pulse.
 
 .. list-table::
    :header-rows: 1
@@ -415,6 +416,19 @@ Requests that meet
    * - ``BIST_START`` in mid-frame
      - pending; the input stops at the end of the frame, the strips drain, the BIST runs,
        and the input resumes with ``BIST_DONE`` set
+   * - a ``tuser`` that cuts a frame while a BIST start is pending, from the cycle after the
+       core takes the start
+     - the cutting beat is accepted and ``s_axis_tready`` is 0 from the next cycle. The cut
+       frame is closed as for any cut (the band in progress committed with what was written,
+       every later band committed empty, one cut frame counted in ``ERROR_COUNT``), the strips
+       drain and the BIST runs. The cutting beat is kept meanwhile and belongs to no frame.
+       Once the cut frame is closed ``FRAME_OPEN`` reads 0, and ``FRAME_COUNT`` does not count
+       the kept beat. In the cycle after ``BIST_DONE`` is set, the beat is written as line 0,
+       beat 0 of a new frame, which ``FRAME_COUNT`` counts then and which starts from the
+       initial statistics (``CLEAR_FRAME`` gets its number), and ``s_axis_tready`` rises in
+       that cycle, so the rest of the frame follows at one beat per cycle. A start held during
+       that BIST is taken as usual and its BIST follows the end of this frame. A cut with no
+       BIST start pending is handled as the specification's malformed-input rules say
    * - ``BIST_START`` while a BIST runs
      - held in ``CONTROL`` and taken when the BIST ends. ``BIST_DONE`` is set for one cycle
        and the input is released in the cycle after it, in which a frame's first beat is

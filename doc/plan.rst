@@ -308,10 +308,10 @@ Memory BIST
 
 A BIST start is taken by the core and held pending. From the end of the current frame (at
 once if no frame is open) ``s_axis_tready`` stays low. A frame whose first beat is accepted
-in the cycle in which the hold rises, or whose ``tuser`` cuts the current frame, is taken
-and completed first. When every strip has saved its last
-tile and released both halves, ``mbist_control`` runs the strips' BIST engines in four
-groups, one group after another. Each engine tests its two macros through their BIST ports with March C-
+in the cycle in which the hold rises is taken and completed first. A ``tuser`` that cuts the
+current frame while the start is pending ends that frame for the hold, as described below.
+When every strip has saved its last tile and released both halves, ``mbist_control`` runs the
+strips' BIST engines in four groups, one group after another. Each engine tests its two macros through their BIST ports with March C-
 (write 0 up; read 0, write 1 up; read 1, write 0 up; read 0, write 1 down; read 1, write 0
 down; read 0 down) over all 256 words, with the data backgrounds 0x00000000 and
 0x55555555 in turn. The tile buffer is written on port A and read on port B. No access is
@@ -335,8 +335,9 @@ The first group starts when the distributor reports the input drained. The seque
 start in one cycle and tests the drain from the next. The test is the AND of two registers of
 the distributor. ``hold_stop`` is the stop of the input for the BIST, registered beside
 ``s_axis_tready``, so the ready is low in every cycle in which it is 1. ``input_stopped`` says
-that in the cycle before, ``hold_stop`` was 1, the head, the skid buffer and the frame were
-empty, both halves of every strip were free and every strip was idle. A half stops being free
+that in the cycle before, ``hold_stop`` was 1, the skid buffer and the frame were empty, the
+head was empty or held only a cutting beat kept for the BIST (see below), both halves of every
+strip were free and every strip was idle. A half stops being free
 in the cycle in which its commit is issued, and comes back only with the strip's release after
 the strip has saved that tile, so a commit still on its way to a strip keeps the test at 0.
 
@@ -369,6 +370,22 @@ bench's schedule run expects the new hand-over cycles. The lockstep compares eac
 length from the rise of ``BIST_BUSY`` to ``BIST_DONE`` with release 1.2's plus the stated
 15,393 cycles, and both ends of a command taken in D move together.
 
+Up to release 1.3.1 a frame started by a cutting ``tuser`` was taken and completed before the
+BIST, like any frame, so a sender that cut every frame kept a pending BIST waiting for good.
+From release 1.4 a cut counts as a frame boundary while a start is pending, that is from the
+cycle after the sequencer takes it until ``BIST_DONE``. The ready is a flop, so the distributor
+sees a cut only on a beat that it has already taken. That beat is held: the ready falls in the
+next cycle and no later beat is taken. The cut frame is closed by the rules of malformed input
+(the band in progress committed with what was written, every later band committed empty, one
+cut-frame error), the strips drain and the BIST runs. The held beat waits at the head of the
+input and belongs to no frame, and the drain test and the distributor's assertion on a drained
+input allow for that one beat and nothing else. In D + 1, the cycle after ``BIST_DONE`` is set,
+it is written as line 0, beat 0 of a new frame, which ``FRAME_COUNT`` counts then and which
+takes the BIST's restart of the statistics. The ready rises in D + 1 too, and the input takes
+the rest of that frame at one beat per cycle. A start held during that BIST waits for the end of this
+frame, as at any hand-over. With no start pending, cuts are handled as before and the input
+keeps one beat per cycle. Every other case keeps release 1.3.1's cycles.
+
 A start held during a BIST clears ``BIST_DONE`` and ``BIST_RESULT`` in D, the only cycle in
 which the first command's outcome is set. The register port samples at half the ``clk_core``
 rate and can miss that cycle altogether, so up to release 1.3.1 software could lose the first
@@ -388,7 +405,11 @@ more than when all eight engines ran together.
 
 The input is held for the drain, the BIST and the restart. While the last tiles of the frame
 stay within the 0.8 decisions per count of the throughput target, the drain takes about 1,000
-cycles and the hold stays within one frame time of 32,800 cycles (about 21,500). Slower last tiles
+cycles and the hold stays within one frame time of 32,800 cycles (about 21,500). A cut adds the
+commits of the cut frame's empty bands to the drain. Each empty band waits only for its half,
+and an empty tile is neither scanned nor coded beyond its end-of-tile decision, so a frame cut
+in band 0 adds under 1,000 cycles and the hold stays under about 22,500 cycles. A pending start
+thus waits at most for the rest of one frame, cut or not, before the hold begins. Slower last tiles
 lengthen the drain as they did in release 1.2. A strip can hold two tiles at the end of a frame,
 one coding and one waiting, so with the last two bands at 12 decisions per count the drain takes
 up to about 23,600 cycles (2 x 12,310 - 1,024), and the hold can then pass 32,800 cycles. The output

@@ -37,6 +37,7 @@ module distributor (
 );
 
   typedef struct packed {
+    logic        cut;     // a tuser that cut the frame while a BIST start was pending
     logic        user;
     logic        last;
     logic [31:0] data;
@@ -52,6 +53,7 @@ module distributor (
   // s_axis_tready is a flop, so one beat can arrive after the head stalls. It
   // waits in the skid register, and the ready stays low while that is full.
   logic  accept;
+  logic  cut_for_bist;
   beat_t pin_beat;
   logic  head_valid;
   beat_t head;
@@ -62,7 +64,7 @@ module distributor (
   logic  skid_valid_next;
 
   assign accept = s_axis_tvalid & s_axis_tready;
-  assign pin_beat = '{user: s_axis_tuser, last: s_axis_tlast, data: s_axis_tdata};
+  assign pin_beat = '{cut: cut_for_bist, user: s_axis_tuser, last: s_axis_tlast, data: s_axis_tdata};
   assign head_free = ~head_valid | consume;
   assign skid_valid_next = ~head_free & (skid_valid | accept);
 
@@ -114,6 +116,15 @@ module distributor (
   logic       input_frame_open_next;
   logic       stop_next;
   logic       hold_stop;
+  logic       cut_accept;
+  logic       cut_held;
+
+  // A tuser that cuts the frame while a BIST start is pending ends that frame for the hold, so that
+  // a sender that cuts every frame cannot keep the BIST waiting. The ready is a flop and has taken
+  // the cutting beat already. That beat opens the next frame at the pins but waits at the head,
+  // after the cut frame is closed, until the hold falls with BIST_DONE.
+  assign cut_for_bist = bist_hold & input_frame_open & s_axis_tuser;
+  assign cut_accept = accept & cut_for_bist;
 
   always_comb begin
     input_frame_open_next = input_frame_open;
@@ -124,16 +135,18 @@ module distributor (
     end
   end
 
-  assign stop_next = bist_hold & ~input_frame_open_next;
+  assign stop_next = bist_hold & (~input_frame_open_next | cut_held | cut_accept);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_frame_open <= 1'b0;
       hold_stop <= 1'b0;
+      cut_held <= 1'b0;
       s_axis_tready <= 1'b0;
     end else begin
       input_frame_open <= input_frame_open_next;
       hold_stop <= stop_next;
+      cut_held <= bist_hold & (cut_held | cut_accept);
       s_axis_tready <= ~skid_valid_next & ~stop_next;
     end
   end
@@ -184,10 +197,12 @@ module distributor (
   logic       band_half;
   logic       target_free;
   logic       half_free_everywhere;
+  logic       head_held;      // the cutting beat, kept out of every frame until the BIST is done
 
   assign target_strip = beat[5:3];
   assign band_half = line[4];
   assign target_free = free[target_strip][band_half];
+  assign head_held = head_valid & head.cut & cut_held;
 
   always_comb begin
     half_free_everywhere = 1'b1;
@@ -221,6 +236,8 @@ module distributor (
       if (head_valid) begin
         if (head.user && frame_open) begin
           cut_error = 1'b1;
+        end else if (head_held) begin
+          // waits for BIST_DONE
         end else if (!head.user && !frame_open) begin
           consume = 1'b1;
           outside_error = ~outside_run;
@@ -629,12 +646,13 @@ module distributor (
 
   // BIST HANDOVER
   // The input counts as stopped once the held ready has emptied the skid buffer,
-  // the frame is closed and every strip has given both halves back.
+  // the frame is closed and every strip has given both halves back. A cutting
+  // beat held at the head belongs to no frame yet and does not count.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_stopped <= 1'b0;
     end else begin
-      input_stopped <= hold_stop & ~head_valid & ~skid_valid & ~frame_open & (&free) & (&strip_idle);
+      input_stopped <= hold_stop & (~head_valid | head_held) & ~skid_valid & ~frame_open & (&free) & (&strip_idle);
     end
   end
 
@@ -656,7 +674,10 @@ module distributor (
   write_to_free_half : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !write || target_free);
   release_of_committed_half : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) release_of_free_half == 8'd0);
   ready_only_with_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(s_axis_tready && skid_valid));
+  // A drained input holds no beat but, after a cut, the cutting beat, which no frame has taken
   drained_input_is_empty : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    input_drained |-> !accept && !$past(accept) && !head_valid && !skid_valid && !frame_open && !input_frame_open);
+    input_drained |-> !accept && !$past(accept) && !skid_valid && !frame_open
+                      && (head_valid ? head_held && head.user && input_frame_open : !cut_held && !input_frame_open));
+  held_beat_waits : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) head_held |-> !consume);
 
 endmodule
