@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Release RTL run beside masthead_enc, in lockstep up to the first BIST and by stream words and BIST results after it.
+// Release 1.3.1 RTL run beside masthead_enc on the same inputs, compared at every port in every cycle.
 module lockstep_check #(
   parameter int MERGE_DEPTH = 8
 ) (
@@ -55,25 +55,13 @@ module lockstep_check #(
 
   localparam int STRIPS = 8;
   localparam int WORDS = 8;
-  localparam int STALL_WORD = 7;
-  localparam int BIST_BUSY_BIT = 3;
-  localparam int BIST_DONE_BIT = 4;
-  localparam int CONTROL_WORD = 1;
-  localparam int STATUS_WORD = 2;
-  localparam logic [31:0] HELD_START_CONTROL = 32'h02;   // BIST_START
-  localparam logic [31:0] HELD_START_STATUS = 32'h05;    // BUSY, BIST_PENDING
-  localparam int RESULT_WORD = 3;
-  localparam logic [31:0] FAIL_STATUS = 32'h20;           // BIST_FAIL
+  localparam logic [9:0] PREVIOUS_WORD = 10'h008;     // BIST_PREVIOUS, byte address 0x020
 
   // RELEASE COPY
-  logic        lockstep = 1'b1;              // cleared at the first BIST start
-  logic        split_valid = 1'b0;
-  logic [33:0] split_beat = '0;              // tuser, tlast, tdata
+  // The copy's stream input goes idle after a cut with a BIST pending (below).
+  bit          cut_seen = 1'b0;
 
   logic        reference_s_axis_tvalid;
-  logic [31:0] reference_s_axis_tdata;
-  logic        reference_s_axis_tuser;
-  logic        reference_s_axis_tlast;
   logic        reference_s_axis_tready;
   logic        reference_m_axis_tvalid;
   logic [31:0] reference_m_axis_tdata;
@@ -90,9 +78,7 @@ module lockstep_check #(
   logic [1:0]  reference_s_axil_rresp;
   logic [15:0] reference_scan_out;
 
-  assign reference_s_axis_tvalid = lockstep ? s_axis_tvalid : split_valid;
-  assign {reference_s_axis_tuser, reference_s_axis_tlast, reference_s_axis_tdata} =
-    lockstep ? {s_axis_tuser, s_axis_tlast, s_axis_tdata} : split_beat;
+  assign reference_s_axis_tvalid = cut_seen ? 1'b0 : s_axis_tvalid;
 
   ref_masthead_enc #(
     .MERGE_DEPTH (MERGE_DEPTH)
@@ -102,9 +88,9 @@ module lockstep_check #(
     .rst_cfg_n      (rst_cfg_n),
     .s_axis_tvalid  (reference_s_axis_tvalid),
     .s_axis_tready  (reference_s_axis_tready),
-    .s_axis_tdata   (reference_s_axis_tdata),
-    .s_axis_tuser   (reference_s_axis_tuser),
-    .s_axis_tlast   (reference_s_axis_tlast),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tuser   (s_axis_tuser),
+    .s_axis_tlast   (s_axis_tlast),
     .m_axis_tvalid  (reference_m_axis_tvalid),
     .m_axis_tready  (m_axis_tready),
     .m_axis_tdata   (reference_m_axis_tdata),
@@ -135,8 +121,7 @@ module lockstep_check #(
   );
 
   // MACRO NUMBERS
-  // The macros of the copy apply the bench's armed read faults themselves, by macro and read
-  // number, since their engines run at other times than the design's.
+  // The copy's macros apply the bench's armed read faults themselves, by macro and read number.
   for (genvar s = 0; s < STRIPS; s++) begin : g_fault
     initial begin
       u_reference.g_strip[s].u_strip.u_tile_buffer.u_macro.number = 2 * s;
@@ -145,7 +130,7 @@ module lockstep_check #(
   end
 
   // REGISTER WORDS
-  // The words that the read mux of each copy would return, for every readable address
+  // What the read mux of each copy would return for every address of release 1.3.1
   logic [WORDS-1:0][31:0] words;
   logic [WORDS-1:0][31:0] reference_words;
   string word_names [WORDS] = '{
@@ -179,10 +164,9 @@ module lockstep_check #(
 
   // RESULT STATE
   real    period_ns = 6.25;
-  longint extra_cycles = -1;                 // stated extra BIST duration of the current RTL
+  bit     exact = 1'b0;                      // no stated change applied
   longint cycle = 0;
   longint samples = 0;
-  longint first_bist_cycle = 0;
   int     differences = 0;
   bit     failed = 1'b0;
   string  sample_phase;
@@ -190,19 +174,12 @@ module lockstep_check #(
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    if (!$value$plusargs("lockstep_extra_cycles=%d", extra_cycles) || extra_cycles < 0) begin
-      failed = 1'b1;
-      $fatal(1, "LOCKSTEP FAIL no +lockstep_extra_cycles=N, the stated extra BIST duration");
-    end
+    exact = $test$plusargs("lockstep_exact");
   end
 
   function automatic string hex(input logic [31:0] value, input int bits);
     string text = $sformatf("%h", value);
     return $sformatf("%0d'h%s", bits, text.substr(8 - (bits + 3) / 4, 7));
-  endfunction
-
-  function automatic string signed_text(input longint value);
-    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
   endfunction
 
   function automatic void stop(input string message);
@@ -213,21 +190,113 @@ module lockstep_check #(
     end
   endfunction
 
-  // CYCLE COMPARISON
+  function automatic void differ(input string name, input string current, input string reference);
+    $display("LOCKSTEP FAIL %s differs in cycle %0d (%s phase, %0.3f ns): current %s, release %s",
+             name, cycle, sample_phase, $realtime, current, reference);
+    differences++;
+  endfunction
+
   function automatic void compare(input string name, input logic [31:0] value, input logic [31:0] reference,
                                   input int bits);
     logic [31:0] mask = bits == 32 ? '1 : (32'(1) << bits) - 1;
-    if ((value & mask) !== (reference & mask)) begin
-      $display("LOCKSTEP FAIL %s differs in cycle %0d (%s phase, %0.3f ns): current %s, release %s",
-               name, cycle, sample_phase, $realtime, hex(value, bits), hex(reference, bits));
-      differences++;
-    end else if ($isunknown(value & mask)) begin
+    if ((value & mask) !== (reference & mask))
+      differ(name, hex(value, bits), hex(reference, bits));
+    else if ($isunknown(value & mask))
       unknown_samples[name]++;
-    end
   endfunction
 
-  // The configuration clock, the scan outputs and the AXI4-Lite handshakes do not depend on
-  // the core, so they are compared in every sample of a run.
+  // STATED CHANGE: BIST_PREVIOUS
+  // Release 1.4 adds the read-only register BIST_PREVIOUS at word 0x020, where release 1.3.1
+  // decodes no register and returns 0 (plan.rst, section Memory BIST). The read data of a read
+  // taken at that word is held to exactly that until the next read is taken or the
+  // configuration reset clears it: 0 from the copy, a known value from the design.
+  bit previous_read = 1'b0;
+  int previous_reads = 0;
+
+  always @(posedge u_reference.u_axil_regs.clk or negedge u_reference.u_axil_regs.rst_n) begin
+    if (u_reference.u_axil_regs.rst_n !== 1'b1) begin
+      previous_read = 1'b0;
+    end else if (s_axil_arvalid === 1'b1 && reference_s_axil_arready === 1'b1) begin
+      previous_read = !exact && s_axil_araddr[11:2] == PREVIOUS_WORD;
+      if (previous_read)
+        previous_reads++;
+    end
+  end
+
+  function automatic void compare_read_data();
+    if (!previous_read)
+      compare("s_axil_rdata", s_axil_rdata, reference_s_axil_rdata, 32);
+    else if (reference_s_axil_rdata !== '0 || $isunknown(s_axil_rdata))
+      differ("s_axil_rdata of a BIST_PREVIOUS read", hex(s_axil_rdata, 32),
+             {hex(reference_s_axil_rdata, 32), " (stated: 0 in the release copy, known in the current RTL)"});
+  endfunction
+
+  // STATED CHANGE: A CUT WITH A BIST PENDING
+  // Where a tuser beat cuts an open frame while a BIST is pending, release 1.4 completes the cut
+  // frame, runs the BIST and writes the held beat after BIST_DONE, where release 1.3.1 takes it
+  // as a new frame and keeps the BIST waiting (plan.rst, section Memory BIST). From the edge
+  // that takes that beat only the output words that precede it are compared, each strip in
+  // order, together with the ports that do not depend on the core. The copy's stream input
+  // then goes idle, so every word it sends still belongs to the cut frame or one before it.
+  bit          cut_coming = 1'b0;            // the copy takes such a beat at the coming edge
+  longint      cut_cycle = 0;
+  bit          cut_words = 1'b0;             // words after the cut still compared
+  logic [32:0] design_output [STRIPS][$];
+  logic [32:0] reference_output [STRIPS][$];
+  longint      words_compared = 0;
+  longint      words_dropped = 0;
+
+  function automatic bit cutting_beat();
+    return reference_s_axis_tvalid === 1'b1 && reference_s_axis_tready === 1'b1 && s_axis_tuser === 1'b1
+        && u_reference.u_distributor.input_frame_open === 1'b1 && u_reference.bist_pending === 1'b1;
+  endfunction
+
+  task automatic follow_cut_words();
+    logic [32:0] current;
+    logic [32:0] release_word;
+
+    if (core_rst_n === 1'b0 && u_reference.core_rst_n === 1'b0) begin
+      for (int strip = 0; strip < STRIPS; strip++) begin
+        if (reference_output[strip].size() > 0)
+          stop($sformatf("core reset with %0d words of strip %0d from the release copy unmatched",
+                         reference_output[strip].size(), strip));
+        words_dropped += design_output[strip].size();
+        design_output[strip].delete();
+      end
+      cut_words = 1'b0;
+      return;
+    end
+
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      if ($isunknown(m_axis_tuser))
+        stop("m_axis_tuser unknown in a word taken from the current RTL");
+      else
+        design_output[m_axis_tuser].push_back({m_axis_tlast, m_axis_tdata});
+    end
+    if (reference_m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      if ($isunknown(reference_m_axis_tuser))
+        stop("m_axis_tuser unknown in a word taken from the release copy");
+      else
+        reference_output[reference_m_axis_tuser].push_back({reference_m_axis_tlast, reference_m_axis_tdata});
+    end
+
+    for (int strip = 0; strip < STRIPS; strip++) begin
+      while (design_output[strip].size() > 0 && reference_output[strip].size() > 0) begin
+        current = design_output[strip].pop_front();
+        release_word = reference_output[strip].pop_front();
+        if (current !== release_word)
+          stop($sformatf("strip %0d output word %0d after the cut differs: current %h last %b, release %h last %b",
+                         strip, words_compared, current[31:0], current[32], release_word[31:0], release_word[32]));
+        words_compared++;
+      end
+    end
+  endtask
+
+  // SAMPLES
+  // Both copies are sampled a quarter period after each edge of clk_core. The bench drives the
+  // stream and its resets between the edges and AXI4-Lite at the falling edge of cfg_clk, so no
+  // sample races an input. cfg_clk, scan_out and the AXI4-Lite handshakes do not depend on the
+  // core and are compared to the end of every run.
   task automatic compare_all(input string phase);
     sample_phase = phase;
     samples++;
@@ -242,13 +311,13 @@ module lockstep_check #(
     compare("s_axil_rresp", s_axil_rresp, reference_s_axil_rresp, 2);
     compare("scan_out", scan_out, reference_scan_out, 16);
 
-    if (lockstep) begin
+    if (!cut_seen) begin
       compare("s_axis_tready", s_axis_tready, reference_s_axis_tready, 1);
       compare("m_axis_tvalid", m_axis_tvalid, reference_m_axis_tvalid, 1);
       compare("m_axis_tdata", m_axis_tdata, reference_m_axis_tdata, 32);
       compare("m_axis_tuser", m_axis_tuser, reference_m_axis_tuser, 3);
       compare("m_axis_tlast", m_axis_tlast, reference_m_axis_tlast, 1);
-      compare("s_axil_rdata", s_axil_rdata, reference_s_axil_rdata, 32);
+      compare_read_data();
       for (int word = 0; word < WORDS; word++)
         compare({"register ", word_names[word]}, words[word], reference_words[word], 32);
     end
@@ -259,291 +328,52 @@ module lockstep_check #(
     end
   endtask
 
-  // STREAM INPUT OF THE COPY
-  // From the first BIST start the copy takes the input beats at its own pace. The bench holds
-  // each beat until the design takes it, so the copy, whose BIST ends earlier, would otherwise
-  // take the held beat again in every cycle. The copy is offered the beats that the design has
-  // taken and it has not (queued), else the beat on the pins, and no valid after it has taken
-  // that beat ahead of the design.
-  logic [33:0] queued_beats [$];
-  bit          ahead = 1'b0;
-  bit          stall_before_edge = 1'b0;     // the design's input stalls at the coming edge
-  longint      port_stalls = 0;              // stalls at each copy's own input since its core reset
-  longint      reference_port_stalls = 0;
-
-  task automatic split_input();
-    logic [33:0] presented;
-    logic        reference_valid;
-    bit          design_takes;
-    bit          reference_takes;
-
-    presented = {s_axis_tuser, s_axis_tlast, s_axis_tdata};
-    if (ahead) begin
-      split_valid = 1'b0;
-    end else if (queued_beats.size() > 0) begin
-      split_valid = 1'b1;
-      split_beat = queued_beats[0];
-    end else begin
-      split_valid = s_axis_tvalid;
-      split_beat = presented;
-    end
-    reference_valid = lockstep ? s_axis_tvalid : split_valid;
-
-    design_takes = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
-    reference_takes = reference_valid === 1'b1 && reference_s_axis_tready === 1'b1;
-    stall_before_edge = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b0;
-    if (stall_before_edge && core_rst_n === 1'b1)
-      port_stalls++;
-    if (reference_valid === 1'b1 && reference_s_axis_tready === 1'b0 && u_reference.core_rst_n === 1'b1)
-      reference_port_stalls++;
-
-    if (ahead) begin
-      if (design_takes)
-        ahead = 1'b0;
-    end else if (queued_beats.size() > 0) begin
-      if (reference_takes)
-        void'(queued_beats.pop_front());
-      if (design_takes)
-        queued_beats.push_back(presented);
-    end else if (reference_takes && !design_takes) begin
-      ahead = 1'b1;
-    end else if (design_takes && !reference_takes) begin
-      queued_beats.push_back(presented);
-    end
-  endtask
-
-  // OUTPUT WORDS
-  // Each strip's words, tlast included, in the order in which the receiver takes them
-  logic [32:0] design_output [STRIPS][$];
-  logic [32:0] reference_output [STRIPS][$];
-  longint      words_compared = 0;
-
-  task automatic compare_output();
-    logic [32:0] current;
-    logic [32:0] release_word;
-
-    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-      if ($isunknown(m_axis_tuser))
-        stop("m_axis_tuser unknown in a word taken from the current RTL");
-      else
-        design_output[m_axis_tuser].push_back({m_axis_tlast, m_axis_tdata});
-    end
-    if (reference_m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-      if ($isunknown(reference_m_axis_tuser))
-        stop("m_axis_tuser unknown in a word taken from the release copy");
-      else
-        reference_output[reference_m_axis_tuser].push_back({reference_m_axis_tlast, reference_m_axis_tdata});
-    end
-    for (int strip = 0; strip < STRIPS; strip++) begin
-      while (design_output[strip].size() > 0 && reference_output[strip].size() > 0) begin
-        current = design_output[strip].pop_front();
-        release_word = reference_output[strip].pop_front();
-        if (current !== release_word)
-          stop($sformatf("strip %0d output word %0d differs: current %h last %b, release %h last %b", strip,
-                         words_compared, current[31:0], current[32], release_word[31:0], release_word[32]));
-        words_compared++;
-      end
-    end
-  endtask
-
-  // BIST COMMANDS
-  // Each rise of BIST_DONE in the copy waits for the matching rise in the design. Until then
-  // the design's input stalls are counted, because the design's STALL_COUNT goes on counting
-  // them while the copy has already been read.
-  typedef struct {
-    longint                 cycle;
-    longint                 duration;          // from the rise of BIST_BUSY
-    logic [WORDS-1:0][31:0] words;
-    longint                 between;           // cycles until the design's rise
-    longint                 stalls;            // design's input stalls in those cycles
-  } done_t;
-
-  done_t  reference_dones [$];
-  longint busy_rise = -1;
-  longint reference_busy_rise = -1;
-  bit     done_before = 1'b0;
-  bit     reference_done_before = 1'b0;
-  bit     busy_before = 1'b0;
-  bit     reference_busy_before = 1'b0;
-  bit     stall_at_edge = 1'b0;
-  longint stall_offset = 0;                  // expected STALL_COUNT of the design less the copy's
-  int     commands = 0;
-  int     cancelled = 0;
-  bit     held_before = 1'b0;                // the last BIST_DONE came with a start held
-  int     held_commands = 0;
-
-  task automatic follow_bist();
-    bit busy_now = status[BIST_BUSY_BIT] === 1'b1;
-    bit done_now = status[BIST_DONE_BIT] === 1'b1;
-    bit reference_busy_now = reference_words[2][BIST_BUSY_BIT] === 1'b1;
-    bit reference_done_now = reference_words[2][BIST_DONE_BIT] === 1'b1;
-    done_t entry;
-
-    if (core_rst_n === 1'b0 && u_reference.core_rst_n === 1'b0) begin
-      cancelled += reference_dones.size();
-      reference_dones.delete();
-      stall_offset = 0;
-      busy_rise = -1;
-      reference_busy_rise = -1;
-    end
-
-    if (busy_now && !busy_before)
-      busy_rise = cycle;
-    if (reference_busy_now && !reference_busy_before)
-      reference_busy_rise = cycle;
-
-    if (reference_done_now && !reference_done_before) begin
-      entry.cycle = cycle;
-      entry.duration = reference_busy_rise < 0 ? -1 : cycle - reference_busy_rise;
-      entry.words = reference_words;
-      entry.between = 0;
-      entry.stalls = 0;
-      reference_dones.push_back(entry);
-    end
-
-    if (done_now && !done_before) begin
-      longint duration = busy_rise < 0 ? -1 : cycle - busy_rise;
-      if (reference_dones.size() == 0) begin
-        stop("BIST_DONE rose in the current RTL, not yet in the release copy");
-      end else begin
-        entry = reference_dones.pop_front();
-        commands++;
-        stall_offset += entry.stalls;
-        $display("LOCKSTEP INFO BIST command %0d: BIST_BUSY to BIST_DONE %0d cycles, release %0d (%s); STALL_COUNT %0d, release %0d (%s), the input stalled in %0d of the %0d cycles between the two rises",
-                 commands, duration, entry.duration, signed_text(duration - entry.duration), words[STALL_WORD],
-                 entry.words[STALL_WORD], signed_text(longint'(words[STALL_WORD]) - longint'(entry.words[STALL_WORD])),
-                 entry.stalls, entry.between);
-        // A start written while the current RTL's BIST ran is still held at its BIST_DONE, where
-        // the release had ended that BIST before the write and taken the start at once. Its
-        // bits are left out there. The release then runs that command while the bench still
-        // arms the faults of the one before, so its fail bits are left out at the next
-        // BIST_DONE too, which the bench's own run checks.
-        bit held_now = (words[CONTROL_WORD] & HELD_START_CONTROL) != 0;
-        for (int word = 0; word < WORDS; word++) begin
-          logic [31:0] skip = '0;
-          if (held_now)
-            skip = word == CONTROL_WORD ? HELD_START_CONTROL : word == STATUS_WORD ? HELD_START_STATUS : '0;
-          if (held_before)
-            skip |= word == RESULT_WORD ? '1 : word == STATUS_WORD ? FAIL_STATUS : '0;
-          if (word != STALL_WORD && (words[word] & ~skip) !== (entry.words[word] & ~skip))
-            stop($sformatf("register %s at BIST_DONE of command %0d: current %s, release %s", word_names[word],
-                           commands, hex(words[word], 32), hex(entry.words[word], 32)));
-        end
-        if (held_before)
-          held_commands++;
-        held_before = held_now;
-        if (entry.duration < 0 || duration < 0 || duration - entry.duration != extra_cycles)
-          stop($sformatf("BIST command %0d took %0d cycles, release %0d: %0d more, stated %0d", commands,
-                         duration, entry.duration, duration - entry.duration, extra_cycles));
-        if ($isunknown(words[STALL_WORD]) || $isunknown(entry.words[STALL_WORD])
-            || longint'(words[STALL_WORD]) - longint'(entry.words[STALL_WORD]) != stall_offset)
-          stop($sformatf("STALL_COUNT at BIST_DONE of command %0d: current %0d, release %0d, expected %0d more",
-                         commands, words[STALL_WORD], entry.words[STALL_WORD], stall_offset));
-      end
-    end
-
-    foreach (reference_dones[index]) begin
-      reference_dones[index].between++;
-      if (stall_at_edge)
-        reference_dones[index].stalls++;
-    end
-
-    busy_before = busy_now;
-    done_before = done_now;
-    reference_busy_before = reference_busy_now;
-    reference_done_before = reference_done_now;
-  endtask
-
-  // SAMPLES
-  // Both copies are sampled a quarter period after each edge of clk_core. The bench drives its
-  // inputs at the falling edge and its resets at 0.2 to 0.6 of a period after the rising edge, so
-  // no sample races an input. The high-phase sample sees cfg_clk high. The copy's input beat for
-  // the coming rising edge is set at the low-phase sample.
   always @(posedge clk_core) begin
     cycle++;
     #(period_ns / 4.0);
-    stall_at_edge = stall_before_edge;
-    compare_all("high");
-    follow_bist();
-    if (lockstep && (status[BIST_BUSY_BIT] === 1'b1 || reference_words[2][BIST_BUSY_BIT] === 1'b1)) begin
-      lockstep = 1'b0;
-      first_bist_cycle = cycle;
+    if (cut_coming) begin
+      if (exact) begin
+        $display("LOCKSTEP INFO cut with a BIST pending taken in cycle %0d, compared as before", cycle);
+      end else begin
+        cut_seen = 1'b1;
+        cut_words = 1'b1;
+        cut_cycle = cycle;
+      end
     end
+    compare_all("high");
   end
 
   always @(negedge clk_core) begin
     #(period_ns / 4.0);
     compare_all("low");
-    if (core_rst_n === 1'b0 && u_reference.core_rst_n === 1'b0) begin
-      for (int strip = 0; strip < STRIPS; strip++)
-        if (design_output[strip].size() > 0 || reference_output[strip].size() > 0)
-          stop($sformatf("core reset with strip %0d words unmatched: %0d of the current RTL, %0d of the release",
-                         strip, design_output[strip].size(), reference_output[strip].size()));
-      queued_beats.delete();
-      ahead = 1'b0;
-      port_stalls = 0;
-      reference_port_stalls = 0;
-    end
-    split_input();
-    compare_output();
+    if (cut_words)
+      follow_cut_words();
+    cut_coming = !cut_seen && cutting_beat();
   end
-
-  // Once both inputs are idle, every register word must agree again, and each STALL_COUNT must
-  // hold the stalls seen at its own input.
-  function automatic void compare_final_words();
-    longint offset = longint'(words[STALL_WORD]) - longint'(reference_words[STALL_WORD]);
-    for (int word = 0; word < WORDS; word++)
-      if (word != STALL_WORD && words[word] !== reference_words[word]) begin
-        failed = 1'b1;
-        $display("LOCKSTEP FAIL register %s at the end: current %s, release %s", word_names[word],
-                 hex(words[word], 32), hex(reference_words[word], 32));
-      end
-    $display("LOCKSTEP INFO end of run: STALL_COUNT %0d, release %0d (%s); input stalls %0d and %0d at the two ports",
-             words[STALL_WORD], reference_words[STALL_WORD], signed_text(offset), port_stalls, reference_port_stalls);
-    if ($isunknown(words[STALL_WORD]) || $isunknown(reference_words[STALL_WORD])
-        || words[STALL_WORD] != port_stalls || reference_words[STALL_WORD] != reference_port_stalls) begin
-      failed = 1'b1;
-      $display("LOCKSTEP FAIL STALL_COUNT at the end: current %0d, release %0d, input stalls %0d and %0d",
-               words[STALL_WORD], reference_words[STALL_WORD], port_stalls, reference_port_stalls);
-    end
-  endfunction
 
   // RESULT
   final begin
-    string unmatched;
-    unmatched = "";
-    for (int strip = 0; strip < STRIPS; strip++)
-      if (design_output[strip].size() > 0 || reference_output[strip].size() > 0)
-        unmatched = {unmatched, $sformatf(" strip %0d: %0d current, %0d release;", strip,
-                                          design_output[strip].size(), reference_output[strip].size())};
-    if (!failed && cycle > 0) begin
-      if (unmatched != "") begin
-        failed = 1'b1;
-        $display("LOCKSTEP FAIL output words left unmatched at the end:%s", unmatched);
+    if (!failed && cycle > 0 && cut_words) begin
+      for (int strip = 0; strip < STRIPS; strip++) begin
+        if (reference_output[strip].size() > 0) begin
+          failed = 1'b1;
+          $display("LOCKSTEP FAIL %0d words of strip %0d from the release copy unmatched at the end",
+                   reference_output[strip].size(), strip);
+        end
+        words_dropped += design_output[strip].size();
       end
-      if (reference_dones.size() > 0) begin
-        failed = 1'b1;
-        $display("LOCKSTEP FAIL BIST_DONE rose %0d more times in the release copy", reference_dones.size());
-      end
-      if (queued_beats.size() > 0 || ahead) begin
-        failed = 1'b1;
-        $display("LOCKSTEP FAIL input beats unmatched at the end: %0d not taken by the release copy, %0d ahead",
-                 queued_beats.size(), ahead);
-      end
-      if (!lockstep)
-        compare_final_words();
     end
     if (!failed && cycle > 0) begin
       foreach (unknown_samples[name])
         $display("LOCKSTEP INFO %s carried X on both sides in %0d samples", name, unknown_samples[name]);
-      if (cancelled > 0)
-        $display("LOCKSTEP INFO BIST commands that ended in the release copy before a core reset cancelled them in the current RTL: %0d",
-                 cancelled);
-      if (lockstep)
-        $display("LOCKSTEP PASS %0d cycles compared in every cycle, %0d samples", cycle, samples);
-      else
-        $display("LOCKSTEP PASS %0d cycles, every cycle up to the first BIST start in cycle %0d, then %0d output words in order, the registers at %0d BIST_DONE rises, each %0d cycles later (%0d after a held start, fail bits left out), and at the end",
-                 cycle, first_bist_cycle, words_compared, commands, extra_cycles, held_commands);
+      if (previous_reads > 0)
+        $display("LOCKSTEP INFO BIST_PREVIOUS: %0d reads of word 0x020, 0 in the release copy", previous_reads);
+      if (cut_seen)
+        $display("LOCKSTEP INFO cut with a BIST pending: every port up to cycle %0d, then %0d output words in order (%0d later words of the current RTL not compared) and the core-independent ports",
+                 cut_cycle, words_compared, words_dropped);
+      $display("LOCKSTEP PASS %0d cycles, %0d samples, %s", cycle, samples,
+               cut_seen ? $sformatf("in lockstep up to the cut with a BIST pending in cycle %0d", cut_cycle)
+                        : "in lockstep throughout");
     end
   end
 

@@ -6,6 +6,7 @@ import re
 import shutil
 import subprocess
 import sys
+import tempfile
 
 PREFIX = "ref_"
 
@@ -35,6 +36,7 @@ def parse_arguments():
     parser = argparse.ArgumentParser(
         description="Writes the RTL of a commit with every module renamed, to be simulated beside the current RTL.")
     parser.add_argument("--commit", required=True, help="commit whose design.json and RTL are taken")
+    parser.add_argument("--patches", help="folder of that commit whose *.patch files are applied first, in name order")
     parser.add_argument("--out", required=True, help="folder for the renamed files and files.f")
     return parser.parse_args()
 
@@ -55,6 +57,48 @@ def resolve(commit):
     if subprocess.run(["git", "merge-base", "--is-ancestor", full, "HEAD"]).returncode != 0:
         raise GenerateError(f"commit {commit} is not reachable from HEAD")
     return full
+
+
+# PATCHES
+# The release's patches are applied as its own build applied them: every *.patch of the folder in
+# name order, with -p1 and no fuzz, to the files of the commit. Files that only a patch touches
+# (the bench) are taken along so that the patch applies, and then left out.
+def patched_paths(patch):
+    paths = set()
+    for line in patch.splitlines():
+        if line.startswith(("--- ", "+++ ")):
+            name = line[4:].split("\t")[0].strip()
+            if name != "/dev/null":
+                paths.add(name.split("/", 1)[1] if "/" in name else name)
+    return paths
+
+
+def release_sources(commit, files, folder):
+    if not folder:
+        return {path: git("show", f"{commit}:{path}") for path in files}, []
+    listing = git("ls-tree", "--name-only", f"{commit}:{folder.rstrip('/')}").split()
+    names = sorted(name for name in listing if name.endswith(".patch"))
+    if not names:
+        raise GenerateError(f"no *.patch in {folder} of {commit}")
+    patches = [(name, git("show", f"{commit}:{folder.rstrip('/')}/{name}")) for name in names]
+    touched = set(files).union(*(patched_paths(patch) for _, patch in patches))
+    present = set(git("ls-tree", "-r", "--name-only", commit).split())
+    with tempfile.TemporaryDirectory() as work:
+        for path in touched & present:
+            os.makedirs(os.path.join(work, os.path.dirname(path)), exist_ok=True)
+            with open(os.path.join(work, path), "w") as stream:
+                stream.write(git("show", f"{commit}:{path}"))
+        for name, patch in patches:
+            result = subprocess.run(["patch", "-p1", "--fuzz=0", "--no-backup-if-mismatch", "-s", "-d", work],
+                                    input=patch, capture_output=True, text=True)
+            if result.returncode != 0:
+                raise GenerateError(f"{folder}/{name} does not apply to {commit[:12]}: "
+                                    f"{(result.stdout + result.stderr).strip()}")
+        sources = {}
+        for path in files:
+            with open(os.path.join(work, path)) as stream:
+                sources[path] = stream.read()
+    return sources, names
 
 
 # RENAMING
@@ -134,7 +178,8 @@ def main():
     if not files:
         raise GenerateError(f"design.json of {commit} lists no RTL files")
 
-    sources = {path: code_tokens(git("show", f"{commit}:{path}")) for path in files}
+    texts, applied = release_sources(commit, files, arguments.patches)
+    sources = {path: code_tokens(text) for path, text in texts.items()}
     modules = [name for tokens in sources.values() for name in declared_modules(tokens)]
     duplicates = sorted({name for name in modules if modules.count(name) > 1})
     if duplicates:
@@ -164,8 +209,10 @@ def main():
         stream.write("".join(os.path.abspath(path) + "\n" for path in written))
     with open(os.path.join(arguments.out, "commit.txt"), "w") as stream:
         stream.write(commit + "\n")
-    print(f"reference: {len(written)} files of {commit[:12]}, {len(modules)} modules and {len(macros)} macros "
-          f"renamed to {PREFIX}*, top {PREFIX}{design['top']}")
+        stream.write("".join(f"{arguments.patches.rstrip('/')}/{name}\n" for name in applied))
+    patched = f" with {', '.join(applied)}" if applied else ""
+    print(f"reference: {len(written)} files of {commit[:12]}{patched}, {len(modules)} modules and {len(macros)} "
+          f"macros renamed to {PREFIX}*, top {PREFIX}{design['top']}")
 
 
 if __name__ == "__main__":
