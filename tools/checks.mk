@@ -17,17 +17,24 @@ check-reset-x:
 	@$(call logged,$(CHECK_BUILD)/reset_x/sim.log,$(CHECK_SIM) --top reset_x_tb $(RESET_X_RTL) checks/reset_x_tb.sv +period_ns=$(CORE_PERIOD))
 	@grep -q '^RESET-X PASS' $(CHECK_BUILD)/reset_x/sim.log || { echo "FAIL no pass line in $(CHECK_BUILD)/reset_x/sim.log"; exit 1; }
 
-# SCAN SHIFT
+# SCAN
+# The trace writes the chains, each flop's reset port and the macros' enable pins for the
+# shift, capture and reset tests of the bench.
 SCAN_NETLIST ?= build/flow/place.v
 SCAN_CHAINS := 16
 SCAN_PERIOD := 50.0
+SCAN_RESETS = $(call design_field,[d["reset"]["port"]] + [reset["port"] for reset in d["more_resets"]])
+SCAN_MACROS = $(call design_field,d["macros"])
 
 check-scan:
 	@mkdir -p $(CHECK_BUILD)/scan
+	@rm -f $(CHECK_BUILD)/scan/chains.f $(CHECK_BUILD)/scan/flops.txt $(CHECK_BUILD)/scan/macro_enables.svh
 	@$(call logged,$(CHECK_BUILD)/scan/trace.log,python3 checks/scan_chains.py $(SCAN_NETLIST) --top $(TOP) \
-	  --chains $(SCAN_CHAINS) --plusargs $(CHECK_BUILD)/scan/chains.f --report $(CHECK_BUILD)/scan/chains.txt)
-	@$(call logged,$(CHECK_BUILD)/scan/sim.log,$(CHECK_SIM) --top scan_shift_tb $(SCAN_NETLIST) checks/scan_shift_tb.sv \
-	  -f $(CHECK_BUILD)/scan/chains.f +period_ns=$(SCAN_PERIOD))
+	  --chains $(SCAN_CHAINS) --plusargs $(CHECK_BUILD)/scan/chains.f --report $(CHECK_BUILD)/scan/chains.txt \
+	  --resets $(SCAN_RESETS) --macros $(SCAN_MACROS) --flops $(CHECK_BUILD)/scan/flops.txt \
+	  --enables $(CHECK_BUILD)/scan/macro_enables.svh)
+	@$(call logged,$(CHECK_BUILD)/scan/sim.log,$(CHECK_SIM) --top scan_shift_tb -I$(CHECK_BUILD)/scan $(SCAN_NETLIST) \
+	  checks/scan_shift_tb.sv -f $(CHECK_BUILD)/scan/chains.f +period_ns=$(SCAN_PERIOD))
 	@grep -q '^SCAN PASS' $(CHECK_BUILD)/scan/sim.log || { echo "FAIL no pass line in $(CHECK_BUILD)/scan/sim.log"; exit 1; }
 
 # SUPPLY CURRENT
@@ -143,96 +150,76 @@ pin-table: handoff-pins
 	@$(call logged,$(HANDOFF_CHECKS)/pin_table.log,python3 checks/abstract_pins.py --pins $(HANDOFF_PINS) \
 	  --table doc/pin_table.rst --source $(FLOW_BUILD)/final.odb)
 
-# LOCKSTEP WITH RELEASE 1.2
-# Every bench run of the ECO's design file on the patched RTL in LOCKSTEP_RTL (a folder with
-# its files), with the RTL of release 1.2 renamed to ref_* beside it in the same simulation
-# (checks/lockstep). The RTL and the bench are copied to the log folder first, so that every
-# run sees the same files while the patched copy is made again. Three runs go at once with
-# four threads each, beside other jobs.
+# LOCKSTEP WITH RELEASE 1.3.1
+# Every bench run of design.json on the RTL in LOCKSTEP_RTL, with the RTL of release 1.3.1 beside
+# it in the same simulation: the tag's rtl/ with the patches of its eco/ folder applied, every
+# module renamed to ref_* (checks/lockstep). Every output port and every register word must agree
+# in every cycle, except where the plan states a change of this release. lockstep_check.sv names
+# each such change and compares exactly what its statement leaves the same. The RTL and the bench
+# are copied to the log folder first, so that every run sees the same files while they are edited.
 #
-# Each BIST command of the patched RTL must take exactly LOCKSTEP_EXTRA_CYCLES more than
-# release 1.2. Another figure must fail in every run that completes a BIST:
-#   make check-lockstep LOCKSTEP_EXTRA_CYCLES=15394
-# LOCKSTEP_MUTANT names a patch that is applied to a copy of LOCKSTEP_RTL, and the check must
-# fail on it too:
+# The check must fail on each patch of checks/lockstep, applied to a copy of LOCKSTEP_RTL:
 #   make check-lockstep LOCKSTEP_MUTANT=checks/lockstep/stall_gate_mutant.patch
-#   make check-lockstep LOCKSTEP_MUTANT=checks/lockstep/read_gate_mutant.patch
-# A run is one entry of the design file's plusargs, named by its tests joined with +
-# (bist_fault+bist_schedule). LOCKSTEP_RUNS selects some of them, and may also name a whole
-# entry that the default shortens.
-#
-# The bench's bist_handover run is left out, and the rest of its entry (bist_midframe) runs
-# alone. Release 1.2 fails that run: its drain test still reads the input as stopped in the
-# cycle in which the end of a BIST releases it for a held start, so its BIST starts with the
-# frame's first beat taken and the frame is coded wrongly. The patched RTL is held to the
-# interface there by the bench alone. A name in LOCKSTEP_LEFT_OUT that is not a run of the
-# design file stops the check.
-LOCKSTEP_COMMIT := 0aaaabc
-LOCKSTEP_DESIGN := eco/design.json
-LOCKSTEP_STATED_CYCLES := 15393
-LOCKSTEP_EXTRA_CYCLES ?= $(LOCKSTEP_STATED_CYCLES)
-LOCKSTEP_RTL ?= $(ECO_SRC)/rtl
+# LOCKSTEP_EXACT=1 applies no stated change, so a run that meets one must fail there once the
+# change is in the RTL. LOCKSTEP_RTL and LOCKSTEP_BENCH can name other folders with the same files
+# as rtl/ and tb/. A run is one entry of the design file's plusargs, named by its tests
+# joined with + (bist_fault+bist_schedule). LOCKSTEP_RUNS selects some of them.
+
+# Release 1.3.1 is tag v1.3.1.
+LOCKSTEP_COMMIT := 3eed8c9
+LOCKSTEP_PATCHES := eco
+LOCKSTEP_RTL ?= rtl
+LOCKSTEP_BENCH ?= $(LOCKSTEP_BENCH_DIR)
 LOCKSTEP_MUTANT ?=
+LOCKSTEP_EXACT ?=
 LOCKSTEP_BUILD := $(CHECK_BUILD)/lockstep
 
-lockstep_field = $(if $(wildcard $(LOCKSTEP_DESIGN)),$(shell python3 -c 'import json; d = json.load(open("$(LOCKSTEP_DESIGN)")); v = $(1); print(" ".join(v) if isinstance(v, list) else v)'))
-LOCKSTEP_RTL_FILES := $(call lockstep_field,d["files"])
-LOCKSTEP_BENCH_TOP := $(call lockstep_field,d["bench"]["top"])
-LOCKSTEP_BENCH_FILES := $(call lockstep_field,d["bench"]["files"])
-LOCKSTEP_BENCH_DIR := $(patsubst %/,%,$(sort $(dir $(LOCKSTEP_BENCH_FILES))))
-LOCKSTEP_BENCH_INCLUDES := $(call lockstep_field,d["bench"]["inc"])
-LOCKSTEP_PERIOD := $(call lockstep_field,d["clocks"][0]["period_ns"])
+LOCKSTEP_BENCH_DIR := $(patsubst %/,%,$(sort $(dir $(BENCH_FILES))))
+LOCKSTEP_BENCH_INCLUDES := $(call design_field,d["bench"]["inc"])
 LOCKSTEP_COMMA := ,
-LOCKSTEP_ENTRIES := $(call lockstep_field,[chr(44).join(entry.split()) for entry in d["bench"]["plusargs"]])
+LOCKSTEP_ENTRIES := $(call design_field,[chr(44).join(entry.split()) for entry in d["bench"]["plusargs"]])
 LOCKSTEP_ALL_RUNS := $(foreach entry,$(LOCKSTEP_ENTRIES),$(subst $(LOCKSTEP_COMMA)+then=,+,$(patsubst +test=%,%,$(entry))))
-LOCKSTEP_LEFT_OUT := bist_handover
-LOCKSTEP_EMPTY :=
-LOCKSTEP_SPACE := $(LOCKSTEP_EMPTY) $(LOCKSTEP_EMPTY)
-LOCKSTEP_KEPT_RUNS := $(foreach run,$(LOCKSTEP_ALL_RUNS),$(subst $(LOCKSTEP_SPACE),+,$(strip \
-  $(filter-out $(LOCKSTEP_LEFT_OUT),$(subst +, ,$(run))))))
-LOCKSTEP_RUNS ?= $(LOCKSTEP_KEPT_RUNS)
+LOCKSTEP_RUNS ?= $(LOCKSTEP_ALL_RUNS)
 
 LOCKSTEP_MUTANT_NAME := $(basename $(notdir $(LOCKSTEP_MUTANT)))
 LOCKSTEP_MUTANT_DIR := $(LOCKSTEP_BUILD)/mutant_$(LOCKSTEP_MUTANT_NAME)
 LOCKSTEP_DUT_RTL := $(if $(LOCKSTEP_MUTANT),$(LOCKSTEP_MUTANT_DIR)/rtl,$(LOCKSTEP_RTL))
-LOCKSTEP_LOGS := $(LOCKSTEP_BUILD)/runs$(if $(filter $(ECO_SRC)/rtl,$(LOCKSTEP_RTL)),,_$(notdir $(abspath $(LOCKSTEP_RTL))))$(if $(LOCKSTEP_MUTANT),_$(LOCKSTEP_MUTANT_NAME))$(if $(filter $(LOCKSTEP_STATED_CYCLES),$(LOCKSTEP_EXTRA_CYCLES)),,_extra_$(LOCKSTEP_EXTRA_CYCLES))
+LOCKSTEP_LOGS := $(LOCKSTEP_BUILD)/runs$(if $(filter rtl,$(LOCKSTEP_RTL)),,_$(notdir $(abspath $(LOCKSTEP_RTL))))$(if $(filter $(LOCKSTEP_BENCH_DIR),$(LOCKSTEP_BENCH)),,_$(notdir $(abspath $(LOCKSTEP_BENCH))))$(if $(LOCKSTEP_MUTANT),_$(LOCKSTEP_MUTANT_NAME))$(if $(LOCKSTEP_EXACT),_exact)
 
 LOCKSTEP_JOBS := 3
 LOCKSTEP_THREADS := 4
 LOCKSTEP_TIMEOUT_S := 1800
-LOCKSTEP_SIM = timeout $(LOCKSTEP_TIMEOUT_S) poppy sim --top $(LOCKSTEP_BENCH_TOP) --threads $(LOCKSTEP_THREADS) -nospecify \
-  -I$(LOCKSTEP_LOGS)/tb +period_ns=$(LOCKSTEP_PERIOD) +lockstep_extra_cycles=$(LOCKSTEP_EXTRA_CYCLES) -v $(CELL_MODELS) \
-  $(addprefix $(LOCKSTEP_LOGS)/tb/,$(notdir $(LOCKSTEP_BENCH_FILES))) $(BENCH_MACRO_MODELS) \
-  $(addprefix $(LOCKSTEP_LOGS)/rtl/,$(notdir $(LOCKSTEP_RTL_FILES))) -f $(LOCKSTEP_LOGS)/reference/files.f \
+LOCKSTEP_SIM = timeout $(LOCKSTEP_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(LOCKSTEP_THREADS) -nospecify \
+  -I$(LOCKSTEP_LOGS)/tb +period_ns=$(CORE_PERIOD) $(if $(LOCKSTEP_EXACT),+lockstep_exact) -v $(CELL_MODELS) \
+  $(addprefix $(LOCKSTEP_LOGS)/tb/,$(notdir $(BENCH_FILES))) $(BENCH_MACRO_MODELS) \
+  $(addprefix $(LOCKSTEP_LOGS)/rtl/,$(notdir $(RTL_FILES))) -f $(LOCKSTEP_LOGS)/reference/files.f \
   checks/lockstep/reference_macros.sv checks/lockstep/lockstep_check.sv checks/lockstep/read_gate_check.sv
 
 .PHONY: check-lockstep
 
-check-lockstep: eco-source
+check-lockstep:
 	@rm -rf $(LOCKSTEP_LOGS) && mkdir -p $(LOCKSTEP_LOGS)/rtl $(LOCKSTEP_LOGS)/tb
-	@test -s $(LOCKSTEP_DESIGN) || { echo "FAIL no design file $(LOCKSTEP_DESIGN)"; exit 1; }
-	@test -n "$(LOCKSTEP_ALL_RUNS)" || { echo "FAIL $(LOCKSTEP_DESIGN) names no bench runs"; exit 1; }
+	@test -n "$(LOCKSTEP_ALL_RUNS)" || { echo "FAIL design.json names no bench runs"; exit 1; }
 	@for entry in $(LOCKSTEP_ENTRIES); do echo "$$entry" | grep -qE '^\+test=\w+(,\+then=\w+)*$$' \
 	  || { echo "FAIL bench run not of the form +test=NAME [+then=NAME]: $$entry" | tr , ' '; exit 1; }; done
-	@test -z "$(filter-out $(subst +, ,$(LOCKSTEP_ALL_RUNS)),$(LOCKSTEP_LEFT_OUT))" \
-	  || { echo "FAIL LOCKSTEP_LEFT_OUT ($(LOCKSTEP_LEFT_OUT)) names no run of $(LOCKSTEP_DESIGN)"; exit 1; }
-	@test -n "$(LOCKSTEP_RUNS)" && test -z "$(filter-out $(LOCKSTEP_ALL_RUNS) $(LOCKSTEP_KEPT_RUNS),$(LOCKSTEP_RUNS))" \
-	  || { echo "FAIL LOCKSTEP_RUNS ($(LOCKSTEP_RUNS)) are not runs of $(LOCKSTEP_DESIGN)"; exit 1; }
+	@test -n "$(LOCKSTEP_RUNS)" && test -z "$(filter-out $(LOCKSTEP_ALL_RUNS),$(LOCKSTEP_RUNS))" \
+	  || { echo "FAIL LOCKSTEP_RUNS ($(LOCKSTEP_RUNS)) are not runs of design.json"; exit 1; }
 	@test "$(LOCKSTEP_BENCH_INCLUDES)" = "$(LOCKSTEP_BENCH_DIR)" \
 	  || { echo "FAIL the bench's files ($(LOCKSTEP_BENCH_DIR)) and includes ($(LOCKSTEP_BENCH_INCLUDES)) are not one folder"; exit 1; }
 	@if [ -n "$(LOCKSTEP_MUTANT)" ]; then \
 	  rm -rf $(LOCKSTEP_MUTANT_DIR) && mkdir -p $(LOCKSTEP_MUTANT_DIR)/rtl \
-	  && cp $(addprefix $(LOCKSTEP_RTL)/,$(notdir $(LOCKSTEP_RTL_FILES))) $(LOCKSTEP_MUTANT_DIR)/rtl/ \
+	  && cp $(addprefix $(LOCKSTEP_RTL)/,$(notdir $(RTL_FILES))) $(LOCKSTEP_MUTANT_DIR)/rtl/ \
 	  && patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(LOCKSTEP_MUTANT_DIR) < "$(LOCKSTEP_MUTANT)" \
 	  || { echo "FAIL $(LOCKSTEP_MUTANT) does not apply to $(LOCKSTEP_RTL)"; exit 1; }; fi
-	@cp $(addprefix $(LOCKSTEP_DUT_RTL)/,$(notdir $(LOCKSTEP_RTL_FILES))) $(LOCKSTEP_LOGS)/rtl/
-	@cp $(wildcard $(LOCKSTEP_BENCH_DIR)/*.sv $(LOCKSTEP_BENCH_DIR)/*.svh) $(LOCKSTEP_LOGS)/tb/
+	@cp $(addprefix $(LOCKSTEP_DUT_RTL)/,$(notdir $(RTL_FILES))) $(LOCKSTEP_LOGS)/rtl/
+	@cp $(wildcard $(LOCKSTEP_BENCH)/*.sv $(LOCKSTEP_BENCH)/*.svh) $(LOCKSTEP_LOGS)/tb/
 	@cd $(LOCKSTEP_LOGS) && sha256sum rtl/* tb/* > sources.sha256
-	@cases=$$(grep -oE '^\s*"\w+":' $(LOCKSTEP_LOGS)/tb/$(LOCKSTEP_BENCH_TOP).sv | tr -d ' ":' | sort -u | xargs); \
+	@cases=$$(grep -oE '^\s*"\w+":' $(LOCKSTEP_LOGS)/tb/$(BENCH_TOP).sv | tr -d ' ":' | sort -u | xargs); \
 	  runs=$$(printf '%s\n' $(LOCKSTEP_ALL_RUNS) | tr + '\n' | sort -u | xargs); \
 	  [ -n "$$cases" ] && [ "$$cases" = "$$runs" ] \
-	  || { echo "FAIL the bench's runs ($$cases) are not those of $(LOCKSTEP_DESIGN) ($$runs)"; exit 1; }
-	@python3 checks/lockstep/reference.py --commit $(LOCKSTEP_COMMIT) --out $(LOCKSTEP_LOGS)/reference
+	  || { echo "FAIL the bench's runs ($$cases) are not those of design.json ($$runs)"; exit 1; }
+	@python3 checks/lockstep/reference.py --commit $(LOCKSTEP_COMMIT) --patches $(LOCKSTEP_PATCHES) \
+	  --out $(LOCKSTEP_LOGS)/reference
 	@printf '%s\n' $(LOCKSTEP_RUNS) | xargs -P $(LOCKSTEP_JOBS) -I {} bash -c 'start=$$(date +%s%N); \
 	  $(LOCKSTEP_SIM) +test=$$(echo {} | sed "s/+/ +then=/g") > $(LOCKSTEP_LOGS)/{}.log 2>&1; code=$$?; \
 	  echo "$$code $$(( ($$(date +%s%N) - start) / 1000000 ))" > $(LOCKSTEP_LOGS)/{}.status'
@@ -250,12 +237,13 @@ check-lockstep: eco-source
 	  grep -q '^LOCKSTEP PASS' $$log || problems="$$problems, no lockstep pass line"; \
 	  if [ -z "$$problems" ]; then \
 	    echo "PASS $$run: $$(sed -n 's/^LOCKSTEP PASS //p' $$log), $$seconds s"; \
-	    sed -n 's/^LOCKSTEP INFO \(BIST command\)/  \1/p' $$log; \
+	    sed -n 's/^LOCKSTEP INFO \(BIST_PREVIOUS\|cut with\)/  \1/p' $$log; \
 	  else \
 	    echo "FAIL $$run: $${problems#, }, $$seconds s, log $$log"; \
-	    { grep -m 8 -E 'FAIL|error|fatal|Error|Fatal|ERROR|FATAL|LOCKSTEP INFO BIST' $$log || tail -n 5 $$log; } | sed 's/^/  /'; \
+	    { grep -m 8 -E 'FAIL|error|fatal|Error|Fatal|ERROR|FATAL' $$log || tail -n 5 $$log; } | sed 's/^/  /'; \
 	    status=1; failed=$$((failed + 1)); \
 	  fi; \
-	done; \
-	if [ $$status = 0 ]; then echo "LOCKSTEP PASS all $(words $(LOCKSTEP_RUNS)) runs$(if $(LOCKSTEP_LEFT_OUT),$(LOCKSTEP_COMMA) $(LOCKSTEP_LEFT_OUT) left out)"; \
-	else echo "LOCKSTEP FAIL $$failed of $(words $(LOCKSTEP_RUNS)) runs"; fi; exit $$status
+	done > $(LOCKSTEP_LOGS)/summary.log; \
+	if [ $$status = 0 ]; then echo "LOCKSTEP PASS all $(words $(LOCKSTEP_RUNS)) runs$(if $(LOCKSTEP_EXACT), with no stated change applied)"; \
+	else echo "LOCKSTEP FAIL $$failed of $(words $(LOCKSTEP_RUNS)) runs"; fi >> $(LOCKSTEP_LOGS)/summary.log; \
+	cat $(LOCKSTEP_LOGS)/summary.log; exit $$status
