@@ -148,12 +148,14 @@ command are known from the pins alone.
      - Frames of two bands sent back to back, each cut by the next one's ``tuser``, whose first
        beat carries counts, and a ``BIST_START`` written in the second frame with one read of
        the strip 3 tile buffer forced wrong. The first frame start taken after the write must
-       be the last beat taken before the BIST, no beat may follow it until ``BIST_DONE``, and
-       the first start pulse must come within 32,800 cycles of the write. By ``BIST_DONE`` every
-       word of the frames before the BIST has been sent. The frame after the BIST is coded by the
-       reference as one that starts with the held beat, from the initial states, and
-       ``CLEAR_FRAME`` gives its number. ``BIST_RESULT`` reads 0x0040 with ``BIST_DONE`` and
-       ``BIST_FAIL`` set.
+       be the last beat taken before the BIST, and the first start pulse must come within
+       32,800 cycles of the write. While the BIST runs, ``FRAME_OPEN`` reads 0,
+       ``FRAME_COUNT`` leaves out the held beat's frame and ``ERROR_COUNT`` has the cut. No beat
+       is taken until ``BIST_DONE``, and the next one is taken with the ready of the cycle after
+       it (D + 1). By ``BIST_DONE`` every word of the frames before the BIST has been sent. The
+       frame after the BIST is coded by the reference as one that starts with the held beat, from
+       the initial states, and ``CLEAR_FRAME`` gives its number. ``BIST_RESULT`` reads 0x0040
+       with ``BIST_DONE`` and ``BIST_FAIL`` set.
    * - ``bist_after_done``
      - ``core_reset``
      - A command from an idle core, with one read of the strip 1 state memory forced wrong,

@@ -2237,9 +2237,13 @@ module masthead_enc_tb;
       @(posedge clk_core);
     end
 
+    // The held beat belongs to no frame until BIST_DONE, while the reference has started its frame
     phase = "BIST after the cut";
     if (held_edge == 0)
       fail("BIST started with no frame cut after BIST_START");
+    read_expect(STATUS_ADDRESS, BUSY | BIST_BUSY, ~(CLEAR_PENDING | BIST_FAIL));
+    read_expect(FRAME_COUNT_ADDRESS, held_frame - 1);
+    read_expect(ERROR_COUNT_ADDRESS, live.error_register());
     while (cycle < done_of(0))
       @(posedge clk_core);
     if (beats_accepted != held_beats)
@@ -2249,9 +2253,9 @@ module masthead_enc_tb;
     wait_command_end(0);
     while (beats_accepted == held_beats)
       @(posedge clk_core);
-    if (frame_last_beat <= done_of(0))
-      fail($sformatf("beat after the held one taken in cycle %0d, BIST_DONE in cycle %0d", frame_last_beat,
-                     done_of(0)));
+    if (frame_last_beat != done_of(0) + 2)
+      fail($sformatf("beat after the held one taken at edge %0d, BIST_DONE in cycle %0d, the input released in the next",
+                     frame_last_beat, done_of(0)));
     $display("INFO bist_cut_frames: BIST_START taken at edge %0d, held beat in cycle %0d, first start pulse in cycle %0d (+%0d), BIST_DONE in cycle %0d, next beat in cycle %0d",
              command_edge, held_edge, pulse_of(0), pulse_of(0) - command_edge, done_of(0), frame_last_beat);
 
