@@ -114,7 +114,7 @@ Ports
      - in
      - 1
      - static
-     - reset bypass, ``clk_cfg`` gate open
+     - reset bypass, ``clk_cfg`` gate open, every macro enable blocked
    * - ``scan_en``
      - in
      - 1

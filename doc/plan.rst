@@ -455,6 +455,24 @@ whose repair sits on the functional reset tree, and cost the core reset's recove
 which keeps +0.5 ns at 6.25 ns. Capture patterns therefore never exercise the clears. The
 layout's hold repairs keep capture beside func as a second mode.
 
+No macro sees an enable in shift or capture. The SRAM wrappers AND every chip select, write
+enable, BIST enable and BIST access at the macro pins with the inverse of ``test_mode``, which is
+static through both. Up to release 1.3.1 these pins followed scan flops directly, so a shift wrote
+the macros at random and could start BIST accesses, and a capture could write or read them.
+Blocking on ``scan_en`` would have left capture open, because the last shift edge can set a
+strip's ``bist_en`` flop with a BIST access in the next cycle, and a read issued at the capture
+edge is never observed. In ``func`` and ``bist`` ``test_mode`` is 0 and every enable is as in
+release 1.3.1. Each wrapper asserts that no enable reaches its macro while ``test_mode`` is 1.
+
+Scan therefore observes neither the macros' inputs, whose cones end at the pins, nor the read
+path from the macros' outputs to the read data registers, which capture only the macros' unchanged
+output. The memory BIST covers both for the BIST port groups. Each engine drives the BIST address,
+data and enable pins from its own scan-tested flops, writes and reads every word of both macros
+with each bit at 0 and at 1, and checks every read through the same read data registers and
+output pins as a functional read. The functional address, data and enable pins, which the BIST
+enable deselects inside the macro, are covered by neither. Only a functional test, a frame whose
+coded output is compared, reaches them.
+
 Every flop but the macros' is a scan flop, in 16 chains stitched by location after
 placement. Each chain takes one of 16 bands of the core from south to north, runs east along
 the south half of its band and returns west along the north half, so that its ``scan_in`` and

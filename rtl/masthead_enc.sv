@@ -158,6 +158,7 @@ module masthead_enc #(
       .clk           (clk_core),
       .rst_n         (core_rst_n),
       .scan_en       (scan_en),
+      .test_mode     (test_mode),
       .wr_en         (strip_wr_en[s]),
       .wr_addr       (strip_wr_addr[s]),
       .wr_data       (strip_wr_data[s]),

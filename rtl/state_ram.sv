@@ -2,6 +2,7 @@
 module state_ram (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        en,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -21,15 +22,23 @@ module state_ram (
   // Only the port group selected by the BIST enable may see an access.
   logic access_enable;
   logic bist_access_enable;
+  logic bist_enable;
+  logic write_enable;
+  logic bist_write_enable;
 
-  assign access_enable = en & ~bist_en;
-  assign bist_access_enable = bist_en_access & bist_en;
+  // Test mode blocks every enable at the pins, for shift and capture alike. The scan flops behind
+  // the enables hold arbitrary values then, and scan_en would leave capture open.
+  assign bist_enable = bist_en & ~test_mode;
+  assign access_enable = en & ~bist_en & ~test_mode;
+  assign bist_access_enable = bist_en_access & bist_en & ~test_mode;
+  assign write_enable = we & ~test_mode;
+  assign bist_write_enable = bist_we & ~test_mode;
 
   // MACRO
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (access_enable),
-    .A_WEN       (we),
+    .A_WEN       (write_enable),
     .A_REN       (~we),
     .A_ADDR      (addr),
     .A_DIN       (wr_data),
@@ -37,9 +46,9 @@ module state_ram (
     .A_DOUT      (read_word),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
+    .A_BIST_EN   (bist_enable),
     .A_BIST_MEN  (bist_access_enable),
-    .A_BIST_WEN  (bist_we),
+    .A_BIST_WEN  (bist_write_enable),
     .A_BIST_REN  (~bist_we),
     .A_BIST_ADDR (bist_addr),
     .A_BIST_DIN  (bist_wr_data),
@@ -69,5 +78,9 @@ module state_ram (
 
   assign rd_data = read_word_q;
   assign bist_rd_data = read_word_q;
+
+  // TEST MODE CHECK
+  no_macro_enable_in_test_mode : assert property (@(posedge clk) test_mode |->
+    !(access_enable | write_enable | bist_enable | bist_access_enable | bist_write_enable));
 
 endmodule

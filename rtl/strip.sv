@@ -5,6 +5,7 @@ module strip #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -167,6 +168,7 @@ module strip #(
   tile_buffer_ram u_tile_buffer (
     .clk          (clk),
     .scan_en      (scan_en),
+    .test_mode    (test_mode),
     .wr_en        (wr_en),
     .wr_addr      (wr_addr),
     .wr_data      (wr_data),
@@ -248,6 +250,7 @@ module strip #(
   state_ram u_state_memory (
     .clk            (clk),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .en             (sm_en),
     .we             (sm_we),
     .addr           (sm_addr),

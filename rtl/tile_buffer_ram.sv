@@ -2,6 +2,7 @@
 module tile_buffer_ram (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        wr_en,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -26,17 +27,23 @@ module tile_buffer_ram (
   logic read_enable;
   logic bist_write_enable;
   logic bist_read_enable;
+  logic bist_enable;
+  logic write_allowed;
 
-  assign write_enable = wr_en & ~bist_en;
-  assign read_enable = rd_en & ~bist_en;
-  assign bist_write_enable = bist_wr_en & bist_en;
-  assign bist_read_enable = bist_rd_en & bist_en;
+  // Test mode blocks every enable at the pins, for shift and capture alike. The scan flops behind
+  // the enables hold arbitrary values then, and scan_en would leave capture open.
+  assign write_allowed = ~test_mode;
+  assign bist_enable = bist_en & ~test_mode;
+  assign write_enable = wr_en & ~bist_en & ~test_mode;
+  assign read_enable = rd_en & ~bist_en & ~test_mode;
+  assign bist_write_enable = bist_wr_en & bist_en & ~test_mode;
+  assign bist_read_enable = bist_rd_en & bist_en & ~test_mode;
 
   // MACRO
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
     .A_MEN       (write_enable),
-    .A_WEN       (1'b1),
+    .A_WEN       (write_allowed),
     .A_REN       (1'b0),
     .A_ADDR      (wr_addr),
     .A_DIN       (wr_data),
@@ -44,9 +51,9 @@ module tile_buffer_ram (
     .A_DOUT      (),
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
-    .A_BIST_EN   (bist_en),
+    .A_BIST_EN   (bist_enable),
     .A_BIST_MEN  (bist_write_enable),
-    .A_BIST_WEN  (1'b1),
+    .A_BIST_WEN  (write_allowed),
     .A_BIST_REN  (1'b0),
     .A_BIST_ADDR (bist_wr_addr),
     .A_BIST_DIN  (bist_wr_data),
@@ -61,7 +68,7 @@ module tile_buffer_ram (
     .B_DOUT      (read_word),
     .B_BM        ({32{1'b1}}),
     .B_BIST_CLK  (clk),
-    .B_BIST_EN   (bist_en),
+    .B_BIST_EN   (bist_enable),
     .B_BIST_MEN  (bist_read_enable),
     .B_BIST_WEN  (1'b0),
     .B_BIST_REN  (1'b1),
@@ -94,5 +101,9 @@ module tile_buffer_ram (
 
   assign rd_data = read_word_q;
   assign bist_rd_data = read_word_q;
+
+  // TEST MODE CHECK
+  no_macro_enable_in_test_mode : assert property (@(posedge clk) test_mode |->
+    !(write_enable | write_allowed | read_enable | bist_enable | bist_write_enable | bist_read_enable));
 
 endmodule
