@@ -7,12 +7,6 @@ source constraints/clocks.sdc
 # scan flop takes its functional input, and each clock gate opens on its functional enable.
 set_case_analysis 1 [get_ports test_mode]
 
-# RESETS
-# The tester holds both resets released while it captures, as it does while the chains shift.
-# test_mode routes the pins straight to every asynchronous clear, and a timed pin there would
-# add removal checks whose repair sits on the functional reset tree.
-set_case_analysis 1 [get_ports {rst_core_n rst_cfg_n}]
-
 # PORTS
 # Every port, scan_en included, is timed at 40% of the capture period.
 source constraints/environment.sdc
@@ -21,3 +15,10 @@ set output_budget $sensor_budget
 set axil_budget $sensor_budget
 set test_budget $sensor_budget
 source constraints/interfaces.sdc
+
+# RESETS
+# test_mode routes each reset pin past its synchronizer straight to the clears of its domain,
+# so the tester's resets are timed like the other test inputs, with recovery and removal at
+# every clear. The layout mends removal on the bypass leg ahead of the multiplexer, which func
+# never passes.
+port_budget $core_outside $test_budget {rst_core_n rst_cfg_n}

@@ -37,8 +37,14 @@ model = ["tb/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv",
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n"]
-modes = ["func", "bist"]
+modes = ["func"]
 reason = "asynchronous reset pins, each retimed by a two-flop synchronizer on clk_core before it drives the clears of its domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["bist"]
+reason = "the BIST runs with test_mode low, so each reset pin reaches the clears through its two-flop synchronizer on clk_core as in func"
 
 [[crossing]]
 scheme = "static"
@@ -47,10 +53,10 @@ modes = ["shift"]
 reason = "the tester holds both resets released while the chains shift, and test_mode then routes the pins past the synchronizers"
 
 [[crossing]]
-scheme = "static"
+scheme = "other"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["capture"]
-reason = "the tester holds both resets released while it captures, as in shift, so the pins that test_mode routes past the synchronizers to the clears never change in this mode"
+reason = "test_mode routes each reset pin past its synchronizer straight to the clears of its domain. The tester drives the pins on clk_core like the other test inputs, and capture.sdc times them to the clears with recovery and removal at every corner"
 
 [[allow]]
 what = "unread_input"
