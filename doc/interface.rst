@@ -162,7 +162,8 @@ Memory BIST
 A write of ``BIST_START`` tests all 16 macros through their BIST ports. The core takes the
 start, holds ``s_axis_tready`` low from the end of the current frame, or from a ``tuser`` that
 cuts it, and lets the strips save their last tiles. It then runs the strips' March C- engines
-in four groups, one group after another. Group g holds strips g and 7 - g. The cycles count from the first start pulse.
+in four groups, one group after another. Group g holds strips g and 7 - g. The cycles count
+from the first start pulse.
 
 .. list-table::
    :header-rows: 1
@@ -206,6 +207,15 @@ starts from an idle core, 20,528 (sign-off's bench check of the patched RTL,
 ``eco_bench_check``). The hold stays within one frame time of 32,800 cycles while the last
 tiles of the frame stay within 0.8 decisions per count. A slower last tile or back-pressure on
 the output stream lengthens the drain, as it did in release 1.2.
+
+The core takes a start in the ``clk_core`` cycle that begins at the ``clk_cfg`` edge that
+accepts the write. A start accepted while the core is in reset is taken in the first cycle after
+the core leaves reset, and one accepted while a BIST runs is taken in the cycle in which
+``BIST_DONE`` is set. A start accepted while another is pending is merged with it. With no frame
+open and no beat offered, ``s_axis_tready`` is 1 in the cycle after the take and 0 from the
+second cycle after it, and the first start pulse comes four cycles after the take. A frame whose
+first beat is taken in the cycle after the take is completed first, and the first start pulse
+follows its drain.
 
 A core reset between two groups cancels the command. No later group starts, ``BIST_DONE``
 stays 0 and ``BIST_RESULT`` reads 0.
@@ -440,6 +450,38 @@ Requests that meet
        and ``BIST_RESULT`` reads 0. When the second command ends, ``BIST_DONE`` and
        ``BIST_RESULT`` give its outcome, and ``BIST_PREVIOUS`` keeps the first command's until
        the next start is taken from idle
+   * - ``BIST_START`` accepted at the ``clk_cfg`` edge at which ``BIST_DONE`` is set, with no
+       start held (possible where that edge is a ``clk_cfg`` edge)
+     - taken in the cycle in which ``BIST_DONE`` is set, like a held start. ``BIST_DONE`` is
+       cleared at the next ``clk_core`` edge and reads 1 at no ``clk_cfg`` edge. From that edge
+       ``BIST_PREVIOUS`` reads the ended command's outcome and ``BIST_RESULT`` reads 0 until the
+       new command ends. ``s_axis_tready`` is 1 in the cycle after ``BIST_DONE`` is set only,
+       and with no beat offered the first start pulse comes four ``clk_core`` cycles after
+       ``BIST_DONE`` is set. The command runs once. A write accepted at the next ``clk_cfg``
+       edge finds ``BIST_DONE`` at 1 and is taken from idle there: ``s_axis_tready`` is 1 for
+       three cycles and the first start pulse comes six cycles after ``BIST_DONE`` is set
+   * - ``BIST_START`` accepted during a core reset alone, or at the ``clk_core`` edge at which
+       the core leaves reset (the second edge that samples ``rst_core_n`` high)
+     - the core takes the start in its first cycle after that edge. ``s_axis_tready`` is 1 in
+       the next cycle only, the first start pulse comes four cycles after the edge, and the
+       command runs once. ``BIST_DONE`` and ``BIST_RESULT`` then give its outcome, and
+       ``BIST_PREVIOUS`` reads 0, the outcome cleared by the reset. A write accepted at a later
+       edge is taken there from idle
+   * - ``BIST_START`` offered from within a register-port reset alone
+     - the slave raises ``awready`` and ``wready`` at the first ``clk_cfg`` edge after its
+       release and accepts the write at the second. The core, which kept running, takes the
+       start in the cycle that begins there, and with no frame open the first start pulse
+       comes four cycles later. The command runs once. ``BIST_PREVIOUS`` takes the
+       ``BIST_DONE`` and ``BIST_RESULT`` that the core held before the start, which the reset
+       leaves alone
+   * - ``BIST_START`` offered from within both resets, released together
+     - both domains leave reset at one ``clk_core`` edge, and ``cfg_clk`` first rises two
+       edges later. The slave raises its readies there and accepts the write at the next
+       ``clk_cfg`` edge, four ``clk_core`` edges after the release, and the core takes the
+       start in the cycle that begins there. ``s_axis_tready`` is 1 from the cycle after the
+       release to the cycle after the take, and the first start pulse comes four cycles after
+       the take. The command runs once, and ``BIST_PREVIOUS`` reads 0. A write first offered at
+       the first falling edge of ``cfg_clk`` is accepted one ``clk_cfg`` cycle later
    * - ``STATS_CLEAR`` in mid-frame
      - takes effect at the next start of frame; ``CLEAR_FRAME`` gets that frame's number
    * - a command written while the core is in reset
