@@ -218,7 +218,7 @@ module lockstep_check #(
       previous_read = 1'b0;
     end else if (s_axil_arvalid === 1'b1 && reference_s_axil_arready === 1'b1) begin
       previous_read = !exact && s_axil_araddr[11:2] == PREVIOUS_WORD;
-      if (previous_read)
+      if (previous_read && !cut_seen)
         previous_reads++;
     end
   end
@@ -232,12 +232,13 @@ module lockstep_check #(
   endfunction
 
   // STATED CHANGE: A CUT WITH A BIST PENDING
-  // Where a tuser beat cuts an open frame while a BIST is pending, release 1.4 completes the cut
-  // frame, runs the BIST and writes the held beat after BIST_DONE, where release 1.3.1 takes it
-  // as a new frame and keeps the BIST waiting (plan.rst, section Memory BIST). From the edge
-  // that takes that beat only the output words that precede it are compared, each strip in
-  // order, together with the ports that do not depend on the core. The copy's stream input
-  // then goes idle, so every word it sends still belongs to the cut frame or one before it.
+  // Where a tuser beat cuts an open frame while a BIST start is pending (the sequencer's hold, from
+  // the cycle after it takes the start until BIST_DONE), release 1.4 closes the cut frame, runs
+  // the BIST and writes the held beat after BIST_DONE, where release 1.3.1 takes it as a new
+  // frame and keeps the BIST waiting (plan.rst, section Memory BIST). From the edge that takes
+  // that beat only the output words that precede it are compared, each strip in order, together
+  // with the ports that do not depend on the core. The copy's stream input then goes idle, so
+  // every word it sends still belongs to the cut frame or one before it.
   bit          cut_coming = 1'b0;            // the copy takes such a beat at the coming edge
   longint      cut_cycle = 0;
   bit          cut_words = 1'b0;             // words after the cut still compared
@@ -248,7 +249,7 @@ module lockstep_check #(
 
   function automatic bit cutting_beat();
     return reference_s_axis_tvalid === 1'b1 && reference_s_axis_tready === 1'b1 && s_axis_tuser === 1'b1
-        && u_reference.u_distributor.input_frame_open === 1'b1 && u_reference.bist_pending === 1'b1;
+        && u_reference.u_distributor.input_frame_open === 1'b1 && u_reference.bist_hold === 1'b1;
   endfunction
 
   task automatic follow_cut_words();
@@ -367,7 +368,7 @@ module lockstep_check #(
       foreach (unknown_samples[name])
         $display("LOCKSTEP INFO %s carried X on both sides in %0d samples", name, unknown_samples[name]);
       if (previous_reads > 0)
-        $display("LOCKSTEP INFO BIST_PREVIOUS: %0d reads of word 0x020, 0 in the release copy", previous_reads);
+        $display("LOCKSTEP INFO BIST_PREVIOUS read at word 0x020 %0d times, 0 in the release copy", previous_reads);
       if (cut_seen)
         $display("LOCKSTEP INFO cut with a BIST pending: every port up to cycle %0d, then %0d output words in order (%0d later words of the current RTL not compared) and the core-independent ports",
                  cut_cycle, words_compared, words_dropped);
