@@ -11,14 +11,18 @@ proc repair_reset_bypass {{ports {rst_core_n rst_cfg_n}} {scenes {capture_fast c
 
   foreach port $ports {
     # FIND THE MULTIPLEXER
+    # Its select follows test_mode, and the pin that test_mode selects is the pin's leg.
     set legs {}
-    foreach net [repeated_nets [[$block findBTerm $port] getNet]] {
+    foreach net [dict keys [repeated_nets [[$block findBTerm $port] getNet]]] {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         set select [$inst findITerm S]
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A0 A1} \
-              && $select ne "NULL" && [$select getNet] in $select_nets} {
-          lappend legs "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {![$iterm isInputSignal] || $select eq "NULL" || ![dict exists $select_nets [$select getNet]]} {
+          continue
+        }
+        set selected [expr {[dict get $select_nets [$select getNet]] ? "A0" : "A1"}]
+        if {[[$iterm getMTerm] getName] eq $selected} {
+          lappend legs "[$inst getName]/$selected"
         }
       }
     }
@@ -60,18 +64,23 @@ proc repair_reset_bypass {{ports {rst_core_n rst_cfg_n}} {scenes {capture_fast c
   return $inserted
 }
 
-# Nets that a net reaches through buffers and delay cells, itself included.
+# Nets that a net reaches through buffers, delay cells and inverters, itself included, each
+# with 1 where it is inverted.
 proc repeated_nets {net} {
-  set found [list $net]
-  for {set index 0} {$index < [llength $found]} {incr index} {
-    foreach iterm [[lindex $found $index] getITerms] {
+  set found [dict create $net 0]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
         continue
       }
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL" && $output ni $found} {
-        lappend found $output
+      set output [[$inst findITerm [expr {[string match *_inv_* $master] ? "Y" : "X"}]] getNet]
+      if {$output ne "NULL" && ![dict exists $found $output]} {
+        dict set found $output [expr {[dict get $found $current] ^ [string match *_inv_* $master]}]
+        lappend queue $output
       }
     }
   }
