@@ -111,8 +111,10 @@ BIST commands of release 1.4
 
 Release 1.4 adds the register ``BIST_PREVIOUS``, which keeps the outcome of the command before a
 BIST start, and lets a ``tuser`` that cuts a frame end that frame for a pending BIST
-(``interface.rst``, Registers and Memory BIST). The runs below cover both. Each starts from a
-core reset, so that it does not depend on the run before it, and the design file chains it to
+(``interface.rst``, Registers and Memory BIST). The runs below cover both, and two cases of the
+interface's Requests that meet that no run reached before: a start accepted at the edge that
+sets ``BIST_DONE`` with none held, and a start written as each reset ends. Each run starts from
+a core reset, so that it does not depend on the run before it, and the design file chains it to
 an older run in the same simulation.
 
 These runs see a command only at the ports and at the macro pins, as the schedule run does, so
@@ -158,29 +160,33 @@ command are known from the pins alone.
        with ``BIST_DONE`` and ``BIST_FAIL`` set.
    * - ``bist_after_done``
      - ``core_reset``
-     - A command from an idle core, with one read of the strip 1 state memory forced wrong,
-       whose first start pulse must come four cycles after the write's handshake. A second
-       ``BIST_START`` is then written at the ``clk_cfg`` edge one cycle before the first
-       command's ``BIST_DONE``, so that its request reaches the core in the cycle in which
-       ``BIST_DONE`` is first 1 (call it D), with one read of the strip 4 tile buffer forced
-       wrong. The input must be released in D + 1 only and the second command must start in
-       D + 4, as a held start does. While it runs ``STATUS`` reads ``BIST_DONE`` 0,
-       ``BIST_RESULT`` 0 and ``BIST_PREVIOUS`` 0x0001_0008. At its end ``BIST_RESULT`` reads
-       0x0100 and ``BIST_PREVIOUS`` still 0x0001_0008. A frame is then coded and checked.
+     - A command written during a core reset, with one read of the strip 1 state memory forced
+       wrong, released so that the core leaves reset between two ``clk_cfg`` edges. It must be
+       taken in the core's first cycle out of reset: the input is released in the next cycle
+       only and the first start pulse comes four cycles after the edge at which the core left
+       reset. Its ``BIST_DONE`` then falls on a ``clk_cfg`` edge (call the cycle that it begins
+       D), and a second ``BIST_START`` is accepted exactly at that edge, with no start held and
+       one read of the strip 4 tile buffer forced wrong. The input must be released in D + 1
+       only and the second command must start in D + 4. While it runs ``STATUS`` reads
+       ``BIST_DONE`` 0, ``BIST_RESULT`` 0 and ``BIST_PREVIOUS`` 0x0001_0008. At its end
+       ``BIST_RESULT`` reads 0x0100 and ``BIST_PREVIOUS`` still 0x0001_0008. A frame is then
+       coded and checked, and no third command runs.
    * - ``bist_after_resets``
      - ``both_resets``
-     - A ``BIST_START`` written right after a register reset alone, a core reset alone and both
+     - A ``BIST_START`` written right after a core reset alone, a register reset alone and both
        resets together, each command with one read of a different state memory forced wrong
-       (strips 5, 0 and 7). After the register reset and after both resets the write waits at
-       the slave from within the reset and is taken at the first edge the slave gives. After the
-       core reset alone it is taken at the edge at which the core leaves reset. Each write must
-       be taken within six cycles of the reset's end and each command must start four cycles
-       after its handshake, as one from an idle core. Each command runs once (no enable rises in
+       (strips 0, 5 and 7). The write must be taken at the edge at which the core leaves reset,
+       at the second ``clk_cfg`` edge after the register reset ends (the slave raises its readies
+       at the first), and four edges after both resets end, where it was offered before
+       ``cfg_clk`` stopped. Each command must start four cycles after its take, with the input
+       released in the cycle after the take and held from the second cycle after it (after both
+       resets, released from the cycle after the reset ends). Each runs once (no enable rises in
        the 100 cycles after its end and ``CONTROL`` reads 0) with ``BIST_DONE``, ``BIST_FAIL``
-       and its one fail bit, and ``BIST_PREVIOUS`` reads 0, since each command follows a core
-       reset (the core reset alone follows a command that left ``BIST_DONE`` and a fail bit
-       set). A frame is coded and checked after each. The register reset case comes first,
-       because the frame after a command is left open and only a core reset closes it.
+       and its one fail bit. ``BIST_PREVIOUS`` reads 0 after the core reset and after both
+       resets, and after the register reset it holds the outcome of the core reset's command
+       (0x0001_0002), which that reset leaves alone. A frame after a command stays open and only
+       a core reset closes it, so one frame is coded and checked after the register reset's
+       command, which follows the core reset's directly, and one after both resets.
 
 Functional ECO of release 1.3
 -----------------------------

@@ -1948,11 +1948,6 @@ module masthead_enc_tb;
 
   task automatic command_edge();
     int current;
-    if (macro_faults::reset_near) begin
-      if (command_running != '0)
-        fail($sformatf("core reset with macros %h in BIST", command_running));
-      return;
-    end
 
     // INPUT RELEASE
     if (s_axis_tready !== ready_watched) begin
@@ -1961,6 +1956,12 @@ module masthead_enc_tb;
       else
         ready_fall = cycle;
       ready_watched = s_axis_tready;
+    end
+
+    if (macro_faults::reset_near) begin
+      if (command_running != '0)
+        fail($sformatf("core reset with macros %h in BIST", command_running));
+      return;
     end
 
     // END OF A MACRO TEST
@@ -2273,12 +2274,13 @@ module masthead_enc_tb;
     command_watch = 0;
   endtask
 
-  // RUN: BIST_START REACHING THE CORE WITH BIST_DONE
-  // The second write is timed from the first command's BIST_DONE, so that its request reaches the
-  // core in that cycle with no start held. From an idle core the request is taken
-  // IDLE_START_CYCLES - DRAIN_TEST_CYCLES after the handshake.
-  localparam int IDLE_START_CYCLES = 4;        // write handshake to the first start pulse, from an idle core
-  localparam int DRAIN_TEST_CYCLES = 3;        // start taken to the first start pulse, from an idle core
+  // RUN: BIST_START ACCEPTED AT THE EDGE OF BIST_DONE
+  // The core takes a write in the cycle that begins at its handshake. To meet BIST_DONE with no
+  // start held, the second write is accepted at the clk_cfg edge that sets it. A command written
+  // from idle ends an odd number of cycles after its write, off the clk_cfg edges, so the first
+  // command is written during a core reset and starts from the edge at which the core leaves
+  // reset, which the run puts between two clk_cfg edges.
+  localparam int TAKE_TO_PULSE = 4;            // start taken to the first start pulse, no frame open, no beat offered
   localparam int AFTER_DONE_FIRST_FAULT = 3;   // state memory of strip 1, group 1
   localparam int AFTER_DONE_FIRST_READ = 2560;
   localparam int AFTER_DONE_SECOND_FAULT = 8;  // tile buffer of strip 4, group 3
@@ -2314,83 +2316,98 @@ module masthead_enc_tb;
       fail($sformatf("write taken at edge %0d, expected %0d", write_edge, handshake));
   endtask
 
+  task automatic ready_expect(input longint rise, input longint fall);
+    if (ready_rise != rise || ready_fall != fall)
+      fail($sformatf("input released from cycle %0d to %0d, expected %0d to %0d", ready_rise, ready_fall - 1, rise,
+                     fall - 1));
+  endtask
+
   task automatic run_bist_after_done();
     bit [31:0] status;
-    longint first_write;
-    longint handshake;
+    bit [31:0] first_previous;
+    longint leave;
     longint done;
     phase = "core reset before the first command";
     begin_command_watch(3 * BIST_COMMAND_CYCLES);
+    first_previous = previous_value(1'b1, 16'(1) << AFTER_DONE_FIRST_FAULT);
 
-    phase = "first command, from an idle core";
+    // The core leaves reset at the second edge that samples the pin high
+    phase = "first command, written during a core reset";
     arm_read_fault(AFTER_DONE_FIRST_FAULT, 2, AFTER_DONE_FIRST_READ);
     rearm_macro = AFTER_DONE_SECOND_FAULT;
     rearm_bit = 30;
     rearm_read = AFTER_DONE_SECOND_READ;
+    assert_core_reset();
+    wait_cycles(4);
     axil_write(CONTROL_ADDRESS, BIST_START);
     live.request_clear();
-    first_write = write_edge;
+    @(negedge clk_core);
+    if ((cycle - write_edge) % 2 != 0)
+      @(negedge clk_core);
+    release_core_reset();
+    leave = core_release_cycle + 2;
     while (commands == 0)
       @(posedge clk_core);
-    if (pulse_of(0) - first_write != IDLE_START_CYCLES)
-      fail($sformatf("first start pulse %0d cycles after the write, expected %0d", pulse_of(0) - first_write,
-                     IDLE_START_CYCLES));
+    if (pulse_of(0) != leave + TAKE_TO_PULSE)
+      fail($sformatf("first start pulse %0d cycles after the core left reset, expected %0d", pulse_of(0) - leave,
+                     TAKE_TO_PULSE));
+    ready_expect(leave + 1, leave + 2);
     done = done_of(0);
-    handshake = done - (IDLE_START_CYCLES - DRAIN_TEST_CYCLES);
-    if ((handshake - first_write) % 2 != 0)
-      fail($sformatf("no clk_cfg edge at %0d, from which a request reaches the core with BIST_DONE", handshake));
+    if ((done - write_edge) % 2 != 0)
+      fail($sformatf("BIST_DONE set at edge %0d, which is no clk_cfg edge", done));
 
-    phase = "BIST_START reaching the core with BIST_DONE";
-    write_at_edge(CONTROL_ADDRESS, BIST_START, handshake);
+    phase = "BIST_START accepted at the edge of BIST_DONE";
+    write_at_edge(CONTROL_ADDRESS, BIST_START, done);
     live.request_clear();
     while (commands < 2)
       @(posedge clk_core);
-    if (ready_rise != done + 1 || ready_fall != done + 2)
-      fail($sformatf("input released from cycle %0d to %0d, BIST_DONE in cycle %0d; expected cycle %0d only",
-                     ready_rise, ready_fall - 1, done, done + 1));
+    ready_expect(done + 1, done + 2);
     if (pulse_of(1) != done + HELD_START_CYCLES)
       fail($sformatf("second command started %0d cycles after BIST_DONE, expected %0d", pulse_of(1) - done,
                      HELD_START_CYCLES));
-    $display("INFO bist_after_done: first write at edge %0d, start pulse in cycle %0d, BIST_DONE in cycle %0d, second write at edge %0d, input released in cycle %0d only, second start pulse in cycle %0d",
-             first_write, pulse_of(0), done, handshake, ready_rise, pulse_of(1));
+    $display("INFO bist_after_done: core out of reset at edge %0d, first start pulse in cycle %0d, BIST_DONE at edge %0d, second write at edge %0d, input released in cycle %0d only, second start pulse in cycle %0d",
+             leave, pulse_of(0), done, write_edge, ready_rise, pulse_of(1));
     read_expect(STATUS_ADDRESS, BUSY | BIST_BUSY, ~(CLEAR_PENDING | BIST_FAIL));
     read_expect(BIST_RESULT_ADDRESS, 0);
-    read_expect(BIST_PREVIOUS_ADDRESS, previous_value(1'b1, 16'(1) << AFTER_DONE_FIRST_FAULT));
+    read_expect(BIST_PREVIOUS_ADDRESS, first_previous);
 
     phase = "end of the second command";
     poll_bist_done(status);
-    results_expect(16'(1) << AFTER_DONE_SECOND_FAULT, previous_value(1'b1, 16'(1) << AFTER_DONE_FIRST_FAULT));
+    results_expect(16'(1) << AFTER_DONE_SECOND_FAULT, first_previous);
     command_expect(0, AFTER_DONE_FIRST_FAULT);
     command_expect(1, AFTER_DONE_SECOND_FAULT);
     macro_faults::armed = '0;
-    if (commands != 2)
-      fail($sformatf("%0d commands ran, two were written", commands));
 
     phase = "frame after the BIST";
     short_frame_checked();
+    if (commands != 2)
+      fail($sformatf("%0d commands ran, two were written", commands));
     command_watch = 0;
   endtask
 
   // RUN: BIST_START RIGHT AFTER A RESET
-  // Each command is written in the first cycle after a reset ends and must start as one from an
-  // idle core, run once and leave the input free for a frame. That frame stays open, and only the
-  // register reset leaves it so, so that case comes first.
-  localparam int RESET_CFG_FAULT = 11;         // state memory of strip 5, group 2
+  // Each write is taken at the first edge that the interface allows after a reset ends, and its
+  // command must start as one from an idle core and run once. A frame after a command stays open,
+  // and only a core reset closes it, so the register reset follows the core reset's command
+  // directly and the frame after both comes once.
   localparam int RESET_CORE_FAULT = 1;         // state memory of strip 0, group 0
+  localparam int RESET_CFG_FAULT = 11;         // state memory of strip 5, group 2
   localparam int RESET_BOTH_FAULT = 15;        // state memory of strip 7, group 0
-  localparam int FIRST_WRITE_CYCLES = 6;       // reset end to the first handshake the slave can give, clk_cfg restart included
 
+  // A rise of 0 stands for a ready that was high before the take
   task automatic reset_command_end(input int command, input int fault, input bit [31:0] previous,
-                                   input longint reset_end);
+                                   input longint reset_end, input longint handshake, input longint rise);
     bit [31:0] status;
-    if (write_edge - reset_end > FIRST_WRITE_CYCLES)
-      fail($sformatf("write taken at edge %0d, %0d cycles after the reset ended", write_edge, write_edge - reset_end));
-    wait_cycles(IDLE_START_CYCLES + START_TO_ENABLE + 2);
+    if (write_edge != handshake)
+      fail($sformatf("write taken at edge %0d, the reset ended at edge %0d, expected edge %0d", write_edge, reset_end,
+                     handshake));
+    wait_cycles(TAKE_TO_PULSE + START_TO_ENABLE + 2);
     if (commands <= command)
       fail($sformatf("no BIST enable risen %0d cycles after the write at edge %0d", cycle - write_edge, write_edge));
-    if (pulse_of(command) - write_edge != IDLE_START_CYCLES)
+    if (pulse_of(command) != write_edge + TAKE_TO_PULSE)
       fail($sformatf("first start pulse %0d cycles after the write, expected %0d", pulse_of(command) - write_edge,
-                     IDLE_START_CYCLES));
+                     TAKE_TO_PULSE));
+    ready_expect(rise != 0 ? rise : ready_rise, write_edge + 2);
     poll_bist_done(status);
     wait_cycles(100);
     if (commands != command + 1 || command_running != '0)
@@ -2400,26 +2417,16 @@ module masthead_enc_tb;
     macro_faults::armed = '0;
     $display("INFO bist_after_resets: %s, reset ended at edge %0d, write at edge %0d, first start pulse in cycle %0d",
              phase, reset_end, write_edge, pulse_of(command));
-    short_frame_checked();
   endtask
 
   task automatic run_bist_after_resets();
     longint release_edge;
+    longint reset_end;
     phase = "core reset before the commands";
     begin_command_watch(3 * BIST_COMMAND_CYCLES + 3 * FRAME_CYCLE_BOUND);
+    axil_read(ID_ADDRESS, agent_result);
 
-    // The write waits at the slave from within the reset
-    phase = "register reset alone";
-    arm_read_fault(RESET_CFG_FAULT, 12, 1900);
-    assert_cfg_reset();
-    wait_cycles(6);
-    issue_write(CONTROL_ADDRESS, BIST_START);
-    release_cfg_reset();
-    wait_agent();
-    live.request_clear();
-    reset_command_end(0, RESET_CFG_FAULT, 0, cfg_release_cycle + 2);
-
-    // The handshake comes at the edge at which the core leaves reset, two edges after the pin
+    // The handshake is put at the edge at which the core leaves reset
     phase = "core reset alone";
     arm_read_fault(RESET_CORE_FAULT, 4, 700);
     assert_core_reset();
@@ -2433,27 +2440,44 @@ module masthead_enc_tb;
     release_core_reset();
     wait_agent();
     live.request_clear();
-    if (core_release_cycle != release_edge || write_edge != release_edge + 2)
-      fail($sformatf("write taken at edge %0d, the core reset released at edge %0d", write_edge,
-                     core_release_cycle + 2));
-    reset_command_end(1, RESET_CORE_FAULT, 0, core_release_cycle + 2);
+    if (core_release_cycle != release_edge)
+      fail($sformatf("core reset released at edge %0d, expected %0d", core_release_cycle, release_edge));
+    reset_command_end(0, RESET_CORE_FAULT, 0, core_release_cycle + 2, core_release_cycle + 2, core_release_cycle + 3);
 
+    // The slave raises its ready at the first clk_cfg edge after the reset ends and takes the write
+    // at the second. The core keeps the first command's outcome through this reset.
+    phase = "register reset alone";
+    arm_read_fault(RESET_CFG_FAULT, 12, 1900);
+    assert_cfg_reset();
+    wait_cycles(6);
+    issue_write(CONTROL_ADDRESS, BIST_START);
+    release_cfg_reset();
+    reset_end = cfg_release_cycle + 2;
+    wait_agent();
+    live.request_clear();
+    reset_command_end(1, RESET_CFG_FAULT, previous_value(1'b1, 16'(1) << RESET_CORE_FAULT), reset_end,
+                      reset_end + ((reset_end - read_edge) % 2 == 0 ? 4 : 3), 0);
+    short_frame_checked();
+
+    // The write is offered before clk_cfg stops, so that the slave sees it at its first edge
     phase = "both resets";
     arm_read_fault(RESET_BOTH_FAULT, 28, 100);
     both_resets_assert();
-    wait_cycles(12);
     issue_write(CONTROL_ADDRESS, BIST_START);
+    wait_cycles(12);
     @(posedge clk_core);
     #(period_ns * 0.4);
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     core_release_cycle = cycle;
     cfg_release_cycle = cycle;
+    reset_end = cycle + 2;
     wait_cycles(6);
     restart_cfg_rate_check();
     wait_agent();
     live.request_clear();
-    reset_command_end(2, RESET_BOTH_FAULT, 0, core_release_cycle + 2);
+    reset_command_end(2, RESET_BOTH_FAULT, 0, reset_end, reset_end + 4, reset_end + 1);
+    short_frame_checked();
     command_watch = 0;
   endtask
 
