@@ -138,9 +138,10 @@ command are known from the pins alone.
        wrong. ``BIST_PREVIOUS`` reads 0 once the first command has started. ``STATUS`` and
        ``BIST_PREVIOUS`` are then read back to back until the second command ends.
        ``BIST_PREVIOUS`` must read 0 up to the edge that sets the first command's
-       ``BIST_DONE`` and 0x0001_2000 from the second edge after it, and the held command must
-       start four cycles after that ``BIST_DONE``. At the end ``BIST_RESULT`` reads 0x0001 with
-       ``BIST_DONE`` and ``BIST_FAIL`` set, and ``BIST_PREVIOUS`` still 0x0001_2000. A start
+       ``BIST_DONE`` and 0x0001_2000 from the second edge after it. ``STATUS`` may show that
+       ``BIST_DONE`` in one read at most, and the held command must start four cycles after it.
+       At the end ``BIST_RESULT`` reads 0x0001 with ``BIST_DONE`` and ``BIST_FAIL`` set, and
+       ``BIST_PREVIOUS`` still 0x0001_2000. A start
        written in an open frame then copies 0x0001_0001, and a second start merged into it
        leaves that value. A core reset with that command pending clears ``BIST_PREVIOUS``,
        which reads 0 in and after the reset, and no BIST follows. A frame is then coded and

@@ -2080,6 +2080,7 @@ module masthead_enc_tb;
     bit [31:0] first_previous;
     bit [31:0] held_previous;
     int previous_reads;
+    int done_reads;
     int polls;
     phase = "core reset before the held pair";
     begin_command_watch(3 * BIST_COMMAND_CYCLES);
@@ -2107,10 +2108,13 @@ module masthead_enc_tb;
     // one that sets BIST_DONE, so only a read at that edge may find either value
     phase = "polling across the hand-over";
     previous_reads = 0;
+    done_reads = 0;
     polls = 0;
     status = BIST_PENDING;
     while (!(status & BIST_DONE) || (status & (BIST_PENDING | BIST_BUSY))) begin
       axil_read(STATUS_ADDRESS, status);
+      if ((status & BIST_DONE) && (status & (BIST_PENDING | BIST_BUSY)))
+        done_reads++;
       axil_read(BIST_PREVIOUS_ADDRESS, previous);
       polls++;
       if (previous == first_previous)
@@ -2123,6 +2127,8 @@ module masthead_enc_tb;
       fail($sformatf("%0d commands ran, two were written", commands));
     if (previous_reads == 0)
       fail("BIST_PREVIOUS never read the first command's result while the held one ran");
+    if (done_reads > 1)
+      fail($sformatf("the first command's BIST_DONE read as 1 %0d times", done_reads));
     if (pulse_of(1) != done_of(0) + HELD_START_CYCLES)
       fail($sformatf("held command started %0d cycles after BIST_DONE, expected %0d", pulse_of(1) - done_of(0),
                      HELD_START_CYCLES));
@@ -2130,8 +2136,8 @@ module masthead_enc_tb;
     command_expect(0, PAIR_FIRST_FAULT);
     command_expect(1, PAIR_HELD_FAULT);
     macro_faults::armed = '0;
-    $display("INFO bist_held_results: BIST_DONE of the first command in cycle %0d, held command from cycle %0d, BIST_PREVIOUS read %h in %0d of %0d polls",
-             done_of(0), pulse_of(1), first_previous, previous_reads, polls);
+    $display("INFO bist_held_results: BIST_DONE of the first command in cycle %0d, held command from cycle %0d, BIST_PREVIOUS read %h in %0d of %0d polls, BIST_DONE read %0d times before the end",
+             done_of(0), pulse_of(1), first_previous, previous_reads, polls, done_reads);
 
     // Once the first start has cleared BIST_DONE, a copy by the merged one would leave 0
     phase = "BIST_START merged into a pending one";
