@@ -172,7 +172,7 @@ LOCKSTEP_RTL ?= rtl
 LOCKSTEP_BENCH ?= $(LOCKSTEP_BENCH_DIR)
 LOCKSTEP_MUTANT ?=
 LOCKSTEP_EXACT ?=
-LOCKSTEP_BUILD := $(CHECK_BUILD)/lockstep
+LOCKSTEP_BUILD ?= $(CHECK_BUILD)/lockstep
 
 LOCKSTEP_BENCH_DIR := $(patsubst %/,%,$(sort $(dir $(BENCH_FILES))))
 LOCKSTEP_BENCH_INCLUDES := $(call design_field,d["bench"]["inc"])
@@ -186,11 +186,12 @@ LOCKSTEP_MUTANT_DIR := $(LOCKSTEP_BUILD)/mutant_$(LOCKSTEP_MUTANT_NAME)
 LOCKSTEP_DUT_RTL := $(if $(LOCKSTEP_MUTANT),$(LOCKSTEP_MUTANT_DIR)/rtl,$(LOCKSTEP_RTL))
 LOCKSTEP_LOGS := $(LOCKSTEP_BUILD)/runs$(if $(filter rtl,$(LOCKSTEP_RTL)),,_$(notdir $(abspath $(LOCKSTEP_RTL))))$(if $(filter $(LOCKSTEP_BENCH_DIR),$(LOCKSTEP_BENCH)),,_$(notdir $(abspath $(LOCKSTEP_BENCH))))$(if $(LOCKSTEP_MUTANT),_$(LOCKSTEP_MUTANT_NAME))$(if $(LOCKSTEP_EXACT),_exact)
 
-LOCKSTEP_JOBS := 3
-LOCKSTEP_THREADS := 4
+# Runs go side by side on one thread each, as many as THREADS allows.
+LOCKSTEP_JOBS = $(THREADS)
+LOCKSTEP_THREADS := 1
 LOCKSTEP_TIMEOUT_S := 1800
-LOCKSTEP_SIM = timeout $(LOCKSTEP_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(LOCKSTEP_THREADS) -nospecify \
-  -I$(LOCKSTEP_LOGS)/tb +period_ns=$(CORE_PERIOD) $(if $(LOCKSTEP_EXACT),+lockstep_exact) -v $(CELL_MODELS) \
+LOCKSTEP_SIM = timeout $(LOCKSTEP_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(LOCKSTEP_THREADS) \
+  --build-threads $(LOCKSTEP_THREADS) --cache $(LOCKSTEP_LOGS)/cache -nospecify -I$(LOCKSTEP_LOGS)/tb +period_ns=$(CORE_PERIOD) $(if $(LOCKSTEP_EXACT),+lockstep_exact) -v $(CELL_MODELS) \
   $(addprefix $(LOCKSTEP_LOGS)/tb/,$(notdir $(BENCH_FILES))) $(BENCH_MACRO_MODELS) \
   $(addprefix $(LOCKSTEP_LOGS)/rtl/,$(notdir $(RTL_FILES))) -f $(LOCKSTEP_LOGS)/reference/files.f \
   checks/lockstep/reference_macros.sv checks/lockstep/lockstep_check.sv checks/lockstep/read_gate_check.sv
