@@ -64,6 +64,8 @@ global_placement -density $place_density -timing_driven -routability_driven -inc
 # Clocks stay ideal until the tree is built.
 estimate_parasitics -placement
 repair_design
+source $flow_dir/tie_share.tcl
+share_ties $tie_share_bin $tie_share_loads
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -128,6 +128,9 @@ set synchronizer_pattern {*sync*}
 # PLACEMENT
 set place_density 0.62
 set port_buffer_cell sg13g2_buf_4
+# Tied pins of one kind within a square this wide share a tie cell, up to the fanout limit.
+set tie_share_bin 30.0
+set tie_share_loads 8
 
 # CLOCK TREE
 set trunk_cell sg13g2_buf_16
