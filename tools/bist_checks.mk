@@ -4,8 +4,10 @@
 # The bench's BIST command runs on the RTL or on the netlist that SCHEDULE_NETLIST names. Each
 # entry of BIST_RUNS is one simulation, its plusargs joined by commas. The mutants of
 # checks/mutants are each applied to a copy of rtl/, and every one of them must fail the runs
-# named on its "runs:" line. A mutant counts as caught only where the bench prints BENCH FAIL,
-# so a copy that does not build or a simulation that stops by itself is an error.
+# named on its "runs:" line. A mutant counts as caught only where the bench prints BENCH FAIL or
+# poppy reports a failed assertion ([ProcAssertFail], after which it runs on), so a copy that
+# does not build or a simulation that stops by itself is an error. A failed assertion also fails
+# an unmutated run, as in sign-off's bench.
 SCHEDULE_BUILD := $(CHECK_BUILD)/bist_runs
 SCHEDULE_NETLIST ?=
 BIST_RUNS := +test=bist_fault,+then=bist_schedule +test=bist_midframe,+then=bist_handover \
@@ -26,7 +28,7 @@ bist-runs:
 	@status=0; for run in $(BIST_RUNS); do \
 	  log=$(SCHEDULE_BUILD)/$(SCHEDULE_TAG)_$$(echo $$run | sed 's/+test=//; s/,+then=/+/g').log; \
 	  $(BIST_SIM) $(or $(SCHEDULE_NETLIST),$(RTL_FILES)) $$(echo $$run | tr , ' ') > $$log 2>&1 || true; \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then echo "PASS $$run"; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|\[ProcAssertFail\]' $$log; then echo "PASS $$run"; \
 	  else echo "FAIL $$run, log $$log"; grep -m 5 'FAIL\|rror' $$log || tail -n 5 $$log; status=1; fi; \
 	done; \
 	if [ $$status = 0 ]; then echo "BIST RUNS PASS $(or $(SCHEDULE_NETLIST),RTL)"; else echo "BIST RUNS FAIL"; fi; exit $$status
@@ -46,6 +48,8 @@ bist-mutants: bist-runs
 	    log=$$copy/$$(echo $$run | sed 's/+test=//; s/,+then=/+/g').log; \
 	    $(BIST_SIM) $(addprefix $$copy/,$(RTL_FILES)) $$(echo $$run | tr , ' ') > $$log 2>&1 || true; \
 	    if grep -q '^BENCH FAIL' $$log; then caught="$$run: $$(grep -m 1 '^BENCH FAIL' $$log)"; break; \
+	    elif grep -q '\[ProcAssertFail\]' $$log; then \
+	      caught="$$run: $$(grep -m 1 -A 1 '\[ProcAssertFail\]' $$log | tr -s ' \n' ' ')"; break; \
 	    elif grep -q '^BENCH PASS' $$log; then verdicts=$$((verdicts + 1)); \
 	    else echo "ERROR $$name: no verdict in $$log"; tail -n 5 $$log; status=1; fi; \
 	  done; \
