@@ -171,6 +171,7 @@ module masthead_enc_tb;
   longint    cfg_assert_cycle = 0;
   longint    cfg_release_cycle = -100;
   bit        cfg_rate_check = 1'b0;
+  bit        test_mode_near = 1'b0;
   realtime   last_cfg_edge = 0;
   bit        cfg_edge_seen = 1'b0;
   longint    last_cfg_edge_cycle = 0;
@@ -203,7 +204,7 @@ module masthead_enc_tb;
   // Inputs change and outputs are read at the falling edge, half a cycle from every design edge.
   // A handshake seen here takes place at the next rising edge.
   always @(negedge clk_core) begin
-    macro_faults::reset_near = !rst_core_n || cycle - core_release_cycle <= 4;
+    macro_faults::reset_near = !rst_core_n || test_mode_near || cycle - core_release_cycle <= 4;
     if (cycle > watchdog_cycles)
       fail($sformatf("watchdog after %0d cycles, %0d words still expected", watchdog_cycles, live.pending_words()));
     if (checks_on)
@@ -597,6 +598,21 @@ module masthead_enc_tb;
     wait_cycles(4);
   endtask
 
+  // Test mode closes every macro enable at once and opens the cfg_clk gate, so the probes and the
+  // cfg_clk rate check rest until a core reset has ended the broken command. The wrappers'
+  // assertions must hold in these cycles.
+  task automatic pulse_test_mode_then_core_reset(input int hold);
+    cfg_rate_check = 0;
+    test_mode_near = 1;
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    repeat (hold) @(negedge clk_core);
+    test_mode = 1'b0;
+    pulse_core_reset(10);
+    test_mode_near = 0;
+    restart_cfg_rate_check();
+  endtask
+
   task automatic restart_cfg_rate_check();
     cfg_edge_seen = 0;
     last_cfg_edge_cycle = cycle;
@@ -962,7 +978,7 @@ module masthead_enc_tb;
     while (!(status & BIST_BUSY))
       axil_read(STATUS_ADDRESS, status);
     wait_cycles(500);
-    pulse_core_reset(10);
+    pulse_test_mode_then_core_reset(3);
     wait_cycles(10);
     read_expect(STATUS_ADDRESS, 0);
     read_expect(BIST_RESULT_ADDRESS, 0);
