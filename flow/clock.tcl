@@ -92,10 +92,10 @@ set west_x [expr {($core_x0 + [lindex $pair_x0 0]) / 2.0}]
 set tap_west [add_buffer clk_tap_west $tap_cell $west_x $centre_y]
 set delay_west [add_buffer clk_delay_west $clock_delay_cell $west_x [expr {$centre_y - $row_height}]]
 set regs_west [add_buffer clk_regs_west $tap_cell $west_x [expr {$centre_y - 2 * $row_height}]]
-# The clk_cfg gate has a feed buffer from the delay cell, which brings its registers near the
-# mean latency of the clk_core registers. With the trees' slew bound the tree under the gate
-# is faster, and a second feed buffer clocked them 0.25 ns late.
-set cfg_feed [add_buffer clk_cfg_feed_0 $tap_cell $west_x [expr {$centre_y - 3 * $row_height}]]
+# The clk_cfg gate has a feed of two buffers from the delay cell, which brings its registers
+# near the mean latency of the clk_core registers.
+set cfg_feed_first [add_buffer clk_cfg_feed_0 $tap_cell $west_x [expr {$centre_y - 3 * $row_height}]]
+set cfg_feed [add_buffer clk_cfg_feed_1 $tap_cell $west_x [expr {$centre_y - 4 * $row_height}]]
 
 set taps {}
 set regs {}
@@ -216,7 +216,8 @@ drive $centre [list $branch_west $branch_east]
 drive $branch_west [list $tap_west [lindex $taps 0] [lindex $taps 1]]
 drive $branch_east [list [lindex $taps 2] [lindex $taps 3]]
 drive $tap_west [list $delay_west]
-drive $delay_west [list $regs_west $cfg_feed]
+drive $delay_west [list $regs_west $cfg_feed_first]
+drive $cfg_feed_first [list $cfg_feed]
 for {set pair 0} {$pair < $pair_count} {incr pair} {
   drive [lindex $taps $pair] [list [lindex $regs $pair] [lindex $macro_south $pair] [lindex $macro_north $pair]]
 }
@@ -268,12 +269,10 @@ puts "clock: trees on [llength $gated_nets] gated nets and [llength $register_ne
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated_nets \
   -sink_clustering_size $cluster_size \
-  -max_skew $tree_max_skew \
-  -max_slew $tree_max_slew
+  -max_skew $tree_max_skew
 clock_tree_synthesis -clk_nets $register_nets \
   -sink_clustering_size $cluster_size \
-  -max_skew $tree_max_skew \
-  -max_slew $tree_max_slew
+  -max_skew $tree_max_skew
 set_propagated_clock [all_clocks]
 
 # FANOUT AT THE TAPS
@@ -324,7 +323,7 @@ repair_reset_bypass
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design
+repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -63,7 +63,7 @@ global_placement -density $place_density -timing_driven -routability_driven -inc
 # PLACED REPAIR
 # Clocks stay ideal until the tree is built.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 source $flow_dir/tie_share.tcl
 share_ties $tie_share_bin $tie_share_loads
 detailed_placement

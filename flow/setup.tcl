@@ -138,10 +138,6 @@ set tap_cell sg13g2_buf_8
 set clock_delay_cell sg13g2_dlygate4sd3_1
 set cluster_size 8
 set tree_max_skew 0.15
-# Without a bound the trees take the library's slew limit at the leaves, and tap 3's tree
-# came out 0.35 ns later than its neighbours, which the worst merger path paid for. A 0.12 ns
-# bound gives shallower, smaller trees.
-set tree_max_slew 0.12
 # A gated branch's registers lie within this much of the free registers of their tap, by
 # mean latency, and the clk_cfg registers within it of the clk_core registers.
 set gated_branch_bound_slow 0.125
