@@ -325,11 +325,13 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_design -case_ports
 detailed_placement
+check_spares "design repair"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 split_wide_nets $register_nets
+check_spares "timing repair"
 check_placement
 
 save_stage clock

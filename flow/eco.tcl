@@ -39,6 +39,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits > 0} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
   detailed_placement
+  check_spares "routed repair"
   global_route -end_incremental
   detailed_route -output_drc $build_dir/eco_drc.rpt \
     -bottom_routing_layer $signal_layer_min \
@@ -53,6 +54,7 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits > 0} {
       -bottom_routing_layer $signal_layer_min \
       -top_routing_layer $signal_layer_max \
       -verbose 1
+    check_spares "antenna repair"
   }
   extract_for_timing eco_after
   puts "eco: after"

@@ -8,6 +8,9 @@ set_dont_use $dont_use_cells
 global_placement -density $place_density -skip_io
 source $flow_dir/pins.tcl
 
+# SPARE CELLS
+place_spares
+
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl
 global_connect
@@ -59,6 +62,7 @@ global_connect
 
 # PLACEMENT
 global_placement -density $place_density -timing_driven -routability_driven -incremental
+check_spares "incremental placement"
 
 # PLACED REPAIR
 # Clocks stay ideal until the tree is built.
@@ -67,9 +71,11 @@ repair_design -case_ports
 source $flow_dir/tie_share.tcl
 share_ties $tie_share_bin $tie_share_loads
 detailed_placement
+check_spares "design repair"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+check_spares "timing repair"
 check_placement
 check_power_grid -net VDD
 check_power_grid -net VSS

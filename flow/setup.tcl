@@ -132,6 +132,26 @@ set port_buffer_cell sg13g2_buf_4
 set tie_share_bin 30.0
 set tie_share_loads 8
 
+# SPARE CELLS
+# One of each kind in every group, for a fix in metal alone. The flop is the scan twin that
+# the netlist's flops take, and the clock gate's clock pin is tied low.
+set spare_masters {
+  sg13g2_inv_2 sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_a21oi_2 sg13g2_mux2_2 sg13g2_xor2_1
+  sg13g2_buf_2 sg13g2_buf_8 sg13g2_sdfrbpq_1 sg13g2_slgcp_1
+}
+set spare_flop_master sg13g2_sdfrbpq_1
+set spare_gate_master sg13g2_slgcp_1
+set spare_clock_port clk_core
+set spare_tie_fanout 8
+# Every placed cell lies within this Manhattan distance of a group centre. The groups are
+# chosen on sample points, which lie up to 17.6 um from a cell centre, hence the margin.
+set spare_reach 300.0
+set spare_reach_margin 18.0
+set spare_point_rows 4
+set spare_point_step 20.0
+set spare_place_rows 5
+set spare_place_step 40.0
+
 # CLOCK TREE
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_8
@@ -173,6 +193,8 @@ set eco_setup_margin 0.10
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # COMMON STEPS
+source $flow_dir/spares.tcl
+
 proc read_libraries {} {
   foreach lef [concat [list $::tech_lef $::cell_lef] $::macro_lefs] {
     read_lef $lef
