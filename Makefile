@@ -171,6 +171,19 @@ picture: $(PICTURE_DEF)
 check-floorplan: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) $(PNR) flow/check_floorplan.tcl
 
+# The floorplan check must fail on a copy of the DEF without spare group 0, for the cells
+# that this leaves too far from a group.
+SPARE_BAD_GROUP ?= 0
+SPARE_BAD_DEF := $(FLOW_BUILD)/spares_bad.def
+.PHONY: check-floorplan-spares-bad
+check-floorplan-spares-bad: $(CHECK_DEF)
+	python3 flow/drop_spare_group.py --def $(CHECK_DEF) --group $(SPARE_BAD_GROUP) --output $(SPARE_BAD_DEF)
+	@if CHECK_DEF=$(SPARE_BAD_DEF) $(PNR) flow/check_floorplan.tcl > $(SPARE_BAD_DEF:.def=.log) 2>&1; then \
+	  echo "FAIL the floorplan check passed $(SPARE_BAD_DEF)"; exit 1; fi
+	@grep '^FAIL' $(SPARE_BAD_DEF:.def=.log)
+	@grep -q '^FAIL .* farther than .* from a complete spare group' $(SPARE_BAD_DEF:.def=.log) \
+	  || { echo "FAIL the check did not find the cells far from a spare group"; exit 1; }
+
 # CONTINUOUS INTEGRATION
 # The flow runs through placement; the equivalence checker then proves the placed netlist
 # equal to the RTL, and the early sign-off holds the placed DEF's constraints to the limits.

@@ -16,6 +16,7 @@ set fanout_limit 8
 set centre_share 0.1
 set position_tolerance 1.0
 set signal_port_bits 218
+set spare_distance_limit 300.0
 # First floorplan, drawn for a 4,200 um core. Its x positions scale with the core width.
 set plan_width 4200.0
 set plan_tile_buffer_x0 173.6
@@ -454,11 +455,125 @@ check {$enable_inverted == 0} "$enable_inverted scan flops see scan_en inverted"
 check {$enable_sinks == $flop_count} "scan_en reaches $enable_sinks of $flop_count scan flops"
 check {$enable_fanout <= $fanout_limit} "a scan_en tree net has $enable_fanout loads, over $fanout_limit"
 
+# SPARE CELLS
+# Groups are found by name (spare_<group>_<kind>). Each must hold every spare master once and
+# the tie cells of its inputs, lie FIXED inside the core and out of the keep-outs, and every
+# placed cell must lie within the limit of a complete group's centre, Manhattan.
+check {abs($spare_reach - $spare_distance_limit) < 0.001} "flow spare reach is $spare_reach, not $spare_distance_limit"
+set spare_groups [dict create]
+set spare_area 0.0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group]} {
+    continue
+  }
+  dict lappend spare_groups $group $inst
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+}
+set group_count [dict size $spare_groups]
+check {$group_count > 0} "the layout has no spare group"
+set numbers [lsort -integer [dict keys $spare_groups]]
+check {$group_count == 0 || [lindex $numbers end] == $group_count - 1} \
+  "spare groups are not numbered 0 to [expr {$group_count - 1}] without a gap"
+set complete {}
+dict for {group insts} $spare_groups {
+  set masters [lmap inst $insts {[$inst getMaster] getName}]
+  set whole 1
+  foreach master $spare_masters {
+    set count [llength [lsearch -all -exact $masters $master]]
+    if {$count != 1} {
+      check 0 "spare group $group holds $count $master"
+      set whole 0
+    }
+  }
+  foreach tie {sg13g2_tielo sg13g2_tiehi} {
+    check {$tie in $masters} "spare group $group has no $tie"
+  }
+  set x0 1e9
+  set y0 1e9
+  set x1 -1e9
+  set y1 -1e9
+  foreach inst $insts {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+    set x0 [expr {min($x0, $bx0)}]
+    set y0 [expr {min($y0, $by0)}]
+    set x1 [expr {max($x1, $bx1)}]
+    set y1 [expr {max($y1, $by1)}]
+    check {[$inst getPlacementStatus] eq "FIRM"} "spare $name is [$inst getPlacementStatus], not FIXED"
+    check {$bx0 >= $core_x0 && $by0 >= $core_y0 && $bx1 <= $core_x1 && $by1 <= $core_y1} "spare $name lies outside the core"
+    foreach keepout $keepouts {
+      lassign $keepout macro kx0 ky0 kx1 ky1
+      check {!($bx0 < $kx1 - 0.001 && $bx1 > $kx0 + 0.001 && $by0 < $ky1 - 0.001 && $by1 > $ky0 + 0.001)} \
+        "spare $name lies in the keep-out of $macro"
+    }
+
+    # Inputs: tied in the group, but the flop's clock, scan enable and scan data.
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin [$mterm getName]
+      set net [$iterm getNet]
+      if {$master eq $spare_flop_master && $pin in {CLK SCE SCD}} {
+        check {$net ne "NULL"} "spare flop $name has $pin open"
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "" : [$net getFirstOutput]}]
+      set tie [expr {$driver in {"" NULL} ? "" : [[[$driver getInst] getMaster] getName]}]
+      check {$tie in {sg13g2_tielo sg13g2_tiehi} && [string match spare_${group}_* [[$driver getInst] getName]]} \
+        "spare $name $pin is not tied in its group"
+      if {$master eq $spare_flop_master && $pin eq "RESET_B"} {
+        check {$tie eq "sg13g2_tiehi"} "spare flop $name has its reset tied active"
+      }
+      if {$master eq $spare_gate_master && $pin eq "CLK"} {
+        check {$tie eq "sg13g2_tielo"} "spare clock gate $name has its clock not tied low"
+      }
+    }
+  }
+  if {$whole} {
+    lappend complete [list $group [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  }
+}
+
+set worst 0.0
+set worst_cell ""
+set far 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  set nearest 1e9
+  foreach item $complete {
+    lassign $item group gx gy
+    set nearest [expr {min($nearest, abs($gx - $x) + abs($gy - $y))}]
+  }
+  if {$nearest > $spare_distance_limit} {
+    incr far
+    if {$far <= 10} {
+      puts [format "cell %s at %.1f %.1f um is %.1f um from the nearest spare group" [$inst getName] $x $y $nearest]
+    }
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_cell [$inst getName]
+  }
+}
+check {$far == 0} [format "%d cells lie farther than %.0f um from a complete spare group" $far $spare_distance_limit]
+
 # RESULT
 puts [format "core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%, %d cells" \
   $core_width $core_height [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $utilization $cell_count]
 puts [format "area: cells %.2f um2, macros %.2f um2, core %.2f um2, %d routed nets" \
   $cell_area $macro_area [expr {$core_width * $core_height}] $routed_nets]
+puts [format "spares: %d groups, %d complete, %.2f um2, utilization without them %.2f%%, worst distance %.1f um (%s)" \
+  $group_count [llength $complete] $spare_area [expr {$utilization - 100.0 * $spare_area / ($core_width * $core_height)}] \
+  $worst $worst_cell]
 if {[llength $chain_lengths]} {
   puts "scan: $chained flops in [llength $chain_lengths] chains of [tcl::mathfunc::min {*}$chain_lengths]\
     to [tcl::mathfunc::max {*}$chain_lengths], scan_en fanout at most $enable_fanout"
