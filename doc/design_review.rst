@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before design work, by reviewers who
-had no part in it. Each finding below has a failing case that was worked through the plan.
-The plan was then fixed, and each fix has a test or run that covers it. The results of those
-tests and runs are listed after the tables.
+The plan has been read against the requirements twelve times, twice before design work and
+then for each release. Each finding below has a failing case that was worked through the plan.
+The plan was then fixed, and each row names the test, run or check that covers its fix, or
+says that none does. The results of the rows up to release 1.3 are listed after the tables,
+and later rows name their runs in the table.
 
 First review
 ------------
@@ -576,25 +577,43 @@ changed plan (its Memory BIST section).
    * - W3
      - A sender that cuts every frame with ``tuser`` keeps a pending BIST from starting.
      - medium
-     - No change in this ECO: release 1.2's rule, a start waits for a frame that ends or a
-       gap in the stream. Listed in the README.
-     - none
+     - Fixed in release 1.4. While a start is pending, from the cycle after the sequencer
+       takes it until ``BIST_DONE``, a cut ends the frame for the hold. The cutting beat is
+       taken and held, the cut frame is closed by the rules of malformed input and the BIST
+       runs. In the cycle after ``BIST_DONE`` the beat is written as the first beat of a new
+       frame (specification, Memory BIST, and interface, Requests that meet). See M1.
+     - bench ``bist_cut_frames`` (after ``malformed``), which fails on the RTL without the
+       rule; the distributor's assertions ``drained_input_is_empty`` and
+       ``held_beat_waits``; mutant ``cut_beat_dropped_at_hold``
    * - W4
      - A start whose request reaches the core in the cycle after ``BIST_DONE`` also moves,
        and a start after a core reset seemed to.
      - medium
-     - The plan names the cycle, not the held start: any start taken there comes two cycles
-       later. After a reset ``hold_stop`` and ``input_stopped`` are 0, so that start keeps
-       its cycle.
-     - the plan's reading of the RTL only; no run takes a start in the cycle after a
-       ``BIST_DONE`` with its request unheld, or in the first cycles after a reset
+     - Release 1.4 keeps release 1.3.1's cycles, and the interface now states them. The core
+       takes a start in the cycle that begins at the ``clk_cfg`` edge that accepts it. One
+       accepted at the edge that sets ``BIST_DONE``, with none held, is taken in that cycle
+       like a held start. One accepted during a core reset, or at the edge at which the core
+       leaves it, is taken in the core's first cycle out of reset. Either way the first start
+       pulse comes four cycles after the take with no beat offered (interface, Memory BIST
+       and Requests that meet).
+     - bench ``bist_after_done`` (after ``core_reset``) and ``bist_after_resets`` (after
+       ``both_resets``); mutants ``start_after_done_taken_late`` and
+       ``start_after_core_reset_held_back``; ``make check-lockstep`` against release 1.3.1,
+       in lockstep throughout both runs (commit ab0b35e)
    * - W5
      - The registers' outcomes around a held command and resets are not all given in the
        plan, and a held start leaves the first command's ``BIST_DONE`` set for one cycle.
      - medium
-     - No change: ``interface.rst`` gives the outcomes of release 1.2, which this ECO keeps.
-       Listed in the README.
-     - ``registers`` and ``bist_schedule``
+     - Release 1.4 adds the read-only register ``BIST_PREVIOUS`` at 0x020. Every start taken
+       from idle copies ``BIST_DONE`` and ``BIST_RESULT`` into it in the cycle that clears
+       them, a merged start copies nothing, and a core reset clears it. The first command of a
+       held pair is read from ``BIST_PREVIOUS`` and the second from ``BIST_RESULT``. The
+       interface gives the outcomes of a held command and of a start after each reset
+       (Registers, Requests that meet).
+     - bench ``bist_held_results`` (after ``registers``), which fails on release 1.3.1's RTL
+       and allows one ``STATUS`` read of the first ``BIST_DONE`` at most, and
+       ``bist_after_resets``; the sequencer's assertions ``previous_copied_at_idle_take`` and
+       ``previous_held_otherwise``; mutant ``previous_copied_at_merged_start``
    * - W6
      - The four-cycle hand-over holds only with no beat offered, and its reference event was
        unclear.
@@ -618,6 +637,109 @@ changed plan (its Memory BIST section).
      - low
      - The plan excepts a core reset, after which the macros' contents are undefined.
      - none
+
+Review of the base-layer spin (release 1.4)
+-------------------------------------------
+
+Release 1.4 lays the block out again from RTL, with the released BIST ECO in the RTL and the
+bench. The spin also fixes W3, W4 and W5 above, blocks the SRAM enables in test mode, times
+both resets through the test bypass in capture with reset tests in the scan simulation, and
+places spare cells for later metal-only changes. The plan for this work was read against the
+requirements, and M1 to M5 are the cases that the reading found. Each was worked through the
+plan on paper, and none was simulated in the review itself. Each was answered in the design.
+Where the covering item is not yet in the repository, the row
+says what will cover it and marks it pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A pending BIST cannot stop the input ahead of a cutting beat. Every port is registered
+       and the ready is decided a cycle ahead, so the distributor sees a cut only on a beat
+       that it has already taken. The next beat then lands in the skid buffer, the drain test
+       (head and skid buffer empty) never passes, and the BIST waits for the new frame, which
+       is W3 again. Holding the ready low to inspect each beat would halve the input rate
+       while a start is pending.
+     - high
+     - The cutting beat is taken and held at the head, and the ready falls in the next cycle.
+       The drain test and the distributor's assertion ``drained_input_is_empty`` allow exactly
+       that held beat and nothing else. The beat is written in the cycle after ``BIST_DONE``
+       as the first beat of the new frame, and up to the cut the input keeps one beat per
+       cycle (specification, Memory BIST).
+     - bench ``bist_cut_frames`` (after ``malformed``), which fails on the RTL without the
+       rule; the assertions ``drained_input_is_empty`` and ``held_beat_waits``; mutant
+       ``cut_beat_dropped_at_hold``; ``make check-lockstep`` against release 1.3.1, every
+       port equal up to the cut (commit ab0b35e)
+   * - M2
+     - Hundreds of spare cells do not fit. The ECO'd layout of release 1.3.1 fills 54.89% of
+       the core, about 5,100 um2 under the floorplan check's 55% ceiling, and a group with one
+       cell of each kind takes about 180 um2. The 300 um distance rule needs only a few tens
+       of groups.
+     - high
+     - The groups are as many as the distance rule needs, and their area is checked against
+       the spin's own placed headroom, not release 1.3.1's. Count, area and utilization are
+       given with and without the spares. Every area figure is read from the placed and
+       repaired layout, with tie cells shared, and none is computed from the cell list.
+     - ``make check-floorplan``, whose spare section holds every placed cell within 300 um
+       of a complete group, counts the spares under the 55% ceiling and prints the groups,
+       their area and the utilization without them, and fails on a copy without group 0
+       (``make check-floorplan-spares-bad``, commit 9af570e); tie cells shared in placement
+       (commit 351c305). Pending: these figures on the spin's routed layout, in its run
+       record
+   * - M3
+     - Spare flops kept out of the chains would fail the scan checks, which hold every scan
+       flop in a chain and on ``scan_en``, and a spare flop used later would be a functional
+       flop outside full scan. ``dont_touch`` on a spare flop stops the clock tree builder
+       from connecting it.
+     - high
+     - The spare flop is the netlist's scan flop. It is placed before scan stitching, joins
+       a chain with its data input tied off and is clocked from a ``clk_core`` leaf. Only
+       the spare gates and their tie cells are ``dont_touch``. After each repair step every
+       spare is checked for its master, place and ties.
+     - the flow's spare check after each repair in placement, the clock stage and the routed
+       ECO stage (commit 9aa5bec); ``make check-floorplan``, whose scan section holds every
+       scan flop on ``scan_en`` and whose spare section holds each spare flop's clock, scan
+       enable and scan data connected and every other spare input tied in its group (commit
+       9af570e); ``make check-scan``, which puts flops with a tied-off clear in no reset
+       domain. Pending: both checks on the spin's routed layout with the spares
+   * - M4
+     - A reset check that pulses a reset pin and then takes a capture edge fails on a correct
+       design. In capture ``test_mode`` holds the ``clk_cfg`` gate open, so one capture edge
+       clocks both domains and loads the other domain's flops from their functional inputs.
+     - medium
+     - The scan simulation loads every chain, stops the clock, pulses one pin low for a tester
+       period and shifts the chains out, so the reset is the only event. Exactly the flops of
+       that pin's domain must come out cleared, and every other flop must keep its bit
+       (specification, Scan).
+     - ``make check-scan``, a reset test for each pin, which fails on netlists whose bypass
+       select is tied to 0 (commit 150aeea)
+   * - M5
+     - Blocking the SRAM enables on ``scan_en`` leaves capture open. The last shift edge can
+       set a strip's ``bist_en`` scan flop with a BIST access in the next cycle, against the
+       rule of two quiet cycles that the bench's SRAM probe checks, and a read issued at the
+       capture edge is never observed.
+     - high
+     - The SRAM wrappers block every chip select, write enable, BIST enable and BIST access at
+       the macro pins on ``test_mode``, which is static through shift and capture. The
+       specification states what scan then cannot observe (the macros' inputs and the read
+       path), what the memory BIST covers of it, and that the functional address, data and
+       enable pins are left to a functional test (specification, Scan).
+     - the wrappers' assertions ``no_macro_enable_in_test_mode``, which the test-mode pulse of
+       bench ``registers`` exercises; mutant ``state_memory_bist_enable_unblocked``, caught
+       in ``registers+bist_held_results``; ``make check-scan``, which counts every macro
+       enable in each shift and capture cycle and fails with 204,221 on the placed netlist
+       without the block (commit 150aeea)
+
+Review of the changed plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Findings follow.
 
 Results
 -------
