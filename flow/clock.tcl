@@ -323,7 +323,7 @@ repair_reset_bypass
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design -case_ports
+repair_design_all
 detailed_placement
 check_spares "design repair"
 estimate_parasitics -placement

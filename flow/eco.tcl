@@ -30,7 +30,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits > 0} {
   global_route -start_incremental
   if {$limits > 0} {
-    repair_design -case_ports
+    repair_design_all
   }
   if {$setup < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin

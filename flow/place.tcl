@@ -67,7 +67,7 @@ check_spares "incremental placement"
 # PLACED REPAIR
 # Clocks stay ideal until the tree is built.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all
 source $flow_dir/tie_share.tcl
 share_ties $tie_share_bin $tie_share_loads
 detailed_placement

@@ -152,6 +152,9 @@ set spare_point_step 20.0
 set spare_place_rows 5
 set spare_place_step 40.0
 
+# Ports held by case analysis in func whose nets the repairs still buffer.
+set repair_free_ports {test_mode}
+
 # CLOCK TREE
 set trunk_cell sg13g2_buf_16
 set tap_cell sg13g2_buf_8
@@ -254,6 +257,17 @@ proc extract_for_timing {name} {
   extract_parasitics -ext_model_file $::rc_rules
   write_spef $::build_dir/$name.spef
   read_spef $::build_dir/$name.spef
+}
+
+# DESIGN REPAIR
+# test_mode is held by case analysis in every mode, so the repairs take its nets for constants
+# and leave them unbuffered, though it reaches every SRAM wrapper; sign-off checks their slew
+# all the same. The repair runs with it free, and the case analysis is put back after.
+proc repair_design_all {} {
+  set held [get_ports $::repair_free_ports]
+  unset_case_analysis $held
+  repair_design -case_ports
+  set_case_analysis 0 $held
 }
 
 proc set_wire_parasitics {} {
