@@ -361,19 +361,20 @@ into the sequencer's state in the same cycle and set the worst setup path of tha
 (+0.077 ns at slow, strip 6).
 
 We chose the registered form because it keeps every other BIST start in release 1.2's cycle,
-and the lockstep against release 1.2 holds the two designs identical up to the first BIST start.
+and release 1.3's lockstep against release 1.2 held the two designs identical up to the first
+BIST start.
 A start taken after a core reset or from idle finds ``hold_stop`` and ``input_stopped`` at 0, as
 release 1.2 did. Only the start taken in D moves, by two cycles, and the input hold between the
 two commands grows by those two cycles. A command's length from its first start pulse to
 ``BIST_DONE``, the group timing and the hold of a command not taken in D do not change. The
-bench's schedule run expects the new hand-over cycles. The lockstep compares each command's
-length from the rise of ``BIST_BUSY`` to ``BIST_DONE`` with release 1.2's plus the stated
-15,393 cycles, and both ends of a command taken in D move together.
+bench's schedule run expects the new hand-over cycles. That lockstep compared each command's
+length from the rise of ``BIST_BUSY`` to ``BIST_DONE`` with release 1.2's plus 15,393 cycles,
+and both ends of a command taken in D moved together. Release 1.3.1 shipped this hand-over.
 
-Up to release 1.3.1 a frame started by a cutting ``tuser`` was taken and completed before the
-BIST, like any frame, so a sender that cut every frame kept a pending BIST waiting for good.
-From release 1.4 a cut counts as a frame boundary while a start is pending, that is from the
-cycle after the sequencer takes it until ``BIST_DONE``. The ready is a flop, so the distributor
+A frame started by a cutting ``tuser`` and completed before the BIST, like any other frame,
+would let a sender that cuts every frame keep a pending BIST waiting for good. A cut therefore
+counts as a frame boundary while a start is pending, that is from the cycle after the sequencer
+takes it until ``BIST_DONE``. The ready is a flop, so the distributor
 sees a cut only on a beat that it has already taken. That beat is held: the ready falls in the
 next cycle and no later beat is taken. The cut frame is closed by the rules of malformed input
 (the band in progress committed with what was written, every later band committed empty, one
@@ -383,19 +384,19 @@ input allow for that one beat and nothing else. In D + 1, the cycle after ``BIST
 it is written as line 0, beat 0 of a new frame, which ``FRAME_COUNT`` counts then and which
 takes the BIST's restart of the statistics. The ready rises in D + 1 too, and the input takes
 the rest of that frame at one beat per cycle. A start held during that BIST waits for the end of this
-frame, as at any hand-over. With no start pending, cuts are handled as before and the input
-keeps one beat per cycle. Every other case keeps release 1.3.1's cycles.
+frame, as at any hand-over. With no start pending, a cut follows the rules of malformed input
+and the input keeps one beat per cycle.
 
 A start held during a BIST clears ``BIST_DONE`` and ``BIST_RESULT`` in D, the only cycle in
 which the first command's outcome is set. The register port samples at half the ``clk_core``
-rate and can miss that cycle altogether, so up to release 1.3.1 software could lose the first
-command's fail bits. Release 1.4 keeps the held start and its hand-over cycles, which the bench's
-hand-over run checks, and adds the read-only register ``BIST_PREVIOUS`` (``interface.rst``,
-Registers). Every start that the sequencer takes from idle copies ``BIST_DONE`` and
+rate and can miss that cycle altogether, so software could lose the first command's fail bits.
+The held start keeps its hand-over cycles, which the bench's hand-over run checks, and the
+read-only register ``BIST_PREVIOUS`` (Masthead-ENC interface, Registers) keeps that outcome.
+Every start that the sequencer takes from idle copies ``BIST_DONE`` and
 ``BIST_RESULT`` into it in the cycle in which it clears them. A start merged into one taken in
 the drain copies nothing, and a core reset clears the register. Software that writes two
 commands reads the first one's outcome from ``BIST_PREVIOUS`` and the second one's from
-``BIST_RESULT``. No other register, bit or cycle changes.
+``BIST_RESULT``.
 
 An engine takes 5,130 cycles from its start pulse to its done flag: one to take the start, two
 before the BIST enable rises, two after it, 5,120 March operations, three to check the last read
@@ -444,34 +445,14 @@ Modes
      - ``test_mode`` 1, ``scan_en`` 1, both resets 1
    * - ``capture``
      - ``clk_core`` 50 ns, ``clk_cfg`` equal to it
-     - ``test_mode`` 1, both resets 1
+     - ``test_mode`` 1
 
 In capture ``scan_en`` is 0 and timed as an input at 40% of the tester's clock, like every
-other port. The clock gates then open on their functional enables, the ``clk_cfg`` gate is
-held open by ``test_mode``, and ``test_mode`` routes the reset pins past the synchronizers to
-the clears. The tester holds both resets released in capture, as in shift, so they are held
-by case analysis there. Timing them through the bypass would add removal checks from the pins
-whose repair sits on the functional reset tree, and cost the core reset's recovery in func,
-which keeps +0.5 ns at 6.25 ns. Capture patterns therefore never exercise the clears. The
-layout's hold repairs keep capture beside func as a second mode.
+other port. The clock gates then open on their functional enables and the ``clk_cfg`` gate is
+held open by ``test_mode``. The layout's hold repairs keep capture beside func as a second mode.
 
-No macro sees an enable in shift or capture. The SRAM wrappers AND every chip select, write
-enable, BIST enable and BIST access at the macro pins with the inverse of ``test_mode``, which is
-static through both. Up to release 1.3.1 these pins followed scan flops directly, so a shift wrote
-the macros at random and could start BIST accesses, and a capture could write or read them.
-Blocking on ``scan_en`` would have left capture open, because the last shift edge can set a
-strip's ``bist_en`` flop with a BIST access in the next cycle, and a read issued at the capture
-edge is never observed. In ``func`` and ``bist`` ``test_mode`` is 0 and every enable is as in
-release 1.3.1. Each wrapper asserts that no enable reaches its macro while ``test_mode`` is 1.
-
-Scan therefore observes neither the macros' inputs, whose cones end at the pins, nor the read
-path from the macros' outputs to the read data registers, which capture only the macros' unchanged
-output. The memory BIST covers both for the BIST port groups. Each engine drives the BIST address,
-data and enable pins from its own scan-tested flops, writes and reads every word of both macros
-with each bit at 0 and at 1, and checks every read through the same read data registers and
-output pins as a functional read. The functional address, data and enable pins, which the BIST
-enable deselects inside the macro, are covered by neither. Only a functional test, a frame whose
-coded output is compared, reaches them.
+Scan
+----
 
 Every flop but the macros' is a scan flop, in 16 chains stitched by location after
 placement. Each chain takes one of 16 bands of the core from south to north, runs east along
@@ -482,6 +463,70 @@ between two gated branches needs a hold cell for the derate on their unshared cl
 A chain stays in one clock domain or has a lockup latch where it changes, and no chain ends
 on a synchronizer's first stage. Every clock gate takes ``scan_en`` on its test enable, and
 the ``clk_cfg`` gate takes ``test_mode``.
+
+Memories in test mode
+~~~~~~~~~~~~~~~~~~~~~
+
+No macro sees an enable in shift or capture. The SRAM wrappers AND every chip select, write
+enable, BIST enable and BIST access at the macro pins with the inverse of ``test_mode``, which
+is static through both modes. Without the block these pins follow scan flops, so a shift would
+write the macros at random and could start BIST accesses, and a capture could write or read
+them. Blocking on ``scan_en`` would leave capture open, because the last shift edge can set a
+strip's ``bist_en`` flop with a BIST access in the next cycle, and a read issued at the capture
+edge is never observed. Each wrapper asserts that no enable reaches its macro while
+``test_mode`` is 1.
+
+Scan therefore observes neither the macros' inputs, whose cones end at the pins, nor the read
+path from the macros' outputs to the read data registers, which capture only the macros' unchanged
+output. The memory BIST covers both for the BIST port groups. Each engine drives the BIST address,
+data and enable pins from its own scan-tested flops, writes and reads every word of both macros
+with each bit at 0 and at 1, and checks every read through the same read data registers and
+output pins as a functional read. The functional address, data and enable pins, which the BIST
+enable deselects inside the macro, are covered by neither. Only a functional test, a frame whose
+coded output is compared, reaches them.
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+``test_mode`` routes each reset pin past its synchronizer to the clears of its domain, through a
+multiplexer in ``clock_reset``. In shift the tester holds both pins released, and they are held
+at 1 by case analysis. In capture both pins are timed through the bypass as test inputs at 40%
+of the tester's clock, with recovery and removal at every clear that they reach. Removal is
+repaired with delay cells on the bypass leg in front of the multiplexer, which func never
+passes. A cell on the reset tree behind the multiplexer would delay the synchronized reset as
+well and cost the recovery of ``rst_core_n`` in func.
+
+The scan simulation tests each pin on its own. It shifts a pattern into every chain, stops the
+clock, pulses the pin low for one tester period and shifts the chains out. Exactly the flops of
+that pin's domain must come out cleared, and every other flop, those of the other domain and
+those with a tied-off clear, must keep its bit. The clock is held low through the pulse because
+``test_mode`` holds the ``clk_cfg`` gate open, so a capture edge would load both domains and
+hide which clears acted.
+
+Changes from release 1.3.1
+--------------------------
+
+Release 1.4 differs from release 1.3.1 (tag ``v1.3.1`` with its ECO patches) in these points.
+Every port in every cycle and every register word is otherwise as in release 1.3.1.
+
+- ``BIST_PREVIOUS``. A read at byte address 0x020 returns the outcome kept by the last start
+  taken from idle (Memory BIST). Release 1.3.1 decodes no register there and returns 0.
+- A cut with a BIST start pending. A ``tuser`` beat taken in an open frame, from the cycle after
+  the sequencer takes a start until ``BIST_DONE``, ends that frame for the hold, and the beat is
+  written after ``BIST_DONE`` as the first beat of the next frame (Memory BIST). Release 1.3.1
+  takes it as a new frame and completes that frame before the BIST. From the edge that takes
+  the beat, the stream ports, the registers and the BIST follow the new rule. The output words
+  of the cut frame and of every frame before it are those of release 1.3.1, in the same order
+  in each strip.
+- Memories in test mode. Every SRAM chip select, write enable, BIST enable and BIST access is
+  0 at the macro pins while ``test_mode`` is 1 (Scan). With ``test_mode`` at 0 every enable is
+  as in release 1.3.1.
+- Resets in capture. Both reset pins are timed through the test bypass (Scan). This changes
+  the constraints and the layout, not the RTL.
+
+The cycles in which the core takes a BIST start, at ``BIST_DONE`` and after each reset, are
+those of release 1.3.1. The interface now states them (Masthead-ENC interface, Requests that
+meet).
 
 Units
 -----
