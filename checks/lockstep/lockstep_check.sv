@@ -207,9 +207,9 @@ module lockstep_check #(
 
   // STATED CHANGE: BIST_PREVIOUS
   // Release 1.4 adds the read-only register BIST_PREVIOUS at word 0x020, where release 1.3.1
-  // decodes no register and returns 0 (plan.rst, section Memory BIST). The read data of a read
-  // taken at that word is held to exactly that until the next read is taken or the
-  // configuration reset clears it: 0 from the copy, a known value from the design.
+  // decodes no register and returns 0. The read data of a read taken at that word is held to
+  // exactly that until the next read is taken or the configuration reset clears it: 0 from the
+  // copy, a known value from the design.
   bit previous_read = 1'b0;
   int previous_reads = 0;
 
@@ -235,10 +235,10 @@ module lockstep_check #(
   // Where a tuser beat cuts an open frame while a BIST start is pending (the sequencer's hold, from
   // the cycle after it takes the start until BIST_DONE), release 1.4 closes the cut frame, runs
   // the BIST and writes the held beat after BIST_DONE, where release 1.3.1 takes it as a new
-  // frame and keeps the BIST waiting (plan.rst, section Memory BIST). From the edge that takes
-  // that beat only the output words that precede it are compared, each strip in order, together
-  // with the ports that do not depend on the core. The copy's stream input then goes idle, so
-  // every word it sends still belongs to the cut frame or one before it.
+  // frame and keeps the BIST waiting. From the edge that takes that beat only the output words
+  // that precede it are compared, each strip in order, together with the ports that do not
+  // depend on the core. The copy's stream input then goes idle, so every word it sends still
+  // belongs to the cut frame or one before it.
   bit          cut_coming = 1'b0;            // the copy takes such a beat at the coming edge
   longint      cut_cycle = 0;
   bit          cut_words = 1'b0;             // words after the cut still compared
