@@ -21,7 +21,7 @@ PLACE_INPUTS := $(FLOW_BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/p
   flow/scan_stitch.tcl flow/spares.tcl $(sort $(wildcard constraints/*.sdc))
 CLOCK_INPUTS := $(FLOW_BUILD)/place.def flow/setup.tcl flow/clock.tcl flow/reset_bypass.tcl $(sort $(wildcard constraints/*.sdc))
 ROUTE_INPUTS := $(FLOW_BUILD)/clock.def flow/setup.tcl flow/route.tcl $(sort $(wildcard constraints/*.sdc))
-ECO_INPUTS := $(FLOW_BUILD)/route.def flow/setup.tcl flow/eco.tcl $(sort $(wildcard constraints/*.sdc))
+ECO_INPUTS := $(FLOW_BUILD)/route.def flow/setup.tcl flow/eco.tcl flow/clock_branches.tcl flow/macro_clock.tcl $(sort $(wildcard constraints/*.sdc))
 FINISH_INPUTS := $(FLOW_BUILD)/eco.def flow/setup.tcl flow/finish.tcl flow/gds_merge.py
 
 .PHONY: synth floorplan place cts clock-report route eco finish handoff picture check-floorplan FORCE
@@ -78,11 +78,11 @@ $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/place.def $(FLOW_BUILD)/place.v &: $(FLOW_
 $(FLOW_BUILD)/clock.odb $(FLOW_BUILD)/clock.def &: $(FLOW_BUILD)/clock.sha256
 	$(call stage,clock)
 
-$(FLOW_BUILD)/clock_tree.rpt: $(FLOW_BUILD)/clock.def flow/clock_report.tcl flow/macro_clock.tcl
+$(FLOW_BUILD)/clock_tree.rpt: $(FLOW_BUILD)/clock.def flow/clock_report.tcl flow/clock_branches.tcl flow/macro_clock.tcl
 	REPORT_STAGE=clock REPORT_FILE=$@.new $(PNR) flow/clock_report.tcl
 	mv $@.new $@
 
-$(FLOW_BUILD)/final_clock_tree.rpt: $(FLOW_BUILD)/final.def flow/clock_report.tcl flow/macro_clock.tcl
+$(FLOW_BUILD)/final_clock_tree.rpt: $(FLOW_BUILD)/final.def flow/clock_report.tcl flow/clock_branches.tcl flow/macro_clock.tcl
 	REPORT_STAGE=final REPORT_FILE=$@.new $(PNR) flow/clock_report.tcl
 	mv $@.new $@
 

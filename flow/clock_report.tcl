@@ -1,5 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/macro_clock.tcl
+source $flow_dir/clock_branches.tcl
 
 # INPUTS
 set stage $::env(REPORT_STAGE)
@@ -21,64 +22,6 @@ if {[[ord::get_db_block] designIsRouted]} {
 }
 set block [ord::get_db_block]
 set corners {slow fast}
-
-# Latency of the rising edge at a pin, midway between early and late.
-proc rise_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-  foreach line [split $text "\n"] {
-    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
-      return [expr {($early + $late) / 2.0}]
-    }
-  }
-  error "no rising arrival at [get_full_name $pin] in the $corner corner"
-}
-
-# The clock input of the cell that drives a clock pin's net, or "" at the top of the tree.
-proc clock_input_above {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return ""
-  }
-  set next ""
-  foreach name {A CLK} {
-    set input [[$driver getInst] findITerm $name]
-    if {$input ne "NULL"} {
-      set next $input
-    }
-  }
-  return $next
-}
-
-# The tap whose register net a clock pin hangs from, found by walking up the drivers.
-proc tap_of {iterm} {
-  for {set depth 0} {$depth < 40 && $iterm ne ""} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return none
-    }
-    if {[regexp {^clk_regs_(\S+)_out$} [$net getName] -> tap]} {
-      return $tap
-    }
-    if {[regexp {^clk_cfg_feed_[0-9]+_out$} [$net getName]]} {
-      return cfg
-    }
-    set iterm [clock_input_above $iterm]
-  }
-  return none
-}
-
-proc summary {values} {
-  if {[llength $values] == 0} {
-    error "summary of an empty list"
-  }
-  set sorted [lsort -real $values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  return [list [lindex $sorted 0] $mean [lindex $sorted end]]
-}
 
 set out [open $report_file w]
 puts $out "Clock tree of $stage, $parasitics parasitics, rising edge, latency midway between early and late"
@@ -126,25 +69,6 @@ puts $out ""
 # GATED BRANCHES
 # Each clock gate's registers against the free registers of the same tap, and the clk_cfg
 # registers against every clk_core register, by their mean latency.
-proc gate_of {iterm} {
-  for {set depth 0} {$depth < 40 && $iterm ne ""} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
-      return ""
-    }
-    set inst [[$net getFirstOutput] getInst]
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-      return [$inst getName]
-    }
-    set iterm [clock_input_above $iterm]
-  }
-  return ""
-}
-
-proc mean_of {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 set branch_bound [dict create slow $gated_branch_bound_slow fast $gated_branch_bound_fast]
 set gated [dict create]
 set free [dict create]

@@ -1,4 +1,6 @@
 source [file dirname [info script]]/setup.tcl
+source $flow_dir/macro_clock.tcl
+source $flow_dir/clock_branches.tcl
 read_corner_stage route
 read_repair_constraints
 set_wire_parasitics
@@ -24,11 +26,24 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+# GATED BRANCHES
+# Routed latencies judge the gated branches against their bound, which the clock stage's
+# placement estimates foretell poorly: a branch that came out a few picoseconds over at the
+# fast corner moved by up to 50 ps between the two.
+set branch_nets [repair_gated_branches {slow fast} $gated_branch_margin 0]
+
 # INCREMENTAL REPAIR
 # Each repair runs only where routed timing has lost its margin, so that the round touches as
 # few routed nets as it can.
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits > 0} {
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits > 0 || [llength $branch_nets] > 0} {
   global_route -start_incremental
+  if {[llength $branch_nets] > 0} {
+    foreach net [repair_gated_branches {slow fast} $gated_branch_margin] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   if {$limits > 0} {
     repair_design_all
   }

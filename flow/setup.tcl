@@ -165,6 +165,8 @@ set tree_max_skew 0.15
 # mean latency, and the clk_cfg registers within it of the clk_core registers.
 set gated_branch_bound_slow 0.125
 set gated_branch_bound_fast 0.06
+# The routed repair moves a gated branch that lies within this much of its bound.
+set gated_branch_margin 0.005
 # Taps sit this far south of the lower tile buffer of their pair, clear of its pin channel.
 set tap_clearance 20.0
 set macro_buffer_clearance 8.0
