@@ -144,13 +144,14 @@ set spare_gate_master sg13g2_slgcp_1
 set spare_clock_port clk_core
 set spare_tie_fanout 8
 # Every placed cell lies within this Manhattan distance of a group centre. The groups are
-# chosen on sample points, which lie up to 17.6 um from a cell centre, hence the margin.
+# chosen on points of every row at most 20 um apart, so a cell centre lies up to 10 um from
+# the nearest point, hence the margin.
 set spare_reach 300.0
-set spare_reach_margin 18.0
-set spare_point_rows 4
+set spare_reach_margin 10.0
+set spare_point_rows 1
 set spare_point_step 20.0
-set spare_place_rows 5
-set spare_place_step 40.0
+set spare_place_rows 2
+set spare_place_step 10.0
 
 # Ports held by case analysis in func whose nets the repairs still buffer.
 set repair_free_ports {test_mode}
