@@ -12,6 +12,10 @@ both netlists (synthesized and final), and measures coverage and mutants with th
 Runs
 ----
 
+The design file lists twelve simulations. Eight of them chain a second run after the first
+(``+then=NAME``), so the bench has 20 runs in all. A chained run begins with a core reset and
+does not depend on the run before it.
+
 .. list-table::
    :header-rows: 1
 
@@ -31,9 +35,15 @@ Runs
      - a register reset during a read and during the stream
    * - ``registers``
      - every register and command, the requests that meet, and core resets while a BIST is
-       pending and while it runs
+       pending and while it runs. Just before the second of these, test mode is raised for
+       three cycles, and the memory wrappers' assertions must find no macro enable at the pins
+       there. The macro probes and the ``cfg_clk`` rate check rest from that pulse until the
+       reset has ended, because test mode stops the command and opens the ``cfg_clk`` gate
    * - ``bist_midframe``
      - a BIST start in mid-frame, the input hold, and the frame after the BIST
+   * - ``bist_handover`` (after ``bist_midframe``)
+     - a ``BIST_START`` held across ``BIST_DONE``: the frame whose first beat is taken in the
+       cycle after ``BIST_DONE`` is completed, and the held command follows its drain
    * - ``clear_midframe``
      - a statistics clear in mid-frame and ``CLEAR_FRAME``
    * - ``malformed``
@@ -44,15 +54,18 @@ Runs
      - both resets together, released in either order
    * - ``bist_fault``
      - three BISTs with failing macros, described below
-   * - ``bist_held_results``
+   * - ``bist_schedule`` (after ``bist_fault``)
+     - the order, spacing and overlap of the four groups at the macro pins, a register reset
+       and a held start during a command, and a core reset between two groups
+   * - ``bist_held_results`` (after ``registers``)
      - the outcomes of a held pair of BIST commands in ``BIST_PREVIOUS`` and ``BIST_RESULT``,
        described below with the other BIST runs of release 1.4
-   * - ``bist_cut_frames``
+   * - ``bist_cut_frames`` (after ``malformed``)
      - a BIST start among frames that each cut the one before, described below
-   * - ``bist_after_done``
+   * - ``bist_after_done`` (after ``core_reset``)
      - a BIST start whose request reaches the core in the cycle in which ``BIST_DONE`` is
        first 1, with no start held, described below
-   * - ``bist_after_resets``
+   * - ``bist_after_resets`` (after ``both_resets``)
      - a BIST start written in the first cycle after each kind of reset, described below
 
 Memory BIST with failing macros
@@ -139,7 +152,8 @@ command are known from the pins alone.
        ``BIST_PREVIOUS`` are then read back to back until the second command ends.
        ``BIST_PREVIOUS`` must read 0 up to the edge that sets the first command's
        ``BIST_DONE`` and 0x0001_2000 from the second edge after it. ``STATUS`` may show that
-       ``BIST_DONE`` in one read at most, and the held command must start four cycles after it.
+       ``BIST_DONE`` in one read at most (the interface allows one ``clk_cfg`` edge), and the
+       held command must start four cycles after it.
        At the end ``BIST_RESULT`` reads 0x0001 with ``BIST_DONE`` and ``BIST_FAIL`` set, and
        ``BIST_PREVIOUS`` still 0x0001_2000. A start
        written in an open frame then copies 0x0001_0001, and a second start merged into it
@@ -188,6 +202,140 @@ command are known from the pins alone.
        (0x0001_0002), which that reset leaves alone. A frame after a command stays open and only
        a core reset closes it, so one frame is coded and checked after the register reset's
        command, which follows the core reset's directly, and one after both resets.
+
+The limit on ``BIST_DONE`` reads in ``bist_held_results`` was seen to fail on a copy of the RTL
+in which a start taken from idle leaves ``BIST_DONE`` set. Run alone on that copy,
+``bist_held_results`` stopped with ``the first command's BIST_DONE read as 1 1283 times``.
+
+BIST mutants
+------------
+
+Each mutant in ``checks/mutants`` changes one line of the RTL, says in its ``runs:`` header
+which simulations must catch it, and is applied to a copy of ``rtl/`` by ``make bist-mutants``.
+The target first runs the six simulations that hold BIST runs on the unmutated RTL, and each
+must pass. A mutant is caught where a named simulation prints ``BENCH FAIL`` or the simulator
+reports a failed assertion. The simulator runs on to ``BENCH PASS`` after a failed assertion,
+so the target reads its log for one. Sign-off's bench fails a run on a failed assertion too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - caught by, first failure
+   * - ``all_groups_at_once``
+     - all four groups start together
+     - ``bist_fault+bist_schedule``: group 1 started while macros 0003 were in BIST
+   * - ``cut_beat_dropped_at_hold``
+     - the cutting beat held for a pending BIST is dropped
+     - ``malformed+bist_cut_frames``: word mismatch in strip 5 after the BIST
+   * - ``drain_held_across_release``
+     - the drain test reads the input stopped without the stop register
+     - ``bist_fault+bist_schedule``: command 3 started 2 cycles after ``BIST_DONE`` of
+       command 2, expected 4
+   * - ``previous_copied_at_merged_start``
+     - a start merged in the drain also copies ``BIST_DONE`` and ``BIST_RESULT``
+     - ``registers+bist_held_results``: ``BIST_PREVIOUS`` reads 0, expected 0x0001_0001
+   * - ``stale_done_flags``
+     - a group ends on done flags left by the command before
+     - ``bist_fault+bist_schedule``: ``BIST_RESULT`` reads 0x03C0, expected 0
+   * - ``start_after_core_reset_held_back``
+     - the core's BIST acknowledge leaves reset at 1
+     - ``both_resets+bist_after_resets``: first start pulse 6 cycles after the write,
+       expected 4
+   * - ``start_after_done_taken_late``
+     - a start is taken once its request has been up for a cycle
+     - ``core_reset+bist_after_done``: first start pulse 5 cycles after the core left reset,
+       expected 4
+   * - ``state_memory_bist_enable_unblocked``
+     - the state memory's BIST enable is not blocked in test mode
+     - ``registers+bist_held_results``: the state memory wrappers' test-mode assertion fails
+       in strips 0 and 7 during the test-mode pulse
+
+All eight were caught in ``build/bench_bist`` (``make bist-mutants THREADS=2
+SCHEDULE_BUILD=build/bench_bist``, commit b2287ac), after the six simulations had passed on the
+RTL. Before the test-mode pulse no run raised test mode, so no run could catch the last
+mutant.
+
+Bench time
+----------
+
+Sign-off's bench simulates with Verilator and adds up the wall times of the twelve
+simulations. Release 1.3.1 took 49 s against sign-off's guidance of 40 s. With the four chained
+runs of release 1.4 the bench now takes 64 s in ``bench_rtl`` (commit ea9a5d3, machine load
+about 7 on 15 cores) and 76 s in ``bench_rtl_b`` (commit b2287ac, load about 22). The simulated
+time does not depend on the load: 963,000 cycles of 6.25 ns in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - simulation
+     - cycles
+     - ``bench_rtl``, s
+     - ``bench_rtl_b``, s
+   * - ``vectors``
+     - 221,730
+     - 12.5
+     - 19.7
+   * - ``bist_midframe+bist_handover``
+     - 132,236
+     - 8.3
+     - 10.4
+   * - ``bist_fault+bist_schedule``
+     - 132,070
+     - 10.0
+     - 9.9
+   * - ``registers+bist_held_results``
+     - 90,194
+     - 5.1
+     - 7.0
+   * - ``malformed+bist_cut_frames``
+     - 75,476
+     - 4.3
+     - 7.2
+   * - ``both_resets+bist_after_resets``
+     - 71,655
+     - 5.5
+     - 6.2
+   * - ``workload``
+     - 66,464
+     - 5.1
+     - 6.6
+   * - ``backpressure``
+     - 52,814
+     - 4.5
+     - 3.8
+   * - ``core_reset+bist_after_done``
+     - 51,980
+     - 3.8
+     - 4.2
+   * - ``clear_midframe``
+     - 28,552
+     - 1.8
+     - 2.5
+   * - ``dense``
+     - 24,904
+     - 2.1
+     - 1.8
+   * - ``cfg_reset``
+     - 15,192
+     - 1.2
+     - 1.7
+
+The bench could not be brought under 40 s without dropping a check, so the bench time stays
+open. Most of the time is spent in BIST commands, whose length the design fixes at 20,525
+cycles from the first start pulse to ``BIST_DONE``. The runs complete 18 of them, each to check
+that command's outcome (three in ``bist_fault``, three in ``bist_schedule``, one in
+``bist_midframe``, two in ``bist_handover``, one in ``registers``, the held pair of
+``bist_held_results``, one in ``bist_cut_frames``, two in ``bist_after_done`` and three in
+``bist_after_resets``), which is 369,450 cycles. We counted the rises of ``BIST_DONE`` in each
+simulation with a scratch copy of the bench, which is not kept. The wait in ``registers`` after
+a core reset in a running command (21,393 cycles) must outlast the rest of that command, or a
+command that outlived the reset would not be seen. At the 13,200 cycles per second of
+``bench_rtl``'s BIST runs this is 30 s. ``vectors`` plays the five cases of the Python model
+(199,230 beats, 12.5 s) and ``workload`` two full frames of 32,768 beats, the frame-time figure
+and the power activity (5.1 s). Together these come to 47 s. The bench's other fixed waits are
+500 cycles or shorter.
 
 Functional ECO of release 1.3
 -----------------------------
@@ -292,8 +440,8 @@ netlists are not compared.
 Results
 -------
 
-The figures come from the release run ``release_1_2``, with the locked bench, at the 6.25 ns
-period of the 160 MHz grade.
+The figures of release 1.4 come from sign-off runs on the RTL and bench of commit b2287ac, at the
+6.25 ns period of the 160 MHz grade, each with two cores (``-j 2``).
 
 .. list-table::
    :header-rows: 1
@@ -301,20 +449,46 @@ period of the 160 MHz grade.
    * - check
      - result
      - run
-   * - bench, 12 runs on the RTL
-     - pass
-     - ``release_1_2``
-   * - gate-level simulation, 12 runs on each netlist from three random starts and all ones
-     - pass
-     - ``release_1_2``
+   * - bench, 12 simulations (20 runs) on the RTL
+     - pass, 76 s in all (over the guidance of 40 s, see Bench time)
+     - ``bench_rtl_b``
    * - coverage
-     - 99.48% of lines, 98.52% of branches
-     - ``release_1_2``
+     - 99.48% of lines (1,152 of 1,158), 98.90% of branches (539 of 545)
+     - ``bench_coverage_b``
    * - mutants
-     - 27 of 30, and 20 of 20 in control logic. Two survivors are those of release 1.0.1
-       (``runs/bist_fault.rst``). The third holds a read data gate open and changes no word;
-       the read gate checker of ``make check-lockstep`` fails on it
-     - ``release_1_2``, ``lockstep_read_gate_mutant``
-   * - lockstep with release 1.1, 12 runs, with the read gate checker
-     - pass
-     - ``release_1_2``
+     - 27 of 30, and 20 of 20 in control logic; three more proved equivalent and five set
+       aside by sign-off's rule (idle RAM pins and scan mode), all redrawn
+     - ``bench_mutants_b``
+   * - BIST mutants of ``checks/mutants``
+     - 8 of 8 caught, the six BIST simulations pass on the RTL
+     - ``build/bench_bist``
+
+Release 1.3.1 reached 27 of 30 and 20 of 20, with 99.48% of lines and 98.52% of branches, so
+this release is at the same mutant figures and above them in branches. Every line and branch
+that the runs leave out is in ``coverage/uncovered.txt`` of ``bench_coverage_b``: the default
+arms of the BIST sequencer, the state table and the strip engine, one arm of the engine's
+start and two of the coder's packer.
+
+The three survivors are those of earlier releases, at new line numbers. None is caught by a
+run, and we keep them as survivors with these arguments, since no stimulus within the
+interface makes them change an output.
+
+- ``zero_run_scanner.sv:409`` (strip 6) inverts ``previous_zrl`` in the choice between
+  contexts 3 and 4 of the ZRL flag. The two contexts start from the same state, serve only that
+  flag, and are saved to and restored from the strip's own state memory by the same coder, so
+  the swap is a renaming. Only a memory that returned other data than was written would show it.
+- ``tile_buffer_ram.sv:87`` (strip 3) holds ``read_issued`` at 1, so the read data register of
+  the tile buffer loads in every cycle. The kit's model changes the read port's output only at
+  an access of that port, and every access is followed by a load in both designs, so an extra
+  load takes the value that the register already holds. The proof cannot
+  show this because it cuts the macro out. The read gate checker of
+  ``make check-lockstep`` fails on it (run ``lockstep_read_gate_mutant`` of release 1.2).
+- ``tile_coder.sv:697`` (strip 3) leaves ``read_pending`` out of the reset. The register keeps
+  clocking in a reset with the memory enable at 0, so a reset of two or more edges clears it,
+  and the interface asks for three.
+
+``make check-lockstep`` was run for ``registers+bist_held_results`` alone, the simulation
+that now raises test mode, and passed in lockstep throughout its 90,236 cycles
+(``build/bench_lockstep``, commit b2287ac). Not run for this release here: gate-level
+simulation of the bench on either netlist, ``check-lockstep`` for the other eleven simulations
+and a full sign-off run.
