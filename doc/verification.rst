@@ -386,7 +386,7 @@ changes. The ECO is then verified as follows.
      - the schedule run fails on both mutants of ``eco/mutants``
      - ``make signoff``
    * - ``make check-lockstep``
-     - the patched RTL against the RTL of release 1.2, below
+     - the patched RTL against the RTL of release 1.2
      - ``make signoff``
    * - sign-off ``equiv``
      - the ECO'd final netlist proved equal to the patched synthesis (``files.synth``)
@@ -408,34 +408,182 @@ the RTL behind it. Sign-off's ``frozen`` and ``goals`` hold the rest of the layo
 release 1.2 database, within the entries that ``make check-eco-config`` keeps equal to the ECO
 stage's change list. The power runs measure each BIST group on its own (``checks/README.rst``).
 
-Lockstep with release 1.2
--------------------------
+Lockstep with release 1.3.1
+---------------------------
 
-The ECO must change the BIST's duration and nothing else. ``make check-lockstep`` runs each run
-of ``eco/design.json`` on the patched RTL and bench, with the RTL of release 1.2 (commit
-0aaaabc, its modules renamed) beside it on the same inputs. Up to the first BIST start every
-output and every register word readable on AXI4-Lite must agree at each edge of ``clk_core``,
-and an X on one side only is a difference. Release 1.2 then ends its BIST earlier, and it would
-take the beat that the testbench holds for the patched design again in every cycle. It is
-therefore given each beat that the patched design has taken, once, at its own pace. From then on
-each strip's output words must agree in order, and the register words at each rise of
-``BIST_DONE`` and at the end of the run. Each BIST command must take exactly 15,393 cycles more,
-and ``STALL_COUNT`` must be larger by the input stalls of those cycles, which is 15,393 where a
-beat waits throughout. The macros of the release copy apply the testbench's read faults by read
-number themselves.
+Release 1.4 may differ from release 1.3.1 only where the specification lists a change
+(Masthead-ENC specification, Changes from release 1.3.1). ``make check-lockstep`` runs each of the
+12 simulations of ``design.json`` on ``rtl/`` with the RTL of release 1.3.1 beside it in the same
+simulation. That RTL is the one of tag ``v1.3.1`` (commit 3eed8c9) with the patches of its
+``eco/`` folder applied and every module renamed (``checks/lockstep/reference.py``). Both copies
+take the same inputs, and the release copy's macros apply the bench's armed read faults by read
+number themselves. A quarter period after each edge of ``clk_core`` every output port and every
+register word readable on AXI4-Lite must agree, and an X on one side only is a difference. The
+same runs bind the read gate checker into every memory wrapper of ``rtl/``, which fails a run in
+which a read data gate opens in any cycle but the one after a read at the macro pins.
 
-All 12 runs passed with the schedule run as first written, and the check failed with the extra
-duration set to 15,394 and on the stall counter and read gate mutants. The schedule run now also
-writes ``BIST_START`` while a command runs. That start is still held at the patched design's
-``BIST_DONE``, where release 1.2 had ended the command before the write and taken the start at
-once, so the check leaves out the held start's bits there and the fail bits of the command that
-follows it, which the schedule run checks itself against the armed fault. The ``bist_handover``
-run is left out and the rest of its entry (``bist_midframe``) runs alone, because release 1.2
-fails it: its BIST starts with the frame's first beat taken, and the check stopped at a
-differing output word. The bench alone holds the patched RTL to the interface there. Output
-timing after a BIST, the order of the groups
-(which the schedule run checks), state that reaches no output or register, test mode and the
-netlists are not compared.
+Each listed change is applied as below, and no other difference passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what the check compares there
+   * - ``BIST_PREVIOUS``
+     - the read data of a read taken at word 0x020, until the next read or a register reset,
+       must be 0 from the release copy and known from ``rtl/``
+   * - a cut with a BIST start pending
+     - from the edge at which the release copy takes a ``tuser`` beat in an open frame while its
+       sequencer holds a start, each strip's output words in order until the release copy has
+       sent all of its own, and ``cfg_clk``, the AXI4-Lite handshakes and responses and
+       ``scan_out`` to the end of the run. The release copy's stream input is idle from that
+       edge, so every later word of it belongs to the cut frame or an earlier one
+   * - memories in test mode
+     - everything, with no exception. The ``registers`` run raises ``test_mode`` for three
+       cycles in a running BIST, just before the core reset that cancels it, and no port or
+       register word differs
+   * - resets in capture
+     - everything, since the RTL does not change
+
+The cycles in which the core takes a BIST start at ``BIST_DONE`` and after each reset have no
+exception either, so ``core_reset+bist_after_done`` and ``both_resets+bist_after_resets`` must
+agree in every cycle apart from their ``BIST_PREVIOUS`` reads. ``LOCKSTEP_EXACT=1`` applies none
+of the changes.
+
+We ran the check with ``THREADS=2`` on the RTL of commit 796f726, first at commit ab0b35e with
+the bench of commit ea9a5d3 (3 min 54 s), and last at commit 50439c4 with the bench of commit
+b2287ac, which adds the test-mode pulse (4 min 24 s, run folder ``build/lockstep_main/runs``,
+whose ``sources.sha256`` names the files). All 12 runs passed both times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - compared
+   * - ``workload``
+     - 66,462
+     - every cycle
+   * - ``dense``
+     - 24,682
+     - every cycle
+   * - ``backpressure``
+     - 48,480
+     - every cycle
+   * - ``core_reset+bist_after_done``
+     - 51,808
+     - every cycle, 2 ``BIST_PREVIOUS`` reads
+   * - ``cfg_reset``
+     - 14,992
+     - every cycle
+   * - ``registers+bist_held_results``
+     - 90,234 (90,236 with the test-mode pulse)
+     - every cycle, 2,575 ``BIST_PREVIOUS`` reads
+   * - ``bist_midframe+bist_handover``
+     - 132,078
+     - every cycle
+   * - ``bist_fault+bist_schedule``
+     - 131,998
+     - every cycle
+   * - ``clear_midframe``
+     - 28,154
+     - every cycle
+   * - ``malformed+bist_cut_frames``
+     - 75,164
+     - every cycle up to the cut in cycle 47,491, then 285 output words in order (654 later
+       words of ``rtl/`` not compared)
+   * - ``vectors``
+     - 221,730
+     - every cycle
+   * - ``both_resets+bist_after_resets``
+     - 71,795
+     - every cycle, 3 ``BIST_PREVIOUS`` reads
+
+The check was seen to fail on each patch of ``checks/lockstep`` and with ``LOCKSTEP_EXACT=1``,
+all on the bench of commit ea9a5d3 (run folders ``build/lockstep_main/runs_tb_ea9a5d3_NAME``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - runs failed
+     - first failing line
+   * - ``bist_start_late_mutant``: the sequencer waits for a second drained cycle
+     - 5 of 12
+     - ``registers+bist_held_results``: ``register STATUS differs in cycle 1386: current
+       32'h00000005, release 32'h00000009``, and in ``bist_fault+bist_schedule`` (cycle 24),
+       ``both_resets+bist_after_resets`` (5,880), ``core_reset+bist_after_done`` (8,699) and
+       ``bist_midframe+bist_handover`` (33,112)
+   * - ``stall_gate_mutant``: the stall counter's gate opens only on a stall in this cycle
+     - 9 of 12
+     - ``malformed+bist_cut_frames``: ``register STALL_COUNT differs in cycle 231: current
+       32'h00000035, release 32'h00000036``, one stall short in every failing run
+   * - ``read_gate_mutant``: the tile buffer's read data gate always open
+     - 12 of 12, by the read gate checker (the comparison itself passes)
+     - ``READ GATE FAIL ...g_strip[0].u_strip.u_tile_buffer.u_read_gate_check: gate enable 1
+       in the cycle after a pin read of 0, at 19000``
+   * - ``cut_rule_on_frame_start_mutant``: a frame start taken in the hold counts as a cut
+     - 1 of 12
+     - ``bist_midframe+bist_handover``: ``s_axis_tready differs in cycle 78307: current 1'h0,
+       release 1'h1``
+   * - ``LOCKSTEP_EXACT=1`` on ``rtl/``
+     - 4 of 12
+     - ``malformed+bist_cut_frames``: ``s_axis_tready differs in cycle 47491: current 1'h0,
+       release 1'h1``, the cut. ``core_reset+bist_after_done`` (cycle 29,254),
+       ``registers+bist_held_results`` (66,274) and ``both_resets+bist_after_resets``
+       (47,208) fail at ``s_axil_rdata`` of a ``BIST_PREVIOUS`` read, for example
+       ``current 32'h00012000, release 32'h00000000``
+
+After a cut the check compares neither the registers nor the stream beyond the cut frame's
+words, to the end of the run. There the bench alone holds ``rtl/`` to the interface. Scan shift,
+the netlists and state that reaches no port or register word are not compared.
+
+Scan and reset checks
+---------------------
+
+``make check-scan`` runs on a stitched netlist (``SCAN_NETLIST``, the placed netlist by
+default). The trace (``checks/scan_chains.py``) follows each of the 16 chains from ``scan_in[i]``
+to ``scan_out[i]`` and writes its length and polarity. It also finds every macro's chip select,
+write enable and BIST enable pins, and each flop's reset pin from the logic in front of its
+clear. Flops with a tied-off clear, the spares among them, belong to no reset domain. The bench
+(``checks/scan_shift_tb.sv``) then runs the netlist with ``test_mode`` at 1 and a 50 ns clock.
+
+1. Every chain is loaded, and each bit must reach ``scan_out`` exactly one chain length later,
+   for 32 bits beyond the longest chain.
+2. The clock stops, ``rst_core_n`` is pulsed low for one period, and the chains are shifted out.
+   Exactly the flops of the core domain must come out cleared, and every other flop must keep its
+   bit. The unload loads the chains for the next step.
+3. The same for ``rst_cfg_n``.
+4. Four capture cycles run with ``scan_en`` at 0, followed by a last unload.
+
+Every macro enable pin is sampled in every shift and capture cycle, and one at 1 fails the run.
+The run passes with ``SCAN PASS``. The check was seen to fail on the placed netlist of the RTL
+before the wrappers' test-mode block (204,221 macro enables in shift and capture), and on
+copies of the placed netlist whose reset bypass select was tied to 0, where the reset tests
+failed (both as recorded with commit 150aeea). ``checks/README.rst`` lists the earlier bad inputs
+of the shift.
+
+We ran the check at commit cec5823 with ``THREADS=2`` on a copy of the placed netlist of
+``build/flow`` (synthesized from the RTL of commit 796f726, run folder
+``build/lockstep_checks/scan``). It passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - chains
+     - 16 of 788 to 789 flops, 12,622 flops and one lockup latch, every chain shifted without a
+       wrong bit
+   * - ``rst_core_n`` test
+     - 12,033 of 12,033 flops cleared, 589 of 589 others kept their bits
+   * - ``rst_cfg_n`` test
+     - 56 of 56 flops cleared, 12,566 of 12,566 others kept their bits
+   * - macro enables
+     - 0 in 3,220 shift cycles and 0 in 4 capture cycles, over 120 pins of 16 macros
+
+``make check-reset-x`` passed on ``rtl/`` in the same commit (run folder
+``build/lockstep_checks/reset_x``), with no X or Z in 1,846 samples over 928 cycles.
 
 Results
 -------
@@ -482,13 +630,14 @@ interface makes them change an output.
   an access of that port, and every access is followed by a load in both designs, so an extra
   load takes the value that the register already holds. The proof cannot
   show this because it cuts the macro out. The read gate checker of
-  ``make check-lockstep`` fails on it (run ``lockstep_read_gate_mutant`` of release 1.2).
+  ``make check-lockstep`` fails on it, in all 12 simulations against release 1.3.1 (Lockstep
+  with release 1.3.1).
 - ``tile_coder.sv:697`` (strip 3) leaves ``read_pending`` out of the reset. The register keeps
   clocking in a reset with the memory enable at 0, so a reset of two or more edges clears it,
   and the interface asks for three.
 
 ``make check-lockstep`` was run for ``registers+bist_held_results`` alone, the simulation
 that now raises test mode, and passed in lockstep throughout its 90,236 cycles
-(``build/bench_lockstep``, commit b2287ac). Not run for this release here: gate-level
-simulation of the bench on either netlist, ``check-lockstep`` for the other eleven simulations
-and a full sign-off run.
+(``build/bench_lockstep``, commit b2287ac), and then for all 12 (Lockstep with release
+1.3.1). Not run for this release here: gate-level simulation of the bench on either netlist and
+a full sign-off run.
