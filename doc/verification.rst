@@ -420,7 +420,8 @@ take the same inputs, and the release copy's macros apply the bench's armed read
 number themselves. A quarter period after each edge of ``clk_core`` every output port and every
 register word readable on AXI4-Lite must agree, and an X on one side only is a difference. The
 same runs bind the read gate checker into every memory wrapper of ``rtl/``, which fails a run in
-which a read data gate opens in any cycle but the one after a read at the macro pins.
+which a read data gate is open in any cycle but those after a read at the macro pins, or shut in
+one of those.
 
 Each listed change is applied as below, and no other difference passes.
 
