@@ -331,6 +331,9 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 split_wide_nets $register_nets
+estimate_parasitics -placement
+repair_design_all
+detailed_placement
 check_spares "timing repair"
 check_placement
 

@@ -9,12 +9,10 @@ set_dont_use $dont_use_cells
 proc violations {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  set slew [sta::max_slew_violation_count]
-  set capacitance [sta::max_capacitance_violation_count]
-  set fanout [sta::max_fanout_violation_count]
-  puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance, %d fanout violations" \
-    $setup $hold $slew $capacitance $fanout]
-  return [list $setup $hold [expr {$slew + $capacitance + $fanout}]]
+  set limits [limit_violations]
+  puts [format "eco: setup %.3f ns, hold %.3f ns, %d slew, capacitance and fanout violations with %s free" \
+    $setup $hold $limits [join $::repair_free_ports {, }]]
+  return [list $setup $hold $limits]
 }
 
 # ROUTED TIMING

@@ -75,6 +75,9 @@ check_spares "design repair"
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+estimate_parasitics -placement
+repair_design_all
+detailed_placement
 check_spares "timing repair"
 check_placement
 check_power_grid -net VDD

@@ -265,12 +265,24 @@ proc extract_for_timing {name} {
 # DESIGN REPAIR
 # test_mode is held by case analysis in every mode, so the repairs take its nets for constants
 # and leave them unbuffered, though it reaches every SRAM wrapper; sign-off checks their slew
-# all the same. The repair runs with it free, and the case analysis is put back after.
+# all the same. The repair runs with it free, and the case analysis is put back after. The
+# timing repairs size its cells back down, since they carry a constant there, so each stage
+# runs this repair again after them.
 proc repair_design_all {} {
   set held [get_ports $::repair_free_ports]
   unset_case_analysis $held
   repair_design -case_ports
   set_case_analysis 0 $held
+}
+
+# Slew, capacitance and fanout violations with the same ports free.
+proc limit_violations {} {
+  set held [get_ports $::repair_free_ports]
+  unset_case_analysis $held
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  set_case_analysis 0 $held
+  return $count
 }
 
 proc set_wire_parasitics {} {
