@@ -640,8 +640,7 @@ interface makes them change an output.
 ``make check-lockstep`` was run for ``registers+bist_held_results`` alone, the simulation
 that now raises test mode, and passed in lockstep throughout its 90,236 cycles
 (``build/bench_lockstep``, commit b2287ac), and then for all 12 (Lockstep with release
-1.3.1). ``registers+bist_held_results`` also passed with the project's simulator, from zeros,
-on the synthesized netlist of the current RTL (``build/syn``, sha256 a79320f5) and on the final
+1.3.1). ``registers+bist_held_results`` also passed with the project's simulator on the synthesized netlist of the current RTL (``build/syn``, sha256 a79320f5) and on the final
 netlist then in ``build/flow`` (sha256 1bdfb330), so the test-mode pulse holds on gates too. Not
 run for this release here: sign-off's gate-level simulation of the bench on either netlist and a
 full sign-off run.
