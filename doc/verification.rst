@@ -627,20 +627,20 @@ interface makes them change an output.
   flag, and are saved to and restored from the strip's own state memory by the same coder, so
   the swap is a renaming. Only a memory that returned other data than was written would show it.
 - ``tile_buffer_ram.sv:87`` (strip 3) holds ``read_issued`` at 1, so the read data register of
-  the tile buffer loads in every cycle. The kit's model changes the read port's output only at
-  an access of that port, and every access is followed by a load in both designs, so an extra
-  load takes the value that the register already holds. The proof cannot
-  show this because it cuts the macro out. The read gate checker of
-  ``make check-lockstep`` fails on it, in all 12 simulations against release 1.3.1 (Lockstep
-  with release 1.3.1).
+  the tile buffer loads in every cycle. The macro's port B only reads, and the kit's model
+  changes its output only at a read, which loads the register at the next edge in both designs.
+  An extra load therefore takes the value that the register already holds. The proof cannot
+  show this because it cuts the macro out. The read gate checker of ``make check-lockstep``
+  fails on it, in all 12 simulations against release 1.3.1 (Lockstep with release 1.3.1).
 - ``tile_coder.sv:697`` (strip 3) leaves ``read_pending`` out of the reset. The register keeps
   clocking in a reset with the memory enable at 0, so a reset of two or more edges clears it,
   and the interface asks for three.
 
-``make check-lockstep`` was run for ``registers+bist_held_results`` alone, the simulation
-that now raises test mode, and passed in lockstep throughout its 90,236 cycles
-(``build/bench_lockstep``, commit b2287ac), and then for all 12 (Lockstep with release
-1.3.1). ``registers+bist_held_results`` also passed with the project's simulator on the synthesized netlist of the current RTL (``build/syn``, sha256 a79320f5) and on the final
-netlist then in ``build/flow`` (sha256 1bdfb330), so the test-mode pulse holds on gates too. Not
-run for this release here: sign-off's gate-level simulation of the bench on either netlist and a
-full sign-off run.
+``make check-lockstep`` was run for ``registers+bist_held_results`` alone, the simulation that
+now raises test mode, and passed in lockstep throughout its 90,236 cycles
+(``build/bench_lockstep``, commit b2287ac), and then for all 12 (Lockstep with release 1.3.1).
+``registers+bist_held_results`` also passed with the project's simulator on the synthesized
+netlist of the current RTL (``build/syn``, sha256 a79320f5) and on the final netlist then in
+``build/flow`` (sha256 1bdfb330), so the test-mode pulse holds on gates too. Not run for this
+release here: sign-off's gate-level simulation of the bench on either netlist and a full
+sign-off run.
