@@ -4,7 +4,8 @@ Integration notes
 Masthead-ENC is placed once per sensor segment, between the segment's link receiver (south)
 and the output link (north), with the AXI4-Lite fabric and the test controller at the west
 end. These notes give what the chip must provide and what it gets from the hand-off views.
-Figures name the run that produced them (``runs/``).
+Release 1.4 lays the block out afresh from RTL that holds the grouped BIST of release 1.3.1,
+with the changes given below. Figures name the run that produced them (``runs/``).
 
 Outline and layers
 ------------------
@@ -27,7 +28,10 @@ Outline and layers
    * - layers free for the chip over the block
      - TopMetal2 only
 
-The outline is fixed. The abstract (``masthead_enc.lef``) has obstructions on Metal1 to
+The outline is fixed. Release 1.4 is meant to keep the abstract of release 1.2 (outline, pins
+and their layers and places, obstructions), so a chip that placed release 1.2 needs no change
+of floorplan. No comparison of release 1.4's abstract with release 1.2's is recorded yet. The
+abstract (``masthead_enc.lef``) has obstructions on Metal1 to
 TopMetal1 over the whole block, apart from the pins, and nothing on TopMetal2. The sensor
 stream and ``clk_core`` are at the centre of the south edge, the output stream at the
 centre of the north edge, and AXI4-Lite, ``cfg_clk``, ``rst_cfg_n`` and the test ports on
@@ -40,11 +44,10 @@ Clocks and modes
 ----------------
 
 The block comes in two speed grades on the same outline, pins and function. The views built
-from tag ``v1.2`` (and ``main``) serve the 160 MHz grade, ``clk_core`` at 6.25 ns and
-``cfg_clk`` at 12.5 ns (3.125 ns high, 9.375 ns low). The views built from tag ``v1.1`` serve
+from tags ``v1.2``, ``v1.3``, ``v1.3.1`` and ``main`` serve the 160 MHz grade, ``clk_core`` at
+6.25 ns and ``cfg_clk`` at 12.5 ns (3.125 ns high, 9.375 ns low). The views built from tag ``v1.1`` serve
 the 140 MHz grade of the specification, ``clk_core`` at 7.142 ns. A chip must take every view
-of one tag, since the models' arcs and the SDCs carry the grade's period. The peak supply
-current of the 160 MHz grade is 112.9 mA a rail at 1.25 times the peak load (Power, below).
+of one tag, since the models' arcs and the SDCs carry the grade's period.
 
 .. list-table::
    :header-rows: 1
@@ -98,8 +101,8 @@ scan shift the chip times the netlist and SPEF with ``masthead_enc_shift.sdc`` i
 since the models do not cover that mode.
 
 While ``rst_core_n`` and ``rst_cfg_n`` are both asserted, ``cfg_clk`` is held low. It
-starts again a few ``clk_core`` cycles after their release (``interface.rst``, Register
-clock), so a fabric whose reset is released together with the block's resets is out of
+starts again a few ``clk_core`` cycles after their release (Masthead-ENC interface,
+Register clock), so a fabric whose reset is released together with the block's resets is out of
 reset before its first ``cfg_clk`` edge. Fabric flops with an asynchronous clear are reset
 all the same. Logic that is reset synchronously, or through a synchronizer that needs clock
 edges to assert, is never reset. The chip's fabric reset must therefore do one of the
@@ -228,7 +231,7 @@ Power
 
 Supply enters only at the twelve TopMetal1 pins. The chip must join all of them to its
 trunks. The block's grid is a comb on TopMetal1 with Metal5 ties over the macros
-(``floorplan.rst``).
+(Floorplan, Power grid).
 
 The block is flat: one level. The specification's limit of 2% per rail at 1.25 times the
 peak load is shared between the block, from its twelve supply pins to its cells, and the
@@ -237,7 +240,9 @@ strips, and each group's March phase draws about 46 mW, so the peak load is the 
 63.8 mW at 160 MHz, against 57.7 mW for the dense run. Release 1.2 ran all 16 macros at once,
 and its March phase drew 108.3 mW. Sign-off solved the static drop of each workload with the
 twelve pins as the only sources, and the figures below are at 1.25 times each run's own power
-(``make power-runs power-peak``, ``make power-summary``, on the ECO'd layout). At 1.25 times
+(``make power-runs power-peak``, ``make power-summary``, on release 1.3.1's ECO'd layout, run
+``release_1_3_1``). Release 1.4's power runs are not yet recorded, so the figures of this
+section are those of release 1.3.1. At 1.25 times
 the typical frame the block takes 0.61% on VDD and 0.67% on VSS, which leaves 1.39% and 1.33%
 to the chip.
 
@@ -339,7 +344,8 @@ Test
    * - item
      - value
    * - chains
-     - 16, ``scan_in[i]`` to ``scan_out[i]``, of 787 or 788 flops (12,597 scan flops). Each
+     - 16, ``scan_in[i]`` to ``scan_out[i]``, of 787 or 788 flops on release 1.2's layout
+       (12,597 scan flops), to which release 1.4 adds the spare flops. Each
        chain takes a band of the core from south to north and starts and ends at the west
        end, beside its pins
    * - lockup latches
@@ -354,21 +360,30 @@ Test
      - 1 to shift, 0 to capture, timed at 40% of the 50 ns clock in both. It is also the
        test enable of every clock gate but the ``clk_cfg`` gate
    * - resets in test
-     - held high (released) while the chains shift and while they capture; the constraints
-       of both modes hold them by case analysis, so capture patterns never exercise the
-       clears
+     - held high (released) while the chains shift. In capture both pins reach every
+       asynchronous clear through the test bypass and are timed as test inputs at 40% of the
+       50 ns clock, with recovery and removal at every clear, so capture patterns may pulse
+       them
    * - leaving test mode
      - both resets asserted while ``test_mode`` falls, since the clears then change from the
        pins to the synchronizers, which hold the last shifted bits
    * - SRAMs
-     - blocked for pattern generation: in shift and capture their enables take scan data,
-       so their contents and read data are unknown
+     - every chip select, write enable, BIST enable and BIST access is held at 0 at the macro
+       pins while ``test_mode`` is 1, so no shift or capture cycle writes, reads or tests a
+       macro. The macros' inputs and read path are not observed by scan, and the memory BIST
+       covers them apart from the functional address, data and enable pins
    * - in operation
      - ``test_mode``, ``scan_en`` and ``scan_in`` tied to 0
 
-The chains are stitched by location after placement and hold no macro. The shift of every
-chain in the final netlist is simulated by ``make check-scan``. Capture is timed with
-``masthead_enc_capture.sdc`` on the netlist and SPEF, like shift.
+The chains are stitched by location after placement and hold no macro. Before release 1.4
+the SRAM enables took scan data in shift and capture, so their contents and read data had to
+be treated as unknown, and capture held both resets by case analysis. ``make check-scan``
+simulates the shift of every chain, a reset test for each pin with the clock held (exactly
+the flops of that pin's domain are cleared) and counts every macro enable in shift and
+capture. Capture is timed with ``masthead_enc_capture.sdc`` on the netlist and SPEF, like
+shift. Spare cells placed for a later metal-only change hold one scan flop a group, which is
+stitched into a chain like any other flop, with its reset tied inactive so that it belongs to
+no reset domain.
 
 Memory BIST
 -----------
@@ -383,42 +398,67 @@ Software runs the BIST as follows.
    macros with March C- (two data backgrounds, 10 operations on each of 256 words per
    background, so 5,120 accesses a macro) in 5,131 cycles. ``STATUS.BIST_BUSY`` reads 1.
 4. ``STATUS.BIST_DONE`` rises 20,525 ``clk_core`` cycles after the first group's start, and
-   the input is released. In the bench the input was held for 20,909 cycles (test
-   ``bist_midframe``, sign-off's bench check of the patched RTL). Release 1.2 ran all 16
-   macros at once in 5,132 cycles and held the input for about 5,500.
+   the input is released.
 5. Read ``BIST_RESULT`` (0x00C): one fail bit per macro, valid while ``BIST_DONE`` is 1.
    ``STATUS.BIST_FAIL`` is 1 when any bit is set.
 
-A ``BIST_START`` written while a BIST runs is held, and the input is released for one cycle
-after ``BIST_DONE``. A frame whose first beat is taken in that cycle is coded and sent before
-the second BIST starts. With no beat there, the second BIST starts four cycles after
-``BIST_DONE``.
+The input hold covers the drain, the BIST and the restart. It stays within one frame time
+(32,800 cycles) while the last tiles of the frame keep to 0.8 decisions per count. A slower
+last tile, or back-pressure on the output stream, lengthens the drain before the BIST. The BIST
+raises a statistics clear for the next frame, as the decoder must know. A core reset cancels a
+BIST that is pending or running, also between two groups. ``BIST_DONE`` then stays 0 and no
+BIST starts after the release, so software must write ``BIST_START`` again.
 
-Erratum of releases 1.2 and 1.3 (tags ``v1.2`` and ``v1.3``): in that case both start the
-second BIST in the cycle after the release while the frame streams in, so the frame is coded
-wrongly and its tiles are written into macros under test. The bench's ``bist_handover`` run
+Release 1.4 adds the read-only register ``BIST_PREVIOUS`` at 0x020. Bits 15:0 hold the fail
+bits of ``BIST_RESULT`` and bit 16 the ``BIST_DONE`` flag, as they were when the core last took
+a BIST start from idle. Every such start copies them at the ``clk_core`` edge that clears
+them, a start merged into one already pending copies nothing, and a core reset clears the
+register. Release 1.3.1 decodes nothing at 0x020 and reads 0 there.
+
+A ``BIST_START`` written while a BIST runs is held in ``CONTROL`` and taken when the BIST ends.
+``BIST_DONE`` is set for one cycle and the input is released in the cycle after it. A frame
+whose first beat is taken in that cycle is completed first, and the second BIST follows its
+drain. With no beat offered, the second BIST starts four ``clk_core`` cycles after
+``BIST_DONE`` is set. A ``STATUS`` read can find that ``BIST_DONE`` at 1 at one ``clk_cfg``
+edge at most, so software must not wait for it. From the ``clk_core`` edge after the one that
+sets ``BIST_DONE``, ``BIST_PREVIOUS`` reads the first command's outcome and ``BIST_RESULT``
+reads 0. When the second command ends, ``BIST_DONE`` and ``BIST_RESULT`` give its outcome, and
+``BIST_PREVIOUS`` keeps the first command's until the next start taken from idle. Software
+that writes two commands therefore reads the first one's outcome from ``BIST_PREVIOUS`` and the
+second one's from ``BIST_RESULT``. The interface (Requests that meet) gives the cycles of a
+start written at ``BIST_DONE`` and after each reset.
+
+While a BIST start is pending, a ``tuser`` that cuts the open frame ends that frame for the
+BIST. The cutting beat is taken and ``s_axis_tready`` is 0 from the next cycle. The cut frame is
+closed as for any cut (counted in ``ERROR_COUNT``), the strips drain and the BIST runs. The
+cutting beat is kept and belongs to no frame meanwhile, so ``FRAME_OPEN`` reads 0 and
+``FRAME_COUNT`` does not count it. In the cycle after ``BIST_DONE`` is set, the beat becomes
+the first beat of a new frame and the ready rises, so the rest of that frame follows at one
+beat per cycle. A sender that cuts every frame therefore no longer keeps a BIST waiting. Release
+1.3.1 took the cutting beat as a new frame and completed that frame before the BIST.
+
+The camera's sixteen chips can start their BIST on one register write, and each then draws
+its group's current, not that of all 16 macros (see Power).
+
+History: the erratum of releases 1.2 and 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On releases 1.2 and 1.3 (tags ``v1.2`` and ``v1.3``), a second BIST held during a first one
+started in the cycle after the release while a frame streamed in, so the frame was coded
+wrongly and its tiles were written into macros under test. The bench's ``bist_handover`` run
 shows it: on release 1.2's RTL a macro's BIST enable rose with 6 of the frame's 32,768 beats
-taken, and the first output word of strip 3 differed. Release 1.3.1 (tag ``v1.3.1``) fixes
-it. On the earlier releases, software must not write ``BIST_START`` while ``BIST_PENDING`` or
-``BIST_BUSY`` reads 1.
-
-The BIST raises a statistics clear for the next frame, as the decoder must know. A core
-reset cancels a BIST that is pending or running, also between two groups. ``BIST_DONE`` then
-stays 0 and no BIST starts after the release, so software must write ``BIST_START`` again.
-
-The input hold stays within one frame time (32,800 cycles) while the last tiles of the frame
-keep to 0.8 decisions per count. A slower last tile, or back-pressure on the output stream,
-lengthens the drain before the BIST. The camera's sixteen chips can start their BIST on one
-register write, and each then draws its group's current, not that of all 16 macros (see Power).
+taken, and the first output word of strip 3 differed. Release 1.3.1 (tag ``v1.3.1``) fixed it,
+and release 1.4 keeps the fix. On the earlier releases, software must not write ``BIST_START``
+while ``BIST_PENDING`` or ``BIST_BUSY`` reads 1.
 
 Hand-off views
 --------------
 
-``make eco-handoff`` builds every view from the ECO'd layout of release 1.3 into
-``build/handoff`` (``make handoff`` builds them from the release 1.2 database). The abstract is
-byte for byte that of release 1.2: the ECO moved no pin and left the obstructions as they were.
-The netlist, models, SPEF and GDS are new, since the BIST sequencer and each strip's BIST
-engine changed.
+``make handoff`` builds every view from the final layout of ``build/flow`` into
+``build/handoff``. Release 1.3 and 1.3.1 built theirs from the ECO'd layout at their tags. The
+netlist, models, SPEF and GDS of release 1.4 are new, since the block is laid out afresh. The
+abstract is meant to be that of release 1.2, and ``make check-abstract`` holds it to the routed
+database.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +471,7 @@ engine changed.
      - routed netlist
    * - ``masthead_enc.lef``
      - abstract
-   * - ``masthead_enc_func.sdc``, ``_bist.sdc``, ``_shift.sdc``
+   * - ``masthead_enc_func.sdc``, ``_bist.sdc``, ``_shift.sdc``, ``_capture.sdc``
      - constraints of each mode, with the port budgets counted from the routed tree
    * - ``masthead_enc_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - timing models, one for each corner; ``cfg_clk`` a clock output, the AXI4-Lite arcs
@@ -439,4 +479,4 @@ engine changed.
    * - ``masthead_enc_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - parasitics at each corner's RC
    * - ``tap_current.txt``
-     - static current of each supply pin at 1.25 times the peak load
+     - static current of each supply pin at 1.25 times the dense run's power
