@@ -146,7 +146,7 @@ distributor can take a beat. It is low while the core is in reset, while a half 
 free for the next band, while a short line is completed or a cut frame is closed, and from
 the end of a frame while a BIST start is pending or the BIST runs. While a BIST start is
 pending, a ``tuser`` that cuts the frame ends it for this purpose (see Requests that meet).
-The handling of malformed frames is given in the specification (``plan.rst``).
+The handling of malformed frames is given in the specification (Frame geometry and malformed input).
 
 Output stream
 -------------
@@ -203,7 +203,7 @@ command. The input is released with it. Release 1.2 ran all 16 macros at once, a
 
 The input is held for the drain, the BIST and the restart. In the testbench's
 ``bist_midframe`` run the hold was 20,909 cycles, and in its ``bist_schedule`` run, which
-starts from an idle core, 20,528 (sign-off's bench check of the patched RTL,
+starts from an idle core, 20,528 (sign-off's bench check of the ECO's patched RTL before 1.4,
 ``eco_bench_check``). The hold stays within one frame time of 32,800 cycles while the last
 tiles of the frame stay within 0.8 decisions per count. A slower last tile or back-pressure on
 the output stream lengthens the drain, as it did in release 1.2.
