@@ -274,7 +274,7 @@ the ``clk_cfg`` gate's feed, the chains in bands), after the layout changes were
      - Scan capture was not timed, and ``scan_en`` was timed in no mode.
      - medium
      - A ``capture`` mode in sign-off with its own SDC and crossing entry; the resets held
-       by case analysis (``plan.rst``, Modes).
+       by case analysis (specification, Modes) until release 1.4 timed them through the bypass.
      - sign-off ``slack``, ``constrained`` and ``crossings`` in ``capture``
    * - F4
      - Nothing bounded a gated branch's latency, and ``clk_cfg`` came 0.8 ns late at slow.
@@ -348,13 +348,13 @@ the ``clk_cfg`` gate's feed, the chains in bands), after the layout changes were
        data are unknown in capture.
      - medium
      - None in this release. The macros must be treated as blocked for pattern generation
-       (``integration.rst``, Scan).
+       (integration notes, Test). Release 1.4 blocks their enables in test mode (M5).
      - listed as a weakness
    * - C6
      - Capture never exercises the clears, and leaving test mode with both synchronizers at
        1 starts ``func`` with scan data in every flop.
      - low
-     - Both resets must be asserted while ``test_mode`` falls (``integration.rst``, Scan).
+     - Both resets must be asserted while ``test_mode`` falls (integration notes, Test).
        A production reset test is left to the chip.
      - listed as a weakness
    * - C7
@@ -389,7 +389,7 @@ and the changed plan (its Memory BIST section).
        four groups cannot meet, so the locked bench rules out every grouping that meets the
        power target.
      - high
-     - The ECO's bench is the locked bench with ``eco/tb_bist_groups.patch``, which raises only
+     - The ECO's bench is the locked bench with ``eco/tb_bist_groups.patch`` (tag v1.3.1), which raises only
        the watchdogs and waits that the longer BIST needs, each derived from the command
        length, and adds the ``bist_schedule`` run. No expected value, tolerance or stimulus of
        another run changes.
@@ -412,7 +412,7 @@ and the changed plan (its Memory BIST section).
      - Identity in every cycle until the first BIST start; after it each strip's words in
        order, the registers at each rise of ``BIST_DONE``, and each command exactly 15,393
        cycles longer, against release 1.2's RTL.
-     - ``make check-lockstep``, seen to fail with the offset set to 15,394
+     - ``make check-lockstep`` of tag v1.3.1, seen to fail with the offset set to 15,394
    * - E4
      - A ``cells_added`` goal bounded by the netlist difference fails, since repair and hold
        buffers, fill put back and tree buffers count too.
@@ -517,7 +517,7 @@ changed plan (its Memory BIST section).
        in. No run offered a beat in that cycle.
      - high
      - The drain test is ``input_stopped`` AND ``hold_stop``, so the released cycle cannot
-       pass it (``eco/rtl_drain_handover.patch``). The distributor asserts that a drained
+       pass it (``eco/rtl_drain_handover.patch``, tag v1.3.1). The distributor asserts that a drained
        input has taken no beat in that cycle or the one before and holds nothing. Erratum of
        ``v1.2`` and ``v1.3`` in the README and ``integration.rst``.
      - ``bist_handover`` fails on release 1.2's and release 1.3's RTL (6 of 32,768 beats taken
