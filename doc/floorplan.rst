@@ -421,8 +421,9 @@ and from the placed DEF before that.
 
 ``make check-floorplan`` holds the placed design and the flow's settings to these targets:
 
-- utilization (standard cells and macros over the core) from 51 to 55%, since repair, the
-  scan_en tree and the lockup latches add to the 52.0% of the floorplan
+- utilization (standard cells, spares included, and macros over the core) from 51 to 55%,
+  since repair, the scan_en tree, the lockup latches and the spares add to the 52.0% of the
+  floorplan
 - aspect 4.5 within 0.05, long axis east-west
 - every macro inside the core, fixed, with its strip's orientation, position and edge
 - no cell in a macro's halo, and every instance placed
@@ -432,6 +433,331 @@ and from the placed DEF before that.
 - 16 chains from ``scan_in[i]`` to ``scan_out[i]`` that hold every scan flop, keep their
   polarity, change domain only through a lockup latch and end on no synchronizer flop
 - ``scan_en`` reaching every scan flop through a tree of at most eight loads a net
+- the spare groups, as listed under Spare cells below
+
+Spare cells
+-----------
+
+The next release of the block is to be a change in the metal layers alone, so the layout
+carries groups of spare cells that such a change can wire up. A group holds one cell of each
+kind below and the tie cells of its inputs. The kinds follow what a fix of this block is
+likely to need: gates and a multiplexer for the state machines and counters of the BIST and
+the registers, for the strips' enables and selects and the merger's selection, an XOR for a
+counter or parity bit, two buffer strengths for a long or loaded net, a flop and a clock
+gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - master
+     - area (um2)
+     - inputs tied
+   * - inverter
+     - ``sg13g2_inv_2``
+     - 7.26
+     - A
+   * - NAND, NOR
+     - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 10.89 each
+     - A, B
+   * - AND-OR-invert
+     - ``sg13g2_a21oi_2``
+     - 14.52
+     - A1, A2, B1
+   * - multiplexer
+     - ``sg13g2_mux2_2``
+     - 19.96
+     - A0, A1, S
+   * - XOR
+     - ``sg13g2_xor2_1``
+     - 14.52
+     - A, B
+   * - buffers
+     - ``sg13g2_buf_2``, ``sg13g2_buf_8``
+     - 9.07, 23.59
+     - A
+   * - scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 63.50
+     - D low, RESET_B high
+   * - clock gate
+     - ``sg13g2_slgcp_1``
+     - 30.84
+     - GATE, SCE and CLK low
+   * - tie cells
+     - two ``sg13g2_tielo``, one ``sg13g2_tiehi``
+     - 21.77
+     - none
+   * - group
+     - 13 cells
+     - 226.80
+     -
+
+- The flop is ``sg13g2_sdfrbpq_1``, the scan twin of the netlist's ``sg13g2_dfrbpq_1``
+  flops (all but 60, which are ``_2``), so a spare flop is timed, stitched and checked like
+  the others.
+- Each tie cell drives at most eight inputs, the library's fanout limit, so the repairs have
+  no reason to touch a tie net. The high tie takes the flop's reset and fills up with gate
+  inputs. The clock gate's three inputs and the flop's D are tied low. Outputs are open.
+- ``flow/spares.tcl`` creates the groups after the first global placement, before the scan
+  chains are stitched. The spare flop's SCE joins ``scan_en`` and its clock pin joins
+  ``clk_core``, so the stitch puts it in a chain by the same rules as any flop, and the
+  clock stage hangs it on its column's register tree. The clock gate's clock pin is tied
+  low, so it is no clock sink.
+- The groups are FIXED on legal sites of three rows. Gates and tie cells are dont_touch. The
+  flops are not, since the tree builder cannot connect a leaf to a dont_touch flop
+  (ODB-0370). ``check_spares`` stops the flow if a spare changes master, place or
+  orientation, or a gate or tie loses its dont_touch or tie net. It runs after each repair
+  of placement, the clock stage and the routed ECO.
+
+Every placed standard cell must lie within 300 um, Manhattan, of the centre of a group that
+holds every kind. The groups are chosen by query from the rows and the hard blockages, with
+no coordinate typed in. Points on every row, at most 20 um apart, stand for the area that
+can take cells, and they lie within 10 um of any cell centre, so the groups are chosen to
+reach every point within 290 um. Candidate places lie on every second row, every 10 um. The
+choice sweeps from west to east. The westernmost point left uncovered takes the candidate
+place that reaches it and leaves the next uncovered point furthest east (then the one that
+covers most points), and a group that covers no point of its own is dropped at the end.
+
+The count follows from the geometry. A group in the middle of one of the two bands of
+logic, about 243 um tall, reaches 300 - 243/2 = 178 um east and west at the band's edges,
+so each 4,515 um band needs at least 13 groups. The channels between the macro columns and
+the two ends, about 300 um tall between the bands, need the rest. The sweep places 33
+groups, 7,484 um2 in all. A coarser grid of points and places, tried first, took 37.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - x (um)
+     - y (um)
+     - place
+     - nearest unit
+   * - ``spare_0``
+     - 45.4
+     - 667.2
+     - north band
+     - distributor
+   * - ``spare_1``
+     - 155.3
+     - 266.5
+     - south band
+     - distributor
+   * - ``spare_2``
+     - 345.4
+     - 856.2
+     - north band
+     - strip 1
+   * - ``spare_3``
+     - 495.1
+     - 221.1
+     - south band
+     - strip 0
+   * - ``spare_4``
+     - 705.4
+     - 697.4
+     - north band
+     - distributor
+   * - ``spare_5``
+     - 875.3
+     - 304.3
+     - south band
+     - strip 0
+   * - ``spare_6``
+     - 965.0
+     - 788.1
+     - north band
+     - strip 3
+   * - ``spare_7``
+     - 1,075.0
+     - 327.0
+     - south band
+     - strip 0
+   * - ``spare_8``
+     - 1,255.0
+     - 720.1
+     - north band
+     - strip 3
+   * - ``spare_9``
+     - 1,345.2
+     - 236.2
+     - south band
+     - strip 2
+   * - ``spare_10``
+     - 1,605.4
+     - 848.6
+     - north band
+     - strip 1
+   * - ``spare_11``
+     - 1,765.2
+     - 311.9
+     - south band
+     - strip 0
+   * - ``spare_12``
+     - 1,975.0
+     - 705.0
+     - north band
+     - merger
+   * - ``spare_13``
+     - 2,075.3
+     - 236.2
+     - south band
+     - strip 2
+   * - ``spare_14``
+     - 2,175.1
+     - 712.5
+     - north band
+     - merger
+   * - ``spare_15``
+     - 2,345.0
+     - 304.3
+     - south band
+     - strip 4
+   * - ``spare_16``
+     - 2,445.4
+     - 780.6
+     - north band
+     - strip 5
+   * - ``spare_17``
+     - 2,645.0
+     - 228.7
+     - south band
+     - strip 4
+   * - ``spare_18``
+     - 2,815.0
+     - 765.4
+     - north band
+     - strip 5
+   * - ``spare_19``
+     - 3,055.0
+     - 319.4
+     - south band
+     - strip 4
+   * - ``spare_20``
+     - 3,195.1
+     - 788.1
+     - north band
+     - strip 5
+   * - ``spare_21``
+     - 3,235.0
+     - 327.0
+     - south band
+     - strip 4
+   * - ``spare_22``
+     - 3,354.0
+     - 379.9
+     - between the bands
+     - strip 4
+   * - ``spare_23``
+     - 3,525.4
+     - 773.0
+     - north band
+     - strip 7
+   * - ``spare_24``
+     - 3,565.2
+     - 236.2
+     - south band
+     - strip 6
+   * - ``spare_25``
+     - 3,675.1
+     - 705.0
+     - north band
+     - strip 7
+   * - ``spare_26``
+     - 3,995.3
+     - 327.0
+     - south band
+     - strip 6
+   * - ``spare_27``
+     - 4,065.4
+     - 856.2
+     - north band
+     - strip 7
+   * - ``spare_28``
+     - 4,085.0
+     - 221.1
+     - south band
+     - strip 6
+   * - ``spare_29``
+     - 4,205.0
+     - 697.4
+     - north band
+     - distributor
+   * - ``spare_30``
+     - 4,395.1
+     - 311.9
+     - south band
+     - strip 6
+   * - ``spare_31``
+     - 4,425.4
+     - 727.6
+     - north band
+     - strip 7
+   * - ``spare_32``
+     - 4,445.0
+     - 327.0
+     - south band
+     - strip 6
+
+The place is the group's centre in the die. The nearest unit is that of the nearest flop
+whose name carries a unit. The register block (``u_axil_regs``) sits at the west edge
+between y = 300 and 460 um, and lies within reach of groups 0 and 1 between them.
+
+.. image:: spares.png
+
+``doc/spares.png`` is drawn by ``flow/picture.tcl`` from the routed development layout
+(``PICTURE_DEF=build/spares/final.def PICTURE_PNG=doc/spares.png`` with the environment of
+``make picture``). Each group is marked by a 90 um square, a TopMetal2 obstruction made in
+the picture's session only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - placed
+     - routed
+   * - spare groups
+     - 33
+     - 33
+   * - spare cells and their area
+     - 429 cells, 7,484.4 um2
+     - 429 cells, 7,484.4 um2
+   * - utilization with the spares
+     - 52.18%
+     - 55.003%
+   * - utilization without them
+     - 52.01%
+     - 54.84%
+   * - worst distance of a cell from a group
+     - 292.5 um
+     - 297.2 um (a fill cell)
+
+These figures come from the development layout in ``build/spares`` (run ``spares``, the
+flow files of commit ce0cea8, place.v sha256 3be2f115, final.def sha256 c85bb3cb). The
+utilization without the spares is that same layout less their area, not a layout of its
+own. The spares take 0.16 points of the core, and the 55% ceiling of ``make
+check-floorplan`` counts them. The scan check (``make check-scan``) and equivalence pass on
+the placed netlist with the spare flops in the chains. On the routed layout's extracted wires
+setup was +0.577 ns and hold +0.077 ns, and the ECO repaired 25 slew, load and fanout misses
+on the nets of ``test_mode``.
+
+The routed layout misses the ceiling. ``make check-floorplan`` fails on its final.def with a
+utilization of 55.003%, 133 um2 over 55%, and passes every other check, the spare section
+included. Without the spares the same layout is at 54.84%. This miss stays open until the
+layout's other cells shrink by that much or the mix changes. A ``sg13g2_buf_4`` in place of
+the ``sg13g2_buf_8`` would save about 300 um2 over the 33 groups.
+
+``make check-floorplan`` finds the groups by name (``spare_<group>_<kind>``) and fails unless
+the groups are numbered from 0 without a gap, each holds every master once and its tie
+cells, every input but the flop's clock, scan enable and scan data is tied within the
+group (the flop's reset high, the clock gate's clock low), every spare is FIXED inside the
+core and out of the macro keep-outs, and every placed cell, fill included, lies within
+300 um of a complete group. It prints the count, the area, the utilization without the
+spares and the worst distance. ``make check-floorplan-spares-bad`` copies the DEF without
+group 0 and expects the check to fail on the cells that this leaves too far from a group.
+On the placed development layout it fails with 417 such cells, and with the chain that
+loses the spare flop.
 
 Clock tree
 ----------

@@ -704,6 +704,27 @@ sizes follow.
   the technology LEF's DC limit at 1.25 times. The peak current of each supply pin is
   handed to the chip owner.
 
+Spare cells
+-----------
+
+The next release is to be a change in the metal layers alone, made with spare cells, so the
+layout carries groups of them. Each group holds one ``sg13g2_inv_2``, ``sg13g2_nand2_2``,
+``sg13g2_nor2_2``, ``sg13g2_a21oi_2``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1``,
+``sg13g2_buf_2``, ``sg13g2_buf_8``, ``sg13g2_sdfrbpq_1`` and ``sg13g2_slgcp_1``, with every
+input tied (the flop's reset inactive, the clock gate's clock low) and the outputs open.
+
+- We expect a fix to touch the state machines and counters of the BIST and the registers,
+  the strips' enables and selects, or the merger's selection. The gates, the multiplexer and
+  the XOR cover such logic, the two buffers a long or loaded net, and the flop and the clock
+  gate a missing state bit or enable.
+- The flop is ``sg13g2_sdfrbpq_1`` rather than ``sg13g2_sdfrbp_1``, because the scan swap
+  turns the netlist's flops into it (all but 60, which take the ``_2`` strength). A spare
+  flop is then stitched into the chains, clocked by a leaf of the ``clk_core`` tree and
+  checked like any other, and a fix can use it without a new master in the chains.
+- Every placed standard cell lies within 300 um, Manhattan, of a complete group. On the long
+  core with its macro columns this takes 33 groups, 227 um2 each with three tie cells, about
+  0.16 points of the core, which the 55% ceiling counts.
+
 Memories
 --------
 

@@ -13,6 +13,25 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
+# SPARE GROUPS
+# Highlights need the GUI, so each group is marked by an obstruction on TopMetal2, which the
+# design leaves empty. The marks exist only in this session.
+set block [ord::get_db_block]
+set mark_layer [[ord::get_db_tech] findLayer TopMetal2]
+set mark_half [to_dbu 45.0]
+set marked {}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_([0-9]+)_} [$inst getName] -> group] || $group in $marked} {
+    continue
+  }
+  lappend marked $group
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  odb::dbObstruction_create $block $mark_layer [expr {$x - $mark_half}] [expr {$y - $mark_half}] \
+    [expr {$x + $mark_half}] [expr {$y + $mark_half}]
+}
+puts "picture: [llength $marked] spare groups marked"
 save_image -width $::env(PICTURE_WIDTH) \
   -display_option {Layers/Metal1 false} \
   -display_option {Layers/TopMetal1 false} \
