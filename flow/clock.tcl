@@ -269,10 +269,12 @@ puts "clock: trees on [llength $gated_nets] gated nets and [llength $register_ne
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated_nets \
   -sink_clustering_size $cluster_size \
-  -max_skew $tree_max_skew
+  -max_skew $tree_max_skew \
+  -useful_skew $tree_useful_skew
 clock_tree_synthesis -clk_nets $register_nets \
   -sink_clustering_size $cluster_size \
-  -max_skew $tree_max_skew
+  -max_skew $tree_max_skew \
+  -useful_skew $tree_useful_skew
 set_propagated_clock [all_clocks]
 
 # FANOUT AT THE TAPS

@@ -162,6 +162,9 @@ set tap_cell sg13g2_buf_8
 set clock_delay_cell sg13g2_dlygate4sd3_1
 set cluster_size 8
 set tree_max_skew 0.15
+# No skew on purpose: setup has room to spare, and where the builder planned it, for the gated
+# trees of trial spin_f, the clock stage came out 8,400 um2 larger than with balanced trees.
+set tree_useful_skew 0
 # A gated branch's registers lie within this much of the free registers of their tap, by
 # mean latency, and the clk_cfg registers within it of the clk_core registers.
 set gated_branch_bound_slow 0.125
@@ -180,10 +183,11 @@ set setup_margin 0.15
 # ROUTING
 set signal_layer_min Metal2
 set signal_layer_max Metal5
-# Metal3 keeps 55% of its tracks for the global route, since the mouth of a tile buffer's
-# pin channel, where its write bus and read address enter from the west, ended one track
-# short at 50%.
-set routing_adjustments {Metal2 0.65 Metal3 0.45 Metal4 0.15 Metal5 0.15}
+# Metal3 keeps 60% of its tracks for the global route. At 55% the spin's layout with
+# balanced trees ended one track short on one gcell edge of strip 0's coder, among its context
+# registers (1,318 to 1,325 um east, 641 to 648 um north), where the fresh layout of release
+# 1.3.1's RTL had ended short as well.
+set routing_adjustments {Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.15}
 # The trunk nets, which reach no register, keep to the two upper signal layers.
 set clock_layer_min Metal4
 set antenna_cell sg13g2_antennanp
