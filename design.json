@@ -56,7 +56,7 @@
       "+test=dense",
       "+test=backpressure",
       "+test=core_reset +then=bist_after_done",
-      "+test=cfg_reset",
+      "+test=cfg_reset +then=bist_cut_held",
       "+test=registers +then=bist_held_results",
       "+test=bist_midframe +then=bist_handover",
       "+test=bist_fault +then=bist_schedule",

@@ -2296,6 +2296,81 @@ module masthead_enc_tb;
     command_watch = 0;
   endtask
 
+  // RUN: CUT BEAT AND A START HELD DURING ITS BIST
+  // The held start is taken in the cycle in which BIST_DONE is set, and the kept beat is written
+  // in the next one. Its frame is open at the pins from the cut, so the ready stays up and the rest
+  // of the frame, up to the next cut, is taken at one beat per cycle before the held BIST.
+  task automatic run_bist_cut_held();
+    bit [31:0] status;
+    longint held_beats;
+    longint frame_beats;
+    phase = "core reset before the cut frames";
+    begin_command_watch(2 * FRAME_CYCLE_BOUND + 2 * BIST_COMMAND_CYCLES);
+    push_cut_frame();
+    push_cut_frame();
+
+    phase = "BIST_START among cut frames";
+    wait_position(2, 8);
+    axil_write(CONTROL_ADDRESS, BIST_START);
+    live.request_clear();
+    while (commands == 0) begin
+      if (stimulus.beats.size() < 64)
+        push_cut_frame();
+      @(posedge clk_core);
+    end
+    held_beats = beats_accepted;
+
+    phase = "BIST_START held during the first command";
+    axil_write(CONTROL_ADDRESS, BIST_START);
+    live.request_clear();
+    read_expect(CONTROL_ADDRESS, BIST_START);
+    while (cycle < done_of(0))
+      @(posedge clk_core);
+    if (beats_accepted != held_beats)
+      fail($sformatf("%0d beats taken during the first command", beats_accepted - held_beats));
+
+    // The rest of the kept beat's frame and the tuser that cuts it
+    phase = "frame of the kept beat";
+    frame_beats = CUT_FRAME_BANDS * 64 * 16;
+    while (beats_accepted < held_beats + frame_beats && cycle < done_of(0) + 2 * frame_beats) begin
+      if (stimulus.beats.size() < 64)
+        push_cut_frame();
+      @(posedge clk_core);
+    end
+    if (beats_accepted != held_beats + frame_beats || frame_last_beat != done_of(0) + 1 + frame_beats)
+      fail($sformatf("%0d beats taken from cycle %0d to %0d, BIST_DONE in cycle %0d; %0d expected, one a cycle",
+                     beats_accepted - held_beats, done_of(0) + 1, frame_last_beat - 1, done_of(0), frame_beats));
+
+    phase = "held command after the next cut";
+    while (commands < 2 || cycle <= done_of(1)) begin
+      if (beats_accepted != held_beats + frame_beats)
+        fail($sformatf("beat taken in cycle %0d after the cut, with the held command pending", frame_last_beat - 1));
+      if (cycle > done_of(0) + FRAME_CYCLE_BOUND + BIST_COMMAND_CYCLES)
+        fail("held command did not end within a frame time of the cut");
+      @(posedge clk_core);
+    end
+    wait_command_end(1);
+    while (beats_accepted == held_beats + frame_beats)
+      @(posedge clk_core);
+    if (frame_last_beat != done_of(1) + 2)
+      fail($sformatf("beat after the second held one taken at edge %0d, BIST_DONE in cycle %0d", frame_last_beat,
+                     done_of(1)));
+    $display("INFO bist_cut_held: BIST_DONE in cycle %0d, %0d beats taken in cycles %0d to %0d, held command from cycle %0d to %0d",
+             done_of(0), frame_beats, done_of(0) + 1, done_of(0) + frame_beats, pulse_of(1), done_of(1));
+
+    phase = "frames after the held command";
+    poll_bist_done(status);
+    results_expect(0, previous_value(1'b1, 0));
+    command_expect(0, -1);
+    command_expect(1, -1);
+    push_cut_frame();
+    stimulus.push_frame_start();
+    wait_input_done();
+    wait_output_done();
+    registers_expect_model();
+    command_watch = 0;
+  endtask
+
   // RUN: BIST_START ACCEPTED AT THE EDGE OF BIST_DONE
   // The core takes a write in the cycle that begins at its handshake. To meet BIST_DONE with no
   // start held, the second write is accepted at the clk_cfg edge that sets it. A command written
@@ -2552,6 +2627,7 @@ module masthead_enc_tb;
         "bist_handover": run_bist_handover();
         "bist_held_results": run_bist_held_results();
         "bist_cut_frames":   run_bist_cut_frames();
+        "bist_cut_held":     run_bist_cut_held();
         "bist_after_done":   run_bist_after_done();
         "bist_after_resets": run_bist_after_resets();
         default:         fail({"unknown test ", test_name});
