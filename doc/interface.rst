@@ -131,7 +131,12 @@ Ports
      - ``clk_core``
      - chain outputs, 0 in the RTL
 
-In normal operation ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0.
+In normal operation ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. ``test_mode`` may
+change only while both resets are asserted, with ``clk_core`` running, at least three cycles
+after their assertion and at least three cycles before their release. The synchronizers, which
+have no reset of their own and hold scan data after a shift, then read the asserted pins before
+the bypass is switched. The BIST engines and every flop behind a macro enable are cleared when
+the block on the macro enables opens, so a pattern left by the last shift cannot reach a macro.
 
 Each reset pin must be held low for at least three ``clk_core`` cycles, so that its
 synchronizer and the other domain both see it. At power-up both resets must be asserted
@@ -146,6 +151,9 @@ distributor can take a beat. It is low while the core is in reset, while a half 
 free for the next band, while a short line is completed or a cut frame is closed, and from
 the end of a frame while a BIST start is pending or the BIST runs. While a BIST start is
 pending, a ``tuser`` that cuts the frame ends it for this purpose (see Requests that meet).
+The ready's next state is decided from ``s_axis_tvalid``, ``s_axis_tuser`` and ``s_axis_tlast``
+at the pins, so with a start pending ``s_axis_tready`` is 0 in the cycle after the cutting beat
+and in the cycle after the last beat of line 511, even with ``s_axis_tvalid`` held high.
 The handling of malformed frames is given in the specification (Frame geometry and malformed input).
 
 Output stream
@@ -211,11 +219,16 @@ the output stream lengthens the drain, as it did in release 1.2.
 The core takes a start in the ``clk_core`` cycle that begins at the ``clk_cfg`` edge that
 accepts the write. A start accepted while the core is in reset is taken in the first cycle after
 the core leaves reset, and one accepted while a BIST runs is taken in the cycle in which
-``BIST_DONE`` is set. A start accepted while another is pending is merged with it. With no frame
-open and no beat offered, ``s_axis_tready`` is 1 in the cycle after the take and 0 from the
-second cycle after it, and the first start pulse comes four cycles after the take. A frame whose
-first beat is taken in the cycle after the take is completed first, and the first start pulse
-follows its drain.
+``BIST_DONE`` is set. A start accepted while another is pending is merged with it. The core
+holds a start pending up to the cycle before the first start pulse. A start taken in that window
+is merged, and one that reaches the core from the cycle of the first start pulse on, in which
+``BIST_BUSY`` is set, is held until ``BIST_DONE``. Software that needs the outcome of each of
+two commands writes the second only after it has read ``BIST_BUSY`` or ``BIST_DONE`` at 1. The
+second is then held or taken from idle, and never merged. With no frame open and no beat
+offered, ``s_axis_tready`` is 1 in the cycle after the take and 0 from the second cycle after
+it, and the first start pulse comes four cycles after the take. A frame whose first beat is
+taken in the cycle after the take is completed first, and the first start pulse follows its
+drain.
 
 A core reset between two groups cancels the command. No later group starts, ``BIST_DONE``
 stays 0 and ``BIST_RESULT`` reads 0.
@@ -437,8 +450,13 @@ Requests that meet
        beat 0 of a new frame, which ``FRAME_COUNT`` counts then and which starts from the
        initial statistics (``CLEAR_FRAME`` gets its number), and ``s_axis_tready`` rises in
        that cycle, so the rest of the frame follows at one beat per cycle. A start held during
-       that BIST is taken as usual and its BIST follows the end of this frame. A cut with no
-       BIST start pending is handled as the specification's malformed-input rules say
+       that BIST is taken in the cycle in which ``BIST_DONE`` is set. The kept beat's frame
+       counts as open from the cut, so ``s_axis_tready`` stays 1 from the cycle after
+       ``BIST_DONE`` to the end of that frame or the next cut, and the held BIST follows its
+       drain. A kept beat that also has ``tlast`` is a short line. Its line is completed with
+       zero words from the cycle after ``BIST_DONE``, and the input stalls for them as for any
+       short line. A cut with no BIST start pending is handled as the specification's
+       malformed-input rules say
    * - ``BIST_START`` while a BIST runs
      - held in ``CONTROL`` and taken when the BIST ends. ``BIST_DONE`` is set for one cycle
        and the input is released in the cycle after it, in which a frame's first beat is
