@@ -171,8 +171,11 @@ The distributor follows a frame by its line and beat counters.
   in progress is committed with what was written, and every later band is committed as an
   empty tile, before the ``tuser`` beat is accepted as the new frame's first beat. This
   counts a cut-frame error. The new frame starts, and ``FRAME_COUNT`` counts it, only once
-  the empty bands are committed, which can take some hundreds of cycles. Unwritten words of the band in progress lie after its last
-  non-zero count, so they are never read.
+  the empty bands are committed. Each empty band waits for its half, so a cut in band 0 behind
+  a full band at 0.8 decisions per count takes about 1,650 cycles, about 970 for the band in
+  progress and about 22 for each of the 31 empty tiles (restore, one decision, flush and save).
+  Unwritten words of the band in progress lie after its last non-zero count, so they are never
+  read.
 
 Some corners follow from these rules and are stated to avoid doubt:
 
@@ -374,27 +377,37 @@ and both ends of a command taken in D moved together. Release 1.3.1 shipped this
 A frame started by a cutting ``tuser`` and completed before the BIST, like any other frame,
 would let a sender that cuts every frame keep a pending BIST waiting for good. A cut therefore
 counts as a frame boundary while a start is pending, that is from the cycle after the sequencer
-takes it until ``BIST_DONE``. The ready is a flop, so the distributor
-sees a cut only on a beat that it has already taken. That beat is held: the ready falls in the
-next cycle and no later beat is taken. The cut frame is closed by the rules of malformed input
-(the band in progress committed with what was written, every later band committed empty, one
-cut-frame error), the strips drain and the BIST runs. The held beat waits at the head of the
-input and belongs to no frame, and the drain test and the distributor's assertion on a drained
-input allow for that one beat and nothing else. In D + 1, the cycle after ``BIST_DONE`` is set,
-it is written as line 0, beat 0 of a new frame, which ``FRAME_COUNT`` counts then and which
-takes the BIST's restart of the statistics. The ready rises in D + 1 too, and the input takes
-the rest of that frame at one beat per cycle. A start held during that BIST waits for the end of this
-frame, as at any hand-over. With no start pending, a cut follows the rules of malformed input
-and the input keeps one beat per cycle.
+takes it until ``BIST_DONE``. The ready is a flop, so the distributor sees a cut only on a beat
+that it has already taken. That beat is held, and the ready falls in the next cycle, so no later
+beat is taken. For this the distributor follows the frame at the pins as well as at its head.
+The ready's next state is taken from ``s_axis_tvalid`` and ``s_axis_tuser`` at the pins for a
+cut, and from ``s_axis_tlast`` with that count's line 511 for the end of a frame, so a sender
+that holds ``tvalid`` high loses no beat to the skid buffer in either case. The path from the
+pins to the ready flop is timed against the sensor stream's input delay in ``func`` like every
+other input path. The cut frame is closed by the rules of malformed input (the band in progress
+committed with what was written, every later band committed empty, one cut-frame error), the
+strips drain and the BIST runs. The held beat waits at the head of the input and belongs to no
+frame, and the drain test and the distributor's assertion on a drained input allow for that one
+beat and nothing else. In D + 1, the cycle after ``BIST_DONE`` is set, it is written as line 0,
+beat 0 of a new frame, which ``FRAME_COUNT`` counts then and which takes the BIST's restart of
+the statistics. The ready rises in D + 1 too, and the input takes the rest of that frame at one
+beat per cycle. A start held during that BIST is taken in D, and its hold request is up from D +
+1. The kept beat opened its frame at the pins at the cut, so the hold waits for the end of that
+frame and the ready stays 1 from D + 1, as at any hand-over. A kept beat that also has ``tlast``
+is a short line, whose zero words stall the input from D + 2 as any short line does. With no
+start pending, a cut follows the rules of malformed input and the input keeps one beat per
+cycle.
 
 A start held during a BIST clears ``BIST_DONE`` and ``BIST_RESULT`` in D, the only cycle in
 which the first command's outcome is set. The register port samples at half the ``clk_core``
 rate and can miss that cycle altogether, so software could lose the first command's fail bits.
 The held start keeps its hand-over cycles, which the bench's hand-over run checks, and the
 read-only register ``BIST_PREVIOUS`` (Masthead-ENC interface, Registers) keeps that outcome.
-Every start that the sequencer takes from idle copies ``BIST_DONE`` and
-``BIST_RESULT`` into it in the cycle in which it clears them. A start merged into one taken in
-the drain copies nothing, and a core reset clears the register. Software that writes two
+Every start that the sequencer takes from idle copies ``BIST_DONE`` and ``BIST_RESULT`` into it
+in the cycle in which it clears them. A start merged into one taken in the drain copies nothing,
+and a core reset clears the register. The sequencer merges a start that it sees from the cycle
+after the take up to the cycle before the first start pulse. From the cycle of that pulse, in
+which ``BIST_BUSY`` is set, a start is held until ``BIST_DONE``. Software that writes two
 commands reads the first one's outcome from ``BIST_PREVIOUS`` and the second one's from
 ``BIST_RESULT``.
 
@@ -462,7 +475,8 @@ at the west end, lead their chain. The flops behind one clock gate follow each o
 between two gated branches needs a hold cell for the derate on their unshared clock paths.
 A chain stays in one clock domain or has a lockup latch where it changes, and no chain ends
 on a synchronizer's first stage. Every clock gate takes ``scan_en`` on its test enable, and
-the ``clk_cfg`` gate takes ``test_mode``.
+the ``clk_cfg`` gate takes ``test_mode``. The spare clock gates, which gate nothing, have theirs
+tied (Spare cells).
 
 Memories in test mode
 ~~~~~~~~~~~~~~~~~~~~~
@@ -485,16 +499,28 @@ output pins as a functional read. The functional address, data and enable pins, 
 enable deselects inside the macro, are covered by neither. Only a functional test, a frame whose
 coded output is compared, reaches them.
 
+The gate of each read data register opens on a flop that registers the read enables after the
+block, so that flop loads 0 at every capture edge and the logic ahead of it is unobservable like
+the macros' inputs. At the first capture edge the gate still follows the bit that the last
+shift left in that flop. A pattern with a 1 there loads the macro's output, which no read has
+defined, so the read data registers are X sources in capture. Test patterns must shift 0 into
+the read gate flops, or mask what the read data registers capture.
+
 Resets in test mode
 ~~~~~~~~~~~~~~~~~~~
 
 ``test_mode`` routes each reset pin past its synchronizer to the clears of its domain, through a
 multiplexer in ``clock_reset``. In shift the tester holds both pins released, and they are held
-at 1 by case analysis. In capture both pins are timed through the bypass as test inputs at 40%
-of the tester's clock, with recovery and removal at every clear that they reach. Removal is
-repaired with delay cells on the bypass leg in front of the multiplexer, which func never
-passes. A cell on the reset tree behind the multiplexer would delay the synchronized reset as
-well and cost the recovery of ``rst_core_n`` in func.
+at 1 by case analysis. In capture both pins are timed through the bypass as test inputs, with
+recovery and removal at every clear that they reach. Like the other test inputs they have a
+maximum input delay of 40% of the tester's clock (20 ns) and a minimum of 0 ns, against the mean
+``clk_core`` arrival. Recovery is met with the maximum by a wide margin. Removal is checked with
+the minimum, a release at the launching edge, against clears whose clock comes later through the
+tree. A removal slack under the hold margin of 0.1 ns is repaired with delay cells on the bypass
+leg in front of the multiplexer, which func never passes. On the current layout the repair adds
+no cell (Design review, Review of the changed plan). A cell on the reset tree behind the
+multiplexer would delay the synchronized reset as well and cost the recovery of ``rst_core_n``
+in func.
 
 The scan simulation tests each pin on its own. It shifts a pattern into every chain, stops the
 clock, pulses the pin low for one tester period and shifts the chains out. Exactly the flops of
@@ -574,16 +600,20 @@ SRAMs, clock gates and synchronizers sit behind wrappers (``tile_buffer_ram``,
 Size
 ----
 
-The first estimate was about 32,000 instances as placed, made before any synthesis. The
-design measures 48,155 standard cells as synthesized at ``MERGE_DEPTH`` 8, the smallest
-accepted depth, and 61,328 as placed, with the 16 macros apart and fill cells not counted
-(release 1.2 at 6.25 ns; release 1.1 at 7.142 ns measured 47,765 and 60,101). The planned size is corrected to these figures. Nothing was added or taken
-out to move them, and each unit holds only its function. The excess over the estimate lies
-in the coders and scanners. Each tile coder holds its 32 context states in flops and three
-copies of the 47-state table (for the current state and both next states), besides A, C, CT
-and B, the flush and the word packer. Each scanner holds a four-word read buffer and the run
-and size logic. Release 1.0.1 measured 55,065 and 71,366 cells. The clock gates of release
-1.1 took the place of the feedback multiplexers of most enable flops, and of most hold cells.
+The first estimate was about 32,000 instances as placed, made before any synthesis. The design
+measures 48,155 standard cells as synthesized at ``MERGE_DEPTH`` 8, the smallest accepted depth,
+and 61,328 as placed, with the 16 macros apart and fill cells not counted (release 1.2 at 6.25
+ns; release 1.1 at 7.142 ns measured 47,765 and 60,101). The planned size is corrected to these
+figures. Nothing was added or taken out to move them, and each unit holds only its function.
+These figures are release 1.2's. Release 1.4 adds the AND gates on the macro enables, the 17
+flops of ``BIST_PREVIOUS`` and the cut rule's logic, which are not yet counted, and places the
+spare cells, which serve the next metal-only change rather than the function and are counted
+apart (Spare cells). The excess over the estimate lies in the coders and scanners. Each tile
+coder holds its 32 context states in flops and three copies of the 47-state table (for the
+current state and both next states), besides A, C, CT and B, the flush and the word packer. Each
+scanner holds a four-word read buffer and the run and size logic. Release 1.0.1 measured 55,065
+and 71,366 cells. The clock gates of release 1.1 took the place of the feedback multiplexers of
+most enable flops, and of most hold cells.
 
 Synthesis with the units kept as modules (``make synth-units``, run ``synth_units_1_1``)
 gives the cells of each unit, its kept units below it not included.
@@ -689,10 +719,9 @@ sizes follow.
   the test ports on the west edge.
 - The clock tree has one root at the ``clk_core`` pin and a trunk along the long axis with
   a tap for each pair column and one for the west end. ``clk_cfg`` is a gated branch of
-  the west tap. The SRAM clock pins hang on the column taps through one buffer, 1.0 to
-  1.2 ns at slow and 0.44 to 0.52 ns at fast ahead of the registers that drive their
-  inputs, so that their input hold (0.85 ns at slow, 0.34 ns at fast) is met without delay
-  cells. The write paths into the macros keep over 3 ns of setup slack.
+  the west tap. The SRAM clock pins hang on the column taps through one buffer, ahead of
+  the registers that drive their inputs, so that the macros' input hold is met without delay
+  cells (Memories).
 - The grid is a comb on TopMetal1 (a VSS trunk along the south edge, a VDD trunk along the
   north edge, interleaved fingers) with Metal5 ties across the macros' supply pins. No
   other layer carries a strap. The rows under the trunks can reach only one rail, so they
@@ -711,7 +740,9 @@ The next release is to be a change in the metal layers alone, made with spare ce
 layout carries groups of them. Each group holds one ``sg13g2_inv_2``, ``sg13g2_nand2_2``,
 ``sg13g2_nor2_2``, ``sg13g2_a21oi_2``, ``sg13g2_mux2_2``, ``sg13g2_xor2_1``,
 ``sg13g2_buf_2``, ``sg13g2_buf_8``, ``sg13g2_sdfrbpq_1`` and ``sg13g2_slgcp_1``, with every
-input tied (the flop's reset inactive, the clock gate's clock low) and the outputs open.
+input tied (the flop's reset inactive, the clock gate's clock low) and the outputs open. The
+flop alone is connected further, its clock, scan enable, scan data and output, as below. The
+spares serve the next change, not the function, and are counted apart from the size figures.
 
 - We expect a fix to touch the state machines and counters of the BIST and the registers,
   the strips' enables and selects, or the merger's selection. The gates, the multiplexer and
@@ -721,9 +752,22 @@ input tied (the flop's reset inactive, the clock gate's clock low) and the outpu
   turns the netlist's flops into it (all but 60, which take the ``_2`` strength). A spare
   flop is then stitched into the chains, clocked by a leaf of the ``clk_core`` tree and
   checked like any other, and a fix can use it without a new master in the chains.
+- Every spare flop is on ``clk_core``. The BIST sequencer, the counters and the registers that
+  the core holds (``BIST_RESULT``, ``BIST_PREVIOUS``) are on ``clk_core`` too. The AXI4-Lite
+  slave and its command levels are on ``clk_cfg``, and a metal change cannot move a spare flop
+  there: the flop would break its chain's single clock domain and hang from an unbalanced
+  branch. A state bit for the slave is instead a ``clk_core`` spare flop that reloads itself
+  through the spare multiplexer except in the cycles that begin at a ``clk_cfg`` edge. The two
+  clocks share their root, so that path is timed like any other.
+- The spare clock gate's inputs are all tied, its test enable included, so it gates nothing and
+  no check takes it for a clock gate of the design: the scan check follows flops and their
+  clears, and the floorplan check counts ``scan_en`` at scan flops and requires every input of
+  the spare gate tied in its group. A fix that uses the gate connects its clock to a leaf and its
+  test enable to ``scan_en``, and the finish report must then show the new branch within the
+  bound of the gated branches, or the fix uses a multiplexer instead.
 - Every placed standard cell lies within 300 um, Manhattan, of a complete group. On the long
-  core with its macro columns this takes 33 groups, 227 um2 each with three tie cells, about
-  0.16 points of the core, which the 55% ceiling counts.
+  core with its macro columns this takes 33 groups, 227 um2 each with three tie cells, 429
+  cells and about 0.16 points of the core, which the 55% ceiling counts.
 
 Memories
 --------
@@ -748,10 +792,13 @@ register, so read data reaches the logic two cycles after the address. ``A_DLY``
 flops without a reset, since the macro output that they follow has none.
 
 The macros' input hold is 0.74 to 0.92 ns at the slow corner and 0.30 to 0.35 ns at the fast
-corner, by pin. It is met by clocking the macros ahead of the registers that drive them, 1.05
-to 1.35 ns at slow and 0.44 to 0.60 ns at fast, with no delay cells. The same lead shortens
-the window of the paths into the macros and widens the read path. On the routed layout of
-release 1.2 at 6.25 ns (``make hold-report``, ``make speed-grade-report``) the budgets are:
+corner, by pin. It is met by clocking the macros ahead of the registers that drive them, with no
+delay cells. On the routed layout of release 1.2 the lead, the mean clock arrival at a port's
+launching registers less the arrival at its clock pin, is 1.08 to 1.39 ns at slow and 0.44 to
+0.58 ns at fast over the 24 ports (run ``hold_1_2``, commit 6ab2a25). The same lead shortens the
+window of the paths into the macros and widens the read path. The budgets below are release
+1.2's, on its routed layout at 6.25 ns (``make hold-report``, ``make speed-grade-report``).
+Release 1.4 adds an AND gate on every macro enable, and its figures are not yet measured.
 
 .. list-table::
    :header-rows: 1
