@@ -739,7 +739,152 @@ says what will cover it and marks it pending.
 Review of the changed plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Findings follow.
+The changed plan and the interface of release 1.4 were read once more against the requirements
+alone, with no other file and no simulation, and N1 to N9 are that reading's findings. We
+answered each from the RTL, the bench, the constraints and the flow as they stand. None is a
+fault of the design, so the RTL is unchanged. Where the design already did the right thing the
+plan or the interface now says so, and N2, which no run covered, has a bench run of its own. The
+runs below were made on the RTL of commit 9cf1a24 at ``THREADS=2``, and the mutants on scratch
+copies of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - answer and fix
+     - covered by
+   * - N1
+     - With a start pending, a beat after the cutting beat, or the next frame's ``tuser`` after
+       line 511, is offered with ``tvalid`` held high. If the ready's next state did not see the
+       pins, that beat would land in the skid buffer, the drain test would never pass and the
+       input would hang, or every next frame would be taken before the BIST.
+     - high
+     - No fault. The distributor follows the frame at the pins with its own frame flag and line
+       count, and the ready's next state takes ``tvalid``, ``tuser`` and ``tlast`` at the pins,
+       so the ready is 0 in the cycle after a cutting beat and after the last beat of line 511
+       (the finding's first option). The path from the pins to the ready flop is constrained by
+       ``func``'s 2.9 ns input delay on ``s_axis_*`` and timed with every other input path.
+       The specification (Memory BIST) and the interface (Sensor stream) now state it.
+     - ``bist_cut_frames`` (after ``malformed``), with ``tvalid`` high through the cut, fails on
+       a mutant without the cut term in the ready's next state ("beat taken in cycle 47492
+       after the cutting beat of cycle 47491"); ``bist_midframe``, whose next frame is offered
+       at once after line 511, fails on a mutant with the ready following the registered frame
+       flag (watchdog after 100,000 cycles). Both mutants are scratch copies, not kept
+   * - N2
+     - A start held during a BIST that follows a cut is taken in D, and the kept beat is written
+       in D + 1. If the hold for D + 2 were loaded from the frame at the head, the ready would
+       stop the new frame after one beat and the held BIST would never start.
+     - medium
+     - No fault. The kept beat opens its frame at the pins when it is taken, and the beat's own
+       hold falls with the sequencer's hold in D. The beat is written in D + 1 and the ready
+       stays 1 to the end of that frame or the next cut, whose drain the held BIST follows.
+       The specification (Memory BIST) and the interface (Requests that meet) now state it.
+     - new bench run ``bist_cut_held`` (after ``cfg_reset``, commit 796b518): 2,048 beats
+       taken in cycles 41,476 to 43,523 with ``BIST_DONE`` in 41,475, the held command from
+       44,392 to 64,917, pass; mutant ``cut_beat_held_past_done`` fails it ("1 beats taken from
+       cycle 41476 to 41476 ... 2048 expected, one a cycle") and passes ``bist_cut_frames``
+   * - N3
+     - A start written in mid-frame is taken from idle, and a second one written before the
+       first start pulse is merged. Software that takes the second for a held command reads an
+       older outcome from ``BIST_PREVIOUS`` as the first command's.
+     - medium
+     - No fault, a gap in the text. The sequencer merges a start that it sees from the cycle
+       after the take to the cycle before the first start pulse. From the pulse's cycle, in
+       which ``BIST_BUSY`` is set, a start is held. A command count would need new RTL, which
+       this release does not take. The interface (Memory BIST) now states the boundary, and
+       that software writes the second command only after reading ``BIST_BUSY`` or
+       ``BIST_DONE`` at 1, so that it is never merged.
+     - ``bist_held_results`` (after ``registers``), a held pair and a merged start;
+       assertions ``previous_copied_at_idle_take`` and ``previous_held_otherwise``; mutant
+       ``previous_copied_at_merged_start``. The boundary cycle itself is not run
+   * - N4
+     - The spare flops are all on ``clk_core`` while the registers' slave is on ``clk_cfg``,
+       the spare clock gate has its clock and test enable tied, and the plan says that every
+       spare input is tied although the flop's clock, scan pins and output are connected.
+     - low
+     - No change to the spares, which are on ``clk_core`` by design. A metal change can use a
+       spare flop in the sequencer, the counters and the registers that the core holds as it
+       is, and for the slave as a ``clk_core`` flop that loads only in the cycles that begin at
+       a ``clk_cfg`` edge. It cannot move one onto ``clk_cfg``, which would break its chain's
+       clock domain and hang it from an unbalanced branch. The scan check follows flops and
+       their clears and never looks at a gate's test enable, and the floorplan check counts
+       ``scan_en`` at scan flops and requires every input of a spare gate tied in its group,
+       so both accept the tied gate. The specification (Spare cells, Scan, Size) now states
+       this, the flop's connections, and the spares counted apart (429 cells).
+     - ``make check-floorplan`` (spare section, bad input ``make check-floorplan-spares-bad``,
+       commit 9af570e) and ``make check-scan``, both read here, not run; on the spin's layout
+       they are pending, as in M2 and M3
+   * - N5
+     - A change of ``test_mode`` while the core runs opens the block on the macro enables at
+       once, and an engine that the last shift left in a March phase accesses its macros with
+       its BIST enable.
+     - low
+     - No fault of the design, a missing rule. The interface (Ports) now lets ``test_mode``
+       change only under both resets, at least three cycles after their assertion and three
+       before their release, since the synchronizers have no reset and hold scan data after a
+       shift.
+     - none. The scan simulation does not leave test mode, and ``registers`` raises
+       ``test_mode`` in a running core only to check the wrappers' assertion. Open
+   * - N6
+     - A capture can load undefined macro outputs into the read data registers, or leave the
+       logic ahead of their gate unobservable.
+     - low
+     - No fault. The gate's flop registers the read enables after the block, so it loads 0 at
+       every capture edge and the logic ahead of it is unobservable like the macros' inputs.
+       At the first capture edge the gate follows the bit that the last shift left in that flop,
+       so the read data registers are X sources in capture. The specification (Scan) now says
+       so, and that patterns shift 0 into these flops or mask the registers.
+     - none. ``make check-scan`` does not compare captured bits, and no pattern generation is
+       run. Open
+   * - N7
+     - A kept beat that also has ``tlast`` is a short line and stalls the input in the cycles
+       after ``BIST_DONE``, against "one beat per cycle".
+     - low
+     - No fault. The beat is written in D + 1 as a short line, the beat taken in D + 1 goes to
+       the head, the one taken in D + 2 to the skid buffer, and the ready is low from D + 3
+       until the 63 zero words are written, as for any short line. No beat is lost. The
+       interface (Requests that meet) and the specification (Memory BIST) state the exception.
+     - the single-beat short line of ``malformed`` and the assertion ``ready_only_with_room``.
+       A kept beat with ``tlast`` is not run
+   * - N8
+     - The SRAM clock lead and hold, the setup slack into the macros, the slack and size tables
+       and the time to close a cut frame are given twice or out of date.
+     - low
+     - The floorplan bullet, which held release 1.1's lead and an older hold, now points to
+       Memories. There the lead is run ``hold_1_2``'s (commit 6ab2a25, the release 1.2
+       layout), 1.08 to 1.39 ns at slow and 0.44 to 0.58 ns at fast by port, and the macros'
+       input hold by pin is the kit's. The "over 3 ns" of release 1.1 is gone. The slack and
+       size tables are marked as release 1.2's, with what release 1.4 adds and has not yet
+       measured. A cut in band 0 behind a full band is now estimated at about 1,650 cycles to
+       close.
+     - run ``hold_1_2``; ``malformed+bist_cut_frames`` measures 1,054 cycles from a cutting
+       beat to the first start pulse, 30 empty bands behind two light ones. Release 1.4's
+       figures wait for the spin's layout
+   * - N9
+     - At a 20 ns input delay the reset release comes long after the capture edge, so the
+       removal repair has no stated reason.
+     - low
+     - Capture gives both reset pins the test inputs' budget, 20 ns at most and 0 ns at least
+       against the mean ``clk_core`` arrival. Removal is timed with the 0 ns minimum, against
+       clears whose clock arrives later through the tree. The specification (Resets in test
+       mode) now states both delays.
+     - the flow's reset bypass repair, which adds no delay cell on the current layout: removal
+       slack +0.581 ns (``rst_core_n``) and +0.370 ns (``rst_cfg_n``), recovery +23.570 and
+       +27.385 ns, in the clock stage of the layout made with the flow of commit f4530d7
+
+The reading found sound the engine and group timing and the start pulse and done flag table,
+the start cycles after a take from idle, in D, in D + 1 and D + 2 and after each reset, the hold
+lengths with and without a cut and with slow last tiles, the BIST power estimate for groups of
+two and three strips, the test-mode block on ``test_mode`` rather than ``scan_en``, the delay
+cells on the bypass leg, the generated ``clk_cfg``, the core and die sizes, the sums of the size
+tables, the spares' area and the coder's budget at 0.8 decisions per count. It did not judge the
+floorplan notes, which it did not read, the setup slack from the last done flag to the next
+start pulse, the placed utilization and the headroom under 55% for the spares, the IR drop and
+tap currents of each group, the port budgets at 160 MHz, or whether the MQ coder and the
+binarization are correct. The spin's runs on its own layout are to cover the layout figures.
 
 Results
 -------

@@ -391,12 +391,12 @@ frame, and the drain test and the distributor's assertion on a drained input all
 beat and nothing else. In D + 1, the cycle after ``BIST_DONE`` is set, it is written as line 0,
 beat 0 of a new frame, which ``FRAME_COUNT`` counts then and which takes the BIST's restart of
 the statistics. The ready rises in D + 1 too, and the input takes the rest of that frame at one
-beat per cycle. A start held during that BIST is taken in D, and its hold request is up from D +
-1. The kept beat opened its frame at the pins at the cut, so the hold waits for the end of that
-frame and the ready stays 1 from D + 1, as at any hand-over. A kept beat that also has ``tlast``
-is a short line, whose zero words stall the input from D + 2 as any short line does. With no
-start pending, a cut follows the rules of malformed input and the input keeps one beat per
-cycle.
+beat per cycle. A start held during that BIST is taken in D, and its hold request is up from
+D + 1. The kept beat opened its frame at the pins at the cut, so the hold waits for the end of
+that frame and the ready stays 1 from D + 1, as at any hand-over. A kept beat that also has
+``tlast`` is a short line. Its zero words are written from D + 2, and the ready is low from
+D + 3 until they are done, as for any short line. With no start pending, a cut follows the rules
+of malformed input and the input keeps one beat per cycle.
 
 A start held during a BIST clears ``BIST_DONE`` and ``BIST_RESULT`` in D, the only cycle in
 which the first command's outcome is set. The register port samples at half the ``clk_core``
