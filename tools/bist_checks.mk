@@ -12,7 +12,8 @@ SCHEDULE_BUILD := $(CHECK_BUILD)/bist_runs
 SCHEDULE_NETLIST ?=
 BIST_RUNS := +test=bist_fault,+then=bist_schedule +test=bist_midframe,+then=bist_handover \
   +test=registers,+then=bist_held_results +test=malformed,+then=bist_cut_frames \
-  +test=core_reset,+then=bist_after_done +test=both_resets,+then=bist_after_resets
+  +test=core_reset,+then=bist_after_done +test=both_resets,+then=bist_after_resets \
+  +test=cfg_reset,+then=bist_cut_held
 SCHEDULE_TIMEOUT_S := 900
 SCHEDULE_MUTANTS := $(sort $(wildcard checks/mutants/*.patch))
 SCHEDULE_TAG = $(if $(SCHEDULE_NETLIST),$(subst /,_,$(patsubst build/%.v,%,$(SCHEDULE_NETLIST))),rtl)
