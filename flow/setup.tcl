@@ -150,8 +150,8 @@ set spare_reach 300.0
 set spare_reach_margin 10.0
 set spare_point_rows 1
 set spare_point_step 20.0
-set spare_place_rows 2
-set spare_place_step 10.0
+# Grids of candidate places, as a row step and an x step in um.
+set spare_place_grids {2 5.0 3 5.0 4 5.0 3 10.0 4 10.0}
 
 # Ports held by case analysis in func whose nets the repairs still buffer.
 set repair_free_ports {test_mode}

@@ -390,11 +390,21 @@ proc place_spares {} {
   set keepouts [spare_keepouts $block]
   lassign [spare_group_layout] layout width
   set points [spare_points $rows [spare_hard_blockages $block] $::spare_point_rows [to_dbu $::spare_point_step]]
-  set candidates [spare_candidates $rows $keepouts $width $::spare_place_rows [to_dbu $::spare_place_step]]
   set reach [to_dbu [expr {$::spare_reach - $::spare_reach_margin}]]
-  set places [spare_choose $points $candidates $reach [to_dbu 50.0]]
+
+  # The sweep is greedy, and its count moves by a few groups with the grid of candidate
+  # places, so every grid is tried and the first with the fewest groups is kept.
+  set places {}
+  foreach {row_step step} $::spare_place_grids {
+    set candidates [spare_candidates $rows $keepouts $width $row_step [to_dbu $step]]
+    set choice [spare_choose $points $candidates $reach [to_dbu 50.0]]
+    puts "spares: places every $row_step rows and $step um, [llength $choice] groups"
+    if {$places eq {} || [llength $choice] < [llength $places]} {
+      set places $choice
+    }
+  }
   set places [lsort -integer -index 2 $places]
-  puts "spares: [llength $points] points, [llength $candidates] candidate places, [llength $places] groups"
+  puts "spares: [llength $points] points, [llength $places] groups"
 
   set clock_net [[$block findBTerm $::spare_clock_port] getNet]
   set enable_net [[$block findBTerm scan_en] getNet]
