@@ -515,16 +515,18 @@ Every placed standard cell must lie within 300 um, Manhattan, of the centre of a
 holds every kind. The groups are chosen by query from the rows and the hard blockages, with
 no coordinate typed in. Points on every row, at most 20 um apart, stand for the area that
 can take cells, and they lie within 10 um of any cell centre, so the groups are chosen to
-reach every point within 290 um. Candidate places lie on every second row, every 10 um. The
-choice sweeps from west to east. The westernmost point left uncovered takes the candidate
-place that reaches it and leaves the next uncovered point furthest east (then the one that
-covers most points), and a group that covers no point of its own is dropped at the end.
+reach every point within 290 um. The choice sweeps from west to east. The westernmost point
+left uncovered takes the candidate place that reaches it and leaves the next uncovered point
+furthest east (then the one that covers most points), and a group that covers no point of
+its own is dropped at the end. The sweep is greedy, and its count moved between 31 and 39
+with the grid of candidate places, so it runs on five grids (every 2, 3 and 4 rows at 5 um,
+every 3 and 4 rows at 10 um) and the first with the fewest groups is kept.
 
 The count follows from the geometry. A group in the middle of one of the two bands of
 logic, about 243 um tall, reaches 300 - 243/2 = 178 um east and west at the band's edges,
 so each 4,515 um band needs at least 13 groups. The channels between the macro columns and
-the two ends, about 300 um tall between the bands, need the rest. The sweep places 33
-groups, 7,484 um2 in all. A coarser grid of points and places, tried first, took 37.
+the two ends, about 300 um tall between the bands, need the rest. The sweep places 31
+groups, 7,031 um2 in all.
 
 .. list-table::
    :header-rows: 1
@@ -535,174 +537,166 @@ groups, 7,484 um2 in all. A coarser grid of points and places, tried first, took
      - place
      - nearest unit
    * - ``spare_0``
-     - 45.4
-     - 667.2
+     - 52.6
+     - 674.7
      - north band
      - distributor
    * - ``spare_1``
-     - 155.3
-     - 266.5
+     - 147.6
+     - 274.0
      - south band
      - distributor
    * - ``spare_2``
-     - 345.4
+     - 367.4
      - 856.2
      - north band
      - strip 1
    * - ``spare_3``
-     - 495.1
+     - 492.7
      - 221.1
      - south band
      - strip 0
    * - ``spare_4``
-     - 705.4
+     - 727.4
      - 697.4
      - north band
      - distributor
    * - ``spare_5``
-     - 875.3
+     - 877.7
      - 304.3
      - south band
      - strip 0
    * - ``spare_6``
-     - 965.0
-     - 788.1
+     - 977.5
+     - 780.6
      - north band
-     - strip 3
+     - strip 1
    * - ``spare_7``
-     - 1,075.0
-     - 327.0
+     - 1,087.4
+     - 311.9
      - south band
-     - strip 0
+     - distributor
    * - ``spare_8``
-     - 1,255.0
+     - 1,252.6
      - 720.1
      - north band
      - strip 3
    * - ``spare_9``
-     - 1,345.2
-     - 236.2
+     - 1,352.9
+     - 251.4
      - south band
      - strip 2
    * - ``spare_10``
-     - 1,605.4
-     - 848.6
+     - 1,597.7
+     - 841.1
      - north band
      - strip 1
    * - ``spare_11``
-     - 1,765.2
-     - 311.9
+     - 1,767.6
+     - 296.7
      - south band
-     - strip 0
+     - strip 2
    * - ``spare_12``
-     - 1,975.0
-     - 705.0
+     - 1,962.5
+     - 712.5
      - north band
-     - merger
+     - strip 0
    * - ``spare_13``
-     - 2,075.3
-     - 236.2
+     - 2,067.6
+     - 243.8
      - south band
      - strip 2
    * - ``spare_14``
-     - 2,175.1
-     - 712.5
+     - 2,162.6
+     - 720.1
      - north band
-     - merger
+     - strip 3
    * - ``spare_15``
-     - 2,345.0
-     - 304.3
+     - 2,332.6
+     - 311.9
      - south band
      - strip 4
    * - ``spare_16``
-     - 2,445.4
+     - 2,442.5
      - 780.6
      - north band
      - strip 5
    * - ``spare_17``
-     - 2,645.0
-     - 228.7
+     - 2,547.6
+     - 304.3
      - south band
      - strip 4
    * - ``spare_18``
-     - 2,815.0
+     - 2,817.8
      - 765.4
      - north band
      - strip 5
    * - ``spare_19``
-     - 3,055.0
-     - 319.4
+     - 2,957.5
+     - 243.8
      - south band
      - strip 4
    * - ``spare_20``
-     - 3,195.1
-     - 788.1
+     - 3,192.7
+     - 780.6
      - north band
-     - strip 5
+     - strip 7
    * - ``spare_21``
-     - 3,235.0
-     - 327.0
+     - 3,232.6
+     - 304.3
      - south band
      - strip 4
    * - ``spare_22``
-     - 3,354.0
+     - 3,371.8
      - 379.9
      - between the bands
-     - strip 4
+     - distributor
    * - ``spare_23``
-     - 3,525.4
-     - 773.0
+     - 3,542.6
+     - 788.1
      - north band
-     - strip 7
+     - strip 5
    * - ``spare_24``
-     - 3,565.2
-     - 236.2
+     - 3,577.7
+     - 243.8
      - south band
      - strip 6
    * - ``spare_25``
-     - 3,675.1
-     - 705.0
+     - 3,892.6
+     - 780.6
      - north band
      - strip 7
    * - ``spare_26``
-     - 3,995.3
-     - 327.0
+     - 3,997.7
+     - 304.3
      - south band
      - strip 6
    * - ``spare_27``
-     - 4,065.4
-     - 856.2
+     - 4,262.6
+     - 773.0
      - north band
      - strip 7
    * - ``spare_28``
-     - 4,085.0
-     - 221.1
+     - 4,317.8
+     - 251.4
      - south band
      - strip 6
    * - ``spare_29``
-     - 4,205.0
-     - 697.4
-     - north band
-     - distributor
-   * - ``spare_30``
-     - 4,395.1
-     - 311.9
+     - 4,397.5
+     - 258.9
      - south band
      - strip 6
-   * - ``spare_31``
-     - 4,425.4
-     - 727.6
+   * - ``spare_30``
+     - 4,480.6
+     - 667.2
      - north band
      - strip 7
-   * - ``spare_32``
-     - 4,445.0
-     - 327.0
-     - south band
-     - strip 6
 
 The place is the group's centre in the die. The nearest unit is that of the nearest flop
-whose name carries a unit. The register block (``u_axil_regs``) sits at the west edge
-between y = 300 and 460 um, and lies within reach of groups 0 and 1 between them.
+whose name carries a unit, so the table names only one unit for each group. The register
+block (``u_axil_regs``) at the west edge and the merger in the north band between the
+middle columns are not nearest to any group, but their cells, like all others, lie within
+300 um of one, as the check below shows.
 
 .. image:: spares.png
 
@@ -718,35 +712,35 @@ the picture's session only.
      - placed
      - routed
    * - spare groups
-     - 33
-     - 33
+     - 31
+     - 31
    * - spare cells and their area
-     - 429 cells, 7,484.4 um2
-     - 429 cells, 7,484.4 um2
+     - 403 cells, 7,030.8 um2
+     - 403 cells, 7,030.8 um2
    * - utilization with the spares
-     - 52.18%
-     - 55.003%
+     - 52.21%
+     - 54.88%
    * - utilization without them
-     - 52.01%
-     - 54.84%
+     - 52.05%
+     - 54.73%
    * - worst distance of a cell from a group
-     - 292.5 um
-     - 297.2 um (a fill cell)
+     - 293.0 um
+     - 296.3 um (a fill cell)
 
 These figures come from the development layout in ``build/spares`` (run ``spares``, the
-flow files of commit ce0cea8, place.v sha256 3be2f115, final.def sha256 c85bb3cb). The
+flow files of commit 3884183, place.v sha256 832e2222, final.def sha256 18cba7b6). The
 utilization without the spares is that same layout less their area, not a layout of its
-own. The spares take 0.16 points of the core, and the 55% ceiling of ``make
-check-floorplan`` counts them. The scan check (``make check-scan``) and equivalence pass on
-the placed netlist with the spare flops in the chains. On the routed layout's extracted wires
-setup was +0.577 ns and hold +0.077 ns, and the ECO repaired 25 slew, load and fanout misses
-on the nets of ``test_mode``.
+own. The spares take 0.15 points of the core, and the 55% ceiling of ``make
+check-floorplan`` counts them. ``make check-floorplan`` passes on the placed and the routed
+DEF. The scan check (``make check-scan``) and equivalence pass on the placed netlist with
+the spare flops in the chains. On the routed layout's extracted wires setup was +0.532 ns
+and hold +0.077 ns, and the ECO repaired four slew, load and fanout misses on the nets of
+``test_mode``.
 
-The routed layout misses the ceiling. ``make check-floorplan`` fails on its final.def with a
-utilization of 55.003%, 133 um2 over 55%, and passes every other check, the spare section
-included. Without the spares the same layout is at 54.84%. This miss stays open until the
-layout's other cells shrink by that much or the mix changes. A ``sg13g2_buf_4`` in place of
-the ``sg13g2_buf_8`` would save about 300 um2 over the 33 groups.
+The routed layout keeps 0.12 points, about 5,400 um2, below the ceiling. The layout of
+commit ce0cea8 with 33 groups came out at 55.003% and failed the check by 133 um2, so the
+margin rests on the flow's other cells as much as on the spares. A ``sg13g2_buf_4`` in
+place of the ``sg13g2_buf_8`` would save about 280 um2 over the 31 groups.
 
 ``make check-floorplan`` finds the groups by name (``spare_<group>_<kind>``) and fails unless
 the groups are numbered from 0 without a gap, each holds every master once and its tie
@@ -756,7 +750,7 @@ core and out of the macro keep-outs, and every placed cell, fill included, lies 
 300 um of a complete group. It prints the count, the area, the utilization without the
 spares and the worst distance. ``make check-floorplan-spares-bad`` copies the DEF without
 group 0 and expects the check to fail on the cells that this leaves too far from a group.
-On the placed development layout it fails with 417 such cells, and with the chain that
+On the placed development layout it fails with 316 such cells, and with the chain that
 loses the spare flop.
 
 Clock tree

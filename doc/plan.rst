@@ -766,8 +766,8 @@ spares serve the next change, not the function, and are counted apart from the s
   test enable to ``scan_en``, and the finish report must then show the new branch within the
   bound of the gated branches, or the fix uses a multiplexer instead.
 - Every placed standard cell lies within 300 um, Manhattan, of a complete group. On the long
-  core with its macro columns this takes 33 groups, 227 um2 each with three tie cells, 429
-  cells and about 0.16 points of the core, which the 55% ceiling counts.
+  core with its macro columns this takes 31 groups, 227 um2 each with three tie cells, 403
+  cells and about 0.15 points of the core, which the 55% ceiling counts.
 
 Memories
 --------
