@@ -170,3 +170,90 @@ proc repair_gated_branches {corners margin {apply 1}} {
   }
   return [lsort -unique $changed]
 }
+
+# CLK_CFG BRANCH REPAIR
+# The clk_cfg registers against every clk_core register, by mean latency, as the report reads
+# them. Where that lies beyond the bound less the margin at either corner, the feed buffers
+# in front of the clk_cfg gate take another size: smaller where the branch is early, larger
+# where it is late. Each size of each feed cell is timed on the standing parasitics, and the
+# one that leaves the larger of the two corners' offsets, as a share of its bound, smallest is
+# kept if it lies within the bound less the margin; with apply 0 the feed is put back.
+# Returns the nets of the cell that changed, or would change.
+proc register_mean {clock corner} {
+  set values {}
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    if {![is_macro [$pin instance]]} {
+      lappend values [rise_arrival $pin $corner]
+    }
+  }
+  return [mean_of $values]
+}
+
+proc repair_cfg_branch {corners margin {apply 1}} {
+  set bounds [dict create slow $::gated_branch_bound_slow fast $::gated_branch_bound_fast]
+  set core [dict create]
+  set offsets [dict create]
+  set fits 1
+  foreach corner $corners {
+    dict set core $corner [register_mean clk_core $corner]
+    dict set offsets $corner [expr {[register_mean clk_cfg $corner] - [dict get $core $corner]}]
+    if {abs([dict get $offsets $corner]) > [dict get $bounds $corner] - $margin} {
+      set fits 0
+    }
+  }
+  set report "clk_cfg branch: [join [lmap corner $corners {format "%s %+.3f ns" $corner [dict get $offsets $corner]}] {, }]"
+  if {$fits} {
+    return {}
+  }
+  set early [expr {[dict get $offsets [lindex $corners 0]] < 0}]
+  set sizes [expr {$early ? {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1} : {sg13g2_buf_16}}]
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set best ""
+  foreach name $::cfg_feed_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "clk_cfg branch: no feed cell $name"
+    }
+    set original [$inst getMaster]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    foreach size $sizes {
+      $inst swapMaster [$db findMaster $size]
+      set moved [dict create]
+      set share 0.0
+      foreach corner $corners {
+        set offset [expr {[register_mean clk_cfg $corner] - [dict get $core $corner]}]
+        dict set moved $corner $offset
+        set share [expr {max($share, abs($offset) / ([dict get $bounds $corner] - $margin))}]
+      }
+      if {$best eq "" || $share < [lindex $best 0]} {
+        set best [list $share $name $size $moved]
+      }
+      $inst swapMaster $original
+    }
+    $inst setDoNotTouch $held
+  }
+  lassign $best share name size moved
+  set predicted [join [lmap corner $corners {format "%s %+.3f ns" $corner [dict get $moved $corner]}] {, }]
+  if {$share > 1.0} {
+    puts "$report; no size of the feed cells brings it within the bound, at best $name as $size: $predicted"
+    return {}
+  }
+  set inst [$block findInst $name]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  if {$apply} {
+    set original [[$inst getMaster] getName]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [$db findMaster $size]
+    $inst setDoNotTouch $held
+    puts "$report; $name from $original to $size, about $predicted"
+  }
+  return $nets
+}

@@ -29,17 +29,24 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 # placement estimates foretell poorly: a branch that came out a few picoseconds over at the
 # fast corner moved by up to 50 ps between the two.
 set branch_nets [repair_gated_branches {slow fast} $gated_branch_margin 0]
+set cfg_nets [repair_cfg_branch {slow fast} $gated_branch_margin 0]
 
 # INCREMENTAL REPAIR
 # Each repair runs only where routed timing has lost its margin, so that the round touches as
 # few routed nets as it can.
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits > 0 || [llength $branch_nets] > 0} {
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin || $limits > 0
+    || [llength $branch_nets] > 0 || [llength $cfg_nets] > 0} {
   global_route -start_incremental
+  set changed {}
   if {[llength $branch_nets] > 0} {
-    foreach net [repair_gated_branches {slow fast} $gated_branch_margin] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    set changed [concat $changed [repair_gated_branches {slow fast} $gated_branch_margin]]
+  }
+  if {[llength $cfg_nets] > 0} {
+    set changed [concat $changed [repair_cfg_branch {slow fast} $gated_branch_margin]]
+  }
+  foreach net [lsort -unique $changed] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   if {$limits > 0} {
