@@ -12,8 +12,8 @@ both netlists (synthesized and final), and measures coverage and mutants with th
 Runs
 ----
 
-The design file lists twelve simulations. Eight of them chain a second run after the first
-(``+then=NAME``), so the bench has 20 runs in all. A chained run begins with a core reset and
+The design file lists twelve simulations. Nine of them chain a second run after the first
+(``+then=NAME``), so the bench has 21 runs in all. A chained run begins with a core reset and
 does not depend on the run before it.
 
 .. list-table::
@@ -67,6 +67,9 @@ does not depend on the run before it.
        first 1, with no start held, described below
    * - ``bist_after_resets`` (after ``both_resets``)
      - a BIST start written in the first cycle after each kind of reset, described below
+   * - ``bist_cut_held`` (after ``cfg_reset``)
+     - a frame cut with a BIST start pending and a second start held during that BIST,
+       described below
 
 Memory BIST with failing macros
 -------------------------------
@@ -126,7 +129,8 @@ Release 1.4 adds the register ``BIST_PREVIOUS``, which keeps the outcome of the 
 BIST start, and lets a ``tuser`` that cuts a frame end that frame for a pending BIST
 (``interface.rst``, Registers and Memory BIST). The runs below cover both, and two cases of the
 interface's Requests that meet that no run reached before: a start accepted at the edge that
-sets ``BIST_DONE`` with none held, and a start written as each reset ends. Each run starts from
+sets ``BIST_DONE`` with none held, and a start written as each reset ends. ``bist_cut_held``
+adds a third, a start held during the BIST that follows a cut. Each run starts from
 a core reset, so that it does not depend on the run before it, and the design file chains it to
 an older run in the same simulation.
 
@@ -202,6 +206,20 @@ command are known from the pins alone.
        (0x0001_0002), which that reset leaves alone. A frame after a command stays open and only
        a core reset closes it, so one frame is coded and checked after the register reset's
        command, which follows the core reset's directly, and one after both resets.
+   * - ``bist_cut_held``
+     - ``cfg_reset``
+     - Frames of two bands cut back to back as in ``bist_cut_frames``, with a ``BIST_START``
+       written in the second frame and no read forced wrong. Once that command has started at the
+       macro pins, a second ``BIST_START`` is written and ``CONTROL`` must read it as pending. No beat is
+       taken until the first command's ``BIST_DONE`` (call its cycle D). The kept beat's frame
+       runs up to the next cut, and its 2,048 beats must be taken one per cycle in D + 1 to
+       D + 2,048. No beat is taken after that cut while the held command is pending, the held
+       command's ``BIST_DONE`` must come by D + 53,325 (32,800 cycles for a frame and 20,525 for
+       the command), and the next beat must be taken in the cycle after that ``BIST_DONE``. Both commands test every macro with no read
+       forced, ``BIST_RESULT`` reads 0 and ``BIST_PREVIOUS`` 0x0001_0000. A cut frame and a
+       frame start are then coded and checked. On the RTL the simulator gives D = 41,475, the
+       beats in 41,476 to 43,523 and the held command from its first start pulse in 44,392 to
+       its ``BIST_DONE`` in 64,917.
 
 The limit on ``BIST_DONE`` reads in ``bist_held_results`` was seen to fail on a copy of the RTL
 in which a start taken from idle leaves ``BIST_DONE`` set. Run alone on that copy,
@@ -212,8 +230,8 @@ BIST mutants
 
 Each mutant in ``checks/mutants`` changes one line of the RTL, says in its ``runs:`` header
 which simulations must catch it, and is applied to a copy of ``rtl/`` by ``make bist-mutants``.
-The target first runs the six simulations that hold BIST runs on the unmutated RTL, and each
-must pass. A mutant is caught where a named simulation prints ``BENCH FAIL`` or the simulator
+The target first runs the seven simulations that hold BIST runs on the unmutated RTL, and
+each must pass. A mutant is caught where a named simulation prints ``BENCH FAIL`` or the simulator
 reports a failed assertion. The simulator runs on to ``BENCH PASS`` after a failed assertion,
 so the target reads its log for one. Sign-off's bench fails a run on a failed assertion too.
 
@@ -229,6 +247,13 @@ so the target reads its log for one. Sign-off's bench fails a run on a failed as
    * - ``cut_beat_dropped_at_hold``
      - the cutting beat held for a pending BIST is dropped
      - ``malformed+bist_cut_frames``: word mismatch in strip 5 after the BIST
+   * - ``cut_beat_held_past_done``
+     - the cutting beat stays held while the ready's own hold is up, so after a start taken at
+       ``BIST_DONE`` it also waits through that start's BIST
+     - ``cfg_reset+bist_cut_held``: 1 beat taken from cycle 41,476 to 41,476 with
+       ``BIST_DONE`` in 41,475, 2,048 expected. ``malformed+bist_cut_frames`` passes on it
+       (the simulator run by hand on the target's copy, log
+       ``build/verif2_checks/bist_runs/mutants/cut_beat_held_past_done``)
    * - ``drain_held_across_release``
      - the drain test reads the input stopped without the stop register
      - ``bist_fault+bist_schedule``: command 3 started 2 cycles after ``BIST_DONE`` of
@@ -252,10 +277,11 @@ so the target reads its log for one. Sign-off's bench fails a run on a failed as
      - ``registers+bist_held_results``: the state memory wrappers' test-mode assertion fails
        in strips 0 and 7 during the test-mode pulse
 
-All eight were caught in ``build/bench_bist`` (``make bist-mutants THREADS=2
-SCHEDULE_BUILD=build/bench_bist``, commit b2287ac), after the six simulations had passed on the
-RTL. Before the test-mode pulse no run raised test mode, so no run could catch the last
-mutant.
+All nine were caught in ``build/verif2_checks/bist_runs`` (``make bist-mutants THREADS=2
+CHECK_BUILD=build/verif2_checks`` at commit 5baa2fc, on the RTL and bench of commit 796b518),
+after the seven simulations had passed on the RTL. The target took 283 s. The first eight had
+been caught before in ``build/bench_bist`` (commit b2287ac). Before the test-mode pulse no run
+raised test mode, so no run could catch ``state_memory_bist_enable_unblocked``.
 
 Bench time
 ----------
@@ -263,8 +289,11 @@ Bench time
 Sign-off's bench simulates with Verilator and adds up the wall times of the twelve
 simulations. Release 1.3.1 took 49 s against sign-off's guidance of 40 s. With the four chained
 runs of release 1.4 the bench now takes 64 s in ``bench_rtl`` (commit ea9a5d3, machine load
-about 7 on 15 cores) and 76 s in ``bench_rtl_b`` (commit b2287ac, load about 22). The simulated
-time does not depend on the load: 963,000 cycles of 6.25 ns in all.
+about 7 on 15 cores) and 76 s in ``bench_rtl_b`` (commit b2287ac, load about 22), for 963,000
+cycles of 6.25 ns in all. With ``bist_cut_held`` chained to ``cfg_reset`` (commit 796b518) it
+takes 71 s in ``verif2_bench`` (run at commit 5baa2fc, load between 3 and 12), for 1,019,000
+cycles. The simulated time does not depend on the load, so the runs that did not change took
+less time here only because the machine was less busy.
 
 .. list-table::
    :header-rows: 1
@@ -273,68 +302,83 @@ time does not depend on the load: 963,000 cycles of 6.25 ns in all.
      - cycles
      - ``bench_rtl``, s
      - ``bench_rtl_b``, s
+     - ``verif2_bench``, s
    * - ``vectors``
      - 221,730
      - 12.5
      - 19.7
+     - 16.4
    * - ``bist_midframe+bist_handover``
      - 132,236
      - 8.3
      - 10.4
+     - 8.6
    * - ``bist_fault+bist_schedule``
      - 132,070
      - 10.0
      - 9.9
+     - 9.4
    * - ``registers+bist_held_results``
-     - 90,194
+     - 90,194 (90,196 with the test-mode pulse)
      - 5.1
      - 7.0
+     - 6.1
    * - ``malformed+bist_cut_frames``
      - 75,476
      - 4.3
      - 7.2
+     - 5.1
    * - ``both_resets+bist_after_resets``
      - 71,655
      - 5.5
      - 6.2
+     - 5.4
+   * - ``cfg_reset+bist_cut_held``
+     - 71,178 (15,192 for ``cfg_reset`` alone)
+     - 1.2 (``cfg_reset`` alone)
+     - 1.7 (``cfg_reset`` alone)
+     - 4.5
    * - ``workload``
      - 66,464
      - 5.1
      - 6.6
+     - 5.4
    * - ``backpressure``
      - 52,814
      - 4.5
+     - 3.8
      - 3.8
    * - ``core_reset+bist_after_done``
      - 51,980
      - 3.8
      - 4.2
+     - 3.6
    * - ``clear_midframe``
      - 28,552
      - 1.8
      - 2.5
+     - 1.8
    * - ``dense``
      - 24,904
      - 2.1
      - 1.8
-   * - ``cfg_reset``
-     - 15,192
-     - 1.2
      - 1.7
 
 The bench could not be brought under 40 s without dropping a check, so the bench time stays
 open. Most of the time is spent in BIST commands, whose length the design fixes at 20,525
-cycles from the first start pulse to ``BIST_DONE``. The runs complete 18 of them, each to check
+cycles from the first start pulse to ``BIST_DONE``. The runs complete 20 of them, each to check
 that command's outcome (three in ``bist_fault``, three in ``bist_schedule``, one in
 ``bist_midframe``, two in ``bist_handover``, one in ``registers``, the held pair of
-``bist_held_results``, one in ``bist_cut_frames``, two in ``bist_after_done`` and three in
-``bist_after_resets``), which is 369,450 cycles. We counted the rises of ``BIST_DONE`` in each
-simulation with a scratch copy of the bench, which is not kept. The wait in ``registers`` after
+``bist_held_results``, one in ``bist_cut_frames``, two in ``bist_after_done``, three in
+``bist_after_resets`` and the first and the held command of ``bist_cut_held``), which is
+410,500 cycles. We counted the rises of ``BIST_DONE`` of the first eleven simulations with a
+scratch copy of the bench, which is not kept, and took the two of ``bist_cut_held`` from the
+bench's code and its ``INFO bist_cut_held`` line. The wait in ``registers`` after
 a core reset in a running command (21,393 cycles) must outlast the rest of that command, or a
 command that outlived the reset would not be seen. At the 13,200 cycles per second of
-``bench_rtl``'s BIST runs this is 30 s. ``vectors`` plays the five cases of the Python model
+``bench_rtl``'s BIST runs this is 33 s. ``vectors`` plays the five cases of the Python model
 (199,230 beats, 12.5 s) and ``workload`` two full frames of 32,768 beats, the frame-time figure
-and the power activity (5.1 s). Together these come to 47 s. The bench's other fixed waits are
+and the power activity (5.1 s). Together these come to 50 s. The bench's other fixed waits are
 500 cycles or shorter.
 
 Functional ECO of release 1.3
@@ -454,7 +498,11 @@ of the changes.
 We ran the check with ``THREADS=2`` on the RTL of commit 796f726, first at commit ab0b35e with
 the bench of commit ea9a5d3 (3 min 54 s), and last at commit 50439c4 with the bench of commit
 b2287ac, which adds the test-mode pulse (4 min 24 s, run folder ``build/lockstep_main/runs``,
-whose ``sources.sha256`` names the files). All 12 runs passed both times.
+whose ``sources.sha256`` names the files). All 12 runs passed both times. Commit 796b518 chains
+``bist_cut_held`` to ``cfg_reset``, and we ran the check again at commit 5baa2fc on the RTL and
+bench of commit 796b518 (``make check-lockstep THREADS=2 LOCKSTEP_BUILD=build/verif2_lockstep``,
+4 min 33 s, run folder ``build/verif2_lockstep/runs``). All 12 runs passed, and the table gives
+this run's figures.
 
 .. list-table::
    :header-rows: 1
@@ -474,9 +522,10 @@ whose ``sources.sha256`` names the files). All 12 runs passed both times.
    * - ``core_reset+bist_after_done``
      - 51,808
      - every cycle, 2 ``BIST_PREVIOUS`` reads
-   * - ``cfg_reset``
-     - 14,992
-     - every cycle
+   * - ``cfg_reset+bist_cut_held``
+     - 71,016
+     - every cycle up to the cut in cycle 19,909, then 278 output words in order (989 later
+       words of ``rtl/`` not compared)
    * - ``registers+bist_held_results``
      - 90,234 (90,236 with the test-mode pulse)
      - every cycle, 2,575 ``BIST_PREVIOUS`` reads
@@ -536,8 +585,18 @@ all on the bench of commit ea9a5d3 (run folders ``build/lockstep_main/runs_tb_ea
        ``current 32'h00012000, release 32'h00000000``
 
 After a cut the check compares neither the registers nor the stream beyond the cut frame's
-words, to the end of the run. There the bench alone holds ``rtl/`` to the interface. Scan shift,
-the netlists and state that reaches no port or register word are not compared.
+words, to the end of the run. There the bench alone holds ``rtl/`` to the interface. In
+``cfg_reset+bist_cut_held`` the cut comes while the first command waits for its frame to end, so
+the kept beat's frame and the held command lie wholly after it, as the specification's change for a cut with a BIST
+pending allows, and the check has no exception to add for them. It therefore does not see the
+mutant ``cut_beat_held_past_done``: with that mutant applied (``LOCKSTEP_MUTANT``, run folder
+``build/verif2_lockstep/runs_cut_beat_held_past_done``) the comparison printed ``LOCKSTEP PASS``
+up to cycle 45,571, where the bench stopped with ``BENCH FAIL``, so the target failed on the
+bench alone. With ``LOCKSTEP_EXACT=1`` (``build/verif2_lockstep/runs_exact``) the run fails at
+the cut: ``s_axis_tready differs in cycle 19909 (high phase, 124429.688 ns): current 1'h0,
+release 1'h1``. The patches of ``checks/lockstep`` and ``LOCKSTEP_EXACT=1`` were not run again
+on the other 11 simulations. Scan shift, the netlists and state that reaches no port or
+register word are not compared.
 
 Scan and reset checks
 ---------------------
@@ -589,8 +648,9 @@ We ran the check at commit cec5823 with ``THREADS=2`` on a copy of the placed ne
 Results
 -------
 
-The figures of release 1.4 come from sign-off runs on the RTL and bench of commit b2287ac, at the
-6.25 ns period of the 160 MHz grade, each with two cores (``-j 2``).
+The figures of release 1.4 come from sign-off runs at commit 5baa2fc on the RTL and bench of
+commit 796b518, which adds ``bist_cut_held``, at the 6.25 ns period of the 160 MHz grade, each
+with two cores (``-j 2``) and each with its own ``--only`` and ``--out``, one after the other.
 
 .. list-table::
    :header-rows: 1
@@ -598,23 +658,33 @@ The figures of release 1.4 come from sign-off runs on the RTL and bench of commi
    * - check
      - result
      - run
-   * - bench, 12 simulations (20 runs) on the RTL
-     - pass, 76 s in all (over the guidance of 40 s, see Bench time)
-     - ``bench_rtl_b``
+   * - bench, 12 simulations (21 runs) on the RTL
+     - pass, 71 s in all (over the guidance of 40 s, see Bench time)
+     - ``verif2_bench``
    * - coverage
      - 99.48% of lines (1,152 of 1,158), 98.90% of branches (539 of 545)
-     - ``bench_coverage_b``
+     - ``verif2_coverage``
    * - mutants
      - 27 of 30, and 20 of 20 in control logic; three more proved equivalent and five set
        aside by sign-off's rule (idle RAM pins and scan mode), all redrawn
-     - ``bench_mutants_b``
+     - ``verif2_mutants`` (1,330 s)
    * - BIST mutants of ``checks/mutants``
-     - 8 of 8 caught, the six BIST simulations pass on the RTL
-     - ``build/bench_bist``
+     - 9 of 9 caught, the seven BIST simulations pass on the RTL
+     - ``build/verif2_checks/bist_runs``
+   * - lockstep with release 1.3.1
+     - 12 of 12 simulations pass
+     - ``build/verif2_lockstep/runs``
+
+The same checks on the RTL and bench of commit b2287ac, before ``bist_cut_held``, gave the same
+coverage and mutant figures (``bench_coverage_b``, ``bench_mutants_b``). The new run adds no
+line or branch, and the mutants drawn and their verdicts are those of ``bench_mutants_b``. Only
+the run named as catching 36 of them changed, to ``clear_midframe`` from ``cfg_reset`` (35) and
+``dense`` (1), since ``cfg_reset`` is no longer a short simulation of its own. No new survivor
+appeared, so no test was added for one.
 
 Release 1.3.1 reached 27 of 30 and 20 of 20, with 99.48% of lines and 98.52% of branches, so
 this release is at the same mutant figures and above them in branches. Every line and branch
-that the runs leave out is in ``coverage/uncovered.txt`` of ``bench_coverage_b``: the default
+that the runs leave out is in ``coverage/uncovered.txt`` of ``verif2_coverage``: the default
 arms of the BIST sequencer, the state table and the strip engine, one arm of the engine's
 start and two of the coder's packer.
 
@@ -643,4 +713,6 @@ now raises test mode, and passed in lockstep throughout its 90,236 cycles
 netlist of the current RTL (``build/syn``, sha256 a79320f5) and on the final netlist then in
 ``build/flow`` (sha256 1bdfb330), so the test-mode pulse holds on gates too. Not run for this
 release here: sign-off's gate-level simulation of the bench on either netlist and a full
-sign-off run.
+sign-off run. ``cfg_reset+bist_cut_held`` in particular has run on the RTL only, and neither
+``make bist-runs`` on a netlist nor the lockstep mutants and ``LOCKSTEP_EXACT=1`` on the other 11
+simulations were run again with the bench of commit 796b518.
