@@ -20,6 +20,7 @@ CLASSES = [
     ('scan_between', 'scan data, between tree groups'),
     ('scan_enable', 'scan enable'),
     ('capture_scan_enable', 'scan enable, timed in capture only'),
+    ('capture_reset', 'reset pin into its synchronizer, timed in capture only'),
     ('port_in', 'from input ports'),
     ('port_out', 'to output ports'),
 ]
@@ -234,11 +235,17 @@ def main():
                  if cell[f'{corner}_endpoint'] not in ('', 'none')]
         # Func holds scan_en at 0, so a cell that serves only scan enable pins behind the port's
         # buffer has no path there. Capture times it, and it is counted in a class of its own.
+        # So is a cell between a reset pin and the first stage of its synchronizer, which func
+        # leaves untimed and capture times as a test input.
         if not timed:
             served = cell['served_registers'].split()
-            only_scan_enable = (served and all(pin.endswith('/SCE') for pin in served) and
-                                not cell['served_ports'] and not cell['served_logic'])
-            cell_class[cell['cell']] = 'capture_scan_enable' if only_scan_enable else 'untimed'
+            alone = served and not cell['served_ports'] and not cell['served_logic']
+            if alone and all(pin.endswith('/SCE') for pin in served):
+                cell_class[cell['cell']] = 'capture_scan_enable'
+            elif alone and all(re.search(r'_sync\.meta\S*/D$', pin) for pin in served):
+                cell_class[cell['cell']] = 'capture_reset'
+            else:
+                cell_class[cell['cell']] = 'untimed'
             continue
         _, corner = min(timed)
         name = cell[f'{corner}_endpoint']
