@@ -16,8 +16,8 @@ export FLOW_BUILD FUNC_SDC CAPTURE_SDC
 export NETLIST := $(SYNTH_NETLIST)
 
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
-  flow/pins.tcl flow/scan_swap.tcl flow/grid.tcl
-PLACE_INPUTS := $(FLOW_BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/pins.tcl flow/tie_share.tcl \
+  flow/pins.tcl flow/pins_release_1_2.tsv flow/scan_swap.tcl flow/grid.tcl
+PLACE_INPUTS := $(FLOW_BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/pins.tcl flow/pins_release_1_2.tsv flow/tie_share.tcl \
   flow/scan_stitch.tcl flow/spares.tcl $(sort $(wildcard constraints/*.sdc))
 CLOCK_INPUTS := $(FLOW_BUILD)/place.def flow/setup.tcl flow/clock.tcl flow/reset_bypass.tcl $(sort $(wildcard constraints/*.sdc))
 ROUTE_INPUTS := $(FLOW_BUILD)/clock.def flow/setup.tcl flow/route.tcl $(sort $(wildcard constraints/*.sdc))

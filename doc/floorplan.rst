@@ -108,8 +108,11 @@ Pins
 ----
 
 Signal pins lie on Metal3 (west edge) and Metal4 (north and south edges). The centre
-windows are 240 um wide, centred on the die. The placer sets the order inside each window
-after the first global placement.
+windows are 240 um wide, centred on the die. Up to release 1.2 the placer set the order inside
+each window after the first global placement. Since release 1.4 every signal pin takes release
+1.2's layer, place and shape from ``flow/pins_release_1_2.tsv``, which ``flow/pin_positions.py``
+wrote from that release's LEF, so that the chip's abstract does not change with a new layout.
+The floorplan stage stops if a port is missing from the table or lies off its edge.
 
 .. list-table::
    :header-rows: 1
