@@ -134,7 +134,30 @@ def rounded(shapes):
     return sorted((layer, tuple(round(value, 3) for value in box)) for layer, box in shapes)
 
 
-def check_abstract(die, pins, macro):
+# RELEASED PINS
+def read_released(path):
+    released = {}
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CheckError(f'released pin table {path} cannot be read: {error.strerror}') from error
+    for number, line in enumerate(lines, start=1):
+        if not line or line.startswith('#'):
+            continue
+        fields = line.split('\t')
+        try:
+            if len(fields) != 6:
+                raise ValueError
+            released[fields[0]] = [(fields[1], tuple(float(value) for value in fields[2:6]))]
+        except ValueError as error:
+            raise CheckError(f'{path} line {number} cannot be read') from error
+    if not released:
+        raise CheckError(f'{path} holds no pin')
+    return released
+
+
+def check_abstract(die, pins, macro, released=None):
     problems = []
     width, height = die[2] - die[0], die[3] - die[1]
     if abs(macro['size'][0] - width) > GRID or abs(macro['size'][1] - height) > GRID:
@@ -167,6 +190,12 @@ def check_abstract(die, pins, macro):
             edges[edge] = edges.get(edge, 0) + 1
         if rounded(abstract['shapes']) != rounded(placed['shapes']):
             problems.append(f'{name}: abstract {rounded(abstract["shapes"])}, placed {rounded(placed["shapes"])}')
+        if released is not None and rounded(macro['pins'][name]['shapes']) != rounded(released.get(name, [])):
+            problems.append(f'{name}: abstract {rounded(macro["pins"][name]["shapes"])}, released '
+                            f'{rounded(released.get(name, []))}')
+    if released is not None:
+        for name in sorted(set(released) - lef_signals):
+            problems.append(f'released pin {name} is missing from the abstract')
 
     supply_count = 0
     for name, (use, count) in SUPPLY_PINS.items():
@@ -206,7 +235,8 @@ def check_abstract(die, pins, macro):
         print(f'FAIL {len(problems)} problems in the abstract')
         return 1
     sides = ', '.join(f'{edge} {edges[edge]}' for edge in EDGE_ORDER if edge in edges)
-    print(f'PASS {len(signal_names)} signal pins as placed ({sides}), {supply_count} {SUPPLY_LAYER} supply pins '
+    same = f', each at its released place and shape ({len(released)} pins)' if released is not None else ''
+    print(f'PASS {len(signal_names)} signal pins as placed ({sides}){same}, {supply_count} {SUPPLY_LAYER} supply pins '
           f'({", ".join(f"{count} {name}" for name, (_, count) in SUPPLY_PINS.items())}), obstructions on '
           f'{OBSTRUCTION_LAYERS[0]} to {OBSTRUCTION_LAYERS[-1]} only')
     return 0
@@ -277,6 +307,7 @@ def main():
     parser = argparse.ArgumentParser(description='Abstract pins against the routed database, and the pin table.')
     parser.add_argument('--pins', required=True, help='pin file of checks/abstract_pins.tcl')
     parser.add_argument('--lef', help='abstract to check')
+    parser.add_argument('--released', help='table of the released signal pins (flow/pin_positions.py)')
     parser.add_argument('--table', help='pin table to write')
     parser.add_argument('--source', default='build/flow/final.odb', help='database named in the table')
     args = parser.parse_args()
@@ -286,7 +317,8 @@ def main():
         die, pins = read_dump(args.pins)
         status = 0
         if args.lef:
-            status |= check_abstract(die, pins, read_lef(args.lef))
+            released = read_released(args.released) if args.released else None
+            status |= check_abstract(die, pins, read_lef(args.lef), released)
         if args.table:
             status |= write_table(die, pins, args.table, args.source)
     except CheckError as error:
