@@ -144,6 +144,7 @@ handoff-pins:
 
 check-abstract: handoff-pins
 	@$(call logged,$(HANDOFF_CHECKS)/abstract.log,python3 checks/abstract_pins.py --pins $(HANDOFF_PINS) \
+	  --released flow/pins_release_1_2.tsv \
 	  --lef $(HANDOFF_DIR)/$(TOP).lef)
 
 pin-table: handoff-pins
