@@ -92,10 +92,12 @@ set west_x [expr {($core_x0 + [lindex $pair_x0 0]) / 2.0}]
 set tap_west [add_buffer clk_tap_west $tap_cell $west_x $centre_y]
 set delay_west [add_buffer clk_delay_west $clock_delay_cell $west_x [expr {$centre_y - $row_height}]]
 set regs_west [add_buffer clk_regs_west $tap_cell $west_x [expr {$centre_y - 2 * $row_height}]]
-# The clk_cfg gate has a feed of two buffers from the delay cell, which brings its registers
-# near the mean latency of the clk_core registers.
+# The clk_cfg gate has a feed of three buffers from the delay cell, which brings its registers
+# near the mean latency of the clk_core registers. With two, and balanced trees, they lay
+# 0.11 to 0.17 ns ahead of that mean at slow, against the 0.125 ns bound.
 set cfg_feed_first [add_buffer clk_cfg_feed_0 $tap_cell $west_x [expr {$centre_y - 3 * $row_height}]]
-set cfg_feed [add_buffer clk_cfg_feed_1 $tap_cell $west_x [expr {$centre_y - 4 * $row_height}]]
+set cfg_feed_second [add_buffer clk_cfg_feed_1 $tap_cell $west_x [expr {$centre_y - 4 * $row_height}]]
+set cfg_feed [add_buffer clk_cfg_feed_2 $tap_cell $west_x [expr {$centre_y - 5 * $row_height}]]
 
 set taps {}
 set regs {}
@@ -217,7 +219,8 @@ drive $branch_west [list $tap_west [lindex $taps 0] [lindex $taps 1]]
 drive $branch_east [list [lindex $taps 2] [lindex $taps 3]]
 drive $tap_west [list $delay_west]
 drive $delay_west [list $regs_west $cfg_feed_first]
-drive $cfg_feed_first [list $cfg_feed]
+drive $cfg_feed_first [list $cfg_feed_second]
+drive $cfg_feed_second [list $cfg_feed]
 for {set pair 0} {$pair < $pair_count} {incr pair} {
   drive [lindex $taps $pair] [list [lindex $regs $pair] [lindex $macro_south $pair] [lindex $macro_north $pair]]
 }

@@ -175,10 +175,11 @@ proc repair_gated_branches {corners margin {apply 1}} {
 # The clk_cfg registers against every clk_core register, by mean latency, as the report reads
 # them. Where that lies beyond the bound less the margin at either corner, the feed buffers
 # in front of the clk_cfg gate take another size: smaller where the branch is early, larger
-# where it is late. Each size of each feed cell is timed on the standing parasitics, and the
-# one that leaves the larger of the two corners' offsets, as a share of its bound, smallest is
-# kept if it lies within the bound less the margin; with apply 0 the feed is put back.
-# Returns the nets of the cell that changed, or would change.
+# where it is late. Each size of each feed cell is timed on the standing parasitics, and of
+# those that bring both corners within the bound less the margin, the one that moves the
+# branch least is kept, since each picosecond added to the clk_cfg path also widens the gap
+# between the hand-off model's AXI4-Lite arcs and the netlist. With apply 0 the feed is put
+# back. Returns the nets of the cell that changed, or would change.
 proc register_mean {clock corner} {
   set values {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
@@ -221,25 +222,31 @@ proc repair_cfg_branch {corners margin {apply 1}} {
     foreach size $sizes {
       $inst swapMaster [$db findMaster $size]
       set moved [dict create]
-      set share 0.0
+      set fits 1
+      set shift 0.0
       foreach corner $corners {
         set offset [expr {[register_mean clk_cfg $corner] - [dict get $core $corner]}]
         dict set moved $corner $offset
-        set share [expr {max($share, abs($offset) / ([dict get $bounds $corner] - $margin))}]
+        set shift [expr {max($shift, abs($offset - [dict get $offsets $corner]))}]
+        if {abs($offset) > [dict get $bounds $corner] - $margin} {
+          set fits 0
+        }
       }
-      if {$best eq "" || $share < [lindex $best 0]} {
-        set best [list $share $name $size $moved]
+      puts [format "clk_cfg branch: %s as %s would read %s" $name $size \
+        [join [lmap corner $corners {format "%s %+.3f ns" $corner [dict get $moved $corner]}] {, }]]
+      if {$fits && ($best eq "" || $shift < [lindex $best 0])} {
+        set best [list $shift $name $size $moved]
       }
       $inst swapMaster $original
     }
     $inst setDoNotTouch $held
   }
-  lassign $best share name size moved
-  set predicted [join [lmap corner $corners {format "%s %+.3f ns" $corner [dict get $moved $corner]}] {, }]
-  if {$share > 1.0} {
-    puts "$report; no size of the feed cells brings it within the bound, at best $name as $size: $predicted"
+  if {$best eq ""} {
+    puts "$report; no size of the feed cells brings it within the bound"
     return {}
   }
+  lassign $best shift name size moved
+  set predicted [join [lmap corner $corners {format "%s %+.3f ns" $corner [dict get $moved $corner]}] {, }]
   set inst [$block findInst $name]
   set nets {}
   foreach iterm [$inst getITerms] {

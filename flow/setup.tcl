@@ -175,7 +175,7 @@ set gated_branch_bound_fast 0.06
 set gated_branch_margin 0.005
 # Feed cells in front of the clk_cfg gate, which the routed repair may size to bring the
 # clk_cfg registers within the bound of the clk_core registers.
-set cfg_feed_cells {clk_cfg_feed_1 clk_cfg_feed_0}
+set cfg_feed_cells {clk_cfg_feed_2 clk_cfg_feed_1 clk_cfg_feed_0}
 # Taps sit this far south of the lower tile buffer of their pair, clear of its pin channel.
 set tap_clearance 20.0
 set macro_buffer_clearance 8.0
