@@ -188,11 +188,12 @@ set setup_margin 0.15
 # ROUTING
 set signal_layer_min Metal2
 set signal_layer_max Metal5
-# Metal3 keeps 60% of its tracks for the global route. At 55% the spin's layout with
-# balanced trees ended one track short on one gcell edge of strip 0's coder, among its context
-# registers (1,318 to 1,325 um east, 641 to 648 um north), where the fresh layout of release
-# 1.3.1's RTL had ended short as well.
-set routing_adjustments {Metal2 0.65 Metal3 0.40 Metal4 0.15 Metal5 0.15}
+# The global route keeps 40% of the tracks on Metal2 and 60% on Metal3. The spin's layouts
+# ended one track short on one gcell edge among a coder's context
+# registers, where both layers also carry the registers' pin access: on Metal2 at 35% (strip
+# 0's coder at 1,318 um east, strip 2's at 1,685 um east) and on Metal3 at 55% (strip 2's at
+# 1,656 um east).
+set routing_adjustments {Metal2 0.60 Metal3 0.40 Metal4 0.15 Metal5 0.15}
 # The trunk nets, which reach no register, keep to the two upper signal layers.
 set clock_layer_min Metal4
 set antenna_cell sg13g2_antennanp
