@@ -7,6 +7,9 @@ import os
 import re
 import sys
 
+# A hold cell in front of a wide bus lists every register it serves in one field.
+csv.field_size_limit(sys.maxsize)
+
 CORNERS = ['fast', 'slow']
 SRAM_INPUTS = {'ADDR', 'DIN', 'MEN', 'WEN', 'REN', 'BM'}
 SCAN_FLOP = re.compile(r'^sg13g2_sdfrbp')
