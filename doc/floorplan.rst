@@ -548,7 +548,7 @@ groups, 7,031 um2 in all.
      - 147.6
      - 274.0
      - south band
-     - distributor
+     - strip 0
    * - ``spare_2``
      - 367.4
      - 856.2
@@ -578,7 +578,7 @@ groups, 7,031 um2 in all.
      - 1,087.4
      - 311.9
      - south band
-     - distributor
+     - strip 0
    * - ``spare_8``
      - 1,252.6
      - 720.1
@@ -643,7 +643,7 @@ groups, 7,031 um2 in all.
      - 3,192.7
      - 780.6
      - north band
-     - strip 7
+     - strip 6
    * - ``spare_21``
      - 3,232.6
      - 304.3
@@ -653,7 +653,7 @@ groups, 7,031 um2 in all.
      - 3,371.8
      - 379.9
      - between the bands
-     - distributor
+     - strip 5
    * - ``spare_23``
      - 3,542.6
      - 788.1
@@ -703,8 +703,8 @@ middle columns are not nearest to any group, but their cells, like all others, l
 
 .. image:: spares.png
 
-``doc/spares.png`` is drawn by ``flow/picture.tcl`` from the routed development layout
-(``PICTURE_DEF=build/spares/final.def PICTURE_PNG=doc/spares.png`` with the environment of
+``doc/spares.png`` is drawn by ``flow/picture.tcl`` from the routed release layout
+(``PICTURE_DEF=build/flow/final.def PICTURE_PNG=doc/spares.png`` with the environment of
 ``make picture``). Each group is marked by a 90 um square, a TopMetal2 obstruction made in
 the picture's session only.
 
@@ -721,29 +721,27 @@ the picture's session only.
      - 403 cells, 7,030.8 um2
      - 403 cells, 7,030.8 um2
    * - utilization with the spares
-     - 52.21%
-     - 54.88%
+     - 52.09%
+     - 54.81%
    * - utilization without them
-     - 52.05%
-     - 54.73%
+     - 51.94%
+     - 54.66%
    * - worst distance of a cell from a group
-     - 293.0 um
-     - 296.3 um (a fill cell)
+     - 292.0 um
+     - 297.1 um (a fill cell)
 
-These figures come from the development layout in ``build/spares`` (run ``spares``, the
-flow files of commit 3884183, place.v sha256 832e2222, final.def sha256 18cba7b6). The
+These figures come from the release layout (commit 285097a, place.v sha256 35fe5810,
+final.def sha256 59efe18c; ``make check-floorplan`` on the placed and the routed DEF). The
 utilization without the spares is that same layout less their area, not a layout of its
 own. The spares take 0.15 points of the core, and the 55% ceiling of ``make
-check-floorplan`` counts them. ``make check-floorplan`` passes on the placed and the routed
-DEF. The scan check (``make check-scan``) and equivalence pass on the placed netlist with
-the spare flops in the chains. On the routed layout's extracted wires setup was +0.532 ns
-and hold +0.077 ns, and the ECO repaired four slew, load and fanout misses on the nets of
-``test_mode``.
+check-floorplan`` counts them. The scan check (``make check-scan``) passes on the final
+netlist with the spare flops in the chains.
 
-The routed layout keeps 0.12 points, about 5,400 um2, below the ceiling. The layout of
-commit ce0cea8 with 33 groups came out at 55.003% and failed the check by 133 um2, so the
-margin rests on the flow's other cells as much as on the spares. A ``sg13g2_buf_4`` in
-place of the ``sg13g2_buf_8`` would save about 280 um2 over the 31 groups.
+The routed layout keeps 0.19 points, about 8,600 um2, below the ceiling. Layouts of the spin
+came out between 54.80% and 55.05% of the core before the clock trees were balanced
+(``runs/spin_1_4.rst``), so the margin rests on the flow's other cells as much as on the
+spares. A ``sg13g2_buf_4`` in place of the ``sg13g2_buf_8`` would save about 280 um2 over the
+31 groups.
 
 ``make check-floorplan`` finds the groups by name (``spare_<group>_<kind>``) and fails unless
 the groups are numbered from 0 without a gap, each holds every master once and its tie
@@ -753,8 +751,8 @@ core and out of the macro keep-outs, and every placed cell, fill included, lies 
 300 um of a complete group. It prints the count, the area, the utilization without the
 spares and the worst distance. ``make check-floorplan-spares-bad`` copies the DEF without
 group 0 and expects the check to fail on the cells that this leaves too far from a group.
-On the placed development layout it fails with 316 such cells, and with the chain that
-loses the spare flop.
+On the placed release layout it fails with 476 such cells, with the chain that loses the
+spare flop, and with the gap in the groups' numbers.
 
 Clock tree
 ----------
@@ -776,8 +774,8 @@ repairs keep the balance.
   buffers, one for each band, which drive the six clock pins of the band's tile buffer and
   state memory.
 - The west tap drives a delay cell, which makes up for the shallow tree of the west end.
-  The delay cell drives the register tree of the west end and a feed of two
-  ``sg13g2_buf_8`` for the ``clk_cfg`` gate.
+  The delay cell drives the register tree of the west end and a feed of three
+  ``sg13g2_buf_8`` for the ``clk_cfg`` gate (two up to release 1.3.1).
 - Registers and clock gates join the tap of the column in which they are placed. The column
   boundaries lie at the gaps between pairs, and everything west of pair 0 joins the west
   tap. The ``clk_cfg`` gate, wherever it is placed, hangs from its feed. As a leaf of the

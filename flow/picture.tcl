@@ -32,8 +32,13 @@ foreach inst [$block getInsts] {
     [expr {$x + $mark_half}] [expr {$y + $mark_half}]
 }
 puts "picture: [llength $marked] spare groups marked"
-save_image -width $::env(PICTURE_WIDTH) \
-  -display_option {Layers/Metal1 false} \
-  -display_option {Layers/TopMetal1 false} \
-  -display_option [list {Heat Maps/Placement Density} [expr {!$routed}]] \
-  $::env(PICTURE_PNG)
+# The map of the spare groups (PICTURE_SPARES=1) leaves the signal wires out, so that the marks
+# stand out against the cells and macros.
+set options [list -display_option {Layers/Metal1 false} -display_option {Layers/TopMetal1 false} \
+  -display_option [list {Heat Maps/Placement Density} [expr {!$routed}]]]
+if {[info exists ::env(PICTURE_SPARES)] && $::env(PICTURE_SPARES)} {
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
