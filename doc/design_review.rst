@@ -647,8 +647,6 @@ both resets through the test bypass in capture with reset tests in the scan simu
 places spare cells for later metal-only changes. The plan for this work was read against the
 requirements, and M1 to M5 are the cases that the reading found. Each was worked through the
 plan on paper, and none was simulated in the review itself. Each was answered in the design.
-Where the covering item is not yet in the repository, the row
-says what will cover it and marks it pending.
 
 .. list-table::
    :header-rows: 1
@@ -690,8 +688,9 @@ says what will cover it and marks it pending.
        of a complete group, counts the spares under the 55% ceiling and prints the groups,
        their area and the utilization without them, and fails on a copy without group 0
        (``make check-floorplan-spares-bad``, commit 9af570e); tie cells shared in placement
-       (commit 351c305). Pending: these figures on the spin's routed layout, in its run
-       record
+       (commit 351c305). On the release layout (final.def 59efe18c): 31 groups, 7,030.8 um2,
+       54.81% of the core with them and 54.66% without, every cell within 297.1 um of a group;
+       the bad-input target fails with 476 cells (``runs/spin_1_4.rst``)
    * - M3
      - Spare flops kept out of the chains would fail the scan checks, which hold every scan
        flop in a chain and on ``scan_en``, and a spare flop used later would be a functional
@@ -707,7 +706,8 @@ says what will cover it and marks it pending.
        scan flop on ``scan_en`` and whose spare section holds each spare flop's clock, scan
        enable and scan data connected and every other spare input tied in its group (commit
        9af570e); ``make check-scan``, which puts flops with a tied-off clear in no reset
-       domain. Pending: both checks on the spin's routed layout with the spares
+       domain. Both pass on the release layout: the floorplan check with 12,653 scan flops in 16
+       chains of 790 to 791, and ``make check-scan`` on its final netlist
    * - M4
      - A reset check that pulses a reset pin and then takes a capture edge fails on a correct
        design. In capture ``test_mode`` holds the ``clk_cfg`` gate open, so one capture edge
@@ -740,8 +740,8 @@ Review of the changed plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The changed plan and the interface of release 1.4 were read once more against the requirements
-alone, with no other file and no simulation, and N1 to N9 are that reading's findings. We
-answered each from the RTL, the bench, the constraints and the flow as they stand. None is a
+alone, with no other file and no simulation, and N1 to N9 are that reading's findings. Each
+is answered from the RTL, the bench, the constraints and the flow as they stand. None is a
 fault of the design, so the RTL is unchanged. Where the design already did the right thing the
 plan or the interface now says so, and N2, which no run covered, has a bench run of its own. The
 runs below were made on the RTL of commit 9cf1a24 at ``THREADS=2``, and the mutants on scratch
