@@ -363,7 +363,7 @@ the idle flags into the drain test directly, so the flags of the far strips cros
 into the sequencer's state in the same cycle and set the worst setup path of that release
 (+0.077 ns at slow, strip 6).
 
-We chose the registered form because it keeps every other BIST start in release 1.2's cycle,
+The registered form was chosen because it keeps every other BIST start in release 1.2's cycle,
 and release 1.3's lockstep against release 1.2 held the two designs identical up to the first
 BIST start.
 A start taken after a core reset or from idle finds ``hold_stop`` and ``input_stopped`` at 0, as
@@ -744,7 +744,7 @@ input tied (the flop's reset inactive, the clock gate's clock low) and the outpu
 flop alone is connected further, its clock, scan enable, scan data and output, as below. The
 spares serve the next change, not the function, and are counted apart from the size figures.
 
-- We expect a fix to touch the state machines and counters of the BIST and the registers,
+- A fix is expected to touch the state machines and counters of the BIST and the registers,
   the strips' enables and selects, or the merger's selection. The gates, the multiplexer and
   the XOR cover such logic, the two buffers a long or loaded net, and the flop and the clock
   gate a missing state bit or enable.

@@ -371,9 +371,9 @@ that command's outcome (three in ``bist_fault``, three in ``bist_schedule``, one
 ``bist_midframe``, two in ``bist_handover``, one in ``registers``, the held pair of
 ``bist_held_results``, one in ``bist_cut_frames``, two in ``bist_after_done``, three in
 ``bist_after_resets`` and the first and the held command of ``bist_cut_held``), which is
-410,500 cycles. We counted the rises of ``BIST_DONE`` of the first eleven simulations with a
-scratch copy of the bench, which is not kept, and took the two of ``bist_cut_held`` from the
-bench's code and its ``INFO bist_cut_held`` line. The wait in ``registers`` after
+410,500 cycles. The rises of ``BIST_DONE`` of the first eleven simulations were counted with a
+scratch copy of the bench, which is not kept, and the two of ``bist_cut_held`` were taken from
+the bench's code and its ``INFO bist_cut_held`` line. The wait in ``registers`` after
 a core reset in a running command (21,393 cycles) must outlast the rest of that command, or a
 command that outlived the reset would not be seen. At the 13,200 cycles per second of
 ``bench_rtl``'s BIST runs this is 33 s. ``vectors`` plays the five cases of the Python model
@@ -495,11 +495,11 @@ exception either, so ``core_reset+bist_after_done`` and ``both_resets+bist_after
 agree in every cycle apart from their ``BIST_PREVIOUS`` reads. ``LOCKSTEP_EXACT=1`` applies none
 of the changes.
 
-We ran the check with ``THREADS=2`` on the RTL of commit 796f726, first at commit ab0b35e with
+The check ran with ``THREADS=2`` on the RTL of commit 796f726, first at commit ab0b35e with
 the bench of commit ea9a5d3 (3 min 54 s), and last at commit 50439c4 with the bench of commit
 b2287ac, which adds the test-mode pulse (4 min 24 s, run folder ``build/lockstep_main/runs``,
 whose ``sources.sha256`` names the files). All 12 runs passed both times. Commit 796b518 chains
-``bist_cut_held`` to ``cfg_reset``, and we ran the check again at commit 5baa2fc on the RTL and
+``bist_cut_held`` to ``cfg_reset``, and the check ran again at commit 5baa2fc on the RTL and
 bench of commit 796b518 (``make check-lockstep THREADS=2 LOCKSTEP_BUILD=build/verif2_lockstep``,
 4 min 33 s, run folder ``build/verif2_lockstep/runs``). All 12 runs passed, and the table gives
 this run's figures.
@@ -623,7 +623,7 @@ copies of the placed netlist whose reset bypass select was tied to 0, where the 
 failed (both as recorded with commit 150aeea). ``checks/README.rst`` lists the earlier bad inputs
 of the shift.
 
-We ran the check at commit cec5823 with ``THREADS=2`` on a copy of the placed netlist of
+The check ran at commit cec5823 with ``THREADS=2`` on a copy of the placed netlist of
 ``build/flow`` (synthesized from the RTL of commit 796f726, run folder
 ``build/lockstep_checks/scan``). It passed.
 
@@ -689,7 +689,7 @@ arms of the BIST sequencer, the state table and the strip engine, one arm of the
 start and two of the coder's packer.
 
 The three survivors are those of earlier releases, at new line numbers. None is caught by a
-run, and we keep them as survivors with these arguments, since no stimulus within the
+run, and they are kept as survivors with these arguments, since no stimulus within the
 interface makes them change an output.
 
 - ``zero_run_scanner.sv:409`` (strip 6) inverts ``previous_zrl`` in the choice between
