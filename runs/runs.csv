@@ -90,3 +90,17 @@ signoff_record_1_3_1b,b9de0ab,signoff record,0.232,0.000,0.045,0,0,1325920,61666
 ci_1_3_1,a8cf4cd,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 655 s beside the release run, the schedule and hand-over runs on the patched RTL and its synthesis among it"
 release_1_3_1,a8cf4cd,signoff release,0.232,0.000,0.045,0,0,1325920,61666,"make signoff --release from a clean checkout beside the lock, empty build folder: frozen database e8f41a15 and ECO'd layout 17c3937d rebuilt byte for byte; SIGNOFF PASS, 31 checks, frozen passes with cells_added 673, cells_removed 335, cells_resized 0, cells_moved 0, nets_rerouted 1563; every project check passes, the floorplan check on the ECO'd DEF among them; 82 min"
 ci_1_3_1b,9866833,ci,,,,,,,,".ci/run from a clean clone with an empty HOME after the v1.3.1 tag and the peak table's tidy commit: pass in 571 s"
+spin_a,853c878,signoff slack,0.568,0.000,0.055,0,,1333421,61755,"trial on 853c878 with an uncommitted call of the reset bypass repair; release 1.4 RTL, flow of release 1.3.1 with the reset bypass repair called, 4 threads: electrical fails (test_mode nets at size 1, 4.10 ns at slow); floorplan check 55.05%, over the 55% ceiling with no spare cells"
+spin_c,f4530d7,signoff slack,0.454,0.000,0.065,0,,1332597,62302,"tree slew bound 0.12 ns and one clk_cfg feed buffer: clk_cfg 0.228 ns early, three gated branches over the fast bound; 55.03%; taken back"
+spin_b,351c305,signoff slack,0.549,0.000,0.036,0,,1316830,59927,"tie cells shared within 30 um (2,124 to 482), repair_design -case_ports: electrical still fails (35 pins at slow); 54.69% without spares; 24 gated branches of tap 1 over the fast bound"
+spin_d,9af570e,finish,,,,0,,1323500,59879,"37 spare groups (8,392 um2): 54.83% with them, 54.65% without; not timed"
+spin_e,cec5823,signoff slack,,,,0,,1322090,60331,"repairs with test_mode free: electrical fails (28 pins, the timing repair sized test_mode's buffer back down); 54.80%; two gated branches +0.061 ns at fast"
+spin_f,ce0cea8,signoff slack,0.555,0.000,0.029,0,,1331149,61065,"test_mode repair after each timing repair: slack and electrical pass; 55.00% with 33 spare groups, on the ceiling; skew on purpose in the gated trees (clock stage 8,400 um2 larger)"
+spin_g,ce0cea8,route,,,,19,,,,"trial on ce0cea8 with -max_skew 0: trees of 146 to 152 ps skew per tap; global route one track short on Metal2 in strip 0's coder"
+spin_h,debc247,signoff slack,0.365,0.000,0.042,0,,1322757,60197,"-useful_skew 0, synthesis buffers removed before placement: slack, electrical and clocks pass; 54.82% with 33 spare groups"
+spin_i,ec3a77d,signoff slack,0.156,0.000,0.022,0,,1325648,60349,"31 spare groups: slack, electrical and clocks pass; clk_cfg 0.152 ns early at slow, over its bound; pins moved against release 1.2's LEF"
+spin_j,3ce44c9,finish,,,,0,,,,"trial on 3ce44c9 with the least-move feed sizing of b5bc66a; release 1.2's pins from a table: LEF equal to release 1.2's but for antenna figures; clk_cfg only within its bound with the weakest feed size; harness 9.9 ps at slow"
+spin_k,3ce44c9,route,,,,19,,,,"trial on 3ce44c9 with b5bc66a's feed; three clk_cfg feed buffers: global route one track short on Metal2 in strip 2's coder"
+spin_k2,3ce44c9,route,,,,19,,,,"trial on 3ce44c9 with b5bc66a's feed; Metal2 at 40% and Metal3 at 55% of their tracks: one track short on Metal3 in strip 2's coder"
+spin_k3,285097a,signoff slack,0.562,0.000,0.060,0,,1322451,60148,"Metal2 at 40% and Metal3 at 60%: slack and electrical pass, every gated branch and clk_cfg within bound with no routed move; harness 9.6 ps at slow; 54.81% with 31 spare groups; final.def 59efe18c"
+signoff_record_1_4,aff0092,signoff record,0.562,0.000,0.060,0,0,1322451,60148,"signoff run signoff/masthead_enc.toml --record on final.def 59efe18c (the layout of commit 285097a): SIGNOFF PASS, 29 checks; 22 figures written to runs/signoff.csv, the eight BIST window bounds among them; synthesis 48,366 cells, dense power 58.473 mW"
