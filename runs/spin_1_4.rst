@@ -214,10 +214,10 @@ layout of commit 285097a (final.def sha256 59efe18c), timed by sign-off in the r
      - release 1.4 (spin)
    * - setup, slow, ``func`` and ``bist``
      - +0.232 ns (merger path from strip 6)
-     - @SPIN_SETUP@
+     - +0.562 ns
    * - hold, every mode
      - +0.045 ns
-     - @SPIN_HOLD@
+     - +0.060 ns
    * - gated branches, worst slow / fast
      - +0.107 / +0.055 ns
      - +0.099 / +0.052 ns; ``clk_cfg`` -0.076 ns at slow
