@@ -605,10 +605,12 @@ measures 48,155 standard cells as synthesized at ``MERGE_DEPTH`` 8, the smallest
 and 61,328 as placed, with the 16 macros apart and fill cells not counted (release 1.2 at 6.25
 ns; release 1.1 at 7.142 ns measured 47,765 and 60,101). The planned size is corrected to these
 figures. Nothing was added or taken out to move them, and each unit holds only its function.
-These figures are release 1.2's. Release 1.4 adds the AND gates on the macro enables, the 17
-flops of ``BIST_PREVIOUS`` and the cut rule's logic, which are not yet counted, and places the
-spare cells, which serve the next metal-only change rather than the function and are counted
-apart (Spare cells). The excess over the estimate lies in the coders and scanners. Each tile
+These figures are release 1.2's. Release 1.4, with the grouped BIST, the AND gates on the
+macro enables, the 17 flops of ``BIST_PREVIOUS`` and the cut rule's logic, measures 48,366 as
+synthesized (sign-off ``size``, record run ``signoff_record_1_4``) and 60,148 as placed (final.def
+59efe18c, ``make check-floorplan``), fewer than release 1.2 since tie cells are shared and the
+synthesized buffers are replaced by the repairs. The 60,148 include the 403 spare cells, which
+serve the next metal-only change rather than the function and are counted apart (Spare cells). The excess over the estimate lies in the coders and scanners. Each tile
 coder holds its 32 context states in flops and three copies of the 47-state table (for the
 current state and both next states), besides A, C, CT and B, the flush and the word packer. Each
 scanner holds a four-word read buffer and the run and size logic. Release 1.0.1 measured 55,065
