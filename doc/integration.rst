@@ -236,15 +236,13 @@ trunks. The block's grid is a comb on TopMetal1 with Metal5 ties over the macros
 The block is flat: one level. The specification's limit of 2% per rail at 1.25 times the
 peak load is shared between the block, from its twelve supply pins to its cells, and the
 chip's trunks up to those pins. Since release 1.3 the memory BIST runs in four groups of two
-strips, and each group's March phase draws about 46 mW, so the peak load is the typical frame:
-63.8 mW at 160 MHz, against 57.7 mW for the dense run. Release 1.2 ran all 16 macros at once,
+strips, and each group's March phase draws about 47 mW, so the peak load is the typical frame:
+64.6 mW at 160 MHz, against 58.5 mW for the dense run. Release 1.2 ran all 16 macros at once,
 and its March phase drew 108.3 mW. Sign-off solved the static drop of each workload with the
 twelve pins as the only sources, and the figures below are at 1.25 times each run's own power
-(``make power-runs power-peak``, ``make power-summary``, on release 1.3.1's ECO'd layout, run
-``release_1_3_1``). Release 1.4's power runs are not yet recorded, so the figures of this
-section are those of release 1.3.1. At 1.25 times
-the typical frame the block takes 0.61% on VDD and 0.67% on VSS, which leaves 1.39% and 1.33%
-to the chip.
+(``make power-runs power-peak``, ``make power-summary``, on release 1.4's layout, final.def
+sha256 59efe18c, release run ``release_1_4``). At 1.25 times the typical frame the block takes
+0.59% on VDD and 0.67% on VSS, which leaves 1.41% and 1.33% to the chip.
 
 .. list-table::
    :header-rows: 1
@@ -256,51 +254,52 @@ to the chip.
      - current density, % of the DC limit
      - most loaded pin
    * - dense run
-     - 57.7 mW
-     - 0.56%
+     - 58.5 mW
+     - 0.54%
      - 0.60%
-     - 33.8%
-     - 13.14 mA
+     - 41.3%
+     - 13.16 mA
    * - typical frame
-     - 63.8 mW
-     - 0.61%
+     - 64.6 mW
+     - 0.59%
      - 0.67%
-     - 37.9%
-     - 14.46 mA
+     - 46.7%
+     - 14.54 mA
    * - BIST group 0, strips 0 and 7
-     - 46.1 mW
-     - 0.40%
-     - 0.52%
-     - 37.2%
-     - 10.97 mA
+     - 47.0 mW
+     - 0.36%
+     - 0.47%
+     - 42.3%
+     - 11.22 mA
    * - BIST group 1, strips 1 and 6
-     - 46.2 mW
-     - 0.40%
-     - 0.55%
-     - 40.7%
-     - 10.85 mA
+     - 47.0 mW
+     - 0.36%
+     - 0.53%
+     - 34.8%
+     - 11.12 mA
    * - BIST group 2, strips 2 and 5
-     - 46.3 mW
-     - 0.56%
-     - 0.67%
-     - 50.1%
-     - 10.50 mA
-   * - BIST group 3, strips 3 and 4
-     - 46.2 mW
-     - 0.57%
+     - 47.0 mW
+     - 0.61%
      - 0.71%
-     - 37.4%
-     - 10.44 mA
+     - 60.5%
+     - 10.71 mA
+   * - BIST group 3, strips 3 and 4
+     - 46.9 mW
+     - 0.56%
+     - 0.71%
+     - 42.0%
+     - 10.70 mA
 
 The middle groups draw less than the typical frame but load the mid-block rails more: the
-worst current density, 50.1% of the limit, is on a VSS Metal1 rail in group 2's run.
+worst current density, 60.5% of the limit, is on one 0.44 um piece of a VSS Metal1 rail at
+(3,146, 699) um in group 2's run (release 1.3.1: 50.1%, also group 2).
 
 The peak current of each supply pin is its static current at 1.25 times a run's power.
 ``make check-taps-peak`` reads it from sign-off's grid solution of each run, in which each
 pin's lead has its own line of nodes, and writes it with the pin boxes to
 ``build/checks/peak/RUN/tap_current.txt``; ``make check-taps`` writes the dense run's to
 ``build/handoff/tap_current.txt``. The most loaded pin of the block is VDD west, inner stripe,
-at 14.46 mA in the typical frame. The camera's sixteen chips may run their BIST on one register
+at 14.54 mA in the typical frame. The camera's sixteen chips may run their BIST on one register
 write, so the BIST's current per pin is given below, the largest over the four groups.
 
 .. list-table::
@@ -310,26 +309,26 @@ write, so the BIST's current per pin is given below, the largest over the four g
      - west end
      - east end
    * - VDD, 916.82 to 936.82
-     - 10.97 mA (group 0)
-     - 9.52 mA (group 1)
+     - 11.22 mA (group 0)
+     - 9.64 mA (group 1)
    * - VDD, 974.38 to 994.38
-     - 7.41 mA (group 2)
-     - 7.26 mA (group 2)
+     - 7.55 mA (group 2)
+     - 7.32 mA (group 2)
    * - VDD, 1,003.17 to 1,023.17
-     - 6.68 mA (group 2)
-     - 7.13 mA (group 2)
+     - 6.80 mA (group 2)
+     - 7.19 mA (group 2)
    * - VSS, 5.00 to 25.00
-     - 8.35 mA (group 2)
-     - 7.78 mA (group 2)
+     - 8.51 mA (group 2)
+     - 7.83 mA (group 2)
    * - VSS, 62.56 to 82.56
-     - 8.16 mA (group 0)
-     - 7.51 mA (group 2)
+     - 8.33 mA (group 0)
+     - 7.60 mA (group 1)
    * - VSS, 91.35 to 111.35
-     - 8.79 mA (group 1)
-     - 8.58 mA (group 1)
+     - 9.00 mA (group 1)
+     - 8.72 mA (group 0)
    * - each rail, at each end
-     - VDD 24.7 mA (group 1), VSS 24.7 mA (group 0)
-     - VDD 23.7 mA (group 2), VSS 23.6 mA (group 2)
+     - VDD 25.3 mA (group 1), VSS 25.2 mA (group 0)
+     - VDD 23.9 mA (group 2), VSS 23.9 mA (group 1)
 
 Release 1.2's BIST drew up to 24.59 mA at one pin and 57.1 mA at one end of a rail.
 

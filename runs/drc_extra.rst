@@ -96,5 +96,26 @@ on one core. Release 1.3's ECO'd layout (final.def 36c20b1a) was not put through
            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
            note: density was not checked
 
+Release 1.4
+-----------
+
+Run ``drc_extra_1_4`` is ``make drc-extra THREADS=8`` on the layout of release 1.4, in a
+working checkout at commit 1170bf1. Its build folder held the synthesis and layout folders of
+the release run ``release_1_4`` (copied once that run had written ``final.gds``), and the
+target's stages found every input digest equal and ran nothing again, so the rules ran on the
+release run's own files: ``final.def`` sha256 59efe18c... and ``final.gds`` sha256 13a26d2c...,
+as the sign-off report names them. The 862 rules found no marker. It took 2,920 s beside the
+end of the release run, of which the front-end part of the extra rules took 2,786 s on one
+core; the other eight jobs took 168 to 1,046 s.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2920 s
+           gds/wires: 0 shapes of the database are missing from the GDS
+           gds/cells: 0 cells differ between the GDS and the database
+           deck: ran 862 KLayout rules
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+
 The density rules apply to a layout after its metal fill. The block carries no fill of its own,
 since the chip adds fill over it, so they are left to the chip's check after fill.

@@ -104,3 +104,6 @@ spin_k,3ce44c9,route,,,,19,,,,"trial on 3ce44c9 with b5bc66a's feed; three clk_c
 spin_k2,3ce44c9,route,,,,19,,,,"trial on 3ce44c9 with b5bc66a's feed; Metal2 at 40% and Metal3 at 55% of their tracks: one track short on Metal3 in strip 2's coder"
 spin_k3,285097a,signoff slack,0.562,0.000,0.060,0,,1322451,60148,"Metal2 at 40% and Metal3 at 60%: slack and electrical pass, every gated branch and clk_cfg within bound with no routed move; harness 9.6 ps at slow; 54.81% with 31 spare groups; final.def 59efe18c"
 signoff_record_1_4,aff0092,signoff record,0.562,0.000,0.060,0,0,1322451,60148,"signoff run signoff/masthead_enc.toml --record on final.def 59efe18c (the layout of commit 285097a): SIGNOFF PASS, 29 checks; 22 figures written to runs/signoff.csv, the eight BIST window bounds among them; synthesis 48,366 cells, dense power 58.473 mW"
+ci_1_4a,1170bf1,ci,,,,,,,,".ci/run from a clean clone with an empty HOME beside the release run: pass in 499 s, the seven BIST runs on the synthesis, the scan simulation with both reset tests and no macro enable, and equivalence of the placed netlist among it"
+release_1_4,1170bf1,signoff release,0.562,0.000,0.060,0,0,1322451,60148,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout beside the locked limits and bench, empty build folder: final.def 59efe18c byte for byte, SIGNOFF PASS with 30 checks, every project check passed (scan, BIST runs and mutants on final.v, reset-x, power windows and runs, peak current and pins, floorplan 34,039 passed, abstract, hand-off timing, lockstep); typical frame 64.620 mW, BIST groups at most 47.041 mW, worst density 60.45% (group 2), worst pin 14.537 mA, drop VDD 0.586% VSS 0.667% at 1.25x the typical frame; 40 min"
+drc_extra_1_4,1170bf1,drc extra,,,,,0,,,"make drc-extra THREADS=8 on the release run's own final.def 59efe18c and final.gds 13a26d2c (build folder holding the release run's synthesis and layout, every stage digest equal): PASS, 862 KLayout rules with the extra rules, 0 markers, 2,920 s; density rules not run"
