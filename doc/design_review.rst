@@ -856,13 +856,13 @@ copies of it.
      - The floorplan bullet, which held release 1.1's lead and an older hold, now points to
        Memories. There the lead is run ``hold_1_2``'s (commit 6ab2a25, the release 1.2
        layout), 1.08 to 1.39 ns at slow and 0.44 to 0.58 ns at fast by port, and the macros'
-       input hold by pin is the kit's. The "over 3 ns" of release 1.1 is gone. The slack and
-       size tables are marked as release 1.2's, with what release 1.4 adds and has not yet
-       measured. A cut in band 0 behind a full band is now estimated at about 1,650 cycles to
+       input hold by pin is the kit's. The "over 3 ns" of release 1.1 is gone. The slack table
+       gives release 1.4's lead (1.18 to 1.58 ns at slow, 0.50 to 0.65 ns at fast) and budgets
+       beside release 1.2's; the size table gives the spin's cells. A cut in band 0 behind a full band is now estimated at about 1,650 cycles to
        close.
      - run ``hold_1_2``; ``malformed+bist_cut_frames`` measures 1,054 cycles from a cutting
-       beat to the first start pulse, 30 empty bands behind two light ones. Release 1.4's
-       figures wait for the spin's layout
+       beat to the first start pulse, 30 empty bands behind two light ones; run ``grade_1_4``
+       (hold and speed grade reports on the release run's layout)
    * - N9
      - At a 20 ns input delay the reset release comes long after the capture edge, so the
        removal repair has no stated reason.

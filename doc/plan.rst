@@ -795,28 +795,37 @@ flops without a reset, since the macro output that they follow has none.
 
 The macros' input hold is 0.74 to 0.92 ns at the slow corner and 0.30 to 0.35 ns at the fast
 corner, by pin. It is met by clocking the macros ahead of the registers that drive them, with no
-delay cells. On the routed layout of release 1.2 the lead, the mean clock arrival at a port's
-launching registers less the arrival at its clock pin, is 1.08 to 1.39 ns at slow and 0.44 to
-0.58 ns at fast over the 24 ports (run ``hold_1_2``, commit 6ab2a25). The same lead shortens the
-window of the paths into the macros and widens the read path. The budgets below are release
-1.2's, on its routed layout at 6.25 ns (``make hold-report``, ``make speed-grade-report``).
-Release 1.4 adds an AND gate on every macro enable, and its figures are not yet measured.
+delay cells. The lead is the mean clock arrival at a port's launching registers less the
+arrival at its clock pin. On the routed layout of release 1.4 (final.def 59efe18c, run
+``grade_1_4``: ``make hold-report`` and ``make speed-grade-report`` on the build of the release
+run ``release_1_4``, commit 1170bf1; ``runs/hold_1_4_tables.rst``,
+``runs/speed_grade_1_4_tables.rst``) it is 1.18 to 1.58 ns at slow and 0.50 to 0.65 ns at fast
+over the 24 ports; on release 1.2's it was 1.08 to 1.39 ns and 0.44 to 0.58 ns (run
+``hold_1_2``, commit 6ab2a25). The same lead shortens the window of the paths into the macros
+and widens the read path. Release 1.4 adds an AND gate on every macro enable, on ``test_mode``
+(Scan). The budgets below are at 6.25 ns. The functional inputs' row is the hold report's,
+per port on the flow's extraction; the other rows are the speed grade report's, per path
+class on sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
 
    * - paths
-     - setup slack, slow
-     - hold slack, fast
+     - setup slack, slow, release 1.4
+     - hold slack, fast, release 1.4
+     - setup and hold, release 1.2
    * - functional inputs (address, data, enables)
-     - 2.50 ns
-     - 0.14 ns
+     - 2.46 ns
+     - 0.22 ns
+     - 2.50 ns, 0.14 ns
    * - all inputs, BIST included
-     - 2.44 ns
-     - 0.14 ns
+     - 2.20 ns (``A_BIST_MEN`` of strip 0's state memory, behind the new gate)
+     - 0.24 ns
+     - 2.44 ns, 0.14 ns
    * - read data to its registers
-     - 1.10 ns
-     - 1.17 ns
+     - 1.30 ns
+     - 1.06 ns
+     - 1.10 ns, 1.17 ns
 
 The hold of a read data register is met by the macro's clock to data out, which is longer
 than the SRAM clock lead at both corners.
