@@ -22,9 +22,9 @@ Rebuild
 The clean checkout gave the layout of the record run byte for byte (final.def sha256
 59efe18c, the layout of trial ``spin_k3`` at commit 285097a). The stages took 4 s
 (floorplan), 21 s (placement), 48 s (clock tree), 16 s (route), 15 s (routed repair) and 3 s
-(finish) at 8 threads, as their logs print them. The GDS is sha256 13a26d2c and the LEF of the
-hand-off views d505229f, the record run's. The routed repair stage found every gated branch and the ``clk_cfg``
-registers within their bounds and moved none.
+(finish) at 8 threads, as their logs print them. The GDS is sha256 13a26d2c; the LEF of the
+hand-off views is d505229f, the record run's. The routed repair stage found every gated branch
+and the ``clk_cfg`` registers within their bounds and moved none.
 
 Sign-off
 --------
