@@ -108,3 +108,4 @@ ci_1_4a,1170bf1,ci,,,,,,,,".ci/run from a clean clone with an empty HOME beside 
 release_1_4,1170bf1,signoff release,0.562,0.000,0.060,0,0,1322451,60148,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout beside the locked limits and bench, empty build folder: final.def 59efe18c byte for byte, SIGNOFF PASS with 30 checks, every project check passed (scan, BIST runs and mutants on final.v, reset-x, power windows and runs, peak current and pins, floorplan 34,039 passed, abstract, hand-off timing, lockstep); typical frame 64.620 mW, BIST groups at most 47.041 mW, worst density 60.45% (group 2), worst pin 14.537 mA, drop VDD 0.586% VSS 0.667% at 1.25x the typical frame; 40 min"
 drc_extra_1_4,1170bf1,drc extra,,,,,0,,,"make drc-extra THREADS=8 on the release run's own final.def 59efe18c and final.gds 13a26d2c (build folder holding the release run's synthesis and layout, every stage digest equal): PASS, 862 KLayout rules with the extra rules, 0 markers, 2,920 s; density rules not run"
 grade_1_4,1170bf1,hold and speed grade report,0.562,,0.060,,,,,"make hold-report THREADS=8 and make speed-grade-report THREADS=4 on the build of release_1_4 (final.def 59efe18c, parasitics of that sign-off run): 247 hold cells in 10 classes; 935,250 endpoint checks over four modes and three corners, 0 failing; SRAM lead 1.18 to 1.58 ns slow, 0.50 to 0.65 ns fast; SRAM inputs +2.201 ns setup, +0.240 ns hold; read data +1.297 ns setup, +1.058 ns hold (runs/hold_1_4_tables.rst, runs/speed_grade_1_4_tables.rst)"
+ci_1_4b,444a072,ci,,,,,,,,".ci/run from a clean clone of the v1.4 tag with an empty HOME, alone on the machine: pass in 351 s; sign-off bench 31 s"

@@ -134,9 +134,9 @@ a row names another run. Release 1.3.1's are the ECO'd layout of its release run
   groups, the BIST runs and mutants on the final netlist and the lockstep with release 1.3.1,
   which sign-off does not measure.
 - Weaknesses, listed plainly:
-  - The bench's runs take 49 to 74 s together in sign-off's simulator, over its guidance of
-    40 s (49 s in CI run `ci_1_4a`, 65 s in the record run, 74 s in the release run beside its
-    other checks): 20 full BIST commands of 20,525 cycles each are needed by the runs that
+  - The bench's runs take 31 to 74 s together in sign-off's simulator by the machine's load:
+    31 s alone on the machine (CI run `ci_1_4b`), over the guidance of 40 s beside other runs
+    (49 s in `ci_1_4a`, 65 s in the record run, 74 s in the release run): 20 full BIST commands of 20,525 cycles each are needed by the runs that
     check their outcomes.
   - Three mutants outside the BIST logic (strip 6's scanner, strip 3's tile buffer and coder)
     are not caught; sign-off proved them equivalent.
