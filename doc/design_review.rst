@@ -853,12 +853,13 @@ copies of it.
      - The SRAM clock lead and hold, the setup slack into the macros, the slack and size tables
        and the time to close a cut frame are given twice or out of date.
      - low
-     - The floorplan bullet, which held release 1.1's lead and an older hold, now points to
-       Memories. There the lead is run ``hold_1_2``'s (commit 6ab2a25, the release 1.2
-       layout), 1.08 to 1.39 ns at slow and 0.44 to 0.58 ns at fast by port, and the macros'
-       input hold by pin is the kit's. The "over 3 ns" of release 1.1 is gone. The slack table
-       gives release 1.4's lead (1.18 to 1.58 ns at slow, 0.50 to 0.65 ns at fast) and budgets
-       beside release 1.2's; the size table gives the spin's cells. A cut in band 0 behind a full band is now estimated at about 1,650 cycles to
+     - The floorplan bullet, which held release 1.1's clock advance and an older hold, now
+       points to Memories. There the clock advance is run ``hold_1_2``'s (commit 6ab2a25, the
+       release 1.2 layout), 1.08 to 1.39 ns at slow and 0.44 to 0.58 ns at fast by port, and
+       the macros' input hold by pin is the kit's. The "over 3 ns" of release 1.1 is gone.
+       The slack table gives release 1.4's clock advance (1.18 to 1.58 ns at slow, 0.50 to
+       0.65 ns at fast) and budgets beside release 1.2's; the size table gives the spin's
+       cells. A cut in band 0 behind a full band is now estimated at about 1,650 cycles to
        close.
      - run ``hold_1_2``; ``malformed+bist_cut_frames`` measures 1,054 cycles from a cutting
        beat to the first start pulse, 30 empty bands behind two light ones; run ``grade_1_4``

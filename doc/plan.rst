@@ -794,18 +794,18 @@ register, so read data reaches the logic two cycles after the address. ``A_DLY``
 flops without a reset, since the macro output that they follow has none.
 
 The macros' input hold is 0.74 to 0.92 ns at the slow corner and 0.30 to 0.35 ns at the fast
-corner, by pin. It is met by clocking the macros ahead of the registers that drive them, with no
-delay cells. The lead is the mean clock arrival at a port's launching registers less the
-arrival at its clock pin. On the routed layout of release 1.4 (final.def 59efe18c, run
-``grade_1_4``: ``make hold-report`` and ``make speed-grade-report`` on the build of the release
-run ``release_1_4``, commit 1170bf1; ``runs/hold_1_4_tables.rst``,
+corner, by pin. It is met by clocking the macros ahead of the registers that drive them, with
+no delay cells. The clock's advance at a macro is the mean clock arrival at a port's launching
+registers less the arrival at its clock pin. On the routed layout of release 1.4 (final.def
+59efe18c, run ``grade_1_4``: ``make hold-report`` and ``make speed-grade-report`` on the build
+of the release run ``release_1_4``, commit 1170bf1; ``runs/hold_1_4_tables.rst``,
 ``runs/speed_grade_1_4_tables.rst``) it is 1.18 to 1.58 ns at slow and 0.50 to 0.65 ns at fast
 over the 24 ports; on release 1.2's it was 1.08 to 1.39 ns and 0.44 to 0.58 ns (run
-``hold_1_2``, commit 6ab2a25). The same lead shortens the window of the paths into the macros
-and widens the read path. Release 1.4 adds an AND gate on every macro enable, on ``test_mode``
-(Scan). The budgets below are at 6.25 ns. The functional inputs' row is the hold report's,
-per port on the flow's extraction; the other rows are the speed grade report's, per path
-class on sign-off's parasitics.
+``hold_1_2``, commit 6ab2a25). The same advance shortens the window of the paths into the
+macros and widens the read path. Release 1.4 adds an AND gate on every macro enable, on
+``test_mode`` (Scan). The budgets below are at 6.25 ns. The functional inputs' row is the hold
+report's, per port on the flow's extraction; the other rows are the speed grade report's, per
+path class on sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
