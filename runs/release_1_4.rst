@@ -16,6 +16,12 @@ layout from the working checkout at commit aff0092 (SIGNOFF PASS, 29 checks, 2,0
 wrote its 22 figures, the eight BIST window bounds among them, to ``runs/signoff.csv``
 (commit 3eaa819).
 
+A first release run on commit 7f256f3, from a clean checkout in the same way, was lost when its
+machine shut down: it had rebuilt final.def 59efe18c byte for byte and its sign-off run had
+passed the checks up to routing, and it recorded nothing after that. A run of the kit's extra
+DRC rules on the same layout was lost with it. Both were repeated, the release run on commit
+1170bf1, which adds only the size row of ``signoff/pending``.
+
 Rebuild
 -------
 
