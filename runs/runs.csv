@@ -110,4 +110,4 @@ drc_extra_1_4,1170bf1,drc extra,,,,,0,,,"make drc-extra THREADS=8 on the release
 grade_1_4,1170bf1,hold and speed grade report,0.562,,0.060,,,,,"make hold-report THREADS=8 and make speed-grade-report THREADS=4 on the build of release_1_4 (final.def 59efe18c, parasitics of that sign-off run): 247 hold cells in 10 classes; 935,250 endpoint checks over four modes and three corners, 0 failing; SRAM lead 1.18 to 1.58 ns slow, 0.50 to 0.65 ns fast; SRAM inputs +2.201 ns setup, +0.240 ns hold; read data +1.297 ns setup, +1.058 ns hold (runs/hold_1_4_tables.rst, runs/speed_grade_1_4_tables.rst)"
 ci_1_4b,444a072,ci,,,,,,,,".ci/run from a clean clone of the v1.4 tag with an empty HOME, alone on the machine: pass in 351 s; sign-off bench 31 s"
 release_1_4_lost,7f256f3,signoff release,,,,,,,,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout: lost when the machine shut down, after final.def 59efe18c was rebuilt byte for byte and sign-off had passed its checks up to routing; repeated as release_1_4"
-drc_extra_1_4_lost,aff0092,drc extra,,,,,,,,"make drc-extra THREADS=8 on final.def 59efe18c: lost when the machine shut down, no result; repeated as drc_extra_1_4"
+drc_extra_1_4_lost,285097a,drc extra,,,,,,,,"make drc-extra THREADS=8 from a working checkout on final.def 59efe18c, the layout of commit 285097a: lost when the machine shut down, no result; repeated as drc_extra_1_4"
