@@ -1,5 +1,8 @@
 FLOW_BUILD := build/flow
 EQUIV_NETLIST := $(FLOW_BUILD)/place.v
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 
 include tools/tools.mk
 include tools/checks.mk
@@ -183,6 +186,27 @@ check-floorplan-spares-bad: $(CHECK_DEF)
 	@grep '^FAIL' $(SPARE_BAD_DEF:.def=.log)
 	@grep -q '^FAIL .* farther than .* from a complete spare group' $(SPARE_BAD_DEF:.def=.log) \
 	  || { echo "FAIL the check did not find the cells far from a spare group"; exit 1; }
+
+# METAL-ONLY ECO: PATCHED COPY
+# The patches of eco/ applied to a copy of rtl/ and tb/, which stay as they are. The copy is
+# made again when the content of a source or a patch changes, and a patch that does not apply
+# exactly (no fuzz) stops it.
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_BENCH_SOURCES := $(sort $(wildcard tb/*.sv tb/*.svh))
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_SRC)/patched.sha256
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_BUILD)/sources.sha256: $(RTL_FILES) $(ECO_BENCH_SOURCES) $(ECO_PATCHES) FORCE
+	$(digest)
+
+$(ECO_SRC)/patched.sha256: $(ECO_BUILD)/sources.sha256
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	cp $(RTL_FILES) $(ECO_SRC)/rtl/
+	cp $(ECO_BENCH_SOURCES) $(ECO_SRC)/tb/
+	for file in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$file; done
+	cd $(ECO_SRC) && sha256sum rtl/* tb/* > patched.sha256
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement; the equivalence checker then proves the placed netlist

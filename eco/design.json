@@ -1,0 +1,94 @@
+{
+  "top": "masthead_enc",
+  "files": [
+    "build/eco/src/rtl/clock_gate.sv",
+    "build/eco/src/rtl/sync_stage.sv",
+    "build/eco/src/rtl/tile_buffer_ram.sv",
+    "build/eco/src/rtl/state_ram.sv",
+    "build/eco/src/rtl/mq_state_table.sv",
+    "build/eco/src/rtl/tile_coder.sv",
+    "build/eco/src/rtl/zero_run_scanner.sv",
+    "build/eco/src/rtl/merge_buffer.sv",
+    "build/eco/src/rtl/strip_bist.sv",
+    "build/eco/src/rtl/strip.sv",
+    "build/eco/src/rtl/merger.sv",
+    "build/eco/src/rtl/distributor.sv",
+    "build/eco/src/rtl/axil_regs.sv",
+    "build/eco/src/rtl/mbist_control.sv",
+    "build/eco/src/rtl/clock_reset.sv",
+    "build/eco/src/rtl/masthead_enc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 6.25,
+      "target_ns": 6.25
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "masthead_enc_tb",
+    "files": [
+      "build/eco/src/tb/macro_faults.sv",
+      "build/eco/src/tb/masthead_enc_tb.sv"
+    ],
+    "inc": [
+      "build/eco/src/tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=dense",
+      "+test=backpressure",
+      "+test=core_reset +then=bist_after_done",
+      "+test=cfg_reset +then=bist_cut_held",
+      "+test=registers +then=bist_held_results",
+      "+test=bist_midframe +then=bist_handover",
+      "+test=bist_fault +then=bist_schedule",
+      "+test=clear_midframe",
+      "+test=malformed +then=bist_cut_frames",
+      "+test=vectors",
+      "+test=both_resets +then=bist_after_resets"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/masthead_enc.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_frame_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ITU-T T.800 (JPEG 2000 image coding system: core coding system), Annex C",
+      "Design of Entropy Encoder for JPEG using VHDL",
+      "An efficient hardware implementation of parallel EBCOT algorithm for JPEG 2000"
+    ]
+  }
+}
