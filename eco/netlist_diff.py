@@ -139,36 +139,29 @@ def leaf_value(key):
 
 
 class Simulator:
-    def __init__(self, netlist, library):
+    def __init__(self, netlist, library, leaves=None, mask=MASK):
         self.netlist = netlist
         self.library = library
         self.values = {}
         self.functions = {}
+        # leaves: values that replace the random patterns, by support name, for an exhaustive run
+        self.leaves = leaves
+        self.mask = mask
+
+    def leaf(self, key, name):
+        if self.leaves is not None:
+            return self.leaves.get(name, 0)
+        return leaf_value(key)
 
     def support(self, net):
         """Leaves that a net's cone reaches, as names."""
         if not hasattr(self, "supports"):
             self.supports = {}
-        if net in self.supports:
-            return self.supports[net]
-        order = []
-        stack = [net]
-        seen = set()
+        stack = [(net, False)]
         while stack:
-            current = stack.pop()
-            if current in seen or current in self.supports:
+            current, expanded = stack.pop()
+            if current in self.supports:
                 continue
-            seen.add(current)
-            order.append(current)
-            driver = self.netlist.driver.get(current)
-            if driver is None:
-                continue
-            cell, pin = driver
-            master, pins = self.netlist.cells[cell]
-            if self.is_leaf_cell(master):
-                continue
-            stack.extend(n for p, n in pins.items() if direction(self.library, master, p) != "output")
-        for current in reversed(order):
             driver = self.netlist.driver.get(current)
             if driver is None:
                 self.supports[current] = frozenset([current]) if current in self.netlist.ports else frozenset()
@@ -178,10 +171,14 @@ class Simulator:
             if self.is_leaf_cell(master):
                 self.supports[current] = frozenset([f"{cell}:{pin}"])
                 continue
+            inputs = [n for p, n in pins.items() if direction(self.library, master, p) != "output"]
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((n, False) for n in inputs if n not in self.supports)
+                continue
             result = set()
-            for p, n in pins.items():
-                if direction(self.library, master, p) != "output":
-                    result |= self.supports.get(n, frozenset())
+            for n in inputs:
+                result |= self.supports[n]
             self.supports[current] = frozenset(result)
         return self.supports[net]
 
@@ -199,13 +196,13 @@ class Simulator:
                 continue
             driver = self.netlist.driver.get(current)
             if driver is None:
-                self.values[current] = leaf_value("port:" + current) if current in self.netlist.ports else 0
+                self.values[current] = self.leaf("port:" + current, current) if current in self.netlist.ports else 0
                 stack.pop()
                 continue
             cell, pin = driver
             master, pins = self.netlist.cells[cell]
             if self.is_leaf_cell(master):
-                self.values[current] = leaf_value(f"cell:{cell}:{pin}")
+                self.values[current] = self.leaf(f"cell:{cell}:{pin}", f"{cell}:{pin}")
                 stack.pop()
                 continue
             inputs = [p for p, d in self.library[master]["pins"].items() if d["direction"] != "output"]
@@ -217,10 +214,38 @@ class Simulator:
             if key not in self.functions:
                 self.functions[key] = compile_function(self.library[master]["pins"][pin]["function"], inputs)
             scope = {p: self.values.get(pins.get(p), 0) for p in inputs}
-            scope["MASK"] = MASK
-            self.values[current] = eval(self.functions[key], {}, scope) & MASK
+            scope["MASK"] = self.mask
+            self.values[current] = eval(self.functions[key], {}, scope) & self.mask
             stack.pop()
         return self.values[net]
+
+
+# EXHAUSTIVE COMPARISON
+# Random patterns rarely meet a term that needs many leaves at once, such as one address decoded
+# from ten register bits and a handshake, so an endpoint that they find unchanged is compared over
+# every assignment of its leaves where the two cones together read at most EXHAUSTIVE_LEAVES.
+EXHAUSTIVE_LEAVES = 18
+
+
+def exhaustive_equal(frozen_sim, frozen_net, patched_sim, patched_net):
+    """True or False where the cones are small enough to compare exhaustively, else None."""
+    leaves = sorted(frozen_sim.support(frozen_net) | patched_sim.support(patched_net))
+    if len(leaves) > EXHAUSTIVE_LEAVES:
+        return None
+    size = 1 << len(leaves)
+    mask = (1 << size) - 1
+    values = {}
+    for index, name in enumerate(leaves):
+        block = (1 << (1 << index)) - 1
+        period = 1 << (index + 1)
+        pattern = block << (1 << index)
+        word = 0
+        for start in range(0, size, period):
+            word |= pattern << start
+        values[name] = word & mask
+    first = Simulator(frozen_sim.netlist, frozen_sim.library, values, mask).value(frozen_net)
+    second = Simulator(patched_sim.netlist, patched_sim.library, values, mask).value(patched_net)
+    return first == second
 
 
 # ENDPOINTS
@@ -290,6 +315,11 @@ def main():
         if key not in frozen_points:
             raise SystemExit(f"endpoint {cell}/{pin} of the patched netlist is not in the frozen one")
         if patched_sim.value(net) != frozen_sim.value(frozen_points[key]):
+            changed.append(key)
+        elif any(leaf.split(":")[0] not in frozen.cells and leaf not in frozen.ports
+                 for leaf in patched_sim.support(net)):
+            changed.append(key)
+        elif exhaustive_equal(frozen_sim, frozen_points[key], patched_sim, net) is False:
             changed.append(key)
     removed_registers = sorted(name for name, (master, _) in frozen.cells.items()
                                if library[master]["sequential"] and name not in patched.cells)
