@@ -142,6 +142,10 @@ def main():
     candidates = resolve_terms(terms, routed, library, simulator, leaves_by_register)
 
     # CONNECTIONS
+    # A term takes the nearest net that still has room for one more load under the library's
+    # fanout limit, counting the loads that earlier rows have added.
+    fanout_limit = max_fanout(args.liberty)
+    added_loads = {}
     connections = []
     chosen = {}
     for row in pins:
@@ -182,14 +186,26 @@ def main():
                 where = positions.get(driver[0]) if driver else None
                 return (abs(where[0] - here[0]) + abs(where[1] - here[1])) if where else 1e9, net
 
-            net = min(options, key=distance)
+            def loads(net):
+                return len(routed.loads.get(net, [])) + added_loads.get(net, 0)
+
+            roomy = [net for net in options if loads(net) + 1 <= fanout_limit]
+            if not roomy:
+                raise SystemExit(f"line {row['line']}: every net that carries {value} has {fanout_limit} loads")
+            net = min(roomy, key=distance)
             chosen[(inst, pin)] = (net, distance(net)[0])
         else:
             raise SystemExit(f"line {row['line']}: cannot read the connection {connection}")
+        if nd.direction(library, master, pin) != "output" and kind != "keep":
+            added_loads[net] = added_loads.get(net, 0) + 1
         connections.append((inst, pin, net, row))
 
     # CHANGED NETLIST
+    touched = set()
     for inst, pin, net, row in connections:
+        old = routed.cells[inst][1].get(pin)
+        if old != net:
+            touched.update(n for n in (old, net) if n)
         routed.cells[inst][1][pin] = net
     routed.index(library)
     for inst, pin, net, row in connections:
@@ -197,6 +213,10 @@ def main():
             continue
         if net not in routed.driver and net not in routed.ports:
             raise SystemExit(f"line {row['line']}: net {net} on {inst}/{pin} has no driver")
+
+    for net in sorted(touched):
+        if len(routed.loads.get(net, [])) > fanout_limit:
+            raise SystemExit(f"net {net} ends with {len(routed.loads.get(net, []))} loads, over {fanout_limit}")
 
     # CHECK AGAINST THE PATCHED SYNTHESIS
     # Endpoints: every reconnected input of a register that is not a spare, and the D pin of every
@@ -244,9 +264,17 @@ def main():
             print(f"FAIL {problem}")
         raise SystemExit("spare_map: the change table does not give the patched function")
 
-    write_outputs(args, connections, chosen, terms, registers, routed, library)
-    print(f"spare_map: {len(connections)} pins, {len({c[0] for c in connections if c[0].startswith('spare_')})} "
+    write_outputs(args, connections, chosen, terms, registers, routed, library, touched)
+    print(f"spare_map: {len(touched)} nets change, {len(connections)} pins, {len({c[0] for c in connections if c[0].startswith('spare_')})} "
           f"spare cells, {len(endpoints)} endpoints equal the patched synthesis")
+
+
+def max_fanout(paths):
+    for path in paths:
+        match = re.search(r"default_max_fanout\s*:\s*(\d+)", Path(path).read_text())
+        if match:
+            return int(match.group(1))
+    raise SystemExit("no default_max_fanout in the Liberty files")
 
 
 def leaf_key(name):
@@ -271,7 +299,7 @@ def compare(routed_sim, routed_net, patched_sim, patched_net):
     return first == second
 
 
-def write_outputs(args, connections, chosen, terms, registers, routed, library):
+def write_outputs(args, connections, chosen, terms, registers, routed, library, touched):
     def word(text):
         if re.search(r"[{}\\\s]", text):
             raise SystemExit(f"name {text} cannot be written as a Tcl word")
@@ -309,6 +337,9 @@ def write_outputs(args, connections, chosen, terms, registers, routed, library):
             note += f" (term ``{row['connection'][5:]}``, driver {chosen[(inst, pin)][1]:.0f} um away)"
         out += [f"   * - ``{inst}``", f"     - {group}", f"     - {kind}", f"     - {pin}", f"     - ``{net}``",
                 f"     - {note}"]
+    new = sorted(n for n in touched if n.startswith("eco_"))
+    out += ["", f"Nets whose pins change: {len(touched)}, {len(new)} of them new:", "",
+            ", ".join(f"``{n}``" for n in sorted(touched)) + "."]
     out += ["", "Terms found by function among the routed nets:", ""]
     for name, term in terms.items():
         out.append(f"- ``{name}``: {term['meaning']}")
