@@ -54,13 +54,13 @@
     "plusargs": [
       "+test=workload",
       "+test=dense",
-      "+test=backpressure",
+      "+test=backpressure +then=bist_count_merges",
       "+test=core_reset +then=bist_after_done",
       "+test=cfg_reset +then=bist_cut_held",
       "+test=registers +then=bist_held_results",
       "+test=bist_midframe +then=bist_handover",
       "+test=bist_fault +then=bist_schedule",
-      "+test=clear_midframe",
+      "+test=clear_midframe +then=bist_count_pair",
       "+test=malformed +then=bist_cut_frames",
       "+test=vectors",
       "+test=both_resets +then=bist_after_resets"

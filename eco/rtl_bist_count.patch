@@ -98,14 +98,16 @@ diff -ru a/rtl/mbist_control.sv b/rtl/mbist_control.sv
    // STATUS BUSY
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n)
-@@ -168,4 +180,10 @@
+@@ -168,4 +180,12 @@
    previous_held_otherwise : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
      !(take && state == IDLE) |=> $stable(bist_previous));
  
 +  // COMMAND COUNT CHECKS
++  // The sampled reset stands in the antecedent, since a start that waited through a core reset
++  // is seen at the edge that releases it, where the count is still held clear.
 +  count_advanced_at_idle_take : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-+    take && state == IDLE |=> bist_count == $past(bist_count) + 2'd1);
++    rst_n && take && state == IDLE |=> bist_count == $past(bist_count) + 2'd1);
 +  count_held_otherwise : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-+    !(take && state == IDLE) |=> $stable(bist_count));
++    !(rst_n && take && state == IDLE) |=> $stable(bist_count));
 +
  endmodule
