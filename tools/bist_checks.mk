@@ -21,33 +21,47 @@ SCHEDULE_TAG = $(if $(SCHEDULE_NETLIST),$(subst /,_,$(patsubst build/%.v,%,$(SCH
 BIST_SIM = timeout $(SCHEDULE_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(THREADS) -nospecify \
   $(BENCH_INCLUDES) +period_ns=$(CORE_PERIOD) -v $(CELL_MODELS) $(BENCH_FILES) $(BENCH_MACRO_MODELS)
 
-.PHONY: bist-runs bist-mutants
+# ECO BIST runs
+# The runs above and those of release 1.4.1 with the patched bench of $(ECO_SRC)/tb, on the
+# patched RTL or on SCHEDULE_NETLIST (the patched synthesis is build/eco/syn/masthead_enc.v).
+# The mutants of eco/mutants are applied to a copy of the patched RTL.
+ECO_COUNT_RUNS := +test=backpressure,+then=bist_count_merges +test=clear_midframe,+then=bist_count_pair
+ECO_BIST_RUNS ?= $(BIST_RUNS) $(ECO_COUNT_RUNS)
+ECO_SCHEDULE_BUILD := $(CHECK_BUILD)/eco_bist_runs
+ECO_MUTANTS := $(sort $(wildcard eco/mutants/*.patch))
+ECO_BIST_SIM = timeout $(SCHEDULE_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(THREADS) -nospecify \
+  -I$(ECO_SRC)/tb +period_ns=$(CORE_PERIOD) -v $(CELL_MODELS) $(patsubst tb/%,$(ECO_SRC)/tb/%,$(BENCH_FILES)) \
+  $(BENCH_MACRO_MODELS)
 
-bist-runs:
-	@mkdir -p $(SCHEDULE_BUILD)
+# Runs in a folder, with a simulator, on the sources: $(call bist_runs,FOLDER,SIMULATOR,SOURCES,RUNS,TAG)
+define bist_runs
+	@mkdir -p $(1)
 	@test -z "$(SCHEDULE_NETLIST)" || test -s "$(SCHEDULE_NETLIST)" || { echo "FAIL no netlist $(SCHEDULE_NETLIST)"; exit 1; }
-	@status=0; for run in $(BIST_RUNS); do \
-	  log=$(SCHEDULE_BUILD)/$(SCHEDULE_TAG)_$$(echo $$run | sed 's/+test=//; s/,+then=/+/g').log; \
-	  $(BIST_SIM) $(or $(SCHEDULE_NETLIST),$(RTL_FILES)) $$(echo $$run | tr , ' ') > $$log 2>&1 || true; \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|\[ProcAssertFail\]' $$log; then echo "PASS $$run"; \
-	  else echo "FAIL $$run, log $$log"; grep -m 5 'FAIL\|rror' $$log || tail -n 5 $$log; status=1; fi; \
+	@status=0; for run in $(4); do \
+	  log=$(1)/$(5)_$$(echo $$run | sed 's/+test=//; s/,+then=/+/g').log; \
+	  start=$$(date +%s); \
+	  $(2) $(3) $$(echo $$run | tr , ' ') > $$log 2>&1 || true; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|\[ProcAssertFail\]' $$log; then echo "PASS $$run ($$seconds s)"; \
+	  else echo "FAIL $$run ($$seconds s), log $$log"; grep -m 5 'FAIL\|rror' $$log || tail -n 5 $$log; status=1; fi; \
 	done; \
-	if [ $$status = 0 ]; then echo "BIST RUNS PASS $(or $(SCHEDULE_NETLIST),RTL)"; else echo "BIST RUNS FAIL"; fi; exit $$status
+	if [ $$status = 0 ]; then echo "BIST RUNS PASS $(or $(SCHEDULE_NETLIST),$(6))"; else echo "BIST RUNS FAIL"; fi; exit $$status
+endef
 
-# The unmutated runs go first, since a mutant that fails a run that fails anyway shows nothing.
-bist-mutants: override SCHEDULE_NETLIST :=
-bist-mutants: bist-runs
-	@test -n "$(SCHEDULE_MUTANTS)" || { echo "FAIL no mutant in checks/mutants"; exit 1; }
-	@status=0; for patch in $(SCHEDULE_MUTANTS); do \
-	  name=$$(basename $$patch .patch); copy=$(SCHEDULE_BUILD)/mutants/$$name; \
+# Each mutant applied to a copy of a folder's rtl/ and run on its runs:
+# $(call bist_mutant_runs,MUTANTS,FOLDER,RTL PARENT,SIMULATOR,ORIGIN)
+define bist_mutant_runs
+	@test -n "$(1)" || { echo "FAIL no mutant in $(5)"; exit 1; }
+	@status=0; for patch in $(1); do \
+	  name=$$(basename $$patch .patch); copy=$(2)/mutants/$$name; \
 	  runs=$$(sed -n 's/^runs: *//p' $$patch); \
 	  if [ -z "$$runs" ]; then echo "ERROR $$name: no runs: line"; status=1; continue; fi; \
-	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r $(3)rtl $$copy/; \
 	  if ! patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $$copy < $$patch; then \
-	    echo "ERROR $$name: the patch does not apply to rtl/"; status=1; continue; fi; \
+	    echo "ERROR $$name: the patch does not apply to $(3)rtl/"; status=1; continue; fi; \
 	  caught=""; verdicts=0; for run in $$runs; do \
 	    log=$$copy/$$(echo $$run | sed 's/+test=//; s/,+then=/+/g').log; \
-	    $(BIST_SIM) $(addprefix $$copy/,$(RTL_FILES)) $$(echo $$run | tr , ' ') > $$log 2>&1 || true; \
+	    $(4) $(addprefix $$copy/,$(RTL_FILES)) $$(echo $$run | tr , ' ') > $$log 2>&1 || true; \
 	    if grep -q '^BENCH FAIL' $$log; then caught="$$run: $$(grep -m 1 '^BENCH FAIL' $$log)"; break; \
 	    elif grep -q '\[ProcAssertFail\]' $$log; then \
 	      caught="$$run: $$(grep -m 1 -A 1 '\[ProcAssertFail\]' $$log | tr -s ' \n' ' ')"; break; \
@@ -57,8 +71,23 @@ bist-mutants: bist-runs
 	  if [ -n "$$caught" ]; then echo "CAUGHT $$name by $$caught"; \
 	  elif [ $$verdicts -gt 0 ]; then echo "SURVIVED $$name ($$copy)"; status=1; fi; \
 	done; \
-	if [ $$status = 0 ]; then echo "BIST MUTANTS PASS, every mutant caught"; \
+	if [ $$status = 0 ]; then echo "BIST MUTANTS PASS, every mutant of $(5) caught"; \
 	else echo "BIST MUTANTS FAIL"; fi; exit $$status
+endef
+
+.PHONY: bist-runs eco-bist-runs bist-mutants
+
+bist-runs:
+	$(call bist_runs,$(SCHEDULE_BUILD),$(BIST_SIM),$(or $(SCHEDULE_NETLIST),$(RTL_FILES)),$(BIST_RUNS),$(SCHEDULE_TAG),RTL)
+
+eco-bist-runs: $(ECO_SRC)/patched.sha256
+	$(call bist_runs,$(ECO_SCHEDULE_BUILD),$(ECO_BIST_SIM),$(or $(SCHEDULE_NETLIST),$(ECO_RTL_FILES)),$(ECO_BIST_RUNS),$(SCHEDULE_TAG),patched RTL)
+
+# The unmutated runs go first, since a mutant that fails a run that fails anyway shows nothing.
+bist-mutants: override SCHEDULE_NETLIST :=
+bist-mutants: bist-runs eco-bist-runs
+	$(call bist_mutant_runs,$(SCHEDULE_MUTANTS),$(SCHEDULE_BUILD),,$(BIST_SIM),checks/mutants)
+	$(call bist_mutant_runs,$(ECO_MUTANTS),$(ECO_SCHEDULE_BUILD),$(ECO_SRC)/,$(ECO_BIST_SIM),eco/mutants)
 
 # WORST SETUP PATH
 # The worst clk_core setup path of a routed layout cell by cell, and the next ten endpoints,
