@@ -37,6 +37,16 @@ proc check {condition message} {
 if {![info exists ::env(CHECK_DEF)] || ![file readable $::env(CHECK_DEF)]} {
   error "no readable DEF in CHECK_DEF"
 }
+# A list of used spares turns on the rules of a metal-only change, which compare every spare
+# with the base layout's spare table.
+set used_list [expr {[info exists ::env(CHECK_USED_SPARES)] ? $::env(CHECK_USED_SPARES) : ""}]
+set eco [expr {$used_list ne ""}]
+if {$eco && ![file readable $used_list]} {
+  error "no readable used-spares list $used_list"
+}
+if {$eco && (![info exists ::env(CHECK_SPARE_BASE)] || ![file readable $::env(CHECK_SPARE_BASE)])} {
+  error "no readable base spare table in CHECK_SPARE_BASE"
+}
 read_libraries
 read_def $::env(CHECK_DEF)
 read_sdc $::env(FUNC_SDC)
@@ -458,7 +468,9 @@ check {$enable_fanout <= $fanout_limit} "a scan_en tree net has $enable_fanout l
 # SPARE CELLS
 # Groups are found by name (spare_<group>_<kind>). Each must hold every spare master once and
 # the tie cells of its inputs, lie FIXED inside the core and out of the keep-outs, and every
-# placed cell must lie within the limit of a complete group's centre, Manhattan.
+# placed cell must lie within the limit of a complete group's centre, Manhattan. After a
+# metal-only change, a group with a used spare still counts for that limit but is no longer
+# complete, and the cells beyond the limit of every complete group are reported.
 check {abs($spare_reach - $spare_distance_limit) < 0.001} "flow spare reach is $spare_reach, not $spare_distance_limit"
 set spare_groups [dict create]
 set spare_area 0.0
@@ -475,7 +487,137 @@ check {$group_count > 0} "the layout has no spare group"
 set numbers [lsort -integer [dict keys $spare_groups]]
 check {$group_count == 0 || [lindex $numbers end] == $group_count - 1} \
   "spare groups are not numbered 0 to [expr {$group_count - 1}] without a gap"
-set complete {}
+
+# Loads of a net off the scan path, followed through buffers and inverters. An unused spare
+# flop still drives the next scan input from its Q.
+proc functional_loads {net} {
+  set count 0
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] {
+      if {![string match {scan_out\[*\]} [$bterm getName]]} {
+        incr count
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {($master in $::scan_masters && $pin eq "SCD") || ($master eq $::lockup_master && $pin eq "D")} {
+        continue
+      }
+      if {![follows $master]} {
+        incr count
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $count
+}
+
+# A spare is used when an input other than the flop's clock and scan pins is not tied in its
+# group, or when an output drives a load. A tie counts once it drives a cell outside its group.
+proc spare_used {inst group} {
+  set master [[$inst getMaster] getName]
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {$master eq $::spare_flop_master && [$mterm getName] in {CLK SCE SCD}} {
+        continue
+      }
+      set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {sg13g2_tielo sg13g2_tiehi}
+          || ![string match spare_${group}_* [[$driver getInst] getName]]} {
+        return 1
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {$master in {sg13g2_tielo sg13g2_tiehi}} {
+      if {[llength [$net getBTerms]]} {
+        return 1
+      }
+      foreach load [$net getITerms] {
+        if {![string match spare_${group}_* [[$load getInst] getName]]} {
+          return 1
+        }
+      }
+    } elseif {$master eq $::spare_flop_master} {
+      if {[functional_loads $net]} {
+        return 1
+      }
+    } else {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Used spares and the base table
+set used_pins [dict create]
+set base_spares [dict create]
+if {$eco} {
+  set stream [open $used_list]
+  set header [gets $stream]
+  check {$header eq "instance\tpin\tnet"} "$used_list does not begin with the header instance, pin, net"
+  while {[gets $stream line] >= 0} {
+    set fields [split $line \t]
+    if {[llength $fields] != 3 || "" in $fields} {
+      check 0 "$used_list holds a malformed line: $line"
+      continue
+    }
+    lassign $fields name pin net
+    if {[dict exists $used_pins $name $pin]} {
+      check 0 "$used_list lists $name $pin twice"
+      continue
+    }
+    dict set used_pins $name $pin $net
+  }
+  close $stream
+
+  set base_table $::env(CHECK_SPARE_BASE)
+  set stream [open $base_table]
+  set header [gets $stream]
+  check {[string match "group\tinstance\tmaster\tx\ty\torient*" $header]} \
+    "$base_table does not begin with the header of a spare table"
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] group name master x y orient
+    dict set base_spares $name [list $master $x $y $orient]
+  }
+  close $stream
+  check {[dict size $base_spares] > 0} "$base_table lists no spare"
+  foreach name [dict keys $base_spares] {
+    check {[$block findInst $name] ne "NULL"} "spare $name of the base layout is gone"
+  }
+  foreach name [dict keys $used_pins] {
+    check {[dict exists $base_spares $name]} "$used_list lists $name, which is not a spare of the base layout"
+  }
+}
+
+set centres {}
+set used_groups {}
+set used_count 0
 dict for {group insts} $spare_groups {
   set masters [lmap inst $insts {[$inst getMaster] getName}]
   set whole 1
@@ -509,6 +651,53 @@ dict for {group insts} $spare_groups {
         "spare $name lies in the keep-out of $macro"
     }
 
+    # Against the base layout and the list. A listed spare is held to the list alone.
+    if {$eco} {
+      if {![dict exists $base_spares $name]} {
+        check 0 "spare $name is not in $base_table"
+      } else {
+        lassign [dict get $base_spares $name] base_master base_x base_y base_orient
+        lassign [$inst getLocation] ix iy
+        check {$master eq $base_master} "spare $name is $master, not $base_master as in $base_table"
+        check {abs([to_um $ix] - $base_x) < 0.001 && abs([to_um $iy] - $base_y) < 0.001 && [$inst getOrient] eq $base_orient} \
+          [format "spare %s lies at %.2f %.2f %s, not at %.2f %.2f %s as in %s" $name [to_um $ix] [to_um $iy] \
+             [$inst getOrient] $base_x $base_y $base_orient $base_table]
+      }
+      set used [spare_used $inst $group]
+      if {[dict exists $used_pins $name]} {
+        lappend used_groups $group
+        incr used_count
+        set listed [dict get $used_pins $name]
+        foreach iterm [$inst getITerms] {
+          set mterm [$iterm getMTerm]
+          if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+          }
+          set pin [$mterm getName]
+          if {![dict exists $listed $pin]} {
+            check 0 "$used_list gives no net for spare $name $pin"
+            continue
+          }
+          set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+          set expected [dict get $listed $pin]
+          set plain [string map {\\ {}} $net]
+          set plain_expected [string map {\\ {}} $expected]
+          check {$plain eq $plain_expected} \
+            "spare $name $pin is on [expr {$net eq {} ? {no net} : $net}], not on $expected as listed"
+          dict unset listed $pin
+        }
+        foreach pin [dict keys $listed] {
+          check 0 "$used_list lists pin $pin of spare $name, which $master does not have"
+        }
+        continue
+      }
+      if {$used} {
+        lappend used_groups $group
+        incr used_count
+        check 0 "spare $name is used but not listed in $used_list"
+      }
+    }
+
     # Inputs: tied in the group, but the flop's clock, scan enable and scan data.
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -534,13 +723,17 @@ dict for {group insts} $spare_groups {
     }
   }
   if {$whole} {
-    lappend complete [list $group [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+    lappend centres [list $group [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] [expr {$group ni $used_groups}]]
   }
 }
+set complete [lsearch -all -inline -index 3 $centres 1]
 
 set worst 0.0
 set worst_cell ""
 set far 0
+set worst_complete 0.0
+set worst_complete_cell ""
+set far_complete 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [string match spare_* [$inst getName]]} {
     continue
@@ -549,9 +742,21 @@ foreach inst [$block getInsts] {
   set x [expr {($x0 + $x1) / 2.0}]
   set y [expr {($y0 + $y1) / 2.0}]
   set nearest 1e9
-  foreach item $complete {
-    lassign $item group gx gy
-    set nearest [expr {min($nearest, abs($gx - $x) + abs($gy - $y))}]
+  set nearest_complete 1e9
+  foreach item $centres {
+    lassign $item group gx gy unused
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    set nearest [expr {min($nearest, $distance)}]
+    if {$unused} {
+      set nearest_complete [expr {min($nearest_complete, $distance)}]
+    }
+  }
+  if {$nearest_complete > $spare_distance_limit} {
+    incr far_complete
+  }
+  if {$nearest_complete > $worst_complete} {
+    set worst_complete $nearest_complete
+    set worst_complete_cell [$inst getName]
   }
   if {$nearest > $spare_distance_limit} {
     incr far
@@ -564,7 +769,15 @@ foreach inst [$block getInsts] {
     set worst_cell [$inst getName]
   }
 }
-check {$far == 0} [format "%d cells lie farther than %.0f um from a complete spare group" $far $spare_distance_limit]
+if {!$eco} {
+  check {$far == 0} [format "%d cells lie farther than %.0f um from a complete spare group" $far $spare_distance_limit]
+} else {
+  check {$far == 0} [format "%d cells lie farther than %.0f um from a complete or used spare group" \
+    $far $spare_distance_limit]
+  puts [format "coverage left for the next change: %d cells lie farther than %.0f um from a complete spare group\
+    (%d of %d groups complete), worst %.1f um (%s)" $far_complete $spare_distance_limit [llength $complete] \
+    $group_count $worst_complete $worst_complete_cell]
+}
 
 # RESULT
 puts [format "core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%%, %d cells" \
@@ -574,6 +787,11 @@ puts [format "area: cells %.2f um2, macros %.2f um2, core %.2f um2, %d routed ne
 puts [format "spares: %d groups, %d complete, %.2f um2, utilization without them %.2f%%, worst distance %.1f um (%s)" \
   $group_count [llength $complete] $spare_area [expr {$utilization - 100.0 * $spare_area / ($core_width * $core_height)}] \
   $worst $worst_cell]
+if {$eco} {
+  set used_groups [lsort -integer -unique $used_groups]
+  puts "used spares: $used_count found (groups [expr {$used_groups eq {} ? {none} : $used_groups}]),\
+    $used_list names [dict size $used_pins]"
+}
 if {[llength $chain_lengths]} {
   puts "scan: $chained flops in [llength $chain_lengths] chains of [tcl::mathfunc::min {*}$chain_lengths]\
     to [tcl::mathfunc::max {*}$chain_lengths], scan_en fanout at most $enable_fanout"
