@@ -171,8 +171,13 @@ picture: $(PICTURE_DEF)
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl
 
 # CHECKS
+# CHECK_USED_SPARES names the used-spares list of a metal-only change, whose DEF is checked
+# against the spare table of the base layout in CHECK_SPARE_BASE.
+CHECK_USED_SPARES ?=
+CHECK_SPARE_BASE ?= $(FLOW_BUILD)/spares.tsv
 check-floorplan: $(CHECK_DEF)
-	CHECK_DEF=$(CHECK_DEF) $(PNR) flow/check_floorplan.tcl
+	CHECK_DEF=$(CHECK_DEF) CHECK_USED_SPARES=$(CHECK_USED_SPARES) CHECK_SPARE_BASE=$(CHECK_SPARE_BASE) \
+	  $(PNR) flow/check_floorplan.tcl
 
 # The floorplan check must fail on a copy of the DEF without spare group 0, for the cells
 # that this leaves too far from a group.
@@ -186,6 +191,55 @@ check-floorplan-spares-bad: $(CHECK_DEF)
 	@grep '^FAIL' $(SPARE_BAD_DEF:.def=.log)
 	@grep -q '^FAIL .* farther than .* from a complete spare group' $(SPARE_BAD_DEF:.def=.log) \
 	  || { echo "FAIL the check did not find the cells far from a spare group"; exit 1; }
+
+# After the metal-only change, the check runs on the changed DEF with its used-spares list, and
+# the bad input is a copy of that DEF without the unused group nearest the used ones. The files
+# are no prerequisites, so that neither target starts a layout build.
+ECO_CHECK_DEF ?= $(ECO_BUILD)/flow/final.def
+ECO_CHECK_LOG ?= $(ECO_BUILD)/checks/floorplan.log
+ECO_SPARE_BAD_DEF ?= $(ECO_BUILD)/checks/spares_bad.def
+.PHONY: eco-check-floorplan eco-check-floorplan-spares-bad
+eco-check-floorplan:
+	@for file in $(ECO_CHECK_DEF) $(ECO_USED_SPARES) $(CHECK_SPARE_BASE); do \
+	  test -s $$file || { echo "FAIL no file $$file"; exit 1; }; done
+	@mkdir -p $(dir $(ECO_CHECK_LOG))
+	CHECK_DEF=$(ECO_CHECK_DEF) CHECK_USED_SPARES=$(ECO_USED_SPARES) CHECK_SPARE_BASE=$(CHECK_SPARE_BASE) \
+	  $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(ECO_CHECK_LOG)
+
+eco-check-floorplan-spares-bad:
+	@for file in $(ECO_CHECK_DEF) $(ECO_USED_SPARES) $(CHECK_SPARE_BASE); do \
+	  test -s $$file || { echo "FAIL no file $$file"; exit 1; }; done
+	@mkdir -p $(dir $(ECO_SPARE_BAD_DEF))
+	python3 flow/drop_spare_group.py --def $(ECO_CHECK_DEF) --near-used $(ECO_USED_SPARES) \
+	  --spares $(CHECK_SPARE_BASE) --output $(ECO_SPARE_BAD_DEF)
+	@if CHECK_DEF=$(ECO_SPARE_BAD_DEF) CHECK_USED_SPARES=$(ECO_USED_SPARES) CHECK_SPARE_BASE=$(CHECK_SPARE_BASE) \
+	  $(PNR) flow/check_floorplan.tcl > $(ECO_SPARE_BAD_DEF:.def=.log) 2>&1; then \
+	  echo "FAIL the floorplan check passed $(ECO_SPARE_BAD_DEF)"; exit 1; fi
+	@grep '^FAIL' $(ECO_SPARE_BAD_DEF:.def=.log)
+	@grep -q '^FAIL .* farther than .* from a complete or used spare group' $(ECO_SPARE_BAD_DEF:.def=.log) \
+	  || { echo "FAIL the check did not find the cells far from a spare group"; exit 1; }
+
+# Masks of the change: each GDS layer of the changed layout against the base, by XOR of the
+# flattened top cell. A difference below Metal1 fails. The bad input is a copy of the base GDS
+# with one filler moved.
+MASK_BASE_GDS ?= $(FLOW_BUILD)/final.gds
+MASK_ECO_GDS ?= $(ECO_BUILD)/flow/final.gds
+MASK_BUILD ?= $(ECO_BUILD)/masks
+.PHONY: eco-masks eco-masks-bad
+eco-masks:
+	@mkdir -p $(MASK_BUILD)
+	$(PYTHON_EXE) eco/mask_compare.py --base $(MASK_BASE_GDS) --eco $(MASK_ECO_GDS) --threads $(THREADS) \
+	  --table $(MASK_BUILD)/masks.tsv | tee $(MASK_BUILD)/mask_compare.log
+
+eco-masks-bad:
+	@mkdir -p $(MASK_BUILD)/bad
+	$(PYTHON_EXE) eco/mask_compare.py --base $(MASK_BASE_GDS) --move-filler $(MASK_BUILD)/bad/filler_moved.gds
+	@if $(PYTHON_EXE) eco/mask_compare.py --base $(MASK_BASE_GDS) --eco $(MASK_BUILD)/bad/filler_moved.gds \
+	  --threads $(THREADS) --table $(MASK_BUILD)/bad/masks.tsv > $(MASK_BUILD)/bad/mask_compare.log 2>&1; then \
+	  echo "FAIL the mask comparison passed $(MASK_BUILD)/bad/filler_moved.gds"; exit 1; fi
+	@grep '^FAIL' $(MASK_BUILD)/bad/mask_compare.log
+	@grep -q '^FAIL base layer' $(MASK_BUILD)/bad/mask_compare.log \
+	  || { echo "FAIL the comparison named no base layer"; exit 1; }
 
 # METAL-ONLY ECO: PATCHED COPY
 # The patches of eco/ applied to a copy of rtl/ and tb/, which stay as they are. The copy is
@@ -208,11 +262,76 @@ $(ECO_SRC)/patched.sha256: $(ECO_BUILD)/sources.sha256
 	for file in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$file; done
 	cd $(ECO_SRC) && sha256sum rtl/* tb/* > patched.sha256
 
+# METAL-ONLY ECO: CHANGE
+# The patched synthesis is compared with the frozen one (eco/netlist_diff.py), and the spare cell
+# table of eco/ is resolved against the routed release 1.4 netlist and checked against the patched
+# synthesis at every changed endpoint (eco/spare_map.py).
+ECO_FLOW := $(ECO_BUILD)/flow
+FROZEN_DEF_SHA256 := 59efe18ce63c7f28807a4c313ad7b85b82d49267b0d22b01c2245a6d9e4a8248
+ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+ECO_USED_SPARES := $(ECO_FLOW)/used_spares.tsv
+
+.PHONY: eco-compare eco-change eco-layout
+eco-compare: $(ECO_FLOW)/change.json
+eco-change: $(ECO_FLOW)/spare_change.tcl
+
+$(ECO_FLOW)/change.json: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FLOW_BUILD)/final.v eco/netlist_diff.py
+	@mkdir -p $(@D)
+	python3 eco/netlist_diff.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --routed $(FLOW_BUILD)/final.v \
+	  $(addprefix --liberty ,$(ECO_LIBERTY)) --output $@ --tcl $(ECO_FLOW)/change.tcl > $(ECO_FLOW)/compare.log
+	head -n 8 $(ECO_FLOW)/compare.log
+
+$(ECO_FLOW)/spare_change.tcl $(ECO_USED_SPARES) $(ECO_FLOW)/spare_change.rst &: eco/spare_change.tsv eco/spare_map.py \
+    eco/netlist_diff.py $(ECO_FLOW)/change.json $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def $(ECO_SYNTH_NETLIST)
+	python3 eco/spare_map.py --table eco/spare_change.tsv --routed $(FLOW_BUILD)/final.v --def $(FLOW_BUILD)/final.def \
+	  --patched $(ECO_SYNTH_NETLIST) $(addprefix --liberty ,$(ECO_LIBERTY)) --tcl $(ECO_FLOW)/spare_change.tcl \
+	  --used $(ECO_USED_SPARES) --report $(ECO_FLOW)/spare_change.rst | tee $(ECO_FLOW)/spare_map.log
+
+# METAL-ONLY ECO: STAGE
+# On release 1.4's routed database, whose DEF must be the release's byte for byte: the spares are
+# connected (eco/metal_connect.tcl), the changed nets are routed in a scratch session in which
+# every other net stands as special wiring (eco/metal_route.tcl), their wiring is spliced into
+# the connected DEF, which must then equal the start in every other net (eco/splice_def.py), and
+# the netlist, database and timing are written from the result (eco/metal_finish.tcl).
+ECO_STAGE_INPUTS := $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.odb $(ECO_FLOW)/spare_change.tcl eco/metal_connect.tcl \
+  eco/metal_route.tcl eco/splice_def.py eco/metal_finish.tcl flow/setup.tcl flow/spares.tcl \
+  $(sort $(wildcard constraints/*.sdc))
+ECO_STAGE_ENV := FLOW_DIR=flow ECO_FLOW=$(ECO_FLOW) ECO_CHANGE=$(ECO_FLOW)/spare_change.tcl \
+  ECO_START_ODB=$(FLOW_BUILD)/final.odb
+
+eco-layout: $(ECO_FLOW)/final.gds
+
+$(ECO_FLOW)/eco.sha256: $(ECO_STAGE_INPUTS) FORCE
+	$(digest)
+
+$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/eco.sha256
+	echo "$(FROZEN_DEF_SHA256)  $(FLOW_BUILD)/final.def" | sha256sum --check --quiet \
+	  || { echo "FAIL $(FLOW_BUILD)/final.def is not the release 1.4 layout"; exit 1; }
+	@start=$$(date +%s); \
+	$(ECO_STAGE_ENV) $(PNR) eco/metal_connect.tcl > $(ECO_FLOW)/connect.log 2>&1 \
+	  || { tail -n 20 $(ECO_FLOW)/connect.log; exit 1; }; \
+	$(ECO_STAGE_ENV) $(PNR) eco/metal_route.tcl > $(ECO_FLOW)/route.log 2>&1 \
+	  || { tail -n 20 $(ECO_FLOW)/route.log; exit 1; }; \
+	python3 eco/splice_def.py --start $(FLOW_BUILD)/final.def --connected $(ECO_FLOW)/connected.def \
+	  --routed $(ECO_FLOW)/scratch_routed.def --changed $(ECO_FLOW)/changed_nets.txt \
+	  --output $(ECO_FLOW)/final.def.new --report $(ECO_FLOW)/wire_by_layer.tsv | tee $(ECO_FLOW)/splice.log; \
+	mv $(ECO_FLOW)/final.def.new $(ECO_FLOW)/final.def; \
+	$(ECO_STAGE_ENV) $(PNR) eco/metal_finish.tcl > $(ECO_FLOW)/finish.log 2>&1 \
+	  || { tail -n 20 $(ECO_FLOW)/finish.log; exit 1; }; \
+	grep -h '^eco ' $(ECO_FLOW)/connect.log $(ECO_FLOW)/route.log $(ECO_FLOW)/finish.log; \
+	echo "eco stage: $$(( $$(date +%s) - start )) s"
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds_merge.py
+	$(subst $(FLOW_BUILD)/final.,$(ECO_FLOW)/final.,$(MERGE_ENV)) $(PYTHON_EXE) flow/gds_merge.py
+	mv $@.new $@
+
 # CONTINUOUS INTEGRATION
 # The flow runs through placement; the equivalence checker then proves the placed netlist
 # equal to the RTL, and the early sign-off holds the placed DEF's constraints to the limits.
-.PHONY: ci ci-model ci-function ci-flow
-ci: ci-model ci-function ci-flow
+.PHONY: ci ci-model ci-function ci-eco ci-flow
+ci: ci-model ci-function ci-eco ci-flow
 
 ci-model:
 	python3 model/masthead_enc.py --self-test
@@ -220,6 +339,11 @@ ci-model:
 
 ci-function:
 	signoff run signoff/masthead_enc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# The ECO's patched copy: its bench under the ECO's configuration. The ECO's layout and its
+# checks belong to make signoff.
+ci-eco: eco-source
+	signoff run signoff/masthead_enc_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 
 ci-flow: place
 	$(MAKE) bist-runs SCHEDULE_NETLIST=$(SYNTH_NETLIST)
@@ -234,7 +358,7 @@ ci-flow: place
 # die. The configuration is the committed one with that one key turned on, written to the
 # build folder by this recipe.
 DRC_EXTRA := build/drc_extra
-.PHONY: drc-extra
+.PHONY: drc-extra eco-drc-extra
 drc-extra: finish
 	@mkdir -p $(DRC_EXTRA)
 	{ echo '# Generated by make drc-extra from signoff/masthead_enc.toml; do not edit.'; \
@@ -244,6 +368,23 @@ drc-extra: finish
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/masthead_enc.toml
 	signoff run $(DRC_EXTRA)/masthead_enc.toml --only drc --out build/signoff/drc_extra
 
+# The same on the ECO'd layout. The GDS and DEF are copied beside the configuration with their
+# checksums, so that the ECO can be laid out again while the rules run.
+ECO_DRC_EXTRA := build/drc_extra_eco
+eco-drc-extra: eco-layout
+	@mkdir -p $(ECO_DRC_EXTRA)
+	cp $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds $(ECO_DRC_EXTRA)/
+	cd $(ECO_DRC_EXTRA) && sha256sum final.def final.gds > layout.sha256
+	{ echo '# Generated by make eco-drc-extra from $(ECO_CONFIG); do not edit.'; \
+	  echo 'patience = 6'; \
+	  sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+	    -e 's|^def = "$(ECO_FLOW)/final.def"|def = "$(ECO_DRC_EXTRA)/final.def"|' \
+	    -e 's|^gds = "$(ECO_FLOW)/final.gds"|gds = "$(ECO_DRC_EXTRA)/final.gds"|' $(ECO_CONFIG); } \
+	  > $(ECO_DRC_EXTRA)/masthead_enc_eco.toml
+	grep -q '^extra_rules = true$$' $(ECO_DRC_EXTRA)/masthead_enc_eco.toml
+	grep -q '^gds = "$(ECO_DRC_EXTRA)/final.gds"$$' $(ECO_DRC_EXTRA)/masthead_enc_eco.toml
+	signoff run $(ECO_DRC_EXTRA)/masthead_enc_eco.toml --only drc --out build/signoff/drc_extra_eco
+
 # POWER BY WORKLOAD
 # Sign-off measures power and the grid's drop on the dense run. The same measurements on
 # another bench run use a configuration written to the build folder from the committed one,
@@ -251,14 +392,24 @@ drc-extra: finish
 # (checks/power_config.py). POWER_WORKLOADS names the runs: a bench run, or a name whose bench
 # run and window are set below. The POWER_FILES_* paths point the configurations at another
 # layout.
-POWER_CONFIG := signoff/masthead_enc.toml
-POWER_DESIGN := design.json
+#
+# POWER_SOURCE is eco by default: the ECO's configuration, layout and patched copy, which make
+# release 1.4.1. POWER_SOURCE=frozen gives the runs of release 1.4 on signoff/masthead_enc.toml.
+POWER_SOURCE ?= eco
+POWER_CONFIG_eco := signoff/masthead_enc_eco.toml
+POWER_CONFIG_frozen := signoff/masthead_enc.toml
+POWER_CONFIG = $(POWER_CONFIG_$(POWER_SOURCE))
+POWER_FILES_eco := $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/flow/final.def $(ECO_BUILD)/flow/final.gds
+POWER_FILES_frozen := $(SYNTH_NETLIST) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
+POWER_DESIGN_eco := eco/design.json
+POWER_DESIGN_frozen := design.json
+POWER_DESIGN = $(POWER_DESIGN_$(POWER_SOURCE))
 POWER_WORKLOADS ?= dense workload bist_group0 bist_group1 bist_group2 bist_group3
 POWER_BUILD := build/power
 POWER_SIGNOFF := build/signoff
-POWER_FILES_SYNTH ?= $(SYNTH_NETLIST)
-POWER_FILES_DEF ?= $(FLOW_BUILD)/final.def
-POWER_FILES_GDS ?= $(FLOW_BUILD)/final.gds
+POWER_FILES_SYNTH ?= $(word 1,$(POWER_FILES_$(POWER_SOURCE)))
+POWER_FILES_DEF ?= $(word 2,$(POWER_FILES_$(POWER_SOURCE)))
+POWER_FILES_GDS ?= $(word 3,$(POWER_FILES_$(POWER_SOURCE)))
 POWER_LAYOUT ?= $(POWER_FILES_DEF)
 POWER_JOBS := 2
 
@@ -312,11 +463,12 @@ python3 checks/power_config.py --config $(POWER_CONFIG) --workload "+test=$(call
   || { cat $(POWER_BUILD)/$(1)/validate.log; echo "FAIL $(1): sign-off does not read $(call power_config,$(1))"; false; }; }
 endef
 
-# The layout is built first only when the configurations read the flow's own files.
+# The layout is built first only when the configurations read the flow's or the ECO's own files.
 POWER_FLOW_FILES := $(filter $(FLOW_BUILD)/% $(SYN_DIR)/%,$(POWER_FILES_SYNTH) $(POWER_FILES_DEF) $(POWER_FILES_GDS))
+POWER_ECO_FILES := $(filter $(ECO_BUILD)/%,$(POWER_FILES_SYNTH) $(POWER_FILES_DEF) $(POWER_FILES_GDS))
 
 .PHONY: power-runs power-report power-peak power-window power-summary
-power-runs: $(if $(POWER_FLOW_FILES),finish)
+power-runs: $(if $(POWER_FLOW_FILES),finish) $(if $(POWER_ECO_FILES),eco-layout eco-synth)
 	@for file in $(POWER_FILES_SYNTH) $(POWER_FILES_DEF) $(POWER_FILES_GDS); do \
 	  test -s $$file || { echo "FAIL no layout file $$file"; exit 1; }; done
 	@$(foreach name,$(POWER_WORKLOADS),$(call power_configure,$(name)) &&) true
@@ -415,7 +567,7 @@ speed-grade-report:
 	@mkdir -p $(GRADE_BUILD)
 	python3 -c 'import hashlib, json, sys; d = json.load(open("$(GRADE_SIGNOFF)/report.json"))["inputs"]; \
 	  h = hashlib.sha256(open("$(GRADE_DEF)", "rb").read()).hexdigest(); \
-	  sys.exit(0 if d.get("build/flow/final.def") == h else "the sign-off run in $(GRADE_SIGNOFF) timed another layout")'
+	  sys.exit(0 if d.get("$(GRADE_DEF)") == h else "the sign-off run in $(GRADE_SIGNOFF) timed another layout")'
 	@status=0; for mode in $(GRADE_MODES); do for corner in $(GRADE_CORNERS); do \
 	  GRADE_MODE=$$mode GRADE_CORNER=$$corner GRADE_REPORT_DIR=$(GRADE_BUILD) GRADE_LAYOUT=$(GRADE_SIGNOFF)/layout/final.odb \
 	    GRADE_SPEF_DIR=$(GRADE_SIGNOFF)/parasitics openroad -no_init -no_splash -exit -threads $(THREADS) flow/speed_grade_report.tcl \
@@ -424,32 +576,87 @@ speed-grade-report:
 	python3 flow/speed_grade_report.py --dir $(GRADE_BUILD) --label "$(GRADE_LABEL)" \
 	  --output $(GRADE_BUILD)/speed_grade_tables.rst
 
+# METAL-ONLY ECO: NEW PATHS
+# The worst setup and hold path through every pin that the change connects, in each mode at
+# the slow and fast corners, on the parasitics and effective constraints of a sign-off run of
+# the ECO'd layout (PATHS_SIGNOFF).
+PATHS_SIGNOFF ?= build/signoff/masthead_enc_eco
+PATHS_BUILD := $(ECO_BUILD)/paths
+PATHS_MODES := func bist capture shift
+PATHS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+PATHS_LIBS_slow_1p08V_125C := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+PATHS_LIBS_fast_1p32V_m40C := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
+
+PATHS_PNR = $(subst -threads $(THREADS),-threads 2,$(PNR))
+
+.PHONY: eco-new-paths
+eco-new-paths:
+	@mkdir -p $(PATHS_BUILD)
+	@printf '%s\n' $(foreach mode,$(PATHS_MODES),$(foreach corner,$(PATHS_CORNERS),$(mode):$(corner))) \
+	  | xargs -P 4 -I {} bash -c 'mode=$${0%%:*}; corner=$${0##*:}; \
+	    case $$corner in slow*) libs="$(PATHS_LIBS_slow_1p08V_125C)";; *) libs="$(PATHS_LIBS_fast_1p32V_m40C)";; esac; \
+	    PATHS_DEF=$(ECO_FLOW)/final.def PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef \
+	    PATHS_SDC=$(PATHS_SIGNOFF)/timing/$$mode/$$corner/effective.sdc PATHS_LIBS="$$libs" \
+	    PATHS_CHANGE=$(ECO_FLOW)/spare_change.tcl PATHS_TABLE=$(PATHS_BUILD)/$${mode}_$$corner.tsv \
+	    $(PATHS_PNR) eco/new_paths.tcl > $(PATHS_BUILD)/$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 5 $(PATHS_BUILD)/$${mode}_$$corner.log; echo "FAIL new paths $$mode $$corner"; exit 1; }' {}
+	python3 eco/new_paths.py --dir $(PATHS_BUILD) --modes $(PATHS_MODES) --corners $(PATHS_CORNERS) \
+	  --output $(PATHS_BUILD)/new_paths.rst
+
+# METAL-ONLY ECO: VIEWS
+# The hand-off views and the clock report are made from the ECO'd layout by the same scripts.
+# The checks that read the layout folder run with FLOW_BUILD set to the ECO's; they depend on
+# no layout file, and the -o options keep the frozen design's stage rules from remaking one.
+ECO_ON_LAYOUT = $(MAKE) -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.v \
+  -o $(ECO_FLOW)/final.gds FLOW_BUILD=$(ECO_FLOW)
+ECO_SIGNOFF := build/signoff/masthead_enc_eco
+ECO_CONFIG := signoff/masthead_enc_eco.toml
+ECO_GRID := GRID_DEF=$(ECO_FLOW)/final.def GRID_CURRENTS=$(ECO_SIGNOFF)/ir
+
+.PHONY: eco-handoff eco-clock-report
+eco-handoff: eco-layout
+	$(MAKE) handoff HANDOFF_FLOW=$(ECO_FLOW)
+
+eco-clock-report: $(ECO_FLOW)/final_clock_tree.rpt
+
+$(ECO_FLOW)/final_clock_tree.rpt: $(ECO_FLOW)/final.def flow/clock_report.tcl flow/macro_clock.tcl
+	FLOW_BUILD=$(ECO_FLOW) REPORT_STAGE=final REPORT_FILE=$@.new $(PNR) flow/clock_report.tcl
+	mv $@.new $@
+
 # SIGN-OFF
-# Every check runs even when an earlier one fails, and the target fails if any did. The layout
-# is rebuilt from the committed files where an input changed, and the GDS, the views and every
-# check are made from it: the sign-off command under the block's configuration, and the
-# project's own checks for the rest. SIGNOFF_FLAGS passes --record or --release to the sign-off
-# command.
+# Every check runs even when an earlier one fails, and the target fails if any did. The release
+# 1.4 database is rebuilt from the committed files where an input changed, the metal-only ECO is
+# applied to it, and the GDS, the views and every check are made from the ECO'd layout: the
+# ECO's sign-off configuration, and the project's own checks for the rest. SIGNOFF_FLAGS passes
+# --record or --release to the sign-off command.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: finish
+signoff: eco-layout
 	status=0; \
-	$(MAKE) handoff || status=1; \
-	signoff run signoff/masthead_enc.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
-	$(MAKE) bist-runs SCHEDULE_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) eco-handoff || status=1; \
+	$(MAKE) eco-clock-report || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-scan SCAN_NETLIST=$(ECO_FLOW)/final.v || status=1; \
+	$(MAKE) eco-bist-runs SCHEDULE_NETLIST=$(ECO_FLOW)/final.v || status=1; \
 	$(MAKE) bist-mutants || status=1; \
-	$(MAKE) check-reset-x || status=1; \
-	$(MAKE) check-current || status=1; \
-	$(MAKE) check-taps || status=1; \
+	$(MAKE) check-reset-x RESET_X_RTL="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) check-current $(ECO_GRID) || status=1; \
+	$(MAKE) check-taps $(ECO_GRID) || status=1; \
 	$(MAKE) power-window || status=1; \
-	$(MAKE) power-window POWER_WINDOW_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) power-window POWER_WINDOW_NETLIST=$(ECO_FLOW)/final.v || status=1; \
 	$(MAKE) power-runs power-peak || status=1; \
 	$(MAKE) check-current-peak || status=1; \
 	$(MAKE) check-taps-peak || status=1; \
 	$(MAKE) power-summary || status=1; \
-	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_BUILD)/final.def || status=1; \
-	$(MAKE) check-abstract || status=1; \
-	$(MAKE) check-handoff-timing || status=1; \
+	$(MAKE) eco-check-floorplan || status=1; \
+	$(MAKE) eco-check-floorplan-spares-bad || status=1; \
+	$(MAKE) eco-masks || status=1; \
+	$(MAKE) eco-masks-bad || status=1; \
+	$(ECO_ON_LAYOUT) check-abstract || status=1; \
+	$(ECO_ON_LAYOUT) check-handoff-timing || status=1; \
 	$(MAKE) check-lockstep || status=1; \
 	exit $$status
