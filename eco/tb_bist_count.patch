@@ -1,19 +1,28 @@
 Release 1.4.1: bench runs for the count of started BIST commands and the layout revision.
 
-Reason: design review row N3, and the interface (Memory BIST, Registers, Requests that meet).
-BIST_RESULT bits 17:16 count the BIST commands that the core has started from idle, modulo 4,
-and STATUS bits 31:28 read the layout revision, 1 on this release. Every existing read of STATUS
-therefore expects the revision, and every read of BIST_RESULT after a start the count that the
-run's takes from idle give. No other expected value, wait or stimulus of an existing run changes.
-Two runs are added, each ended by a core reset. bist_count_merges writes two starts back to back
-to an idle core, a start at the edge at which the core leaves reset, a register reset during a
-command, and a second start at every clk_cfg edge of two drains that an open frame lengthens,
-one cycle apart, so that both the last merged cycle and the first start pulse's cycle are
-written. bist_count_pair runs a held pair from five starts. The slave merges the two written
-during a core reset into one, the two written while the first command runs into one, and the
-one accepted at the edge of the first command's BIST_DONE into the held start. A start at the
-first edge after a register reset alone follows. Assertions hold every read of STATUS to the
-revision and every read of BIST_RESULT to the count.
+Reason: design review rows N3 and R1, and the interface (Memory BIST, Registers, Requests that
+meet). BIST_RESULT bits 17:16 count the BIST commands that the core has started from idle,
+modulo 4, and STATUS bits 31:28 read the layout revision, 1 on this release. Every existing read
+of STATUS therefore expects the revision, and every read of BIST_RESULT after a start the count
+that the run's takes from idle give. No other expected value, wait or stimulus of an existing run
+changes, and the checks added to every run sit after the main process so that the seeds of the
+random stimulus stay as they were. Two runs are added, each ended by a core reset.
+bist_count_merges writes two starts back to back to an idle core, a start at the edge at which the
+core leaves reset, a register reset during a command, and a second start at every clk_cfg edge of
+two drains that an open frame lengthens, one cycle apart, so that both the last merged cycle and
+the first start pulse's cycle are written. bist_count_pair runs four commands to their end, each
+with a start held in the slave that the core takes in the cycle in which BIST_DONE is set, twice
+with BIST_DONE at a clk_cfg edge and twice between two edges. The slave merges the two starts
+written during a core reset, the two written while the first command runs, and a start accepted
+at the edge of BIST_DONE or at the next edge into the held start, and a start accepted at the
+second clk_cfg edge after BIST_DONE is held. STATUS is read at the first and the second clk_cfg
+edge after BIST_DONE in both phases, and the only read that samples the cycle of BIST_DONE must
+find BIST_PENDING set. The fourth take wraps the count from 3 to 0. A register reset alone then
+cancels a held start and keeps the count, and after a core reset a start at the first edge after
+a register reset alone follows. Assertions hold every read of STATUS to the revision and every
+read of BIST_RESULT to the count. In every run, once a read of STATUS shows BIST_DONE with
+BIST_PENDING and BIST_BUSY clear, no later read of STATUS or BIST_RESULT may differ until the next
+BIST_START is accepted or the core is reset.
 
 diff -ru a/tb/masthead_enc_tb.sv b/tb/masthead_enc_tb.sv
 --- a/tb/masthead_enc_tb.sv
@@ -235,7 +244,7 @@ diff -ru a/tb/masthead_enc_tb.sv b/tb/masthead_enc_tb.sv
      short_frame_checked();
  
      // The write is offered before clk_cfg stops, so that the slave sees it at its first edge
-@@ -2573,11 +2583,561 @@
+@@ -2573,11 +2583,658 @@
      restart_cfg_rate_check();
      wait_agent();
      live.request_clear();
@@ -670,31 +679,113 @@ diff -ru a/tb/masthead_enc_tb.sv b/tb/masthead_enc_tb.sv
 +    count_watch = 0;
 +  endtask
 +
-+  // RUN: BIST COMMAND COUNT OF A HELD PAIR
-+  // Two commands run, and five starts are written for them: two during a core reset, merged in
-+  // the slave, two while the first command runs, merged in the slave into one held start, and one
-+  // at the edge at which the first command sets BIST_DONE, while the held start still waits in the
-+  // slave. The count must advance by exactly two. The first command is taken at the edge at which
-+  // the core leaves reset, which the run puts between two clk_cfg edges, so that BIST_DONE is set
-+  // at a clk_cfg edge.
++  // RUN: BIST COMMAND COUNT OF HELD STARTS
++  // Four commands run to their end, each with a start held in the slave, which the core takes in
++  // the cycle in which BIST_DONE is set (D). A command lasts an odd number of cycles, so D of the
++  // first and third is a clk_cfg edge and D of the second and fourth lies between two. One more
++  // start is written at each hand-over, at D, D + 1, D + 2 and D + 3 in turn: the first two are
++  // merged in the slave and the last two held. The slave takes one read in two clk_cfg cycles, so
++  // each hand-over reads STATUS at one of the first two clk_cfg edges after D and again two clk_cfg
++  // cycles later, and the four cover both edges in both phases. Only the read at D + 1 samples
++  // cycle D, and it must find BIST_PENDING beside BIST_DONE. The fourth take wraps the count to 0.
 +  localparam int COUNT_FIRST_FAULT = 4;        // tile buffer of strip 2, group 2
 +  localparam int COUNT_FIRST_READ = 1900;
 +  localparam int COUNT_HELD_FAULT = 15;        // state memory of strip 7, group 0
 +  localparam int COUNT_HELD_READ = 300;
++  localparam int COUNT_THIRD_FAULT = 12;       // tile buffer of strip 6, group 1
++  localparam int COUNT_THIRD_READ = 1000;
++  localparam int COUNT_FOURTH_FAULT = 5;       // state memory of strip 2, group 2
++  localparam int COUNT_FOURTH_READ = 2400;
++  localparam int HANDOVER_STATUS_MASK = BIST_PENDING | BIST_BUSY | BIST_DONE;
++
++  // STATUS read at an edge after D: the held start is pending from the slave in cycle D and from
++  // the core up to the first start pulse, and a held write keeps it set after the pulse
++  function automatic bit [31:0] handover_status(input longint offset, input bit held);
++    if (offset == 1)
++      return BIST_DONE | BIST_PENDING;
++    if (offset <= HELD_START_CYCLES)
++      return BIST_PENDING;
++    return held ? BIST_BUSY | BIST_PENDING : BIST_BUSY;
++  endfunction
++
++  // Groups 0 to 2 of the running command are over, so a fault armed now meets only the next one
++  task automatic arm_next_command(input int command, input int fault, input int stuck_bit, input int read);
++    while (cycle < pulse_of(command) + (BIST_GROUPS - 1) * BIST_GROUP_CYCLES + START_TO_ENABLE)
++      @(posedge clk_core);
++    macro_faults::armed = '0;
++    if (fault >= 0)
++      arm_read_fault(fault, stuck_bit, read);
++  endtask
++
++  task automatic count_held_start(input int command);
++    axil_write(CONTROL_ADDRESS, BIST_START);
++    live.request_clear();
++    read_expect(CONTROL_ADDRESS, BIST_START);
++    read_expect(BIST_RESULT_ADDRESS, count_field(command + 1));
++  endtask
++
++  // The held start is taken at D. A start is written at D + write_offset and STATUS is read at
++  // D + read_offset and four cycles later.
++  task automatic count_handover(input int command, input int write_offset, input int read_offset, input bit held,
++                                input bit [31:0] previous);
++    longint done;
++    longint next_pulse;
++    bit [31:0] first_status;
++    bit [31:0] second_status;
++    done = done_of(command);
++    if (cfg_edge_from(done + write_offset) != done + write_offset)
++      fail($sformatf("BIST_DONE set at edge %0d, so edge %0d is no clk_cfg edge", done, done + write_offset));
++    plan_writes.push_back(done + write_offset);
++    plan_read(done + read_offset, STATUS_ADDRESS);
++    plan_read(done + read_offset + 4, STATUS_ADDRESS);
++    plan_start();
++    count_take(done);
++    plan_finish();
++    first_status = plan_data[0];
++    second_status = plan_data[1];
++
++    if (command_watch) begin
++      while (commands < command + 2)
++        @(posedge clk_core);
++      next_pulse = pulse_of(command + 1);
++    end else begin
++      wait_first_pulse(done + 40);
++      next_pulse = first_pulse();
++    end
++    if (next_pulse != done + HELD_START_CYCLES)
++      fail($sformatf("held command started %0d cycles after BIST_DONE, expected %0d", next_pulse - done,
++                     HELD_START_CYCLES));
++    if ((first_status & HANDOVER_STATUS_MASK) != handover_status(read_offset, held))
++      fail($sformatf("STATUS read %h at edge D + %0d, expected %h in bits %h", first_status, read_offset,
++                     handover_status(read_offset, held), HANDOVER_STATUS_MASK));
++    if ((second_status & HANDOVER_STATUS_MASK) != handover_status(read_offset + 4, held))
++      fail($sformatf("STATUS read %h at edge D + %0d, expected %h in bits %h", second_status, read_offset + 4,
++                     handover_status(read_offset + 4, held), HANDOVER_STATUS_MASK));
++    read_expect(CONTROL_ADDRESS, held ? BIST_START : 0);
++    read_expect(STATUS_ADDRESS, held ? BUSY | BIST_BUSY | BIST_PENDING : BUSY | BIST_BUSY, ~(CLEAR_PENDING | BIST_FAIL));
++    read_expect(BIST_RESULT_ADDRESS, count_field(command + 2));
++    read_expect(BIST_PREVIOUS_ADDRESS, previous);
++    $display("INFO bist_count_pair: command %0d sets BIST_DONE at edge D = %0d, %s; start written at D + %0d, %s; STATUS read at edge %0d = D + %0d from cycle D + %0d: %h, at edge %0d = D + %0d from cycle D + %0d: %h; next start pulse in cycle D + %0d",
++             command + 1, done, write_offset % 2 == 0 ? "a clk_cfg edge" : "between clk_cfg edges", write_offset,
++             held ? "held" : "merged", done + read_offset, read_offset, read_offset - 1, first_status,
++             done + read_offset + 4, read_offset + 4, read_offset + 3, second_status, next_pulse - done);
++  endtask
 +
 +  task automatic run_bist_count_pair();
-+    bit [31:0] status;
 +    bit [31:0] first_previous;
 +    bit [31:0] held_previous;
++    bit [31:0] third_previous;
++    bit [31:0] fourth_previous;
 +    longint leave;
-+    longint done;
 +    longint reset_end;
 +    longint handshake;
-+    phase = "core reset before the held pair";
-+    begin_command_watch(3 * BIST_COMMAND_CYCLES);
++    phase = "core reset before the held starts";
++    begin_command_watch(5 * BIST_COMMAND_CYCLES);
 +    count_watch_on();
 +    first_previous = previous_value(1'b1, 16'(1) << COUNT_FIRST_FAULT);
 +    held_previous = previous_value(1'b1, 16'(1) << COUNT_HELD_FAULT);
++    third_previous = previous_value(1'b1, 16'(1) << COUNT_THIRD_FAULT);
++    fourth_previous = previous_value(1'b1, 16'(1) << COUNT_FOURTH_FAULT);
 +
 +    phase = "first command, two starts written during a core reset";
 +    arm_read_fault(COUNT_FIRST_FAULT, 7, COUNT_FIRST_READ);
@@ -723,6 +814,7 @@ diff -ru a/tb/masthead_enc_tb.sv b/tb/masthead_enc_tb.sv
 +    read_expect(STATUS_ADDRESS, BUSY | BIST_BUSY, ~(CLEAR_PENDING | BIST_FAIL));
 +    read_expect(BIST_RESULT_ADDRESS, count_field(1));
 +    read_expect(BIST_PREVIOUS_ADDRESS, 0);
++    $display("INFO bist_count_pair: core out of reset at edge %0d, first start pulse in cycle %0d", leave, pulse_of(0));
 +
 +    phase = "two starts written while the first command runs";
 +    axil_write(CONTROL_ADDRESS, BIST_START);
@@ -732,39 +824,54 @@ diff -ru a/tb/masthead_enc_tb.sv b/tb/masthead_enc_tb.sv
 +    read_expect(CONTROL_ADDRESS, BIST_START);
 +    read_expect(BIST_RESULT_ADDRESS, count_field(1));
 +
-+    phase = "start accepted at the edge of BIST_DONE, a start held";
-+    done = done_of(0);
-+    if ((done - write_edge) % 2 != 0)
-+      fail($sformatf("BIST_DONE set at edge %0d, which is no clk_cfg edge", done));
-+    count_take(done);
-+    write_at_edge(CONTROL_ADDRESS, BIST_START, done);
-+    while (commands < 2)
-+      @(posedge clk_core);
-+    if (pulse_of(1) != done + HELD_START_CYCLES)
-+      fail($sformatf("held command started %0d cycles after BIST_DONE, expected %0d", pulse_of(1) - done,
-+                     HELD_START_CYCLES));
-+    read_expect(CONTROL_ADDRESS, 0);
-+    read_expect(STATUS_ADDRESS, BUSY | BIST_BUSY, ~(CLEAR_PENDING | BIST_FAIL));
-+    read_expect(BIST_RESULT_ADDRESS, count_field(2));
-+    read_expect(BIST_PREVIOUS_ADDRESS, first_previous);
-+
-+    phase = "end of the held pair";
-+    poll_bist_done(status);
-+    wait_cycles(100);
-+    if (commands != 2 || command_running != '0)
-+      fail($sformatf("%0d commands ran for five starts, two expected", commands));
-+    results_expect(16'(1) << COUNT_HELD_FAULT, first_previous, 2);
++    phase = "start accepted at D, BIST_DONE at a clk_cfg edge";
++    count_handover(0, 0, 2, 1'b0, first_previous);
 +    command_expect(0, COUNT_FIRST_FAULT);
-+    command_expect(1, COUNT_HELD_FAULT);
-+    macro_faults::armed = '0;
-+    $display("INFO bist_count_pair: core out of reset at edge %0d, BIST_DONE at edge %0d with a start written there, held command from cycle %0d to %0d",
-+             leave, done, pulse_of(1), done_of(1));
 +
-+    // The read accepted with the write returns the count from before the take
-+    phase = "register reset alone, start at the first edge after it";
++    phase = "start held during the second command";
++    count_held_start(1);
++    arm_next_command(1, COUNT_THIRD_FAULT, 12, COUNT_THIRD_READ);
++
++    phase = "start accepted at D + 1, BIST_DONE between clk_cfg edges";
++    count_handover(1, 1, 1, 1'b0, held_previous);
++    command_expect(1, COUNT_HELD_FAULT);
++
++    phase = "start held during the third command";
++    count_held_start(2);
++    arm_next_command(2, COUNT_FOURTH_FAULT, 19, COUNT_FOURTH_READ);
++
++    // The fourth take brings the count past 3 to 0
++    phase = "start accepted at D + 2, BIST_DONE at a clk_cfg edge";
++    count_handover(2, 2, 4, 1'b1, third_previous);
++    command_expect(2, COUNT_THIRD_FAULT);
++
++    // A fifth command would overrun the watch, so its start pulse is taken from the probes
++    phase = "start accepted at D + 3, BIST_DONE between clk_cfg edges";
++    arm_next_command(3, -1, 0, 0);
++    wait_command_end(3);
++    command_expect(3, COUNT_FOURTH_FAULT);
 +    command_watch = 0;
 +    pulse_rise = 0;
 +    pulse_watch = 1;
++    count_handover(3, 3, 3, 1'b1, fourth_previous);
++
++    phase = "register reset alone with a start held";
++    assert_cfg_reset();
++    wait_cycles(6);
++    release_cfg_reset();
++    read_expect(CONTROL_ADDRESS, 0);
++    read_expect(STATUS_ADDRESS, BUSY | BIST_BUSY, ~(CLEAR_PENDING | BIST_FAIL));
++    read_expect(BIST_RESULT_ADDRESS, count_field(5));
++    read_expect(BIST_PREVIOUS_ADDRESS, fourth_previous);
++
++    phase = "core reset during the fifth command";
++    pulse_core_reset(8);
++    read_expect(BIST_RESULT_ADDRESS, 0);
++    read_expect(BIST_PREVIOUS_ADDRESS, 0);
++
++    // The read accepted with the write returns the count from before the take
++    phase = "register reset alone, start at the first edge after it";
++    pulse_rise = 0;
 +    assert_cfg_reset();
 +    wait_cycles(6);
 +    release_cfg_reset();
@@ -781,16 +888,15 @@ diff -ru a/tb/masthead_enc_tb.sv b/tb/masthead_enc_tb.sv
 +    if (first_pulse() != handshake + TAKE_TO_PULSE)
 +      fail($sformatf("first start pulse %0d cycles after the write, expected %0d", first_pulse() - handshake,
 +                     TAKE_TO_PULSE));
-+    planned_expect(0, count_field(2) | 32'(16'(1) << COUNT_HELD_FAULT), "BIST_RESULT with the write");
-+    planned_expect(1, count_field(3), "BIST_RESULT after the take");
-+    planned_expect(2, held_previous, "BIST_PREVIOUS after the take");
++    planned_expect(0, 0, "BIST_RESULT with the write");
++    planned_expect(1, count_field(1), "BIST_RESULT after the take");
++    planned_expect(2, 0, "BIST_PREVIOUS after the take");
 +    $display("INFO bist_count_pair: register reset ended at edge %0d, write at edge %0d, first start pulse in cycle %0d",
 +             reset_end, handshake, first_pulse());
 +
-+    phase = "core reset during the third command";
++    phase = "core reset during the last command";
 +    pulse_core_reset(8);
 +    read_expect(BIST_RESULT_ADDRESS, 0);
-+    read_expect(BIST_PREVIOUS_ADDRESS, 0);
 +    pulse_watch = 0;
 +    count_watch = 0;
 +  endtask
@@ -798,7 +904,7 @@ diff -ru a/tb/masthead_enc_tb.sv b/tb/masthead_enc_tb.sv
    // MAIN
    initial begin
      int seed;
-@@ -2617,6 +3177,8 @@
+@@ -2617,6 +3274,8 @@
        "bist_cut_frames":   run_bist_cut_frames();
        "bist_after_done":   run_bist_after_done();
        "bist_after_resets": run_bist_after_resets();
@@ -807,7 +913,7 @@ diff -ru a/tb/masthead_enc_tb.sv b/tb/masthead_enc_tb.sv
        default:          fail({"unknown test ", test_name});
      endcase
  
-@@ -2630,6 +3192,8 @@
+@@ -2630,9 +3289,83 @@
          "bist_cut_held":     run_bist_cut_held();
          "bist_after_done":   run_bist_after_done();
          "bist_after_resets": run_bist_after_resets();
@@ -816,3 +922,78 @@ diff -ru a/tb/masthead_enc_tb.sv b/tb/masthead_enc_tb.sv
          default:         fail({"unknown test ", test_name});
        endcase
      finish_pass();
+   end
+ 
++  // END OF A COMMAND AS SOFTWARE SEES IT
++  // Placed after MAIN, so that the seeds of every run's random stimulus stay as they were.
++  // A read of STATUS with BIST_DONE at 1 and BIST_PENDING and BIST_BUSY at 0 ends software's wait.
++  // Until the next BIST_START is accepted or the core is reset, every later read of STATUS must
++  // show that end again and every read of BIST_RESULT the value of the first one after it. A start
++  // accepted at or after the handshake of the STATUS read, or a core reset since, makes it no end.
++  // The flags are set a quarter cycle after the falling edge of cfg_clk for the next rising edge.
++  bit        end_final = 1'b0;
++  longint    end_edge = 0;                     // handshake of the read that showed the end
++  bit        end_result_read = 1'b0;
++  bit [17:0] end_result = '0;
++  bit [9:0]  flight_word = '0;                 // read whose data is on its way
++  longint    flight_edge = 0;
++  bit        flight_spoiled = 1'b0;            // a start or a core reset since its handshake
++  bit        final_status_read = 1'b0;         // data returned at the next edge, with the end before it
++  bit        final_result_read = 1'b0;
++  bit [31:0] final_data = '0;
++
++  always @(negedge cfg_clk) begin
++    #(period_ns / 4.0);
++    end_watch_edge();
++  end
++
++  always @(negedge rst_core_n) begin
++    end_final = 0;
++    flight_spoiled = 1;
++  end
++
++  task automatic end_watch_edge();
++    bit start;
++    bit reset;
++    bit returned;
++    start = s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready && s_axil_wstrb[0]
++            && s_axil_wdata[1] && s_axil_awaddr[11:2] == CONTROL_ADDRESS[11:2];
++    reset = !rst_core_n || core_reset_acting();
++    returned = s_axil_rvalid && s_axil_rready;
++    final_data = s_axil_rdata;
++    final_status_read = end_final && returned && flight_word == STATUS_ADDRESS[11:2];
++    final_result_read = end_final && end_result_read && returned && flight_word == BIST_RESULT_ADDRESS[11:2];
++
++    if (end_final && !end_result_read && returned && flight_word == BIST_RESULT_ADDRESS[11:2]) begin
++      end_result_read = 1;
++      end_result = s_axil_rdata[17:0];
++    end
++    if (!end_final && returned && flight_word == STATUS_ADDRESS[11:2] && !flight_spoiled
++        && (s_axil_rdata & (BIST_DONE | BIST_PENDING | BIST_BUSY)) == BIST_DONE) begin
++      end_final = 1;
++      end_edge = flight_edge;
++      end_result_read = 0;
++    end
++    if (start || reset)
++      end_final = 0;
++
++    if (s_axil_arvalid && s_axil_arready) begin
++      flight_word = s_axil_araddr[11:2];
++      flight_edge = cycle + 2;
++      flight_spoiled = start || reset;
++    end else if (start || reset) begin
++      flight_spoiled = 1;
++    end
++  endtask
++
++  end_status_final : assert property (@(posedge cfg_clk) disable iff (!checks_on)
++    final_status_read |-> (final_data & (BIST_DONE | BIST_PENDING | BIST_BUSY)) == BIST_DONE)
++    else fail($sformatf("STATUS read %h at edge %0d, after the end read at edge %0d and no BIST_START since",
++                        final_data, flight_edge, end_edge));
++
++  end_count_final : assert property (@(posedge cfg_clk) disable iff (!checks_on)
++    final_result_read |-> final_data[17:0] == end_result)
++    else fail($sformatf("BIST_RESULT read %h at edge %0d, %h at the first read after the end read at edge %0d",
++                        final_data, flight_edge, end_result, end_edge));
++
+ endmodule
