@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Release 1.3.1 RTL run beside masthead_enc on the same inputs, compared at every port in every cycle.
+// Release 1.4 RTL run beside masthead_enc on the same inputs, compared at every port and register word in every cycle.
 module lockstep_check #(
   parameter int MERGE_DEPTH = 8
 ) (
@@ -39,29 +39,16 @@ module lockstep_check #(
   input logic        test_mode,
   input logic        scan_en,
   input logic [15:0] scan_in,
-  input logic [15:0] scan_out,
-
-  // INTERNALS OF THE DESIGN
-  input logic        core_rst_n,
-  input logic [31:0] id_value,
-  input logic [2:0]  command_pending,
-  input logic [7:0]  status,
-  input logic [15:0] bist_result,
-  input logic [31:0] frame_count,
-  input logic [31:0] clear_frame,
-  input logic [31:0] error_count,
-  input logic [31:0] stall_count
+  input logic [15:0] scan_out
 );
 
   localparam int STRIPS = 8;
-  localparam int WORDS = 8;
-  localparam logic [9:0] PREVIOUS_WORD = 10'h008;     // BIST_PREVIOUS, byte address 0x020
+  localparam int WORDS = 9;
+  localparam logic [9:0] STATUS_WORD = 10'h002;
+  localparam logic [9:0] RESULT_WORD = 10'h003;       // BIST_RESULT
+  localparam logic [3:0] REVISION = 4'h1;
 
   // RELEASE COPY
-  // The copy's stream input goes idle after a cut with a BIST pending (below).
-  bit          cut_seen = 1'b0;
-
-  logic        reference_s_axis_tvalid;
   logic        reference_s_axis_tready;
   logic        reference_m_axis_tvalid;
   logic [31:0] reference_m_axis_tdata;
@@ -78,15 +65,13 @@ module lockstep_check #(
   logic [1:0]  reference_s_axil_rresp;
   logic [15:0] reference_scan_out;
 
-  assign reference_s_axis_tvalid = cut_seen ? 1'b0 : s_axis_tvalid;
-
   ref_masthead_enc #(
     .MERGE_DEPTH (MERGE_DEPTH)
   ) u_reference (
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .rst_cfg_n      (rst_cfg_n),
-    .s_axis_tvalid  (reference_s_axis_tvalid),
+    .s_axis_tvalid  (s_axis_tvalid),
     .s_axis_tready  (reference_s_axis_tready),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
@@ -129,44 +114,71 @@ module lockstep_check #(
     end
   end
 
-  // REGISTER WORDS
-  // What the read mux of each copy would return for every address of release 1.3.1
+  // REGISTER VIEWS
+  // Each readable word gets a copy of each side's register slave, fed exactly the inputs of that
+  // slave except for a read channel of its own that asks for the word in every clk_cfg cycle.
+  // The copy's read mux then holds in every cycle what a read of the word would return. The
+  // release copy's view takes its word at the first clk_cfg edge after the register reset, and
+  // both views of the word are compared from then on.
+`define LOCKSTEP_SLAVE_INPUTS(slave) \
+    .clk             (slave.clk), \
+    .rst_n           (slave.rst_n), \
+    .s_axil_awvalid  (slave.s_axil_awvalid), \
+    .s_axil_awaddr   (slave.s_axil_awaddr), \
+    .s_axil_wvalid   (slave.s_axil_wvalid), \
+    .s_axil_wdata    (slave.s_axil_wdata), \
+    .s_axil_wstrb    (slave.s_axil_wstrb), \
+    .s_axil_bready   (slave.s_axil_bready), \
+    .s_axil_arvalid  (1'b1), \
+    .s_axil_araddr   (12'(word * 4)), \
+    .s_axil_rready   (1'b1), \
+    .clear_ack       (slave.clear_ack), \
+    .bist_ack        (slave.bist_ack), \
+    .error_clear_ack (slave.error_clear_ack), \
+    .core_in_reset   (slave.core_in_reset), \
+    .busy            (slave.busy), \
+    .clear_pending   (slave.clear_pending), \
+    .bist_pending    (slave.bist_pending), \
+    .bist_busy       (slave.bist_busy), \
+    .bist_done       (slave.bist_done), \
+    .bist_result     (slave.bist_result), \
+    .bist_previous   (slave.bist_previous), \
+    .frame_open      (slave.frame_open), \
+    .frame_count     (slave.frame_count), \
+    .clear_frame     (slave.clear_frame), \
+    .error_count     (slave.error_count), \
+    .stall_count     (slave.stall_count)
+
   logic [WORDS-1:0][31:0] words;
   logic [WORDS-1:0][31:0] reference_words;
+  logic [WORDS-1:0]       word_shown;
   string word_names [WORDS] = '{
-    "ID (u_axil_regs.BLOCK_ID)", "CONTROL (u_axil_regs.command_pending)", "STATUS (u_axil_regs.status)",
-    "BIST_RESULT (u_axil_regs.bist_result)", "FRAME_COUNT (u_axil_regs.frame_count)",
-    "CLEAR_FRAME (u_axil_regs.clear_frame)", "ERROR_COUNT (u_axil_regs.error_count)",
-    "STALL_COUNT (u_axil_regs.stall_count)"
+    "ID", "CONTROL", "STATUS", "BIST_RESULT", "FRAME_COUNT", "CLEAR_FRAME", "ERROR_COUNT",
+    "STALL_COUNT", "BIST_PREVIOUS"
   };
 
-  always_comb begin
-    words[0] = id_value;
-    words[1] = {29'h0, command_pending};
-    words[2] = {24'h0, status};
-    words[3] = {16'h0, bist_result};
-    words[4] = frame_count;
-    words[5] = clear_frame;
-    words[6] = error_count;
-    words[7] = stall_count;
-  end
+  for (genvar word = 0; word < WORDS; word++) begin : g_view
+    axil_regs u_current (
+      `LOCKSTEP_SLAVE_INPUTS(u_axil_regs),
+      .bist_count      (u_axil_regs.bist_count)
+    );
 
-  always_comb begin
-    reference_words[0] = u_reference.u_axil_regs.BLOCK_ID;
-    reference_words[1] = {29'h0, u_reference.u_axil_regs.command_pending};
-    reference_words[2] = {24'h0, u_reference.u_axil_regs.status};
-    reference_words[3] = {16'h0, u_reference.u_axil_regs.bist_result};
-    reference_words[4] = u_reference.u_axil_regs.frame_count;
-    reference_words[5] = u_reference.u_axil_regs.clear_frame;
-    reference_words[6] = u_reference.u_axil_regs.error_count;
-    reference_words[7] = u_reference.u_axil_regs.stall_count;
+    ref_axil_regs u_release (
+      `LOCKSTEP_SLAVE_INPUTS(u_reference.u_axil_regs)
+    );
+
+    assign words[word] = u_current.read_value;
+    assign reference_words[word] = u_release.read_value;
+    assign word_shown[word] = u_release.rst_n === 1'b1 && u_release.read_word == 10'(word);
   end
+`undef LOCKSTEP_SLAVE_INPUTS
 
   // RESULT STATE
   real    period_ns = 6.25;
   bit     exact = 1'b0;                      // no stated change applied
   longint cycle = 0;
   longint samples = 0;
+  longint word_samples = 0;                 // samples with every register view on its word
   int     differences = 0;
   bit     failed = 1'b0;
   string  sample_phase;
@@ -180,14 +192,6 @@ module lockstep_check #(
   function automatic string hex(input logic [31:0] value, input int bits);
     string text = $sformatf("%h", value);
     return $sformatf("%0d'h%s", bits, text.substr(8 - (bits + 3) / 4, 7));
-  endfunction
-
-  function automatic void stop(input string message);
-    $display("LOCKSTEP FAIL %s (cycle %0d, %0.3f ns)", message, cycle, $realtime);
-    if (!failed) begin
-      failed = 1'b1;
-      $fatal(1, "LOCKSTEP FAIL in cycle %0d", cycle);
-    end
   endfunction
 
   function automatic void differ(input string name, input string current, input string reference);
@@ -205,99 +209,86 @@ module lockstep_check #(
       unknown_samples[name]++;
   endfunction
 
-  // STATED CHANGE: BIST_PREVIOUS
-  // Release 1.4 adds the read-only register BIST_PREVIOUS at word 0x020, where release 1.3.1
-  // decodes no register and returns 0. The read data of a read taken at that word is held to
-  // exactly that until the next read is taken or the configuration reset clears it: 0 from the
-  // copy, a known value from the design.
-  bit previous_read = 1'b0;
-  int previous_reads = 0;
+  // STATED CHANGES
+  // Release 1.4.1 adds two read-only fields to words that release 1.4 already decodes, and the
+  // release copy must read 0 in both. Every other bit of the two words is compared as it stands.
+  //   STATUS bits 31:28       the layout revision, 4'h1
+  //   BIST_RESULT bits 17:16  BIST commands started, modulo 4, 0 after a core reset
+  // Release 1.4's own changes against release 1.3.1 (BIST_PREVIOUS at word 0x020 and a cut with
+  // a BIST start pending) are part of the release copy now, so they have no exception here.
+  //
+  // The expected count is kept from the release copy's sequencer, one for each start that it
+  // takes from idle. A start merged with a pending one, in the register slave or in the drain,
+  // gets no take from idle and does not count.
+  logic [1:0] started = 'x;
+  longint     starts = 0;
 
-  always @(posedge u_reference.u_axil_regs.clk or negedge u_reference.u_axil_regs.rst_n) begin
-    if (u_reference.u_axil_regs.rst_n !== 1'b1) begin
-      previous_read = 1'b0;
-    end else if (s_axil_arvalid === 1'b1 && reference_s_axil_arready === 1'b1) begin
-      previous_read = !exact && s_axil_araddr[11:2] == PREVIOUS_WORD;
-      if (previous_read && !cut_seen)
-        previous_reads++;
+  always @(posedge u_reference.u_mbist_control.clk or negedge u_reference.u_mbist_control.rst_n) begin
+    if (u_reference.u_mbist_control.rst_n === 1'b0) begin
+      started <= '0;
+    end else if (u_reference.u_mbist_control.rst_n === 1'b1 && u_reference.u_mbist_control.take === 1'b1
+                 && u_reference.u_mbist_control.state == u_reference.u_mbist_control.IDLE) begin
+      started <= started + 1'b1;
+      starts++;
     end
   end
 
-  function automatic void compare_read_data();
-    if (!previous_read)
-      compare("s_axil_rdata", s_axil_rdata, reference_s_axil_rdata, 32);
-    else if (reference_s_axil_rdata !== '0 || $isunknown(s_axil_rdata))
-      differ("s_axil_rdata of a BIST_PREVIOUS read", hex(s_axil_rdata, 32),
-             {hex(reference_s_axil_rdata, 32), " (stated: 0 in the release copy, known in the current RTL)"});
+  function automatic logic [31:0] stated(input logic [9:0] word, input logic [31:0] reference,
+                                         input logic [1:0] count);
+    if (exact)
+      return reference;
+    if (word == STATUS_WORD)
+      return {REVISION, reference[27:0]};
+    if (word == RESULT_WORD)
+      return {reference[31:18], count, reference[15:0]};
+    return reference;
   endfunction
 
-  // STATED CHANGE: A CUT WITH A BIST PENDING
-  // Where a tuser beat cuts an open frame while a BIST start is pending (the sequencer's hold, from
-  // the cycle after it takes the start until BIST_DONE), release 1.4 closes the cut frame, runs
-  // the BIST and writes the held beat after BIST_DONE, where release 1.3.1 takes it as a new
-  // frame and keeps the BIST waiting. From the edge that takes that beat only the output words
-  // that precede it are compared, each strip in order, together with the ports that do not
-  // depend on the core. The copy's stream input then goes idle, so every word it sends still
-  // belongs to the cut frame or one before it.
-  bit          cut_coming = 1'b0;            // the copy takes such a beat at the coming edge
-  longint      cut_cycle = 0;
-  bit          cut_words = 1'b0;             // words after the cut still compared
-  logic [32:0] design_output [STRIPS][$];
-  logic [32:0] reference_output [STRIPS][$];
-  longint      words_compared = 0;
-  longint      words_dropped = 0;
-
-  function automatic bit cutting_beat();
-    return reference_s_axis_tvalid === 1'b1 && reference_s_axis_tready === 1'b1 && s_axis_tuser === 1'b1
-        && u_reference.u_distributor.input_frame_open === 1'b1 && u_reference.bist_hold === 1'b1;
+  // The release copy must read 0 in a stated field, or the field would hide a change of its own.
+  function automatic void compare_word(input string name, input logic [9:0] word, input logic [31:0] value,
+                                       input logic [31:0] reference, input logic [1:0] count);
+    logic [31:0] expected = stated(word, reference, count);
+    if (!exact && word == STATUS_WORD && reference[31:28] !== 4'h0)
+      differ({name, " bits 31:28"}, "-", {hex(32'(reference[31:28]), 4), " (stated: 0)"});
+    if (!exact && word == RESULT_WORD && reference[17:16] !== 2'h0)
+      differ({name, " bits 17:16"}, "-", {hex(32'(reference[17:16]), 2), " (stated: 0)"});
+    if (value !== expected)
+      differ(name, hex(value, 32), expected === reference ? hex(reference, 32)
+             : $sformatf("%s, so %s with the stated fields", hex(reference, 32), hex(expected, 32)));
+    else if ($isunknown(value))
+      unknown_samples[name]++;
   endfunction
 
-  task automatic follow_cut_words();
-    logic [32:0] current;
-    logic [32:0] release_word;
+  // READ DATA
+  // The read data holds the word of the last read taken, with the count as it stood at that edge.
+  // Both are kept at the copy's clk_cfg edge, before the sequencer's flops and the count move.
+  logic [9:0] read_word = '0;
+  logic [1:0] read_count = '0;
+  longint     status_reads = 0;
+  longint     result_reads = 0;
+  bit [3:0]   counts_read = '0;
 
-    if (core_rst_n === 1'b0 && u_reference.core_rst_n === 1'b0) begin
-      for (int strip = 0; strip < STRIPS; strip++) begin
-        if (reference_output[strip].size() > 0)
-          stop($sformatf("core reset with %0d words of strip %0d from the release copy unmatched",
-                         reference_output[strip].size(), strip));
-        words_dropped += design_output[strip].size();
-        design_output[strip].delete();
-      end
-      cut_words = 1'b0;
-      return;
-    end
-
-    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-      if ($isunknown(m_axis_tuser))
-        stop("m_axis_tuser unknown in a word taken from the current RTL");
-      else
-        design_output[m_axis_tuser].push_back({m_axis_tlast, m_axis_tdata});
-    end
-    if (reference_m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
-      if ($isunknown(reference_m_axis_tuser))
-        stop("m_axis_tuser unknown in a word taken from the release copy");
-      else
-        reference_output[reference_m_axis_tuser].push_back({reference_m_axis_tlast, reference_m_axis_tdata});
-    end
-
-    for (int strip = 0; strip < STRIPS; strip++) begin
-      while (design_output[strip].size() > 0 && reference_output[strip].size() > 0) begin
-        current = design_output[strip].pop_front();
-        release_word = reference_output[strip].pop_front();
-        if (current !== release_word)
-          stop($sformatf("strip %0d output word %0d after the cut differs: current %h last %b, release %h last %b",
-                         strip, words_compared, current[31:0], current[32], release_word[31:0], release_word[32]));
-        words_compared++;
+  always @(posedge u_reference.u_axil_regs.clk or negedge u_reference.u_axil_regs.rst_n) begin
+    if (u_reference.u_axil_regs.rst_n !== 1'b1) begin
+      read_word = '0;
+      read_count = '0;
+    end else if (s_axil_arvalid === 1'b1 && reference_s_axil_arready === 1'b1) begin
+      read_word = s_axil_araddr[11:2];
+      read_count = started;
+      if (read_word == STATUS_WORD)
+        status_reads++;
+      if (read_word == RESULT_WORD) begin
+        result_reads++;
+        if (!$isunknown(started))
+          counts_read[started] = 1'b1;
       end
     end
-  endtask
+  end
 
   // SAMPLES
   // Both copies are sampled a quarter period after each edge of clk_core. The bench drives the
   // stream and its resets between the edges and AXI4-Lite at the falling edge of cfg_clk, so no
-  // sample races an input. cfg_clk, scan_out and the AXI4-Lite handshakes do not depend on the
-  // core and are compared to the end of every run.
+  // sample races an input.
   task automatic compare_all(input string phase);
     sample_phase = phase;
     samples++;
@@ -311,17 +302,20 @@ module lockstep_check #(
     compare("s_axil_rvalid", s_axil_rvalid, reference_s_axil_rvalid, 1);
     compare("s_axil_rresp", s_axil_rresp, reference_s_axil_rresp, 2);
     compare("scan_out", scan_out, reference_scan_out, 16);
+    compare("s_axis_tready", s_axis_tready, reference_s_axis_tready, 1);
+    compare("m_axis_tvalid", m_axis_tvalid, reference_m_axis_tvalid, 1);
+    compare("m_axis_tdata", m_axis_tdata, reference_m_axis_tdata, 32);
+    compare("m_axis_tuser", m_axis_tuser, reference_m_axis_tuser, 3);
+    compare("m_axis_tlast", m_axis_tlast, reference_m_axis_tlast, 1);
 
-    if (!cut_seen) begin
-      compare("s_axis_tready", s_axis_tready, reference_s_axis_tready, 1);
-      compare("m_axis_tvalid", m_axis_tvalid, reference_m_axis_tvalid, 1);
-      compare("m_axis_tdata", m_axis_tdata, reference_m_axis_tdata, 32);
-      compare("m_axis_tuser", m_axis_tuser, reference_m_axis_tuser, 3);
-      compare("m_axis_tlast", m_axis_tlast, reference_m_axis_tlast, 1);
-      compare_read_data();
-      for (int word = 0; word < WORDS; word++)
-        compare({"register ", word_names[word]}, words[word], reference_words[word], 32);
-    end
+    compare_word($sformatf("s_axil_rdata (read at 0x%03h)", {read_word, 2'b00}), read_word, s_axil_rdata,
+                 reference_s_axil_rdata, read_count);
+
+    if (&word_shown)
+      word_samples++;
+    for (int word = 0; word < WORDS; word++)
+      if (word_shown[word])
+        compare_word({"register ", word_names[word]}, 10'(word), words[word], reference_words[word], started);
 
     if (differences > 0 && !failed) begin
       failed = 1'b1;
@@ -332,49 +326,35 @@ module lockstep_check #(
   always @(posedge clk_core) begin
     cycle++;
     #(period_ns / 4.0);
-    if (cut_coming) begin
-      if (exact) begin
-        $display("LOCKSTEP INFO cut with a BIST pending taken in cycle %0d, compared as before", cycle);
-      end else begin
-        cut_seen = 1'b1;
-        cut_words = 1'b1;
-        cut_cycle = cycle;
-      end
-    end
     compare_all("high");
   end
 
   always @(negedge clk_core) begin
     #(period_ns / 4.0);
     compare_all("low");
-    if (cut_words)
-      follow_cut_words();
-    cut_coming = !cut_seen && cutting_beat();
   end
 
   // RESULT
+  function automatic string count_list(input bit [3:0] seen);
+    string text = "";
+    for (int count = 0; count < 4; count++)
+      if (seen[count])
+        text = {text, text == "" ? "" : ",", $sformatf("%0d", count)};
+    return text;
+  endfunction
+
   final begin
-    if (!failed && cycle > 0 && cut_words) begin
-      for (int strip = 0; strip < STRIPS; strip++) begin
-        if (reference_output[strip].size() > 0) begin
-          failed = 1'b1;
-          $display("LOCKSTEP FAIL %0d words of strip %0d from the release copy unmatched at the end",
-                   reference_output[strip].size(), strip);
-        end
-        words_dropped += design_output[strip].size();
-      end
+    if (!failed && cycle > 0 && word_samples == 0) begin
+      failed = 1'b1;
+      $display("LOCKSTEP FAIL the register views never held their words in %0d cycles", cycle);
     end
     if (!failed && cycle > 0) begin
       foreach (unknown_samples[name])
         $display("LOCKSTEP INFO %s carried X on both sides in %0d samples", name, unknown_samples[name]);
-      if (previous_reads > 0)
-        $display("LOCKSTEP INFO BIST_PREVIOUS read at word 0x020 %0d times, 0 in the release copy", previous_reads);
-      if (cut_seen)
-        $display("LOCKSTEP INFO cut with a BIST pending: every port up to cycle %0d, then %0d output words in order (%0d later words of the current RTL not compared) and the core-independent ports",
-                 cut_cycle, words_compared, words_dropped);
-      $display("LOCKSTEP PASS %0d cycles, %0d samples, %s", cycle, samples,
-               cut_seen ? $sformatf("in lockstep up to the cut with a BIST pending in cycle %0d", cut_cycle)
-                        : "in lockstep throughout");
+      $display("LOCKSTEP INFO stated fields: %0d STATUS reads, %0d BIST_RESULT reads with counts {%s}, %0d BIST starts taken from idle%s",
+               status_reads, result_reads, count_list(counts_read), starts, exact ? " (no stated change applied)" : "");
+      $display("LOCKSTEP PASS %0d cycles, %0d samples, every register word in %0d of them, in lockstep throughout",
+               cycle, samples, word_samples);
     end
   end
 
@@ -382,15 +362,4 @@ endmodule
 
 bind masthead_enc lockstep_check #(
   .MERGE_DEPTH (MERGE_DEPTH)
-) u_lockstep (
-  .*,
-  .core_rst_n      (core_rst_n),
-  .id_value        (u_axil_regs.BLOCK_ID),
-  .command_pending (u_axil_regs.command_pending),
-  .status          (u_axil_regs.status),
-  .bist_result     (u_axil_regs.bist_result),
-  .frame_count     (u_axil_regs.frame_count),
-  .clear_frame     (u_axil_regs.clear_frame),
-  .error_count     (u_axil_regs.error_count),
-  .stall_count     (u_axil_regs.stall_count)
-);
+) u_lockstep (.*);
