@@ -151,76 +151,90 @@ pin-table: handoff-pins
 	@$(call logged,$(HANDOFF_CHECKS)/pin_table.log,python3 checks/abstract_pins.py --pins $(HANDOFF_PINS) \
 	  --table doc/pin_table.rst --source $(FLOW_BUILD)/final.odb)
 
-# LOCKSTEP WITH RELEASE 1.3.1
-# Every bench run of design.json on the RTL in LOCKSTEP_RTL, with the RTL of release 1.3.1 beside
-# it in the same simulation: the tag's rtl/ with the patches of its eco/ folder applied, every
-# module renamed to ref_* (checks/lockstep). Every output port and every register word must agree
-# in every cycle, except where the plan states a change of this release. lockstep_check.sv names
-# each such change and compares exactly what its statement leaves the same. The RTL and the bench
-# are copied to the log folder first, so that every run sees the same files while they are edited.
+# LOCKSTEP WITH RELEASE 1.4
+# Every bench run of the ECO's design file on its patched RTL and bench (make eco-source), with
+# the RTL of release 1.4 beside it in the same simulation, every module renamed to ref_*
+# (checks/lockstep). Every output port and every register word must agree in every cycle,
+# except where the plan states a change of release 1.4.1. lockstep_check.sv names each such
+# change and compares exactly what its statement leaves the same. The RTL, the bench and the
+# checkers are copied to the log folder first, so that every run sees the same files while
+# they are edited.
 #
 # The check must fail on each patch of checks/lockstep, applied to a copy of LOCKSTEP_RTL:
-#   make check-lockstep LOCKSTEP_MUTANT=checks/lockstep/stall_gate_mutant.patch
-# LOCKSTEP_EXACT=1 applies no stated change, so a run that meets one must fail there once the
-# change is in the RTL. LOCKSTEP_RTL and LOCKSTEP_BENCH can name other folders with the same files
-# as rtl/ and tb/. A run is one entry of the design file's plusargs, named by its tests
-# joined with + (bist_fault+bist_schedule). LOCKSTEP_RUNS selects some of them.
+#   make check-lockstep LOCKSTEP_MUTANT=checks/lockstep/revision_in_status_mutant.patch
+# LOCKSTEP_EXACT=1 applies no stated change, so every run must fail there on the patched RTL.
+# LOCKSTEP_RTL and LOCKSTEP_BENCH can name other folders with the same files as the patched
+# copy. A run is one entry of the design file's plusargs, named by its tests joined with +
+# (bist_fault+bist_schedule). LOCKSTEP_RUNS selects some of them.
+LOCKSTEP_DESIGN := eco/design.json
+lockstep_field = $(shell python3 -c 'import json; d = json.load(open("$(LOCKSTEP_DESIGN)")); v = $(1); print(" ".join(v) if isinstance(v, list) else v)')
 
-# Release 1.3.1 is tag v1.3.1.
-LOCKSTEP_COMMIT := 3eed8c9
-LOCKSTEP_PATCHES := eco
-LOCKSTEP_RTL ?= rtl
+# Release 1.4 is tag v1.4. Its build takes rtl/ as it stands and its eco/ folder holds no
+# patch, so none is applied (reference.py fails on a --patches folder with none).
+LOCKSTEP_COMMIT := 444a072
+LOCKSTEP_PATCHES :=
+
+LOCKSTEP_RTL_FILES := $(call lockstep_field,d["files"])
+LOCKSTEP_BENCH_FILES := $(call lockstep_field,d["bench"]["files"])
+LOCKSTEP_BENCH_TOP := $(call lockstep_field,d["bench"]["top"])
+LOCKSTEP_PERIOD := $(call lockstep_field,d["clocks"][0]["period_ns"])
+LOCKSTEP_RTL_DIR := $(patsubst %/,%,$(sort $(dir $(LOCKSTEP_RTL_FILES))))
+LOCKSTEP_BENCH_DIR := $(patsubst %/,%,$(sort $(dir $(LOCKSTEP_BENCH_FILES))))
+LOCKSTEP_BENCH_INCLUDES := $(call lockstep_field,d["bench"]["inc"])
+LOCKSTEP_COMMA := ,
+LOCKSTEP_ENTRIES := $(call lockstep_field,[chr(44).join(entry.split()) for entry in d["bench"]["plusargs"]])
+LOCKSTEP_ALL_RUNS := $(foreach entry,$(LOCKSTEP_ENTRIES),$(subst $(LOCKSTEP_COMMA)+then=,+,$(patsubst +test=%,%,$(entry))))
+
+LOCKSTEP_RTL ?= $(LOCKSTEP_RTL_DIR)
 LOCKSTEP_BENCH ?= $(LOCKSTEP_BENCH_DIR)
+LOCKSTEP_RUNS ?= $(LOCKSTEP_ALL_RUNS)
 LOCKSTEP_MUTANT ?=
 LOCKSTEP_EXACT ?=
 LOCKSTEP_BUILD ?= $(CHECK_BUILD)/lockstep
 
-LOCKSTEP_BENCH_DIR := $(patsubst %/,%,$(sort $(dir $(BENCH_FILES))))
-LOCKSTEP_BENCH_INCLUDES := $(call design_field,d["bench"]["inc"])
-LOCKSTEP_COMMA := ,
-LOCKSTEP_ENTRIES := $(call design_field,[chr(44).join(entry.split()) for entry in d["bench"]["plusargs"]])
-LOCKSTEP_ALL_RUNS := $(foreach entry,$(LOCKSTEP_ENTRIES),$(subst $(LOCKSTEP_COMMA)+then=,+,$(patsubst +test=%,%,$(entry))))
-LOCKSTEP_RUNS ?= $(LOCKSTEP_ALL_RUNS)
-
 LOCKSTEP_MUTANT_NAME := $(basename $(notdir $(LOCKSTEP_MUTANT)))
 LOCKSTEP_MUTANT_DIR := $(LOCKSTEP_BUILD)/mutant_$(LOCKSTEP_MUTANT_NAME)
 LOCKSTEP_DUT_RTL := $(if $(LOCKSTEP_MUTANT),$(LOCKSTEP_MUTANT_DIR)/rtl,$(LOCKSTEP_RTL))
-LOCKSTEP_LOGS := $(LOCKSTEP_BUILD)/runs$(if $(filter rtl,$(LOCKSTEP_RTL)),,_$(notdir $(abspath $(LOCKSTEP_RTL))))$(if $(filter $(LOCKSTEP_BENCH_DIR),$(LOCKSTEP_BENCH)),,_$(notdir $(abspath $(LOCKSTEP_BENCH))))$(if $(LOCKSTEP_MUTANT),_$(LOCKSTEP_MUTANT_NAME))$(if $(LOCKSTEP_EXACT),_exact)
+LOCKSTEP_LOGS := $(LOCKSTEP_BUILD)/runs$(if $(filter $(LOCKSTEP_RTL_DIR),$(LOCKSTEP_RTL)),,_$(notdir $(abspath $(LOCKSTEP_RTL))))$(if $(filter $(LOCKSTEP_BENCH_DIR),$(LOCKSTEP_BENCH)),,_$(notdir $(abspath $(LOCKSTEP_BENCH))))$(if $(LOCKSTEP_MUTANT),_$(LOCKSTEP_MUTANT_NAME))$(if $(LOCKSTEP_EXACT),_exact)
 
 # Runs go side by side on one thread each, as many as THREADS allows.
 LOCKSTEP_JOBS = $(THREADS)
 LOCKSTEP_THREADS := 1
 LOCKSTEP_TIMEOUT_S := 1800
-LOCKSTEP_SIM = timeout $(LOCKSTEP_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(LOCKSTEP_THREADS) \
-  --build-threads $(LOCKSTEP_THREADS) --cache $(LOCKSTEP_LOGS)/cache -nospecify -I$(LOCKSTEP_LOGS)/tb +period_ns=$(CORE_PERIOD) $(if $(LOCKSTEP_EXACT),+lockstep_exact) -v $(CELL_MODELS) \
-  $(addprefix $(LOCKSTEP_LOGS)/tb/,$(notdir $(BENCH_FILES))) $(BENCH_MACRO_MODELS) \
-  $(addprefix $(LOCKSTEP_LOGS)/rtl/,$(notdir $(RTL_FILES))) -f $(LOCKSTEP_LOGS)/reference/files.f \
-  checks/lockstep/reference_macros.sv checks/lockstep/lockstep_check.sv checks/lockstep/read_gate_check.sv
+LOCKSTEP_CHECKERS := reference_macros.sv lockstep_check.sv read_gate_check.sv
+LOCKSTEP_SIM = timeout $(LOCKSTEP_TIMEOUT_S) poppy sim --top $(LOCKSTEP_BENCH_TOP) --threads $(LOCKSTEP_THREADS) \
+  --build-threads $(LOCKSTEP_THREADS) --cache $(LOCKSTEP_LOGS)/cache -nospecify -I$(LOCKSTEP_LOGS)/tb +period_ns=$(LOCKSTEP_PERIOD) $(if $(LOCKSTEP_EXACT),+lockstep_exact) -v $(CELL_MODELS) \
+  $(addprefix $(LOCKSTEP_LOGS)/tb/,$(notdir $(LOCKSTEP_BENCH_FILES))) $(BENCH_MACRO_MODELS) \
+  $(addprefix $(LOCKSTEP_LOGS)/rtl/,$(notdir $(LOCKSTEP_RTL_FILES))) -f $(LOCKSTEP_LOGS)/reference/files.f \
+  $(addprefix $(LOCKSTEP_LOGS)/check/,$(LOCKSTEP_CHECKERS))
 
 .PHONY: check-lockstep
 
-check-lockstep:
-	@rm -rf $(LOCKSTEP_LOGS) && mkdir -p $(LOCKSTEP_LOGS)/rtl $(LOCKSTEP_LOGS)/tb
-	@test -n "$(LOCKSTEP_ALL_RUNS)" || { echo "FAIL design.json names no bench runs"; exit 1; }
+check-lockstep: eco-source
+	@rm -rf $(LOCKSTEP_LOGS) && mkdir -p $(LOCKSTEP_LOGS)/rtl $(LOCKSTEP_LOGS)/tb $(LOCKSTEP_LOGS)/check
+	@test -n "$(LOCKSTEP_ALL_RUNS)" || { echo "FAIL $(LOCKSTEP_DESIGN) names no bench runs"; exit 1; }
 	@for entry in $(LOCKSTEP_ENTRIES); do echo "$$entry" | grep -qE '^\+test=\w+(,\+then=\w+)*$$' \
 	  || { echo "FAIL bench run not of the form +test=NAME [+then=NAME]: $$entry" | tr , ' '; exit 1; }; done
 	@test -n "$(LOCKSTEP_RUNS)" && test -z "$(filter-out $(LOCKSTEP_ALL_RUNS),$(LOCKSTEP_RUNS))" \
-	  || { echo "FAIL LOCKSTEP_RUNS ($(LOCKSTEP_RUNS)) are not runs of design.json"; exit 1; }
+	  || { echo "FAIL LOCKSTEP_RUNS ($(LOCKSTEP_RUNS)) are not runs of $(LOCKSTEP_DESIGN)"; exit 1; }
+	@test $(words $(LOCKSTEP_RTL_DIR)) = 1 || { echo "FAIL the RTL of $(LOCKSTEP_DESIGN) is not in one folder ($(LOCKSTEP_RTL_DIR))"; exit 1; }
 	@test "$(LOCKSTEP_BENCH_INCLUDES)" = "$(LOCKSTEP_BENCH_DIR)" \
 	  || { echo "FAIL the bench's files ($(LOCKSTEP_BENCH_DIR)) and includes ($(LOCKSTEP_BENCH_INCLUDES)) are not one folder"; exit 1; }
 	@if [ -n "$(LOCKSTEP_MUTANT)" ]; then \
 	  rm -rf $(LOCKSTEP_MUTANT_DIR) && mkdir -p $(LOCKSTEP_MUTANT_DIR)/rtl \
-	  && cp $(addprefix $(LOCKSTEP_RTL)/,$(notdir $(RTL_FILES))) $(LOCKSTEP_MUTANT_DIR)/rtl/ \
+	  && cp $(addprefix $(LOCKSTEP_RTL)/,$(notdir $(LOCKSTEP_RTL_FILES))) $(LOCKSTEP_MUTANT_DIR)/rtl/ \
 	  && patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(LOCKSTEP_MUTANT_DIR) < "$(LOCKSTEP_MUTANT)" \
 	  || { echo "FAIL $(LOCKSTEP_MUTANT) does not apply to $(LOCKSTEP_RTL)"; exit 1; }; fi
-	@cp $(addprefix $(LOCKSTEP_DUT_RTL)/,$(notdir $(RTL_FILES))) $(LOCKSTEP_LOGS)/rtl/
+	@cp $(addprefix $(LOCKSTEP_DUT_RTL)/,$(notdir $(LOCKSTEP_RTL_FILES))) $(LOCKSTEP_LOGS)/rtl/
 	@cp $(wildcard $(LOCKSTEP_BENCH)/*.sv $(LOCKSTEP_BENCH)/*.svh) $(LOCKSTEP_LOGS)/tb/
-	@cd $(LOCKSTEP_LOGS) && sha256sum rtl/* tb/* > sources.sha256
-	@cases=$$(grep -oE '^\s*"\w+":' $(LOCKSTEP_LOGS)/tb/$(BENCH_TOP).sv | tr -d ' ":' | sort -u | xargs); \
+	@cp $(addprefix checks/lockstep/,$(LOCKSTEP_CHECKERS)) $(LOCKSTEP_LOGS)/check/
+	@cp $(LOCKSTEP_DESIGN) $(LOCKSTEP_LOGS)/design.json
+	@cd $(LOCKSTEP_LOGS) && sha256sum design.json rtl/* tb/* check/* > sources.sha256
+	@cases=$$(grep -oE '^\s*"\w+":' $(LOCKSTEP_LOGS)/tb/$(LOCKSTEP_BENCH_TOP).sv | tr -d ' ":' | sort -u | xargs); \
 	  runs=$$(printf '%s\n' $(LOCKSTEP_ALL_RUNS) | tr + '\n' | sort -u | xargs); \
 	  [ -n "$$cases" ] && [ "$$cases" = "$$runs" ] \
-	  || { echo "FAIL the bench's runs ($$cases) are not those of design.json ($$runs)"; exit 1; }
-	@python3 checks/lockstep/reference.py --commit $(LOCKSTEP_COMMIT) --patches $(LOCKSTEP_PATCHES) \
+	  || { echo "FAIL the bench's runs ($$cases) are not those of $(LOCKSTEP_DESIGN) ($$runs)"; exit 1; }
+	@python3 checks/lockstep/reference.py --commit $(LOCKSTEP_COMMIT) $(if $(LOCKSTEP_PATCHES),--patches $(LOCKSTEP_PATCHES)) \
 	  --out $(LOCKSTEP_LOGS)/reference
 	@printf '%s\n' $(LOCKSTEP_RUNS) | xargs -P $(LOCKSTEP_JOBS) -I {} bash -c 'start=$$(date +%s%N); \
 	  $(LOCKSTEP_SIM) +test=$$(echo {} | sed "s/+/ +then=/g") > $(LOCKSTEP_LOGS)/{}.log 2>&1; code=$$?; \
@@ -237,9 +251,10 @@ check-lockstep:
 	  ! grep -qE '(^|: )(error|fatal|Error|Fatal|ERROR|FATAL)\b' $$log || problems="$$problems, error lines"; \
 	  grep -q '^BENCH PASS' $$log || problems="$$problems, no bench pass line"; \
 	  grep -q '^LOCKSTEP PASS' $$log || problems="$$problems, no lockstep pass line"; \
+	  grep -q '^LOCKSTEP INFO stated fields' $$log || problems="$$problems, no line on the stated fields"; \
 	  if [ -z "$$problems" ]; then \
 	    echo "PASS $$run: $$(sed -n 's/^LOCKSTEP PASS //p' $$log), $$seconds s"; \
-	    sed -n 's/^LOCKSTEP INFO \(BIST_PREVIOUS\|cut with\)/  \1/p' $$log; \
+	    sed -n 's/^LOCKSTEP INFO \(stated fields\)/  \1/p' $$log; \
 	  else \
 	    echo "FAIL $$run: $${problems#, }, $$seconds s, log $$log"; \
 	    { grep -m 8 -E 'FAIL|error|fatal|Error|Fatal|ERROR|FATAL' $$log || tail -n 5 $$log; } | sed 's/^/  /'; \
