@@ -111,3 +111,5 @@ grade_1_4,1170bf1,hold and speed grade report,0.562,,0.060,,,,,"make hold-report
 ci_1_4b,444a072,ci,,,,,,,,".ci/run from a clean clone of the v1.4 tag with an empty HOME, alone on the machine: pass in 351 s; sign-off bench 31 s"
 release_1_4_lost,7f256f3,signoff release,,,,,,,,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout: lost when the machine shut down, after final.def 59efe18c was rebuilt byte for byte and sign-off had passed its checks up to routing; repeated as release_1_4"
 drc_extra_1_4_lost,285097a,drc extra,,,,,,,,"make drc-extra THREADS=8 from a working checkout on final.def 59efe18c, the layout of commit 285097a: lost when the machine shut down, no result; repeated as drc_extra_1_4"
+eco_try2,0836ee4,signoff partial,0.562,0.00,0.060,,0,,,"signoff run signoff/masthead_enc_eco.toml --only frozen,goals,slack,electrical,clocks,routing,antenna,equiv,rtl,structure,crossings on the first ECO'd layout with the fanout-aware terms: every check passed, nets_rerouted 28, cells added, removed, moved and resized 0 (eco_try1 before it failed electrical on two term nets taken at 9 and 10 loads)"
+signoff_record_1_4_1,1ac112c,signoff record,0.562,0.00,0.060,,0,1322451,60148,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--record in the working checkout of 1ac112c (the bench's wrap and BIST_DONE reads, 46cd1f5, and the lockstep, b52d9ec, then uncommitted; the sign-off bench ran 88c9167's bench patch): release 1.4 rebuilt (final.def 59efe18c), ECO'd final.def 47632508, SIGNOFF PASS with 30 checks, 22 figures written to runs/signoff.csv, every project check passed, 2,896 s"
