@@ -796,7 +796,9 @@ copies of it.
        which ``BIST_BUSY`` is set, a start is held. A command count would need new RTL, which
        this release does not take. The interface (Memory BIST) now states the boundary, and
        that software writes the second command only after reading ``BIST_BUSY`` or
-       ``BIST_DONE`` at 1, so that it is never merged.
+       ``BIST_DONE`` at 1, so that it is never merged. Release 1.4.1 takes that RTL as a
+       metal-only ECO: ``BIST_COUNT`` counts the takes from idle, so software tells a merged
+       pair from a held one by reading it (review of release 1.4.1, T1 and R1 below).
      - ``bist_held_results`` (after ``registers``), a held pair and a merged start;
        assertions ``previous_copied_at_idle_take`` and ``previous_held_otherwise``; mutant
        ``previous_copied_at_merged_start``. The boundary cycle itself is not run
@@ -886,6 +888,123 @@ floorplan notes, which it did not read, the setup slack from the last done flag 
 start pulse, the placed utilization and the headroom under 55% for the spares, the IR drop and
 tap currents of each group, the port budgets at 160 MHz, or whether the MQ coder and the
 binarization are correct. The spin's runs on its own layout are to cover the layout figures.
+
+Review of the metal-only ECO (release 1.4.1)
+--------------------------------------------
+
+Release 1.4.1 adds ``BIST_COUNT`` and ``REVISION`` in the metal layers alone, from release 1.4's
+spare cells. Two readings of the draft job against the requirements, the release 1.4 register
+slave, sequencer and clock and reset RTL, the interface, the spare cell script and floorplan
+check and the earlier ECO records found T1 to T5, and the job was written with their fixes.
+The changed plan was then read against the requirements alone, with no other file and no
+simulation, and R1 to R5 are that reading's findings. None was simulated in either reading.
+Runs are on the patched copy of release 1.4's RTL (``make eco-source``) unless the row says
+otherwise, and the layout figures are those of the release record (``runs/release_1_4_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - A flag set by the sequencer's merge and cleared at the next take from idle misses the
+       register slave's merges (two starts during a BIST or a core reset alone, or one at the
+       edge of ``BIST_DONE`` with a held start pending), and the take that absorbs the merge
+       clears it.
+     - high
+     - A count of the takes from idle, which every BIST begins with and no merged start gets,
+       read before the writes and after ``BIST_DONE``. No clear falls on a take.
+     - ``bist_count_pair`` (the slave's three merges, four held commands in a row with each
+       outcome read from ``BIST_PREVIOUS`` after the next take, the count wrapping from 3 to 0)
+       and ``bist_count_merges`` (the drain), with mutants ``count_merged_in_slave``,
+       ``count_merged_in_drain`` and ``count_saturates_at_three``, each caught; a held pair's
+       outcomes read at idle in ``bist_held_results``
+   * - T2
+     - Incremental routing moves neighbouring nets and clock trunks, and release 1.4's margins
+       (gated branch +0.052 ns, hold +0.060 ns, harness 9.6 ps) leave no room for a moved trunk.
+     - high
+     - Every net without a changed pin is held as special wiring in a scratch session, only
+       the changed nets are routed, and their wiring is spliced into the DEF, which must equal
+       the start in every other net. A goal caps ``nets_rerouted`` at the table's 28.
+     - the stage's splice check (60,738 nets held unchanged), sign-off ``frozen`` and the
+       ``nets_rerouted`` goal, the clock and harness checks of the release run
+   * - T3
+     - Writes reach the core only in cycles that begin at a ``clk_cfg`` edge, one in four
+       cycles at most, so a sweep over every cycle cannot be built, and the pulse's cycle, in
+       which a start is held, was listed among the merged ones.
+     - medium
+     - The drain is lengthened by an open frame and swept at every reachable edge, twice with
+       drains one cycle apart, so that both the last merged cycle and the pulse's cycle are
+       hit, with a mutant for each side of the boundary.
+     - ``bist_count_merges`` (drain 0: last merged cycle hit; drain 1: the pulse's cycle hit and
+       held), mutants ``drain_last_cycle_held`` and ``start_pulse_cycle_merged``, each caught
+   * - T4
+     - The floorplan check requires every spare input tied, so it fails on any used spare, and
+       relaxing its distance rule would stop its bad-input target from failing.
+     - medium
+     - The check reads the used spares from the list made from the change table, holds them to
+       their listed nets and the unused ones to the tie rules and their base places, counts a
+       group with a used spare as incomplete and reports the coverage left. The bad input
+       removes an unused group.
+     - ``make eco-check-floorplan`` and ``eco-check-floorplan-spares-bad`` (group 3 removed:
+       1,450 cells beyond 300 um, FAIL)
+   * - T5
+     - A renamed spare listed under ``except`` counts as one cell removed and one added, and a
+       configuration that keeps only some tables loses the ``[[allow]]`` entries and decks.
+     - medium
+     - Every spare keeps its name, ``except`` is empty, and the ECO's configuration keeps every
+       table of the block's, changing only its files, ``[frozen]`` and goals.
+     - sign-off ``structure`` and ``frozen`` under ``signoff/masthead_enc_eco.toml``
+   * - R1
+     - With a held start, the count reads one more than before in the cycle in which
+       ``BIST_DONE`` is set (D), the end state of a merged pair. A read placed there would take
+       the first command's outcome for the only one.
+     - high
+     - No fault in the design, a gap in the rule. In D the held start is still pending in
+       ``CONTROL``, so ``STATUS`` reads ``BIST_PENDING`` at 1. The rule reads the count only
+       after one ``STATUS`` read gives ``BIST_DONE`` at 1 with ``BIST_PENDING`` and
+       ``BIST_BUSY`` at 0, and the interface and plan now say so.
+     - ``bist_count_pair`` reads ``STATUS`` around four hand-overs, in both ``clk_cfg`` phases:
+       the one read that falls in D gives 0x10000037 (done and pending); assertions
+       ``end_status_final`` and ``end_count_final`` over every run hold ``STATUS`` and the count
+       after a read that shows the end, and each fails on a scratch mutant
+   * - R2
+     - A core reset between the two reads clears the count, so the difference is meaningless.
+     - medium
+     - The rule holds between two reads with no core reset between them, as the interface and
+       plan now state. ``CORE_RESET`` or a difference other than one or two shows a reset.
+     - ``bist_count_merges`` and ``bist_count_pair`` read 0 during and after a core reset
+       (assertion ``count_cleared_by_core_reset``), mutant ``count_kept_at_core_reset`` caught
+   * - R3
+     - The plan said that a take from idle clears and copies ``BIST_RESULT``, which now holds the
+       count.
+     - low
+     - The plan now says that the take clears and copies the fail bits and ``BIST_DONE`` only.
+     - assertion ``count_advanced_by_take`` in every read of ``BIST_RESULT``
+   * - R4
+     - The plan counted seven new gates where the table has ten, and still claimed every cell
+       within 300 um of a complete group.
+     - low
+     - Corrected: two flops and ten gates; the coverage left is reported and recorded.
+     - ``make eco-check-floorplan``
+   * - R5
+     - The plan gave no slack for the new paths, the loads added to existing nets or the new
+       clears in capture.
+     - medium
+     - The new paths are timed on sign-off's parasitics in every mode at slow and fast, the
+       terms take nets with room under the fanout limit, and the clears come from the core
+       reset net whose driver lies nearest.
+     - ``make eco-new-paths`` (worst setup +1.640 ns, hold +0.333 ns), sign-off ``slack``,
+       ``electrical`` and ``crossings``, ``make check-scan`` with both reset tests
+
+The reading found sound the merge and hold boundary at the first start pulse, the register-port
+reset leaving the count, the count's modulo-4 width for two commands, the read data bits of the
+other addresses, the absence of a new clock crossing and the spare flops' scan domains. It did
+not judge the floorplan, the power or the grid.
 
 Results
 -------

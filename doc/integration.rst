@@ -5,7 +5,25 @@ Masthead-ENC is placed once per sensor segment, between the segment's link recei
 and the output link (north), with the AXI4-Lite fabric and the test controller at the west
 end. These notes give what the chip must provide and what it gets from the hand-off views.
 Release 1.4 lays the block out afresh from RTL that holds the grouped BIST of release 1.3.1,
-with the changes given below. Figures name the run that produced them (``runs/``).
+with the changes given below. Release 1.4.1 changes its metal and via layers alone (Release
+1.4.1 below). Figures name the run that produced them (``runs/``).
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is a metal-only ECO on release 1.4's base layers, built from two flops and ten
+gates of spare groups 0 and 1 at the west end of the core. For the chip it changes this:
+
+- ``BIST_RESULT`` bits 17:16 read ``BIST_COUNT``, the BIST commands that the core has started,
+  modulo 4, and ``STATUS`` bits 31:28 read ``REVISION``, 1 on this release. Both read 0 on
+  release 1.4. Software reads ``REVISION`` first (Memory BIST below gives the rule for the
+  count). Every other register bit and every port behaves as in release 1.4, cycle for cycle.
+- Masks: only Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ from release
+  1.4's GDS. Metal1, TopVia1, TopMetal1 and every layer below Metal1 are release 1.4's, so the
+  base layers and the lower and upper metal of release 1.4 stand (``make eco-masks``, run in the
+  release record).
+- The abstract, the pins and the outline are release 1.4's. The netlist, the SPEF, the timing
+  models and the GDS are new, and are built from the ECO'd layout.
 
 Outline and layers
 ------------------
@@ -436,6 +454,15 @@ the first beat of a new frame and the ready rises, so the rest of that frame fol
 beat per cycle. A sender that cuts every frame therefore no longer keeps a BIST waiting. Release
 1.3.1 took the cutting beat as a new frame and completed that frame before the BIST.
 
+From release 1.4.1, software can tell two ``BIST_START`` writes that ran as one BIST from a
+held pair by ``BIST_COUNT`` (``BIST_RESULT`` bits 17:16). It reads the count before the first
+write, waits until one ``STATUS`` read gives ``BIST_DONE`` at 1 with ``BIST_PENDING`` and
+``BIST_BUSY`` at 0, and reads the count again. One more means one BIST, whose outcome is in
+``BIST_RESULT``. Two more means two, the first outcome in ``BIST_PREVIOUS`` and the second in
+``BIST_RESULT``. This holds for any cycle of either write, as long as no core reset falls
+between the reads, since a core reset clears the count. A register-port reset alone leaves it.
+The interface (Registers, Requests that meet) gives every case.
+
 The camera's sixteen chips can start their BIST on one register write, and each then draws
 its group's current, not that of all 16 macros (see Power).
 
@@ -453,8 +480,9 @@ while ``BIST_PENDING`` or ``BIST_BUSY`` reads 1.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the final layout of ``build/flow`` into
-``build/handoff``. Release 1.3 and 1.3.1 built theirs from the ECO'd layout at their tags. The
+``make eco-handoff`` builds every view of release 1.4.1 from the ECO'd layout of
+``build/eco/flow`` into ``build/handoff``, and ``make handoff`` those of release 1.4 from the
+layout of ``build/flow``. Release 1.3 and 1.3.1 built theirs from the ECO'd layout at their tags. The
 netlist, models, SPEF and GDS of release 1.4 are new, since the block is laid out afresh. The
 abstract is meant to be that of release 1.2, and ``make check-abstract`` holds it to the routed
 database.

@@ -217,7 +217,10 @@ tiles of the frame stay within 0.8 decisions per count. A slower last tile or ba
 the output stream lengthens the drain, as it did in release 1.2.
 
 The core takes a start in the ``clk_core`` cycle that begins at the ``clk_cfg`` edge that
-accepts the write. A start accepted while the core is in reset is taken in the first cycle after
+accepts the write, unless the acknowledge of a start that the core took without a write in
+that cycle (a held start taken at ``BIST_DONE``, or one that waited through a core reset) is
+still high. The slave then raises the new request when the acknowledge falls, up to four cycles
+later. A start accepted while the core is in reset is taken in the first cycle after
 the core leaves reset, and one accepted while a BIST runs is taken in the cycle in which
 ``BIST_DONE`` is set. A start accepted while another is pending is merged with it. The core
 holds a start pending up to the cycle before the first start pulse. A start taken in that window
@@ -340,13 +343,14 @@ Registers
      - ``STATUS``
      - RO
      - see below
-     - core state
+     - core state in bits 7:0, the layout revision in bits 31:28
    * - 0x00C
      - ``BIST_RESULT``
      - RO
      - 0
-     - bit ``2s`` the tile buffer of strip ``s`` failed, bit ``2s+1`` its state memory
-       failed, valid while ``BIST_DONE`` is 1
+     - bits 15:0: bit ``2s`` the tile buffer of strip ``s`` failed, bit ``2s+1`` its state memory
+       failed, valid while ``BIST_DONE`` is 1. Bits 17:16 ``BIST_COUNT``: the BIST commands
+       that the core has started, modulo 4 (see below)
    * - 0x010
      - ``FRAME_COUNT``
      - RO
@@ -408,6 +412,10 @@ Registers
    * - 7
      - ``FRAME_OPEN``
      - the distributor is inside a frame
+   * - 31:28
+     - ``REVISION``
+     - the layout's revision: 1 on release 1.4.1, 0 on release 1.4 and earlier. A constant,
+       also while the core is in reset
 
 Every BIST start that the core takes from idle copies ``BIST_DONE`` and ``BIST_RESULT`` into
 ``BIST_PREVIOUS`` at the same ``clk_core`` edge that clears them, so no read finds an outcome in
@@ -416,6 +424,22 @@ A core reset clears ``BIST_PREVIOUS``. The outcome of a command therefore stays 
 the second start after it, and when two commands are written, the second while the first runs,
 the first command's outcome reads from ``BIST_PREVIOUS`` and the second's from ``BIST_RESULT``
 and ``BIST_DONE``.
+
+``BIST_COUNT`` advances by one at the ``clk_core`` edge at which the core takes a BIST start
+from idle, the edge that copies the outcome into ``BIST_PREVIOUS``, and at no other. Every BIST
+that runs begins there, and a start merged into a pending command, in the register slave or in
+the drain, starts none. A core reset clears the count, and a register-port reset alone leaves it.
+Software that must know whether a second ``BIST_START`` ran as a command of its own reads
+``BIST_COUNT`` before its first write and again once one read of ``STATUS`` gives ``BIST_DONE``
+at 1 with ``BIST_PENDING`` and ``BIST_BUSY`` at 0. A held start is taken in the cycle in which
+``BIST_DONE`` is set, and ``BIST_PENDING`` reads 1 in that cycle, so no such read falls between
+the two commands. One more means that both writes ran as one BIST, whose outcome is in
+``BIST_RESULT`` (the second write was merged). Two more means two BISTs, the first command's
+outcome in ``BIST_PREVIOUS`` and the second's in ``BIST_RESULT`` (the second write was held).
+This holds whatever the cycle of either write, and for more writes the count gives the number
+of BISTs, modulo 4. It holds when no core reset falls between the two reads, since a core reset
+clears the count and cancels a pending or running command. A driver reads ``REVISION`` first, since on release 1.4 the count's bits read
+0.
 
 Every core-domain register and bit reads as its reset value while the core is in reset.
 ``BUSY``, ``CLEAR_PENDING`` and ``BIST_PENDING`` then read 0 too, and commands that wait
@@ -432,7 +456,23 @@ Requests that meet
    * - read and write of one address accepted in the same cycle
      - both served; the read gives the old value
    * - a command written while the same command is pending
-     - merged with it; a merged ``BIST_START`` changes no register, ``BIST_PREVIOUS`` included
+     - merged with it; a merged ``BIST_START`` changes no register, ``BIST_PREVIOUS`` and
+       ``BIST_COUNT`` included
+   * - two ``BIST_START`` writes back to back to an idle core (accepted at consecutive
+       ``clk_cfg`` accepts, four ``clk_core`` cycles apart)
+     - the first is taken from idle and ``BIST_COUNT`` advances by one. The second reaches the
+       core no earlier than four ``clk_core`` cycles after the take. With no frame open and no beat
+       offered that is the cycle of the first start pulse, so the second write is held and runs as
+       a BIST of its own, and ``BIST_COUNT`` advances by two in all. A frame open, or a beat taken
+       outside a frame in the cycle after the take, delays the first start pulse, and the second
+       write then falls in the drain and is merged (next row)
+   * - ``BIST_START`` that reaches the core in the drain of a command taken from idle
+     - merged up to and including the last cycle before the first start pulse: ``BIST_COUNT``
+       stays one above its value before the take, and the one BIST gives the outcome of both
+       writes. A start that reaches the core in the cycle of the first start pulse, or later, is
+       held: ``BIST_COUNT`` advances once more when it is taken at ``BIST_DONE``. The two boundary
+       cycles have opposite parity, and a write reaches the core only in a cycle that begins at
+       a ``clk_cfg`` edge, so which of them a write meets depends on the drain's length
    * - ``STATS_CLEAR`` and ``BIST_START`` in one write
      - both taken; the BIST runs after the current frame, and the clear and the BIST's own
        restart take effect together at the next start of frame
@@ -467,7 +507,22 @@ Requests that meet
        ``BIST_PREVIOUS`` reads the first command's outcome (bit 16 set, its fail bits in 15:0)
        and ``BIST_RESULT`` reads 0. When the second command ends, ``BIST_DONE`` and
        ``BIST_RESULT`` give its outcome, and ``BIST_PREVIOUS`` keeps the first command's until
-       the next start is taken from idle
+       the next start is taken from idle. ``BIST_COUNT`` advances at each of the two takes
+   * - two ``BIST_START`` writes while a BIST runs, or two during a core reset alone
+     - the second is accepted while the first is pending in ``CONTROL`` and not yet taken, and
+       the slave merges them. The core takes one start, at ``BIST_DONE`` or after the reset, and
+       ``BIST_COUNT`` advances once for both writes
+   * - ``BIST_START`` accepted at the ``clk_cfg`` edge at which ``BIST_DONE`` is set, with a
+       held start pending
+     - merged in the slave with the held start, which the core takes in that cycle. One more BIST
+       runs for both writes, and ``BIST_COUNT`` advances once. Where ``BIST_DONE`` is set between
+       two ``clk_cfg`` edges, a write accepted at the next edge (D + 1) is merged in the slave in
+       the same way. A write accepted at the edge after that (D + 2, or D + 3 where ``BIST_DONE``
+       is set between edges) reaches the core only once the acknowledge of the held start has
+       fallen: in D + 4 or D + 5, which with no beat offered is the cycle of the new command's
+       first start pulse (D + 4) or the one after. It is held, a third BIST runs, and
+       ``BIST_COUNT`` advances again. In D, ``STATUS`` reads ``BIST_DONE`` and ``BIST_PENDING``
+       both at 1, so no read shows the first command's end as final
    * - ``BIST_START`` accepted at the ``clk_cfg`` edge at which ``BIST_DONE`` is set, with no
        start held (possible where that edge is a ``clk_cfg`` edge)
      - taken in the cycle in which ``BIST_DONE`` is set, like a held start. ``BIST_DONE`` is
@@ -480,7 +535,8 @@ Requests that meet
        three cycles and the first start pulse comes six cycles after ``BIST_DONE`` is set
    * - ``BIST_START`` accepted during a core reset alone, or at the ``clk_core`` edge at which
        the core leaves reset (the second edge that samples ``rst_core_n`` high)
-     - the core takes the start in its first cycle after that edge. ``s_axis_tready`` is 1 in
+     - ``BIST_COUNT`` reads 0 while the core is in reset, and 1 from the edge after the take.
+       The core takes the start in its first cycle after that edge. ``s_axis_tready`` is 1 in
        the next cycle only, the first start pulse comes four cycles after the edge, and the
        command runs once. ``BIST_DONE`` and ``BIST_RESULT`` then give its outcome, and
        ``BIST_PREVIOUS`` reads 0, the outcome cleared by the reset. A write accepted at a later
@@ -491,15 +547,16 @@ Requests that meet
        start in the cycle that begins there, and with no frame open the first start pulse
        comes four cycles later. The command runs once. ``BIST_PREVIOUS`` takes the
        ``BIST_DONE`` and ``BIST_RESULT`` that the core held before the start, which the reset
-       leaves alone
+       leaves alone, and ``BIST_COUNT``, which the reset leaves too, advances by one
    * - ``BIST_START`` offered from within both resets, released together
      - both domains leave reset at one ``clk_core`` edge, and ``cfg_clk`` first rises two
        edges later. The slave raises its readies there and accepts the write at the next
        ``clk_cfg`` edge, four ``clk_core`` edges after the release, and the core takes the
        start in the cycle that begins there. ``s_axis_tready`` is 1 from the cycle after the
        release to the cycle after the take, and the first start pulse comes four cycles after
-       the take. The command runs once, and ``BIST_PREVIOUS`` reads 0. A write first offered at
-       the first falling edge of ``cfg_clk`` is accepted one ``clk_cfg`` cycle later
+       the take. The command runs once, ``BIST_PREVIOUS`` reads 0 and ``BIST_COUNT`` reads 1. A
+       write first offered at the first falling edge of ``cfg_clk`` is accepted one ``clk_cfg``
+       cycle later
    * - ``STATS_CLEAR`` in mid-frame
      - takes effect at the next start of frame; ``CLEAR_FRAME`` gets that frame's number
    * - a command written while the core is in reset

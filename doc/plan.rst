@@ -411,6 +411,29 @@ which ``BIST_BUSY`` is set, a start is held until ``BIST_DONE``. Software that w
 commands reads the first one's outcome from ``BIST_PREVIOUS`` and the second one's from
 ``BIST_RESULT``.
 
+A start can be merged at two points, and neither leaves a mark in ``BIST_PREVIOUS``. The
+register slave merges a ``BIST_START`` accepted while ``CONTROL``'s ``BIST_START`` bit is pending
+and not taken: two writes during a BIST or during a core reset alone, or one accepted at the
+``clk_cfg`` edge of ``BIST_DONE`` with a held start pending. The sequencer merges a start that it
+takes in its drain. Release 1.4.1 therefore counts, in ``BIST_COUNT`` (``BIST_RESULT`` bits
+17:16), the starts that the sequencer takes from idle. Each BIST that runs begins with exactly
+one such take, and a merged start gets none, so the count read before two writes and after
+``BIST_DONE`` has advanced by one when they ran as one BIST and by two when the second was held,
+wherever the merge happened. A flag set by the sequencer's merge would miss the slave's merges,
+and a flag cleared at the next take from idle would erase a merge at the very take that absorbed
+it. The count is two bits wide, so software can also tell a lost command (no advance) from two.
+A core reset clears it, as it clears the outcome, and a register-port reset alone leaves it.
+The take from idle clears only the fail bits and ``BIST_DONE``, and copies only those into
+``BIST_PREVIOUS``; the count is neither cleared nor copied.
+
+The count is read once the command has ended, which ``STATUS`` shows in one read as
+``BIST_DONE`` at 1 with ``BIST_PENDING`` and ``BIST_BUSY`` at 0. A held start is taken in the
+cycle in which ``BIST_DONE`` is set, and in that cycle ``CONTROL`` still holds it, so
+``BIST_PENDING`` reads 1. No read can therefore take the first command's end for the end of
+both, however the register port's edges fall. The rule holds between two reads with no core
+reset between them: a core reset clears the count and cancels the command, and ``CORE_RESET``
+or a count that does not advance by one or two shows it.
+
 An engine takes 5,130 cycles from its start pulse to its done flag: one to take the start, two
 before the BIST enable rises, two after it, 5,120 March operations, three to check the last read
 and idle the macros, and two after the enable falls. A group takes 5,131 cycles with the
@@ -528,6 +551,37 @@ that pin's domain must come out cleared, and every other flop, those of the othe
 those with a tied-off clear, must keep its bit. The clock is held low through the pulse because
 ``test_mode`` holds the ``clk_cfg`` gate open, so a capture edge would load both domains and
 hide which clears acted.
+
+Changes from release 1.4
+------------------------
+
+Release 1.4.1 is a change in the metal layers alone on release 1.4's base layers, built from its
+spare cells. It differs from release 1.4 (tag ``v1.4``) in two read-only fields, and every port
+in every cycle and every other register bit is as in release 1.4.
+
+- ``BIST_COUNT``, ``BIST_RESULT`` bits 17:16: the starts that the sequencer has taken from idle,
+  modulo 4, cleared by a core reset (Memory BIST). Release 1.4 reads 0 there.
+- ``REVISION``, ``STATUS`` bits 31:28: 1 on release 1.4.1. Release 1.4 reads 0 there, so a driver
+  reads ``REVISION`` before it relies on ``BIST_COUNT``. ``ID`` keeps 0x4D454E43.
+
+The RTL change is a patch to release 1.4's RTL (``eco/rtl_bist_count.patch``), which make applies
+to a copy, and the layout change is a stage on the rebuilt release 1.4 database. The patched RTL
+keeps release 1.4's synthesis for every other register, so the change is two flops and ten
+gates of the spare groups 0 and 1, which lie nearest the register slave and the outcome
+registers:
+
+- the count: two spare flops on ``clk_core`` leaves, cleared by the core reset net nearest each,
+  an XOR for bit 0, and a NAND, an XOR and an inverter for bit 1, from the sequencer's existing
+  take-from-idle term;
+- the read data: for ``BIST_RESULT`` a NOR of the inverted read accept and address decode,
+  which exist as nets, steers bit 16 through the spare multiplexer and bit 17 through the
+  AND-OR-invert cell and an inverter; for ``STATUS`` a NAND of the true terms steers bit 28 to
+  the high tie through group 0's multiplexer.
+
+The read data registers are on ``clk_cfg`` and take the new terms as they take every other word,
+so no new clock crossing arises. The spare flops keep their chains, scan enable and clock leaves.
+No new port is added, and the abstract is unchanged. The masks to make again are those of the
+metal and via layers that the change's wiring touches (release record).
 
 Changes from release 1.3.1
 --------------------------
@@ -770,6 +824,11 @@ spares serve the next change, not the function, and are counted apart from the s
 - Every placed standard cell lies within 300 um, Manhattan, of a complete group. On the long
   core with its macro columns this takes 31 groups, 227 um2 each with three tie cells, 403
   cells and about 0.15 points of the core, which the 55% ceiling counts.
+- Release 1.4.1 uses two flops and ten gates of groups 0 and 1, which are then no longer
+  complete. Every placed cell still lies within 300 um of a group, used or complete, but the
+  west end of the core, around the register slave, is now farther than 300 um from a complete
+  group. The floorplan check reports that area as the coverage left for the next change, and
+  the release record gives its figure.
 
 Memories
 --------

@@ -452,6 +452,69 @@ the RTL behind it. Sign-off's ``frozen`` and ``goals`` hold the rest of the layo
 release 1.2 database, within the entries that ``make check-eco-config`` keeps equal to the ECO
 stage's change list. The power runs measure each BIST group on its own (``checks/README.rst``).
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 adds ``BIST_COUNT`` and ``REVISION`` as a metal-only ECO, and the bench's changes
+for it are a patch of their own (``eco/tb_bist_count.patch``), which ``make eco-source`` applies
+with the RTL patch to a copy in ``build/eco/src``. The ECO's design file (``eco/design.json``)
+names that copy, and sign-off's function checks run on it under
+``signoff/masthead_enc_eco.toml``. Two runs are new, each chained after a short existing run
+and each ending in a core reset once its answers are readable:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``bist_count_merges`` (after ``backpressure``)
+     - the revision; two starts back to back to an idle core (the second held at the first
+       start pulse); a register-port reset alone during a command; a start at the edge that
+       leaves a core reset; the drain's merge, with a frame open so that the drain lasts, and a
+       second start written at every reachable ``clk_cfg`` edge up to one past the first start
+       pulse, once with a drain whose pulse comes 641 cycles after the take and once 642, so
+       that the last merged cycle (+640) and the pulse's own cycle (+642, held) are both hit
+   * - ``bist_count_pair`` (after ``clear_midframe``)
+     - the slave's merges (two starts during a core reset alone, two during a BIST, one at the
+       ``clk_cfg`` edge of ``BIST_DONE`` with a held start pending); four held commands in a row,
+       each outcome read from ``BIST_PREVIOUS`` after the next take; the count wrapping from 3 to
+       0; ``STATUS`` read around four hand-overs in both ``clk_cfg`` phases; a register-port
+       reset alone (count kept), a core reset (count 0) and a start in the first cycle after each
+
+Assertions on the register port, in every run: ``status_revision`` (every ``STATUS`` read has 1
+in bits 31:28 and 0 in 27:8), ``result_high_bits_clear`` (``BIST_RESULT`` bits 31:18 are 0),
+``end_status_final`` and ``end_count_final`` (after a ``STATUS`` read that shows ``BIST_DONE``
+with neither pending nor busy, ``STATUS`` and the count stay until the next ``BIST_START`` or
+core reset), and in the two new runs ``count_advanced_by_take``, ``count_cleared_by_core_reset``
+and ``count_kept_by_register_reset``, which hold every ``BIST_RESULT`` read to the count that the
+runs expect. The RTL patch adds ``count_advanced_at_idle_take`` and ``count_held_otherwise`` in
+the sequencer.
+
+Existing checks change only where a read now sees the new fields. Every ``STATUS`` read expects
+the revision in bits 31:28, and these ``BIST_RESULT`` reads expect the count that they see:
+``registers`` (1), ``bist_midframe`` (1), ``bist_fault`` (1, 2, 3), ``bist_schedule`` (the
+command's number), ``bist_handover`` (2), ``bist_held_results`` (2, 3), ``bist_cut_frames`` (1),
+``bist_cut_held`` (2), ``bist_after_done`` (2) and ``bist_after_resets`` (1, 2, 1). No other
+expected value, wait or stimulus changed.
+
+Eight mutants of the patched copy (``eco/mutants``) join ``make bist-mutants``, and each is
+caught by ``BENCH FAIL``: ``count_merged_in_slave`` and ``count_saturates_at_three`` by
+``bist_count_pair``, and ``count_merged_in_drain``, ``drain_last_cycle_held``,
+``start_pulse_cycle_merged``, ``count_kept_at_core_reset``, ``count_at_first_pulse`` and
+``revision_left_at_zero`` by ``bist_count_merges`` (run ``signoff_record_1_4_1`` and the release
+run). Release 1.4's nine mutants of ``checks/mutants`` are still caught on ``rtl/``.
+
+``make check-lockstep`` now runs every simulation of ``eco/design.json`` on the patched copy with
+release 1.4's RTL (commit 444a072) beside it. Every port is compared in every sample, and every
+register word in every cycle from a copy of each side's read mux. The revision and the count
+are the only stated changes: ``STATUS`` bits 31:28 must read 1 and ``BIST_RESULT`` bits 17:16 a
+count that the checker derives from the reference's takes from idle, and the reference must
+read 0 in both. Release 1.4's own exceptions against release 1.3.1 are retired, so the section
+below records release 1.4's check. All 12 runs pass (run ``signoff_record_1_4_1``). The check
+fails with ``LOCKSTEP_EXACT=1`` (12 of 12 runs) and on each mutant of ``checks/lockstep``: the
+revision also in ``STATUS`` bit 27 (12 of 12), the count also in ``BIST_PREVIOUS`` (9 of 12), the
+drain's merges counted (2 of 12), and release 1.4's four (runs of commit 46cd1f5).
+
 Lockstep with release 1.3.1
 ---------------------------
 
