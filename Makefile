@@ -607,6 +607,20 @@ eco-new-paths:
 	python3 eco/new_paths.py --dir $(PATHS_BUILD) --modes $(PATHS_MODES) --corners $(PATHS_CORNERS) \
 	  --output $(PATHS_BUILD)/new_paths.rst
 
+# METAL-ONLY ECO: RECORD
+# The tables of runs/eco_metal_1_4_1_tables.rst from a sign-off run of the ECO'd layout
+# (PATHS_SIGNOFF, RECORD_RUN) and the outputs of the stage, make eco-new-paths, make eco-masks,
+# make power-summary and make eco-check-floorplan on the same layout.
+RECORD_RUN ?= release_1_4_1
+RECORD_TABLES ?= runs/eco_metal_1_4_1_tables.rst
+.PHONY: eco-record
+eco-record:
+	python3 eco/record_tables.py --signoff $(PATHS_SIGNOFF)/report.json --run $(RECORD_RUN) \
+	  --spares $(ECO_FLOW)/spare_change.rst --wire $(ECO_FLOW)/wire_by_layer.tsv --masks $(MASK_BUILD)/masks.tsv \
+	  --paths $(PATHS_BUILD)/new_paths.rst --power $(POWER_BUILD)/summary.rst --floorplan $(ECO_CHECK_LOG) \
+	  --before runs/release_1_4_figures.tsv --peak $(POWER_PEAK_JSON) --def $(ECO_FLOW)/final.def \
+	  --output $(RECORD_TABLES)
+
 # METAL-ONLY ECO: VIEWS
 # The hand-off views and the clock report are made from the ECO'd layout by the same scripts.
 # The checks that read the layout folder run with FLOW_BUILD set to the ECO's; they depend on
@@ -617,11 +631,19 @@ ECO_SIGNOFF := build/signoff/masthead_enc_eco
 ECO_CONFIG := signoff/masthead_enc_eco.toml
 ECO_GRID := GRID_DEF=$(ECO_FLOW)/final.def GRID_CURRENTS=$(ECO_SIGNOFF)/ir
 
-.PHONY: eco-handoff eco-clock-report
+.PHONY: eco-handoff eco-clock-report eco-picture
 eco-handoff: eco-layout
 	$(MAKE) handoff HANDOFF_FLOW=$(ECO_FLOW)
 
 eco-clock-report: $(ECO_FLOW)/final_clock_tree.rpt
+
+# The layout picture of the README from the ECO'd layout, and the ECO's region with the used
+# spares and the rerouted nets.
+eco-picture: $(ECO_FLOW)/final.def $(ECO_USED_SPARES)
+	$(MAKE) picture PICTURE_DEF=$(ECO_FLOW)/final.def
+	$(PYTHON_EXE) eco/picture.py --def $(ECO_FLOW)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(addprefix --lef ,$(MACRO_LEFS)) --used $(ECO_USED_SPARES) --nets $(ECO_FLOW)/changed_nets.txt \
+	  --output doc/eco_region.png --width 480
 
 $(ECO_FLOW)/final_clock_tree.rpt: $(ECO_FLOW)/final.def flow/clock_report.tcl flow/macro_clock.tcl
 	FLOW_BUILD=$(ECO_FLOW) REPORT_STAGE=final REPORT_FILE=$@.new $(PNR) flow/clock_report.tcl
