@@ -651,13 +651,14 @@ $(ECO_FLOW)/final_clock_tree.rpt: $(ECO_FLOW)/final.def flow/clock_report.tcl fl
 
 # SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any did. The release
-# 1.4 database is rebuilt from the committed files where an input changed, the metal-only ECO is
-# applied to it, and the GDS, the views and every check are made from the ECO'd layout: the
+# 1.4 database and GDS are rebuilt from the committed files where an input changed (the GDS is
+# the base of the mask comparison), the metal-only ECO is applied to the database, and the GDS,
+# the views and every check are made from the ECO'd layout: the
 # ECO's sign-off configuration, and the project's own checks for the rest. SIGNOFF_FLAGS passes
 # --record or --release to the sign-off command.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: eco-layout
+signoff: finish eco-layout
 	status=0; \
 	$(MAKE) eco-handoff || status=1; \
 	$(MAKE) eco-clock-report || status=1; \
