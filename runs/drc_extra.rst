@@ -119,3 +119,22 @@ core; the other eight jobs took 168 to 1,046 s.
 
 The density rules apply to a layout after its metal fill. The block carries no fill of its own,
 since the chip adds fill over it, so they are left to the chip's check after fill.
+
+Release 1.4.1
+-------------
+
+Run ``drc_extra_1_4_1`` is ``make eco-drc-extra THREADS=8`` in the working checkout of commit
+1ac112c, on the ECO'd layout as the stage had just made it: ``final.def`` sha256 47632508...,
+which every later run rebuilt byte for byte, the record and release runs among them, and
+``final.gds`` sha256 4c41d125... (the merge writes a new time stamp into each GDS, so the release
+run's GDS differs from it in the stamp only). The target copies both files beside its
+configuration, so the ECO could be made again while the rules ran. The 862 rules found no marker
+in 3,236 s.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3236 s
+           gds/wires: 0 shapes of the database are missing from the GDS
+           gds/cells: 0 cells differ between the GDS and the database
+           deck: ran 862 KLayout rules
+           note: density was not checked

@@ -113,3 +113,7 @@ release_1_4_lost,7f256f3,signoff release,,,,,,,,"make signoff THREADS=8 HANDOFF_
 drc_extra_1_4_lost,285097a,drc extra,,,,,,,,"make drc-extra THREADS=8 from a working checkout on final.def 59efe18c, the layout of commit 285097a: lost when the machine shut down, no result; repeated as drc_extra_1_4"
 eco_try2,0836ee4,signoff partial,0.562,0.00,0.060,,0,,,"signoff run signoff/masthead_enc_eco.toml --only frozen,goals,slack,electrical,clocks,routing,antenna,equiv,rtl,structure,crossings on the first ECO'd layout with the fanout-aware terms: every check passed, nets_rerouted 28, cells added, removed, moved and resized 0 (eco_try1 before it failed electrical on two term nets taken at 9 and 10 loads)"
 signoff_record_1_4_1,1ac112c,signoff record,0.562,0.00,0.060,,0,1322451,60148,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--record in the working checkout of 1ac112c (the bench's wrap and BIST_DONE reads, 46cd1f5, and the lockstep, b52d9ec, then uncommitted; the sign-off bench ran 88c9167's bench patch): release 1.4 rebuilt (final.def 59efe18c), ECO'd final.def 47632508, SIGNOFF PASS with 30 checks, 22 figures written to runs/signoff.csv, every project check passed, 2,896 s"
+release_1_4_1a,fcf0d7b,signoff release,0.562,0.00,0.060,,0,1322451,60148,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout with an empty build folder: final.def 59efe18c and ECO'd final.def 47632508 rebuilt byte for byte, SIGNOFF PASS with 31 checks, every project check passed but make eco-masks and eco-masks-bad (no GDS build/flow/final.gds: make signoff did not build release 1.4's GDS); repeated as release_1_4_1 after fa7d442"
+drc_extra_1_4_1,1ac112c,drc extra,,,,,0,,,"make eco-drc-extra THREADS=8 on the ECO'd final.def 47632508 and its GDS (4c41d125, equal to the release run's but for the merge's time stamps): PASS, 862 KLayout rules with the extra rules, 0 markers, 3,236 s; density rules not run"
+ci_1_4_1a,fcf0d7b,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, beside the first release run: pass in 461 s; the ECO's bench under its configuration 31 s"
+release_1_4_1,fa7d442,signoff release,0.562,0.00,0.060,,0,1322451,60148,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout beside the lock with an empty build folder: final.def 59efe18c and ECO'd final.def 47632508 rebuilt byte for byte, SIGNOFF PASS with 31 checks (lock, frozen and record among them), every project check passed, nets_rerouted 28, new paths at least +1.640 ns setup and +0.333 ns hold, 2,762 s"
