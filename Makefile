@@ -584,9 +584,7 @@ PATHS_SIGNOFF ?= build/signoff/masthead_enc_eco
 PATHS_BUILD := $(ECO_BUILD)/paths
 PATHS_MODES := func bist capture shift
 PATHS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-PATHS_LIBS_slow_1p08V_125C := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+PATHS_LIBS_slow_1p08V_125C := $(ECO_LIBERTY)
 PATHS_LIBS_fast_1p32V_m40C := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
   $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib

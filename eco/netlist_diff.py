@@ -227,15 +227,12 @@ class Simulator:
 EXHAUSTIVE_LEAVES = 18
 
 
-def exhaustive_equal(frozen_sim, frozen_net, patched_sim, patched_net):
-    """True or False where the cones are small enough to compare exhaustively, else None."""
-    leaves = sorted(frozen_sim.support(frozen_net) | patched_sim.support(patched_net))
-    if len(leaves) > EXHAUSTIVE_LEAVES:
-        return None
-    size = 1 << len(leaves)
+def exhaustive_patterns(names):
+    """Values of the leaves that together run through every assignment, and their mask."""
+    size = 1 << len(names)
     mask = (1 << size) - 1
     values = {}
-    for index, name in enumerate(leaves):
+    for index, name in enumerate(names):
         block = (1 << (1 << index)) - 1
         period = 1 << (index + 1)
         pattern = block << (1 << index)
@@ -243,8 +240,23 @@ def exhaustive_equal(frozen_sim, frozen_net, patched_sim, patched_net):
         for start in range(0, size, period):
             word |= pattern << start
         values[name] = word & mask
-    first = Simulator(frozen_sim.netlist, frozen_sim.library, values, mask).value(frozen_net)
-    second = Simulator(patched_sim.netlist, patched_sim.library, values, mask).value(patched_net)
+    return values, mask
+
+
+def exhaustive_equal(first_sim, first_net, second_sim, second_net, key=lambda name: name,
+                     limit=EXHAUSTIVE_LEAVES):
+    """True or False where the cones are small enough to compare exhaustively, else None. Leaves
+    of the two netlists are matched by key."""
+    first_leaves = {key(name): name for name in first_sim.support(first_net)}
+    second_leaves = {key(name): name for name in second_sim.support(second_net)}
+    names = sorted(set(first_leaves) | set(second_leaves))
+    if len(names) > limit:
+        return None
+    values, mask = exhaustive_patterns(names)
+    first = Simulator(first_sim.netlist, first_sim.library,
+                      {first_leaves[k]: values[k] for k in first_leaves}, mask).value(first_net)
+    second = Simulator(second_sim.netlist, second_sim.library,
+                       {second_leaves[k]: values[k] for k in second_leaves}, mask).value(second_net)
     return first == second
 
 

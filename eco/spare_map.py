@@ -61,20 +61,6 @@ def register_leaves(netlist, library):
     return leaves
 
 
-def exhaustive_patterns(names):
-    size = 1 << len(names)
-    mask = (1 << size) - 1
-    values = {}
-    for index, name in enumerate(names):
-        word = 0
-        period = 1 << (index + 1)
-        pattern = ((1 << (1 << index)) - 1) << (1 << index)
-        for start in range(0, size, period):
-            word |= pattern << start
-        values[name] = word & mask
-    return values, mask
-
-
 def evaluate_term(expression, leaf_names, values, mask):
     code = re.sub(r"~\s*\{([^}]+)\}", lambda match: f"(MASK ^ V[{leaf_names.index(match.group(1))}])", expression)
     code = LEAF_NAME.sub(lambda match: f"V[{leaf_names.index(match.group(1))}]", code)
@@ -99,7 +85,7 @@ def resolve_terms(terms, routed, library, simulator, leaves_by_register):
                 raise SystemExit(f"term {name}: {leaf} is no port or register of the routed netlist")
         if len(support_names) > TERM_LEAVES:
             raise SystemExit(f"term {name} reads {len(support_names)} leaves, over {TERM_LEAVES}")
-        values, mask = exhaustive_patterns(support_names)
+        values, mask = nd.exhaustive_patterns(support_names)
         target = evaluate_term(term["expression"], names, {n: values[s] for n, s in zip(names, support_names)}, mask)
         allowed = set(support_names)
         matches = []
@@ -249,7 +235,8 @@ def main():
         patched_net = patched.cells[patched_name][1][pin]
         routed_support = {leaf.split(":")[0].split("$")[0] + ":" + leaf.split(":")[-1] if ":" in leaf else leaf
                           for leaf in routed_sim.support(routed_net)}
-        result = compare(routed_sim, routed_net, patched_sim, patched_net)
+        result = nd.exhaustive_equal(routed_sim, routed_net, patched_sim, patched_net, key=leaf_key,
+                                     limit=nd.EXHAUSTIVE_LEAVES + 4)
         if result is None:
             problems.append(f"{inst}/{pin}: over {nd.EXHAUSTIVE_LEAVES} leaves, not compared")
         elif not result:
@@ -283,20 +270,6 @@ def leaf_key(name):
         return name
     cell, pin = name.rsplit(":", 1)
     return f"{cell.split('$')[0]}:{pin}"
-
-
-def compare(routed_sim, routed_net, patched_sim, patched_net):
-    routed_leaves = {leaf_key(n): n for n in routed_sim.support(routed_net)}
-    patched_leaves = {leaf_key(n): n for n in patched_sim.support(patched_net)}
-    names = sorted(set(routed_leaves) | set(patched_leaves))
-    if len(names) > nd.EXHAUSTIVE_LEAVES + 4:
-        return None
-    values, mask = exhaustive_patterns(names)
-    first = nd.Simulator(routed_sim.netlist, routed_sim.library,
-                         {routed_leaves[k]: values[k] for k in routed_leaves}, mask).value(routed_net)
-    second = nd.Simulator(patched_sim.netlist, patched_sim.library,
-                          {patched_leaves[k]: values[k] for k in patched_leaves}, mask).value(patched_net)
-    return first == second
 
 
 def write_outputs(args, connections, chosen, terms, registers, routed, library, touched):

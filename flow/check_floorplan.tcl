@@ -331,6 +331,28 @@ proc follows {master} {
   return 0
 }
 
+# The cells that a net drives, as instance, master and pin, and the nets that a cell drives.
+proc net_inputs {net} {
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      lappend inputs [list $inst [[$inst getMaster] getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $inputs
+}
+
+proc driven_nets {inst} {
+  set nets {}
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+      lappend nets [$output getNet]
+    }
+  }
+  return $nets
+}
+
 proc scan_sinks {net} {
   set sinks {}
   set nets [list [list $net 0]]
@@ -342,23 +364,16 @@ proc scan_sinks {net} {
         lappend sinks [list port [$bterm getName] $inversions]
       }
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
+    foreach input [net_inputs $net] {
+      lassign $input inst master pin
       if {$master in $::scan_masters && $pin eq "SCD"} {
         lappend sinks [list flop $inst $inversions]
       } elseif {$master eq $::lockup_master && $pin eq "D"} {
         lappend sinks [list lockup $inst $inversions]
       } elseif {[follows $master]} {
         set next [expr {$inversions + [string match sg13g2_inv_* $master]}]
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [list [$output getNet] $next]
-          }
+        foreach output [driven_nets $inst] {
+          lappend nets [list $output $next]
         }
       }
     }
@@ -506,13 +521,8 @@ proc functional_loads {net} {
         incr count
       }
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
+    foreach input [net_inputs $net] {
+      lassign $input inst master pin
       if {($master in $::scan_masters && $pin eq "SCD") || ($master eq $::lockup_master && $pin eq "D")} {
         continue
       }
@@ -520,11 +530,7 @@ proc functional_loads {net} {
         incr count
         continue
       }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
+      lappend nets {*}[driven_nets $inst]
     }
   }
   return $count
