@@ -118,3 +118,4 @@ drc_extra_1_4_1,1ac112c,drc extra,,,,,0,,,"make eco-drc-extra THREADS=8 on the E
 ci_1_4_1a,fcf0d7b,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, beside the first release run: pass in 461 s; the ECO's bench under its configuration 31 s"
 release_1_4_1,fa7d442,signoff release,0.562,0.00,0.060,,0,1322451,60148,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout beside the lock with an empty build folder: final.def 59efe18c and ECO'd final.def 47632508 rebuilt byte for byte, SIGNOFF PASS with 31 checks (lock, frozen and record among them), every project check passed, nets_rerouted 28, new paths at least +1.640 ns setup and +0.333 ns hold, 2,762 s"
 ci_1_4_1b,98fc2f4,ci,,,,,,,,".ci/run from a clean clone of the v1.4.1 tag with an empty HOME, alone on the machine: pass in 421 s; sign-off bench 41 s (43 s of runs) on release 1.4's RTL, the ECO's bench under its configuration 36 s"
+ci_1_4_1c,f832419,ci,,,,,,,,".ci/run from a clean clone of the head after the tidy commit c22a785 with an empty HOME, alone on the machine: pass in 503 s; floorplan check 34,039 passed"
