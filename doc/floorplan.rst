@@ -837,23 +837,24 @@ database or finds no register or macro. From the routed design:
    * - ``clk_cfg`` register latency
      - 2.19 ns
      - 0.97 ns
-   * - worst gated branch against the free registers of its tap (bound 0.125 and 0.06 ns)
-     - +0.106 ns
-     - +0.054 ns
-   * - ``clk_cfg`` registers against the ``clk_core`` mean (same bound)
-     - -0.105 ns
-     - -0.037 ns
+   * - worst gated branch against the free registers of its tap (bound 0.125 and 0.06 ns),
+       release 1.4 and 1.4.1 (run ``release_1_4``)
+     - +0.099 ns
+     - +0.052 ns
+   * - ``clk_cfg`` registers against the ``clk_core`` mean (same bound), run ``release_1_4``
+     - -0.076 ns
+     - not recorded
    * - SRAM lead on the launching registers
-     - 1.05 to 1.35 ns
-     - 0.44 to 0.60 ns
+     - ``plan.rst`` (Memories)
+     - ``plan.rst`` (Memories)
 
 In release 1.1 the ``clk_cfg`` registers came 0.8 ns after the column registers at slow and
 set a skew of 0.93 ns over the block. With the feed of their own they lie within the bound
 of ``plan.rst`` (Clocks and resets), and the skew over the block is that of the columns. The
 tree builder balances a gated branch against the free registers of its tap only coarsely,
 but every branch stays within 0.11 ns at slow. Paths between the groups are timed like any
-other, and the hold repair covers them. With the SRAM lead of 1.0 to 1.4 ns the macro input
-hold needs almost no hold cells.
+other, and the hold repair covers them. With the SRAM lead the macro input hold needs almost
+no hold cells.
 
 Routing and finish
 ------------------

@@ -220,8 +220,9 @@ Resets
    * - ``rst_core_n``
      - ``s_axis_tready`` and ``m_axis_tvalid`` low. AXI4-Lite is served, and every
        core-domain register reads its reset value with ``STATUS.CORE_RESET`` at 1
-     - the stream starts with the next frame (``tuser``), frames are counted from 0, and a
-       command written before or during the reset is cancelled, a BIST included
+     - the stream starts with the next frame (``tuser``) and frames are counted from 0. A
+       command written before the reset is cancelled, a BIST included, and one written during
+       it is taken after the release
    * - ``rst_cfg_n``
      - every AXI4-Lite ready and valid output low. The streams go on
      - the first access in the next cycle is served; a command not yet taken by the core

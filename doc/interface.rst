@@ -338,7 +338,9 @@ Registers
      - W1, R
      - 0
      - bit 0 ``STATS_CLEAR``, bit 1 ``BIST_START``, bit 2 ``ERROR_CLEAR``. Writing 1 issues
-       the command. A read gives 1 for each command written and not yet taken by the core
+       the command. ``ERROR_CLEAR`` sets the four fields of ``ERROR_COUNT`` to 0 and leaves
+       ``STALL_COUNT``. A read gives 1 for each command written whose acknowledge the slave
+       has not yet seen, so a command taken at once still reads 1 at the next ``clk_cfg`` edge
    * - 0x008
      - ``STATUS``
      - RO
@@ -371,8 +373,9 @@ Registers
      - ``STALL_COUNT``
      - RO
      - 0
-     - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, wrapping. It is counted
-       from the pin registers, so a read lags the pins by one cycle
+     - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low, wrapping. A read
+       accepted at a ``clk_cfg`` edge counts the cycles up to the one that ends two
+       ``clk_core`` edges before it
    * - 0x020
      - ``BIST_PREVIOUS``
      - RO
@@ -389,7 +392,8 @@ Registers
    * - 0
      - ``BUSY``
      - a frame is open, a strip holds a tile, a BIST is pending or running, or a command
-       is written and not yet taken by the core
+       is written and not yet taken by the core. Coded words that wait in the merge buffers
+       or the merger for the output stream do not count
    * - 1
      - ``CLEAR_PENDING``
      - a statistics clear, written or raised by the end of a BIST, has not yet taken
@@ -411,11 +415,20 @@ Registers
      - the core is in reset
    * - 7
      - ``FRAME_OPEN``
-     - the distributor is inside a frame
+     - the distributor is inside a frame. A cut frame stays open until its last band is
+       committed, and the new frame opens when its first beat is written, which waits for
+       band 0's half
    * - 31:28
      - ``REVISION``
      - the layout's revision: 1 on release 1.4.1, 0 on release 1.4 and earlier. A constant,
        also while the core is in reset
+
+Bits that a register does not list read 0.
+
+``FRAME_COUNT``, ``CLEAR_FRAME``, ``ERROR_COUNT``, ``CLEAR_PENDING`` and ``FRAME_OPEN`` change
+when the distributor handles a beat. It can hold the last two beats taken while it completes a
+short line or waits for a free half, so these registers can show a beat many cycles after the
+pins took it.
 
 Every BIST start that the core takes from idle copies ``BIST_DONE`` and ``BIST_RESULT`` into
 ``BIST_PREVIOUS`` at the same ``clk_core`` edge that clears them, so no read finds an outcome in
@@ -559,6 +572,9 @@ Requests that meet
        cycle later
    * - ``STATS_CLEAR`` in mid-frame
      - takes effect at the next start of frame; ``CLEAR_FRAME`` gets that frame's number
+   * - ``STATS_CLEAR`` taken close to a frame's first beat
+     - restarts the first frame whose first beat the distributor writes after the take,
+       which can be that frame or the next; ``CLEAR_FRAME`` gives which
    * - a command written while the core is in reset
      - waits and is taken after the release
    * - a core reset after a command was written
@@ -566,6 +582,7 @@ Requests that meet
    * - a cfg reset after a command was written
      - cancelled unless the core has taken it
    * - ``ERROR_CLEAR`` while an error is counted
-     - the counters read 0 after the clear; an error in the same cycle as the clear is lost
+     - ``ERROR_COUNT`` reads 0 after the clear (see ``CONTROL``); an error in the same cycle
+       as the clear is lost
    * - a status read while a counter moves
      - the value at the accepting ``clk_cfg`` edge, never a mix of two values

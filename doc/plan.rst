@@ -63,8 +63,8 @@ For each non-zero count ``v`` the run ``r`` is the number of zero counts since t
 non-zero count (or since the start of the tile). While ``r >= 16`` a ZRL symbol is sent and
 16 is taken from ``r``. Then the symbol ``(r, s)`` is sent, where ``s`` is the size class
 of ``v``, followed by ``s - 1`` amplitude bits. After the last non-zero count of the tile an
-EOT symbol is sent, and the zeros after it are not coded. An empty tile is coded as EOT
-alone.
+EOT symbol is sent, and the zeros after it are not coded. This holds when the tile's last count
+is non-zero too, unlike baseline JPEG's EOB. An empty tile is coded as EOT alone.
 
 .. list-table:: size classes
    :header-rows: 1
@@ -227,10 +227,9 @@ same bound of the ``clk_core`` registers. Two branches of one tap then differ by
 0.10 ns of setup slack that the grade holds back. At fast they differ by at most 0.12 ns,
 which the hold repair's margin of 0.1 ns and one hold cell cover. Paths between taps see the
 spread of the column latencies as well, and are timed and repaired like any other. ``make
-finish`` reports each branch against the bound. In the released layout the worst
-gated branch lies 0.106 ns after its tap's free registers at slow (0.054 ns at fast), and the
-``clk_cfg`` registers 0.105 ns before the ``clk_core`` mean (0.037 ns at fast), because the
-``clk_cfg`` gate hangs from a feed of its own ahead of the west register tree.
+finish`` reports each branch against the bound, and the floorplan notes (Clock tree) give the
+released layout's figures. The ``clk_cfg`` registers lie ahead of the ``clk_core`` mean because
+the ``clk_cfg`` gate hangs from a feed of its own ahead of the west register tree.
 
 Both reset pins are asynchronous and active low. Each goes through a two-stage synchronizer
 clocked by ``clk_core``, for assertion and release alike, whose output drives the
@@ -244,9 +243,11 @@ asserted. A reset of one domain alone leaves ``clk_cfg`` and ``cfg_clk`` running
 
 - A core reset alone resets the stream path, the strips, the counters and the masks. It
   abandons any tile in flight on the output stream, so the output link's receiver must
-  share ``rst_core_n``. The registers keep their values.
-- A cfg reset alone resets the registers and the commands that the core has not taken.
-  The stream keeps running.
+  share ``rst_core_n``. The register slave keeps its values, apart from the commands that the
+  reset cancels (Clock gating).
+- A cfg reset alone resets the register slave, with ``CONTROL`` and the commands that the core
+  has not taken. ``FRAME_COUNT``, ``CLEAR_FRAME``, ``ERROR_COUNT``, ``STALL_COUNT`` and the
+  BIST registers belong to the core and keep their values. The stream keeps running.
 - No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready``,
   ``m_axis_tvalid`` and the AXI4-Lite ready and valid outputs are 0 then.
 - In test mode each synchronized reset is replaced by its pin.
@@ -396,7 +397,7 @@ D + 1. The kept beat opened its frame at the pins at the cut, so the hold waits 
 that frame and the ready stays 1 from D + 1, as at any hand-over. A kept beat that also has
 ``tlast`` is a short line. Its zero words are written from D + 2, and the ready is low from
 D + 3 until they are done, as for any short line. With no start pending, a cut follows the rules
-of malformed input and the input keeps one beat per cycle.
+of malformed input.
 
 A start held during a BIST clears ``BIST_DONE`` and ``BIST_RESULT`` in D, the only cycle in
 which the first command's outcome is set. The register port samples at half the ``clk_core``
