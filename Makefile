@@ -3,6 +3,8 @@ EQUIV_NETLIST := $(FLOW_BUILD)/place.v
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+NEXT_BUILD := build/next
+NEXT_SRC := $(NEXT_BUILD)/src
 
 include tools/tools.mk
 include tools/checks.mk
@@ -261,6 +263,30 @@ $(ECO_SRC)/patched.sha256: $(ECO_BUILD)/sources.sha256
 	cp $(ECO_BENCH_SOURCES) $(ECO_SRC)/tb/
 	for file in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$file; done
 	cd $(ECO_SRC) && sha256sum rtl/* tb/* > patched.sha256
+
+# RELEASE 1.5 CHANGES
+# The changes for the next layout, patches of eco/release_1_5 applied after those of eco/ to a
+# copy of rtl/ and tb/ of its own. No layout is built from the copy yet: make next-bist-runs and
+# make next-bist-mutants run its bench and mutants. NEXT_RTL_PATCHES= leaves the RTL patch out,
+# so that the bench runs on release 1.4.1's RTL.
+NEXT_RTL_PATCHES ?= $(sort $(wildcard eco/release_1_5/rtl_*.patch))
+NEXT_PATCHES := $(ECO_PATCHES) $(NEXT_RTL_PATCHES) $(sort $(wildcard eco/release_1_5/tb_*.patch))
+NEXT_RTL_FILES := $(patsubst rtl/%,$(NEXT_SRC)/rtl/%,$(RTL_FILES))
+
+.PHONY: next-source
+next-source: $(NEXT_SRC)/patched.sha256
+
+$(NEXT_BUILD)/sources.sha256: $(RTL_FILES) $(ECO_BENCH_SOURCES) $(NEXT_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "patches $(NEXT_PATCHES)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(NEXT_SRC)/patched.sha256: $(NEXT_BUILD)/sources.sha256
+	rm -rf $(NEXT_SRC) && mkdir -p $(NEXT_SRC)/rtl $(NEXT_SRC)/tb
+	cp $(RTL_FILES) $(NEXT_SRC)/rtl/
+	cp $(ECO_BENCH_SOURCES) $(NEXT_SRC)/tb/
+	for file in $(NEXT_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(NEXT_SRC) < $$file; done
+	cd $(NEXT_SRC) && sha256sum rtl/* tb/* > patched.sha256
 
 # METAL-ONLY ECO: CHANGE
 # The patched synthesis is compared with the frozen one (eco/netlist_diff.py), and the spare cell

@@ -119,3 +119,6 @@ ci_1_4_1a,fcf0d7b,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, besi
 release_1_4_1,fa7d442,signoff release,0.562,0.00,0.060,,0,1322451,60148,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout beside the lock with an empty build folder: final.def 59efe18c and ECO'd final.def 47632508 rebuilt byte for byte, SIGNOFF PASS with 31 checks (lock, frozen and record among them), every project check passed, nets_rerouted 28, new paths at least +1.640 ns setup and +0.333 ns hold, 2,762 s"
 ci_1_4_1b,98fc2f4,ci,,,,,,,,".ci/run from a clean clone of the v1.4.1 tag with an empty HOME, alone on the machine: pass in 421 s; sign-off bench 41 s (43 s of runs) on release 1.4's RTL, the ECO's bench under its configuration 36 s"
 ci_1_4_1c,f832419,ci,,,,,,,,".ci/run from a clean clone of the head after the tidy commit c22a785 with an empty HOME, alone on the machine: pass in 503 s; floorplan check 34,039 passed"
+arcs_141,77313ee,signoff slack,-4.264,,0.060,,,,,"signoff run signoff/masthead_enc_eco.toml --only slack on the ECO'd layout (final.def 47632508) with sta_preset_clear_arcs_enabled set in func and bist: 5,616 setup endpoints and 70 of 91 outputs miss at slow, the worst -3.414 ns into registers cleared by the core reset and -4.264 ns from the cfg reset to s_axil_rdata; runs/busy_and_reset_paths_1_4_1.rst"
+trial_1_5a,77313ee,clock tree,-1.175,-95.694,0.071,19,,,,"make finish THREADS=8 in a scratch clone on the release 1.5 RTL with eco/release_1_5/resets.sdc in func and bist: the core reset net buffered as a chain (27 buffers in series), strip 0's state memory A_BIST_MEN -1.175 ns after the tree, 4,056 buffers inserted in placement, 19 global route overflows; stopped"
+next_1_5a,,bench,,,,,,,,"make next-bist-mutants THREADS=4: the 12 simulations on the release 1.5 RTL pass (dense and status_busy 16 s), all 11 mutants caught"
