@@ -89,6 +89,25 @@ bist-mutants: bist-runs eco-bist-runs
 	$(call bist_mutant_runs,$(SCHEDULE_MUTANTS),$(SCHEDULE_BUILD),,$(BIST_SIM),checks/mutants)
 	$(call bist_mutant_runs,$(ECO_MUTANTS),$(ECO_SCHEDULE_BUILD),$(ECO_SRC)/,$(ECO_BIST_SIM),eco/mutants)
 
+# RELEASE 1.5 RUNS
+# Every bench simulation on the copy of eco/release_1_5 (make next-source), dense followed by
+# status_busy, and the mutants of eco/release_1_5/mutants with those of eco/mutants that still
+# apply there.
+NEXT_BIST_RUNS ?= $(ECO_BIST_RUNS) +test=workload +test=vectors +test=dense,+then=status_busy
+NEXT_SCHEDULE_BUILD := $(CHECK_BUILD)/next_bist_runs
+NEXT_MUTANTS := $(filter-out eco/mutants/revision_left_at_zero.patch,$(ECO_MUTANTS)) \
+  $(sort $(wildcard eco/release_1_5/mutants/*.patch))
+NEXT_BIST_SIM = timeout $(SCHEDULE_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(THREADS) -nospecify \
+  -I$(NEXT_SRC)/tb +period_ns=$(CORE_PERIOD) -v $(CELL_MODELS) $(patsubst tb/%,$(NEXT_SRC)/tb/%,$(BENCH_FILES)) \
+  $(BENCH_MACRO_MODELS)
+
+.PHONY: next-bist-runs next-bist-mutants
+next-bist-runs: $(NEXT_SRC)/patched.sha256
+	$(call bist_runs,$(NEXT_SCHEDULE_BUILD),$(NEXT_BIST_SIM),$(NEXT_RTL_FILES),$(NEXT_BIST_RUNS),rtl,release 1.5 RTL)
+
+next-bist-mutants: next-bist-runs
+	$(call bist_mutant_runs,$(NEXT_MUTANTS),$(NEXT_SCHEDULE_BUILD),$(NEXT_SRC)/,$(NEXT_BIST_SIM),eco/release_1_5/mutants)
+
 # WORST SETUP PATH
 # The worst clk_core setup path of a routed layout cell by cell, and the next ten endpoints,
 # at the slow corner with the extraction and the effective constraints of a sign-off run of
