@@ -30,6 +30,24 @@ rebuilds release 1.4's routed database byte for byte. Release 1.4.1's RTL and be
 are patches in `eco/` that make applies to a copy, and its layout is a scripted stage on that
 database (`make eco-layout`). The ECO scripts of releases 1.3 and 1.3.1 live at those tags only.
 
+## Known faults of release 1.4.1, and release 1.5 in progress
+
+- `STATUS.BUSY` reads 0 for three cycles at the end of every frame, while band 31 is committed
+  and not yet in the strips, and for one cycle at every frame start, when `FRAME_OPEN` already
+  reads 1. A `STATS_CLEAR` or `ERROR_CLEAR` written and not yet taken does not set it. A driver
+  that polls `BUSY` before a core reset or a change of configuration must also see
+  `FRAME_OPEN` at 0 on two reads four `clk_core` cycles apart.
+- No path from a synchronized reset through the clears of its domain is timed. Timed on the
+  released layout, the paths into logic that the reset does not clear miss by up to 2.53 ns
+  (clock gate enables), 1.56 ns (SRAM pins), 0.88 ns (register read data) and 0.50 ns (output
+  stream) at slow (run `arcs_141`, `runs/busy_and_reset_paths_1_4_1.rst`).
+
+The RTL fix of `BUSY`, its bench run `status_busy`, mutants and the constraints for the reset
+clears are in `eco/release_1_5` and run on a copy of their own (`make next-bist-runs`,
+`make next-bist-mutants`: all 12 simulations pass and all 11 mutants are caught, run
+`next_1_5a`). No layout of release 1.5 exists yet: the first trial (`trial_1_5a`) buffered the
+reset net as a chain, missed the SRAM pins by 1.175 ns and overflowed in global routing.
+
 ## Release 1.4.1
 
 What changed against release 1.4, each with its reason (`doc/plan.rst`, Changes from release
@@ -214,7 +232,8 @@ from `release_1_4`.
   - The flow's own extraction reads the worst setup path about 0.4 ns better than sign-off, so
     the ECO's new paths are judged on sign-off's parasitics (`make eco-new-paths`).
   - The timing models cover the `func` mode only and take no common clock path credit between
-    `cfg_clk` and the block's register clock; the reset's clear-to-output paths are not timed.
+    `cfg_clk` and the block's register clock; the reset's clear-to-output paths are not timed
+    (see Known faults).
   - The power figures come from a zero-delay simulation, so glitch power is left out.
 
 ## Build
@@ -239,6 +258,7 @@ cache folder. Runs repeat exactly at a fixed thread count; the release is built 
 | `make eco-drc-extra` | the kit's extra DRC rules on the ECO'd layout |
 | `make drc-extra` | the kit's extra DRC rules on the merged layout, in a run of their own |
 | `make bist-runs`, `make bist-mutants` | the BIST runs on the RTL or `SCHEDULE_NETLIST`, and each mutant of `checks/mutants` against the runs its header names |
+| `make next-bist-runs`, `make next-bist-mutants` | every bench simulation and the mutants on the copy with the release 1.5 changes of `eco/release_1_5` |
 | `make check-lockstep` | every bench run on the patched copy beside release 1.4's RTL, up to the two fields the plan states |
 | `make check-scan`, `make check-reset-x` | the scan shift, enable and reset tests on `SCAN_NETLIST`, and the four-state reset simulation |
 | `make check-floorplan`, `make check-floorplan-spares-bad` | the floorplan check on `CHECK_DEF`, and the same check failing on a copy with one spare group removed |
@@ -262,7 +282,7 @@ Each stage saves a database and is redone only when its inputs' content changes.
 | `tests/` | model cases (`tests/cases/`, generated) and typed-in fixtures |
 | `constraints/` | SDC per mode (`func`, `bist`, `shift`, `capture`), the grade's period in `grade.sdc` |
 | `flow/` | layout scripts by stage, spare cells, tie sharing and the routed branch repairs |
-| `eco/` | release 1.4.1: the RTL and bench patches, mutants, spare table, netlist comparison, stage, masks, record tables, design file |
+| `eco/` | release 1.4.1: the RTL and bench patches, mutants, spare table, netlist comparison, stage, masks, record tables, design file; `eco/release_1_5`: the changes for the next layout |
 | `checks/` | the project's own checks (`checks/README.rst`), BIST mutants, the lockstep with release 1.4 |
 | `signoff/` | the block's and the ECO's sign-off configurations, locked limits, pending items |
 | `runs/` | run table and records |
