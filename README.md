@@ -35,8 +35,8 @@ database (`make eco-layout`). The ECO scripts of releases 1.3 and 1.3.1 live at 
 - `STATUS.BUSY` reads 0 for three cycles at the end of every frame, while band 31 is committed
   and not yet in the strips, and for one cycle at every frame start, when `FRAME_OPEN` already
   reads 1. A `STATS_CLEAR` or `ERROR_CLEAR` written and not yet taken does not set it. A driver
-  that polls `BUSY` before a core reset or a change of configuration must also see
-  `FRAME_OPEN` at 0 on two reads four `clk_core` cycles apart.
+  that polls `BUSY` before a core reset or a change of configuration can leave its loop in these
+  windows and lose band 31's tiles or the command. No workaround has been run.
 - No path from a synchronized reset through the clears of its domain is timed. Timed on the
   released layout, the paths into logic that the reset does not clear miss by up to 2.53 ns
   (clock gate enables), 1.56 ns (SRAM pins), 0.88 ns (register read data) and 0.50 ns (output
