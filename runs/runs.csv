@@ -122,3 +122,4 @@ ci_1_4_1c,f832419,ci,,,,,,,,".ci/run from a clean clone of the head after the ti
 arcs_141,77313ee,signoff slack,-4.264,,0.060,,,,,"signoff run signoff/masthead_enc_eco.toml --only slack on the ECO'd layout (final.def 47632508) with sta_preset_clear_arcs_enabled set in func and bist: 5,616 setup endpoints and 70 of 91 outputs miss at slow, the worst -3.414 ns into registers cleared by the core reset and -4.264 ns from the cfg reset to s_axil_rdata; runs/busy_and_reset_paths_1_4_1.rst"
 trial_1_5a,77313ee,clock tree,-1.175,-95.694,0.071,19,,,,"make finish THREADS=8 in a scratch clone on the release 1.5 RTL with eco/release_1_5/resets.sdc in func and bist: the core reset net buffered as a chain (27 buffers in series), strip 0's state memory A_BIST_MEN -1.175 ns after the tree, 4,056 buffers inserted in placement, 19 global route overflows; stopped"
 next_1_5a,,bench,,,,,,,,"make next-bist-mutants THREADS=4: the 12 simulations on the release 1.5 RTL pass (dense and status_busy 16 s), all 11 mutants caught"
+ci_1_5a,78833e2,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 406 s; the release 1.5 copy is not part of CI"
