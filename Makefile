@@ -257,12 +257,17 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 $(ECO_BUILD)/sources.sha256: $(RTL_FILES) $(ECO_BENCH_SOURCES) $(ECO_PATCHES) FORCE
 	$(digest)
 
+# A copy of rtl/ and tb/ in a folder with patches applied in order: $(call patched_copy,FOLDER,PATCHES)
+define patched_copy
+	rm -rf $(1) && mkdir -p $(1)/rtl $(1)/tb
+	cp $(RTL_FILES) $(1)/rtl/
+	cp $(ECO_BENCH_SOURCES) $(1)/tb/
+	for file in $(2); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(1) < $$file; done
+	cd $(1) && sha256sum rtl/* tb/* > patched.sha256
+endef
+
 $(ECO_SRC)/patched.sha256: $(ECO_BUILD)/sources.sha256
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp $(RTL_FILES) $(ECO_SRC)/rtl/
-	cp $(ECO_BENCH_SOURCES) $(ECO_SRC)/tb/
-	for file in $(ECO_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$file; done
-	cd $(ECO_SRC) && sha256sum rtl/* tb/* > patched.sha256
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 
 # RELEASE 1.5 CHANGES
 # The changes for the next layout, patches of eco/release_1_5 applied after those of eco/ to a
@@ -277,16 +282,10 @@ NEXT_RTL_FILES := $(patsubst rtl/%,$(NEXT_SRC)/rtl/%,$(RTL_FILES))
 next-source: $(NEXT_SRC)/patched.sha256
 
 $(NEXT_BUILD)/sources.sha256: $(RTL_FILES) $(ECO_BENCH_SOURCES) $(NEXT_PATCHES) FORCE
-	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "patches $(NEXT_PATCHES)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(digest)
 
 $(NEXT_SRC)/patched.sha256: $(NEXT_BUILD)/sources.sha256
-	rm -rf $(NEXT_SRC) && mkdir -p $(NEXT_SRC)/rtl $(NEXT_SRC)/tb
-	cp $(RTL_FILES) $(NEXT_SRC)/rtl/
-	cp $(ECO_BENCH_SOURCES) $(NEXT_SRC)/tb/
-	for file in $(NEXT_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(NEXT_SRC) < $$file; done
-	cd $(NEXT_SRC) && sha256sum rtl/* tb/* > patched.sha256
+	$(call patched_copy,$(NEXT_SRC),$(NEXT_PATCHES))
 
 # METAL-ONLY ECO: CHANGE
 # The patched synthesis is compared with the frozen one (eco/netlist_diff.py), and the spare cell

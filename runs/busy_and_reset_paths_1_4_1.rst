@@ -146,5 +146,5 @@ Open
 - The constraints of ``eco/release_1_5/resets.sdc`` move into ``constraints/`` with that
   layout; sign-off ``slack``, ``exceptions`` and ``constrained`` on it.
 - The bench, equivalence, power, views and the release run on that layout.
-- The clock tree script's comment on the SRAM clock lead is to give the lead of the layout it
-  builds when it is next changed.
+- The clock tree script's comment gives the SRAM clock advance as 1.0 to 1.2 ns at slow, where
+  release 1.4's layout has 1.18 to 1.58 ns; the script was not changed in this work.
