@@ -123,3 +123,4 @@ arcs_141,77313ee,signoff slack,-4.264,,0.060,,,,,"signoff run signoff/masthead_e
 trial_1_5a,77313ee,clock tree,-1.175,-95.694,0.071,19,,,,"make finish THREADS=8 in a scratch clone on the release 1.5 RTL with eco/release_1_5/resets.sdc in func and bist: the core reset net buffered as a chain (27 buffers in series), strip 0's state memory A_BIST_MEN -1.175 ns after the tree, 4,056 buffers inserted in placement, 19 global route overflows; stopped"
 next_1_5a,,bench,,,,,,,,"make next-bist-mutants THREADS=4: the 12 simulations on the release 1.5 RTL pass (dense and status_busy 16 s), all 11 mutants caught"
 ci_1_5a,78833e2,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 406 s; the release 1.5 copy is not part of CI"
+ci_1_5b,3c63a37,ci,,,,,,,,".ci/run from a clean clone with an empty HOME after the shared copy recipe: pass in 404 s"
