@@ -1,39 +1,27 @@
 # Uses the variables of tools/tools.mk and tools/checks.mk.
 
 # BIST RUNS
-# The bench's BIST command runs on the RTL or on the netlist that SCHEDULE_NETLIST names. Each
-# entry of BIST_RUNS is one simulation, its plusargs joined by commas. The mutants of
-# checks/mutants are each applied to a copy of rtl/, and every one of them must fail the runs
-# named on its "runs:" line. A mutant counts as caught only where the bench prints BENCH FAIL or
-# poppy reports a failed assertion ([ProcAssertFail], after which it runs on), so a copy that
-# does not build or a simulation that stops by itself is an error. A failed assertion also fails
-# an unmutated run, as in sign-off's bench.
+# Every simulation of the bench, one for each entry of design.json's plusargs, on the patched
+# copy's RTL or on the netlist that SCHEDULE_NETLIST names; an entry's plusargs are joined by
+# commas in BIST_RUNS. The mutants of checks/mutants (release 1.4), of eco/mutants (release
+# 1.4.1, less the revision mutant, whose revision 0 release 1.5's revision 2 replaces) and of
+# eco/release_1_5/mutants are each applied to a copy of the patched RTL, and every one of them
+# must fail the runs named on its "runs:" line. A mutant counts as caught only where the bench
+# prints BENCH FAIL or poppy reports a failed assertion ([ProcAssertFail], after which it runs
+# on), so a copy that does not build or a simulation that stops by itself is an error. A failed
+# assertion also fails an unmutated run, as in sign-off's bench.
 SCHEDULE_BUILD := $(CHECK_BUILD)/bist_runs
 SCHEDULE_NETLIST ?=
-BIST_RUNS := +test=bist_fault,+then=bist_schedule +test=bist_midframe,+then=bist_handover \
-  +test=registers,+then=bist_held_results +test=malformed,+then=bist_cut_frames \
-  +test=core_reset,+then=bist_after_done +test=both_resets,+then=bist_after_resets \
-  +test=cfg_reset,+then=bist_cut_held
+BIST_RUNS ?= $(call design_field,[chr(44).join(entry.split()) for entry in d["bench"]["plusargs"]])
 SCHEDULE_TIMEOUT_S := 900
-SCHEDULE_MUTANTS := $(sort $(wildcard checks/mutants/*.patch))
+SCHEDULE_MUTANTS := $(sort $(wildcard checks/mutants/*.patch)) \
+  $(filter-out eco/mutants/revision_left_at_zero.patch,$(sort $(wildcard eco/mutants/*.patch))) \
+  $(sort $(wildcard eco/release_1_5/mutants/*.patch))
 SCHEDULE_TAG = $(if $(SCHEDULE_NETLIST),$(subst /,_,$(patsubst build/%.v,%,$(SCHEDULE_NETLIST))),rtl)
 
 BIST_SIM = timeout $(SCHEDULE_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(THREADS) -nospecify \
   $(BENCH_INCLUDES) +period_ns=$(CORE_PERIOD) -v $(CELL_MODELS) $(BENCH_FILES) $(BENCH_MACRO_MODELS)
 
-# ECO BIST runs
-# The runs above and those of release 1.4.1 with the patched bench of $(ECO_SRC)/tb, on the
-# patched RTL or on SCHEDULE_NETLIST (the patched synthesis is build/eco/syn/masthead_enc.v).
-# The mutants of eco/mutants are applied to a copy of the patched RTL.
-ECO_COUNT_RUNS := +test=backpressure,+then=bist_count_merges +test=clear_midframe,+then=bist_count_pair
-ECO_BIST_RUNS ?= $(BIST_RUNS) $(ECO_COUNT_RUNS)
-ECO_SCHEDULE_BUILD := $(CHECK_BUILD)/eco_bist_runs
-ECO_MUTANTS := $(sort $(wildcard eco/mutants/*.patch))
-ECO_BIST_SIM = timeout $(SCHEDULE_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(THREADS) -nospecify \
-  -I$(ECO_SRC)/tb +period_ns=$(CORE_PERIOD) -v $(CELL_MODELS) $(patsubst tb/%,$(ECO_SRC)/tb/%,$(BENCH_FILES)) \
-  $(BENCH_MACRO_MODELS)
-
-# Runs in a folder, with a simulator, on the sources: $(call bist_runs,FOLDER,SIMULATOR,SOURCES,RUNS,TAG)
 define bist_runs
 	@mkdir -p $(1)
 	@test -z "$(SCHEDULE_NETLIST)" || test -s "$(SCHEDULE_NETLIST)" || { echo "FAIL no netlist $(SCHEDULE_NETLIST)"; exit 1; }
@@ -61,7 +49,7 @@ define bist_mutant_runs
 	    echo "ERROR $$name: the patch does not apply to $(3)rtl/"; status=1; continue; fi; \
 	  caught=""; verdicts=0; for run in $$runs; do \
 	    log=$$copy/$$(echo $$run | sed 's/+test=//; s/,+then=/+/g').log; \
-	    $(4) $(addprefix $$copy/,$(RTL_FILES)) $$(echo $$run | tr , ' ') > $$log 2>&1 || true; \
+	    $(4) $(addprefix $$copy/,$(SOURCE_RTL_FILES)) $$(echo $$run | tr , ' ') > $$log 2>&1 || true; \
 	    if grep -q '^BENCH FAIL' $$log; then caught="$$run: $$(grep -m 1 '^BENCH FAIL' $$log)"; break; \
 	    elif grep -q '\[ProcAssertFail\]' $$log; then \
 	      caught="$$run: $$(grep -m 1 -A 1 '\[ProcAssertFail\]' $$log | tr -s ' \n' ' ')"; break; \
@@ -75,38 +63,15 @@ define bist_mutant_runs
 	else echo "BIST MUTANTS FAIL"; fi; exit $$status
 endef
 
-.PHONY: bist-runs eco-bist-runs bist-mutants
+.PHONY: bist-runs bist-mutants
 
-bist-runs:
+bist-runs: $(PATCHED_SRC)/patched.sha256
 	$(call bist_runs,$(SCHEDULE_BUILD),$(BIST_SIM),$(or $(SCHEDULE_NETLIST),$(RTL_FILES)),$(BIST_RUNS),$(SCHEDULE_TAG),RTL)
-
-eco-bist-runs: $(ECO_SRC)/patched.sha256
-	$(call bist_runs,$(ECO_SCHEDULE_BUILD),$(ECO_BIST_SIM),$(or $(SCHEDULE_NETLIST),$(ECO_RTL_FILES)),$(ECO_BIST_RUNS),$(SCHEDULE_TAG),patched RTL)
 
 # The unmutated runs go first, since a mutant that fails a run that fails anyway shows nothing.
 bist-mutants: override SCHEDULE_NETLIST :=
-bist-mutants: bist-runs eco-bist-runs
-	$(call bist_mutant_runs,$(SCHEDULE_MUTANTS),$(SCHEDULE_BUILD),,$(BIST_SIM),checks/mutants)
-	$(call bist_mutant_runs,$(ECO_MUTANTS),$(ECO_SCHEDULE_BUILD),$(ECO_SRC)/,$(ECO_BIST_SIM),eco/mutants)
-
-# RELEASE 1.5 RUNS
-# Every bench simulation on the copy of eco/release_1_5 (make next-source), dense followed by
-# status_busy, and the mutants of eco/release_1_5/mutants with those of eco/mutants that still
-# apply there.
-NEXT_BIST_RUNS ?= $(ECO_BIST_RUNS) +test=workload +test=vectors +test=dense,+then=status_busy
-NEXT_SCHEDULE_BUILD := $(CHECK_BUILD)/next_bist_runs
-NEXT_MUTANTS := $(filter-out eco/mutants/revision_left_at_zero.patch,$(ECO_MUTANTS)) \
-  $(sort $(wildcard eco/release_1_5/mutants/*.patch))
-NEXT_BIST_SIM = timeout $(SCHEDULE_TIMEOUT_S) poppy sim --top $(BENCH_TOP) --threads $(THREADS) -nospecify \
-  -I$(NEXT_SRC)/tb +period_ns=$(CORE_PERIOD) -v $(CELL_MODELS) $(patsubst tb/%,$(NEXT_SRC)/tb/%,$(BENCH_FILES)) \
-  $(BENCH_MACRO_MODELS)
-
-.PHONY: next-bist-runs next-bist-mutants
-next-bist-runs: $(NEXT_SRC)/patched.sha256
-	$(call bist_runs,$(NEXT_SCHEDULE_BUILD),$(NEXT_BIST_SIM),$(NEXT_RTL_FILES),$(NEXT_BIST_RUNS),rtl,release 1.5 RTL)
-
-next-bist-mutants: next-bist-runs
-	$(call bist_mutant_runs,$(NEXT_MUTANTS),$(NEXT_SCHEDULE_BUILD),$(NEXT_SRC)/,$(NEXT_BIST_SIM),eco/release_1_5/mutants)
+bist-mutants: bist-runs
+	$(call bist_mutant_runs,$(SCHEDULE_MUTANTS),$(SCHEDULE_BUILD),$(PATCHED_SRC)/,$(BIST_SIM),checks/mutants eco/mutants eco/release_1_5/mutants)
 
 # WORST SETUP PATH
 # The worst clk_core setup path of a routed layout cell by cell, and the next ten endpoints,

@@ -53,23 +53,6 @@ synth-units:
 	  2> $(UNITS_DIR)/synth.log || { tail -n 20 $(UNITS_DIR)/synth.log; exit 1; }
 	python3 flow/unit_cells.py $(UNITS_DIR)/$(TOP).v --top $(TOP) | tee $(UNITS_DIR)/units.rpt
 
-# ECO SYNTHESIS
-# The patched copy of the RTL (ECO_RTL_FILES, set by the Makefile) with the frozen design's
-# synthesis script and settings, for the netlist comparison and sign-off's equivalence.
-ECO_SYN_DIR := $(ECO_BUILD)/syn
-ECO_SYNTH_NETLIST := $(ECO_SYN_DIR)/masthead_enc.v
-
-$(ECO_SYN_DIR)/inputs.sha256: $(ECO_SRC)/patched.sha256
-	@mkdir -p $(@D)
-	@sha256sum $(ECO_RTL_FILES) design.json tools/synth.tcl $(sort $(wildcard constraints/*.sdc)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_SYNTH_NETLIST): $(ECO_SYN_DIR)/inputs.sha256
-	rm -rf $(ECO_SYN_DIR)/stages
-	rm -f $@
-	THREADS=$(THREADS) gatesyn tools/synth.tcl $(ECO_SYN_DIR) $(TOP) $(ECO_RTL_FILES) 2> $(ECO_SYN_DIR)/synth.log \
-	  || { tail -n 20 $(ECO_SYN_DIR)/synth.log; exit 1; }
-
 # LAYOUT
 PNR := laypnr -no_init -no_splash -exit -threads $(THREADS)
 
