@@ -1,10 +1,6 @@
 FLOW_BUILD := build/flow
 EQUIV_NETLIST := $(FLOW_BUILD)/place.v
-ECO_BUILD := build/eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-NEXT_BUILD := build/next
-NEXT_SRC := $(NEXT_BUILD)/src
+PATCHED_SRC := build/src
 
 include tools/tools.mk
 include tools/checks.mk
@@ -23,7 +19,7 @@ export NETLIST := $(SYNTH_NETLIST)
 FLOORPLAN_INPUTS := $(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/macros.tcl \
   flow/pins.tcl flow/pins_release_1_2.tsv flow/scan_swap.tcl flow/grid.tcl
 PLACE_INPUTS := $(FLOW_BUILD)/floorplan.def flow/setup.tcl flow/place.tcl flow/pins.tcl flow/pins_release_1_2.tsv flow/tie_share.tcl \
-  flow/scan_stitch.tcl flow/spares.tcl $(sort $(wildcard constraints/*.sdc))
+  flow/scan_stitch.tcl flow/spares.tcl flow/reset_tree.tcl $(sort $(wildcard constraints/*.sdc))
 CLOCK_INPUTS := $(FLOW_BUILD)/place.def flow/setup.tcl flow/clock.tcl flow/reset_bypass.tcl $(sort $(wildcard constraints/*.sdc))
 ROUTE_INPUTS := $(FLOW_BUILD)/clock.def flow/setup.tcl flow/route.tcl $(sort $(wildcard constraints/*.sdc))
 ECO_INPUTS := $(FLOW_BUILD)/route.def flow/setup.tcl flow/eco.tcl flow/clock_branches.tcl flow/macro_clock.tcl $(sort $(wildcard constraints/*.sdc))
@@ -194,181 +190,49 @@ check-floorplan-spares-bad: $(CHECK_DEF)
 	@grep -q '^FAIL .* farther than .* from a complete spare group' $(SPARE_BAD_DEF:.def=.log) \
 	  || { echo "FAIL the check did not find the cells far from a spare group"; exit 1; }
 
-# After the metal-only change, the check runs on the changed DEF with its used-spares list, and
-# the bad input is a copy of that DEF without the unused group nearest the used ones. The files
-# are no prerequisites, so that neither target starts a layout build.
-ECO_CHECK_DEF ?= $(ECO_BUILD)/flow/final.def
-ECO_CHECK_LOG ?= $(ECO_BUILD)/checks/floorplan.log
-ECO_SPARE_BAD_DEF ?= $(ECO_BUILD)/checks/spares_bad.def
-.PHONY: eco-check-floorplan eco-check-floorplan-spares-bad
-eco-check-floorplan:
-	@for file in $(ECO_CHECK_DEF) $(ECO_USED_SPARES) $(CHECK_SPARE_BASE); do \
-	  test -s $$file || { echo "FAIL no file $$file"; exit 1; }; done
-	@mkdir -p $(dir $(ECO_CHECK_LOG))
-	CHECK_DEF=$(ECO_CHECK_DEF) CHECK_USED_SPARES=$(ECO_USED_SPARES) CHECK_SPARE_BASE=$(CHECK_SPARE_BASE) \
-	  $(PNR) flow/check_floorplan.tcl 2>&1 | tee $(ECO_CHECK_LOG)
+# PATCHED COPY
+# rtl/ and tb/ hold release 1.4's RTL and bench as locked. The release is built from a copy of
+# both with the patches applied in order: release 1.4.1's (eco/*.patch) and then release 1.5's
+# (eco/release_1_5/*.patch). design.json names the copied files, so that synthesis, the
+# simulator, the equivalence checker and sign-off read the release. The copy is made again when
+# the content of a source or a patch changes, and a patch that does not apply exactly (no fuzz)
+# stops it. RTL_FIX_PATCHES= leaves release 1.5's RTL patch out, so that the bench runs on
+# release 1.4.1's RTL.
+SOURCE_RTL_FILES := $(patsubst $(PATCHED_SRC)/%,%,$(RTL_FILES))
+SOURCE_BENCH_FILES := $(sort $(wildcard tb/*.sv tb/*.svh))
+RTL_FIX_PATCHES ?= $(sort $(wildcard eco/release_1_5/rtl_*.patch))
+SOURCE_PATCHES := $(sort $(wildcard eco/*.patch)) $(RTL_FIX_PATCHES) $(sort $(wildcard eco/release_1_5/tb_*.patch))
 
-eco-check-floorplan-spares-bad:
-	@for file in $(ECO_CHECK_DEF) $(ECO_USED_SPARES) $(CHECK_SPARE_BASE); do \
-	  test -s $$file || { echo "FAIL no file $$file"; exit 1; }; done
-	@mkdir -p $(dir $(ECO_SPARE_BAD_DEF))
-	python3 flow/drop_spare_group.py --def $(ECO_CHECK_DEF) --near-used $(ECO_USED_SPARES) \
-	  --spares $(CHECK_SPARE_BASE) --output $(ECO_SPARE_BAD_DEF)
-	@if CHECK_DEF=$(ECO_SPARE_BAD_DEF) CHECK_USED_SPARES=$(ECO_USED_SPARES) CHECK_SPARE_BASE=$(CHECK_SPARE_BASE) \
-	  $(PNR) flow/check_floorplan.tcl > $(ECO_SPARE_BAD_DEF:.def=.log) 2>&1; then \
-	  echo "FAIL the floorplan check passed $(ECO_SPARE_BAD_DEF)"; exit 1; fi
-	@grep '^FAIL' $(ECO_SPARE_BAD_DEF:.def=.log)
-	@grep -q '^FAIL .* farther than .* from a complete or used spare group' $(ECO_SPARE_BAD_DEF:.def=.log) \
-	  || { echo "FAIL the check did not find the cells far from a spare group"; exit 1; }
+.PHONY: source
+source: $(PATCHED_SRC)/patched.sha256
 
-# Masks of the change: each GDS layer of the changed layout against the base, by XOR of the
-# flattened top cell. A difference below Metal1 fails. The bad input is a copy of the base GDS
-# with one filler moved.
-MASK_BASE_GDS ?= $(FLOW_BUILD)/final.gds
-MASK_ECO_GDS ?= $(ECO_BUILD)/flow/final.gds
-MASK_BUILD ?= $(ECO_BUILD)/masks
-.PHONY: eco-masks eco-masks-bad
-eco-masks:
-	@mkdir -p $(MASK_BUILD)
-	$(PYTHON_EXE) eco/mask_compare.py --base $(MASK_BASE_GDS) --eco $(MASK_ECO_GDS) --threads $(THREADS) \
-	  --table $(MASK_BUILD)/masks.tsv | tee $(MASK_BUILD)/mask_compare.log
-
-eco-masks-bad:
-	@mkdir -p $(MASK_BUILD)/bad
-	$(PYTHON_EXE) eco/mask_compare.py --base $(MASK_BASE_GDS) --move-filler $(MASK_BUILD)/bad/filler_moved.gds
-	@if $(PYTHON_EXE) eco/mask_compare.py --base $(MASK_BASE_GDS) --eco $(MASK_BUILD)/bad/filler_moved.gds \
-	  --threads $(THREADS) --table $(MASK_BUILD)/bad/masks.tsv > $(MASK_BUILD)/bad/mask_compare.log 2>&1; then \
-	  echo "FAIL the mask comparison passed $(MASK_BUILD)/bad/filler_moved.gds"; exit 1; fi
-	@grep '^FAIL' $(MASK_BUILD)/bad/mask_compare.log
-	@grep -q '^FAIL base layer' $(MASK_BUILD)/bad/mask_compare.log \
-	  || { echo "FAIL the comparison named no base layer"; exit 1; }
-
-# METAL-ONLY ECO: PATCHED COPY
-# The patches of eco/ applied to a copy of rtl/ and tb/, which stay as they are. The copy is
-# made again when the content of a source or a patch changes, and a patch that does not apply
-# exactly (no fuzz) stops it.
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
-ECO_BENCH_SOURCES := $(sort $(wildcard tb/*.sv tb/*.svh))
-
-.PHONY: eco-source eco-synth
-eco-source: $(ECO_SRC)/patched.sha256
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(ECO_BUILD)/sources.sha256: $(RTL_FILES) $(ECO_BENCH_SOURCES) $(ECO_PATCHES) FORCE
+$(PATCHED_SRC)/sources.sha256: $(SOURCE_RTL_FILES) $(SOURCE_BENCH_FILES) $(SOURCE_PATCHES) FORCE
 	$(digest)
 
-# A copy of rtl/ and tb/ in a folder with patches applied in order: $(call patched_copy,FOLDER,PATCHES)
-define patched_copy
-	rm -rf $(1) && mkdir -p $(1)/rtl $(1)/tb
-	cp $(RTL_FILES) $(1)/rtl/
-	cp $(ECO_BENCH_SOURCES) $(1)/tb/
-	for file in $(2); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(1) < $$file; done
-	cd $(1) && sha256sum rtl/* tb/* > patched.sha256
-endef
+$(PATCHED_SRC)/patched.sha256: $(PATCHED_SRC)/sources.sha256
+	rm -rf $(PATCHED_SRC)/rtl $(PATCHED_SRC)/tb && mkdir -p $(PATCHED_SRC)/rtl $(PATCHED_SRC)/tb
+	cp $(SOURCE_RTL_FILES) $(PATCHED_SRC)/rtl/
+	cp $(SOURCE_BENCH_FILES) $(PATCHED_SRC)/tb/
+	for file in $(SOURCE_PATCHES); do patch -p1 --fuzz=0 --no-backup-if-mismatch -s -d $(PATCHED_SRC) < $$file; done
+	cd $(PATCHED_SRC) && sha256sum rtl/* tb/* > patched.sha256
 
-$(ECO_SRC)/patched.sha256: $(ECO_BUILD)/sources.sha256
-	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
+$(RTL_FILES) $(BENCH_FILES): $(PATCHED_SRC)/patched.sha256
+	@test -s $@
 
-# RELEASE 1.5 CHANGES
-# The changes for the next layout, patches of eco/release_1_5 applied after those of eco/ to a
-# copy of rtl/ and tb/ of its own. No layout is built from the copy yet: make next-bist-runs and
-# make next-bist-mutants run its bench and mutants. NEXT_RTL_PATCHES= leaves the RTL patch out,
-# so that the bench runs on release 1.4.1's RTL.
-NEXT_RTL_PATCHES ?= $(sort $(wildcard eco/release_1_5/rtl_*.patch))
-NEXT_PATCHES := $(ECO_PATCHES) $(NEXT_RTL_PATCHES) $(sort $(wildcard eco/release_1_5/tb_*.patch))
-NEXT_RTL_FILES := $(patsubst rtl/%,$(NEXT_SRC)/rtl/%,$(RTL_FILES))
-
-.PHONY: next-source
-next-source: $(NEXT_SRC)/patched.sha256
-
-$(NEXT_BUILD)/sources.sha256: $(RTL_FILES) $(ECO_BENCH_SOURCES) $(NEXT_PATCHES) FORCE
-	$(digest)
-
-$(NEXT_SRC)/patched.sha256: $(NEXT_BUILD)/sources.sha256
-	$(call patched_copy,$(NEXT_SRC),$(NEXT_PATCHES))
-
-# METAL-ONLY ECO: CHANGE
-# The patched synthesis is compared with the frozen one (eco/netlist_diff.py), and the spare cell
-# table of eco/ is resolved against the routed release 1.4 netlist and checked against the patched
-# synthesis at every changed endpoint (eco/spare_map.py).
-ECO_FLOW := $(ECO_BUILD)/flow
-FROZEN_DEF_SHA256 := 59efe18ce63c7f28807a4c313ad7b85b82d49267b0d22b01c2245a6d9e4a8248
-ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-ECO_USED_SPARES := $(ECO_FLOW)/used_spares.tsv
-
-.PHONY: eco-compare eco-change eco-layout
-eco-compare: $(ECO_FLOW)/change.json
-eco-change: $(ECO_FLOW)/spare_change.tcl
-
-$(ECO_FLOW)/change.json: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FLOW_BUILD)/final.v eco/netlist_diff.py
-	@mkdir -p $(@D)
-	python3 eco/netlist_diff.py --frozen $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) --routed $(FLOW_BUILD)/final.v \
-	  $(addprefix --liberty ,$(ECO_LIBERTY)) --output $@ --tcl $(ECO_FLOW)/change.tcl > $(ECO_FLOW)/compare.log
-	head -n 8 $(ECO_FLOW)/compare.log
-
-$(ECO_FLOW)/spare_change.tcl $(ECO_USED_SPARES) $(ECO_FLOW)/spare_change.rst &: eco/spare_change.tsv eco/spare_map.py \
-    eco/netlist_diff.py $(ECO_FLOW)/change.json $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.def $(ECO_SYNTH_NETLIST)
-	python3 eco/spare_map.py --table eco/spare_change.tsv --routed $(FLOW_BUILD)/final.v --def $(FLOW_BUILD)/final.def \
-	  --patched $(ECO_SYNTH_NETLIST) $(addprefix --liberty ,$(ECO_LIBERTY)) --tcl $(ECO_FLOW)/spare_change.tcl \
-	  --used $(ECO_USED_SPARES) --report $(ECO_FLOW)/spare_change.rst | tee $(ECO_FLOW)/spare_map.log
-
-# METAL-ONLY ECO: STAGE
-# On release 1.4's routed database, whose DEF must be the release's byte for byte: the spares are
-# connected (eco/metal_connect.tcl), the changed nets are routed in a scratch session in which
-# every other net stands as special wiring (eco/metal_route.tcl), their wiring is spliced into
-# the connected DEF, which must then equal the start in every other net (eco/splice_def.py), and
-# the netlist, database and timing are written from the result (eco/metal_finish.tcl).
-ECO_STAGE_INPUTS := $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.odb $(ECO_FLOW)/spare_change.tcl eco/metal_connect.tcl \
-  eco/metal_route.tcl eco/splice_def.py eco/metal_finish.tcl flow/setup.tcl flow/spares.tcl \
-  $(sort $(wildcard constraints/*.sdc))
-ECO_STAGE_ENV := FLOW_DIR=flow ECO_FLOW=$(ECO_FLOW) ECO_CHANGE=$(ECO_FLOW)/spare_change.tcl \
-  ECO_START_ODB=$(FLOW_BUILD)/final.odb
-
-eco-layout: $(ECO_FLOW)/final.gds
-
-$(ECO_FLOW)/eco.sha256: $(ECO_STAGE_INPUTS) FORCE
-	$(digest)
-
-$(ECO_FLOW)/final.odb $(ECO_FLOW)/final.def $(ECO_FLOW)/final.v &: $(ECO_FLOW)/eco.sha256
-	echo "$(FROZEN_DEF_SHA256)  $(FLOW_BUILD)/final.def" | sha256sum --check --quiet \
-	  || { echo "FAIL $(FLOW_BUILD)/final.def is not the release 1.4 layout"; exit 1; }
-	@start=$$(date +%s); \
-	$(ECO_STAGE_ENV) $(PNR) eco/metal_connect.tcl > $(ECO_FLOW)/connect.log 2>&1 \
-	  || { tail -n 20 $(ECO_FLOW)/connect.log; exit 1; }; \
-	$(ECO_STAGE_ENV) $(PNR) eco/metal_route.tcl > $(ECO_FLOW)/route.log 2>&1 \
-	  || { tail -n 20 $(ECO_FLOW)/route.log; exit 1; }; \
-	python3 eco/splice_def.py --start $(FLOW_BUILD)/final.def --connected $(ECO_FLOW)/connected.def \
-	  --routed $(ECO_FLOW)/scratch_routed.def --changed $(ECO_FLOW)/changed_nets.txt \
-	  --output $(ECO_FLOW)/final.def.new --report $(ECO_FLOW)/wire_by_layer.tsv | tee $(ECO_FLOW)/splice.log; \
-	mv $(ECO_FLOW)/final.def.new $(ECO_FLOW)/final.def; \
-	$(ECO_STAGE_ENV) $(PNR) eco/metal_finish.tcl > $(ECO_FLOW)/finish.log 2>&1 \
-	  || { tail -n 20 $(ECO_FLOW)/finish.log; exit 1; }; \
-	grep -h '^eco ' $(ECO_FLOW)/connect.log $(ECO_FLOW)/route.log $(ECO_FLOW)/finish.log; \
-	echo "eco stage: $$(( $$(date +%s) - start )) s"
-
-$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.def flow/gds_merge.py
-	$(subst $(FLOW_BUILD)/final.,$(ECO_FLOW)/final.,$(MERGE_ENV)) $(PYTHON_EXE) flow/gds_merge.py
-	mv $@.new $@
+$(SYN_DIR)/inputs.sha256 synth-units: $(PATCHED_SRC)/patched.sha256
 
 # CONTINUOUS INTEGRATION
 # The flow runs through placement; the equivalence checker then proves the placed netlist
 # equal to the RTL, and the early sign-off holds the placed DEF's constraints to the limits.
-.PHONY: ci ci-model ci-function ci-eco ci-flow
-ci: ci-model ci-function ci-eco ci-flow
+.PHONY: ci ci-model ci-function ci-flow
+ci: ci-model ci-function ci-flow
 
 ci-model:
 	python3 model/masthead_enc.py --self-test
 	python3 tests/cases/generate.py --check
 
-ci-function:
+ci-function: $(PATCHED_SRC)/patched.sha256
 	signoff run signoff/masthead_enc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
-
-# The ECO's patched copy: its bench under the ECO's configuration. The ECO's layout and its
-# checks belong to make signoff.
-ci-eco: eco-source
-	signoff run signoff/masthead_enc_eco.toml --only lock,design,bench --out build/signoff/ci_eco
 
 ci-flow: place
 	$(MAKE) bist-runs SCHEDULE_NETLIST=$(SYNTH_NETLIST)
@@ -383,7 +247,7 @@ ci-flow: place
 # die. The configuration is the committed one with that one key turned on, written to the
 # build folder by this recipe.
 DRC_EXTRA := build/drc_extra
-.PHONY: drc-extra eco-drc-extra
+.PHONY: drc-extra
 drc-extra: finish
 	@mkdir -p $(DRC_EXTRA)
 	{ echo '# Generated by make drc-extra from signoff/masthead_enc.toml; do not edit.'; \
@@ -393,23 +257,6 @@ drc-extra: finish
 	grep -q '^extra_rules = true$$' $(DRC_EXTRA)/masthead_enc.toml
 	signoff run $(DRC_EXTRA)/masthead_enc.toml --only drc --out build/signoff/drc_extra
 
-# The same on the ECO'd layout. The GDS and DEF are copied beside the configuration with their
-# checksums, so that the ECO can be laid out again while the rules run.
-ECO_DRC_EXTRA := build/drc_extra_eco
-eco-drc-extra: eco-layout
-	@mkdir -p $(ECO_DRC_EXTRA)
-	cp $(ECO_FLOW)/final.def $(ECO_FLOW)/final.gds $(ECO_DRC_EXTRA)/
-	cd $(ECO_DRC_EXTRA) && sha256sum final.def final.gds > layout.sha256
-	{ echo '# Generated by make eco-drc-extra from $(ECO_CONFIG); do not edit.'; \
-	  echo 'patience = 6'; \
-	  sed -e 's/^extra_rules = false$$/extra_rules = true/' \
-	    -e 's|^def = "$(ECO_FLOW)/final.def"|def = "$(ECO_DRC_EXTRA)/final.def"|' \
-	    -e 's|^gds = "$(ECO_FLOW)/final.gds"|gds = "$(ECO_DRC_EXTRA)/final.gds"|' $(ECO_CONFIG); } \
-	  > $(ECO_DRC_EXTRA)/masthead_enc_eco.toml
-	grep -q '^extra_rules = true$$' $(ECO_DRC_EXTRA)/masthead_enc_eco.toml
-	grep -q '^gds = "$(ECO_DRC_EXTRA)/final.gds"$$' $(ECO_DRC_EXTRA)/masthead_enc_eco.toml
-	signoff run $(ECO_DRC_EXTRA)/masthead_enc_eco.toml --only drc --out build/signoff/drc_extra_eco
-
 # POWER BY WORKLOAD
 # Sign-off measures power and the grid's drop on the dense run. The same measurements on
 # another bench run use a configuration written to the build folder from the committed one,
@@ -417,24 +264,14 @@ eco-drc-extra: eco-layout
 # (checks/power_config.py). POWER_WORKLOADS names the runs: a bench run, or a name whose bench
 # run and window are set below. The POWER_FILES_* paths point the configurations at another
 # layout.
-#
-# POWER_SOURCE is eco by default: the ECO's configuration, layout and patched copy, which make
-# release 1.4.1. POWER_SOURCE=frozen gives the runs of release 1.4 on signoff/masthead_enc.toml.
-POWER_SOURCE ?= eco
-POWER_CONFIG_eco := signoff/masthead_enc_eco.toml
-POWER_CONFIG_frozen := signoff/masthead_enc.toml
-POWER_CONFIG = $(POWER_CONFIG_$(POWER_SOURCE))
-POWER_FILES_eco := $(ECO_SYNTH_NETLIST) $(ECO_BUILD)/flow/final.def $(ECO_BUILD)/flow/final.gds
-POWER_FILES_frozen := $(SYNTH_NETLIST) $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
-POWER_DESIGN_eco := eco/design.json
-POWER_DESIGN_frozen := design.json
-POWER_DESIGN = $(POWER_DESIGN_$(POWER_SOURCE))
+POWER_CONFIG := signoff/masthead_enc.toml
+POWER_DESIGN := design.json
 POWER_WORKLOADS ?= dense workload bist_group0 bist_group1 bist_group2 bist_group3
 POWER_BUILD := build/power
 POWER_SIGNOFF := build/signoff
-POWER_FILES_SYNTH ?= $(word 1,$(POWER_FILES_$(POWER_SOURCE)))
-POWER_FILES_DEF ?= $(word 2,$(POWER_FILES_$(POWER_SOURCE)))
-POWER_FILES_GDS ?= $(word 3,$(POWER_FILES_$(POWER_SOURCE)))
+POWER_FILES_SYNTH ?= $(SYNTH_NETLIST)
+POWER_FILES_DEF ?= $(FLOW_BUILD)/final.def
+POWER_FILES_GDS ?= $(FLOW_BUILD)/final.gds
 POWER_LAYOUT ?= $(POWER_FILES_DEF)
 POWER_JOBS := 2
 
@@ -488,12 +325,11 @@ python3 checks/power_config.py --config $(POWER_CONFIG) --workload "+test=$(call
   || { cat $(POWER_BUILD)/$(1)/validate.log; echo "FAIL $(1): sign-off does not read $(call power_config,$(1))"; false; }; }
 endef
 
-# The layout is built first only when the configurations read the flow's or the ECO's own files.
+# The layout is built first only when the configurations read the flow's own files.
 POWER_FLOW_FILES := $(filter $(FLOW_BUILD)/% $(SYN_DIR)/%,$(POWER_FILES_SYNTH) $(POWER_FILES_DEF) $(POWER_FILES_GDS))
-POWER_ECO_FILES := $(filter $(ECO_BUILD)/%,$(POWER_FILES_SYNTH) $(POWER_FILES_DEF) $(POWER_FILES_GDS))
 
 .PHONY: power-runs power-report power-peak power-window power-summary
-power-runs: $(if $(POWER_FLOW_FILES),finish) $(if $(POWER_ECO_FILES),eco-layout eco-synth)
+power-runs: $(if $(POWER_FLOW_FILES),finish)
 	@for file in $(POWER_FILES_SYNTH) $(POWER_FILES_DEF) $(POWER_FILES_GDS); do \
 	  test -s $$file || { echo "FAIL no layout file $$file"; exit 1; }; done
 	@$(foreach name,$(POWER_WORKLOADS),$(call power_configure,$(name)) &&) true
@@ -601,108 +437,32 @@ speed-grade-report:
 	python3 flow/speed_grade_report.py --dir $(GRADE_BUILD) --label "$(GRADE_LABEL)" \
 	  --output $(GRADE_BUILD)/speed_grade_tables.rst
 
-# METAL-ONLY ECO: NEW PATHS
-# The worst setup and hold path through every pin that the change connects, in each mode at
-# the slow and fast corners, on the parasitics and effective constraints of a sign-off run of
-# the ECO'd layout (PATHS_SIGNOFF).
-PATHS_SIGNOFF ?= build/signoff/masthead_enc_eco
-PATHS_BUILD := $(ECO_BUILD)/paths
-PATHS_MODES := func bist capture shift
-PATHS_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-PATHS_LIBS_slow_1p08V_125C := $(ECO_LIBERTY)
-PATHS_LIBS_fast_1p32V_m40C := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
-
-PATHS_PNR = $(subst -threads $(THREADS),-threads 2,$(PNR))
-
-.PHONY: eco-new-paths
-eco-new-paths:
-	@mkdir -p $(PATHS_BUILD)
-	@printf '%s\n' $(foreach mode,$(PATHS_MODES),$(foreach corner,$(PATHS_CORNERS),$(mode):$(corner))) \
-	  | xargs -P 4 -I {} bash -c 'mode=$${0%%:*}; corner=$${0##*:}; \
-	    case $$corner in slow*) libs="$(PATHS_LIBS_slow_1p08V_125C)";; *) libs="$(PATHS_LIBS_fast_1p32V_m40C)";; esac; \
-	    PATHS_DEF=$(ECO_FLOW)/final.def PATHS_SPEF=$(PATHS_SIGNOFF)/parasitics/$$corner.spef \
-	    PATHS_SDC=$(PATHS_SIGNOFF)/timing/$$mode/$$corner/effective.sdc PATHS_LIBS="$$libs" \
-	    PATHS_CHANGE=$(ECO_FLOW)/spare_change.tcl PATHS_TABLE=$(PATHS_BUILD)/$${mode}_$$corner.tsv \
-	    $(PATHS_PNR) eco/new_paths.tcl > $(PATHS_BUILD)/$${mode}_$$corner.log 2>&1 \
-	    || { tail -n 5 $(PATHS_BUILD)/$${mode}_$$corner.log; echo "FAIL new paths $$mode $$corner"; exit 1; }' {}
-	python3 eco/new_paths.py --dir $(PATHS_BUILD) --modes $(PATHS_MODES) --corners $(PATHS_CORNERS) \
-	  --output $(PATHS_BUILD)/new_paths.rst
-
-# METAL-ONLY ECO: RECORD
-# The tables of runs/eco_metal_1_4_1_tables.rst from a sign-off run of the ECO'd layout
-# (PATHS_SIGNOFF, RECORD_RUN) and the outputs of the stage, make eco-new-paths, make eco-masks,
-# make power-summary and make eco-check-floorplan on the same layout.
-RECORD_RUN ?= release_1_4_1
-RECORD_TABLES ?= runs/eco_metal_1_4_1_tables.rst
-.PHONY: eco-record
-eco-record:
-	python3 eco/record_tables.py --signoff $(PATHS_SIGNOFF)/report.json --run $(RECORD_RUN) \
-	  --spares $(ECO_FLOW)/spare_change.rst --wire $(ECO_FLOW)/wire_by_layer.tsv --masks $(MASK_BUILD)/masks.tsv \
-	  --paths $(PATHS_BUILD)/new_paths.rst --power $(POWER_BUILD)/summary.rst --floorplan $(ECO_CHECK_LOG) \
-	  --before runs/release_1_4_figures.tsv --peak $(POWER_PEAK_JSON) --def $(ECO_FLOW)/final.def \
-	  --output $(RECORD_TABLES)
-
-# METAL-ONLY ECO: VIEWS
-# The hand-off views and the clock report are made from the ECO'd layout by the same scripts.
-# The checks that read the layout folder run with FLOW_BUILD set to the ECO's; they depend on
-# no layout file, and the -o options keep the frozen design's stage rules from remaking one.
-ECO_ON_LAYOUT = $(MAKE) -o $(ECO_FLOW)/final.def -o $(ECO_FLOW)/final.odb -o $(ECO_FLOW)/final.v \
-  -o $(ECO_FLOW)/final.gds FLOW_BUILD=$(ECO_FLOW)
-ECO_SIGNOFF := build/signoff/masthead_enc_eco
-ECO_CONFIG := signoff/masthead_enc_eco.toml
-ECO_GRID := GRID_DEF=$(ECO_FLOW)/final.def GRID_CURRENTS=$(ECO_SIGNOFF)/ir
-
-.PHONY: eco-handoff eco-clock-report eco-picture
-eco-handoff: eco-layout
-	$(MAKE) handoff HANDOFF_FLOW=$(ECO_FLOW)
-
-eco-clock-report: $(ECO_FLOW)/final_clock_tree.rpt
-
-# The layout picture of the README from the ECO'd layout, and the ECO's region with the used
-# spares and the rerouted nets.
-eco-picture: $(ECO_FLOW)/final.def $(ECO_USED_SPARES)
-	$(MAKE) picture PICTURE_DEF=$(ECO_FLOW)/final.def
-	$(PYTHON_EXE) eco/picture.py --def $(ECO_FLOW)/final.def --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-	  $(addprefix --lef ,$(MACRO_LEFS)) --used $(ECO_USED_SPARES) --nets $(ECO_FLOW)/changed_nets.txt \
-	  --output doc/eco_region.png --width 480
-
-$(ECO_FLOW)/final_clock_tree.rpt: $(ECO_FLOW)/final.def flow/clock_report.tcl flow/macro_clock.tcl
-	FLOW_BUILD=$(ECO_FLOW) REPORT_STAGE=final REPORT_FILE=$@.new $(PNR) flow/clock_report.tcl
-	mv $@.new $@
-
 # SIGN-OFF
-# Every check runs even when an earlier one fails, and the target fails if any did. The release
-# 1.4 database and GDS are rebuilt from the committed files where an input changed (the GDS is
-# the base of the mask comparison), the metal-only ECO is applied to the database, and the GDS,
-# the views and every check are made from the ECO'd layout: the
-# ECO's sign-off configuration, and the project's own checks for the rest. SIGNOFF_FLAGS passes
-# --record or --release to the sign-off command.
+# Every check runs even when an earlier one fails, and the target fails if any did. The layout
+# is built from the committed files where an input changed, and the views and every check are
+# made from it: sign-off's configuration, and the project's own checks for the rest.
+# SIGNOFF_FLAGS passes --record or --release to the sign-off command.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: finish eco-layout
+signoff: finish
 	status=0; \
-	$(MAKE) eco-handoff || status=1; \
-	$(MAKE) eco-clock-report || status=1; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-scan SCAN_NETLIST=$(ECO_FLOW)/final.v || status=1; \
-	$(MAKE) eco-bist-runs SCHEDULE_NETLIST=$(ECO_FLOW)/final.v || status=1; \
+	$(MAKE) handoff || status=1; \
+	signoff run signoff/masthead_enc.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-scan SCAN_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	$(MAKE) bist-runs SCHEDULE_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) bist-mutants || status=1; \
-	$(MAKE) check-reset-x RESET_X_RTL="$(ECO_RTL_FILES)" || status=1; \
-	$(MAKE) check-current $(ECO_GRID) || status=1; \
-	$(MAKE) check-taps $(ECO_GRID) || status=1; \
+	$(MAKE) check-reset-x || status=1; \
+	$(MAKE) check-current || status=1; \
+	$(MAKE) check-taps || status=1; \
 	$(MAKE) power-window || status=1; \
-	$(MAKE) power-window POWER_WINDOW_NETLIST=$(ECO_FLOW)/final.v || status=1; \
+	$(MAKE) power-window POWER_WINDOW_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
 	$(MAKE) power-runs power-peak || status=1; \
 	$(MAKE) check-current-peak || status=1; \
 	$(MAKE) check-taps-peak || status=1; \
 	$(MAKE) power-summary || status=1; \
-	$(MAKE) eco-check-floorplan || status=1; \
-	$(MAKE) eco-check-floorplan-spares-bad || status=1; \
-	$(MAKE) eco-masks || status=1; \
-	$(MAKE) eco-masks-bad || status=1; \
-	$(ECO_ON_LAYOUT) check-abstract || status=1; \
-	$(ECO_ON_LAYOUT) check-handoff-timing || status=1; \
+	$(MAKE) check-floorplan CHECK_DEF=$(FLOW_BUILD)/final.def || status=1; \
+	$(MAKE) check-floorplan-spares-bad CHECK_DEF=$(FLOW_BUILD)/final.def || status=1; \
+	$(MAKE) check-abstract || status=1; \
+	$(MAKE) check-handoff-timing || status=1; \
 	$(MAKE) check-lockstep || status=1; \
 	exit $$status

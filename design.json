@@ -1,22 +1,22 @@
 {
   "top": "masthead_enc",
   "files": [
-    "rtl/clock_gate.sv",
-    "rtl/sync_stage.sv",
-    "rtl/tile_buffer_ram.sv",
-    "rtl/state_ram.sv",
-    "rtl/mq_state_table.sv",
-    "rtl/tile_coder.sv",
-    "rtl/zero_run_scanner.sv",
-    "rtl/merge_buffer.sv",
-    "rtl/strip_bist.sv",
-    "rtl/strip.sv",
-    "rtl/merger.sv",
-    "rtl/distributor.sv",
-    "rtl/axil_regs.sv",
-    "rtl/mbist_control.sv",
-    "rtl/clock_reset.sv",
-    "rtl/masthead_enc.sv"
+    "build/src/rtl/clock_gate.sv",
+    "build/src/rtl/sync_stage.sv",
+    "build/src/rtl/tile_buffer_ram.sv",
+    "build/src/rtl/state_ram.sv",
+    "build/src/rtl/mq_state_table.sv",
+    "build/src/rtl/tile_coder.sv",
+    "build/src/rtl/zero_run_scanner.sv",
+    "build/src/rtl/merge_buffer.sv",
+    "build/src/rtl/strip_bist.sv",
+    "build/src/rtl/strip.sv",
+    "build/src/rtl/merger.sv",
+    "build/src/rtl/distributor.sv",
+    "build/src/rtl/axil_regs.sv",
+    "build/src/rtl/mbist_control.sv",
+    "build/src/rtl/clock_reset.sv",
+    "build/src/rtl/masthead_enc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -41,11 +41,11 @@
   "bench": {
     "top": "masthead_enc_tb",
     "files": [
-      "tb/macro_faults.sv",
-      "tb/masthead_enc_tb.sv"
+      "build/src/tb/macro_faults.sv",
+      "build/src/tb/masthead_enc_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/src/tb"
     ],
     "data": [
       "tests/cases"
@@ -53,14 +53,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=dense",
-      "+test=backpressure",
+      "+test=dense +then=status_busy",
+      "+test=backpressure +then=bist_count_merges",
       "+test=core_reset +then=bist_after_done",
       "+test=cfg_reset +then=bist_cut_held",
       "+test=registers +then=bist_held_results",
       "+test=bist_midframe +then=bist_handover",
       "+test=bist_fault +then=bist_schedule",
-      "+test=clear_midframe",
+      "+test=clear_midframe +then=bist_count_pair",
       "+test=malformed +then=bist_cut_frames",
       "+test=vectors",
       "+test=both_resets +then=bist_after_resets"

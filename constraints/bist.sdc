@@ -17,6 +17,7 @@ set_case_analysis 1 [get_pins -of_objects $bist_macros -filter "name =~ *_BIST_E
 # clk_core, so they are bounded to one core period and their hold check is cut.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+source constraints/resets.sdc
 
 # PORTS
 source constraints/environment.sdc

@@ -13,6 +13,7 @@ set_case_analysis 0 [get_ports scan_en]
 # clk_core, so they are bounded to one core period and their hold check is cut.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
+source constraints/resets.sdc
 
 # PORTS
 source constraints/environment.sdc

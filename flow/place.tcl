@@ -67,6 +67,11 @@ global_connect
 global_placement -density $place_density -timing_driven -routability_driven -incremental
 check_spares "incremental placement"
 
+# RESET TREES
+source $flow_dir/reset_tree.tcl
+estimate_parasitics -placement
+build_reset_trees
+
 # PLACED REPAIR
 # Clocks stay ideal until the tree is built.
 estimate_parasitics -placement

@@ -105,7 +105,3 @@ proc bypass_slack {port leg delay scenes} {
   }
   return $worst
 }
-
-proc glob_quoted {name} {
-  return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
-}

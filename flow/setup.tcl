@@ -155,6 +155,12 @@ set spare_point_step 20.0
 # Grids of candidate places, as a row step and an x step in um.
 set spare_place_grids {2 5.0 3 5.0 4 5.0 3 10.0 4 10.0}
 
+# RESET TREES
+# The synchronizers' output registers, each of whose reset nets is built as a tree, and the
+# cells of those trees.
+set reset_synchronizer_outputs {u_clock_reset.u_core_sync.q* u_clock_reset.u_cfg_sync.q*}
+set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # Ports held by case analysis in func whose nets the repairs still buffer.
 set repair_free_ports {test_mode}
 
@@ -295,6 +301,9 @@ proc limit_violations {} {
   return $count
 }
 
+proc glob_quoted {name} {
+  return [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+}
 proc set_wire_parasitics {} {
   source $::platform_dir/setRC.tcl
   set_routing_layers -signal $::signal_layer_min-$::signal_layer_max

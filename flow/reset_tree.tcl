@@ -1,0 +1,83 @@
+# RESET TREES
+# Each synchronized reset clears its whole domain in the cycle after the clk_core edge that
+# sets it, and what the clears change is timed to the next edge (constraints/resets.sdc). The
+# tree builder of the clock stage builds each reset net, from the test bypass multiplexer to
+# every load, as a balanced tree of buffers, under a clock that stands only for the build. The
+# clock is deleted after it, the real clocks are ideal again, and the tree's cells and nets are
+# kept from every later repair.
+proc build_reset_trees {} {
+  set block [ord::get_db_block]
+  set built 0
+  foreach pattern $::reset_synchronizer_outputs {
+    set flops [get_cells -hierarchical $pattern]
+    if {[llength $flops] != 1} {
+      error "reset tree: $pattern matches [llength $flops] registers"
+    }
+    set flop [sta::sta_to_db_inst $flops]
+    set sync_net [[$flop findITerm Q] getNet]
+
+    # THE BYPASS MULTIPLEXER
+    # The synchronizer's output enters it on A0, the leg that test_mode low selects.
+    set muxes {}
+    foreach iterm [$sync_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]
+          && [[$iterm getMTerm] getName] eq "A0"} {
+        lappend muxes $inst
+      }
+    }
+    if {[llength $muxes] != 1} {
+      error "reset tree: [$flop getName] drives [llength $muxes] bypass multiplexers"
+    }
+    set mux [lindex $muxes 0]
+    set net [[$mux findITerm X] getNet]
+
+    # THE BUILD
+    # Timing-driven placement buffers the net on its own; those buffers go first.
+    set placed [reset_tree_buffers $net]
+    if {[llength $placed] > 0} {
+      remove_buffers {*}[lmap inst $placed {$inst getName}]
+      set net [[$mux findITerm X] getNet]
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    create_clock -name reset_tree_build -period [get_property [get_clocks clk_core] period] \
+      [get_pins "[glob_quoted [$mux getName]]/X"]
+    clock_tree_synthesis -clk_nets [list [$net getName]] -buf_list $::reset_tree_cells \
+      -sink_clustering_size $::cluster_size -apply_ndr none
+    delete_clock [get_clocks reset_tree_build]
+    unset_propagated_clock [all_clocks]
+
+    # KEPT AS BUILT
+    set cells [reset_tree_buffers $net]
+    set_dont_touch [get_nets [glob_quoted [$net getName]]]
+    foreach inst $cells {
+      set_dont_touch [get_cells [glob_quoted [$inst getName]]]
+      set_dont_touch [get_nets [glob_quoted [[[$inst findITerm X] getNet] getName]]]
+    }
+    puts "reset tree: [$flop getName] through [$mux getName] to $loads loads, [llength $cells] buffers"
+    incr built [llength $cells]
+  }
+  return $built
+}
+
+# The buffers that a net reaches through buffers alone.
+proc reset_tree_buffers {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend found $inst
+        lappend queue [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return $found
+}
