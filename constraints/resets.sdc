@@ -37,14 +37,16 @@ set cfg_clears [reset_clears u_clock_reset.u_cfg_sync.q*]
 
 set ::sta_preset_clear_arcs_enabled 1
 
-# A register cleared by the same reset takes nothing from its inputs from the arrival of its own
-# clear to the release, and whatever it captures in the cycle before that arrival is cleared
-# then, so these paths carry no value.
+# A register that the same reset clears ignores these paths. They start at the edge at which
+# the synchronizer's output falls and end at the next one. The register's own clear falls
+# before that next edge, as its recovery check bounds, and holds it at its reset value from
+# then until the release, whatever its inputs do. The cfg clears end on clk_cfg registers.
 set_false_path -through $core_clears -to [cleared_inputs $core_clears]
 set_false_path -through $cfg_clears -to [cleared_inputs $cfg_clears]
 
-# rst_cfg_n is the reset of the AXI4-Lite port on both sides. The fabric's registers take it at
-# the pin, two clk_core edges before the synchronized reset clears the slave's outputs.
+# The AXI4-Lite master is in reset whenever rst_cfg_n is asserted, from the pin on, and takes
+# nothing from the port while the synchronized reset clears the slave's outputs two clk_core
+# edges later. Those fall at a clk_core edge that need not be a cfg_clk edge.
 set_false_path -through $cfg_clears -to [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_arready s_axil_rvalid s_axil_rdata[*]}]
 
 # The lockup latches between the domains' chain segments feed only scan data inputs, which no

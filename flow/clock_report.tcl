@@ -1,6 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/macro_clock.tcl
 source $flow_dir/clock_branches.tcl
+source $flow_dir/reset_tree.tcl
 
 # INPUTS
 set stage $::env(REPORT_STAGE)
@@ -172,6 +173,48 @@ foreach inst [get_cells -hierarchical *] {
 }
 if {$macro_count == 0} {
   error "no macros found"
+}
+puts $out ""
+
+# RESET TREES
+# The fall of each synchronized reset at its clears, from the bypass multiplexer's output, late
+# arrival at the slow corner, and the buffers in series before each clear.
+puts $out [format "%-34s %6s %7s %6s %8s %8s %8s" synchronizer clears buffers levels min_ns mean_ns max_ns]
+foreach pattern $reset_synchronizer_outputs {
+  lassign [reset_tree_root $pattern] flop mux
+  set root [get_property [get_pins "[glob_quoted [$mux getName]]/X"] arrival_max_fall]
+  set front [list [[$mux findITerm X] getNet]]
+  set level 0
+  set buffers 0
+  set delays {}
+  set deepest 0
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          lappend next [[$inst findITerm X] getNet]
+          incr buffers
+        } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+          set pin [get_pins "[glob_quoted [$inst getName]]/RESET_B"]
+          lappend delays [expr {[get_property $pin arrival_max_fall] - $root}]
+          set deepest [expr {max($deepest, $level)}]
+        }
+      }
+    }
+    set front $next
+    incr level
+  }
+  if {[llength $delays] == 0} {
+    error "no clears behind [$mux getName]"
+  }
+  lassign [summary $delays] low mean high
+  puts $out [format "%-34s %6d %7d %6d %8.3f %8.3f %8.3f" [$flop getName] [llength $delays] $buffers $deepest \
+    $low $mean $high]
 }
 close $out
 puts "clock report: $report_file"

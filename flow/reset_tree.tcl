@@ -6,30 +6,9 @@
 # clock is deleted after it, the real clocks are ideal again, and the tree's cells and nets are
 # kept from every later repair.
 proc build_reset_trees {} {
-  set block [ord::get_db_block]
   set built 0
   foreach pattern $::reset_synchronizer_outputs {
-    set flops [get_cells -hierarchical $pattern]
-    if {[llength $flops] != 1} {
-      error "reset tree: $pattern matches [llength $flops] registers"
-    }
-    set flop [sta::sta_to_db_inst $flops]
-    set sync_net [[$flop findITerm Q] getNet]
-
-    # THE BYPASS MULTIPLEXER
-    # The synchronizer's output enters it on A0, the leg that test_mode low selects.
-    set muxes {}
-    foreach iterm [$sync_net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]
-          && [[$iterm getMTerm] getName] eq "A0"} {
-        lappend muxes $inst
-      }
-    }
-    if {[llength $muxes] != 1} {
-      error "reset tree: [$flop getName] drives [llength $muxes] bypass multiplexers"
-    }
-    set mux [lindex $muxes 0]
+    lassign [reset_tree_root $pattern] flop mux
     set net [[$mux findITerm X] getNet]
 
     # THE BUILD
@@ -63,6 +42,32 @@ proc build_reset_trees {} {
     incr built [llength $cells]
   }
   return $built
+}
+
+# The synchronizer's output register and the test bypass multiplexer that drives its tree.
+proc reset_tree_root {pattern} {
+  set flops [get_cells -hierarchical $pattern]
+  if {[llength $flops] != 1} {
+    error "reset tree: $pattern matches [llength $flops] registers"
+  }
+  set flop [sta::sta_to_db_inst $flops]
+  set sync_net [[$flop findITerm Q] getNet]
+
+  # THE BYPASS MULTIPLEXER
+  # The synchronizer's output enters it on A0, the leg that test_mode low selects.
+  set muxes {}
+  foreach iterm [$sync_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]
+        && [[$iterm getMTerm] getName] eq "A0"} {
+      lappend muxes $inst
+    }
+  }
+  if {[llength $muxes] != 1} {
+    error "reset tree: [$flop getName] drives [llength $muxes] bypass multiplexers"
+  }
+  set mux [lindex $muxes 0]
+  return [list $flop $mux]
 }
 
 # The buffers that a net reaches through buffers alone.
