@@ -152,21 +152,20 @@ pin-table: handoff-pins
 	  --table doc/pin_table.rst --source $(FLOW_BUILD)/final.odb)
 
 # LOCKSTEP WITH RELEASE 1.4
-# Every bench run of the ECO's design file on its patched RTL and bench (make eco-source), with
-# the RTL of release 1.4 beside it in the same simulation, every module renamed to ref_*
+# Every bench run of design.json on the patched copy of release 1.5 (make source), with the RTL
+# of release 1.4 beside it in the same simulation, every module renamed to ref_*
 # (checks/lockstep). Every output port and every register word must agree in every cycle,
-# except where the plan states a change of release 1.4.1. lockstep_check.sv names each such
-# change and compares exactly what its statement leaves the same. The RTL, the bench and the
-# checkers are copied to the log folder first, so that every run sees the same files while
-# they are edited.
+# except for the changes of releases 1.4.1 and 1.5 that lockstep_check.sv states. It compares
+# exactly what each statement leaves the same. The RTL, the bench and the checkers are copied
+# to the log folder first, so that every run sees the same files while they are edited.
 #
 # The check must fail on each patch of checks/lockstep, applied to a copy of LOCKSTEP_RTL:
-#   make check-lockstep LOCKSTEP_MUTANT=checks/lockstep/revision_in_status_mutant.patch
+#   make check-lockstep LOCKSTEP_MUTANT=checks/lockstep/busy_without_written_start_mutant.patch
 # LOCKSTEP_EXACT=1 applies no stated change, so every run must fail there on the patched RTL.
 # LOCKSTEP_RTL and LOCKSTEP_BENCH can name other folders with the same files as the patched
 # copy. A run is one entry of the design file's plusargs, named by its tests joined with +
 # (bist_fault+bist_schedule). LOCKSTEP_RUNS selects some of them.
-LOCKSTEP_DESIGN := eco/design.json
+LOCKSTEP_DESIGN := design.json
 lockstep_field = $(shell python3 -c 'import json; d = json.load(open("$(LOCKSTEP_DESIGN)")); v = $(1); print(" ".join(v) if isinstance(v, list) else v)')
 
 # Release 1.4 is tag v1.4. Its build takes rtl/ as it stands and its eco/ folder holds no
@@ -210,7 +209,7 @@ LOCKSTEP_SIM = timeout $(LOCKSTEP_TIMEOUT_S) poppy sim --top $(LOCKSTEP_BENCH_TO
 
 .PHONY: check-lockstep
 
-check-lockstep: eco-source
+check-lockstep: $(PATCHED_SRC)/patched.sha256
 	@rm -rf $(LOCKSTEP_LOGS) && mkdir -p $(LOCKSTEP_LOGS)/rtl $(LOCKSTEP_LOGS)/tb $(LOCKSTEP_LOGS)/check
 	@test -n "$(LOCKSTEP_ALL_RUNS)" || { echo "FAIL $(LOCKSTEP_DESIGN) names no bench runs"; exit 1; }
 	@for entry in $(LOCKSTEP_ENTRIES); do echo "$$entry" | grep -qE '^\+test=\w+(,\+then=\w+)*$$' \
