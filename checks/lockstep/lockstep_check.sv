@@ -46,7 +46,7 @@ module lockstep_check #(
   localparam int WORDS = 9;
   localparam logic [9:0] STATUS_WORD = 10'h002;
   localparam logic [9:0] RESULT_WORD = 10'h003;       // BIST_RESULT
-  localparam logic [3:0] REVISION = 4'h1;
+  localparam logic [3:0] REVISION = 4'h2;
 
   // RELEASE COPY
   logic        reference_s_axis_tready;
@@ -210,12 +210,13 @@ module lockstep_check #(
   endfunction
 
   // STATED CHANGES
-  // Release 1.4.1 adds two read-only fields to words that release 1.4 already decodes, and the
-  // release copy must read 0 in both. Every other bit of the two words is compared as it stands.
-  //   STATUS bits 31:28       the layout revision, 4'h1
-  //   BIST_RESULT bits 17:16  BIST commands started, modulo 4, 0 after a core reset
-  // Release 1.4's own changes against release 1.3.1 (BIST_PREVIOUS at word 0x020 and a cut with
-  // a BIST start pending) are part of the release copy now, so they have no exception here.
+  // Release 1.5 differs from release 1.4 in three fields of two words. Every other bit of both
+  // words is compared as it stands.
+  //   STATUS bits 31:28       the layout revision, 4'h2, where release 1.4 must read 0
+  //   STATUS bit 0            BUSY, which may read 1 where release 1.4 reads 0, never 0 where it reads 1
+  //   BIST_RESULT bits 17:16  BIST commands started, modulo 4, where release 1.4 must read 0
+  // BUSY only gains terms (the distributor's free bits in the busy register, frame_open, and every
+  // pending command), so a release that drops one of release 1.4's shows as a 0 against a 1.
   //
   // The expected count is kept from the release copy's sequencer, one for each start that it
   // takes from idle. A start merged with a pending one, in the register slave or in the drain,
@@ -244,19 +245,32 @@ module lockstep_check #(
     return reference;
   endfunction
 
-  // The release copy must read 0 in a stated field, or the field would hide a change of its own.
-  function automatic void compare_word(input string name, input logic [9:0] word, input logic [31:0] value,
-                                       input logic [31:0] reference, input logic [1:0] count);
+  // An X on either side is no rise, so it is compared exactly.
+  function automatic bit busy_raised(input logic [9:0] word, input logic [31:0] value,
+                                     input logic [31:0] reference);
+    return !exact && word == STATUS_WORD && reference[0] === 1'b0 && value[0] === 1'b1;
+  endfunction
+
+  // The release copy must read 0 in the revision and the count, or either field would hide a
+  // change of its own. Returns 1 when the word agreed only through a BUSY rise.
+  function automatic bit compare_word(input string name, input logic [9:0] word, input logic [31:0] value,
+                                      input logic [31:0] reference, input logic [1:0] count);
     logic [31:0] expected = stated(word, reference, count);
+    bit raised = busy_raised(word, value, reference);
+    if (raised)
+      expected[0] = 1'b1;
     if (!exact && word == STATUS_WORD && reference[31:28] !== 4'h0)
       differ({name, " bits 31:28"}, "-", {hex(32'(reference[31:28]), 4), " (stated: 0)"});
     if (!exact && word == RESULT_WORD && reference[17:16] !== 2'h0)
       differ({name, " bits 17:16"}, "-", {hex(32'(reference[17:16]), 2), " (stated: 0)"});
-    if (value !== expected)
+    if (value !== expected) begin
       differ(name, hex(value, 32), expected === reference ? hex(reference, 32)
              : $sformatf("%s, so %s with the stated fields", hex(reference, 32), hex(expected, 32)));
-    else if ($isunknown(value))
+      return 1'b0;
+    end
+    if ($isunknown(value))
       unknown_samples[name]++;
+    return raised;
   endfunction
 
   // READ DATA
@@ -264,6 +278,10 @@ module lockstep_check #(
   // Both are kept at the copy's clk_cfg edge, before the sequencer's flops and the count move.
   logic [9:0] read_word = '0;
   logic [1:0] read_count = '0;
+  longint     reads = 0;
+  longint     busy_read = -1;                 // last read counted in busy_reads
+  longint     busy_reads = 0;                 // STATUS reads with BUSY 1 against 0
+  longint     busy_samples = 0;               // STATUS view samples with BUSY 1 against 0
   longint     status_reads = 0;
   longint     result_reads = 0;
   bit [3:0]   counts_read = '0;
@@ -275,6 +293,7 @@ module lockstep_check #(
     end else if (s_axil_arvalid === 1'b1 && reference_s_axil_arready === 1'b1) begin
       read_word = s_axil_araddr[11:2];
       read_count = started;
+      reads++;
       if (read_word == STATUS_WORD)
         status_reads++;
       if (read_word == RESULT_WORD) begin
@@ -308,14 +327,18 @@ module lockstep_check #(
     compare("m_axis_tuser", m_axis_tuser, reference_m_axis_tuser, 3);
     compare("m_axis_tlast", m_axis_tlast, reference_m_axis_tlast, 1);
 
-    compare_word($sformatf("s_axil_rdata (read at 0x%03h)", {read_word, 2'b00}), read_word, s_axil_rdata,
-                 reference_s_axil_rdata, read_count);
+    if (compare_word($sformatf("s_axil_rdata (read at 0x%03h)", {read_word, 2'b00}), read_word, s_axil_rdata,
+                     reference_s_axil_rdata, read_count) && busy_read != reads) begin
+      busy_read = reads;
+      busy_reads++;
+    end
 
     if (&word_shown)
       word_samples++;
     for (int word = 0; word < WORDS; word++)
-      if (word_shown[word])
-        compare_word({"register ", word_names[word]}, 10'(word), words[word], reference_words[word], started);
+      if (word_shown[word]
+          && compare_word({"register ", word_names[word]}, 10'(word), words[word], reference_words[word], started))
+        busy_samples++;
 
     if (differences > 0 && !failed) begin
       failed = 1'b1;
@@ -351,8 +374,9 @@ module lockstep_check #(
     if (!failed && cycle > 0) begin
       foreach (unknown_samples[name])
         $display("LOCKSTEP INFO %s carried X on both sides in %0d samples", name, unknown_samples[name]);
-      $display("LOCKSTEP INFO stated fields: %0d STATUS reads, %0d BIST_RESULT reads with counts {%s}, %0d BIST starts taken from idle%s",
-               status_reads, result_reads, count_list(counts_read), starts, exact ? " (no stated change applied)" : "");
+      $display("LOCKSTEP INFO stated fields: %0d STATUS reads (%0d with BUSY 1 against 0), BUSY 1 against 0 in %0d STATUS view samples, %0d BIST_RESULT reads with counts {%s}, %0d BIST starts taken from idle%s",
+               status_reads, busy_reads, busy_samples, result_reads, count_list(counts_read), starts,
+               exact ? " (no stated change applied)" : "");
       $display("LOCKSTEP PASS %0d cycles, %0d samples, every register word in %0d of them, in lockstep throughout",
                cycle, samples, word_samples);
     end
