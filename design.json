@@ -52,8 +52,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=dense +then=status_busy",
+      "+test=workload +then=status_busy",
+      "+test=dense",
       "+test=backpressure +then=bist_count_merges",
       "+test=core_reset +then=bist_after_done",
       "+test=cfg_reset +then=bist_cut_held",

@@ -1,5 +1,5 @@
 STATUS bit 0 counts only a waiting BIST_START among the slave's commands, as on release 1.4.1, so a STATS_CLEAR or ERROR_CLEAR not yet taken by the core leaves BUSY clear.
-runs: +test=dense,+then=status_busy
+runs: +test=workload,+then=status_busy
 
 --- a/rtl/axil_regs.sv
 +++ b/rtl/axil_regs.sv

@@ -1,5 +1,5 @@
 STATUS bit 0 leaves out frame_open, so at a frame start BUSY follows FRAME_OPEN one cycle late.
-runs: +test=dense,+then=status_busy
+runs: +test=workload,+then=status_busy
 
 --- a/rtl/axil_regs.sv
 +++ b/rtl/axil_regs.sv

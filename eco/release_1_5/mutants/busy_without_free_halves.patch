@@ -1,5 +1,5 @@
 The busy register leaves out the distributor's free halves, so BUSY can read 0 from the last band's commit until the strips leave idle.
-runs: +test=dense,+then=status_busy
+runs: +test=workload,+then=status_busy
 
 --- a/rtl/mbist_control.sv
 +++ b/rtl/mbist_control.sv
