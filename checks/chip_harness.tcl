@@ -50,6 +50,25 @@ if {$view eq "netlist"} {
   set_propagated_clock [get_clocks clk_cfg]
 }
 
+# RESET CLEARS
+# The netlist is timed through the core reset's clears into the ports, as the model is, and
+# not through the cfg reset's, whose fall at the AXI4-Lite outputs the master takes in reset
+# (Integration notes, Resets).
+if {$view eq "netlist"} {
+  set ::sta_preset_clear_arcs_enabled 1
+  set cut 0
+  foreach pin [get_pins -of_objects [get_nets {u_enc/u_clock_reset.u_cfg_sync.q}] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_mux2_* [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "A0"} {
+      set_disable_timing -from A0 -to X $cell
+      incr cut
+    }
+  }
+  if {$cut != 1} {
+    error "found $cut bypass multiplexers behind the cfg reset synchronizer"
+  }
+}
+
 proc ns {seconds} {
   return [format %.5f [expr {$seconds * 1e9}]]
 }

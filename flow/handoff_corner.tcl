@@ -45,10 +45,12 @@ if {$dropped == 0} {
 }
 read_sdc $model_sdc
 set_propagated_clock [all_clocks]
-# The model leaves out the paths through the reset clears, which the mode's SDC times with
-# exceptions that the writer drops. The block meets them within its port budgets, and the chip
-# holds the output link's receiver and the AXI4-Lite master in reset while they switch.
-set ::sta_preset_clear_arcs_enabled 0
+# The writer drops the exception on the cfg reset's clears into the AXI4-Lite outputs, so the
+# model is written with that reset's tree cut at its bypass multiplexer. The core reset's paths
+# into the ports stay in the model.
+source $flow_dir/reset_tree.tcl
+lassign [reset_tree_root u_clock_reset.u_cfg_sync.q*] cfg_sync cfg_mux
+set_disable_timing -from A0 -to X [get_cells [glob_quoted [$cfg_mux getName]]]
 # The writer relates every arc to clk_core; flow/model_cfg_clk.py relates the AXI4-Lite arcs to
 # cfg_clk and writes the hand-off's model from this one and the figures below.
 write_timing_model -library_name ${design}_$corner -cell_name $design $scratch_dir/${design}_${corner}_clk_core.lib
