@@ -27,18 +27,41 @@ proc build_reset_trees {} {
     create_clock -name reset_tree_build -period [get_property [get_clocks clk_core] period] \
       [get_pins "[glob_quoted [$mux getName]]/X"]
     clock_tree_synthesis -clk_nets [list [$net getName]] -buf_list $::reset_tree_cells \
-      -sink_clustering_size $::cluster_size -apply_ndr none
+      -sink_clustering_size $::cluster_size -apply_ndr none -max_slew $::reset_tree_slew
     delete_clock [get_clocks reset_tree_build]
     unset_propagated_clock [all_clocks]
 
-    # KEPT AS BUILT
+    # LEAVES
+    # The builder sizes a leaf for the slew above. A leaf that drives clears alone takes the
+    # smaller leaf cell, since no clear needs a clock's edge, and is left to the timing repair,
+    # which sizes up the leaves of late clears.
     set cells [reset_tree_buffers $net]
-    set_dont_touch [get_nets [glob_quoted [$net getName]]]
+    set leaf_master [[ord::get_db] findMaster $::reset_tree_leaf_cell]
+    set resized 0
+    set kept {}
     foreach inst $cells {
+      set leaf 1
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+          set leaf 0
+        }
+      }
+      if {!$leaf} {
+        lappend kept $inst
+      } elseif {[[$inst getMaster] getName] ne $::reset_tree_leaf_cell} {
+        $inst swapMaster $leaf_master
+        incr resized
+      }
+    }
+
+    # KEPT AS BUILT
+    set_dont_touch [get_nets [glob_quoted [$net getName]]]
+    foreach inst $kept {
       set_dont_touch [get_cells [glob_quoted [$inst getName]]]
       set_dont_touch [get_nets [glob_quoted [[[$inst findITerm X] getNet] getName]]]
     }
-    puts "reset tree: [$flop getName] through [$mux getName] to $loads loads, [llength $cells] buffers"
+    puts "reset tree: [$flop getName] through [$mux getName] to $loads loads, [llength $cells] buffers,\
+      $resized leaves resized"
     incr built [llength $cells]
   }
   return $built

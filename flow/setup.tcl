@@ -156,10 +156,14 @@ set spare_point_step 20.0
 set spare_place_grids {2 5.0 3 5.0 4 5.0 3 10.0 4 10.0}
 
 # RESET TREES
-# The synchronizers' output registers, each of whose reset nets is built as a tree, and the
-# cells of those trees.
+# The synchronizers' output registers, each of whose reset nets is built as a tree, the cells
+# of those trees, the slew that the builder aims at and the cell of a leaf that drives clears
+# alone. A clear needs no clock's edge: with the builder's slew for registers (84 ps) the core
+# reset took 2,506 buffers, mostly sg13g2_buf_4, and the core 55.4%.
 set reset_synchronizer_outputs {u_clock_reset.u_core_sync.q* u_clock_reset.u_cfg_sync.q*}
-set reset_tree_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_tree_slew 0.15
+set reset_tree_leaf_cell sg13g2_buf_2
 
 # Ports held by case analysis in func whose nets the repairs still buffer.
 set repair_free_ports {test_mode}
