@@ -47,9 +47,6 @@ if {[info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS) ne ""} {
 # An always-enabled gate would otherwise be removed.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
-# The reset trees are built in placement, so the constraints leave the paths through the
-# reset clears untimed here.
-set ::reset_trees_pending 1
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # BUILD
