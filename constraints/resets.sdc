@@ -35,11 +35,7 @@ proc cleared_inputs {clears} {
 set core_clears [reset_clears u_clock_reset.u_core_sync.q*]
 set cfg_clears [reset_clears u_clock_reset.u_cfg_sync.q*]
 
-# Synthesis sees each reset net unbuffered, since the trees are built in placement, and leaves
-# these paths to the layout: its script sets reset_trees_pending.
-if {![info exists ::reset_trees_pending]} {
-  set ::sta_preset_clear_arcs_enabled 1
-}
+set ::sta_preset_clear_arcs_enabled 1
 
 # A register that the same reset clears ignores these paths. They start at the edge at which
 # the synchronizer's output falls and end at the next one. The register's own clear falls
