@@ -67,7 +67,8 @@ proc build_reset_trees {} {
   return $built
 }
 
-# The synchronizer's output register and the test bypass multiplexer that drives its tree.
+# The synchronizer's output register and the test bypass multiplexer that drives its tree,
+# found through any buffers that the repairs put between them.
 proc reset_tree_root {pattern} {
   set flops [get_cells -hierarchical $pattern]
   if {[llength $flops] != 1} {
@@ -75,15 +76,21 @@ proc reset_tree_root {pattern} {
   }
   set flop [sta::sta_to_db_inst $flops]
   set sync_net [[$flop findITerm Q] getNet]
+  set sync_nets [list $sync_net]
+  foreach buffer [reset_tree_buffers $sync_net] {
+    lappend sync_nets [[$buffer findITerm X] getNet]
+  }
 
   # THE BYPASS MULTIPLEXER
   # The synchronizer's output enters it on A0, the leg that test_mode low selects.
   set muxes {}
-  foreach iterm [$sync_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]
-        && [[$iterm getMTerm] getName] eq "A0"} {
-      lappend muxes $inst
+  foreach net $sync_nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[$inst getMaster] getName]]
+          && [[$iterm getMTerm] getName] eq "A0"} {
+        lappend muxes $inst
+      }
     }
   }
   if {[llength $muxes] != 1} {
