@@ -206,8 +206,11 @@ SOURCE_PATCHES := $(sort $(wildcard eco/*.patch)) $(RTL_FIX_PATCHES) $(sort $(wi
 .PHONY: source
 source: $(PATCHED_SRC)/patched.sha256
 
+# The copy's digest leaves out the thread count, so that runs at another count share the copy.
 $(PATCHED_SRC)/sources.sha256: $(SOURCE_RTL_FILES) $(SOURCE_BENCH_FILES) $(SOURCE_PATCHES) FORCE
-	$(digest)
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(PATCHED_SRC)/patched.sha256: $(PATCHED_SRC)/sources.sha256
 	rm -rf $(PATCHED_SRC)/rtl $(PATCHED_SRC)/tb && mkdir -p $(PATCHED_SRC)/rtl $(PATCHED_SRC)/tb
