@@ -57,12 +57,20 @@ if {$view eq "netlist"} {
 if {$view eq "netlist"} {
   set ::sta_preset_clear_arcs_enabled 1
   set cut 0
-  foreach pin [get_pins -of_objects [get_nets {u_enc/u_clock_reset.u_cfg_sync.q}] -filter "direction == input"] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match sg13g2_mux2_* [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "A0"} {
-      set_disable_timing -from A0 -to X $cell
-      incr cut
+  set nets [get_nets {u_enc/u_clock_reset.u_cfg_sync.q}]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach pin [get_pins -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {[string match sg13g2_mux2_* $master] && [get_property $pin lib_pin_name] eq "A0"} {
+        set_disable_timing -from A0 -to X $cell
+        incr cut
+      }
     }
+    set nets $next
   }
   if {$cut != 1} {
     error "found $cut bypass multiplexers behind the cfg reset synchronizer"
