@@ -8,19 +8,19 @@ masthead_enc,bench_bist_group2_to_ns,303469
 masthead_enc,bench_bist_group3_from_ns,303538
 masthead_enc,bench_bist_group3_to_ns,335538
 masthead_enc,bench_frame_cycles,32768
-masthead_enc,cell_area_um2,1.34746e+06
+masthead_enc,cell_area_um2,1.32964e+06
 masthead_enc,core_area_um2,4.5401e+06
 masthead_enc,die_area_um2,4.66225e+06
 masthead_enc,excepted_endpoints,45964
 masthead_enc,exceptions,17
-masthead_enc,hold_slack_ns,0.040539
+masthead_enc,hold_slack_ns,0.081815
 masthead_enc,max_delays_ns,6.25
 masthead_enc,period_ns,6.25
-masthead_enc,power_mw,60.0028
-masthead_enc,setup_slack_ns,0.151939
+masthead_enc,power_mw,58.4244
+masthead_enc,setup_slack_ns,0.022246
 masthead_enc,synth_cells,49821
 masthead_enc,timed_endpoints,155903
-masthead_enc,wire_length_um,3.88904e+06
+masthead_enc,wire_length_um,3.87752e+06
 masthead_enc_eco,bench_bist_group0_from_ns,207331
 masthead_enc_eco,bench_bist_group0_to_ns,239331
 masthead_enc_eco,bench_bist_group1_from_ns,239400
