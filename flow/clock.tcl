@@ -113,8 +113,8 @@ for {set pair 0} {$pair < $pair_count} {incr pair} {
 # MACRO TAPS
 # The SRAM clock pins hang from the column tap through one buffer, ahead of the register
 # tree, so that the macros are clocked early enough to meet their input hold without delay
-# cells. The SRAM clock lead of 1.0 to 1.2 ns at slow costs the write paths setup slack that
-# they have to spare.
+# cells. The SRAM clock lead of 1.1 to 1.3 ns at slow (release 1.5) costs the write paths
+# setup slack that they have to spare.
 proc pin_centre {iterms} {
   set sum_x 0.0
   set sum_y 0.0
