@@ -795,8 +795,8 @@ its loads.
 
 The SRAM lead comes from the depth of the register trees against the macro buffer. The
 registers of a column sit about 1.4 ns (slow corner) below their tap, and the macro buffer
-takes about 0.2 ns, which leaves a lead of 1.0 to 1.2 ns at slow and 0.43 to 0.52 ns at
-fast. Release 1.0.1 had a delay cell ahead of each macro buffer for a lead of 0.5 to
+takes about 0.2 ns, which leaves a lead of 1.06 to 1.31 ns at slow and 0.47 to 0.59 ns at
+fast on release 1.5 (``plan.rst``, Memories). Release 1.0.1 had a delay cell ahead of each macro buffer for a lead of 0.5 to
 0.7 ns. That lead fell short of the macros' input hold (0.85 ns at slow, 0.34 ns at fast),
 and hold repair filled the gap with 1,018 hold cells on the SRAM inputs
 (``runs/power_baseline.rst``). The write paths into the macros have over 3 ns of setup slack
@@ -838,12 +838,12 @@ database or finds no register or macro. From the routed design:
      - 2.19 ns
      - 0.97 ns
    * - worst gated branch against the free registers of its tap (bound 0.125 and 0.06 ns),
-       release 1.4 and 1.4.1 (run ``release_1_4``)
-     - +0.099 ns
-     - +0.052 ns
-   * - ``clk_cfg`` registers against the ``clk_core`` mean (same bound), run ``release_1_4``
-     - -0.076 ns
-     - not recorded
+       release 1.5 (``final_clock_tree.rpt`` of run ``release_1_5``)
+     - -0.133 ns (one gate of strip 7's coder, 7 registers, over the bound), then +0.082 ns
+     - +0.056 ns
+   * - ``clk_cfg`` registers against the ``clk_core`` mean (same bound), release 1.5
+     - +0.068 ns
+     - +0.036 ns
    * - SRAM lead on the launching registers
      - ``plan.rst`` (Memories)
      - ``plan.rst`` (Memories)
@@ -855,6 +855,46 @@ tree builder balances a gated branch against the free registers of its tap only 
 but every branch stays within 0.11 ns at slow. Paths between the groups are timed like any
 other, and the hold repair covers them. With the SRAM lead the macro input hold needs almost
 no hold cells.
+
+Reset trees
+-----------
+
+Each synchronized reset drives the clears of its domain through the test bypass multiplexer
+and a tree of buffers. ``flow/reset_tree.tcl`` builds both trees in placement, after the
+timing-driven placement and before the repairs. It removes the buffers that placement put on
+the reset net, and builds the net from the multiplexer's output as a balanced tree with the
+clock tree builder, under a clock defined on that output for the build alone, which it then
+deletes. Leaf clusters hold at most eight loads, as for the clock. The tree is built to a slew
+of 0.15 ns, since a clear needs no clock's edge, and every leaf that drives clears alone is set
+to ``sg13g2_buf_2``. The levels above the leaves are dont_touch. The leaves are left to the
+timing repair, which sizes and buffers them by the slack of their clears.
+
+The core reset reaches 12,035 clears, and what they change is timed into the next cycle
+(``plan.rst``, Clocks and resets), so the tree's depth costs every such path, and its area
+counts against the 55% ceiling. Built with the builder's slew for registers (84 ps) and
+``sg13g2_buf_4`` as the smallest cell, the tree took 2,506 buffers and the core 55.4%
+(``runs/spin_1_5.rst``). ``final_clock_tree.rpt`` gives each tree's clears, buffers and levels
+and the fall at the clears after the multiplexer, at slow on the flow's extraction. Release
+1.5 (final.def cec9d698):
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - buffers
+     - levels
+     - fall at the clears after the multiplexer (slow)
+   * - ``rst_core_n``
+     - 12,035
+     - 2,373
+     - 8
+     - 1.64 to 2.24 ns, 1.86 ns on average
+   * - ``rst_cfg_n``
+     - 56
+     - 13
+     - 3
+     - 0.66 to 0.74 ns
 
 Routing and finish
 ------------------

@@ -4,9 +4,31 @@ Integration notes
 Masthead-ENC is placed once per sensor segment, between the segment's link receiver (south)
 and the output link (north), with the AXI4-Lite fabric and the test controller at the west
 end. These notes give what the chip must provide and what it gets from the hand-off views.
-Release 1.4 lays the block out afresh from RTL that holds the grouped BIST of release 1.3.1,
-with the changes given below. Release 1.4.1 changes its metal and via layers alone (Release
-1.4.1 below). Figures name the run that produced them (``runs/``).
+Release 1.5 lays the block out afresh, on the outline, pins and macro places of release 1.2,
+from release 1.4's RTL with the changes of releases 1.4.1 and 1.5. Release 1.4.1 was a change in
+the metal and via layers alone on release 1.4's base layers. Figures name the run that produced
+them (``runs/``).
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout, so every mask, the netlist, the SPEF, the timing models and the GDS
+are new. For the chip it changes this against release 1.4.1:
+
+- ``STATUS.BUSY`` reads 1 from the cycle that commits a band until its strips have coded it,
+  with ``FRAME_OPEN`` in the same cycle, and while any written command waits for a running
+  core. A driver that polls ``BUSY`` for an idle block before a core reset or a change of
+  configuration can rely on it at the end and the start of every frame. ``REVISION`` reads 2.
+  Every other register bit and every port behaves as in release 1.4.1, cycle for cycle.
+- The AXI4-Lite master must be in reset whenever ``rst_cfg_n`` is asserted (Resets), as the
+  block's timing now assumes.
+- The mode SDCs time the paths from each synchronized reset through its clears
+  (``sta_preset_clear_arcs_enabled`` with the exceptions of ``constraints/resets.sdc``). The
+  timing models carry the core reset's paths into the ports, where ``s_axis_tready`` and the
+  output stream fall up to about 2 ns later than on a clock edge alone at slow, and leave out
+  the cfg reset's into the AXI4-Lite outputs. A chip that times the netlist flat sets the
+  variable too.
+- The abstract keeps release 1.2's pins and outline (``make check-abstract``).
 
 Release 1.4.1
 -------------
@@ -20,8 +42,8 @@ gates of spare groups 0 and 1 at the west end of the core. For the chip it chang
   count). Every other register bit and every port behaves as in release 1.4, cycle for cycle.
 - Masks: only Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 differ from release
   1.4's GDS. Metal1, TopVia1, TopMetal1 and every layer below Metal1 are release 1.4's, so the
-  base layers and the lower and upper metal of release 1.4 stand (``make eco-masks``, run in the
-  release record).
+  base layers and the lower and upper metal of release 1.4 stand (``make eco-masks`` at tag
+  ``v1.4.1``, run in the release record).
 - The abstract, the pins and the outline are release 1.4's. The netlist, the SPEF, the timing
   models and the GDS are new, and are built from the ECO'd layout.
 
@@ -207,6 +229,11 @@ Resets
   clock edge.
 - The AXI4-Lite fabric gets no ``cfg_clk`` edge while both resets are asserted. Its reset
   must follow the rule in Clocks and modes.
+- The AXI4-Lite master must be in reset whenever ``rst_cfg_n`` is asserted, with a reset that
+  asserts with the pin (an asynchronous clear, or a synchronizer that asserts asynchronously).
+  The slave's ready, valid and read data outputs fall at the ``clk_core`` edge that the
+  block's synchronizer gives, which need not be a ``cfg_clk`` edge, and that change is not
+  timed to ``cfg_clk``.
 - The output link's receiver must be reset by ``rst_core_n`` too. A core reset drops every
   word not yet taken and the tiles in flight, so a receiver that kept its state would join
   two tiles.
@@ -481,12 +508,10 @@ while ``BIST_PENDING`` or ``BIST_BUSY`` reads 1.
 Hand-off views
 --------------
 
-``make eco-handoff`` builds every view of release 1.4.1 from the ECO'd layout of
-``build/eco/flow`` into ``build/handoff``, and ``make handoff`` those of release 1.4 from the
-layout of ``build/flow``. Release 1.3 and 1.3.1 built theirs from the ECO'd layout at their tags. The
-netlist, models, SPEF and GDS of release 1.4 are new, since the block is laid out afresh. The
-abstract is meant to be that of release 1.2, and ``make check-abstract`` holds it to the routed
-database.
+``make handoff`` builds every view of release 1.5 from the layout of ``build/flow`` into
+``build/handoff``. Releases 1.3, 1.3.1 and 1.4.1 built theirs from the ECO'd layout at their tags
+(``make eco-handoff``). The abstract is meant to be that of release 1.2, and ``make
+check-abstract`` holds it to the routed database.
 
 .. list-table::
    :header-rows: 1

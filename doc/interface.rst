@@ -420,8 +420,8 @@ Registers
        band 0's half
    * - 31:28
      - ``REVISION``
-     - the layout's revision: 1 on release 1.4.1, 0 on release 1.4 and earlier. A constant,
-       also while the core is in reset
+     - the layout's revision: 2 on release 1.5, 1 on release 1.4.1, 0 on release 1.4 and
+       earlier. A constant, also while the core is in reset
 
 Bits that a register does not list read 0.
 

@@ -233,9 +233,23 @@ the ``clk_cfg`` gate hangs from a feed of its own ahead of the west register tre
 
 Both reset pins are asynchronous and active low. Each goes through a two-stage synchronizer
 clocked by ``clk_core``, for assertion and release alike, whose output drives the
-asynchronous clears of its domain. A reset therefore reaches every flop of a domain just
-after one ``clk_core`` edge, and nothing that leaves the domain changes between edges. The
-``clk_cfg`` domain's synchronizer runs on ``clk_core`` so that it always has a clock. The
+asynchronous clears of its domain through a balanced buffer tree. A reset therefore asserts
+and releases at a ``clk_core`` edge. Its release is timed at every clear as recovery and
+removal. At assertion every clear changes its register within the cycle, and what the clears
+change is timed to the next edge as data: into every register, macro pin and output port that
+the reset does not clear (``constraints/resets.sdc``). Three kinds of path are excepted, each
+for a reason that holds in every cycle:
+
+- into a register cleared by the same reset. Its own clear reaches it before the next edge,
+  as the recovery check bounds, and holds it from then until the release, so whatever the
+  edge captures is overridden.
+- from the ``clk_cfg`` clears to the AXI4-Lite outputs. The fabric's master must ignore the
+  port while ``rst_cfg_n`` is asserted (Integration notes, Resets), since these outputs fall
+  at a ``clk_core`` edge that need not be a ``cfg_clk`` edge.
+- into the lockup latches of the scan chains. They feed only scan data inputs, which no
+  register selects while ``scan_en`` is 0, as it is in ``func`` and ``bist``.
+
+The ``clk_cfg`` domain's synchronizer runs on ``clk_core`` so that it always has a clock. The
 release of ``rst_cfg_n`` is timed as a recovery check from ``clk_core`` to ``clk_cfg``.
 
 The enable flop of the ``clk_cfg`` gate is held at 0 only while both synchronized resets are
@@ -553,6 +567,28 @@ those with a tied-off clear, must keep its bit. The clock is held low through th
 ``test_mode`` holds the ``clk_cfg`` gate open, so a capture edge would load both domains and
 hide which clears acted.
 
+Changes from release 1.4.1
+--------------------------
+
+Release 1.5 is laid out afresh from release 1.4's RTL with the patches of releases 1.4.1 and
+1.5, on release 1.2's outline, pins and macro places and release 1.1's grid. It differs from
+release 1.4.1 (tag ``v1.4.1``) in two read-only fields, and every port in every cycle and every
+other register bit is as in release 1.4.1.
+
+- ``BUSY``, ``STATUS`` bit 0. The sequencer's busy register also takes the distributor's free
+  bits, which fall in the cycle that commits a half and rise at the strip's release, so ``BUSY``
+  covers a band from its commit until its strips have coded it, the last band of a frame
+  included. Bit 0 also takes ``frame_open`` in the cycle in which bit 7 does, and every command
+  written and not yet taken by a running core. Release 1.4.1 read 0 for three cycles after
+  band 31's commit, in the first cycle of every frame, and with a ``STATS_CLEAR`` or
+  ``ERROR_CLEAR`` pending.
+- ``REVISION``, ``STATUS`` bits 31:28: 2 on release 1.5.
+
+The RTL change is ``eco/release_1_5/rtl_status_busy.patch``. The reset clears are timed as data
+in ``func`` and ``bist`` (Clocks and resets), and each synchronized reset drives its clears
+through a balanced tree built in placement (Floorplan notes, Reset trees). Those change the
+constraints and the layout, not the RTL.
+
 Changes from release 1.4
 ------------------------
 
@@ -665,7 +701,13 @@ macro enables, the 17 flops of ``BIST_PREVIOUS`` and the cut rule's logic, measu
 synthesized (sign-off ``size``, record run ``signoff_record_1_4``) and 60,148 as placed (final.def
 59efe18c, ``make check-floorplan``), fewer than release 1.2 since tie cells are shared and the
 synthesized buffers are replaced by the repairs. The 60,148 include the 403 spare cells, which
-serve the next metal-only change rather than the function and are counted apart (Spare cells). The excess over the estimate lies in the coders and scanners. Each tile
+serve the next metal-only change rather than the function and are counted apart (Spare cells).
+Release 1.5 measures 49,821 as synthesized (sign-off ``size``, record run
+``signoff_record_1_5c``) and 61,658 as placed (final.def cec9d698, ``make
+check-floorplan``), 2,386 of them the buffers of the two reset trees. Synthesis times the
+paths through the reset clears on unbuffered reset nets, which adds about 1,400 cells against
+release 1.4.1. The excess over the
+estimate lies in the coders and scanners. Each tile
 coder holds its 32 context states in flops and three copies of the 47-state table (for the
 current state and both next states), besides A, C, CT and B, the flush and the word packer. Each
 scanner holds a four-word read buffer and the run and size logic. Release 1.0.1 measured 55,065
@@ -856,12 +898,14 @@ flops without a reset, since the macro output that they follow has none.
 The macros' input hold is 0.74 to 0.92 ns at the slow corner and 0.30 to 0.35 ns at the fast
 corner, by pin. It is met by clocking the macros ahead of the registers that drive them, with
 no delay cells. The clock's advance at a macro is the mean clock arrival at a port's launching
-registers less the arrival at its clock pin. On the routed layout of release 1.4 (final.def
-59efe18c, run ``grade_1_4``: ``make hold-report`` and ``make speed-grade-report`` on the build
-of the release run ``release_1_4``, commit 1170bf1; ``runs/hold_1_4_tables.rst``,
-``runs/speed_grade_1_4_tables.rst``) it is 1.18 to 1.58 ns at slow and 0.50 to 0.65 ns at fast
-over the 24 ports; on release 1.2's it was 1.08 to 1.39 ns and 0.44 to 0.58 ns (run
-``hold_1_2``, commit 6ab2a25). The same advance shortens the window of the paths into the
+registers less the arrival at its clock pin. On the routed layout of release 1.5 (final.def
+cec9d698, ``final_clock_tree.rpt`` of the release run ``release_1_5``, on the flow's
+extraction) it is 1.06 to 1.31 ns at slow and 0.47 to 0.59 ns at fast over the 24 ports. On
+release 1.4's (final.def 59efe18c, run ``grade_1_4``: ``make hold-report`` and ``make
+speed-grade-report`` on the build of the release run ``release_1_4``, commit 1170bf1;
+``runs/hold_1_4_tables.rst``, ``runs/speed_grade_1_4_tables.rst``) it was 1.18 to 1.58 ns at
+slow and 0.50 to 0.65 ns at fast, and on release 1.2's 1.08 to 1.39 ns and 0.44 to 0.58 ns
+(run ``hold_1_2``, commit 6ab2a25). The same advance shortens the window of the paths into the
 macros and widens the read path. Release 1.4 adds an AND gate on every macro enable, on
 ``test_mode`` (Scan). The budgets below are at 6.25 ns. The functional inputs' row is the hold
 report's, per port on the flow's extraction; the other rows are the speed grade report's, per

@@ -12,8 +12,8 @@ both netlists (synthesized and final), and measures coverage and mutants with th
 Runs
 ----
 
-The design file lists twelve simulations. Nine of them chain a second run after the first
-(``+then=NAME``), so the bench has 21 runs in all. A chained run begins with a core reset and
+The design file lists twelve simulations. Ten of them chain a second run after the first
+(``+then=NAME``), so the bench has 22 runs in all. A chained run begins with a core reset and
 does not depend on the run before it.
 
 .. list-table::
@@ -70,6 +70,12 @@ does not depend on the run before it.
    * - ``bist_cut_held`` (after ``cfg_reset``)
      - a frame cut with a BIST start pending and a second start held during that BIST,
        described below
+   * - ``bist_count_merges`` (after ``backpressure``), ``bist_count_pair`` (after
+       ``clear_midframe``)
+     - the BIST start count of release 1.4.1, described below
+   * - ``status_busy`` (after ``workload``)
+     - ``STATUS.BUSY`` and ``FRAME_OPEN`` at every read slot around the first and last beats of
+       four frames and after each command, described below (Release 1.5)
 
 Memory BIST with failing macros
 -------------------------------
@@ -504,16 +510,185 @@ caught by ``BENCH FAIL``: ``count_merged_in_slave`` and ``count_saturates_at_thr
 ``revision_left_at_zero`` by ``bist_count_merges`` (run ``signoff_record_1_4_1`` and the release
 run). Release 1.4's nine mutants of ``checks/mutants`` are still caught on ``rtl/``.
 
-``make check-lockstep`` now runs every simulation of ``eco/design.json`` on the patched copy with
-release 1.4's RTL (commit 444a072) beside it. Every port is compared in every sample, and every
-register word in every cycle from a copy of each side's read mux. The revision and the count
-are the only stated changes: ``STATUS`` bits 31:28 must read 1 and ``BIST_RESULT`` bits 17:16 a
-count that the checker derives from the reference's takes from idle, and the reference must
-read 0 in both. Release 1.4's own exceptions against release 1.3.1 are retired, so the section
-below records release 1.4's check. All 12 runs pass (run ``signoff_record_1_4_1``). The check
-fails with ``LOCKSTEP_EXACT=1`` (12 of 12 runs) and on each mutant of ``checks/lockstep``: the
-revision also in ``STATUS`` bit 27 (12 of 12), the count also in ``BIST_PREVIOUS`` (9 of 12), the
-drain's merges counted (2 of 12), and release 1.4's four (runs of commit 46cd1f5).
+Release 1.5
+-----------
+
+Release 1.5 is laid out afresh from release 1.4's RTL with the patches of release 1.4.1 and
+``eco/release_1_5/rtl_status_busy.patch``, which ``make source`` applies in that order to a copy
+in ``build/src``. The bench takes release 1.4.1's patch and then
+``eco/release_1_5/tb_status_busy.patch``. ``design.json`` names the copy, so sign-off's function
+checks, ``make bist-runs``, ``make bist-mutants``, the reset and scan checks and the lockstep all
+run on it. ``STATUS.BUSY`` and ``REVISION`` are the only changes of function (``doc/plan.rst``,
+Changes from release 1.4.1). One run is new, chained after ``workload``, and the revision check of
+``bist_count_merges`` now expects 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+   * - ``status_busy`` (after ``workload``)
+     - ``STATUS`` read at every read slot of the slave, in both phases, over four frames whose
+       band 31 codes 768 to 819 decisions a tile, so that every cycle around each frame's first
+       and last beat is read once, the first frame offered during a held BIST. A read with
+       ``FRAME_OPEN`` 1 and ``BUSY`` 0 fails, and so does ``BUSY`` 0 between a band's commit
+       and the end of its coding, bounded below by the reference model's largest decision count
+       of the band. Then ``STATS_CLEAR`` and ``ERROR_CLEAR`` are written to an idle core, and
+       ``CONTROL`` and ``STATUS`` are read at the edges after each: ``BUSY`` must be 1 while the
+       command is pending.
+
+On release 1.4.1's RTL with only its revision set to 2 (a scratch copy) the run fails on 6 of
+33,654 reads: ``FRAME_OPEN`` without ``BUSY`` at a frame start, ``BUSY`` clear before band 31's
+coding can end, and ``BUSY`` clear with ``STATS_CLEAR`` pending. ``make bist-runs
+RTL_FIX_PATCHES=`` runs the bench on release 1.4.1's RTL as it is, where it fails first on the
+revision. The three mutants of ``eco/release_1_5/mutants`` leave out the free bits, leave
+``frame_open`` out of bit 0, or count only a pending ``BIST_START``, and each fails
+``status_busy`` (run ``next_1_5a``). The run's limits:
+
+- each start and end offset is read in one frame only;
+- the end of coding is bounded below by band 31's largest decision count in the reference model,
+  so ``BUSY`` falling in the last 30 or so cycles of coding is not caught;
+- the command term is read on an idle core only;
+- the four frames run with the output always ready.
+
+``make check-lockstep`` runs every simulation of ``design.json`` on the patched copy of release
+1.5 (``build/src``) with release 1.4's RTL (commit 444a072) beside it. Every port is compared in
+every sample, and every register word in every cycle from a copy of each side's read mux. Three
+fields are stated changes, and every other bit is compared exactly:
+
+* ``STATUS`` bits 31:28 read 2, and release 1.4 must read 0 there.
+* ``BIST_RESULT`` bits 17:16 read the count that the checker derives from the reference's takes
+  from idle, and release 1.4 must read 0 there.
+* ``STATUS`` bit 0 (``BUSY``) may read 1 where release 1.4 reads 0, but never 0 where it reads 1.
+  An X on either side is compared exactly.
+
+The rule for ``BUSY`` follows from the RTL. Release 1.5 only adds terms to it (the distributor's
+free bits in the sequencer's busy register, ``frame_open`` and every pending command), and that
+register reaches nothing but ``STATUS`` bit 0. The rule cannot find a ``BUSY`` that reads 1 for
+too long, which is left to the bench run ``status_busy``. Release 1.4's own exceptions against
+release 1.3.1 are retired, so the section below records release 1.4's check.
+
+All 12 runs pass (release run ``release_1_5``; run ``lockstep_1_5a``, with the checker of commit
+3f32880 and ``status_busy`` then chained after ``dense``, passed too). The checker counts the ``STATUS`` reads and the
+samples of its ``STATUS`` view in which ``BUSY`` read 1 against release 1.4's 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``STATUS`` reads
+     - reads with ``BUSY`` raised
+     - view samples with ``BUSY`` raised
+   * - ``workload+status_busy``
+     - 33,654
+     - 10
+     - 88
+   * - ``dense``
+     - 0
+     - 0
+     - 2
+   * - ``backpressure+bist_count_merges``
+     - 2
+     - 0
+     - 24
+   * - ``core_reset+bist_after_done``
+     - 2,567
+     - 0
+     - 6
+   * - ``cfg_reset+bist_cut_held``
+     - 4
+     - 0
+     - 6
+   * - ``registers+bist_held_results``
+     - 3,869
+     - 0
+     - 12
+   * - ``bist_midframe+bist_handover``
+     - 2,611
+     - 0
+     - 4
+   * - ``bist_fault+bist_schedule``
+     - 11,534
+     - 0
+     - 2
+   * - ``clear_midframe+bist_count_pair``
+     - 16
+     - 0
+     - 2
+   * - ``malformed+bist_cut_frames``
+     - 3
+     - 0
+     - 12
+   * - ``vectors``
+     - 0
+     - 0
+     - 72
+   * - ``both_resets+bist_after_resets``
+     - 7,703
+     - 0
+     - 10
+
+The check fails with ``LOCKSTEP_EXACT=1`` (12 of 12 runs, each at the revision in cycle 14) and on
+each mutant of ``checks/lockstep`` (run ``lockstep_1_5a``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - runs failed
+   * - ``busy_without_written_start``
+     - a ``BIST_START`` written and not yet taken left out of ``BUSY``
+     - 9 of 12, ``STATUS`` 0x20000004 against 0x00000005
+   * - ``revision_in_status``
+     - the revision's bit 1 also in ``STATUS`` bit 27
+     - 12 of 12
+   * - ``count_in_previous``
+     - the count also in ``BIST_PREVIOUS``
+     - 10 of 12
+   * - ``count_merged_starts``
+     - the drain's merges counted
+     - 2 of 12
+   * - ``bist_start_late``
+     - the sequencer waits for a second drained cycle
+     - 10 of 12
+   * - ``cut_rule_on_frame_start``
+     - a frame start taken in the hold counts as a cut
+     - 1 of 12
+   * - ``stall_gate``
+     - the stall counter's gate opens only on a stall in this cycle
+     - 9 of 12
+   * - ``read_gate``
+     - the tile buffer's read data gate always open
+     - 12 of 12, by the read gate checker (the comparison itself passes)
+
+Reset exceptions
+~~~~~~~~~~~~~~~~
+
+``constraints/resets.sdc`` times the paths from each synchronized reset through the clears of
+its domain, and excepts three kinds (``doc/plan.rst``, Clocks and resets). One of them lies
+inside ``clk_core``: from the core reset's clears to the inputs of the registers that the core
+reset clears. It rests on this argument, whose premises the RTL, sign-off and the integration
+rules hold:
+
+#. The synchronized reset changes only at a ``clk_core`` edge. Its synchronizer is two
+   ``clk_core`` flops without a clear (``sync_stage.sv``), and the test bypass is held off in
+   ``func`` and ``bist``.
+#. A path through a clear starts at the edge k at which the synchronized reset falls, and is
+   timed to edge k + 1 at a register B that the same reset clears.
+#. B's own clear falls before edge k + 1, less B's recovery time. Sign-off's recovery check on
+   every clear, in ``func`` and ``bist`` at every corner, holds this (check ``slack``).
+#. From then until the release, B holds its reset value whatever its data, scan and clock
+   inputs do, so the value that edge k + 1 captures is overridden.
+#. The synchronized reset stays low for at least two cycles, since the pin must stay low for
+   three (Integration notes, Resets). Every register therefore leaves reset with sources that
+   have held their reset values for at least a cycle, and the release itself changes no
+   register output. Recovery and removal time the release at every clear.
+
+So nothing that these paths carry at edge k + 1 is ever seen. The exception's endpoints are
+found by the same query of the reset net as the clears, so it cannot take in a register that
+another reset clears. The ``cfg`` clears end on ``clk_cfg`` registers, and the lockup latches'
+exception rests on ``scan_en`` being 0, which ``func`` and ``bist`` hold by case analysis.
 
 Lockstep with release 1.3.1
 ---------------------------

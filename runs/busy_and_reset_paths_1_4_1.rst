@@ -148,3 +148,8 @@ Open
 - The bench, equivalence, power, views and the release run on that layout.
 - The clock tree script's comment gives the SRAM clock advance as 1.0 to 1.2 ns at slow, where
   release 1.4's layout has 1.18 to 1.58 ns; the script was not changed in this work.
+
+Release 1.5 (``runs/spin_1_5.rst``, ``runs/release_1_5.rst``) takes these open items up: the
+constraints moved into ``constraints/resets.sdc``, the reset trees, and the layout with its
+sign-off. The lockup exception takes effect from the clock tree stage on, once the latches
+exist; placement's repair still sees those paths.

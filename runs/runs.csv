@@ -124,3 +124,21 @@ trial_1_5a,77313ee,clock tree,-1.175,-95.694,0.071,19,,,,"make finish THREADS=8 
 next_1_5a,,bench,,,,,,,,"make next-bist-mutants THREADS=4: the 12 simulations on the release 1.5 RTL pass (dense and status_busy 16 s), all 11 mutants caught"
 ci_1_5a,78833e2,ci,,,,,,,,".ci/run from a clean clone with an empty HOME: pass in 406 s; the release 1.5 copy is not part of CI"
 ci_1_5b,3c63a37,ci,,,,,,,,".ci/run from a clean clone with an empty HOME after the shared copy recipe: pass in 404 s"
+trial_1_5b,df234df,signoff slack,0.152,0.00,0.041,0,,,,"make finish THREADS=8 with each synchronized reset net built as a tree by the clock tree builder in placement (flow/reset_tree.tcl), first in a scratch clone of 77313ee with df234df's flow and constraints, then in the working checkout of df234df: final.def d1983bb7 both times; core reset 12,039 loads, 2,506 buffers, 8 levels; route 0 markers; signoff run --only slack,electrical: both pass, setup +0.152 ns (core reset to m_axis_tdata[31], slow), +0.215 ns into strip 5's scanner clock gate, hold +0.041 ns"
+trial_1_5c,df234df,signoff slack,0.037,,-0.041,0,,,,"trial_1_5b with the reset tree built to a slew of 0.25 ns (-max_slew) in a scratch clone: 1,759 buffers, 5 levels, the fall at the farthest clears 0.1 ns later than trial_1_5b behind long wires from buf_4 cells; sign-off slack fails hold by 0.041 ns; not taken"
+check_1_5a,df234df,signoff,,,,0,0,1347500,,"signoff run --only exceptions,constrained,sdc,clocks,crossings,structure,placement,routing,antenna on final.def d1983bb7: all 9 pass; 17 exceptions, 45,964 excepted endpoints; note that the false path of constraints/resets.sdc line 43 lies inside one clock and needs the project's proof (doc/verification.rst, Reset exceptions)"
+bist_1_5a,df234df,bench,,,,,,,,"make bist-runs THREADS=4 on the patched copy (build/src): all 12 simulations pass, dense with status_busy 21 s"
+lockstep_1_5a,3f32880,lockstep,,,,,,,,"make check-lockstep THREADS=4 against release 1.4's RTL: 12 of 12 pass (102 s), BUSY raised against release 1.4's 0 on 9 reads of dense+status_busy; LOCKSTEP_EXACT=1 fails 12 of 12; all 8 lockstep mutants fail (busy_without_written_start 9 of 12)"
+signoff_record_1_5,53e6d29,signoff record,0.152,0.00,0.041,0,0,1347464,61754,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--record in the working checkout of 3f32880 with design.json of 53e6d29's parent: final.def d1983bb7, SIGNOFF PASS with 29 checks, figures written to runs/signoff.csv (53e6d29); project checks: scan, bench runs on the final netlist, mutants (20 of 20), reset-x, power runs and peaks, lockstep (12 of 12) and the abstract pass; check-floorplan fails (utilization 55.36% over the 55% ceiling), the slow timing model stops on AXI4-Lite arcs with falling tables only, so check-handoff-timing fails; superseded"
+trial_1_5d,f722194,flow,0.000,0.00,0.071,0,,,,"scratch clone: synthesis without the reset clears timed (48,436 cells, -1.05 ns, against 49,837 and -5.78 ns); check-floorplan utilization 55.39%"
+trial_1_5e,f722194,flow,,,,0,,,,"trial_1_5d with sg13g2_buf_1 and buf_2 allowed in the reset trees: the builder still took sg13g2_buf_4 for 2,140 leaves; utilization 55.38%"
+trial_1_5f,f722194,flow,,,,0,,,,"trial_1_5e with -max_sink_slew 0.3: the same layout"
+trial_1_5g,f722194,signoff slack,0.127,0.00,0.077,0,,,,"trial_1_5e with the trees built to a slew of 0.15 ns (-max_slew): 1,788 buffers, 1,513 of them sg13g2_buf_4 leaves; utilization 55.13%; sign-off slack and electrical pass"
+trial_1_5h,f722194,signoff slack,0.063,0.00,0.036,0,,,,"trial_1_5g with every leaf that drives clears alone set to sg13g2_buf_2 and kept dont_touch: utilization 54.84%, setup +0.063 ns (core reset to u_axil_regs.s_axil_rdata[7]), under the grade's +0.10 ns"
+trial_1_5i,77d470e,signoff slack,0.123,0.00,0.060,0,,,,"trial_1_5h with the leaves left to the timing repair (1,362 end as sg13g2_buf_1, 48 as sg13g2_buf_4): utilization 54.81%, floorplan check passes (34,043 items), setup +0.123 ns (core reset to m_axis_tuser[0]), +0.135 ns into a scanner clock gate, hold +0.060 ns; final.def f3b2723f; taken"
+signoff_record_1_5b,77d470e,signoff record,0.123,0.00,0.060,0,0,,60890,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--record on trial_1_5i's layout (final.def f3b2723f): sign-off rtl fails (524 registers of strip 1's coder in the final netlist reported unequal to the RTL, equiv passes); stopped after the sign-off run"
+equiv_1_5i,77d470e,equivalence,,,,,,,,"tools/eqcheck/equiv.tcl on the placed netlist of trial_1_5i's layout against the patched RTL, no hints: equal (exit 0)"
+trial_1_5j,05be921,signoff slack,0.022,0.00,0.082,0,,,61658,"the clears timed in synthesis again (49,837 cells), the rest as trial_1_5i: make finish THREADS=8, final.def cec9d698; utilization 54.97%, floorplan check passes; sign-off rtl, equiv, slack and electrical pass: setup +0.153 ns inside the block (core reset to strip 5's scanner clock gate), +0.022 ns from the core reset to m_axis_tdata[12], hold +0.082 ns; one gated branch of strip 7's coder 0.133 ns off its tap (bound 0.125 ns, final_clock_tree.rpt); taken"
+signoff_record_1_5c,3ecbb33,signoff record,0.022,0.00,0.082,0,0,1329600,61658,"signoff run signoff/masthead_enc.toml --record in the working checkout of 3ecbb33 on final.def cec9d698 (make finish THREADS=8): SIGNOFF PASS with 29 checks, figures written to runs/signoff.csv (23dc7ef); setup +0.022 ns (core reset to m_axis_tdata[12]), hold +0.082 ns, dense 58.4 mW, IR drop VDD 0.417% VSS 0.504%"
+ci_1_5c,f2bbb59,ci,,,,,,,,".ci/run from a clean clone with an empty HOME (make ci: model, sign-off lock (not applicable outside the lock's folder), design, bench, coverage and mutants, the flow through placement, the bench's 12 simulations on the synthesized netlist, equivalence, floorplan, scan and reset checks, early sign-off): pass in 533 s, beside the release run"
+release_1_5,f2bbb59,signoff release,0.022,0.00,0.082,0,0,1329600,61658,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout beside the lock with an empty build folder: final.def cec9d698 rebuilt byte for byte, SIGNOFF PASS with 30 checks (lock and record among them); every project check passed but check-handoff-timing (harness 11.2 ps at slow against 10 ps); 2,836 s"
