@@ -17,7 +17,7 @@ net built as a balanced tree.
 
 | release | `clk_core` | builds from | layout | release run |
 | --- | --- | --- | --- | --- |
-| 1.5: `BUSY` windows closed, reset clears timed | 6.25 ns | tag `v1.5` and `main` | `make finish` (final.def f3b2723f) | `release_1_5` |
+| 1.5: `BUSY` windows closed, reset clears timed | 6.25 ns | tag `v1.5` and `main` | `make finish` (final.def cec9d698) | `release_1_5` |
 | 1.4.1: metal-only ECO, `BIST_COUNT` and `REVISION` | 6.25 ns | tag `v1.4.1` | `make eco-layout` at that tag: the ECO on the release 1.4 database (final.def 47632508) | `release_1_4_1` |
 | 1.4: 160 MHz, base-layer spin with spares | 6.25 ns | tag `v1.4` | `make finish` at that tag (final.def 59efe18c) | `release_1_4` |
 | 1.3.1: BIST in groups, drain test fixed | 6.25 ns | tag `v1.3.1` | `make eco-layout` at that tag: the ECO on the release 1.2 database (final.def 17c3937d) | `release_1_3_1` |
