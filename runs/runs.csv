@@ -137,8 +137,12 @@ trial_1_5g,f722194,signoff slack,0.127,0.00,0.077,0,,,,"trial_1_5e with the tree
 trial_1_5h,f722194,signoff slack,0.063,0.00,0.036,0,,,,"trial_1_5g with every leaf that drives clears alone set to sg13g2_buf_2 and kept dont_touch: utilization 54.84%, setup +0.063 ns (core reset to u_axil_regs.s_axil_rdata[7]), under the grade's +0.10 ns"
 trial_1_5i,77d470e,signoff slack,0.123,0.00,0.060,0,,,,"trial_1_5h with the leaves left to the timing repair (1,362 end as sg13g2_buf_1, 48 as sg13g2_buf_4): utilization 54.81%, floorplan check passes (34,043 items), setup +0.123 ns (core reset to m_axis_tuser[0]), +0.135 ns into a scanner clock gate, hold +0.060 ns; final.def f3b2723f; taken"
 signoff_record_1_5b,77d470e,signoff record,0.123,0.00,0.060,0,0,,60890,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--record on trial_1_5i's layout (final.def f3b2723f): sign-off rtl fails (524 registers of strip 1's coder in the final netlist reported unequal to the RTL, equiv passes); stopped after the sign-off run"
-equiv_1_5i,77d470e,equivalence,,,,,,,,"tools/eqcheck/equiv.tcl on the placed netlist of trial_1_5i's layout against the patched RTL, no hints: equal (exit 0)"
+equiv_1_5i,77d470e,equivalence,,,,,,,,"the equivalence checker (make equiv's script, run by hand) on the placed netlist of trial_1_5i's layout against the patched RTL, no hints: equal (exit 0)"
 trial_1_5j,05be921,signoff slack,0.022,0.00,0.082,0,,,61658,"the clears timed in synthesis again (49,837 cells), the rest as trial_1_5i: make finish THREADS=8, final.def cec9d698; utilization 54.97%, floorplan check passes; sign-off rtl, equiv, slack and electrical pass: setup +0.153 ns inside the block (core reset to strip 5's scanner clock gate), +0.022 ns from the core reset to m_axis_tdata[12], hold +0.082 ns; one gated branch of strip 7's coder 0.133 ns off its tap (bound 0.125 ns, final_clock_tree.rpt); taken"
 signoff_record_1_5c,3ecbb33,signoff record,0.022,0.00,0.082,0,0,1329600,61658,"signoff run signoff/masthead_enc.toml --record in the working checkout of 3ecbb33 on final.def cec9d698 (make finish THREADS=8): SIGNOFF PASS with 29 checks, figures written to runs/signoff.csv (23dc7ef); setup +0.022 ns (core reset to m_axis_tdata[12]), hold +0.082 ns, dense 58.4 mW, IR drop VDD 0.417% VSS 0.504%"
 ci_1_5c,f2bbb59,ci,,,,,,,,".ci/run from a clean clone with an empty HOME (make ci: model, sign-off lock (not applicable outside the lock's folder), design, bench, coverage and mutants, the flow through placement, the bench's 12 simulations on the synthesized netlist, equivalence, floorplan, scan and reset checks, early sign-off): pass in 533 s, beside the release run"
 release_1_5,f2bbb59,signoff release,0.022,0.00,0.082,0,0,1329600,61658,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout beside the lock with an empty build folder: final.def cec9d698 rebuilt byte for byte, SIGNOFF PASS with 30 checks (lock and record among them); every project check passed but check-handoff-timing (harness 11.2 ps at slow against 10 ps); 2,836 s"
+handoff_1_5a,3f32880,handoff,,,,,,,,"hand-off models in signoff_record_1_5 on final.def d1983bb7: the slow model's converter stopped (an arc with no rising table, from the cfg reset's clears into the AXI4-Lite outputs, whose exception the model writer drops), so check-handoff-timing failed"
+handoff_1_5b,f722194,handoff,,,,,,,,"models written with the clear arcs off: they build, but check-handoff-timing fails, the routed design reading s_axis_tready's fall under a core reset up to 2.05 ns later than the model at slow; not taken"
+handoff_1_5c,a1e8cd1,handoff,,,,,,,,"models with the core reset's paths and the cfg reset's tree cut: arcs agree within 5.4 ps; the chip harness, without the clear arcs around the netlist, differed by up to 2,054 ps, then with them up to 11.1 ps at slow (limit 10 ps)"
+handoff_1_5d,80f1e63,handoff,,,,,,,,"on final.def cec9d698 the harness stopped, the cfg reset's multiplexer standing behind a repair buffer; found through buffers, the harness differs by up to 11.2 ps at slow, 7.7 at typical, 5.3 at fast"

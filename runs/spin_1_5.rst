@@ -141,6 +141,18 @@ Before and after
      - 54.81%
      - 54.97%
 
+Hand-off models
+---------------
+
+The model writer drops exceptions given with ``-through``, so with the clear arcs on it took
+the cfg reset's clears into the AXI4-Lite outputs as ``clk_core`` arcs with falling tables
+only, and the converter to ``cfg_clk`` stopped (``handoff_1_5a``). With the arcs off the model
+missed the core reset's paths, and ``check-handoff-timing`` found ``s_axis_tready`` falling
+2.05 ns later in the routed design (``handoff_1_5b``). The models now keep the core reset's
+paths and are written with the cfg reset's tree cut at its multiplexer, and the chip harness
+times the netlist the same way (``handoff_1_5c``, ``handoff_1_5d``). Arcs agree within 8.4 ps;
+the harness differs by up to 11.2 ps at slow, over its 10 ps limit.
+
 Not run or open
 ---------------
 

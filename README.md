@@ -186,8 +186,9 @@ Open (`signoff/pending`):
 
 ## Targets
 
-Figures of release 1.5 come from its release run `release_1_5` (`runs/release_1_5.rst`) unless
-a row names another run; those of release 1.4.1 from `release_1_4_1` (`runs/release_1_4_1.rst`).
+Figures of release 1.5 come from its release run `release_1_5` on commit f2bbb59 (final.def
+cec9d698, `runs/release_1_5.rst`) unless a row names another run; those of release 1.4.1 from
+`release_1_4_1` on commit fa7d442 (`runs/release_1_4_1.rst`).
 
 | target of the grade | aim | release 1.5 | release 1.4.1 | met |
 | --- | --- | --- | --- | --- |
