@@ -39,9 +39,10 @@ finish: $(FLOW_BUILD)/final.gds $(FLOW_BUILD)/final_clock_tree.rpt
 # INPUT DIGESTS
 # A stage runs again when the content of an input changes, or the thread count, never for a
 # newer date alone. The digest file is rewritten only when it differs.
+digest_threads = echo "threads $(THREADS)"
 define digest
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "threads $(THREADS)"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); $(digest_threads); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -207,10 +208,9 @@ SOURCE_PATCHES := $(sort $(wildcard eco/*.patch)) $(RTL_FIX_PATCHES) $(sort $(wi
 source: $(PATCHED_SRC)/patched.sha256
 
 # The copy's digest leaves out the thread count, so that runs at another count share the copy.
+$(PATCHED_SRC)/sources.sha256: digest_threads = true
 $(PATCHED_SRC)/sources.sha256: $(SOURCE_RTL_FILES) $(SOURCE_BENCH_FILES) $(SOURCE_PATCHES) FORCE
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(digest)
 
 $(PATCHED_SRC)/patched.sha256: $(PATCHED_SRC)/sources.sha256
 	rm -rf $(PATCHED_SRC)/rtl $(PATCHED_SRC)/tb && mkdir -p $(PATCHED_SRC)/rtl $(PATCHED_SRC)/tb

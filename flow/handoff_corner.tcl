@@ -49,7 +49,7 @@ set_propagated_clock [all_clocks]
 # model is written with that reset's tree cut at its bypass multiplexer. The core reset's paths
 # into the ports stay in the model.
 source $flow_dir/reset_tree.tcl
-lassign [reset_tree_root u_clock_reset.u_cfg_sync.q*] cfg_sync cfg_mux
+set cfg_mux [lindex [reset_tree_root u_clock_reset.u_cfg_sync.q*] 1]
 set_disable_timing -from A0 -to X [get_cells [glob_quoted [$cfg_mux getName]]]
 # The writer relates every arc to clk_core; flow/model_cfg_clk.py relates the AXI4-Lite arcs to
 # cfg_clk and writes the hand-off's model from this one and the figures below.
