@@ -146,3 +146,4 @@ handoff_1_5a,3f32880,handoff,,,,,,,,"hand-off models in signoff_record_1_5 on fi
 handoff_1_5b,f722194,handoff,,,,,,,,"models written with the clear arcs off: they build, but check-handoff-timing fails, the routed design reading s_axis_tready's fall under a core reset up to 2.05 ns later than the model at slow; not taken"
 handoff_1_5c,a1e8cd1,handoff,,,,,,,,"models with the core reset's paths and the cfg reset's tree cut: arcs agree within 5.4 ps; the chip harness, without the clear arcs around the netlist, differed by up to 2,054 ps, then with them up to 11.1 ps at slow (limit 10 ps)"
 handoff_1_5d,80f1e63,handoff,,,,,,,,"on final.def cec9d698 the harness stopped, the cfg reset's multiplexer standing behind a repair buffer; found through buffers, the harness differs by up to 11.2 ps at slow, 7.7 at typical, 5.3 at fast"
+ci_1_5d,7c52f11,ci,,,,,,,,".ci/run from a clean clone of the head after the tidy commit with an empty HOME: pass in 547 s"
