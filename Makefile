@@ -151,14 +151,22 @@ $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_FLOW)/final.def flow/handoff.tcl $(sort $(wil
 	FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$* $(HANDOFF_PNR) flow/handoff.tcl
 
 # Each corner is extracted with its own wire capacitance (flow/corners.tcl). The model writer
-# relates every arc to clk_core; flow/model_cfg_clk.py relates the AXI4-Lite arcs to cfg_clk,
-# cut at the clk_core transition that the chip-side SDC of checks/chip_harness.sdc sets.
+# relates every arc to clk_core, and writes late output arcs and setup arcs above the timer's
+# figures; flow/model_late_arcs.py sets those to the timer's figures (flow/late_arcs.tcl), which
+# the reset inputs' setup arcs lack, since the constraints time them by a path delay; then
+# flow/model_cfg_clk.py relates the AXI4-Lite arcs to cfg_clk, cut at the clk_core transition
+# that the chip-side SDC of checks/chip_harness.sdc sets.
 HANDOFF_CLOCK_SLEW := 0.1
+MODEL_KEPT_SETUP := rst_core_n rst_cfg_n
 $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: $(HANDOFF_FLOW)/final.def flow/handoff_corner.tcl \
-    flow/corners.tcl flow/cfg_arcs.tcl flow/model_cfg_clk.py $(HANDOFF)/$(TOP)_func.sdc
+    flow/corners.tcl flow/cfg_arcs.tcl flow/late_arcs.tcl flow/model_late_arcs.py flow/model_cfg_clk.py \
+    $(HANDOFF)/$(TOP)_func.sdc
 	FLOW_BUILD=$(HANDOFF_FLOW) HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* HANDOFF_CLOCK_SLEW=$(HANDOFF_CLOCK_SLEW) \
 	  $(HANDOFF_PNR) flow/handoff_corner.tcl
-	python3 flow/model_cfg_clk.py --model $(HANDOFF)/scratch/$(TOP)_$*_clk_core.lib \
+	python3 flow/model_late_arcs.py --model $(HANDOFF)/scratch/$(TOP)_$*_clk_core.lib \
+	  --figures $(HANDOFF)/scratch/$(TOP)_$*_model_figures.tsv $(addprefix --keep ,$(MODEL_KEPT_SETUP)) \
+	  --output $(HANDOFF)/scratch/$(TOP)_$*_clk_core_timed.lib
+	python3 flow/model_cfg_clk.py --model $(HANDOFF)/scratch/$(TOP)_$*_clk_core_timed.lib \
 	  --figures $(HANDOFF)/scratch/$(TOP)_$*_cfg_arcs.tsv --sdc $(HANDOFF)/scratch/$(TOP)_func_$*_model.sdc \
 	  --clock-slew $(HANDOFF_CLOCK_SLEW) --output $(HANDOFF)/$(TOP)_$*.lib
 

@@ -59,3 +59,10 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $scratch_d
 # Measured at the clock transition that the chip's harness drives (checks/chip_harness).
 source $flow_dir/cfg_arcs.tcl
 write_cfg_arcs $scratch_dir/${design}_${corner}_cfg_arcs.tsv $::env(HANDOFF_CLOCK_SLEW)
+
+# TIMER'S FIGURES FOR THE MODEL'S ARCS
+# The writer's late output arcs and setup arcs lie above the timer's figures; flow/model_late_arcs.py
+# sets them to these. Last, since it takes the derates and loads out of the session.
+source $flow_dir/late_arcs.tcl
+write_model_figures $scratch_dir/${design}_${corner}_model_figures.tsv \
+  $scratch_dir/${design}_${corner}_clk_core.lib
