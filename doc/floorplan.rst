@@ -817,7 +817,8 @@ the flow read up to release 1.1, times a 13-stage port path 0.16 ns slower at sl
 ``final_clock_tree.rpt`` from the routed wires. ``flow/clock_report.tcl`` lists, for each
 clock, corner and tap, the register clock pins and their latency, and for every SRAM
 clock pin its clock lead on the registers that launch into it. It stops when it cannot read its
-database or finds no register or macro. From the routed design:
+database or finds no register or macro. From the routed design of release 1.5 (final.def
+cec9d698, ``final_clock_tree.rpt`` of run ``release_1_5_1``):
 
 .. list-table::
    :header-rows: 1
@@ -825,23 +826,22 @@ database or finds no register or macro. From the routed design:
    * - figure
      - slow corner
      - fast corner
-   * - ``clk_core`` register latency in the columns
-     - 2.11 to 2.44 ns
-     - 0.91 to 1.08 ns
-   * - ``clk_core`` skew inside a column
-     - 0.14 to 0.17 ns
-     - 0.06 to 0.09 ns
-   * - ``clk_core`` skew over the block, ``clk_cfg`` included
-     - 0.34 ns
-     - 0.17 ns
+   * - ``clk_core`` register latency in the four columns, min to max (tap means)
+     - 2.015 to 2.435 ns (2.161 to 2.369 ns)
+     - 0.897 to 1.076 ns (0.944 to 1.044 ns)
+   * - ``clk_core`` skew inside a column tap
+     - 0.131 to 0.213 ns
+     - 0.061 to 0.085 ns
+   * - ``clk_core`` skew over the block, all 12,655 registers, ``clk_cfg`` included
+     - 0.441 ns
+     - 0.179 ns
    * - ``clk_cfg`` register latency
-     - 2.19 ns
-     - 0.97 ns
-   * - worst gated branch against the free registers of its tap (bound 0.125 and 0.06 ns),
-       release 1.5 (``final_clock_tree.rpt`` of run ``release_1_5``)
+     - 2.296 ns
+     - 1.008 ns
+   * - worst gated branch against the free registers of its tap (bound 0.125 and 0.06 ns)
      - -0.133 ns (one gate of strip 7's coder, 7 registers, over the bound), then +0.082 ns
      - +0.056 ns
-   * - ``clk_cfg`` registers against the ``clk_core`` mean (same bound), release 1.5
+   * - ``clk_cfg`` registers against the ``clk_core`` mean (same bound)
      - +0.068 ns
      - +0.036 ns
    * - SRAM lead on the launching registers
@@ -850,11 +850,11 @@ database or finds no register or macro. From the routed design:
 
 In release 1.1 the ``clk_cfg`` registers came 0.8 ns after the column registers at slow and
 set a skew of 0.93 ns over the block. With the feed of their own they lie within the bound
-of ``plan.rst`` (Clocks and resets), and the skew over the block is that of the columns. The
-tree builder balances a gated branch against the free registers of its tap only coarsely,
-but every branch stays within 0.11 ns at slow. Paths between the groups are timed like any
-other, and the hold repair covers them. With the SRAM lead the macro input hold needs almost
-no hold cells.
+of ``plan.rst`` (Clocks and resets), and the skew over the block is that of the columns and
+the west register tree. The tree builder balances a gated branch against the free registers
+of its tap only coarsely, and one branch of release 1.5 lies 0.133 ns off at slow. Paths
+between the groups are timed like any other, and the hold repair covers them. With the SRAM
+lead the macro input hold needs almost no hold cells.
 
 Reset trees
 -----------

@@ -228,8 +228,8 @@ same bound of the ``clk_core`` registers. Two branches of one tap then differ by
 which the hold repair's margin of 0.1 ns and one hold cell cover. Paths between taps see the
 spread of the column latencies as well, and are timed and repaired like any other. ``make
 finish`` reports each branch against the bound, and the floorplan notes (Clock tree) give the
-released layout's figures. The ``clk_cfg`` registers lie ahead of the ``clk_core`` mean because
-the ``clk_cfg`` gate hangs from a feed of its own ahead of the west register tree.
+released layout's figures. The ``clk_cfg`` gate hangs from a feed of its own ahead of the west
+register tree, so that its registers lie within the bound.
 
 Both reset pins are asynchronous and active low. Each goes through a two-stage synchronizer
 clocked by ``clk_core``, for assertion and release alike, whose output drives the
