@@ -108,8 +108,9 @@ Not run or open
 ---------------
 
 - The kit's extra DRC rules were not run on this layout.
-- ``make check-handoff-timing`` fails at slow: the model reads up to 11.2 ps more setup slack
-  than the routed netlist at the output stream captures, against the 10 ps limit.
+- ``make check-handoff-timing`` fails at slow: around the model the harness reads up to 11.2 ps
+  less setup slack than around the routed netlist at the output stream captures, against the
+  10 ps limit. Release 1.5.1 mends it (``runs/model_arcs_1_5_1.rst``).
 - The grade's 0.10 ns setup margin is missed on the reset paths into the output stream
   (+0.022 ns), and one gated branch is 0.133 ns off its tap against the 0.125 ns bound.
 - The flow's own final timing reads -0.196 ns on those output paths, against sign-off's

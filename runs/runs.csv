@@ -147,3 +147,8 @@ handoff_1_5b,f722194,handoff,,,,,,,,"models written with the clear arcs off: the
 handoff_1_5c,a1e8cd1,handoff,,,,,,,,"models with the core reset's paths and the cfg reset's tree cut: arcs agree within 5.4 ps; the chip harness, without the clear arcs around the netlist, differed by up to 2,054 ps, then with them up to 11.1 ps at slow (limit 10 ps)"
 handoff_1_5d,80f1e63,handoff,,,,,,,,"on final.def cec9d698 the harness stopped, the cfg reset's multiplexer standing behind a repair buffer; found through buffers, the harness differs by up to 11.2 ps at slow, 7.7 at typical, 5.3 at fast"
 ci_1_5d,7c52f11,ci,,,,,,,,".ci/run from a clean clone of the head after the tidy commit with an empty HOME: pass in 547 s"
+handoff_1_5_1b,07d7d27,handoff,,,,,,,,"make check-handoff-timing on release 1.5's views of final.def cec9d698 (the miss reproduced): the chip harness differs by up to 11.2 ps at slow (24 output stream captures and the launch of s_axil_awaddr[2]), 7.7 at typical, 5.3 at fast; models and routed design within 8.4 ps an arc"
+harness_1_5_1a,07d7d27,handoff,,,,,,,,"the slow harness's failing paths pin by pin in both views: the model's late arc 6.96 ps above the timer's latest arrival at m_axis_tdata[3]; the netlist view gives the block's port nets no wire delay (1.3 ps at clk_core, 1.5 to 1.6 ps at the output)"
+model_arcs_1_5_1a,07d7d27,handoff,,,,,,,,"the model writer against the timer in the model's session at slow: delay arcs unchanged by derates and output loads; early output and hold arcs equal the timer; late output arcs 0.6 to 9.8 ps above it (5.7 to 9.8 ps through the core reset's clears), setup arcs up to about 10 ps above"
+handoff_1_5_1a,72fef0b,handoff,,,,,,,,"models with the late output and setup arcs set to the timer's figures: moves up to 9.8 / 11.7 ps at slow; make check-handoff-timing passes, harness within 3.9 ps at slow, 3.6 at typical, 3.3 at fast, models and routed design within 3.4 ps an arc"
+model_late_arcs_bad_1_5_1,72fef0b,handoff,,,,,,,,"flow/model_late_arcs.py on three bad inputs (a hold figure 1 ps off, no kept reset inputs, a late figure 30 ps off): each fails"
