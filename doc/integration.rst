@@ -5,9 +5,19 @@ Masthead-ENC is placed once per sensor segment, between the segment's link recei
 and the output link (north), with the AXI4-Lite fabric and the test controller at the west
 end. These notes give what the chip must provide and what it gets from the hand-off views.
 Release 1.5 lays the block out afresh, on the outline, pins and macro places of release 1.2,
-from release 1.4's RTL with the changes of releases 1.4.1 and 1.5. Release 1.4.1 was a change in
+from release 1.4's RTL with the changes of releases 1.4.1 and 1.5, and release 1.5.1 gives
+that layout new timing models. Release 1.4.1 was a change in
 the metal and via layers alone on release 1.4's base layers. Figures name the run that produced
 them (``runs/``).
+
+Release 1.5.1
+-------------
+
+Release 1.5.1 is release 1.5's layout (final.def cec9d698) with new timing models; the GDS,
+netlist, abstract, SPEF and SDCs are release 1.5's. In the models, the late clock-to-output
+arcs and the setup arcs are the timer's own figures on the routed design, where release 1.5's
+were the model writer's, which lay up to 9.8 ps (late output) and 11.7 ps (setup) above them
+at slow (Hand-off views).
 
 Release 1.5
 -----------
@@ -191,11 +201,13 @@ The Liberty models are written in the ``func`` mode, each corner in a session of
 from constraints without the driving cell of the inputs. Each corner's SPEF and model use the
 extraction rules with that corner's wire capacitance (1.12 times nominal at slow, 0.88 at
 fast), as sign-off times it. ``make check-handoff-timing`` compares every model with the
-routed design at its corner, within 10 ps (``runs/handoff_views.rst``), and times the
-chip-level harness of ``checks/chip_harness.py`` under the lines above, once around each
-corner's model and once around the routed netlist with that corner's SPEF: every harness
-path's setup and hold slack agrees within 10 ps (``runs/chip_harness.rst``). Note the
-following limits of the models:
+routed design at its corner (``runs/handoff_views.rst``), and times the chip-level harness of
+``checks/chip_harness.py`` under the lines above, once around each corner's model and once
+around the routed netlist with that corner's SPEF (``runs/chip_harness.rst``); its limit is
+10 ps on every arc and on every harness path's setup and hold slack. Release 1.5.1's models
+agree with the routed design within 3.4 ps an arc, and the harness within 3.9 ps at slow,
+3.6 ps at typical and 3.3 ps at fast (run ``release_1_5_1``). Note the following limits of
+the models:
 
 - The ``bist`` mode has the same clocks and port budgets as ``func``. The ports of shift and
   capture have 40% of the 50 ns period each way and are not modelled. A chip that times scan
@@ -218,6 +230,19 @@ following limits of the models:
 - The models carry the 5% derates in their setup and hold arcs, and no clock uncertainty.
   Their delay arcs, ``cfg_clk``'s included, are without derates: the chip derates the
   model as a cell, as the harness does with 5% early and late.
+- The model writer's early clock-to-output arcs and hold arcs are the timer's figures, but
+  its late clock-to-output arcs and setup arcs lie above them. ``flow/late_arcs.tcl`` and
+  ``flow/model_late_arcs.py`` set those to the timer's figures at every ``clk_core``
+  transition of the tables, with no load beyond each output's own net and with ideal
+  inputs; the load and data transition dependence is the writer's
+  (``runs/model_arcs_1_5_1.rst``). The setup arcs of ``rst_core_n`` and ``rst_cfg_n``
+  stay as the writer wrote them, since the block's constraints bound those pins by a path
+  delay of one core period into their synchronizers (``constraints/func.sdc``).
+- Around the routed netlist, the harness gives the block's port nets no wire delay (their
+  far pins are the harness's, not in the block's SPEF), which the models carry: about
+  1.3 ps on ``clk_core`` and up to 1.6 ps on an output at slow. Around the model, setup
+  slack is up to 3.9 ps smaller and hold slack up to 3.7 ps larger than around the netlist,
+  at the captures of the output stream.
 
 Resets
 ------
@@ -508,7 +533,7 @@ while ``BIST_PENDING`` or ``BIST_BUSY`` reads 1.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of release 1.5 from the layout of ``build/flow`` into
+``make handoff`` builds every view of release 1.5.1 from the layout of ``build/flow`` into
 ``build/handoff``. Releases 1.3, 1.3.1 and 1.4.1 built theirs from the ECO'd layout at their tags
 (``make eco-handoff``). The abstract is meant to be that of release 1.2, and ``make
 check-abstract`` holds it to the routed database.

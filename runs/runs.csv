@@ -152,3 +152,5 @@ harness_1_5_1a,07d7d27,handoff,,,,,,,,"the slow harness's failing paths pin by p
 model_arcs_1_5_1a,07d7d27,handoff,,,,,,,,"the model writer against the timer in the model's session at slow: delay arcs unchanged by derates and output loads; early output and hold arcs equal the timer; late output arcs 0.6 to 9.8 ps above it (5.7 to 9.8 ps through the core reset's clears), setup arcs up to about 10 ps above"
 handoff_1_5_1a,72fef0b,handoff,,,,,,,,"models with the late output and setup arcs set to the timer's figures: moves up to 9.8 / 11.7 ps at slow; make check-handoff-timing passes, harness within 3.9 ps at slow, 3.6 at typical, 3.3 at fast, models and routed design within 3.4 ps an arc"
 model_late_arcs_bad_1_5_1,72fef0b,handoff,,,,,,,,"flow/model_late_arcs.py on three bad inputs (a hold figure 1 ps off, no kept reset inputs, a late figure 30 ps off): each fails"
+release_1_5_1,1289412,signoff release,0.022,0.00,0.082,0,0,1329600,61658,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout beside the lock: final.def cec9d698 byte for byte, SIGNOFF PASS with 30 checks (record 24 of 24 equal to signoff_record_1_5c), every project check passed; harness 3.9 / 3.6 / 3.3 ps, models within 3.4 ps an arc; 4,809 s"
+ci_1_5_1a,deffb8a,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, beside the release run: pass in 875 s"

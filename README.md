@@ -11,13 +11,16 @@ change in its metal layers alone that added `BIST_COUNT` and `REVISION`. Release
 out afresh from that function on release 1.2's outline, pins, macro places and grid:
 `STATUS.BUSY` now covers every band from its commit until it is coded, and the paths from
 each synchronized reset through the clears of its domain are timed and met, with each reset
-net built as a balanced tree.
+net built as a balanced tree. Release 1.5.1 gives that layout timing models whose late
+clock-to-output arcs and setup arcs are the timer's own figures, so that the chip-level
+harness agrees with the routed netlist within its limit at every corner.
 
-![Routed layout of release 1.5, spare groups marked](doc/layout.png)
+![Routed layout of release 1.5 and 1.5.1, spare groups marked](doc/layout.png)
 
 | release | `clk_core` | builds from | layout | release run |
 | --- | --- | --- | --- | --- |
-| 1.5: `BUSY` windows closed, reset clears timed | 6.25 ns | tag `v1.5` and `main` | `make finish` (final.def cec9d698) | `release_1_5` |
+| 1.5.1: timing models with the timer's late and setup arcs | 6.25 ns | tag `v1.5.1` and `main` | `make finish` (final.def cec9d698, release 1.5's) | `release_1_5_1` |
+| 1.5: `BUSY` windows closed, reset clears timed | 6.25 ns | tag `v1.5` | `make finish` at that tag (final.def cec9d698) | `release_1_5` |
 | 1.4.1: metal-only ECO, `BIST_COUNT` and `REVISION` | 6.25 ns | tag `v1.4.1` | `make eco-layout` at that tag: the ECO on the release 1.4 database (final.def 47632508) | `release_1_4_1` |
 | 1.4: 160 MHz, base-layer spin with spares | 6.25 ns | tag `v1.4` | `make finish` at that tag (final.def 59efe18c) | `release_1_4` |
 | 1.3.1: BIST in groups, drain test fixed | 6.25 ns | tag `v1.3.1` | `make eco-layout` at that tag: the ECO on the release 1.2 database (final.def 17c3937d) | `release_1_3_1` |
@@ -32,6 +35,47 @@ so synthesis, the simulator, the equivalence checker and sign-off all read relea
 metal-only stage of release 1.4.1 (the scripts and tables of `eco/`, `eco/design.json` and
 `signoff/masthead_enc_eco.toml`) works on release 1.4's database and runs at tag `v1.4.1`
 (commit 98fc2f4) only; `main` no longer builds it.
+
+## Release 1.5.1
+
+Release 1.5.1 is release 1.5's layout with new timing models; the RTL, the bench, the GDS,
+netlist, abstract, SPEF and SDCs are release 1.5's. What changed, with its reason
+(`runs/model_arcs_1_5_1.rst`):
+
+- Release 1.5's `make check-handoff-timing` failed at slow: around the slow model the chip
+  harness read up to 11.2 ps less setup slack than around the routed netlist, at the captures
+  of the output stream, against its 10 ps limit. The model writer's early clock-to-output
+  arcs and hold arcs equal the timer's figures on the routed design, but its late
+  clock-to-output arcs and setup arcs lie above them: at slow by 5.7 to 9.8 ps on the outputs'
+  paths through the core reset's clears, up to 3.3 ps on the other outputs and up to 11.7 ps
+  on setup. The harness's netlist view adds about 3 ps more, since it gives the block's port
+  nets no wire delay.
+- `flow/late_arcs.tcl` lists the timer's figures in each model's session at every `clk_core`
+  transition of the tables, and `flow/model_late_arcs.py` checks the early and hold arcs
+  against them (within 0.5 ps) and sets the late and setup arcs to them, before
+  `flow/model_cfg_clk.py` relates the AXI4-Lite arcs to `cfg_clk` (`doc/integration.rst`,
+  Hand-off views). It fails on each of three bad inputs (run `model_late_arcs_bad_1_5_1`).
+
+The release run `release_1_5_1` is `make signoff THREADS=8 HANDOFF_THREADS=4
+SIGNOFF_FLAGS=--release` from a clean checkout of commit `1289412` beside the locked limits and
+bench, with an empty build folder (`runs/release_1_5_1.rst`). It rebuilt release 1.5's layout
+byte for byte (final.def sha256 cec9d698), built the GDS and views, ran `signoff run
+signoff/masthead_enc.toml --release` and then the project's own checks; sign-off reads no
+hand-off view, so release 1.5's record run (`signoff_record_1_5c`) stands, and the `record`
+check found all 24 figures equal. It gave **SIGNOFF PASS** with 30 checks, the lock and the
+record among them, and every project check passed: `make check-handoff-timing` finds the
+models within 3.4 ps an arc of the routed design and the chip harness within 3.9 ps at slow,
+3.6 ps at typical and 3.3 ps at fast (11.2, 7.7 and 5.3 ps with release 1.5's models). The
+run took 80 minutes, its last 15 beside a CI run. The kit's extra DRC rules were not run on
+this layout.
+
+Closed: the chip harness's 10 ps limit, now met at every corner.
+
+Open (`signoff/pending`):
+
+- Size: the first estimate of about 32,000 instances was missed. The layout is 61,658 placed
+  cells, 403 of them spares and 2,386 the reset trees' buffers, and the excess is function in
+  the coders and scanners.
 
 ## Release 1.5
 
@@ -74,15 +118,15 @@ run byte for byte (final.def sha256 cec9d698), built the GDS and views, ran `sig
 signoff/masthead_enc.toml --release` and then the project's own checks, after a `--record` run
 on the same layout (`signoff_record_1_5c`, SIGNOFF PASS, 29 checks). It gave **SIGNOFF PASS**
 with 30 checks, the lock and the record among them. Every project check passed but
-`make check-handoff-timing`, whose chip harness at slow differs from the routed netlist by
-11.2 ps against its 10 ps limit (listed below); the run took 47 minutes. The kit's extra DRC
-rules were not run on this layout.
+`make check-handoff-timing`, whose chip harness at slow read up to 11.2 ps less setup slack
+around the model than around the routed netlist, against its 10 ps limit; release 1.5.1 mends
+it. The run took 47 minutes. The kit's extra DRC rules were not run on this layout.
 
 Closed: the `BUSY` windows at the end and start of every frame and for pending commands, and
 the untimed reset clears, now timed and met at every corner in `func` and `bist` (sign-off
 `slack` passes). Missed: the grade's 0.10 ns of setup margin on the reset paths into the output
-stream (+0.022 ns), one gated branch 8 ps over its bound, and the chip harness's 10 ps limit at
-slow (11.2 ps); each is listed under Status.
+stream (+0.022 ns) and one gated branch 8 ps over its bound, both listed under Status, and the
+chip harness's 10 ps limit at slow (11.2 ps), which release 1.5.1 meets.
 
 Open (`signoff/pending`):
 
@@ -186,11 +230,12 @@ Open (`signoff/pending`):
 
 ## Targets
 
-Figures of release 1.5 come from its release run `release_1_5` on commit f2bbb59 (final.def
-cec9d698, `runs/release_1_5.rst`) unless a row names another run; those of release 1.4.1 from
-`release_1_4_1` on commit fa7d442 (`runs/release_1_4_1.rst`).
+Figures of release 1.5.1 come from its release run `release_1_5_1` on commit 1289412
+(final.def cec9d698, `runs/release_1_5_1.rst`) unless a row names another run; on that layout
+every figure but the hand-off views' equals release 1.5's (`release_1_5`). Those of release
+1.4.1 come from `release_1_4_1` on commit fa7d442 (`runs/release_1_4_1.rst`).
 
-| target of the grade | aim | release 1.5 | release 1.4.1 | met |
+| target of the grade | aim | release 1.5.1 | release 1.4.1 | met |
 | --- | --- | --- | --- | --- |
 | `clk_core` period | 6.25 ns (160 MHz), slow corner 1.08 V 125 C, 5% OCV, 0.21 ns uncertainty | sign-off times 6.25 ns in `func` and `bist` | the same | yes |
 | setup slack | at least +0.10 ns at slow in `func` and `bist`, `shift` and `capture` met | +0.022 ns, the core reset through the clears of the output stream registers to `m_axis_tdata[12]` against the 3.2 ns output budget; +0.153 ns inside the block (core reset to strip 5's scanner clock gate); `shift` and `capture` met | +0.562 ns, reset clears untimed | no: +0.022 ns on one reset path into the output stream |
@@ -206,7 +251,7 @@ cec9d698, `runs/release_1_5.rst`) unless a row names another run; those of relea
 | static IR drop | 2% per rail at 1.25 times each run's power | VDD 0.577%, VSS 0.688% (typical frame); worst of any run VDD 0.674% (group 3), VSS 0.738% (group 2) | VDD 0.586%, VSS 0.667% (typical); worst 0.606% / 0.713% | yes |
 | current density | under 70% of the DC limit at 1.25 times each run's power | 47.67% (BIST group 2) | 60.45% | yes |
 | supply pins | currents solved at 1.25 times each run's power | 14.513 mA (typical frame, VDD west) | 14.550 mA | yes |
-| hand-off views | harness within 10 ps at every corner; LEF release 1.2's pins or each difference stated | models and routed design agree within 8.4 ps an arc; the chip harness differs by up to 11.2 ps at slow (model slack the larger), 7.7 ps at typical and 5.3 ps at fast (`make check-handoff-timing` fails at slow) | 9.5 / 7.3 / 5.8 ps | no: 11.2 ps at slow |
+| hand-off views | harness within 10 ps at every corner; LEF release 1.2's pins or each difference stated | models and routed design agree within 3.4 ps an arc; around the model the chip harness reads setup slack up to 3.9 ps smaller and hold slack up to 3.7 ps larger than around the routed netlist at slow (3.6 ps at typical, 3.3 ps at fast; `make check-handoff-timing` passes); LEF release 1.2's pins (`make check-abstract`) | 9.5 / 7.3 / 5.8 ps | yes |
 | DRC, LVS, antennas | 0 markers, LVS and antennas clean | sign-off `drc` 0 markers (590 rules), `lvs` clean (157,248 instances), `antenna` 0; the kit's extra rules not run on this layout | 0 | yes |
 | frame time | at most 32,800 cycles | `FIGURE frame_cycles` 32,768 | 32,768 | yes |
 
@@ -283,10 +328,17 @@ cec9d698, `runs/release_1_5.rst`) unless a row names another run; those of relea
     +0.153 ns.
   - One gated branch (strip 7's coder, 7 registers) lies 0.133 ns off the free registers of its
     tap at slow, 8 ps over the 0.125 ns bound; sign-off's `clocks` passes.
-  - `make check-handoff-timing` fails at slow: around the model the chip harness reads up to
-    11.2 ps more slack than around the routed netlist (the output stream captures and
-    `s_axil_awaddr[2]`), against its 10 ps limit. A chip that times with the models should
-    hold 12 ps back at slow, or time the netlist flat.
+  - The models' late clock-to-output arcs and setup arcs are set to the timer's figures at the
+    tables' clock transitions, with no load beyond each output's own net and with ideal
+    inputs; their dependence on load and data transition stays the model writer's. `make
+    check-handoff-timing` compares the models with the same timer, so for those arcs its
+    comparison tests only that dependence (external loads of 0.010 and 0.050 pF, data
+    transitions of 0.0966 and 0.3294 ns); the chip harness's netlist view is the check that
+    does not share the timer's figures. The setup arcs of `rst_core_n` and `rst_cfg_n` stay as
+    the writer wrote them, and no check compares them.
+  - The chip harness's netlist view gives the block's port nets no wire delay, which the
+    models carry (about 1.3 ps on `clk_core`, up to 1.6 ps on an output at slow): the 3.9 ps
+    left between the views at slow is mostly that.
   - The kit's extra DRC rules were not run on the release 1.5 layout; release 1.4.1's passed
     them (run `drc_extra_1_4_1`).
   - The flow's own extraction reads the reset paths into the output stream worse than sign-off
