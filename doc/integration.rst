@@ -15,9 +15,9 @@ Release 1.5.1
 
 Release 1.5.1 is release 1.5's layout (final.def cec9d698) with new timing models; the GDS,
 netlist, abstract, SPEF and SDCs are release 1.5's. In the models, the late clock-to-output
-arcs and the setup arcs are the timer's own figures on the routed design, where release 1.5's
-were the model writer's, which lay up to 9.8 ps (late output) and 11.7 ps (setup) above them
-at slow (Hand-off views).
+arcs and the setup arcs (but those of the two reset pins) are the timer's own figures on the
+routed design, where release 1.5's were the model writer's, which lay up to 9.8 ps (late
+output) and 11.7 ps (setup) above them at slow (Hand-off views).
 
 Release 1.5
 -----------

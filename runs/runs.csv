@@ -154,3 +154,4 @@ handoff_1_5_1a,72fef0b,handoff,,,,,,,,"models with the late output and setup arc
 model_late_arcs_bad_1_5_1,72fef0b,handoff,,,,,,,,"flow/model_late_arcs.py on three bad inputs (a hold figure 1 ps off, no kept reset inputs, a late figure 30 ps off): each fails"
 release_1_5_1,1289412,signoff release,0.022,0.00,0.082,0,0,1329600,61658,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout beside the lock: final.def cec9d698 byte for byte, SIGNOFF PASS with 30 checks (record 24 of 24 equal to signoff_record_1_5c), every project check passed; harness 3.9 / 3.6 / 3.3 ps, models within 3.4 ps an arc; 4,809 s"
 ci_1_5_1a,deffb8a,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, beside the release run: pass in 875 s"
+ci_1_5_1b,325c542,ci,,,,,,,,".ci/run from a clean clone of the tag v1.5.1 with an empty HOME, alone on the machine: pass in 811 s"
