@@ -112,10 +112,12 @@ proc launch_clock_pins {path} {
   return [lrange $names 0 [expr {$end - 1}]]
 }
 
-proc input_figures {port edge check} {
+# The constraint of every register check that a port reaches for one edge, in seconds, each
+# with its path end: data arrival plus setup less clock arrival, or clock arrival plus hold less
+# data arrival. flow/late_arcs.tcl reads it too.
+proc port_checks {port edge check} {
   set path_delay [dict get {setup max hold min} $check]
-  set plain ""
-  set credited ""
+  set checks {}
   foreach path_end [sta::find_timing_paths -${edge}_from [get_ports $port] -path_delay $path_delay \
       -group_path_count 100000 -endpoint_path_count 1] {
     if {![$path_end is_check]} {
@@ -129,6 +131,16 @@ proc input_figures {port edge check} {
     } else {
       set value [expr {$clock + $library - $data}]
     }
+    lappend checks [list $value $path_end]
+  }
+  return $checks
+}
+
+proc input_figures {port edge check} {
+  set plain ""
+  set credited ""
+  foreach item [port_checks $port $edge $check] {
+    lassign $item value path_end
     set credit [path_credit [path_clock_pins [$path_end target_clk_path]]]
     set value_credited [expr {$value - $credit}]
     if {$plain eq "" || $value > $plain} {

@@ -42,23 +42,11 @@ proc finite_time {value} {
 }
 
 # The worst hold or setup constraint at an input port for one edge, in seconds, or "" when no
-# register check is reached.
+# register check is reached (port_checks of flow/cfg_arcs.tcl, sourced before this file).
 proc input_check {port edge check} {
-  set path_delay [dict get {setup max hold min} $check]
   set worst ""
-  foreach path_end [sta::find_timing_paths -${edge}_from [get_ports $port] -path_delay $path_delay \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    if {![$path_end is_check]} {
-      continue
-    }
-    set data [[$path_end path] arrival]
-    set clock [$path_end target_clk_delay]
-    set library [$path_end margin]
-    if {$check eq "setup"} {
-      set value [expr {$data - $clock + $library}]
-    } else {
-      set value [expr {$clock + $library - $data}]
-    }
+  foreach item [port_checks $port $edge $check] {
+    set value [lindex $item 0]
     if {$worst eq "" || $value > $worst} {
       set worst $value
     }

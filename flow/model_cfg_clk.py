@@ -321,7 +321,9 @@ def cfg_clk_delay(pins, templates, derates, clock_slew):
     return delay, point_slews
 
 
-def relate(text, clock_slew, derates, figures):
+def model_pins(text):
+    """The model's table templates by name and its pins by name, bus bits included.
+    flow/model_late_arcs.py reads the model with it too."""
     library = parse_liberty(text)
     templates = {group.args[0]: group for group in library.find('lu_table_template')}
     cells = library.find('cell')
@@ -333,6 +335,11 @@ def relate(text, clock_slew, derates, figures):
     for bus in cells[0].find('bus'):
         for pin in bus.find('pin'):
             pins[pin.args[0]] = pin
+    return templates, pins
+
+
+def relate(text, clock_slew, derates, figures):
+    templates, pins = model_pins(text)
     if CLOCK_OUT not in pins or pins[CLOCK_OUT].attrs.get('direction') != 'output':
         raise ModelError(f'the model has no output pin {CLOCK_OUT}')
     if pins[CLOCK_OUT].attrs.get('clock') != 'true':

@@ -26,7 +26,7 @@ import argparse
 import csv
 import sys
 
-from model_cfg_clk import ModelError, format_number, interpolate, numbers, parse_liberty
+from model_cfg_clk import ModelError, Table, format_number, interpolate, model_pins
 
 CLOCK_IN = 'clk_core'
 
@@ -85,43 +85,20 @@ CHECK = {'types': ('hold_rising', 'setup_rising'), 'tables': ('rise_constraint',
 
 
 def read_table(name, group, kind, templates):
+    """A two-dimensional table of an arc, with the index lines of its own that it carries."""
     found = group.find(kind)
     if len(found) != 1:
         raise ModelError(f'{name} has an arc with {len(found)} {kind} tables')
     child = found[0]
-    template = templates.get(child.args[0] if child.args else None)
-    if template is None:
-        raise ModelError(f'{name} {kind} names no known template')
-    axes = (template.attrs.get('variable_1'), template.attrs.get('variable_2'))
-    own = []
-    indexes = []
-    for number in (1, 2):
-        key = f'index_{number}'
-        if key in child.complex:
-            own.append((key, child.complex[key][0][0]))
-            indexes.append(numbers(child.complex[key][0][0]))
-        elif key in template.complex:
-            indexes.append(numbers(template.complex[key][0][0]))
-        else:
-            raise ModelError(f'{name} {kind} has no {key}')
-    rows = [numbers(row) for row in child.complex['values'][0]]
-    if len(rows) != len(indexes[0]) or any(len(row) != len(indexes[1]) for row in rows):
-        raise ModelError(f'{name} {kind} does not fit its axes')
-    return child, axes, own, indexes, rows
+    table = Table(child, templates)
+    if len(table.variables) != 2:
+        raise ModelError(f'{name} {kind} is not indexed by two variables')
+    own = [(key, child.complex[key][0][0]) for key in ('index_1', 'index_2') if key in child.complex]
+    return child, tuple(table.variables), own, table.indexes, table.rows
 
 
 def correct(text, figures, tolerance, bound, keep):
-    library = parse_liberty(text)
-    templates = {group.args[0]: group for group in library.find('lu_table_template')}
-    cells = library.find('cell')
-    if len(cells) != 1:
-        raise ModelError(f'the model holds {len(cells)} cells, not one')
-    pins = {}
-    for pin in cells[0].find('pin'):
-        pins[pin.args[0]] = pin
-    for bus in cells[0].find('bus'):
-        for pin in bus.find('pin'):
-            pins[pin.args[0]] = pin
+    templates, pins = model_pins(text)
     unknown = sorted(set(keep) - set(pins))
     if unknown:
         raise ModelError(f'the ports to keep name no pin of the model: {unknown}')
