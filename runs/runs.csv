@@ -155,4 +155,4 @@ model_late_arcs_bad_1_5_1,72fef0b,handoff,,,,,,,,"flow/model_late_arcs.py on thr
 release_1_5_1,1289412,signoff release,0.022,0.00,0.082,0,0,1329600,61658,"make signoff THREADS=8 HANDOFF_THREADS=4 SIGNOFF_FLAGS=--release from a clean checkout beside the lock: final.def cec9d698 byte for byte, SIGNOFF PASS with 30 checks (record 24 of 24 equal to signoff_record_1_5c), every project check passed; harness 3.9 / 3.6 / 3.3 ps, models within 3.4 ps an arc; 4,809 s"
 ci_1_5_1a,deffb8a,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, beside the release run: pass in 875 s"
 ci_1_5_1b,325c542,ci,,,,,,,,".ci/run from a clean clone of the tag v1.5.1 with an empty HOME, alone on the machine: pass in 811 s"
-tidy_1_5_1a,TIDY,handoff,,,,,,,,"the three models, their register port figures and model figures made again after the tidy: byte for byte those of release_1_5_1; flow/model_late_arcs.py gives the same three FAIL lines on the bad inputs of model_late_arcs_bad_1_5_1"
+tidy_1_5_1a,e1d7483,handoff,,,,,,,,"the three models, their register port figures and model figures made again after the tidy: byte for byte those of release_1_5_1; flow/model_late_arcs.py gives the same three FAIL lines on the bad inputs of model_late_arcs_bad_1_5_1"
