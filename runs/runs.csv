@@ -157,3 +157,4 @@ ci_1_5_1a,deffb8a,ci,,,,,,,,".ci/run from a clean clone with an empty HOME, besi
 ci_1_5_1b,325c542,ci,,,,,,,,".ci/run from a clean clone of the tag v1.5.1 with an empty HOME, alone on the machine: pass in 811 s"
 tidy_1_5_1a,e1d7483,handoff,,,,,,,,"the three models, their register port figures and model figures made again after the tidy: byte for byte those of release_1_5_1; flow/model_late_arcs.py gives the same three FAIL lines on the bad inputs of model_late_arcs_bad_1_5_1"
 signoff_main_1_5_1a,07d7d27,signoff,,,,,,,,"make signoff THREADS=8 HANDOFF_THREADS=4 in the project build folder to reproduce the miss: final.def cec9d698 byte for byte, views built, sign-off passed every check up to routing; stopped by hand in drc once the cause was known, since the release run would repeat it; its layout and views served handoff_1_5_1b, harness_1_5_1a and model_arcs_1_5_1a"
+ci_1_5_1c,b10e8c4,ci,,,,,,,,".ci/run from a clean clone of the head after the tidy with an empty HOME, alone on the machine: pass in 649 s"
